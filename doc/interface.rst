@@ -1,0 +1,719 @@
+Reuss-WPQ ports and registers
+=============================
+
+This is what the ``wpq`` slice shows at its pins and through its APB registers.
+The testbench and the reference model are written from it. The slice takes
+posted 64-byte writes from the controller front end, acknowledges each one as
+durable once it is stored, merges later writes into lines it holds, answers
+front-end reads with the bytes it holds, and sends lines to the DRAM scheduler
+over a credited drain port. A power-fail request stops intake and drains
+everything.
+
+Every ``fe_*`` and ``dr_*`` signal belongs to ``ck_core``. Outside the slice
+that clock is ``ck_core_out``, and the front end, the DRAM scheduler and the
+testbench all sample and drive these ports on its rising edges. A cycle in
+this document is one ``ck_core`` period, and "edge *n*" is the *n*-th rising
+edge of ``ck_core_out`` as the testbench counts them. A transfer happens at an
+edge where valid and ready are both sampled high. Outputs are driven from
+flops, except the three readies described under Resets.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ck_a``
+     - in
+     - 1
+     -
+     - FAST source, 1.0 ns
+   * - ``ck_b``
+     - in
+     - 1
+     -
+     - SLOW source, 1.25 ns
+   * - ``ck_core_out``
+     - out
+     - 1
+     -
+     - ``ck_core`` forwarded to the front end and the DRAM scheduler
+   * - ``fe_wr_valid``
+     - in
+     - 1
+     - ck_core
+     - write beat offered
+   * - ``fe_wr_ready``
+     - out
+     - 1
+     - ck_core
+     - write beat can be taken
+   * - ``fe_wr_last``
+     - in
+     - 1
+     - ck_core
+     - low on the first beat, high on the last beat
+   * - ``fe_wr_id``
+     - in
+     - 8
+     - ck_core
+     - write tag, returned with the acknowledgment
+   * - ``fe_wr_addr``
+     - in
+     - 32
+     - ck_core
+     - line address in 64-byte units
+   * - ``fe_wr_data``
+     - in
+     - 256
+     - ck_core
+     - half a line, byte *i* in bits 8i+7 to 8i
+   * - ``fe_wr_mask``
+     - in
+     - 32
+     - ck_core
+     - byte enables of the beat
+   * - ``fe_ack_valid``
+     - out
+     - 1
+     - ck_core
+     - one write is durable (one cycle per write)
+   * - ``fe_ack_id``
+     - out
+     - 8
+     - ck_core
+     - ``fe_wr_id`` of that write
+   * - ``fe_rd_valid``
+     - in
+     - 1
+     - ck_core
+     - read offered
+   * - ``fe_rd_ready``
+     - out
+     - 1
+     - ck_core
+     - read can be taken
+   * - ``fe_rd_id``
+     - in
+     - 8
+     - ck_core
+     - read tag, returned with the response
+   * - ``fe_rd_addr``
+     - in
+     - 32
+     - ck_core
+     - line address in 64-byte units
+   * - ``fe_rsp_valid``
+     - out
+     - 1
+     - ck_core
+     - one read response (one cycle per read)
+   * - ``fe_rsp_id``
+     - out
+     - 8
+     - ck_core
+     - ``fe_rd_id`` of that read
+   * - ``fe_rsp_data``
+     - out
+     - 512
+     - ck_core
+     - the line, byte *i* in bits 8i+7 to 8i
+   * - ``fe_rsp_mask``
+     - out
+     - 64
+     - ck_core
+     - bit *i* set when byte *i* is held and returned
+   * - ``dr_valid``
+     - out
+     - 1
+     - ck_core
+     - drain beat
+   * - ``dr_last``
+     - out
+     - 1
+     - ck_core
+     - low on the first beat, high on the last beat
+   * - ``dr_urgent``
+     - out
+     - 1
+     - ck_core
+     - request for raised write priority (level, valid in every cycle)
+   * - ``dr_id``
+     - out
+     - 5
+     - ck_core
+     - tracker entry of the line, 0 to DRAIN_DEPTH-1
+   * - ``dr_addr``
+     - out
+     - 32
+     - ck_core
+     - line address
+   * - ``dr_data``
+     - out
+     - 256
+     - ck_core
+     - half a line, as ``fe_wr_data``
+   * - ``dr_mask``
+     - out
+     - 32
+     - ck_core
+     - bytes of the half that are held
+   * - ``dr_done_valid``
+     - in
+     - 1
+     - ck_core
+     - the DRAM scheduler has taken over one line
+   * - ``dr_done_id``
+     - in
+     - 5
+     - ck_core
+     - ``dr_id`` of that line
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ck_apb
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ck_apb
+     - byte address, bits 1 and 0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ck_apb
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ck_apb
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ck_apb
+     - transfer completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ck_apb
+     - transfer refused, nothing changed
+   * - ``pf_req``
+     - in
+     - 1
+     - async
+     - power-fail request, level
+   * - ``pf_done``
+     - out
+     - 1
+     - ck_apb
+     - flush finished, level
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - queue reset, active low
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - async
+     - APB register reset, active low
+   * - ``ck_apb``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns
+   * - ``ck_shift``
+     - in
+     - 1
+     -
+     - scan shift clock, 10 ns
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode, low in function
+   * - ``scan_en``
+     - in
+     - 1
+     - ck_shift
+     - scan shift enable, low in function
+   * - ``scan_in``
+     - in
+     - 16
+     - ck_shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ck_shift
+     - chain outputs (low in RTL, the chains are stitched in the layout)
+
+The ``fe_*`` ports are on the west edge, ``dr_*`` and the clocks on the east
+edge, and the rest on the south edge. The drain depth DRAIN_DEPTH is a
+parameter from 16 to 32, fixed at the first synthesis and readable in the ID
+register. The arrival of ``ck_core_out`` and the latency that the neighbours
+must add after it are given in the specification, section Clocks.
+
+Addresses
+---------
+
+An address on ``fe_wr_addr``, ``fe_rd_addr`` and ``dr_addr`` counts 64-byte
+lines, and any 32-bit value is legal. The slice places a line by a hash of its
+address (a[31:0]) into one of 64 rows, each {queue bank, set}, with four ways
+per row::
+
+    index[5:0] = a[5:0] ^ a[11:6] ^ a[17:12] ^ a[23:18] ^ a[29:24] ^ {4'b0, a[31:30]}
+    bank[1:0]  = index[1:0]
+    set[3:0]   = index[5:2]
+
+The DRAM bank of a line (bank group and bank) is a[11:7]. It only steers the
+order of drains. Tests use the two fields to build set conflicts (five lines
+with one index) and single-DRAM-bank queues.
+
+Writes
+------
+
+A write is exactly two beats on the write port. The first beat has
+``fe_wr_last`` low and carries bytes 0 to 31 of the line with their enables.
+The last beat has ``fe_wr_last`` high and carries bytes 32 to 63.
+``fe_wr_addr`` and ``fe_wr_id`` are the same on both beats. The front end may
+leave any number of cycles between the two beats, and the first beat of the
+next write may follow a last beat directly. A write must enable at least one
+byte over its two beats. Ids are not interpreted and need not be unique.
+
+``fe_wr_ready`` comes from a flop and never depends on ``fe_wr_valid`` in the
+same cycle. The slice may drop it in any cycle, for instance when a write waits
+in the pipeline, during a flush or in reset. With full-line writes offered in
+every cycle and no wait, it stays high, so a line is taken every two cycles.
+
+A write is accepted at the edge that transfers its last beat. Each accepted
+write gets exactly one acknowledgment, ``fe_ack_valid`` high for one cycle with
+``fe_ack_id`` equal to the write's ``fe_wr_id``. There is no ready on the
+acknowledgment. Acknowledgments come in acceptance order, at most one per cycle.
+An acknowledgment means that every byte of the write is stored in the slice and
+will reach the DRAM scheduler, unless ``rst_core_n`` intervenes.
+
+For example, with the slice idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Sampled at the pins
+     - Meaning
+   * - 10
+     - ``fe_wr_valid``, ``fe_wr_ready`` high, ``fe_wr_last`` low, id 7
+     - first beat transferred
+   * - 11
+     - ``fe_wr_valid`` low
+     - the front end pauses
+   * - 12
+     - ``fe_wr_valid``, ``fe_wr_ready``, ``fe_wr_last`` high, id 7
+     - last beat transferred, write 7 accepted
+   * - 18 at the latest
+     - ``fe_ack_valid`` high, ``fe_ack_id`` 7
+     - write 7 is durable
+
+Without contention the acknowledgment is sampled at most 6 cycles after the
+accepting edge (ack_cycles 6 or less). "Without contention" means that no other
+read or write is in the pipeline, no drain or flush is running, the queue is
+below its high watermark, the line has no drain in flight and its row has a
+free way or already holds the line. This holds for a full-line miss, a partial
+miss and a partial write merged into a held line. Under contention there is no
+fixed bound, but with the DRAM scheduler answering within 24 cycles every
+acknowledgment comes within 2,000 cycles, which the testbench uses as its
+watchdog.
+
+Reads
+-----
+
+A read is one transfer on the read port with ``fe_rd_id`` and
+``fe_rd_addr``. ``fe_rd_ready`` comes from a flop. The slice accepts at most
+one read per cycle.
+
+Each accepted read gets exactly one response, ``fe_rsp_valid`` high for one
+cycle with ``fe_rsp_id``, ``fe_rsp_data`` and ``fe_rsp_mask``. Responses come
+in read acceptance order, at most one per cycle, and have no ready. A mask bit
+is set for each byte that the slice holds for that address, and the byte's data
+is then valid. Data bytes whose mask bit is clear are not defined. A read of an
+address that the slice does not hold returns a zero mask. A full line returns
+all 64 mask bits set.
+
+Without contention (nothing else in the pipeline, no drain or flush) the
+response is sampled at most 8 cycles after the accepting edge. Under contention
+it comes within the same 2,000-cycle watchdog as acknowledgments.
+
+Ordering
+--------
+
+Reads and writes share one in-order lookup pipeline. Their order is the order
+of acceptance:
+
+* a write is placed at the edge of its last beat, and a read at the edge of its
+  transfer
+* a read and a write accepted at the same edge are ordered write first
+* a read transferred between the two beats of a write is ordered before that
+  write, and the slice lets it pass the waiting first beat.
+
+A read returns exactly the bytes that the slice still holds for its address at
+its place in that order, with their mask. For each byte this means:
+
+* if the mask bit is set, the data equals the byte of the latest write ordered
+  before the read that enabled it
+* a clear mask bit is allowed for a byte that an earlier write enabled only if
+  that byte has left for the DRAM scheduler, that is, a drain of the address
+  carrying the byte with that value starts at ``dr_*`` no later than 8 cycles
+  after the response. Bytes written after that drain was read out are held
+  again and returned.
+
+The relative timing of acknowledgments and responses is free. A read ordered
+after a write returns the write's bytes even if the response comes before the
+acknowledgment.
+
+Drain port
+----------
+
+A line leaves as two beats on consecutive cycles. The first has ``dr_last``
+low and carries bytes 0 to 31 with their mask, the second has ``dr_last`` high
+and carries bytes 32 to 63. ``dr_id`` and ``dr_addr`` are the same on both
+beats. Both beats are sent even if one half holds no byte (its ``dr_mask`` is
+then zero). A full line has every ``dr_mask`` bit set. The next line may start
+in the cycle after a last beat. Other ``dr_*`` outputs are not defined while
+``dr_valid`` is low, except ``dr_urgent``.
+
+The port has no ready and is credited. A line is outstanding from its first
+beat until the slice samples ``dr_done_valid`` with its ``dr_id``. At most
+DRAIN_DEPTH lines are outstanding, and a new line never uses the ``dr_id`` of
+an outstanding one. The DRAM scheduler must take every line it is sent and
+return each id exactly once, at most one per cycle, in any order, no earlier
+than the edge after the line's last beat. A ``dr_done_id`` that is not
+outstanding is a protocol error with no defined result. The figures below
+assume that the DRAM scheduler answers within 8 to 24 cycles of a line's last
+beat. Note that a line that has left the slice is held by the DRAM scheduler
+inside the same power-fail domain.
+
+Lines are drained for three reasons:
+
+* watermark drain, which starts when occupancy reaches HIGH_WATERMARK and stops
+  when occupancy falls to LOW_WATERMARK
+* victim drain of one line of a full row, when a write to that row finds no free
+  way (see Meeting points)
+* flush, which drains everything (see Power fail).
+
+Occupancy counts lines held, including a line whose data is still being read
+out for its drain. The order in which lines drain is the slice's choice (oldest
+first among the DRAM banks), except that a line's drains follow its writes in
+order and no address ever has two lines outstanding.
+
+``dr_urgent`` is high while a flush is active, and while URGENT_ENABLE is set and
+occupancy is at or above HIGH_WATERMARK. It is registered and may lag occupancy
+by up to 2 cycles. With URGENT_ENABLE clear and no flush it stays low.
+
+The testbench checks drains against the writes in this way. For each address,
+the drains seen at ``dr_*``, in order, must each carry the byte merge of a run of
+consecutive writes to that address in acceptance order (later bytes win), and
+the runs must cover every acknowledged write exactly once. A write is thus never
+lost, duplicated or reordered.
+
+Meeting points
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A write's last beat and a read transferred at the same edge
+     - The write is ordered first. The read returns the write's bytes.
+   * - A write's first beat and a read at the same edge, or a read between the
+       two beats
+     - The read is ordered first and returns none of that write's bytes.
+   * - Two writes to one line, in flight together
+     - Applied in acceptance order, later bytes win. Acknowledged in order.
+   * - A partial write to a held line
+     - Merged into the line. The mask is the union of all writes since the
+       line was allocated. The line drains once with the merged bytes.
+   * - A write completes a line (mask becomes full) while the next write to the
+       same line follows directly
+     - The result is as if each write were applied alone in order. The line
+       is full, drains with every mask bit set and the later write's bytes,
+       and reads see the same. The slice samples the full flag in the cycle
+       that accesses the byte-valid word, after any wait, and never in an
+       earlier stage.
+   * - A write to a line whose drain has started (chosen, being read out or
+       outstanding)
+     - The write waits until the slice samples that line's ``dr_done``, then
+       takes a new slot. Its bytes go in a later drain of the address. Its
+       acknowledgment, and every one after it, is delayed accordingly.
+   * - A write hits a held line in the cycle in which the drain scheduler
+       could choose it
+     - A line with a write in progress, and any line of the row being looked
+       up in that cycle, is not chosen. The write merges first and the drain
+       carries its bytes.
+   * - A fifth distinct line for a row that holds four
+     - The write waits, and the slice drains one line of that row without a
+       write in progress (the oldest), whatever the watermarks and DRAM-bank
+       order say. The write then takes the freed way. Nothing is lost, and the
+       acknowledgment is delayed by the wait.
+   * - A merge write-back and a read or drain on the same macro in one cycle
+     - The merge has the macro. The read or drain waits one cycle. Only the
+       latency shows.
+   * - ``dr_done`` of an entry and a new line in the same cycle
+     - The new line never takes the entry that is retiring in that cycle.
+   * - Reads during a flush
+     - Accepted and answered in order. From the synchronized ``pf_req`` until
+       the flush is done, drains have priority over reads at every macro,
+       whatever the occupancy, so reads do not lengthen the flush.
+   * - A flush and a write whose last beat has not arrived
+     - The first beat is discarded when intake stops. The write is never
+       acknowledged, stored, drained or seen by a read.
+   * - A rate change during traffic
+     - ``ck_core_out`` pauses and every port with it. No transfer is lost,
+       duplicated or reordered. Cycle counts are unchanged.
+   * - UPDATE during traffic
+     - The new watermarks and enable take effect together at one ``ck_core``
+       edge. Traffic is not held.
+
+Power fail
+----------
+
+``pf_req`` is an asynchronous level. The platform raises it and holds it high
+until it asserts ``rst_core_n``. It is synchronized into ``ck_core``, and from
+then on the slice:
+
+* stops intake (``fe_wr_ready`` is low no later than the 4th edge after
+  ``pf_req`` rises and stays low until ``rst_core_n``)
+* completes every write whose last beat was transferred before that, including
+  writes waiting for a free way or for a drain in flight, and acknowledges
+  them
+* discards a first beat whose last beat has not been transferred
+* drains every line, ignoring the watermarks and giving drains priority over
+  reads at every macro, with ``dr_urgent`` high
+* keeps accepting and answering reads
+* raises an internal done flag once no write is in the pipeline and the queue
+  and tracker are empty.
+
+The done flag crosses into ``ck_apb`` and appears on ``pf_done`` within 4
+``ck_apb`` cycles, and in STATUS. It stays set until ``rst_core_n``, whatever
+``pf_req`` does. ``pf_done`` is signalling and is not part of the flush bound.
+
+A full queue of 256 lines, with the DRAM scheduler answering within 24 cycles,
+is flushed within 600 cycles of ``pf_req`` rising at the pin, in either mode.
+The slice raises its done flag no later than the second edge after it samples
+the last ``dr_done_valid``. An assertion in the RTL checks this, because the
+testbench can only see ``pf_done``.
+
+APB registers
+-------------
+
+The APB port follows the usual setup and access phases. Every register
+transfer completes with zero wait states, except while ``apb_pready`` is held
+low by reset (see Resets). ``apb_prdata`` and ``apb_pslverr`` are valid in the
+access phase. Offsets not listed read as zero and ignore writes, and writes to
+read-only fields are ignored, both without error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 14 58
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5750_01xx
+     - [31:16] 0x5750, [15:8] revision 0x01, [7:0] DRAIN_DEPTH (0x10 for 16)
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x80A0_00C0
+     - [8:0] HIGH_WATERMARK (192), [24:16] LOW_WATERMARK (160), [31]
+       URGENT_ENABLE (1)
+   * - 0x008
+     - RATE
+     - RW
+     - 0x0000_0000
+     - [0] requested rate, 0 FAST (ck_a), 1 SLOW (ck_b)
+   * - 0x00C
+     - UPDATE
+     - WO
+     - 0x0000_0000
+     - [0] write 1 to load CONFIG and RATE into ``ck_core``, reads 0
+   * - 0x010
+     - STATUS
+     - RO
+     - see text
+     - [0] CURRENT_RATE, [1] UPDATE_PENDING, [2] CLOCK_A_PRESENT, [3]
+       CLOCK_B_PRESENT, [4] FLUSH_ACTIVE, [5] PF_DONE
+   * - 0x014
+     - OCCUPANCY
+     - RO
+     - 0x0000_0000
+     - [8:0] LINES held, [21:16] IN_FLIGHT tracker entries in use
+
+CONFIG and RATE hold requested values. The queue works from a copy in
+``ck_core`` (the working configuration and the selected rate), which changes
+only when an UPDATE is accepted. Watermarks take any value from 0 to 511.
+HIGH_WATERMARK above 256 turns watermark drains off, which tests use to fill
+the queue. LOW_WATERMARK should be below HIGH_WATERMARK, otherwise a watermark
+drain stops after one line.
+
+The defaults start draining at 192 lines, three quarters of the queue. The 64
+free lines give 128 cycles of full-rate intake while drains get going and leave
+room for rows that fill under random addresses. Stopping at 160 makes each
+watermark burst at least 32 lines, two rounds of 16 credits.
+
+Writes refused with ``apb_pslverr`` change nothing. There are two cases:
+
+* a write of 1 to UPDATE while the source that RATE requests shows no edges
+  (CLOCK_A_PRESENT or CLOCK_B_PRESENT is 0)
+* a write to CONFIG, RATE or UPDATE while UPDATE_PENDING is 1.
+
+STATUS bits come through synchronizers and lag the ``ck_core`` state by at
+most 4 ``ck_apb`` cycles. OCCUPANCY is a snapshot taken through a handshake,
+and it was true at some ``ck_core`` edge within the 8 ``ck_apb`` cycles before
+the read. Both are exact once the slice has been idle that long. After reset
+UPDATE_PENDING, FLUSH_ACTIVE and PF_DONE are 0, CURRENT_RATE shows the rate in
+use and the two presence bits follow the clocks.
+
+A source counts as present while it has toggled within the last 8 ``ck_apb``
+cycles. Its presence bit falls within 16 ``ck_apb`` cycles after the source
+stops, and rises within 16 after it starts.
+
+Rate change
+-----------
+
+Firmware writes RATE (and CONFIG if needed), then writes 1 to UPDATE. If the
+requested source is present, the write completes without error and
+UPDATE_PENDING is set. The slice then loads the working configuration and the
+selected rate at one ``ck_core`` edge, and if the rate differs the glitch-free
+mux moves ``ck_core`` to the other source. UPDATE_PENDING clears within 16
+``ck_apb`` cycles when both sources run, and by then CURRENT_RATE shows the new
+rate. An UPDATE with an unchanged rate only loads the configuration.
+
+During the switch ``ck_core`` and ``ck_core_out`` have no edges for at most 10
+ns and have no pulse shorter than half a period of the faster running source.
+Afterwards ``ck_core_out`` has the period of the new source. The queue, the
+pipeline and the tracker are untouched, so every transfer before the gap
+continues after it. The platform must not stop the selected source outside a
+reset of both domains, because ``ck_core`` would stop with it.
+
+Resets
+------
+
+Both resets are asynchronous and active low. The logic behind each one leaves
+reset synchronously on its own clock. ``fe_wr_ready`` and ``fe_rd_ready`` go low
+as soon as ``rst_core_n`` asserts, and ``apb_pready`` as soon as ``rst_apb_n``
+asserts, before the next clock edge, so no transfer is accepted at the edge that
+applies a reset. Each stays low until the logic behind it has left reset.
+``rst_core_n`` must be held for at least 8 ``ck_core`` cycles and ``rst_apb_n``
+for at least 2 ``ck_apb`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_core_n`` alone
+     - Queue, line state, tracker, pipeline, flush state and done flag. Writes
+       not yet acknowledged and reads not yet answered are dropped.
+       ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_valid`` are low from the
+       first ``ck_core`` edge after assertion. ``dr_done_valid`` is ignored.
+       ``pf_done`` falls within 4 ``ck_apb`` cycles.
+     - Selected rate and working configuration. ``ck_core_out`` keeps running.
+       APB registers. An update that is pending completes after the reset.
+   * - ``rst_apb_n`` alone
+     - CONFIG, RATE, UPDATE_PENDING and the APB transfer in progress.
+       ``pf_done`` is low during the reset and shows the done flag again within
+       4 ``ck_apb`` cycles after it.
+     - Everything in ``ck_core``, including the selected rate and the working
+       configuration. Queue traffic goes on with nothing lost or delayed. An
+       update already in flight either completes with the values written before
+       the reset or is dropped, and is never applied in part. The reset never
+       starts an update.
+   * - Both together (asserted at the same time, in any order)
+     - All of the above. The selected rate returns to FAST and the working
+       configuration to the CONFIG reset values at once, without any clock
+       edge. Both mux enables clear and ``ck_core_out`` stops low.
+     - Nothing.
+
+After both resets each mux enable is released synchronously on its own source
+clock. Once either reset deasserts, ``ck_core_out`` starts on ``ck_a`` within 6
+``ck_a`` cycles, whether or not ``ck_b`` runs. This also holds at power-up.
+
+``rst_core_n`` also resets the subchannel's front end and DRAM scheduler, and the
+platform flushes before asserting it, so no write, line or credit is outstanding
+across it. After it the queue is empty, all DRAIN_DEPTH entries are free and
+reads return a zero mask.
+
+The first access after a reset is handled normally. A write or read offered in
+the first cycle after ``rst_core_n`` deasserts is transferred at the first edge
+where its ready is high, which is at most 6 cycles after deassertion, and is
+then acknowledged or answered as usual. An APB transfer started in the first
+``ck_apb`` cycle after ``rst_apb_n`` deasserts sees wait states until
+``apb_pready`` rises, at most 3 ``ck_apb`` cycles after deassertion, and then
+completes with its normal result.
+
+Bounds and figures
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 50 12
+
+   * - Figure or bound
+     - Run
+     - How it is measured
+     - Limit
+   * - ``intake_cycles_per_line``
+     - workload
+     - (A(k+N) - A(k)) / N, where A(n) is the accepting edge of the *n*-th
+       write, write *k* is the first accepted at or after the first
+       ``dr_valid`` (the queue first reaching its high watermark) and N is at
+       least 1,000
+     - 2.0
+   * - ``drain_cycles_per_line``
+     - workload
+     - (D(j+N) - D(j)) / N, where D(n) is the edge of the first beat of the
+       *n*-th drained line, line *j* is the first drained line and N is at least
+       1,000
+     - 2.0
+   * - ``ack_cycles``
+     - latency
+     - largest number of edges from a write's accepting edge to the edge at
+       which its ``fe_ack_valid`` is sampled, over writes without contention
+       (full-line miss, partial miss, merge, in both halves)
+     - 6
+   * - ``flush_cycles``
+     - flush_fast, flush_slow, power_fail
+     - rising edges from ``pf_req`` rising at the pin up to and including the
+       edge at which the last ``dr_done_valid`` is sampled, plus 2 for the
+       retire and the done flag. The queue holds 256 lines and the DRAM
+       scheduler model answers in 24 cycles.
+     - 600
+   * - response latency
+     - latency
+     - edges from a read's transfer to its response, without contention
+     - 8
+   * - liveness
+     - every run
+     - cycles from acceptance to acknowledgment or response
+     - 2,000
+
+The workload run offers one sequential stream of full-line writes with
+``fe_wr_valid`` high in every cycle and the DRAM scheduler model answering in 8
+to 24 cycles. Rates are printed with two decimals and cycle counts as integers,
+for example ``FIGURE intake_cycles_per_line 2.00``.
