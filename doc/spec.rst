@@ -1,0 +1,523 @@
+Reuss-WPQ specification
+=======================
+
+Reuss-WPQ is one write-pending queue slice of a DDR5 server memory controller.
+The server die carries 24 of them, one per subchannel. The slice takes posted
+64-byte writes from the controller front end and acknowledges each one as
+durable once it is stored, because it sits inside the platform's power-fail
+flush domain. It merges later writes into lines it already holds, forwards held
+bytes to front-end reads, and drains lines to the DRAM scheduler. A power-fail
+request stops intake and drains everything within 600 core cycles. The block is
+one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
+macros and about 48,000 instances.
+
+The ports, protocols and registers are specified cycle by cycle in
+interface.rst. RTL freeze has not been declared. No figure
+here comes from a run yet. Figures that rest on the typical-only SRAM views are
+marked as estimates.
+
+Storage
+-------
+
+The queue holds 256 lines. A line's slot is {queue bank, set, way}, with 4
+banks, 16 sets and 4 ways. The hash folds the 32-bit line address into a 6-bit
+row index by XOR (set-index hashing, as in the SPARC processor evolution
+article, section 9.2). The two low bits pick the bank and the other four the
+set. The fold is invertible, so {tag, bank, set} gives the address back, with
+the tag being address bits 31 to 6. The DRAM bank (bank group and bank) is
+address bits 11 to 7. It is a separate field and never a queue bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Word
+     - Contents
+   * - Tag index
+     - 1 x fakeram7_64x256
+     - row {bank, set}
+     - four ways of 64 bits, each holding its tag
+   * - Byte-valid store
+     - 1 x fakeram_256x64
+     - one per slot
+     - the byte mask of a partial line, or the address of a full line
+   * - Line store
+     - 8 x fakeram7_64x256
+     - bank b, half h, row {set, way}
+     - 32 data bytes
+   * - Line state
+     - flops
+     - one per slot
+     - valid, full, draining, write pending, DRAM bank, age link
+
+Neither macro has a bit-write mask, so changing one way of a tag row or some
+bytes of a word is a read-modify-write. A full line's mask is all ones and is
+kept as the full flag. Its byte-valid word then holds the line address, so a
+full line drains without reading the tag. Merging and forwarding follow store
+buffers in processors: merging of stores into a held entry (the SPARC processor
+evolution article, section 10.1) and read-after-write forwarding from a store
+queue (sections 6.6 and 8.2 of the same article).
+
+Every macro is single-ported. At the target rate of one full line in and one
+out every two cycles, each macro's budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Intake of a full line
+     - Drain of a full line
+     - Cycles used
+   * - Tag index
+     - lookup read, allocation write
+     - none
+     - 2 of 2
+   * - Byte-valid store
+     - address write
+     - address read
+     - 2 of 2
+   * - Line store half
+     - one write
+     - one read, when the line is in that bank
+     - up to 2 of 2
+
+The budget closes only if each macro sees intake and drain on opposite cycle
+parities. Tag lookups take one parity and allocation writes the other, so the
+allocation is written three cycles after its lookup (W4 of the first beat).
+Intake writes to the byte-valid and line stores take the parity that drain
+reads leave. A partial line drains with one tag read for its address, which
+costs intake a cycle. A front-end read takes a tag cycle, and a byte-valid cycle
+for a partial line.
+
+Pipeline
+--------
+
+Writes and reads share one in-order lookup pipeline, in acceptance order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - W0
+     - port registers and two-entry skid buffers for writes and reads
+   * - W1
+     - hash, tag read, same-line check against every drain in flight
+   * - W2
+     - tag compare with the line state, hit or miss, free way for a miss
+   * - W3
+     - line-store write of the beat and byte-valid write, or for a partial
+       beat on a held line, read of that half
+   * - W4
+     - tag allocation write (first beat), merge of the half's read data by the
+       new mask and write-back in the same cycle
+
+A write is accepted with its last beat, at edge *a*. Its first beat is already
+in W1 with its tag read in cycle *a*, so the merge case runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - First beat
+     - Last beat
+   * - a
+     - W1, tag read
+     - W0
+   * - a+1
+     - W2, compare
+     - W1
+   * - a+2
+     - W3, store half 0
+     - W2
+   * - a+3
+     - W4, allocation write
+     - W3, read half 1
+   * - a+4
+     -
+     - W4, merge and write-back
+   * - a+5
+     -
+     - merged half and acknowledgment flop written at edge a+5
+   * - a+6
+     -
+     - ``fe_ack_valid`` sampled by the front end at edge a+6
+
+This is the 6-cycle acknowledgment budget with nothing to spare, so no stage may
+be added between acceptance and the merge write-back. A full-line write stores
+its last byte a cycle earlier and is acknowledged in order with the same flop.
+Reads gather 512 bits from both halves of their bank in W4 and register the
+response, about 8 cycles from acceptance.
+
+Hazards
+-------
+
+The pipeline reads line state at W2 and writes it up to two stages later, and
+drains change it independently. These rules close every case we know of.
+
+1. **Allocations in one row.** A later lookup reads the tag row before an
+   earlier allocation is written. Every pending allocation of the row is
+   bypassed into the later compare, into the row data that the later
+   allocation writes back, and out of its free-way choice.
+2. **Write to a line in drain.** If the W1 check matches a tracker entry, or W2
+   finds the way draining, the write waits at W1 until that entry retires, and
+   then proceeds as a miss. A slot with a write pending (from its W2 hit to its
+   last store) is never chosen for drain, nor is any slot of the row that W2
+   compares in that cycle.
+3. **Full row.** A miss with no free way waits at W1 and asks for a victim drain
+   of its row's oldest line without a write pending, whatever the watermarks
+   and DRAM-bank order say. The scheduler also prefers lines of full rows. The
+   wait lasts until the victim has been read out.
+4. **Merge loop.** The loop from a macro's read data through byte selection to
+   the same macro's write port is one cycle and is not pipelined, because the
+   next write to that half must see the merged data. The W4 write-back owns its
+   macro and byte-valid word in that cycle, and a read or drain that falls on it
+   waits one cycle.
+5. **Full flag.** A line can become full at W4 while the next write to it is
+   already past W2. The full flag is therefore sampled in the cycle that
+   accesses the byte-valid word, after any wait, and never from an earlier
+   stage. Reads follow the same rule.
+6. **Split write.** A first beat goes on from W1 only when its last beat is in
+   W0. A read accepted between the two beats takes W1 ahead of the waiting
+   beat, which then does its tag read again. When a flush stops intake, a lone
+   first beat is discarded. Nothing of it has been stored, so no slot is left
+   with a write pending.
+7. **Reads.** A read of a slot being merged comes after the merge in the
+   pipeline and gets the merged data. A read of a line that has left for the
+   DRAM scheduler returns only the bytes still held, with their mask. The DRAM
+   scheduler keeps a later read of that address behind its write.
+8. **Flush priority.** From the synchronized ``pf_req`` until the flush is done,
+   drains win every macro cycle against reads, whatever the occupancy.
+
+Drain
+-----
+
+Draining starts when occupancy reaches the high watermark and stops at the low
+one (defaults 192 and 160). Each DRAM bank keeps its lines in age order as a
+list linked through the line state, and the scheduler takes the oldest line
+among the DRAM banks (per-bank scheduling with read and write priority adjusted
+to the queue, the SPARC processor evolution article, section 12.2.3). A DRAM
+bank that already has a line in flight only loses ties. It is never skipped,
+because a sequential stream puts long runs into one DRAM bank. Below the high
+watermark, reads win the macro cycles that intake leaves free. At or above it
+drains win, and ``dr_urgent`` asks the DRAM scheduler to raise write priority.
+
+A slot is free again once both halves and its byte-valid word have been read
+out. From then on the tracker keeps the line's address until the DRAM
+scheduler's completion, which the W1 check compares against.
+
+**Credit loop and DRAIN_DEPTH.** A line chosen at cycle *t* has its first beat
+at the pin at *t*\ +4 and its last at *t*\ +5. The DRAM scheduler answers within
+24 cycles of the last beat (by *t*\ +29), and retiring the entry takes 2 cycles,
+so the entry can carry a new line from *t*\ +31. One line every 2 cycles thus
+needs 31 / 2 = 15.5 entries in flight, and DRAIN_DEPTH is at least 16. With 16
+the drain port runs at one line per 1.94 cycles at the worst answer time. The
+first synthesis picks the value from 16 to 32 that comes nearest the planned
+size (each step of 8 entries moves about 2,000 instances).
+
+**Flush budget.** ``flush_cycles`` counts core cycles from ``pf_req`` at the pin
+until the queue and tracker are empty. For a full queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - synchronizer into ``ck_core``
+     - 3
+   * - emptying the pipeline of accepted writes
+     - 6
+   * - first line chosen to the drain pins
+     - 4
+   * - 256 lines at 2 cycles each
+     - 512
+   * - completion of the last line
+     - 24
+   * - retiring its entry and raising the done flag
+     - 2
+   * - total, against 600
+     - 551
+
+The 49 cycles of margin are what is left for macro conflicts during the flush.
+Reads take none of them (hazard 8). ``pf_done`` then crosses into ``ck_apb``,
+which is signalling and outside the bound.
+
+Rate change
+-----------
+
+The selected rate and the working configuration (watermarks, urgent enable) are
+held in ``ck_core`` and loaded from the APB registers only by an accepted
+UPDATE. A request crosses from ``ck_apb`` by a four-phase handshake with its data
+held steady, and the glitch-free mux switches without touching the queue.
+``ck_core`` pauses for a few cycles of each source, and ``ck_core_out`` with it,
+so the neighbours switch in the same cycle as the slice. A presence check in
+``ck_apb`` watches each source, and an UPDATE for a source without edges is
+refused with ``apb_pslverr``. Either reset alone leaves the rate and the
+working configuration as they are. When both resets are asserted the selected
+rate returns to FAST asynchronously and both mux enables clear. Each enable is
+released synchronously on its own source clock, so ``ck_core`` starts on
+``ck_a`` even if ``ck_b`` has stopped.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``ck_a``
+     - port, east edge
+     - 1.0 ns
+     - mux input and the mux's own ``ck_a`` flops
+   * - ``ck_b``
+     - port, east edge
+     - 1.25 ns
+     - mux input and the mux's own ``ck_b`` flops
+   * - ``ck_core``
+     - glitch-free mux output
+     - 1.0 ns (FAST), 1.25 ns (SLOW)
+     - all queue logic and every macro
+   * - ``ck_core_out``
+     - forwarded ``ck_core``
+     - as ``ck_core``
+     - the subchannel's front end and DRAM scheduler, and the testbench
+   * - ``ck_apb``
+     - port, south edge
+     - 10 ns
+     - APB registers, presence check, ``pf_done``
+   * - ``ck_shift``
+     - port, south edge
+     - 10 ns
+     - every scan chain, SHIFT only
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks timed
+     - Case analysis
+   * - FAST
+     - ``ck_a`` through the mux as ``ck_core``, ``ck_b``, ``ck_apb``
+     - ``scan_mode`` 0, ``scan_en`` 0, mux on ``ck_a``
+   * - SLOW
+     - ``ck_b`` through the mux as ``ck_core``, ``ck_a``, ``ck_apb``
+     - ``scan_mode`` 0, ``scan_en`` 0, mux on ``ck_b``
+   * - SHIFT
+     - ``ck_shift`` on every tree
+     - ``scan_mode`` 1, ``scan_en`` 1
+
+``ck_a`` and ``ck_b`` enter side by side at the middle of the east edge. The mux
+sits just inside, built from standard cells, with each select synchronized on
+the falling edge of its own clock. Its output gate also takes ``ck_shift`` when
+``scan_mode`` is high, so the test mux costs no stage. ``ck_core`` runs on a
+strong trunk to regional root clock gates near the core centre (write path,
+each queue bank, read path, drain, line state) with at most two buffer levels
+under each. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every
+clock, with 5% OCV. The crossings are ``ck_apb`` to ``ck_core`` (UPDATE),
+``ck_core`` to ``ck_apb`` (status, done flag), ``pf_req`` into ``ck_core``,
+the resets and the mux selects.
+
+**Insertion budget.** Skew over every ``ck_core`` sink is held to 80 ps and
+insertion to 350 ps from the ``ck_a`` and ``ck_b`` pins at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ps
+     - Running total
+   * - pin to mux
+     - 30
+     - 30
+   * - mux and output gate
+     - 100
+     - 130
+   * - trunk to the centre
+     - 60
+     - 190
+   * - regional root gate
+     - 40
+     - 230
+   * - two tree levels
+     - 100
+     - 330
+   * - leaf wire
+     - 20
+     - 350
+
+The registers thus see ``ck_core`` between 270 and 350 ps. The macro clock pins
+are tapped about 40 ps ahead, which helps the macro read paths and stays inside
+the skew limit. It covers only part of the macros' 50 ps input hold plus 8 ps of
+uncertainty at FF, so hold buffers on macro inputs are expected. These figures
+rest on the typical-only SRAM views and are estimates. The budget is derived
+again from the first clock-tree run.
+
+**ck_core_out.** The forwarded clock is taken at the mux output and driven to
+the east pin by a dedicated buffer pair, beside ``ck_a`` and ``ck_b``. The
+neighbours clock their registers from it through a tree of their own, which
+they balance to the slice's port registers. The port registers sit in the upper
+part of the register window (300 to 350 ps at SS), so the neighbours' registers
+land in the same window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``ck_core_out`` at its pin
+     - Neighbours' tree after it
+     - Neighbours' registers
+     - Slice port registers
+   * - SS
+     - 145 to 175 ps
+     - 155 to 175 ps
+     - 300 to 350 ps
+     - 300 to 350 ps
+   * - FF
+     - 80 to 100 ps
+     - 85 to 105 ps
+     - 165 to 205 ps
+     - 165 to 205 ps
+
+All figures are from the ``ck_a`` or ``ck_b`` pin and are estimates until the
+first clock tree. The constraints time ``fe_*`` and ``dr_*`` against clocks on
+``ck_core_out`` that carry the neighbours' tree latency (minimum and maximum per
+corner) and keep the port delays of the requirements. In FAST at SS a front-end
+input launched at 350 + 400 ps must be captured by 1,000 + 300 - 30 ps, which
+leaves about 500 ps for the input path and setup. For hold, data that may change
+at 300 ps must not reach a port register clocked at up to 350 + 8 ps, so each
+input path needs at least about 60 ps. An output launched at 300 ps changes
+after the neighbours' latest capture at 358 ps once clock-to-output and the
+output path add at least 58 ps.
+
+Resets
+------
+
+``rst_core_n`` resets the queue, and the platform flushes before asserting it.
+It also resets the subchannel's front end and DRAM scheduler, so no line or
+credit is outstanding across it. ``rst_apb_n`` resets only the APB registers.
+Both are asynchronous and released through a reset synchronizer per domain, and
+the flops behind them use the synchronizer output as a synchronous reset. The
+exceptions are the synchronizers, the mux enables and the selected-rate and
+working-configuration flops, which are reset asynchronously when both resets are
+asserted. Each ready is ANDed with its raw reset pin and with the synchronizer
+output, so it falls as soon as reset asserts and rises only after the logic
+behind it has left reset, even when ``ck_core`` was stopped during the reset.
+interface.rst gives what each reset alone and both together do at the ports.
+
+Ports
+-----
+
+The port list, protocols and register map are in interface.rst. Every data port
+is registered at its pin, except the three readies. The pin count per edge, from
+the port table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - write 331 (1 + 1 + 1 + 8 + 32 + 256 + 32), acknowledgment 9, read 42,
+       response 585 (1 + 8 + 512 + 64)
+     - 967
+   * - East
+     - clocks 3, drain 328 (3 + 5 + 32 + 256 + 32), completion 6 (1 + 5)
+     - 337
+   * - South
+     - APB 81 (3 + 12 + 32 + 32 + 2), power fail 2, resets 2, clocks 2, scan
+       34 (2 + 16 + 16)
+     - 121
+
+Floorplan
+---------
+
+**Size.** The instance estimate is 48,000. At an average of 0.139 um\ :sup:`2`
+per instance the cells take 6,670 um\ :sup:`2`. The average is high for ASAP7
+(a DFFHQNx1 is 0.29 um\ :sup:`2` and a NAND2xp5 0.06 um\ :sup:`2`) because the
+line state, port registers and pipeline are mostly flops. The macros take
+9 x 33.25 x 46.8 + 16.72 x 42.0 = 14,707 um\ :sup:`2`. At 54% starting
+utilization the core is 21,380 / 0.54 = 39,590 um\ :sup:`2`, which at 1.6 high
+to 1 wide is 157.3 x 251.7 um. A ring of about 1.4 um for the pins gives a die
+of about 159.5 x 255.2 um. These figures are rederived at the first synthesis.
+
+**Columns.** From west to east the core has five columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - West region
+     - ``fe_*`` pins and port registers, hash, write control
+   * - West macros
+     - tag macro and the four half-0 macros, mirrored so their pins face the
+       spine
+   * - Spine
+     - tag compare and allocation beside the tag macro, byte-valid
+       read-modify-write, each bank's merge muxes at its macro pins, the 512-bit
+       gather for reads and drains
+   * - East macros
+     - byte-valid macro and the four half-1 macros, pins facing the spine
+   * - East region
+     - drain scheduler, tracker, line state, clock mux, ``dr_*`` and clock pins
+
+Five 46.8 um macros stack to 234 um in the west column, which leaves 18 um of
+the 251.7 um core height for halos. We use 1.5 um above and below each macro
+(3 um between neighbours) and 4 um on the pin side for the hold buffers at the
+macro inputs. The east column stacks to 42.0 + 4 x 46.8 = 229.2 um. The two
+macro columns with their halos take 2 x (33.25 + 5.5) = 77.5 um of the 157.3 um
+width, which leaves about 80 um for the west region, spine and east region.
+Cells then fill about 31% of the area outside the macros and halos, so the
+density is set by routing (the gather and the 967 west pins) rather than by
+cell area.
+
+**Pins.** The 967 west pins along 251.7 um are one every 0.26 um, placed on the
+horizontal layers M4 and M6. The 337 east pins use the same layers, with
+``ck_a``, ``ck_b`` and ``ck_core_out`` together at the middle of the edge. The
+121 south pins go on M5 and M7.
+
+**Routing.** Signals route on M1 to M7, and M8 and M9 carry only the power mesh.
+The macros block M1 to M4, and M5 to M7 route over them. About 870 wires cross
+the west macro column (write data and mask in, response data and mask out) on
+about 3,900 M6 tracks over the column height.
+
+**Power grid.** The grid has M1 rails along the cell rows, M5 straps (also over
+the macros' supply pins on M4), M6 and M7 straps, and an M8 and M9 mesh. Each
+layer meets the next one up at right angles, so every via stack from M9 to M1
+exists, with the via cut pitches that the ASAP7 spacing rules need. The grid is
+fed at the block's M9 pins, where the chip's bumps land, with one 16 um pad per
+rail every 50 um each way (about 15 per rail on this die). Static drop stays
+within 2.5% per rail (15.75 mV at 0.63 V) with 3 mW per macro.
+
+**Cells.** Cells are RVT by default, LVT where a path needs it and SLVT on at
+most 28% of instances. At least 90% of the flops sit behind clock gates, so the
+idle slice stays at or below 15% of its full-load cell power.
+
+DFT
+---
+
+Scan uses ASAP7's SDFH flops. The flops are stitched into 16 chains by
+placement, each chain within one clock domain, and the lengths are balanced at
+scan insertion. The reset synchronizer flops, the mux flops and the
+selected-rate and working-configuration flops stay outside the chains, since
+they are reset asynchronously or clock the rest. In SHIFT ``scan_mode`` and
+``scan_en`` are high, every tree carries ``ck_shift`` and every port is timed
+with 4.5 ns against it. ``scan_out`` is tied low in the RTL and connected when
+the chains are stitched.
+
+Model checking
+--------------
+
+The ordering rules above are model-checked in Murphi (``make model``), at the
+smallest size at which requests collide. One model covers the messages between
+the pipeline, the drain scheduler and the tracker. The other steps the lookup
+pipeline cycle by cycle with its tables and only the stalls and bypasses stated
+here. They check that no acknowledged byte is lost, that data and order are
+kept, and that nothing deadlocks. The models are not built yet. Their findings
+and what they leave out will be recorded here, and each counterexample becomes
+a bench case.
