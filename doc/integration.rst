@@ -75,7 +75,7 @@ Resets
 ``rst_core_n`` and ``rst_apb_n`` are asynchronous and active low. At power-up
 both are asserted together. This selects FAST and stops ``ck_core_out`` while
 they are held. Once either is released, ``ck_core_out`` starts on ``ck_a``
-within 6 ``ck_a`` cycles, whether or not ``ck_b`` runs, so ``ck_a`` must run
+within 8 ``ck_a`` cycles, whether or not ``ck_b`` runs, so ``ck_a`` must run
 before the resets are released. The order of release is free.
 
 ``rst_core_n`` empties the queue. Before asserting it alone, the platform must
@@ -121,8 +121,8 @@ Power and test
 Power is fed at the block's M9 pins, one 16 um pad per rail every 50 um each
 way, where the chip's bumps land. The block's static IR-drop limit is 2.5% per
 rail. Because the drops of chip and block add, the chip's share must be planned
-with that figure. Signals route on M1 to M7 inside the block, and the chip may
-not route over it on M8 and M9 outside the power mesh.
+with that figure. Inside the block signals route on M1 to M7, and M8 and M9
+carry only the power mesh.
 
 For test, ``scan_mode`` is held high and ``scan_en`` high while shifting, with
 ``ck_shift`` on every chain. The 16 chains run from ``scan_in`` to ``scan_out``

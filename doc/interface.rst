@@ -645,13 +645,14 @@ for at least 2 ``ck_apb`` cycles.
        the reset or is dropped, and is never applied in part. The reset never
        starts an update.
    * - Both together (asserted at the same time, in any order)
-     - All of the above. The selected rate returns to FAST and the working
-       configuration to the CONFIG reset values at once, without any clock
-       edge. Both mux enables clear and ``ck_core_out`` stops low.
+     - All of the above. The selected rate returns to FAST at once, without
+       any clock edge. Both mux enables clear and ``ck_core_out`` stops low.
+       The working configuration is at the CONFIG reset values from the first
+       ``ck_core_out`` edge after the restart.
      - Nothing.
 
 After both resets each mux enable is released synchronously on its own source
-clock. Once either reset deasserts, ``ck_core_out`` starts on ``ck_a`` within 6
+clock. Once either reset deasserts, ``ck_core_out`` starts on ``ck_a`` within 8
 ``ck_a`` cycles, whether or not ``ck_b`` runs. This also holds at power-up.
 
 ``rst_core_n`` also resets the subchannel's front end and DRAM scheduler, and the
