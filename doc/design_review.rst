@@ -210,6 +210,6 @@ was a reading of the plan, and nothing was run.
        asynchronously and both mux enables clear. Each enable is released
        synchronously on its own source clock, so ``ck_core`` starts on
        ``ck_a`` alone.
-     - reset_apb (last phase: both resets in SLOW with ``ck_b`` stopped,
-       then ``ck_core_out`` must run at 1.0 ns). Four-state power-up
+     - reset_apb (its last phase asserts both resets in SLOW with ``ck_b``
+       stopped, and ``ck_core_out`` must then run at 1.0 ns). Four-state power-up
        simulation, not built yet.

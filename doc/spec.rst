@@ -54,10 +54,10 @@ address bits 11 to 7. It is a separate field and never a queue bank.
 Neither macro has a bit-write mask, so changing one way of a tag row or some
 bytes of a word is a read-modify-write. A full line's mask is all ones and is
 kept as the full flag. Its byte-valid word then holds the line address, so a
-full line drains without reading the tag. Merging and forwarding follow store
-buffers in processors: merging of stores into a held entry (the SPARC processor
-evolution article, section 10.1) and read-after-write forwarding from a store
-queue (sections 6.6 and 8.2 of the same article).
+full line drains without reading the tag. Merging and forwarding work as in a
+processor's store buffer, which merges stores into a held entry (the SPARC
+processor evolution article, section 10.1) and forwards held data to a later
+load of the same address (sections 6.6 and 8.2 of the same article).
 
 Every macro is single-ported. At the target rate of one full line in and one
 out every two cycles, each macro's budget is:

@@ -1,0 +1,20 @@
+Reuss-WPQ
+=========
+
+Reuss-WPQ is the write-pending queue slice of a DDR5 server memory controller,
+one per subchannel, built in ASAP7 at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Document
+     - Contents
+   * - spec.rst
+     - the plan, with storage, pipeline, hazards, clocking, floorplan and budgets
+   * - interface.rst
+     - ports, protocols, ordering, registers, resets and the figures the
+       testbench measures
+   * - integration.rst
+     - notes for the chip team
+   * - design_review.rst
+     - faults found in the plan, their fixes and the checks that cover them
