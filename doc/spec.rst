@@ -129,10 +129,10 @@ in W1 with its tag read in cycle *a*, so the merge case runs as follows:
      - W2, compare
      - W1
    * - a+2
-     - W3, store half 0
+     - W3, read half 0 and the byte-valid word
      - W2
    * - a+3
-     - W4, allocation write
+     - W4, merge and write-back of half 0
      - W3, read half 1
    * - a+4
      -
@@ -145,10 +145,13 @@ in W1 with its tag read in cycle *a*, so the merge case runs as follows:
      - ``fe_ack_valid`` sampled by the front end at edge a+6
 
 This is the 6-cycle acknowledgment budget with nothing to spare, so no stage may
-be added between acceptance and the merge write-back. A full-line write stores
-its last byte a cycle earlier and is acknowledged in order with the same flop.
-Reads gather 512 bits from both halves of their bank in W4 and register the
-response, about 8 cycles from acceptance.
+be added between acceptance and the merge write-back. The byte-valid word of a
+held line is read once, by the first beat, and written once, by the last beat
+at W4 with the new bytes of both beats, so the two beats never contend for it.
+On a miss the first beat writes the tag row at W4 instead of merging. A
+full-line write stores its last byte a cycle earlier and is acknowledged in
+order through the same flop. A read gathers 512 bits from both halves of its
+bank in W4 and registers the response, within 8 cycles of acceptance.
 
 Hazards
 -------
@@ -400,10 +403,11 @@ Resets
 It also resets the subchannel's front end and DRAM scheduler, so no line or
 credit is outstanding across it. ``rst_apb_n`` resets only the APB registers.
 Both are asynchronous and released through a reset synchronizer per domain, and
-the flops behind them use the synchronizer output as a synchronous reset. The
-exceptions are the synchronizers, the mux enables and the selected-rate and
-working-configuration flops, which are reset asynchronously when both resets are
-asserted. Each ready is ANDed with its raw reset pin and with the synchronizer
+the flops behind them use the synchronizer output as a synchronous reset. Both
+resets together drive a further synchronizer in each clock domain, which resets
+the mux enables and the working configuration. The only other exception is the
+selected-rate flop, which is reset asynchronously by the two reset pins
+together, because ``ck_core`` may have no edges at that time. Each ready is ANDed with its raw reset pin and with the synchronizer
 output, so it falls as soon as reset asserts and rises only after the logic
 behind it has left reset, even when ``ck_core`` was stopped during the reset.
 interface.rst gives what each reset alone and both together do at the ports.
@@ -504,8 +508,8 @@ DFT
 Scan uses ASAP7's SDFH flops. The flops are stitched into 16 chains by
 placement, each chain within one clock domain, and the lengths are balanced at
 scan insertion. The reset synchronizer flops, the mux flops and the
-selected-rate and working-configuration flops stay outside the chains, since
-they are reset asynchronously or clock the rest. In SHIFT ``scan_mode`` and
+selected-rate flop stay outside the chains, because they are reset
+asynchronously or make the clock that the chains shift on. In SHIFT ``scan_mode`` and
 ``scan_en`` are high, every tree carries ``ck_shift`` and every port is timed
 with 4.5 ns against it. ``scan_out`` is tied low in the RTL and connected when
 the chains are stitched.
