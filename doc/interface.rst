@@ -259,7 +259,7 @@ The ``fe_*`` ports are on the west edge, ``dr_*`` and the clocks on the east
 edge, and the rest on the south edge. The drain depth DRAIN_DEPTH is a
 parameter from 16 to 32, fixed at the first synthesis and readable in the ID
 register. The arrival of ``ck_core_out`` and the latency that the neighbours
-must add after it are given in the specification, section Clocks.
+must add after it are given in spec.rst, section Clocks and modes.
 
 Addresses
 ---------
