@@ -1,0 +1,5 @@
+# Command lines of the layout flow: place and route, and the open tools that draw its picture
+
+PNR_RUN := timeout 3600 $(PNR) -exit
+PICTURE_RUN := QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -exit
+PICTURE_SHRINK := magick
