@@ -1,0 +1,57 @@
+# Floorplan, power grid, pins, scan and placement
+
+include tools/pnr.mk
+
+FLOW_DIR := build/flow
+FLOW_LOGS := $(FLOW_DIR)/logs
+PLACED_DEF := $(FLOW_DIR)/3_place.def
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-fails flow-inputs-changed
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+place: $(FLOW_DIR)/3_place.odb
+
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stage has a list of input hashes that is rewritten only when it differs.
+flow-inputs-changed:
+
+define flow_stage
+$(FLOW_DIR)/$(1).inputs: $(2) flow-inputs-changed
+	@mkdir -p $(FLOW_LOGS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	$(PNR_RUN) $(3) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call flow_stage,1_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST),flow/floorplan.tcl))
+$(eval $(call flow_stage,2_1_pdn,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb,flow/pdn.tcl))
+$(eval $(call flow_stage,2_2_pins,flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_1_pdn.odb,flow/pins.tcl))
+$(eval $(call flow_stage,2_floorplan,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_2_pins.odb,flow/scan_swap.tcl))
+$(eval $(call flow_stage,3_1_scan,flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb,flow/scan_stitch.tcl))
+$(eval $(call flow_stage,3_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_scan.odb,flow/place.tcl))
+
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
+$(PLACED_DEF): $(FLOW_DIR)/3_place.odb
+
+# Layout picture for the README, drawn from the placed DEF
+picture: doc/images/wpq_placed.png
+
+doc/images/wpq_placed.png: $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p doc/images $(FLOW_LOGS)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_LAYERS="M4 M5" PICTURE_WIDTH=1000 PICTURE_PNG=$(FLOW_DIR)/wpq_placed_full.png \
+	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	$(PICTURE_SHRINK) $(FLOW_DIR)/wpq_placed_full.png -resize 500x -colors 64 $@
+
+# The placed design against the floorplan and scan plan
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1 \
+	  || { cat $(FLOW_LOGS)/check_floorplan.log | grep -v '^read '; exit 1; }
+	@grep '^check_floorplan' $(FLOW_LOGS)/check_floorplan.log
+
+# The same check on a copy of the layout with planted faults must fail on each
+check-floorplan-fails: $(PLACED_DEF)
+	PNR_RUN="$(PNR_RUN)" bash tests/check_floorplan_fails.sh $(PLACED_DEF)
