@@ -6,34 +6,45 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Scan flops
-# Every rising-edge flop becomes the scan flop of the same drive. SDFH has only
-# QN, like DFFHQN, and QN = !D with SE low, so D, CLK and QN move across as they
-# are and the function stays. The clock mux, the reset synchronizers and the
-# selected-rate flop keep their plain flops, so that no scan path runs through
-# a clock select or a reset. Those use flops with asynchronous set and reset,
-# which have no scan twin, and the patterns keep it so if that changes.
+# Every rising-edge flop that ck_shift clocks in SHIFT becomes the scan flop of
+# the same drive. SDFH has only QN, like DFFHQN, and QN = !D with SE low, so D,
+# CLK and QN move across as they are and the function stays. The presence
+# counters run on the PLL clocks in SHIFT, so they cannot shift and keep their
+# plain flops. So do the clock mux, the reset synchronizers and the
+# selected-rate flop, so that no scan path runs through a clock select or a
+# reset. Those use flops with asynchronous set and reset, which have no scan
+# twin, and the patterns keep it so if that changes.
 set scan_exclude {*u_clock_mux* *reset_sync* *u_config.select_slow*}
 set scan_en [$block findNet scan_en]
 if {$scan_en eq "NULL"} {
   error "the design has no scan_en net"
 }
 
+set_mode SHIFT
+set shift_clocked {}
+foreach clock_pin [all_registers -clock_pins] {
+  set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+  if {$clocks eq "ck_shift"} {
+    dict set shift_clocked [$block findInst [get_full_name [get_cells -of_objects $clock_pin]]] 1
+  }
+}
+
 set swapped 0
-set kept 0
+set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
     continue
   }
   set name [$inst getName]
-  set excluded 0
+  set excluded [expr {![dict exists $shift_clocked $inst]}]
   foreach pattern $scan_exclude {
     if {[string match $pattern $name]} {
       set excluded 1
     }
   }
   if {$excluded} {
-    incr kept
+    lappend kept $name
     continue
   }
   set nets {}
@@ -58,7 +69,7 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
-puts "scan flops: $swapped swapped, $kept kept plain"
+puts "scan flops: $swapped swapped, [llength $kept] kept plain, such as [lrange $kept 0 19]"
 if {$swapped == 0} {
   error "no flop was swapped for a scan flop"
 }

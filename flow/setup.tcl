@@ -60,7 +60,7 @@ proc read_mode_constraints {modes} {
 
 # Modes timed in the flow, with their constraints
 set netlist build/synth/wpq.v
-set modes {FAST constraints/wpq_fast.sdc SLOW constraints/wpq_slow.sdc}
+set modes {FAST constraints/wpq_fast.sdc SLOW constraints/wpq_slow.sdc SHIFT constraints/wpq_shift.sdc}
 if {[info exists ::env(FLOW_NETLIST)]} {
   set netlist $::env(FLOW_NETLIST)
 }

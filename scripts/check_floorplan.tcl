@@ -347,22 +347,32 @@ dict for {inst used} $scan_flops {
 verdict scan_chains [expr {$chains == 16 && [llength $chain_faults] == 0 && $left_out == 0}] \
   "$chains chains of [join $chain_lengths /] flops, $left_out scan flops outside, [lrange $chain_faults 0 4]"
 
-# Flops kept out of the chains: the clock mux, the reset synchronizers and the
-# selected-rate flop, and no other
-set inside {}
-set plain 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match *u_clock_mux* $name] || [string match *reset_sync* $name] || [string match *u_config.select_slow* $name]} {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend inside $name
-    }
-  } elseif {[regexp {^(DFF|SDFL)} [[$inst getMaster] getName]]} {
-    incr plain
+# Flops kept out of the chains: those that ck_shift does not clock in SHIFT,
+# the clock mux, the reset synchronizers and the selected-rate flop, and no
+# other
+set_mode SHIFT
+set shift_clocked {}
+foreach clock_pin [all_registers -clock_pins] {
+  if {[lmap clock [get_property $clock_pin clocks] {get_name $clock}] eq "ck_shift"} {
+    dict set shift_clocked [$block findInst [get_full_name [get_cells -of_objects $clock_pin]]] 1
   }
 }
-verdict scan_exclusions [expr {[llength $inside] == 0 && $plain == 0}] \
-  "[llength $inside] flops of the mux, reset synchronizers or rate select in chains, $plain other flops without scan"
+set_mode FAST
+set inside {}
+set plain {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match *u_clock_mux* $name] || [string match *reset_sync* $name] || [string match *u_config.select_slow* $name]} {
+    if {[string match SDFH* $master]} {
+      lappend inside $name
+    }
+  } elseif {[regexp {^(DFF|SDFL)} $master] && [dict exists $shift_clocked $inst]} {
+    lappend plain $name
+  }
+}
+verdict scan_exclusions [expr {[llength $inside] == 0 && [llength $plain] == 0}] \
+  "[llength $inside] flops of the mux, reset synchronizers or rate select in chains, [llength $plain] other shift-clocked flops without scan [lrange $plain 0 4]"
 
 # scan_en reaches every scan flop and clock gate through a buffer tree of at
 # most 64 loads a net
