@@ -52,6 +52,8 @@ check-floorplan: $(PLACED_DEF)
 	  || { cat $(FLOW_LOGS)/check_floorplan.log | grep -v '^read '; exit 1; }
 	@grep '^check_floorplan' $(FLOW_LOGS)/check_floorplan.log
 
-# The same check on a copy of the layout with planted faults must fail on each
+# The floorplan check on a copy of the layout, and the flow's own checks on the
+# floorplan's database, must fail on each planted fault
 check-floorplan-fails: $(PLACED_DEF)
 	PNR_RUN="$(PNR_RUN)" bash tests/check_floorplan_fails.sh $(PLACED_DEF)
+	PNR_RUN="$(PNR_RUN)" bash tests/flow_checks_fail.sh
