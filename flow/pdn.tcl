@@ -8,7 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Core grid
 # Rails on M1 and M2 follow the rows. Above them each layer runs across the one
 # below (M5 up, M6 across, M7 up, M8 across, M9 up), so every via stack from M9
-# to the rails exists.
+# to the rails exists. M9 is thin and carries the bump current sideways, so M8
+# and M9 take 60% of their layer, in straps just under the 2 um width limit.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -16,8 +17,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 
 # Via cut pitches
 # The default V6 arrays stand closer than the 45 nm that the V6 spacing rule
