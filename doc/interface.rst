@@ -501,8 +501,8 @@ then on the slice:
 * raises an internal done flag once no write is in the pipeline and the queue
   and tracker are empty.
 
-The done flag crosses into ``ck_apb`` and appears on ``pf_done`` within 4
-``ck_apb`` cycles, and in STATUS. It stays set until ``rst_core_n``, whatever
+The done flag crosses into ``ck_apb`` and appears on ``pf_done`` at the 2nd or
+3rd ``ck_apb`` edge after it rises, and in STATUS. It stays set until ``rst_core_n``, whatever
 ``pf_req`` does. ``pf_done`` is signalling and is not part of the flush bound.
 
 A full queue of 256 lines, with the DRAM scheduler answering within 24 cycles,
@@ -516,8 +516,9 @@ APB registers
 
 The APB port follows the usual setup and access phases. Every register
 transfer completes with zero wait states, except while ``apb_pready`` is held
-low by reset (see Resets). ``apb_prdata`` and ``apb_pslverr`` are valid in the
-access phase. Offsets not listed read as zero and ignore writes, and writes to
+low by reset (see Resets). ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``
+come from flops loaded at the setup-phase edge, so a read returns the register
+as of that edge and a write takes effect at the access-phase edge. Offsets not listed read as zero and ignore writes, and writes to
 read-only fields are ignored, both without error.
 
 .. list-table::
@@ -549,7 +550,8 @@ read-only fields are ignored, both without error.
      - UPDATE
      - WO
      - 0x0000_0000
-     - [0] write 1 to load CONFIG and RATE into ``ck_core``, reads 0
+     - [0] write 1 to load CONFIG and RATE into ``ck_core``, writing 0 does
+       nothing, reads 0
    * - 0x010
      - STATUS
      - RO
@@ -580,16 +582,21 @@ Writes refused with ``apb_pslverr`` change nothing. There are two cases:
   (CLOCK_A_PRESENT or CLOCK_B_PRESENT is 0)
 * a write to CONFIG, RATE or UPDATE while UPDATE_PENDING is 1.
 
-STATUS bits come through synchronizers and lag the ``ck_core`` state by at
-most 4 ``ck_apb`` cycles. OCCUPANCY is a snapshot taken through a handshake,
-and it was true at some ``ck_core`` edge within the 8 ``ck_apb`` cycles before
-the read. Both are exact once the slice has been idle that long. After reset
-UPDATE_PENDING, FLUSH_ACTIVE and PF_DONE are 0, CURRENT_RATE shows the rate in
-use and the two presence bits follow the clocks.
+CURRENT_RATE is the selected rate in ``ck_core``. FLUSH_ACTIVE is 1 from the
+synchronized ``pf_req`` until the done flag rises, and PF_DONE is the
+``pf_done`` pin. These come through synchronizers and lag the ``ck_core`` state
+by at most 4 ``ck_apb`` cycles (3 as built). OCCUPANCY is a snapshot taken
+through a handshake that runs all the time, and it was true at some ``ck_core``
+edge within the 8 ``ck_apb`` cycles before the read (6 as built). Both are exact
+once the slice has been idle that long. They keep running through
+``rst_apb_n`` alone, so they are right in the first transfer after it. After
+reset UPDATE_PENDING, FLUSH_ACTIVE and PF_DONE are 0 and CURRENT_RATE shows the
+rate in use. After both resets the two presence bits are 0 until their sources
+have been seen to toggle, which takes up to 8 ``ck_apb`` cycles.
 
 A source counts as present while it has toggled within the last 8 ``ck_apb``
 cycles. Its presence bit falls within 16 ``ck_apb`` cycles after the source
-stops, and rises within 16 after it starts.
+stops (12 as built), and rises within 16 after it starts (8 as built).
 
 Rate change
 -----------
@@ -597,13 +604,18 @@ Rate change
 Firmware writes RATE (and CONFIG if needed), then writes 1 to UPDATE. If the
 requested source is present, the write completes without error and
 UPDATE_PENDING is set. The slice then loads the working configuration and the
-selected rate at one ``ck_core`` edge, and if the rate differs the glitch-free
-mux moves ``ck_core`` to the other source. UPDATE_PENDING clears within 16
-``ck_apb`` cycles when both sources run, and by then CURRENT_RATE shows the new
-rate. An UPDATE with an unchanged rate only loads the configuration.
+selected rate together at the 3rd ``ck_core`` edge after the UPDATE access edge
+(the 4th if a synchronizer resolves late). If the rate differs, the glitch-free
+mux moves ``ck_core`` to the other source. UPDATE_PENDING clears within 8
+``ck_apb`` cycles of the access edge when both sources run (6 as built), and by
+then CURRENT_RATE shows the new rate. An UPDATE with an unchanged rate only
+loads the configuration.
 
-During the switch ``ck_core`` and ``ck_core_out`` have no edges for at most 10
-ns and have no pulse shorter than half a period of the faster running source.
+During the switch the old source gives one or two more ``ck_core`` edges after
+the loading edge, and then ``ck_core`` and ``ck_core_out`` stay low until the
+new source's enable is on. The longest interval between rising edges is at most
+10 ns (4.9 ns by analysis of the mux), and no high or low phase is shorter than
+half a period of the faster source.
 Afterwards ``ck_core_out`` has the period of the new source. The queue, the
 pipeline and the tracker are untouched, so every transfer before the gap
 continues after it. The platform must not stop the selected source outside a
@@ -653,7 +665,8 @@ for at least 2 ``ck_apb`` cycles.
 
 After both resets each mux enable is released synchronously on its own source
 clock. Once either reset deasserts, ``ck_core_out`` starts on ``ck_a`` within 8
-``ck_a`` cycles, whether or not ``ck_b`` runs. This also holds at power-up.
+``ck_a`` cycles (about 4 as built), whether or not ``ck_b`` runs. This also holds
+at power-up.
 
 ``rst_core_n`` also resets the subchannel's front end and DRAM scheduler, and the
 platform flushes before asserting it, so no write, line or credit is outstanding
