@@ -1,0 +1,49 @@
+# Tools of the flow and their command lines
+
+SYNTH := gatesyn
+EQCHECK := eqcheck
+PNR := laypnr
+SIM := poppy
+TOOL_THREADS := 6
+
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+
+# The RTL's own DRAIN_DEPTH is built unless a trial names another.
+DRAIN_DEPTH ?= default
+
+# synthesis at the slow corner, timed in FAST, whose clock is the shorter
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/wpq.v
+SYNTH_HINTS := $(SYNTH_DIR)/hints
+SYNTH_SDC := constraints/wpq_fast.sdc
+SYNTH_INPUTS := tools/synth.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc constraints/*.tcl) $(SYNTH_DIR)/drain_depth
+
+.PHONY: synth eqcheck tools-present synth-parameters
+
+synth: $(SYNTH_NETLIST)
+
+# rewritten only when the trial's DRAIN_DEPTH differs from the last build's
+$(SYNTH_DIR)/drain_depth: synth-parameters
+	@mkdir -p $(SYNTH_DIR)
+	@echo $(DRAIN_DEPTH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	rm -rf $(SYNTH_HINTS)
+	mkdir -p $(SYNTH_DIR) $(SYNTH_HINTS)
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $@ $(SYNTH_HINTS) $(SYNTH_DIR) \
+	  $(DRAIN_DEPTH) $(TOOL_THREADS) $(SYNTH_SDC) $(RTL_SOURCES) 2> $(SYNTH_DIR)/synth.log \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
+
+# equivalence of the flow's last netlist, or of synthesis before the flow has run
+EQ_NETLIST ?= $(firstword $(wildcard build/flow/3_place.v) $(SYNTH_NETLIST))
+
+eqcheck: $(SYNTH_NETLIST)
+	EQCHECK=$(EQCHECK) SYNTH=$(SYNTH) bash tools/eqcheck.sh $(EQ_NETLIST) $(SYNTH_HINTS) build/eqcheck \
+	  $(DRAIN_DEPTH) $(TOOL_THREADS) $(RTL_SOURCES)
+
+tools-present:
+	@for tool in $(SYNTH) $(EQCHECK) $(PNR) $(SIM); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
