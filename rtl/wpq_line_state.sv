@@ -1,0 +1,340 @@
+// Line state
+// Per-slot flags, age epoch and list links live in four banks of
+// flops, one per queue bank. Each DRAM bank keeps its lines in allocation order
+// as a doubly linked list, so any line can be unlinked when it is chosen for
+// drain. Epochs give a coarse age for comparing list heads across DRAM banks,
+// and a small age matrix per row names the oldest way for a victim drain.
+module wpq_line_state (
+  input  logic         state_clock,
+  input  logic [3:0]   bank_clock,
+  input  logic         reset_n,
+
+  // lookup compare
+  input  logic [5:0]   compare_row,
+  output logic [3:0]   compare_valid,
+  output logic [3:0]   compare_draining,
+
+  // W2 update
+  input  logic         mark,
+  input  logic [7:0]   mark_slot,
+  input  logic         mark_allocate,
+  input  logic         mark_full,
+  input  logic [4:0]   mark_dram_bank,
+
+  input  logic         finish,
+  input  logic [7:0]   finish_slot,
+  input  logic         make_full,
+  input  logic [7:0]   make_full_slot,
+  input  logic [7:0]   sample_slot,
+  output logic         sample_full,
+
+  // drain choice
+  input  logic [7:0]   pick_slot,
+  output logic         pick_valid,
+  output logic         pick_draining,
+  output logic         pick_pending,
+  output logic         pick_full,
+  input  logic         commit,
+  input  logic         free,
+  input  logic [7:0]   free_slot,
+
+  input  logic [5:0]   victim_row,
+  output logic         victim_found,
+  output logic [1:0]   victim_way,
+
+  output logic [31:0]  list_nonempty,
+  output logic [7:0]   list_head [32],
+  output logic [2:0]   head_epoch [32],
+  output logic [2:0]   current_epoch,
+  output logic [8:0]   occupancy,
+  output logic         refresh_pending
+);
+
+  logic [255:0] valid;
+  logic [255:0] full;
+  logic [255:0] draining;
+  logic [255:0] pending;
+  logic [2:0]   epoch [256];
+  logic [7:0]   next [256];
+  logic [7:0]   prev [256];
+
+  logic         next_write_a;
+  logic [7:0]   next_slot_a;
+  logic [7:0]   next_value_a;
+  logic         next_write_b;
+  logic [7:0]   next_slot_b;
+  logic [7:0]   next_value_b;
+  logic         prev_write_a;
+  logic [7:0]   prev_slot_a;
+  logic [7:0]   prev_value_a;
+  logic         prev_write_b;
+  logic [7:0]   prev_slot_b;
+  logic [7:0]   prev_value_b;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [2:0] bank_epoch [64];
+    logic [7:0] bank_next [64];
+    logic [7:0] bank_prev [64];
+
+    wpq_slot_bank #(
+      .BANK (bank[1:0])
+    ) u_slots (
+      .clock          (bank_clock[bank]),
+      .reset_n        (reset_n),
+      .mark           (mark),
+      .mark_slot      (mark_slot),
+      .mark_allocate  (mark_allocate),
+      .mark_full      (mark_full),
+      .mark_epoch     (current_epoch),
+      .finish         (finish),
+      .finish_slot    (finish_slot),
+      .make_full      (make_full),
+      .make_full_slot (make_full_slot),
+      .commit         (commit),
+      .commit_slot    (pick_slot),
+      .free           (free),
+      .free_slot      (free_slot),
+      .next_write_a   (next_write_a),
+      .next_slot_a    (next_slot_a),
+      .next_value_a   (next_value_a),
+      .next_write_b   (next_write_b),
+      .next_slot_b    (next_slot_b),
+      .next_value_b   (next_value_b),
+      .prev_write_a   (prev_write_a),
+      .prev_slot_a    (prev_slot_a),
+      .prev_value_a   (prev_value_a),
+      .prev_write_b   (prev_write_b),
+      .prev_slot_b    (prev_slot_b),
+      .prev_value_b   (prev_value_b),
+      .valid          (valid[64*bank +: 64]),
+      .full           (full[64*bank +: 64]),
+      .draining       (draining[64*bank +: 64]),
+      .pending        (pending[64*bank +: 64]),
+      .epoch          (bank_epoch),
+      .next           (bank_next),
+      .prev           (bank_prev)
+    );
+
+    for (genvar index = 0; index < 64; index++) begin : g_slot
+      assign epoch[64*bank + index] = bank_epoch[index];
+      assign next[64*bank + index] = bank_next[index];
+      assign prev[64*bank + index] = bank_prev[index];
+    end
+  end
+
+  // row lookups
+  assign compare_valid = valid[4*compare_row +: 4];
+  assign compare_draining = draining[4*compare_row +: 4];
+  assign sample_full = full[sample_slot];
+
+  assign pick_valid = valid[pick_slot];
+  assign pick_draining = draining[pick_slot];
+  assign pick_pending = pending[pick_slot];
+  assign pick_full = full[pick_slot];
+
+  // epochs
+  // The epoch advances every 32 allocations, but only into an epoch that no
+  // live line carries, so the eight epochs of live lines never alias.
+  logic [8:0] live [8];
+  logic [4:0] fill;
+  logic [2:0] upcoming_epoch;
+  logic       allocate;
+  logic [2:0] unlink_epoch;
+
+  assign allocate = mark && mark_allocate;
+  assign upcoming_epoch = current_epoch + 3'd1;
+  assign unlink_epoch = epoch[pick_slot];
+
+  always_ff @(posedge state_clock) begin
+    if (!reset_n) begin
+      current_epoch <= '0;
+      fill <= '0;
+      for (int value = 0; value < 8; value++) begin
+        live[value] <= '0;
+      end
+    end else begin
+      for (int value = 0; value < 8; value++) begin
+        if ((allocate && current_epoch == value[2:0]) != (commit && unlink_epoch == value[2:0])) begin
+          if (allocate && current_epoch == value[2:0]) begin
+            live[value] <= live[value] + 9'd1;
+          end else begin
+            live[value] <= live[value] - 9'd1;
+          end
+        end
+      end
+      if (allocate) begin
+        if (fill != 5'd31) begin
+          fill <= fill + 5'd1;
+        end else if (live[upcoming_epoch] == 9'd0) begin
+          fill <= '0;
+          current_epoch <= upcoming_epoch;
+        end
+      end
+    end
+  end
+
+  // DRAM-bank lists
+  logic [7:0]  list_tail [32];
+  logic [31:0] is_head;
+  logic [31:0] is_tail;
+  logic        unlink_head;
+  logic        unlink_tail;
+  logic [7:0]  unlink_next;
+  logic [7:0]  unlink_prev;
+  logic [7:0]  append_tail;
+  logic        append_empty;
+
+  assign unlink_next = next[pick_slot];
+  assign unlink_prev = prev[pick_slot];
+  assign append_tail = list_tail[mark_dram_bank];
+  assign append_empty = !list_nonempty[mark_dram_bank];
+
+  always_comb begin
+    for (int bank = 0; bank < 32; bank++) begin
+      is_head[bank] = list_nonempty[bank] && list_head[bank] == pick_slot;
+      is_tail[bank] = list_nonempty[bank] && list_tail[bank] == pick_slot;
+    end
+  end
+
+  assign unlink_head = |is_head;
+  assign unlink_tail = |is_tail;
+
+  // The scheduler never unlinks from the list that is appended to in the same
+  // cycle, so the two link updates never touch the same pointer.
+  assign next_write_a = commit && !unlink_head;
+  assign next_slot_a = unlink_prev;
+  assign next_value_a = unlink_next;
+  assign prev_write_a = commit && !unlink_tail;
+  assign prev_slot_a = unlink_next;
+  assign prev_value_a = unlink_prev;
+  assign next_write_b = allocate && !append_empty;
+  assign next_slot_b = append_tail;
+  assign next_value_b = mark_slot;
+  assign prev_write_b = allocate && !append_empty;
+  assign prev_slot_b = mark_slot;
+  assign prev_value_b = append_tail;
+
+  // head epochs are refreshed a cycle after the head moves
+  logic        refresh;
+  logic [4:0]  refresh_bank;
+  logic [4:0]  head_bank;
+
+  always_comb begin
+    head_bank = '0;
+    for (int bank = 0; bank < 32; bank++) begin
+      if (is_head[bank]) begin
+        head_bank = bank[4:0];
+      end
+    end
+  end
+
+  always_ff @(posedge state_clock) begin
+    if (!reset_n) begin
+      list_nonempty <= '0;
+      refresh <= 1'b0;
+    end else begin
+      refresh <= commit && unlink_head && !unlink_tail;
+      for (int bank = 0; bank < 32; bank++) begin
+        if (allocate && mark_dram_bank == bank[4:0]) begin
+          list_nonempty[bank] <= 1'b1;
+        end else if (commit && is_head[bank] && is_tail[bank]) begin
+          list_nonempty[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge state_clock) begin
+    refresh_bank <= head_bank;
+    for (int bank = 0; bank < 32; bank++) begin
+      if (allocate && mark_dram_bank == bank[4:0]) begin
+        if (append_empty) begin
+          list_head[bank] <= mark_slot;
+        end
+        list_tail[bank] <= mark_slot;
+      end else begin
+        if (commit && is_head[bank]) begin
+          list_head[bank] <= unlink_next;
+        end
+        if (commit && is_tail[bank]) begin
+          list_tail[bank] <= unlink_prev;
+        end
+      end
+
+      if (allocate && append_empty && mark_dram_bank == bank[4:0]) begin
+        head_epoch[bank] <= current_epoch;
+      end else if (refresh && refresh_bank == bank[4:0]) begin
+        head_epoch[bank] <= epoch[list_head[bank]];
+      end
+    end
+  end
+
+  assign refresh_pending = refresh;
+
+  // row age matrix, bit set when the lower way is older
+  logic [5:0] age [64];
+  logic [5:0] age_row;
+  logic [3:0] eligible;
+  logic [3:0] oldest;
+
+  function automatic int pair(input int low, input int high);
+    return (low == 0) ? high - 1 : (low == 1) ? high + 1 : 5;
+  endfunction
+
+  always_ff @(posedge state_clock) begin
+    for (int row = 0; row < 64; row++) begin
+      if (allocate && mark_slot[7:2] == row[5:0]) begin
+        for (int low = 0; low < 3; low++) begin
+          for (int high = low + 1; high < 4; high++) begin
+            if (mark_slot[1:0] == high[1:0]) begin
+              age[row][pair(low, high)] <= 1'b1;
+            end else if (mark_slot[1:0] == low[1:0]) begin
+              age[row][pair(low, high)] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign age_row = age[victim_row];
+  assign eligible = valid[4*victim_row +: 4] & ~draining[4*victim_row +: 4] & ~pending[4*victim_row +: 4];
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      oldest[way] = eligible[way];
+      for (int other = 0; other < 4; other++) begin
+        if (other < way) begin
+          oldest[way] = oldest[way] & (!eligible[other] | !age_row[pair(other, way)]);
+        end else if (other > way) begin
+          oldest[way] = oldest[way] & (!eligible[other] | age_row[pair(way, other)]);
+        end
+      end
+    end
+  end
+
+  assign victim_found = |oldest;
+
+  always_comb begin
+    victim_way = '0;
+    for (int way = 3; way >= 0; way--) begin
+      if (oldest[way]) begin
+        victim_way = way[1:0];
+      end
+    end
+  end
+
+  // occupancy
+  always_ff @(posedge state_clock) begin
+    if (!reset_n) begin
+      occupancy <= '0;
+    end else if (allocate != free) begin
+      if (allocate) begin
+        occupancy <= occupancy + 9'd1;
+      end else begin
+        occupancy <= occupancy - 9'd1;
+      end
+    end
+  end
+
+endmodule
