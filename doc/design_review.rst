@@ -28,9 +28,11 @@ First review
        drain, intake and any later flush stop for good. With random addresses
        about a third of the rows are full at 75% occupancy.
      - A miss on a full row waits and forces a victim drain of the row's
-       oldest line, whatever the watermarks and DRAM-bank order. The scheduler
-       prefers lines of full rows. Only lines with a write in progress are
-       barred, and a slot is free once read out, so the wait is short.
+       oldest line, whatever the watermarks and DRAM-bank order. Only lines
+       with a write in progress are barred, and a slot is free once read out,
+       so the wait is short. A planned preference for lines of full rows in
+       ordinary drains was left out of the RTL, because the forced drain alone
+       ends the wait.
      - sets run (five and more lines per row below the watermark, then a
        flush). Pipeline model under ``make model``, not built yet.
    * - R2
@@ -59,8 +61,8 @@ First review
      - A tag lookup at W1 and an allocation write at W3 collide on the single
        tag port every line, so intake settles at one line per 3 cycles.
      - Lookups and allocation writes use opposite cycle parities, with the
-       allocation at W4 of the first beat. Intake writes to the byte-valid and
-       line stores take the parity that drain reads leave.
+       allocation written three cycles after the lookup. Intake writes to the
+       byte-valid and line stores take the parity that drain reads leave.
      - workload (``intake_cycles_per_line`` 2.0 or less).
    * - R5
      - serious
@@ -111,7 +113,7 @@ First review
        about 970 cycles. The flush sum also left out the drain-port stages.
      - DRAIN_DEPTH is at least 16, chosen from 16 to 32 at the first synthesis.
        The flush is counted from ``pf_req`` at the pin to an empty queue and
-       tracker, about 551 cycles, and ``pf_done``'s crossing is outside it.
+       tracker, about 552 cycles, and ``pf_done``'s crossing is outside it.
      - flush_fast, flush_slow (``flush_cycles`` 600 or less, DRAM model at its
        24-cycle worst case). workload (``drain_cycles_per_line``).
    * - R10

@@ -326,7 +326,8 @@ accepting edge (ack_cycles 6 or less). "Without contention" means that no other
 read or write is in the pipeline, no drain or flush is running, the queue is
 below its high watermark, the line has no drain in flight and its row has a
 free way or already holds the line. This holds for a full-line miss, a partial
-miss and a partial write merged into a held line. Under contention there is no
+miss and a partial write merged into a held line. As built, a write that merges
+is acknowledged at edge a+6 and any other write at edge a+5. Under contention there is no
 fixed bound, but with the DRAM scheduler answering within 24 cycles every
 acknowledgment comes within 2,000 cycles, which the testbench uses as its
 watchdog.
@@ -347,7 +348,7 @@ address that the slice does not hold returns a zero mask. A full line returns
 all 64 mask bits set.
 
 Without contention (nothing else in the pipeline, no drain or flush) the
-response is sampled at most 8 cycles after the accepting edge. Under contention
+response is sampled at most 8 cycles after the accepting edge (6 as built). Under contention
 it comes within the same 2,000-cycle watchdog as acknowledgments.
 
 Ordering
@@ -471,7 +472,9 @@ Meeting points
    * - Reads during a flush
      - Accepted and answered in order. From the synchronized ``pf_req`` until
        the flush is done, drains have priority over reads at every macro,
-       whatever the occupancy, so reads do not lengthen the flush.
+       whatever the occupancy, so reads do not lengthen the flush. As built,
+       a read waits until the queue is empty and returns a zero mask, which
+       the read rule above allows.
    * - A flush and a write whose last beat has not arrived
      - The first beat is discarded when intake stops. The write is never
        acknowledged, stored, drained or seen by a read.
@@ -490,14 +493,15 @@ until it asserts ``rst_core_n``. It is synchronized into ``ck_core``, and from
 then on the slice:
 
 * stops intake (``fe_wr_ready`` is low no later than the 4th edge after
-  ``pf_req`` rises and stays low until ``rst_core_n``)
+  ``pf_req`` rises and stays low until ``rst_core_n``, and as built it is low
+  from the edge after the synchronizer output rises)
 * completes every write whose last beat was transferred before that, including
   writes waiting for a free way or for a drain in flight, and acknowledges
   them
 * discards a first beat whose last beat has not been transferred
 * drains every line, ignoring the watermarks and giving drains priority over
   reads at every macro, with ``dr_urgent`` high
-* keeps accepting and answering reads
+* keeps accepting reads and answers them (as built, once the queue is empty)
 * raises an internal done flag once no write is in the pipeline and the queue
   and tracker are empty.
 

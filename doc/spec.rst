@@ -84,16 +84,18 @@ out every two cycles, each macro's budget is:
 
 The budget closes only if each macro sees intake and drain on opposite cycle
 parities. Tag lookups take one parity and allocation writes the other, so the
-allocation is written three cycles after its lookup (W4 of the first beat).
-Intake writes to the byte-valid and line stores take the parity that drain
-reads leave. A partial line drains with one tag read for its address, which
-costs intake a cycle. A front-end read takes a tag cycle, and a byte-valid cycle
-for a partial line.
+allocation is written three cycles after its lookup. Intake writes to the
+byte-valid and line stores take the parity that drain reads leave. A partial
+line drains with one tag read for its address, which costs intake a cycle. A
+front-end read takes a tag cycle, and a byte-valid cycle for a partial line.
 
 Pipeline
 --------
 
-Writes and reads share one in-order lookup pipeline, in acceptance order.
+Writes and reads share one in-order lookup pipeline, in acceptance order. The
+plan had the tag read in W1 and the compare in W2. The RTL moves both a stage
+earlier, which keeps every rule below and lets a write that hits a full row
+go on without a wait.
 
 .. list-table::
    :header-rows: 1
@@ -101,20 +103,25 @@ Writes and reads share one in-order lookup pipeline, in acceptance order.
    * - Stage
      - Work
    * - W0
-     - port registers and two-entry skid buffers for writes and reads
+     - port registers and two-entry skid buffers for writes and reads, tag read
+       for the beat or read at the head of its buffer
    * - W1
-     - hash, tag read, same-line check against every drain in flight
+     - tag compare with the line state (hit, way, free way, draining way),
+       same-line check against every drain in flight, hash of the next head
    * - W2
-     - tag compare with the line state, hit or miss, free way for a miss
+     - line state written from the registered W1 results
    * - W3
-     - line-store write of the beat and byte-valid write, or for a partial
-       beat on a held line, read of that half
+     - line-store write of the beat, byte-valid write, tag allocation write,
+       or for a partial beat on a held line the read of that half (and, for
+       the last beat, of the byte-valid word)
    * - W4
-     - tag allocation write (first beat), merge of the half's read data by the
-       new mask and write-back in the same cycle
+     - merge of the read data by the new mask and write-back in the same cycle
 
-A write is accepted with its last beat, at edge *a*. Its first beat is already
-in W1 with its tag read in cycle *a*, so the merge case runs as follows:
+A write is accepted with its last beat, at edge *a*. Its first beat has read
+its tag row at the head of the write buffer and waits in W1 for the last beat.
+The case with the longest path, a write merged into a held partial line, runs
+as follows (a flop written at edge *k* is sampled by the front end at edge
+*k*\ +1):
 
 .. list-table::
    :header-rows: 1
@@ -122,68 +129,73 @@ in W1 with its tag read in cycle *a*, so the merge case runs as follows:
    * - Cycle
      - First beat
      - Last beat
+   * - a-1
+     - W0 or W1, tag read
+     -
    * - a
-     - W1, tag read
+     - W1, compare
      - W0
    * - a+1
-     - W2, compare
+     - W2, line state
      - W1
    * - a+2
-     - W3, read half 0 and the byte-valid word
+     - W3, read half 0
      - W2
    * - a+3
-     - W4, merge and write-back of half 0
-     - W3, read half 1
+     - W4, merge half 0
+     - W3, read half 1 and the byte-valid word
    * - a+4
      -
-     - W4, merge and write-back
+     - W4, merge half 1 and the byte-valid word
    * - a+5
      -
-     - merged half and acknowledgment flop written at edge a+5
+     - merged data and acknowledgment flop written at edge a+5
    * - a+6
      -
-     - ``fe_ack_valid`` sampled by the front end at edge a+6
+     - ``fe_ack_valid`` sampled at edge a+6
 
 This is the 6-cycle acknowledgment budget with nothing to spare, so no stage may
-be added between acceptance and the merge write-back. The byte-valid word of a
-held line is read once, by the first beat, and written once, by the last beat
-at W4 with the new bytes of both beats, so the two beats never contend for it.
-On a miss the first beat writes the tag row at W4 instead of merging. A
-full-line write stores its last byte a cycle earlier and is acknowledged in
-order through the same flop. A read gathers 512 bits from both halves of its
-bank in W4 and registers the response, within 8 cycles of acceptance.
+be added between acceptance and the merge write-back. A write that merges
+nothing (a miss, or a held full line whose beats enable all or none of their
+bytes) stores its last byte at W3 and is acknowledged at edge a+5. The byte-valid
+word of a held partial line is read and written by the last beat alone, in the
+same one-cycle read-modify-write as the line store, so the two beats never
+contend for it. A read does its tag read in the cycle after it is accepted and
+its response is sampled 6 edges after acceptance. Both figures are those of the
+RTL as written, and the latency run checks them.
 
 Hazards
 -------
 
-The pipeline reads line state at W2 and writes it up to two stages later, and
-drains change it independently. These rules close every case we know of.
+The pipeline reads line state at W1 and writes it at W2 to W4, and drains
+change it independently. These rules close every case we know of.
 
 1. **Allocations in one row.** A later lookup reads the tag row before an
    earlier allocation is written. Every pending allocation of the row is
    bypassed into the later compare, into the row data that the later
    allocation writes back, and out of its free-way choice.
-2. **Write to a line in drain.** If the W1 check matches a tracker entry, or W2
-   finds the way draining, the write waits at W1 until that entry retires, and
-   then proceeds as a miss. A slot with a write pending (from its W2 hit to its
-   last store) is never chosen for drain, nor is any slot of the row that W2
-   compares in that cycle.
-3. **Full row.** A miss with no free way waits at W1 and asks for a victim drain
-   of its row's oldest line without a write pending, whatever the watermarks
-   and DRAM-bank order say. The scheduler also prefers lines of full rows. The
-   wait lasts until the victim has been read out.
+2. **Write to a line in drain.** If the same-line check matches a tracker
+   entry, or the compare finds the way draining, the write waits in W1 until
+   that entry retires, and then proceeds as a miss. A slot with a write pending
+   (from its compare to its last store) is never chosen for drain, nor is a
+   slot of a row that a first beat ready to go on or the W2 stage holds.
+3. **Full row.** A miss with no free way waits in W1 and asks for a victim
+   drain of its row's oldest line without a write pending, whatever the
+   watermarks and DRAM-bank order say. The wait lasts until the victim has been
+   read out. The plan also had the scheduler prefer lines of full rows. The RTL
+   does without that, because the forced victim drain alone ends every wait.
 4. **Merge loop.** The loop from a macro's read data through byte selection to
    the same macro's write port is one cycle and is not pipelined, because the
    next write to that half must see the merged data. The W4 write-back owns its
    macro and byte-valid word in that cycle, and a read or drain that falls on it
    waits one cycle.
 5. **Full flag.** A line can become full at W4 while the next write to it is
-   already past W2. The full flag is therefore sampled in the cycle that
-   accesses the byte-valid word, after any wait, and never from an earlier
-   stage. Reads follow the same rule.
+   already past W1. The full flag is therefore sampled in the cycle that
+   accesses the byte-valid word (W3 of the last beat, or of a read), after any
+   wait, and never from an earlier stage.
 6. **Split write.** A first beat goes on from W1 only when its last beat is in
-   W0. A read accepted between the two beats takes W1 ahead of the waiting
-   beat, which then does its tag read again. When a flush stops intake, a lone
+   W0. A read accepted between the two beats passes the waiting beat, which
+   then reads its tag row again (one cycle). When a flush stops intake, a lone
    first beat is discarded. Nothing of it has been stored, so no slot is left
    with a write pending.
 7. **Reads.** A read of a slot being merged comes after the merge in the
@@ -191,7 +203,9 @@ drains change it independently. These rules close every case we know of.
    DRAM scheduler returns only the bytes still held, with their mask. The DRAM
    scheduler keeps a later read of that address behind its write.
 8. **Flush priority.** From the synchronized ``pf_req`` until the flush is done,
-   drains win every macro cycle against reads, whatever the occupancy.
+   drains win every macro cycle against reads, whatever the occupancy. As
+   built, reads wait at the head of their buffer until the queue is empty and
+   are then answered with a zero mask.
 
 Drain
 -----
@@ -200,9 +214,12 @@ Draining starts when occupancy reaches the high watermark and stops at the low
 one (defaults 192 and 160). Each DRAM bank keeps its lines in age order as a
 list linked through the line state, and the scheduler takes the oldest line
 among the DRAM banks (per-bank scheduling with read and write priority adjusted
-to the queue, the SPARC processor evolution article, section 12.2.3). A DRAM
-bank that already has a line in flight only loses ties. It is never skipped,
-because a sequential stream puts long runs into one DRAM bank. Below the high
+to the queue, the SPARC processor evolution article, section 12.2.3). Age is
+kept as a 3-bit epoch per line, one epoch per 32 allocations, and an epoch is
+not reused while a line of it is held. A DRAM bank that already has a line in
+flight only loses ties, and remaining ties go to the lowest DRAM bank number.
+It is never skipped, because a sequential stream puts long runs into one DRAM
+bank, and a flush ignores it. Below the high
 watermark, reads win the macro cycles that intake leaves free. At or above it
 drains win, and ``dr_urgent`` asks the DRAM scheduler to raise write priority.
 
@@ -210,14 +227,17 @@ A slot is free again once both halves and its byte-valid word have been read
 out. From then on the tracker keeps the line's address until the DRAM
 scheduler's completion, which the W1 check compares against.
 
-**Credit loop and DRAIN_DEPTH.** A line chosen at cycle *t* has its first beat
-at the pin at *t*\ +4 and its last at *t*\ +5. The DRAM scheduler answers within
-24 cycles of the last beat (by *t*\ +29), and retiring the entry takes 2 cycles,
-so the entry can carry a new line from *t*\ +31. One line every 2 cycles thus
-needs 31 / 2 = 15.5 entries in flight, and DRAIN_DEPTH is at least 16. With 16
-the drain port runs at one line per 1.94 cycles at the worst answer time. The
+**Credit loop and DRAIN_DEPTH.** In the RTL a line committed at edge *t* has
+its first beat sampled at the pin at *t*\ +5 and its last at *t*\ +6 (readout,
+buffer and port register). The DRAM scheduler answers within 24 cycles of the
+last beat, by *t*\ +30, and retiring the entry takes 2 cycles, so the entry can
+carry a new line from about *t*\ +32. One line every 2 cycles thus needs 32 / 2
+= 16 entries in flight, and DRAIN_DEPTH is at least 16. With 16 the loop closes
+exactly at the DRAM scheduler's worst answer time, with no cycle to spare. The
 first synthesis picks the value from 16 to 32 that comes nearest the planned
-size (each step of 8 entries moves about 2,000 instances).
+size (each step of 8 entries moves about 2,000 instances), and a value above 16
+gives the loop its margin. The workload run's ``drain_cycles_per_line`` shows
+whether 16 is enough.
 
 **Flush budget.** ``flush_cycles`` counts core cycles from ``pf_req`` at the pin
 until the queue and tracker are empty. For a full queue:
@@ -231,8 +251,8 @@ until the queue and tracker are empty. For a full queue:
      - 3
    * - emptying the pipeline of accepted writes
      - 6
-   * - first line chosen to the drain pins
-     - 4
+   * - first line committed to the drain pins
+     - 5
    * - 256 lines at 2 cycles each
      - 512
    * - completion of the last line
@@ -240,9 +260,9 @@ until the queue and tracker are empty. For a full queue:
    * - retiring its entry and raising the done flag
      - 2
    * - total, against 600
-     - 551
+     - 552
 
-The 49 cycles of margin are what is left for macro conflicts during the flush.
+The 48 cycles of margin are what is left for macro conflicts during the flush.
 Reads take none of them (hazard 8). ``pf_done`` then crosses into ``ck_apb``,
 which is signalling and outside the bound.
 
@@ -379,6 +399,11 @@ land in the same window:
      - 155 to 175 ps
      - 300 to 350 ps
      - 300 to 350 ps
+   * - TT
+     - 110 to 135 ps
+     - 120 to 145 ps
+     - 230 to 280 ps
+     - 230 to 280 ps
    * - FF
      - 80 to 100 ps
      - 85 to 105 ps
