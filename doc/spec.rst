@@ -9,7 +9,8 @@ flush domain. It merges later writes into lines it already holds, forwards held
 bytes to front-end reads, and drains lines to the DRAM scheduler. A power-fail
 request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
-macros and about 48,000 instances.
+macros and about 70,000 instances at its first synthesis (the estimate was
+48,000).
 
 The ports, protocols and registers are specified cycle by cycle in
 interface.rst. RTL freeze has not been declared. No figure
@@ -234,10 +235,12 @@ last beat, by *t*\ +30, and retiring the entry takes 2 cycles, so the entry can
 carry a new line from about *t*\ +32. One line every 2 cycles thus needs 32 / 2
 = 16 entries in flight, and DRAIN_DEPTH is at least 16. With 16 the loop closes
 exactly at the DRAM scheduler's worst answer time, with no cycle to spare. The
-first synthesis picks the value from 16 to 32 that comes nearest the planned
-size (each step of 8 entries moves about 2,000 instances), and a value above 16
-gives the loop its margin. The workload run's ``drain_cycles_per_line`` shows
-whether 16 is enough.
+rule was to take the value from 16 to 32 that comes nearest the planned size.
+The first synthesis at 16 is already above it, so the rule keeps 16, and a
+larger value is taken only if the workload run's ``drain_cycles_per_line``
+needs the margin. It is cheap: a trial synthesis with DRAIN_DEPTH 24 (``make
+synth DRAIN_DEPTH=24``) gave 70,604 instances, 796 more than with 16, where the
+plan had assumed about 2,000 per step of 8.
 
 **Flush budget.** ``flush_cycles`` counts core cycles from ``pf_req`` at the pin
 until the queue and tracker are empty. For a full queue:
@@ -465,14 +468,37 @@ the port table:
 Floorplan
 ---------
 
-**Size.** The instance estimate is 48,000. At an average of 0.139 um\ :sup:`2`
-per instance the cells take 6,670 um\ :sup:`2`. The average is high for ASAP7
-(a DFFHQNx1 is 0.29 um\ :sup:`2` and a NAND2xp5 0.06 um\ :sup:`2`) because the
-line state, port registers and pipeline are mostly flops. The macros take
-9 x 33.25 x 46.8 + 16.72 x 42.0 = 14,707 um\ :sup:`2`. At 54% starting
-utilization the core is 21,380 / 0.54 = 39,590 um\ :sup:`2`, which at 1.6 high
-to 1 wide is 157.3 x 251.7 um. A ring of about 1.4 um for the pins gives a die
-of about 159.5 x 255.2 um. These figures are rederived at the first synthesis.
+**Size.** The plan started from the estimate of 48,000 instances. At an
+average of 0.139 um\ :sup:`2` per instance the cells would take 6,670
+um\ :sup:`2`, and the macros 9 x 33.25 x 46.8 + 16.72 x 42.0 = 14,707
+um\ :sup:`2`. At 54% starting utilization that is a core of 21,380 / 0.54 =
+39,590 um\ :sup:`2`, or 157.3 x 251.7 um at 1.6 high to 1 wide.
+
+The first synthesis of the full design (``make synth`` with DRAIN_DEPTH 16)
+gave 69,808 instances, 12,689 of them flops, and 24,608 um\ :sup:`2` of cells
+and macros (the macros at their Liberty area of 14,345 um\ :sup:`2`). That is
+45% more instances than the estimate and well under the specification's ceiling
+of 96,000. The line state alone holds about 7,000 flops. The floorplan is
+therefore sized from the synthesis and not from the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - core area
+     - 24,608 / 0.54
+     - 45,571 um\ :sup:`2`
+   * - core
+     - 1005 rows of 0.27 um, 3110 sites of 0.054 um
+     - 167.94 x 271.35 um
+   * - die
+     - core plus a 2.16 um margin on each side
+     - 172.26 x 275.67 um (1.600 to 1)
+
+The figures are rederived whenever a synthesis moves the area by more than a
+few percent.
 
 **Columns.** From west to east the core has five columns:
 
@@ -480,47 +506,54 @@ of about 159.5 x 255.2 um. These figures are rederived at the first synthesis.
    :header-rows: 1
 
    * - Column
+     - Width
      - Contents
    * - West region
-     - ``fe_*`` pins and port registers, hash, write control
+     - 20 um
+     - ``fe_*`` port registers, hash, write control
    * - West macros
-     - tag macro and the four half-0 macros, mirrored so their pins face the
-       spine
+     - 33.25 um
+     - tag macro and the four half-0 macros, mirrored (MY) so their pins face
+       the spine
    * - Spine
+     - 36 um
      - tag compare and allocation beside the tag macro, byte-valid
        read-modify-write, each bank's merge muxes at its macro pins, the 512-bit
        gather for reads and drains
    * - East macros
-     - byte-valid macro and the four half-1 macros, pins facing the spine
+     - 33.25 um
+     - byte-valid macro and the four half-1 macros, unrotated (R0) so their
+       pins face the spine
    * - East region
-     - drain scheduler, tracker, line state, clock mux, ``dr_*`` and clock pins
+     - 45.4 um
+     - line state, drain scheduler, tracker, clock mux, ``dr_*`` and clock pins
 
-Five 46.8 um macros stack to 234 um in the west column, which leaves 18 um of
-the 251.7 um core height for halos. We use 1.5 um above and below each macro
-(3 um between neighbours) and 4 um on the pin side for the hold buffers at the
-macro inputs. The east column stacks to 42.0 + 4 x 46.8 = 229.2 um. The two
-macro columns with their halos take 2 x (33.25 + 5.5) = 77.5 um of the 157.3 um
-width, which leaves about 80 um for the west region, spine and east region.
-Cells then fill about 31% of the area outside the macros and halos, so the
-density is set by routing (the gather and the 967 west pins) rather than by
-cell area.
+The east region is the widest because the line state holds over half of the
+flops. Five 46.8 um macros with four 1.104 um gaps stack to 238.4 um in a
+column, centred in the 271.35 um core height. Rows stop 2.16 um from the
+macros' sides and 1.08 um from their tops and bottoms. A further 3 um band in
+front of each macro's pins is kept free in global placement for the hold
+buffers that the macro inputs are expected to need (about five per input
+after the early clock tap). The density is set by routing (the gather and the
+967 west pins) rather than by cell area.
 
-**Pins.** The 967 west pins along 251.7 um are one every 0.26 um, placed on the
-horizontal layers M4 and M6. The 337 east pins use the same layers, with
+**Pins.** The 967 west pins along 271.35 um are one every 0.28 um, placed on
+the horizontal layers M4 and M6. The 337 east pins use the same layers, with
 ``ck_a``, ``ck_b`` and ``ck_core_out`` together at the middle of the edge. The
 121 south pins go on M5 and M7.
 
 **Routing.** Signals route on M1 to M7, and M8 and M9 carry only the power mesh.
 The macros block M1 to M4, and M5 to M7 route over them. About 870 wires cross
 the west macro column (write data and mask in, response data and mask out) on
-about 3,900 M6 tracks over the column height.
+about 3,700 M6 tracks over the 238.4 um column height.
 
-**Power grid.** The grid has M1 rails along the cell rows, M5 straps (also over
-the macros' supply pins on M4), M6 and M7 straps, and an M8 and M9 mesh. Each
+**Power grid.** The grid has M1 and M2 rails along the cell rows, M5 straps
+(also over the macros' supply pins on M4), M6 and M7 straps, and an M8 and M9
+mesh. Each
 layer meets the next one up at right angles, so every via stack from M9 to M1
 exists, with the via cut pitches that the ASAP7 spacing rules need. The grid is
 fed at the block's M9 pins, where the chip's bumps land, with one 16 um pad per
-rail every 50 um each way (about 15 per rail on this die). Static drop stays
+rail every 50 um each way (about 18 per rail on this die). Static drop stays
 within 2.5% per rail (15.75 mV at 0.63 V) with 3 mW per macro.
 
 **Cells.** Cells are RVT by default, LVT where a path needs it and SLVT on at
