@@ -6,8 +6,10 @@ it and recomputing its budgets against the requirements. Each fault below came
 with a failing case, and the plan was changed to close it without easing a
 requirement. The specification (spec.rst, interface.rst) carries every fix.
 The last column names the bench run, model or flow check that covers the case.
-Where that check does not exist yet, the row says so. No bench run, model or
-flow run had been made when this table was written.
+Where that check does not exist yet, the row says so. At this revision the
+testbench and the Murphi models are still being written, so none of the bench
+runs or models named below has run. The constraints and the layout flow through
+placement exist, and no sign-off run has been made.
 
 First review
 ------------
@@ -132,8 +134,9 @@ First review
        overlapped. The drop could not be derived and a supply could be open.
      - M7 straps join M6 to M8, each layer crosses the next at right angles,
        and vias use the cut pitches that the spacing rules need.
-     - The sign-off grid and IR-drop checks and the flow's unconnected-supply
-       check in CI. The grid script is not built yet.
+     - The sign-off grid and IR-drop checks, and the flow's supply check
+       (every supply pin on its net, every shape joined) at each stage through
+       placement in CI.
 
 Two points were noted without being faults. The W1 same-line check against
 every drain in flight is the tightest logic path (about 820 of 970 ps). The 40
@@ -177,8 +180,8 @@ was a reading of the plan, and nothing was run.
        the neighbours balanced to the slice's port registers. ``fe_*`` and
        ``dr_*`` are timed against clocks with that latency and keep the
        required port delays.
-     - Sign-off timing and port checks in FAST and SLOW at both corners, once
-       the constraints carry the latency. Constraints not built yet.
+     - Sign-off timing and port checks in FAST and SLOW at SS and FF, with the
+       neighbours' register window in the clock constraints.
    * - S3
      - serious
      - Write X completes line L while write Y to byte 0 of L follows directly.

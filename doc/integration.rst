@@ -20,8 +20,8 @@ The other may stop, and an UPDATE that asks for a stopped source is refused.
 front end and DRAM scheduler must be clocked from it, so that they pause and
 change rate in the same cycle as the slice. Their clock trees must be balanced
 to the slice's port registers, with the latency after ``ck_core_out`` given in
-spec.rst (155 to 175 ps at SS, 85 to 105 ps at FF, estimates until the first
-clock tree). A neighbour with a full 350 ps tree after ``ck_core_out`` captures
+spec.rst (155 to 175 ps at SS, 120 to 145 ps at TT and 85 to 105 ps at FF,
+estimates until the first clock tree). A neighbour with a full 350 ps tree after ``ck_core_out`` captures
 too late and fails hold against the slice's outputs. Chip timing must use the
 same latencies as the block constraints.
 
