@@ -15,7 +15,8 @@ testbench all sample and drive these ports on its rising edges. A cycle in
 this document is one ``ck_core`` period, and "edge *n*" is the *n*-th rising
 edge of ``ck_core_out`` as the testbench counts them. A transfer happens at an
 edge where valid and ready are both sampled high. Outputs are driven from
-flops, except the three readies described under Resets.
+flops, except the three readies and ``pf_done``, which are also gated by their
+reset pins (see Resets).
 
 Ports
 -----

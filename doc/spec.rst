@@ -444,7 +444,8 @@ Ports
 -----
 
 The port list, protocols and register map are in interface.rst. Every data port
-is registered at its pin, except the three readies. The pin count per edge, from
+is registered at its pin, except the three readies and ``pf_done``, which are
+also gated by their reset pins. The pin count per edge, from
 the port table:
 
 .. list-table::
