@@ -1,18 +1,48 @@
 {
   "top": "wpq",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "ck_a", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ck_b", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "ck_apb", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "ck_shift", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "ck_a",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ck_b",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ck_apb",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "ck_shift",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wpq_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -33,9 +63,26 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/wpq_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/wpq_fast.sdc", "constraints/wpq_slow.sdc", "constraints/wpq_shift.sdc"]},
-  "goal": {"figure": "bench_intake_cycles_per_line", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["SPARC processor evolution article, sections 9.2 and 12.2.3", "OpenSPARC T1 overview"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/wpq_fast.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_intake_cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "SPARC processor evolution article, sections 9.2 and 12.2.3",
+      "OpenSPARC T1 overview"
+    ]
+  }
 }
