@@ -180,6 +180,7 @@ module wpq_core #(
   logic         guard_second;
   logic [5:0]   guard_second_row;
   logic         victim_request;
+  logic         row_filled;
   logic [5:0]   victim_row;
   logic [7:0]   pipe_line_enable;
   logic         pipe_line_write;
@@ -253,6 +254,7 @@ module wpq_core #(
     .guard_second_row    (guard_second_row),
     .victim_request      (victim_request),
     .victim_row          (victim_row),
+    .row_filled          (row_filled),
     .line_enable         (pipe_line_enable),
     .line_write          (pipe_line_write),
     .line_row            (pipe_line_row),
@@ -296,22 +298,33 @@ module wpq_core #(
   );
 
   // line store
+  // In any cycle the W3 write and the W4 merge fall on different halves, so
+  // each half index has one store bus for all four banks.
   logic [7:0]   drain_line_enable;
   logic [5:0]   drain_line_row;
   logic [255:0] half_data [8];
+  logic [255:0] store_data [2];
+  logic [31:0]  store_mask [2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_store
+    logic merging;
+
+    assign merging = merge_enable[half] | merge_enable[2 + half] | merge_enable[4 + half] | merge_enable[6 + half];
+    assign store_data[half] = merging ? merge_data : pipe_line_data;
+    assign store_mask[half] = merging ? merge_mask : '1;
+  end
 
   wpq_line_half u_bank0_half0 (
     .clock        (clock),
     .pipe_enable  (pipe_line_enable[0]),
     .pipe_write   (pipe_line_write),
     .pipe_row     (pipe_line_row),
-    .pipe_data    (pipe_line_data),
     .merge_enable (merge_enable[0]),
     .merge_row    (merge_row),
-    .merge_data   (merge_data),
-    .merge_mask   (merge_mask),
     .drain_enable (drain_line_enable[0]),
     .drain_row    (drain_line_row),
+    .store_data   (store_data[0]),
+    .store_mask   (store_mask[0]),
     .read_data    (half_data[0])
   );
 
@@ -320,13 +333,12 @@ module wpq_core #(
     .pipe_enable  (pipe_line_enable[1]),
     .pipe_write   (pipe_line_write),
     .pipe_row     (pipe_line_row),
-    .pipe_data    (pipe_line_data),
     .merge_enable (merge_enable[1]),
     .merge_row    (merge_row),
-    .merge_data   (merge_data),
-    .merge_mask   (merge_mask),
     .drain_enable (drain_line_enable[1]),
     .drain_row    (drain_line_row),
+    .store_data   (store_data[1]),
+    .store_mask   (store_mask[1]),
     .read_data    (half_data[1])
   );
 
@@ -335,13 +347,12 @@ module wpq_core #(
     .pipe_enable  (pipe_line_enable[2]),
     .pipe_write   (pipe_line_write),
     .pipe_row     (pipe_line_row),
-    .pipe_data    (pipe_line_data),
     .merge_enable (merge_enable[2]),
     .merge_row    (merge_row),
-    .merge_data   (merge_data),
-    .merge_mask   (merge_mask),
     .drain_enable (drain_line_enable[2]),
     .drain_row    (drain_line_row),
+    .store_data   (store_data[0]),
+    .store_mask   (store_mask[0]),
     .read_data    (half_data[2])
   );
 
@@ -350,13 +361,12 @@ module wpq_core #(
     .pipe_enable  (pipe_line_enable[3]),
     .pipe_write   (pipe_line_write),
     .pipe_row     (pipe_line_row),
-    .pipe_data    (pipe_line_data),
     .merge_enable (merge_enable[3]),
     .merge_row    (merge_row),
-    .merge_data   (merge_data),
-    .merge_mask   (merge_mask),
     .drain_enable (drain_line_enable[3]),
     .drain_row    (drain_line_row),
+    .store_data   (store_data[1]),
+    .store_mask   (store_mask[1]),
     .read_data    (half_data[3])
   );
 
@@ -365,13 +375,12 @@ module wpq_core #(
     .pipe_enable  (pipe_line_enable[4]),
     .pipe_write   (pipe_line_write),
     .pipe_row     (pipe_line_row),
-    .pipe_data    (pipe_line_data),
     .merge_enable (merge_enable[4]),
     .merge_row    (merge_row),
-    .merge_data   (merge_data),
-    .merge_mask   (merge_mask),
     .drain_enable (drain_line_enable[4]),
     .drain_row    (drain_line_row),
+    .store_data   (store_data[0]),
+    .store_mask   (store_mask[0]),
     .read_data    (half_data[4])
   );
 
@@ -380,13 +389,12 @@ module wpq_core #(
     .pipe_enable  (pipe_line_enable[5]),
     .pipe_write   (pipe_line_write),
     .pipe_row     (pipe_line_row),
-    .pipe_data    (pipe_line_data),
     .merge_enable (merge_enable[5]),
     .merge_row    (merge_row),
-    .merge_data   (merge_data),
-    .merge_mask   (merge_mask),
     .drain_enable (drain_line_enable[5]),
     .drain_row    (drain_line_row),
+    .store_data   (store_data[1]),
+    .store_mask   (store_mask[1]),
     .read_data    (half_data[5])
   );
 
@@ -395,13 +403,12 @@ module wpq_core #(
     .pipe_enable  (pipe_line_enable[6]),
     .pipe_write   (pipe_line_write),
     .pipe_row     (pipe_line_row),
-    .pipe_data    (pipe_line_data),
     .merge_enable (merge_enable[6]),
     .merge_row    (merge_row),
-    .merge_data   (merge_data),
-    .merge_mask   (merge_mask),
     .drain_enable (drain_line_enable[6]),
     .drain_row    (drain_line_row),
+    .store_data   (store_data[0]),
+    .store_mask   (store_mask[0]),
     .read_data    (half_data[6])
   );
 
@@ -410,13 +417,12 @@ module wpq_core #(
     .pipe_enable  (pipe_line_enable[7]),
     .pipe_write   (pipe_line_write),
     .pipe_row     (pipe_line_row),
-    .pipe_data    (pipe_line_data),
     .merge_enable (merge_enable[7]),
     .merge_row    (merge_row),
-    .merge_data   (merge_data),
-    .merge_mask   (merge_mask),
     .drain_enable (drain_line_enable[7]),
     .drain_row    (drain_line_row),
+    .store_data   (store_data[1]),
+    .store_mask   (store_mask[1]),
     .read_data    (half_data[7])
   );
 
@@ -464,12 +470,17 @@ module wpq_core #(
   logic       pick_draining;
   logic       pick_pending;
   logic       pick_full;
+  logic [7:0] pick_next;
+  logic       pick_last;
+  logic       pick_append_tail;
   logic       commit;
   logic       publish;
   logic [4:0] publish_entry;
   logic [31:0] publish_address;
   logic [7:0] publish_slot;
   logic       victim_found;
+  logic [63:0] row_full;
+  logic [5:0] row_select;
   logic [1:0] victim_way;
   logic [31:0] list_nonempty;
   logic [7:0] list_head [32];
@@ -501,10 +512,14 @@ module wpq_core #(
     .pick_draining    (pick_draining),
     .pick_pending     (pick_pending),
     .pick_full        (pick_full),
+    .pick_next        (pick_next),
+    .pick_last        (pick_last),
+    .pick_append_tail (pick_append_tail),
     .commit           (commit),
     .free             (publish),
     .free_slot        (publish_slot),
-    .victim_row       (victim_row),
+    .row_full         (row_full),
+    .victim_row       (row_select),
     .victim_found     (victim_found),
     .victim_way       (victim_way),
     .list_nonempty    (list_nonempty),
@@ -565,9 +580,15 @@ module wpq_core #(
     .dram_bank_busy     (dram_bank_busy),
     .victim_request     (victim_request),
     .victim_row         (victim_row),
+    .row_full           (row_full),
+    .row_filled         (row_filled),
+    .row_filled_row     (mark_slot[7:2]),
+    .row_select         (row_select),
     .victim_found       (victim_found),
     .victim_way         (victim_way),
     .pick_slot          (pick_slot),
+    .pick_next          (pick_next),
+    .pick_last          (pick_last),
     .pick_valid_line    (pick_valid_line),
     .pick_draining      (pick_draining),
     .pick_pending       (pick_pending),
@@ -575,8 +596,7 @@ module wpq_core #(
     .guard_first_row    (guard_first_row),
     .guard_second       (guard_second),
     .guard_second_row   (guard_second_row),
-    .append             (mark & mark_allocate),
-    .append_dram_bank   (mark_dram_bank),
+    .pick_append_tail   (pick_append_tail),
     .credit             (credit),
     .readout_accept     (readout_accept),
     .readout_busy       (readout_busy),
@@ -675,7 +695,7 @@ module wpq_core #(
 
   assign write_active = ~reset_n | fe_wr_valid | ~write_empty | ~read_empty | lookup_busy | fe_ack_valid;
   assign read_active = ~reset_n | fe_rd_valid | ~read_empty | response | fe_rsp_valid;
-  assign drain_active = ~reset_n | drain_on_any | victim_request | pick_pending_any | readout_activity | dr_valid | ~tracker_empty | dr_done_valid;
+  assign drain_active = ~reset_n | drain_on_any | victim_request | row_filled | pick_pending_any | readout_activity | dr_valid | ~tracker_empty | dr_done_valid;
   assign link_update = pick_pending_any | (mark & mark_allocate);
   assign state_active = ~reset_n | link_update | publish | refresh_pending;
 

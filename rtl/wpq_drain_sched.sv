@@ -2,7 +2,7 @@
 // Draining runs from the high watermark down to the low one, and always during
 // a flush. Each cycle we rank the DRAM-bank list heads by age epoch, with a
 // bank that has a line in flight losing ties, and register the oldest head; a
-// victim request for a full row overrides that choice. The next cycle commits
+// full row, and above all a write waiting for a victim, overrides that choice. The next cycle commits
 // the registered line if it is still free of writes, outside the rows the
 // lookup pipeline is using, and a tracker entry and the readout can take it.
 module wpq_drain_sched (
@@ -24,10 +24,16 @@ module wpq_drain_sched (
 
   input  logic         victim_request,
   input  logic [5:0]   victim_row,
+  input  logic [63:0]  row_full,
+  input  logic         row_filled,
+  input  logic [5:0]   row_filled_row,
+  output logic [5:0]   row_select,
   input  logic         victim_found,
   input  logic [1:0]   victim_way,
 
   output logic [7:0]   pick_slot,
+  input  logic [7:0]   pick_next,
+  input  logic         pick_last,
   input  logic         pick_valid_line,
   input  logic         pick_draining,
   input  logic         pick_pending,
@@ -36,8 +42,7 @@ module wpq_drain_sched (
   input  logic [5:0]   guard_first_row,
   input  logic         guard_second,
   input  logic [5:0]   guard_second_row,
-  input  logic         append,
-  input  logic [4:0]   append_dram_bank,
+  input  logic         pick_append_tail,
 
   input  logic         credit,
   input  logic         readout_accept,
@@ -109,14 +114,13 @@ module wpq_drain_sched (
   // register the pick
   logic        pick_valid;
   logic        pick_victim;
-  logic [4:0]  pick_bank;
   logic [31:0] candidate;
   logic        chosen;
   logic [4:0]  chosen_bank;
 
   always_comb begin
     for (int bank = 0; bank < 32; bank++) begin
-      candidate[bank] = list_nonempty[bank] && key_q[bank] == best_q && !(pick_valid && !pick_victim && pick_bank == bank[4:0]);
+      candidate[bank] = list_nonempty[bank] && key_q[bank] == best_q;
     end
   end
 
@@ -131,22 +135,120 @@ module wpq_drain_sched (
     end
   end
 
-  always_ff @(posedge drain_clock) begin
-    if (!reset_n) begin
-      pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= (victim_request & victim_found) | (drain_enable & chosen);
+  // A full row gives its oldest line ahead of the age order, so that a write
+  // seldom finds its row full; a write that does gets its victim first.
+  logic       full_found;
+  logic [5:0] full_row;
+  logic       full_found_q;
+  logic [5:0] full_row_q;
+  logic       row_pick;
+
+  always_comb begin
+    full_found = 1'b0;
+    full_row = '0;
+    for (int row = 63; row >= 0; row--) begin
+      if (row_full[row]) begin
+        full_found = 1'b1;
+        full_row = row[5:0];
+      end
     end
   end
 
   always_ff @(posedge drain_clock) begin
-    if (victim_request && victim_found) begin
+    if (!reset_n) begin
+      full_found_q <= 1'b0;
+    end else begin
+      full_found_q <= full_found;
+    end
+  end
+
+  always_ff @(posedge drain_clock) begin
+    full_row_q <= full_row;
+  end
+
+  // Rows are served in the order in which they became full. A row that is no
+  // longer full when it reaches the head is dropped; the search above catches
+  // rows that a full queue of rows had no room for.
+  logic [5:0] filled [16];
+  logic [3:0] filled_in;
+  logic [3:0] filled_out;
+  logic [4:0] filled_count;
+  logic       filled_ready;
+  logic       filled_stale;
+  logic       filled_pop;
+  logic       filled_push;
+
+  // The head leaves once its row is no longer full, which happens when the
+  // pick commits and the line starts draining; a pick that fails is retried.
+  logic       filled_busy;
+
+  assign filled_busy = commit & (pick_slot[7:2] == filled[filled_out]);
+  assign filled_push = row_filled & (filled_count != 5'd16);
+  assign filled_ready = (filled_count != 5'd0) & row_full[filled[filled_out]] & ~filled_busy;
+  assign filled_stale = (filled_count != 5'd0) & ~row_full[filled[filled_out]];
+  assign filled_pop = filled_stale;
+
+  always_ff @(posedge drain_clock) begin
+    if (!reset_n) begin
+      filled_in <= '0;
+      filled_out <= '0;
+      filled_count <= '0;
+    end else begin
+      if (filled_push) begin
+        filled_in <= filled_in + 4'd1;
+      end
+      if (filled_pop) begin
+        filled_out <= filled_out + 4'd1;
+      end
+      filled_count <= filled_count + {4'd0, filled_push} - {4'd0, filled_pop};
+    end
+  end
+
+  always_ff @(posedge drain_clock) begin
+    if (filled_push) begin
+      filled[filled_in] <= row_filled_row;
+    end
+  end
+
+  logic found_ready;
+
+  assign found_ready = full_found_q & row_full[full_row_q] & ~(commit & (pick_slot[7:2] == full_row_q));
+
+  always_comb begin
+    if (victim_request) begin
+      row_select = victim_row;
+    end else if (filled_ready) begin
+      row_select = filled[filled_out];
+    end else begin
+      row_select = full_row_q;
+    end
+  end
+
+  assign row_pick = (victim_request | (drain_enable & (filled_ready | found_ready))) & victim_found;
+
+  // When the chosen list is the one whose head commits in this cycle, its
+  // next line is taken instead, so one DRAM bank can give a line every cycle.
+  logic       same_list;
+  logic [7:0] chosen_head;
+
+  assign chosen_head = list_head[chosen_bank];
+  assign same_list = commit & (chosen_head == pick_slot);
+
+  always_ff @(posedge drain_clock) begin
+    if (!reset_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= row_pick | (drain_enable & chosen & ~(same_list & pick_last));
+    end
+  end
+
+  always_ff @(posedge drain_clock) begin
+    if (row_pick) begin
       pick_victim <= 1'b1;
-      pick_slot <= {victim_row, victim_way};
+      pick_slot <= {row_select, victim_way};
     end else begin
       pick_victim <= 1'b0;
-      pick_slot <= list_head[chosen_bank];
-      pick_bank <= chosen_bank;
+      pick_slot <= same_list ? pick_next : chosen_head;
     end
   end
 
@@ -158,7 +260,7 @@ module wpq_drain_sched (
   logic append_clash;
 
   assign guarded = (guard_first && guard_first_row == pick_slot[7:2]) || (guard_second && guard_second_row == pick_slot[7:2]);
-  assign append_clash = append && (pick_victim || append_dram_bank == pick_bank);
+  assign append_clash = pick_append_tail;
   assign commit = pick_valid & (pick_victim | drain_enable) & pick_valid_line & ~pick_draining & ~pick_pending & ~guarded & ~append_clash & credit & readout_accept;
 
   // Reads give way to drains at or above the high watermark, and during a

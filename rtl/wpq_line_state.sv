@@ -3,7 +3,7 @@
 // flops, one per queue bank. Each DRAM bank keeps its lines in allocation order
 // as a doubly linked list, so any line can be unlinked when it is chosen for
 // drain. Epochs give a coarse age for comparing list heads across DRAM banks,
-// and a small age matrix per row names the oldest way for a victim drain.
+// and a small age matrix per row names the oldest way of a full row.
 module wpq_line_state (
   input  logic         state_clock,
   input  logic [3:0]   bank_clock,
@@ -34,10 +34,14 @@ module wpq_line_state (
   output logic         pick_draining,
   output logic         pick_pending,
   output logic         pick_full,
+  output logic [7:0]   pick_next,
+  output logic         pick_last,
+  output logic         pick_append_tail,
   input  logic         commit,
   input  logic         free,
   input  logic [7:0]   free_slot,
 
+  output logic [63:0]  row_full,
   input  logic [5:0]   victim_row,
   output logic         victim_found,
   output logic [1:0]   victim_way,
@@ -71,40 +75,97 @@ module wpq_line_state (
   logic [7:0]   prev_slot_b;
   logic [7:0]   prev_value_b;
 
+  // one-hot selects of every update
+  logic [255:0] mark_select;
+  logic [255:0] allocate_select;
+  logic [255:0] finish_select;
+  logic [255:0] make_full_select;
+  logic [255:0] commit_select;
+  logic [255:0] free_select;
+  logic [255:0] next_select_a;
+  logic [255:0] next_select_b;
+  logic [255:0] prev_select_a;
+  logic [255:0] prev_select_b;
+
+  wpq_decode u_mark_decode (
+    .enable (mark),
+    .slot   (mark_slot),
+    .select (mark_select)
+  );
+
+  wpq_decode u_finish_decode (
+    .enable (finish),
+    .slot   (finish_slot),
+    .select (finish_select)
+  );
+
+  wpq_decode u_full_decode (
+    .enable (make_full),
+    .slot   (make_full_slot),
+    .select (make_full_select)
+  );
+
+  wpq_decode u_commit_decode (
+    .enable (commit),
+    .slot   (pick_slot),
+    .select (commit_select)
+  );
+
+  wpq_decode u_free_decode (
+    .enable (free),
+    .slot   (free_slot),
+    .select (free_select)
+  );
+
+  wpq_decode u_next_decode_a (
+    .enable (next_write_a),
+    .slot   (next_slot_a),
+    .select (next_select_a)
+  );
+
+  wpq_decode u_next_decode_b (
+    .enable (next_write_b),
+    .slot   (next_slot_b),
+    .select (next_select_b)
+  );
+
+  wpq_decode u_prev_decode_a (
+    .enable (prev_write_a),
+    .slot   (prev_slot_a),
+    .select (prev_select_a)
+  );
+
+  wpq_decode u_prev_decode_b (
+    .enable (prev_write_b),
+    .slot   (prev_slot_b),
+    .select (prev_select_b)
+  );
+
+  assign allocate_select = mark_allocate ? mark_select : '0;
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [2:0] bank_epoch [64];
     logic [7:0] bank_next [64];
     logic [7:0] bank_prev [64];
 
-    wpq_slot_bank #(
-      .BANK (bank[1:0])
-    ) u_slots (
+    wpq_slot_bank u_slots (
       .clock          (bank_clock[bank]),
       .reset_n        (reset_n),
-      .mark           (mark),
-      .mark_slot      (mark_slot),
-      .mark_allocate  (mark_allocate),
-      .mark_full      (mark_full),
-      .mark_epoch     (current_epoch),
-      .finish         (finish),
-      .finish_slot    (finish_slot),
-      .make_full      (make_full),
-      .make_full_slot (make_full_slot),
-      .commit         (commit),
-      .commit_slot    (pick_slot),
-      .free           (free),
-      .free_slot      (free_slot),
-      .next_write_a   (next_write_a),
-      .next_slot_a    (next_slot_a),
+      .mark           (mark_select[64*bank +: 64]),
+      .allocate       (allocate_select[64*bank +: 64]),
+      .allocate_full  (mark_full),
+      .allocate_epoch (current_epoch),
+      .finish         (finish_select[64*bank +: 64]),
+      .make_full      (make_full_select[64*bank +: 64]),
+      .commit         (commit_select[64*bank +: 64]),
+      .free           (free_select[64*bank +: 64]),
+      .next_write_a   (next_select_a[64*bank +: 64]),
       .next_value_a   (next_value_a),
-      .next_write_b   (next_write_b),
-      .next_slot_b    (next_slot_b),
+      .next_write_b   (next_select_b[64*bank +: 64]),
       .next_value_b   (next_value_b),
-      .prev_write_a   (prev_write_a),
-      .prev_slot_a    (prev_slot_a),
+      .prev_write_a   (prev_select_a[64*bank +: 64]),
       .prev_value_a   (prev_value_a),
-      .prev_write_b   (prev_write_b),
-      .prev_slot_b    (prev_slot_b),
+      .prev_write_b   (prev_select_b[64*bank +: 64]),
       .prev_value_b   (prev_value_b),
       .valid          (valid[64*bank +: 64]),
       .full           (full[64*bank +: 64]),
@@ -198,9 +259,14 @@ module wpq_line_state (
 
   assign unlink_head = |is_head;
   assign unlink_tail = |is_tail;
+  assign pick_next = unlink_next;
+  assign pick_last = unlink_tail;
 
-  // The scheduler never unlinks from the list that is appended to in the same
-  // cycle, so the two link updates never touch the same pointer.
+  // An unlink and an append in one cycle touch different pointers unless the
+  // line unlinked is the tail that the append links to; the scheduler does
+  // not commit that line in that cycle.
+  assign pick_append_tail = allocate && !append_empty && append_tail == pick_slot;
+
   assign next_write_a = commit && !unlink_head;
   assign next_slot_a = unlink_prev;
   assign next_value_a = unlink_next;
@@ -218,6 +284,9 @@ module wpq_line_state (
   logic        refresh;
   logic [4:0]  refresh_bank;
   logic [4:0]  head_bank;
+  logic [2:0]  refresh_epoch;
+
+  assign refresh_epoch = epoch[list_head[refresh_bank]];
 
   always_comb begin
     head_bank = '0;
@@ -264,7 +333,7 @@ module wpq_line_state (
       if (allocate && append_empty && mark_dram_bank == bank[4:0]) begin
         head_epoch[bank] <= current_epoch;
       end else if (refresh && refresh_bank == bank[4:0]) begin
-        head_epoch[bank] <= epoch[list_head[bank]];
+        head_epoch[bank] <= refresh_epoch;
       end
     end
   end
@@ -297,8 +366,24 @@ module wpq_line_state (
     end
   end
 
+  // rows with four lines and none of them draining
+  always_comb begin
+    for (int row = 0; row < 64; row++) begin
+      row_full[row] = (&valid[4*row +: 4]) & ~(|draining[4*row +: 4]);
+    end
+  end
+
   assign age_row = age[victim_row];
-  assign eligible = valid[4*victim_row +: 4] & ~draining[4*victim_row +: 4] & ~pending[4*victim_row +: 4];
+  // the line that commits in this cycle is draining from the next one
+  logic [3:0] committing;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      committing[way] = commit && pick_slot == {victim_row, way[1:0]};
+    end
+  end
+
+  assign eligible = valid[4*victim_row +: 4] & ~draining[4*victim_row +: 4] & ~pending[4*victim_row +: 4] & ~committing;
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin

@@ -63,6 +63,7 @@ module wpq_lookup (
   output logic [5:0]   guard_second_row,
   output logic         victim_request,
   output logic [5:0]   victim_row,
+  output logic         row_filled,
 
   // line store, W3 access and W4 merge
   output logic [7:0]   line_enable,
@@ -154,6 +155,7 @@ module wpq_lookup (
   logic [7:0]   w2_slot;
   logic         w2_hit;
   logic         w2_full_new;
+  logic         w2_fills;
   logic [103:0] w2_tags;
 
   logic         w3_valid;
@@ -215,6 +217,7 @@ module wpq_lookup (
   logic [1:0]   hit_way;
   logic         hit_draining;
   logic         free_found;
+  logic         last_free;
   logic [1:0]   free_way;
   logic         row_draining;
   logic [103:0] new_tags;
@@ -247,6 +250,7 @@ module wpq_lookup (
     .hit_way      (hit_way),
     .hit_draining (hit_draining),
     .free_found   (free_found),
+    .last_free    (last_free),
     .free_way     (free_way),
     .row_draining (row_draining),
     .new_tags     (new_tags)
@@ -276,6 +280,12 @@ module wpq_lookup (
   assign first_go = w1_first & partner & w1_fresh & ~reads_first & ~check_match & (hit ? ~hit_draining : free_found);
   assign full_miss = w1_first & w1_fresh & ~reads_first & ~hit & ~free_found;
   assign discard = w1_first & ~partner & write_closed;
+
+  // A first beat that found its row full stays so until a fresh compare says
+  // otherwise, so its victim request and guard do not flicker.
+  logic still_full;
+
+  assign still_full = full_miss | (victim_wait & w1_first & ~w1_fresh & ~discard);
 
   assign tag_free = ~w3_allocate & ~drain_tag_read;
   assign read_go = read_head_valid & ~read_head_behind & tag_free & ~(w1_second & first_hit) & ~read_block;
@@ -309,8 +319,8 @@ module wpq_lookup (
       w1_valid <= take_partner | take_first | (w1_first & ~first_go & ~discard);
       w1_fresh <= (reread & ~first_go) | head_read;
       r1_valid <= read_go;
-      victim_wait <= full_miss;
-      victim_request <= full_miss & ~row_draining;
+      victim_wait <= still_full;
+      victim_request <= still_full & ~row_draining;
     end
   end
 
@@ -377,6 +387,7 @@ module wpq_lookup (
         w2_slot <= {w1_row, hit ? hit_way : free_way};
         w2_hit <= hit;
         w2_full_new <= (&w1_mask) & (&write_head_mask);
+        w2_fills <= last_free;
         w2_mask_first <= w1_mask;
       end
     end
@@ -392,6 +403,7 @@ module wpq_lookup (
   end
 
   assign mark = w2_first;
+  assign row_filled = w2_first & ~w2_hit & w2_fills;
   assign mark_slot = w2_slot;
   assign mark_allocate = ~w2_hit;
   assign mark_full = w2_full_new;

@@ -15,6 +15,7 @@ module wpq_tag_compare (
   output logic [1:0]   hit_way,
   output logic         hit_draining,
   output logic         free_found,
+  output logic         last_free,
   output logic [1:0]   free_way,
   output logic         row_draining,
   output logic [103:0] new_tags
@@ -46,6 +47,7 @@ module wpq_tag_compare (
   assign hit_draining = |(match & way_draining);
   assign row_draining = |(way_valid & way_draining);
   assign free_found = ~&occupied;
+  assign last_free = (occupied == 4'b1110) | (occupied == 4'b1101) | (occupied == 4'b1011) | (occupied == 4'b0111);
 
   always_comb begin
     hit_way = '0;
