@@ -99,7 +99,6 @@ module wpq #(
   logic        pf_req_sync;
   logic        flush_done;
   logic        flush_active;
-  logic        flush_finished;
   logic        pf_done_sync;
 
   logic        fe_wr_ready_q;
@@ -213,8 +212,7 @@ module wpq #(
     .snapshot_acknowledge (snapshot_acknowledge),
     .snapshot_occupancy   (snapshot_occupancy),
     .snapshot_in_flight   (snapshot_in_flight),
-    .flush_active         (flush_active),
-    .flush_finished       (flush_finished)
+    .flush_active         (flush_active)
   );
 
   wpq_sync #(
@@ -227,13 +225,14 @@ module wpq #(
     .data_out (pf_req_sync)
   );
 
+  // flush_done comes straight from a core flop
   wpq_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_pf_done_sync (
     .clock    (ck_apb),
     .reset_n  (apb_both_reset_n),
-    .data_in  (flush_finished),
+    .data_in  (flush_done),
     .data_out (pf_done_sync)
   );
 

@@ -4,9 +4,7 @@
 // handshake: a change of snapshot_request captures them, and
 // snapshot_acknowledge follows the request once the capture is done, so the
 // snapshot is stable whenever the two agree. The handshake resets only with
-// both resets, so OCCUPANCY follows the queue through a core reset. The
-// flush flags are kept in flops here so that their synchronizers see clean
-// levels.
+// both resets, so OCCUPANCY follows the queue through a core reset.
 module wpq_status (
   input  logic       clock,
   input  logic       reset_n,
@@ -19,8 +17,7 @@ module wpq_status (
   output logic       snapshot_acknowledge,
   output logic [8:0] snapshot_occupancy,
   output logic [5:0] snapshot_in_flight,
-  output logic       flush_active,
-  output logic       flush_finished
+  output logic       flush_active
 );
 
   logic request_sync;
@@ -53,16 +50,14 @@ module wpq_status (
     end
   end
 
-  // flush flags
+  // flush state
   // A flush stays active once pf_req has been seen, even if pf_req falls,
   // until the done flag rises.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       flush_active <= 1'b0;
-      flush_finished <= 1'b0;
     end else begin
       flush_active <= (flush_active || pf_req_sync) && !flush_done;
-      flush_finished <= flush_done;
     end
   end
 
