@@ -5,10 +5,12 @@ link_design wpq
 read_mode_constraints $modes
 
 # Outline
-# The core holds (cell area + macro area) / 0.54 of the first synthesis and is
-# 1.6 high to 1 wide. Rows are 0.27 um and sites 0.054 um.
-set core_rows 934
-set core_sites 2908
+# The first synthesis of the whole design gave 22,228 um2 of cells and macros,
+# so the core holds 22,228 / 0.54 = 41,164 um2. With a 2.16 um margin the die is
+# 1.6 high to 1 wide: 2955 sites of 0.054 um and 955 rows of 0.27 um make a
+# core of 159.57 x 257.85 um and a die of 163.89 x 262.17 um.
+set core_rows 955
+set core_sites 2955
 set core_margin 2.16
 initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
@@ -45,8 +47,11 @@ proc snap {value pitch} {
 # is mirrored (MY) so that its pins face east, toward the spine, and the east
 # column keeps R0 so that its pins face west. Columns stand on M4's track pitch
 # (0.048 um) in y, which puts every pin on a track, and on the site grid in x.
-set west_region 24.0
-set spine 38.5
+# The west region holds little more than the front-end port registers, while
+# the east region takes the line state, whose 7,000 flops are over half of all
+# registers, so the east region is the widest.
+set west_region 17.0
+set spine 34.0
 set macro_gap 1.104
 set ram_width 33.25
 set ram_height 46.8
@@ -96,6 +101,32 @@ foreach inst [$block getInsts] {
 if {$mux_cells == 0} {
   error "no cell of the clock mux found"
 }
+
+# Ready gates
+# Each front-end ready is forced low by the raw rst_core_n pin within one core
+# period less its output budget, 550 ps in FAST. The gates between that pin
+# and the two readies stand in the south-west corner, where those pins are.
+set ready_size 8.0
+set ready_region [odb::dbRegion_create $block ready_gates]
+odb::dbBox_create $ready_region [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($core_x0 + $ready_size) * $dbu)}] [expr {round(($core_y0 + $ready_size) * $dbu)}]
+set ready_group [odb::dbGroup_create $ready_region ready_gates]
+set reset_reach {}
+foreach cell [get_fanout -from [get_ports rst_core_n] -only_cells] {
+  dict set reset_reach [get_full_name $cell] 1
+}
+set ready_cells 0
+foreach cell [get_fanin -to [get_ports {fe_wr_ready fe_rd_ready}] -only_cells] {
+  set name [get_full_name $cell]
+  if {$name ne "" && [dict exists $reset_reach $name]} {
+    $ready_group addInst [$block findInst $name]
+    incr ready_cells
+  }
+}
+if {$ready_cells == 0} {
+  error "no gate found between rst_core_n and the front-end readies"
+}
+puts "ready gates in the south-west corner: $ready_cells"
 
 # Halos and taps
 # Rows stop 2.16 um from a macro's sides and 1.08 um from its top and bottom,

@@ -52,9 +52,15 @@ set south {}
 foreach pattern {apb_* pf_* rst_* scan_mode scan_en ck_apb ck_shift} {
   lappend south {*}[ports_matching $pattern]
 }
-set_io_pin_constraint -pin_names $west -region left:*
+
+# rst_core_n pulls both front-end readies low within a core cycle, so it enters
+# at the west end of the south edge and the readies leave at the south end of
+# the west edge, a few microns apart.
+set_io_pin_constraint -pin_names {fe_wr_ready fe_rd_ready} -region left:5-12
+set_io_pin_constraint -pin_names rst_core_n -region bottom:5-12
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $west {^fe_(wr|rd)_ready$}] -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $south -region bottom:*
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south rst_core_n] -region bottom:*
 
 set placed [expr {[llength $west] + [llength $east] + [llength $south] + 3 + 2 * $chain_count}]
 set signal_ports [llength [ports_matching *]]

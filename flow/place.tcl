@@ -3,9 +3,10 @@ source flow/setup.tcl
 open_stage 3_1_scan
 
 # Global placement
-# Timing-driven, from the stitched netlist. The target density leaves the
-# spine room for the repair and hold buffers that come later.
-global_placement -timing_driven -density 0.62 -skip_initial_place
+# Timing-driven, from the stitched netlist. Of the densities tried (0.55 to
+# 0.66) 0.58 left the fewest crowded tracks in the spine at the same slack,
+# and it leaves room for the repair and hold buffers that come later.
+global_placement -timing_driven -density 0.58 -skip_initial_place
 write_def $results/3_2_global.def
 
 check_constraints
@@ -44,20 +45,33 @@ foreach scene {fast slow} {
   report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $results/3_place_$scene.rpt
   set handle [sta::find_scene $scene]
-  set wns [expr {min(0.0, [sta::worst_slack_scene $handle max]) * 1e9}]
+  set worst [expr {[sta::worst_slack_scene $handle max] * 1e9}]
+  set wns [expr {min(0.0, $worst)}]
   set tns [expr {[sta::total_negative_slack_scene_cmd $handle max] * 1e9}]
   set hold [expr {[sta::worst_slack_scene $handle min] * 1e9}]
-  puts $metrics [format "%s_wns_ns %.3f\n%s_tns_ns %.3f\n%s_hold_ns %.3f" $scene $wns $scene $tns $scene $hold]
-  puts [format "placed %s: wns %.3f ns, tns %.3f ns, worst hold %.3f ns" $scene $wns $tns $hold]
+  puts $metrics [format "%s_worst_ns %.3f\n%s_wns_ns %.3f\n%s_tns_ns %.3f\n%s_hold_ns %.3f" \
+    $scene $worst $scene $wns $scene $tns $scene $hold]
+  puts [format "placed %s: worst slack %.3f ns, wns %.3f ns, tns %.3f ns, worst hold %.3f ns" $scene $worst $wns $tns $hold]
 }
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, and the SLVT share
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
+set taps 0
+set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} {
+    incr taps
+  } elseif {![$master isBlock]} {
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -68,7 +82,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[[$block getCoreArea] area] / double($dbu) / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts $metrics "routable $routable"
-puts $metrics [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization_pct %.2f\ninstances %d" \
-  $cell_area $macro_area $core_area $utilization [llength [$block getInsts]]]
+puts $metrics [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization_pct %.2f\ncells %d\ntaps %d\nslvt_pct %.1f" \
+  $cell_area $macro_area $core_area $utilization $cells $taps [expr {100.0 * $slvt / $cells}]]
 close $metrics
 puts [format "placed: cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" $cell_area $macro_area $core_area $utilization]

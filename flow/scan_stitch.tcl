@@ -121,9 +121,12 @@ dict for {clock flops} $domains {
 # Scan ports
 # Chains take the scan_in and scan_out pairs in the order of their x, west to
 # east. scan_out is tied low in the RTL, so the cells that drove it from the
-# tie are removed and a buffer drives the port from the chain's last QN.
+# tie are removed. An AND with scan_mode drives the port from the chain's last
+# QN, so that scan_out stays low in the functional modes, as the RTL has it,
+# and is no endpoint there.
 set chains [lsort -integer -index 0 $chains]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_mode [[$block findBTerm scan_mode] getNet]
 set pin_order {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -154,18 +157,19 @@ foreach entry $chains pin $pin_order {
     set previous [[$inst findITerm QN] getNet]
   }
   set last [lindex $chain end]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  $buffer setLocation {*}[$last getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $scan_out
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  [$gate findITerm Y] connect $scan_out
   puts $chain_report "chain $index $clock [llength $chain] flops, first [[lindex $chain 0] getName], last [$last getName]"
 }
 close $chain_report
 global_connect
 
 # Idle ties
-# A tie whose loads were all scan_out buffers or clock gates now drives nothing.
+# A tie whose loads were all scan_out drivers or clock gates now drives nothing.
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
     continue

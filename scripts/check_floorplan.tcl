@@ -242,8 +242,14 @@ proc clock_of {inst} {
   return $clocks
 }
 
+# A repeater is any buffer or inverter of the libraries, clock inverters too
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+
+proc is_scan_out_gate {inst} {
+  return [string match scan_out_gate_* [$inst getName]]
 }
 
 # Functional fanout of a QN net is left aside: only SI pins and scan_out ports
@@ -257,7 +263,7 @@ proc next_in_chain {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[is_repeater $inst]} {
+    } elseif {[is_repeater $inst] || ([is_scan_out_gate $inst] && [[$iterm getMTerm] getName] eq "A")} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[next_in_chain [$output getNet]]
