@@ -3,9 +3,10 @@ source flow/setup.tcl
 open_stage 3_1_scan
 
 # Global placement
-# Timing-driven, from the stitched netlist. Of the densities tried (0.55 to
-# 0.66) 0.58 left the fewest crowded tracks in the spine at the same slack,
-# and it leaves room for the repair and hold buffers that come later.
+# Timing-driven, from the stitched netlist. Of the densities tried, 0.55 left
+# the most crowded tracks and the worst slack, 0.62 and 0.66 crowded the spine
+# on the first netlist, and 0.58 gave the best slack. It also leaves room for
+# the repair and hold buffers that come later.
 global_placement -timing_driven -density 0.58 -skip_initial_place
 write_def $results/3_2_global.def
 
