@@ -164,3 +164,4 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

@@ -95,3 +95,4 @@ foreach {net_name first_pad} {VDD 25.0 VSS 50.0} {
 }
 
 write_db $results/2_1_pdn.odb
+write_def $results/2_1_pdn.def

@@ -72,3 +72,4 @@ puts "ports by edge: west [llength $west], east [expr {[llength $east] + 3}], so
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
 
 write_db $results/2_2_pins.odb
+write_def $results/2_2_pins.def

@@ -189,3 +189,4 @@ foreach inst [$block getInsts] {
 # Taps have no function and stay out of the netlists
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/wpq_scan.v
 write_db $results/3_1_scan.odb
+write_def $results/3_1_scan.def
