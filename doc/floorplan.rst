@@ -20,7 +20,7 @@ Size
 ----
 
 The core is sized from the synthesis at 54% utilization and drawn 1.6 high to
-1 wide. The first synthesis of the whole design gave 24,608 um\ :sup:`2`; the
+1 wide. The first synthesis of the whole design gave 24,608 um\ :sup:`2`. The
 synthesis of the committed core (0975d1a) gave 22,228 um\ :sup:`2`, 10% less,
 so the core was sized again from it (run 003).
 
@@ -97,8 +97,8 @@ Pins
    * - West
      - 967 ``fe_*``
      - M4, M6
-     - by wire length; ``fe_wr_ready`` and ``fe_rd_ready`` within 12 um of the
-       south-west corner
+     - by wire length, with ``fe_wr_ready`` and ``fe_rd_ready`` within 12 um
+       of the south-west corner
    * - East
      - 334 ``dr_*``, ``ck_a``, ``ck_b``, ``ck_core_out``
      - M4, M6
@@ -107,7 +107,7 @@ Pins
      - 121 ``apb_*``, ``pf_*``, ``rst_*``, ``scan_*``, ``ck_apb``,
        ``ck_shift``
      - M5, M7
-     - ``rst_core_n`` within 12 um of the south-west corner; the 16
+     - ``rst_core_n`` within 12 um of the south-west corner, and the 16
        ``scan_in``/``scan_out`` pairs evenly along the edge
 
 Signals route on M2 to M7. M1 holds only the cells' pins and rails, and M8 and
@@ -172,8 +172,8 @@ After a first global placement the 12,772 scan flops are stitched in 16
 chains, each within one FAST clock: 15 chains of 843 or 844 flops on the core
 clock and one of 119 on ck_apb. A chain takes a strip of its domain's flops
 by x, runs up the left half of the strip and down the right half, and ends on
-no first stage of a synchronizer. ``scan_out`` is tied low in the RTL; the tie
-is removed and an AND with ``scan_mode`` drives the port from the last QN, so
+no first stage of a synchronizer. ``scan_out`` is tied low in the RTL. The tie
+is removed, and an AND with ``scan_mode`` drives the port from the last QN, so
 the port stays low in FAST and SLOW. ``scan_en`` gets a buffer tree of at most
 45 loads a net. The stitched netlist is ``build/flow/wpq_scan.v``.
 
@@ -228,7 +228,7 @@ estimated wires, 6 threads, 77 s from netlist to placed DEF:
    * - SLVT share of cells
      - 9.3%
    * - trial global route
-     - routable; 13% of gcells over 100%, 564 tracks over 115%
+     - routable, with 13% of gcells over 100% and 564 tracks over 115%
 
 The FAST misses are logic paths in the line state and scheduler and clock-gate
 enables, left to timing repair after the clock tree. The most crowded places

@@ -25,7 +25,7 @@ readies in the middle of the west edge, so the path crossed half the die. The
 second miss (-34 ps, ``u_lookup.victim_row`` to ``u_sched.pick_slot``) is
 logic depth in the line-state scheduler.
 
-Fix: ``rst_core_n`` now enters at the west end of the south edge and
+As the fix, ``rst_core_n`` now enters at the west end of the south edge and
 ``fe_wr_ready`` and ``fe_rd_ready`` leave at the south end of the west edge
 (pins.tcl).
 

@@ -22,7 +22,7 @@ an OA222 that the placer put in the spine, 170 um from both pins:
            550.0   data required time
            -69.1   slack (VIOLATED)
 
-Fix: the floorplan now finds the gates between ``rst_core_n`` and the two
+As the fix, the floorplan now finds the gates between ``rst_core_n`` and the two
 readies (seven cells, the core reset synchronizer's second stage among them)
 and holds them in an 8 um region at the south-west corner of the core.
 
