@@ -316,18 +316,16 @@ module wpq_line_state (
   always_ff @(posedge state_clock) begin
     refresh_bank <= head_bank;
     for (int bank = 0; bank < 32; bank++) begin
+      if (allocate && append_empty && mark_dram_bank == bank[4:0]) begin
+        list_head[bank] <= mark_slot;
+      end else if (commit && is_head[bank]) begin
+        list_head[bank] <= unlink_next;
+      end
+
       if (allocate && mark_dram_bank == bank[4:0]) begin
-        if (append_empty) begin
-          list_head[bank] <= mark_slot;
-        end
         list_tail[bank] <= mark_slot;
-      end else begin
-        if (commit && is_head[bank]) begin
-          list_head[bank] <= unlink_next;
-        end
-        if (commit && is_tail[bank]) begin
-          list_tail[bank] <= unlink_prev;
-        end
+      end else if (commit && is_tail[bank]) begin
+        list_tail[bank] <= unlink_prev;
       end
 
       if (allocate && append_empty && mark_dram_bank == bank[4:0]) begin

@@ -343,8 +343,10 @@ module wpq_lookup (
     end
   end
 
-  // drains keep off the row of a first beat that may go on, and of W2
-  assign guard_first = w1_first & ~victim_wait;
+  // Drains keep off the row of a first beat that may go on in this cycle,
+  // and of W2. A first beat that cannot go on for a registered reason does
+  // not hold its row, so it never blocks the drain that it waits for.
+  assign guard_first = w1_first & partner & w1_fresh & ~reads_first & ~victim_wait;
   assign guard_first_row = w1_row;
   assign guard_second = w2_first;
   assign guard_second_row = w2_slot[7:2];
