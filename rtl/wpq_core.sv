@@ -107,6 +107,10 @@ module wpq_core #(
   logic [31:0]  write_head_address;
   logic [255:0] write_head_data;
   logic [31:0]  write_head_mask;
+  logic         write_next_valid;
+  logic         write_next_last;
+  logic [31:0]  write_next_address;
+  logic [31:0]  write_next_mask;
   logic         write_empty;
   logic         write_pop;
   logic         placed_issue;
@@ -140,6 +144,10 @@ module wpq_core #(
     .write_head_address (write_head_address),
     .write_head_data    (write_head_data),
     .write_head_mask    (write_head_mask),
+    .write_next_valid   (write_next_valid),
+    .write_next_last    (write_next_last),
+    .write_next_address (write_next_address),
+    .write_next_mask    (write_next_mask),
     .write_empty        (write_empty),
     .write_pop          (write_pop),
     .placed_issue       (placed_issue),
@@ -218,6 +226,10 @@ module wpq_core #(
     .write_head_address  (write_head_address),
     .write_head_data     (write_head_data),
     .write_head_mask     (write_head_mask),
+    .write_next_valid    (write_next_valid),
+    .write_next_last     (write_next_last),
+    .write_next_address  (write_next_address),
+    .write_next_mask     (write_next_mask),
     .write_closed        (flush & ~fe_wr_ready_q),
     .write_pop           (write_pop),
     .placed_issue        (placed_issue),

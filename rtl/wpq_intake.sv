@@ -1,9 +1,11 @@
 // Front-end port registers
-// Write beats and reads are captured at the pins into two-entry skid buffers,
-// and both readies come from flops. A write is placed in the order at the edge
-// of its last beat, so each buffered read carries a flag that says whether a
-// placed write is still ahead of it. The flag clears when that write's first
-// beat leaves W1; at most one placed write can be waiting there.
+// Write beats and reads are captured at the pins into small buffers, and both
+// readies come from flops. The head of the write buffer is the beat in W1, so
+// a first beat waits there without a copy. A write is placed in the order at
+// the edge of its last beat, so each buffered read carries a flag that says
+// whether a placed write is still ahead of it. The flag clears when that
+// write's first beat leaves W1; with three write entries at most one placed
+// write can be waiting.
 module wpq_intake (
   input  logic         clock,
   input  logic         write_clock,
@@ -30,6 +32,10 @@ module wpq_intake (
   output logic [31:0]  write_head_address,
   output logic [255:0] write_head_data,
   output logic [31:0]  write_head_mask,
+  output logic         write_next_valid,
+  output logic         write_next_last,
+  output logic [31:0]  write_next_address,
+  output logic [31:0]  write_next_mask,
   output logic         write_empty,
   input  logic         write_pop,
   input  logic         placed_issue,
@@ -42,14 +48,15 @@ module wpq_intake (
   input  logic         read_pop
 );
 
-  // write buffer
-  logic         write_last [2];
-  logic [7:0]   write_id [2];
-  logic [31:0]  write_address [2];
-  logic [255:0] write_data [2];
-  logic [31:0]  write_mask [2];
-  logic         write_in;
-  logic         write_out;
+  // write buffer: three entries, the head being the beat in W1
+  logic         write_last [3];
+  logic [7:0]   write_id [3];
+  logic [31:0]  write_address [3];
+  logic [255:0] write_data [3];
+  logic [31:0]  write_mask [3];
+  logic [1:0]   write_in;
+  logic [1:0]   write_out;
+  logic [1:0]   write_after;
   logic [1:0]   write_count;
   logic [1:0]   write_count_next;
   logic         write_push;
@@ -70,19 +77,21 @@ module wpq_intake (
 
   always_ff @(posedge write_clock) begin
     if (!reset_n) begin
-      write_in <= 1'b0;
-      write_out <= 1'b0;
+      write_in <= 2'd0;
+      write_out <= 2'd0;
       write_count <= 2'd0;
     end else begin
       if (write_push) begin
-        write_in <= ~write_in;
+        write_in <= (write_in == 2'd2) ? 2'd0 : write_in + 2'd1;
       end
       if (write_pop) begin
-        write_out <= ~write_out;
+        write_out <= write_after;
       end
       write_count <= write_count_next;
     end
   end
+
+  assign write_after = (write_out == 2'd2) ? 2'd0 : write_out + 2'd1;
 
   assign write_head_valid = write_count != 2'd0;
   assign write_head_last = write_last[write_out];
@@ -90,6 +99,10 @@ module wpq_intake (
   assign write_head_address = write_address[write_out];
   assign write_head_data = write_data[write_out];
   assign write_head_mask = write_mask[write_out];
+  assign write_next_valid = write_count[1];
+  assign write_next_last = write_last[write_after];
+  assign write_next_address = write_address[write_after];
+  assign write_next_mask = write_mask[write_after];
   assign write_empty = write_count == 2'd0;
 
   // Intake stops for good once the flush starts; the ready flop lags
@@ -98,7 +111,7 @@ module wpq_intake (
     if (!reset_n) begin
       fe_wr_ready_q <= 1'b0;
     end else begin
-      fe_wr_ready_q <= ~stop_writes & (write_count_next != 2'd2);
+      fe_wr_ready_q <= ~stop_writes & (write_count_next != 2'd3);
     end
   end
 

@@ -1,9 +1,9 @@
 // Lookup pipeline
-// Writes and reads pass W1 to W4 in acceptance order. A first beat waits in W1
-// until its last beat is in W0, its tag row was read in the cycle before and
-// no hazard holds it; its compare in W1 gives hit, way or a free way. A read
-// does its tag read at the head of its own buffer and can pass a first beat
-// that was placed after it. W2 writes the line state, W3 and W4 access the
+// Writes and reads pass W1 to W4 in acceptance order. A first beat waits in W1,
+// which is the head of the write buffer, until its last beat is behind it, its
+// tag row was read in the cycle before and no hazard holds it; its compare in
+// W1 gives hit, way or a free way. A read does its tag read at the head of its
+// own buffer and can pass a first beat that was placed after it. W2 writes the line state, W3 and W4 access the
 // line store, byte-valid store and tag index, and the acknowledgment goes out
 // with the last store of the write.
 module wpq_lookup (
@@ -17,6 +17,10 @@ module wpq_lookup (
   input  logic [31:0]  write_head_address,
   input  logic [255:0] write_head_data,
   input  logic [31:0]  write_head_mask,
+  input  logic         write_next_valid,
+  input  logic         write_next_last,
+  input  logic [31:0]  write_next_address,
+  input  logic [31:0]  write_next_mask,
   input  logic         write_closed,
   output logic         write_pop,
   output logic         placed_issue,
@@ -102,21 +106,21 @@ module wpq_lookup (
   output logic         busy
 );
 
-  // hashes of both buffer heads
-  logic [5:0]  write_head_row;
-  logic [25:0] write_head_tag;
-  logic [4:0]  write_head_dram_bank;
+  // hashes of the next first beat and of the read buffer head
+  logic        w1_second;
+  logic [31:0] candidate_address;
+  logic [5:0]  candidate_row;
+  logic [25:0] candidate_tag;
   logic [5:0]  read_head_row;
   logic [25:0] read_head_tag;
 
-  wpq_hash u_write_hash (
-    .address (write_head_address),
-    .row     (write_head_row),
-    .tag     (write_head_tag)
-  );
+  assign candidate_address = w1_second ? write_next_address : write_head_address;
 
-  // DRAM bank and bank group field of the line address
-  assign write_head_dram_bank = write_head_address[11:7];
+  wpq_hash u_write_hash (
+    .address (candidate_address),
+    .row     (candidate_row),
+    .tag     (candidate_tag)
+  );
 
   wpq_hash u_read_hash (
     .address (read_head_address),
@@ -124,23 +128,16 @@ module wpq_lookup (
     .tag     (read_head_tag)
   );
 
-  // W1 of writes
-  logic         w1_valid;
-  logic         w1_last;
+  // W1 of writes is the head of the write buffer; these are its registers
   logic         w1_fresh;
-  logic [7:0]   w1_id;
   logic [31:0]  w1_address;
   logic [5:0]   w1_row;
-  logic [25:0]  w1_tag;
   logic [4:0]   w1_dram_bank;
-  logic [255:0] w1_data;
-  logic [31:0]  w1_mask;
 
   // W1 of reads
   logic         r1_valid;
   logic [7:0]   r1_id;
   logic [5:0]   r1_row;
-  logic [25:0]  r1_tag;
 
   // W2 to W4
   logic         w2_valid;
@@ -192,12 +189,10 @@ module wpq_lookup (
   logic [31:0]  first_mask;
 
   logic w1_first;
-  logic w1_second;
   logic w2_first;
   logic w3_first;
 
-  assign w1_first = w1_valid & ~w1_last;
-  assign w1_second = w1_valid & w1_last;
+  assign w1_first = write_head_valid & ~write_head_last & ~w1_second;
   assign w2_first = w2_valid & ~w2_read & ~w2_last;
   assign w3_first = w3_valid & ~w3_read & ~w3_last;
 
@@ -212,6 +207,7 @@ module wpq_lookup (
   assign w3_allocate = w3_first & ~w3_hit;
 
   // W1 compare, for the read in W1 or else the first beat
+  logic [5:0]   compare_row_q;
   logic [25:0]  compare_tag;
   logic         hit;
   logic [1:0]   hit_way;
@@ -222,8 +218,8 @@ module wpq_lookup (
   logic         row_draining;
   logic [103:0] new_tags;
 
-  assign compare_row = r1_valid ? r1_row : w1_row;
-  assign compare_tag = r1_valid ? r1_tag : w1_tag;
+  // the row and tag compared in W1 are registered a cycle ahead
+  assign compare_row = compare_row_q;
 
   always_comb begin
     bypass = 1'b0;
@@ -262,24 +258,22 @@ module wpq_lookup (
   logic first_go;
   logic full_miss;
   logic discard;
+  logic drop_orphan;
   logic read_go;
   logic tag_free;
-  logic reread;
-  logic head_read;
-  logic w1_open;
-  logic take_partner;
-  logic take_first;
-  logic drop_orphan;
+  logic first_read;
   logic victim_wait;
 
-  assign partner = write_head_valid & write_head_last;
+  assign partner = ~w1_second & write_next_valid & write_next_last;
   assign reads_first = r1_valid | (read_head_valid & ~read_head_behind);
   assign check_address = w1_address;
 
   // The same-line check and the compare both end here; keep this cone lean.
+  // Nothing wide loads on first_go, only flags and the buffer pointers.
   assign first_go = w1_first & partner & w1_fresh & ~reads_first & ~check_match & (hit ? ~hit_draining : free_found);
   assign full_miss = w1_first & w1_fresh & ~reads_first & ~hit & ~free_found;
   assign discard = w1_first & ~partner & write_closed;
+  assign drop_orphan = write_head_valid & write_head_last & ~w1_second;
 
   // A first beat that found its row full stays so until a fresh compare says
   // otherwise, so its victim request and guard do not flicker.
@@ -289,35 +283,32 @@ module wpq_lookup (
 
   assign tag_free = ~w3_allocate & ~drain_tag_read;
   assign read_go = read_head_valid & ~read_head_behind & tag_free & ~(w1_second & first_hit) & ~read_block;
-  assign reread = tag_free & ~read_go & w1_first & ~discard;
-  assign head_read = tag_free & ~read_go & ~w1_first & write_head_valid & ~write_head_last;
 
-  assign w1_open = ~w1_valid | w1_second | discard;
-  assign take_partner = first_go;
-  assign take_first = w1_open & write_head_valid & ~write_head_last;
-  assign drop_orphan = w1_open & write_head_valid & write_head_last;
+  // The first beat in W1 reads its row in every free cycle; while the last
+  // beat of the previous write is in W1, the next first beat reads ahead.
+  assign first_read = tag_free & ~read_go & ((w1_first & ~discard) | (w1_second & write_next_valid & ~write_next_last));
 
-  assign write_pop = take_partner | take_first | drop_orphan;
+  assign write_pop = first_go | w1_second | discard | drop_orphan;
   assign read_pop = read_go;
   assign placed_issue = first_go;
 
   // tag port: allocation write, then drain, then the read, then a first beat
-  assign tag_read = read_go | reread | head_read;
-  assign tag_read_row = read_go ? read_head_row : (w1_first ? w1_row : write_head_row);
+  assign tag_read = read_go | first_read;
+  assign tag_read_row = read_go ? read_head_row : candidate_row;
   assign tag_write = w3_allocate;
   assign tag_write_row = w3_slot[7:2];
   assign tag_write_tags = w3_tags;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      w1_valid <= 1'b0;
+      w1_second <= 1'b0;
       w1_fresh <= 1'b0;
       r1_valid <= 1'b0;
       victim_wait <= 1'b0;
       victim_request <= 1'b0;
     end else begin
-      w1_valid <= take_partner | take_first | (w1_first & ~first_go & ~discard);
-      w1_fresh <= (reread & ~first_go) | head_read;
+      w1_second <= first_go;
+      w1_fresh <= first_read & ~first_go;
       r1_valid <= read_go;
       victim_wait <= still_full;
       victim_request <= still_full & ~row_draining;
@@ -326,20 +317,17 @@ module wpq_lookup (
 
   always_ff @(posedge clock) begin
     victim_row <= w1_row;
-    if (take_partner | take_first) begin
-      w1_last <= write_head_last;
-      w1_id <= write_head_id;
-      w1_address <= write_head_address;
-      w1_row <= write_head_row;
-      w1_tag <= write_head_tag;
-      w1_dram_bank <= write_head_dram_bank;
-      w1_data <= write_head_data;
-      w1_mask <= write_head_mask;
-    end
+    w1_address <= candidate_address;
+    w1_row <= candidate_row;
+    w1_dram_bank <= candidate_address[11:7];
     if (read_go) begin
+      compare_row_q <= read_head_row;
+      compare_tag <= read_head_tag;
       r1_id <= read_head_id;
       r1_row <= read_head_row;
-      r1_tag <= read_head_tag;
+    end else begin
+      compare_row_q <= candidate_row;
+      compare_tag <= candidate_tag;
     end
   end
 
@@ -352,15 +340,15 @@ module wpq_lookup (
   assign guard_second_row = w2_slot[7:2];
 
   // W2
-  logic w1_issue;
+  logic w1_write;
 
-  assign w1_issue = w1_second | first_go;
+  assign w1_write = w1_first | w1_second;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       w2_valid <= 1'b0;
     end else begin
-      w2_valid <= r1_valid | w1_issue;
+      w2_valid <= r1_valid | first_go | w1_second;
     end
   end
 
@@ -371,16 +359,16 @@ module wpq_lookup (
       w2_id <= r1_id;
       w2_slot <= {r1_row, hit_way};
       w2_hit <= hit;
-    end else if (w1_valid) begin
+    end else if (w1_write) begin
       w2_read <= 1'b0;
-      w2_last <= w1_last;
-      w2_id <= w1_id;
+      w2_last <= w1_second;
+      w2_id <= write_head_id;
       w2_address <= w1_address;
       w2_dram_bank <= w1_dram_bank;
-      w2_data <= w1_data;
-      w2_mask <= w1_mask;
+      w2_data <= write_head_data;
+      w2_mask <= write_head_mask;
       w2_tags <= new_tags;
-      if (w1_last) begin
+      if (w1_second) begin
         w2_slot <= first_slot;
         w2_hit <= first_hit;
         w2_full_new <= first_full_new;
@@ -388,19 +376,20 @@ module wpq_lookup (
       end else begin
         w2_slot <= {w1_row, hit ? hit_way : free_way};
         w2_hit <= hit;
-        w2_full_new <= (&w1_mask) & (&write_head_mask);
+        w2_full_new <= (&write_head_mask) & (&write_next_mask);
         w2_fills <= last_free;
-        w2_mask_first <= w1_mask;
+        w2_mask_first <= write_head_mask;
       end
     end
   end
 
+  // context of the first beat, kept for its last beat
   always_ff @(posedge clock) begin
-    if (first_go) begin
+    if (w1_first) begin
       first_slot <= {w1_row, hit ? hit_way : free_way};
       first_hit <= hit;
-      first_full_new <= (&w1_mask) & (&write_head_mask);
-      first_mask <= w1_mask;
+      first_full_new <= (&write_head_mask) & (&write_next_mask);
+      first_mask <= write_head_mask;
     end
   end
 
@@ -559,7 +548,7 @@ module wpq_lookup (
     end
   end
 
-  assign writes_in_flight = w1_valid | (w2_valid & ~w2_read) | w3_write | w4_write;
-  assign busy = w1_valid | r1_valid | w2_valid | w3_valid | w4_valid | victim_request | victim_wait | w1_fresh;
+  assign writes_in_flight = (w2_valid & ~w2_read) | w3_write | w4_write;
+  assign busy = w1_second | r1_valid | w2_valid | w3_valid | w4_valid | victim_request | victim_wait | w1_fresh;
 
 endmodule
