@@ -484,6 +484,7 @@ module wpq_core #(
   logic       pick_full;
   logic [7:0] pick_next;
   logic       pick_last;
+  logic [31:0] pick_heads;
   logic       pick_append_tail;
   logic       commit;
   logic       publish;
@@ -526,6 +527,7 @@ module wpq_core #(
     .pick_full        (pick_full),
     .pick_next        (pick_next),
     .pick_last        (pick_last),
+    .pick_heads       (pick_heads),
     .pick_append_tail (pick_append_tail),
     .commit           (commit),
     .free             (publish),
@@ -601,6 +603,7 @@ module wpq_core #(
     .pick_slot          (pick_slot),
     .pick_next          (pick_next),
     .pick_last          (pick_last),
+    .pick_heads         (pick_heads),
     .pick_valid_line    (pick_valid_line),
     .pick_draining      (pick_draining),
     .pick_pending       (pick_pending),

@@ -34,6 +34,7 @@ module wpq_drain_sched (
   output logic [7:0]   pick_slot,
   input  logic [7:0]   pick_next,
   input  logic         pick_last,
+  input  logic [31:0]  pick_heads,
   input  logic         pick_valid_line,
   input  logic         pick_draining,
   input  logic         pick_pending,
@@ -139,8 +140,6 @@ module wpq_drain_sched (
   // seldom finds its row full; a write that does gets its victim first.
   logic       full_found;
   logic [5:0] full_row;
-  logic       full_found_q;
-  logic [5:0] full_row_q;
   logic       row_pick;
 
   always_comb begin
@@ -154,18 +153,6 @@ module wpq_drain_sched (
     end
   end
 
-  always_ff @(posedge drain_clock) begin
-    if (!reset_n) begin
-      full_found_q <= 1'b0;
-    end else begin
-      full_found_q <= full_found;
-    end
-  end
-
-  always_ff @(posedge drain_clock) begin
-    full_row_q <= full_row;
-  end
-
   // Rows are served in the order in which they became full. A row that is no
   // longer full when it reaches the head is dropped; the search above catches
   // rows that a full queue of rows had no room for.
@@ -173,20 +160,22 @@ module wpq_drain_sched (
   logic [3:0] filled_in;
   logic [3:0] filled_out;
   logic [4:0] filled_count;
-  logic       filled_ready;
   logic       filled_stale;
   logic       filled_pop;
   logic       filled_push;
 
-  // The head leaves once its row is no longer full, which happens when the
-  // pick commits and the line starts draining; a pick that fails is retried.
-  logic       filled_busy;
+  // The head leaves when its line commits, or when its row is no longer full
+  // for another reason; a pick that fails is retried.
+  logic [3:0] filled_after;
+  logic       filled_taken;
+  logic [4:0] filled_left;
 
-  assign filled_busy = commit & (pick_slot[7:2] == filled[filled_out]);
+  assign filled_after = filled_out + 4'd1;
+  assign filled_taken = commit & (pick_slot[7:2] == filled[filled_out]);
   assign filled_push = row_filled & (filled_count != 5'd16);
-  assign filled_ready = (filled_count != 5'd0) & row_full[filled[filled_out]] & ~filled_busy;
-  assign filled_stale = (filled_count != 5'd0) & ~row_full[filled[filled_out]];
-  assign filled_pop = filled_stale;
+  assign filled_stale = ~row_full[filled[filled_out]];
+  assign filled_pop = (filled_count != 5'd0) & (filled_taken | filled_stale);
+  assign filled_left = filled_count - {4'd0, filled_pop};
 
   always_ff @(posedge drain_clock) begin
     if (!reset_n) begin
@@ -198,7 +187,7 @@ module wpq_drain_sched (
         filled_in <= filled_in + 4'd1;
       end
       if (filled_pop) begin
-        filled_out <= filled_out + 4'd1;
+        filled_out <= filled_after;
       end
       filled_count <= filled_count + {4'd0, filled_push} - {4'd0, filled_pop};
     end
@@ -210,29 +199,40 @@ module wpq_drain_sched (
     end
   end
 
-  logic found_ready;
+  // The row offered in the next cycle is registered: the head of the filled
+  // rows as it stands after this edge, or else any full row.
+  logic       spare_valid;
+  logic [5:0] spare_row;
+  logic       spare_ready;
 
-  assign found_ready = full_found_q & row_full[full_row_q] & ~(commit & (pick_slot[7:2] == full_row_q));
-
-  always_comb begin
-    if (victim_request) begin
-      row_select = victim_row;
-    end else if (filled_ready) begin
-      row_select = filled[filled_out];
+  always_ff @(posedge drain_clock) begin
+    if (!reset_n) begin
+      spare_valid <= 1'b0;
     end else begin
-      row_select = full_row_q;
+      spare_valid <= (filled_left != 5'd0) | full_found;
     end
   end
 
-  assign row_pick = (victim_request | (drain_enable & (filled_ready | found_ready))) & victim_found;
+  always_ff @(posedge drain_clock) begin
+    if (filled_left == 5'd0) begin
+      spare_row <= full_row;
+    end else if (filled_pop) begin
+      spare_row <= filled[filled_after];
+    end else begin
+      spare_row <= filled[filled_out];
+    end
+  end
+
+  assign spare_ready = spare_valid & row_full[spare_row] & ~(commit & (pick_slot[7:2] == spare_row));
+  assign row_select = victim_request ? victim_row : spare_row;
+
+  assign row_pick = (victim_request | (drain_enable & spare_ready)) & victim_found;
 
   // When the chosen list is the one whose head commits in this cycle, its
   // next line is taken instead, so one DRAM bank can give a line every cycle.
-  logic       same_list;
-  logic [7:0] chosen_head;
+  logic same_list;
 
-  assign chosen_head = list_head[chosen_bank];
-  assign same_list = commit & (chosen_head == pick_slot);
+  assign same_list = commit & pick_heads[chosen_bank];
 
   always_ff @(posedge drain_clock) begin
     if (!reset_n) begin
@@ -248,7 +248,7 @@ module wpq_drain_sched (
       pick_slot <= {row_select, victim_way};
     end else begin
       pick_victim <= 1'b0;
-      pick_slot <= same_list ? pick_next : chosen_head;
+      pick_slot <= same_list ? pick_next : list_head[chosen_bank];
     end
   end
 

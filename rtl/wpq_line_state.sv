@@ -36,6 +36,7 @@ module wpq_line_state (
   output logic         pick_full,
   output logic [7:0]   pick_next,
   output logic         pick_last,
+  output logic [31:0]  pick_heads,
   output logic         pick_append_tail,
   input  logic         commit,
   input  logic         free,
@@ -260,6 +261,7 @@ module wpq_line_state (
   assign unlink_head = |is_head;
   assign unlink_tail = |is_tail;
   assign pick_next = unlink_next;
+  assign pick_heads = is_head;
   assign pick_last = unlink_tail;
 
   // An unlink and an append in one cycle touch different pointers unless the
