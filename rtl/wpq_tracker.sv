@@ -2,8 +2,8 @@
 // An entry is reserved when a line is chosen for drain, gets the line address
 // when the line goes to the drain port, and retires on dr_done. The same-line
 // check compares a write's address against every entry that holds an address.
-// The next free entry is encoded a cycle ahead from the next-state vector, so a
-// retiring entry is never handed out in the cycle that it retires.
+// The next free entry is encoded a cycle ahead, so an entry that retires in a
+// cycle is handed out at the earliest in the next one.
 module wpq_tracker #(
   parameter int DRAIN_DEPTH = 16
 ) (
@@ -89,17 +89,37 @@ module wpq_tracker #(
     end
   end
 
-  // next free entry, lowest first
-  logic [4:0] free_next;
-  logic       credit_next;
+  // Next free entry, lowest first. Both candidates, with and without the
+  // entry reserved in this cycle, are encoded from registers, so the
+  // reservation only picks between them.
+  logic [DRAIN_DEPTH-1:0] open_entries;
+  logic [DRAIN_DEPTH-1:0] open_after;
+  logic [4:0]             first_open;
+  logic                   first_found;
+  logic [4:0]             after_open;
+  logic                   after_found;
+
+  assign open_entries = ~used | retire;
 
   always_comb begin
-    free_next = '0;
-    credit_next = 1'b0;
+    for (int entry = 0; entry < DRAIN_DEPTH; entry++) begin
+      open_after[entry] = open_entries[entry] && free_entry != entry[4:0];
+    end
+  end
+
+  always_comb begin
+    first_open = '0;
+    first_found = 1'b0;
+    after_open = '0;
+    after_found = 1'b0;
     for (int entry = DRAIN_DEPTH - 1; entry >= 0; entry--) begin
-      if (!used_next[entry]) begin
-        free_next = entry[4:0];
-        credit_next = 1'b1;
+      if (open_entries[entry]) begin
+        first_open = entry[4:0];
+        first_found = 1'b1;
+      end
+      if (open_after[entry]) begin
+        after_open = entry[4:0];
+        after_found = 1'b1;
       end
     end
   end
@@ -108,9 +128,12 @@ module wpq_tracker #(
     if (!reset_n) begin
       credit <= 1'b0;
       free_entry <= '0;
+    end else if (reserve) begin
+      credit <= after_found;
+      free_entry <= after_open;
     end else begin
-      credit <= credit_next;
-      free_entry <= free_next;
+      credit <= first_found;
+      free_entry <= first_open;
     end
   end
 
