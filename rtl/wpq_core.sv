@@ -324,6 +324,20 @@ module wpq_core #(
     assign merging = merge_enable[half] | merge_enable[2 + half] | merge_enable[4 + half] | merge_enable[6 + half];
     assign store_data[half] = merging ? merge_data : pipe_line_data;
     assign store_mask[half] = merging ? merge_mask : '1;
+
+    // one writer per store bus, and one access per macro
+    always_comb begin
+      if (reset_n && merging) begin
+        assert (!(pipe_line_write && (pipe_line_enable[half] || pipe_line_enable[2 + half] || pipe_line_enable[4 + half] || pipe_line_enable[6 + half])));
+      end
+    end
+  end
+
+  always_comb begin
+    if (reset_n) begin
+      assert (!(|(pipe_line_enable & merge_enable)));
+      assert (!(|(drain_line_enable & (pipe_line_enable | merge_enable))));
+    end
   end
 
   wpq_line_half u_bank0_half0 (
@@ -706,16 +720,27 @@ module wpq_core #(
 
   // Region enables. Each covers every event that changes a flop of its
   // region, and reset, because the resets are synchronous.
+  logic drain_traffic;
   logic link_update;
 
   assign write_active = ~reset_n | fe_wr_valid | ~write_empty | ~read_empty | lookup_busy | fe_ack_valid;
   assign read_active = ~reset_n | fe_rd_valid | ~read_empty | response | fe_rsp_valid;
-  assign drain_active = ~reset_n | drain_on_any | victim_request | row_filled | pick_pending_any | readout_activity | dr_valid | ~tracker_empty | dr_done_valid;
+  assign drain_traffic = readout_activity | dr_valid | ~tracker_empty | dr_done_valid;
+  assign drain_active = ~reset_n | drain_on_any | victim_request | row_filled | pick_pending_any | drain_traffic;
   assign link_update = pick_pending_any | (mark & mark_allocate);
   assign state_active = ~reset_n | link_update | publish | refresh_pending;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_enable
-    assign bank_active[bank] = ~reset_n | link_update | (mark && mark_slot[7:6] == bank[1:0]) | (finish && finish_slot[7:6] == bank[1:0]) | (valid_merge && valid_merge_address[7:6] == bank[1:0]) | (publish && publish_slot[7:6] == bank[1:0]);
+    logic marked;
+    logic finished;
+    logic merged;
+    logic freed;
+
+    assign marked = mark && mark_slot[7:6] == bank[1:0];
+    assign finished = finish && finish_slot[7:6] == bank[1:0];
+    assign merged = valid_merge && valid_merge_address[7:6] == bank[1:0];
+    assign freed = publish && publish_slot[7:6] == bank[1:0];
+    assign bank_active[bank] = ~reset_n | link_update | marked | finished | merged | freed;
   end
 
 endmodule

@@ -42,64 +42,64 @@ module wpq_drain_read (
 );
 
   // line being read out; need is {tag, half 1, half 0, word}
-  logic       r_valid;
-  logic [7:0] r_slot;
-  logic [4:0] r_entry;
-  logic       r_full;
-  logic [3:0] r_need;
-  logic       r_buffer;
+  logic       line_valid;
+  logic [7:0] line_slot;
+  logic [4:0] line_entry;
+  logic       line_full;
+  logic [3:0] line_need;
+  logic       line_buffer;
   logic       target_ok;
   logic [3:0] issue;
   logic [3:0] need_next;
-  logic       r_done;
+  logic       line_done;
 
-  assign target_ok = ~complete[r_buffer] | release_buffer[r_buffer];
+  assign target_ok = ~complete[line_buffer] | release_buffer[line_buffer];
 
-  assign issue[0] = r_valid & target_ok & r_need[0] & ~valid_busy;
-  assign issue[1] = r_valid & target_ok & r_need[1] & ~line_busy[{r_slot[7:6], 1'b0}];
-  assign issue[2] = r_valid & target_ok & r_need[2] & ~line_busy[{r_slot[7:6], 1'b1}];
-  assign issue[3] = r_valid & target_ok & r_need[3] & ~tag_busy;
-  assign need_next = r_need & ~issue;
-  assign r_done = r_valid & (need_next == 4'd0);
-  assign accept = ~r_valid | r_done;
-  assign busy = r_valid;
+  assign issue[0] = line_valid & target_ok & line_need[0] & ~valid_busy;
+  assign issue[1] = line_valid & target_ok & line_need[1] & ~line_busy[{line_slot[7:6], 1'b0}];
+  assign issue[2] = line_valid & target_ok & line_need[2] & ~line_busy[{line_slot[7:6], 1'b1}];
+  assign issue[3] = line_valid & target_ok & line_need[3] & ~tag_busy;
+  assign need_next = line_need & ~issue;
+  assign line_done = line_valid & (need_next == 4'd0);
+  assign accept = ~line_valid | line_done;
+  assign busy = line_valid;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      r_valid <= 1'b0;
-      r_need <= '0;
-      r_buffer <= 1'b0;
+      line_valid <= 1'b0;
+      line_need <= '0;
+      line_buffer <= 1'b0;
     end else begin
-      r_buffer <= r_buffer ^ r_done;
+      line_buffer <= line_buffer ^ line_done;
       if (commit) begin
-        r_valid <= 1'b1;
-        r_need <= {~commit_full, 3'b111};
+        line_valid <= 1'b1;
+        line_need <= {~commit_full, 3'b111};
       end else begin
-        r_valid <= r_valid & ~r_done;
-        r_need <= need_next;
+        line_valid <= line_valid & ~line_done;
+        line_need <= need_next;
       end
     end
   end
 
   always_ff @(posedge clock) begin
     if (commit) begin
-      r_slot <= commit_slot;
-      r_entry <= commit_entry;
-      r_full <= commit_full;
+      line_slot <= commit_slot;
+      line_entry <= commit_entry;
+      line_full <= commit_full;
     end
   end
 
   always_comb begin
     line_enable = '0;
-    line_enable[{r_slot[7:6], 1'b0}] = issue[1];
-    line_enable[{r_slot[7:6], 1'b1}] = issue[2];
+    line_enable[{line_slot[7:6], 1'b0}] = issue[1];
+    line_enable[{line_slot[7:6], 1'b1}] = issue[2];
   end
 
-  assign line_row = r_slot[5:0];
+  assign line_row = line_slot[5:0];
   assign valid_enable = issue[0];
-  assign valid_address = r_slot;
+  assign valid_address = line_slot;
   assign tag_enable = issue[3];
-  assign tag_row = r_slot[7:2];
+  assign tag_row = line_slot[7:2];
 
   // parts arriving from the macros
   logic [3:0] arrive;
@@ -118,10 +118,10 @@ module wpq_drain_read (
 
   always_ff @(posedge clock) begin
     if (|issue) begin
-      arrive_buffer <= r_buffer;
-      arrive_slot <= r_slot;
-      arrive_entry <= r_entry;
-      arrive_full <= r_full;
+      arrive_buffer <= line_buffer;
+      arrive_slot <= line_slot;
+      arrive_entry <= line_entry;
+      arrive_full <= line_full;
     end
   end
 
@@ -164,6 +164,6 @@ module wpq_drain_read (
     assign complete[buffer] = got[buffer][0] & got[buffer][1] & got[buffer][2] & (got[buffer][3] | buffer_full[buffer]);
   end
 
-  assign activity = r_valid | (|arrive) | (|got[0]) | (|got[1]);
+  assign activity = line_valid | (|arrive) | (|got[0]) | (|got[1]);
 
 endmodule

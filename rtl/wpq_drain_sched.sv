@@ -1,10 +1,9 @@
 // Drain scheduler
 // Draining runs from the high watermark down to the low one, and always during
-// a flush. Each cycle we rank the DRAM-bank list heads by age epoch, with a
-// bank that has a line in flight losing ties, and register the oldest head; a
-// full row, and above all a write waiting for a victim, overrides that choice. The next cycle commits
-// the registered line if it is still free of writes, outside the rows the
-// lookup pipeline is using, and a tracker entry and the readout can take it.
+// a flush. Each cycle we register a pick: a victim for a waiting write, else a
+// full row, else the oldest DRAM-bank list head by age epoch, where a bank with
+// a line in flight loses ties. The next cycle commits the pick if it is still
+// free of writes and outside the rows that the lookup pipeline is using.
 module wpq_drain_sched (
   input  logic         clock,
   input  logic         drain_clock,
@@ -257,11 +256,13 @@ module wpq_drain_sched (
 
   // commit
   logic guarded;
-  logic append_clash;
+  logic line_free;
+  logic room;
 
   assign guarded = (guard_first && guard_first_row == pick_slot[7:2]) || (guard_second && guard_second_row == pick_slot[7:2]);
-  assign append_clash = pick_append_tail;
-  assign commit = pick_valid & (pick_victim | drain_enable) & pick_valid_line & ~pick_draining & ~pick_pending & ~guarded & ~append_clash & credit & readout_accept;
+  assign line_free = pick_valid_line & ~pick_draining & ~pick_pending & ~guarded & ~pick_append_tail;
+  assign room = credit & readout_accept;
+  assign commit = pick_valid & (pick_victim | drain_enable) & line_free & room;
 
   // Reads give way to drains at or above the high watermark, and during a
   // flush until the queue has been read out completely.

@@ -1,11 +1,9 @@
 // Front-end port registers
-// Write beats and reads are captured at the pins into small buffers, and both
-// readies come from flops. The head of the write buffer is the beat in W1, so
-// a first beat waits there without a copy. A write is placed in the order at
-// the edge of its last beat, so each buffered read carries a flag that says
-// whether a placed write is still ahead of it. The flag clears when that
-// write's first beat leaves W1; with three write entries at most one placed
-// write can be waiting.
+// Write beats and reads are captured at the pins into small buffers whose
+// readies come from flops, and the head of the write buffer is the beat in W1.
+// Because a write is placed in the order at the edge of its last beat, each
+// buffered read carries a flag that says whether a placed write is still ahead
+// of it; with three write entries at most one such write can be waiting.
 module wpq_intake (
   input  logic         clock,
   input  logic         write_clock,

@@ -1,9 +1,9 @@
 // Line state
-// Per-slot flags, age epoch and list links live in four banks of
-// flops, one per queue bank. Each DRAM bank keeps its lines in allocation order
-// as a doubly linked list, so any line can be unlinked when it is chosen for
-// drain. Epochs give a coarse age for comparing list heads across DRAM banks,
-// and a small age matrix per row names the oldest way of a full row.
+// Per-slot flags, age epoch and list links live in four banks of flops, one
+// per queue bank. Each DRAM bank keeps its lines in allocation order as a
+// doubly linked list, so any line can be unlinked when it is chosen for drain.
+// Epochs give a coarse age for comparing list heads across DRAM banks, and a
+// small age matrix per row names the oldest way of a full row.
 module wpq_line_state (
   input  logic         state_clock,
   input  logic [3:0]   bank_clock,

@@ -1,11 +1,9 @@
 // Lookup pipeline
 // Writes and reads pass W1 to W4 in acceptance order. A first beat waits in W1,
-// which is the head of the write buffer, until its last beat is behind it, its
-// tag row was read in the cycle before and no hazard holds it; its compare in
-// W1 gives hit, way or a free way. A read does its tag read at the head of its
-// own buffer and can pass a first beat that was placed after it. W2 writes the line state, W3 and W4 access the
-// line store, byte-valid store and tag index, and the acknowledgment goes out
-// with the last store of the write.
+// the head of the write buffer, until its last beat is behind it, its tag row
+// was read in the cycle before and no hazard holds it, and a read can pass a
+// first beat that was placed after it. W2 writes the line state, W3 and W4
+// access the macros, and the acknowledgment leaves with the last store.
 module wpq_lookup (
   input  logic         clock,
   input  logic         reset_n,
@@ -135,9 +133,9 @@ module wpq_lookup (
   logic [4:0]   w1_dram_bank;
 
   // W1 of reads
-  logic         r1_valid;
-  logic [7:0]   r1_id;
-  logic [5:0]   r1_row;
+  logic         w1_read;
+  logic [7:0]   w1_read_id;
+  logic [5:0]   w1_read_row;
 
   // W2 to W4
   logic         w2_valid;
@@ -265,7 +263,7 @@ module wpq_lookup (
   logic victim_wait;
 
   assign partner = ~w1_second & write_next_valid & write_next_last;
-  assign reads_first = r1_valid | (read_head_valid & ~read_head_behind);
+  assign reads_first = w1_read | (read_head_valid & ~read_head_behind);
   assign check_address = w1_address;
 
   // The same-line check and the compare both end here; keep this cone lean.
@@ -303,13 +301,13 @@ module wpq_lookup (
     if (!reset_n) begin
       w1_second <= 1'b0;
       w1_fresh <= 1'b0;
-      r1_valid <= 1'b0;
+      w1_read <= 1'b0;
       victim_wait <= 1'b0;
       victim_request <= 1'b0;
     end else begin
       w1_second <= first_go;
       w1_fresh <= first_read & ~first_go;
-      r1_valid <= read_go;
+      w1_read <= read_go;
       victim_wait <= still_full;
       victim_request <= still_full & ~row_draining;
     end
@@ -323,8 +321,8 @@ module wpq_lookup (
     if (read_go) begin
       compare_row_q <= read_head_row;
       compare_tag <= read_head_tag;
-      r1_id <= read_head_id;
-      r1_row <= read_head_row;
+      w1_read_id <= read_head_id;
+      w1_read_row <= read_head_row;
     end else begin
       compare_row_q <= candidate_row;
       compare_tag <= candidate_tag;
@@ -348,16 +346,16 @@ module wpq_lookup (
     if (!reset_n) begin
       w2_valid <= 1'b0;
     end else begin
-      w2_valid <= r1_valid | first_go | w1_second;
+      w2_valid <= w1_read | first_go | w1_second;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (r1_valid) begin
+    if (w1_read) begin
       w2_read <= 1'b1;
       w2_last <= 1'b0;
-      w2_id <= r1_id;
-      w2_slot <= {r1_row, hit_way};
+      w2_id <= w1_read_id;
+      w2_slot <= {w1_read_row, hit_way};
       w2_hit <= hit;
     end else if (w1_write) begin
       w2_read <= 1'b0;
@@ -549,6 +547,6 @@ module wpq_lookup (
   end
 
   assign writes_in_flight = (w2_valid & ~w2_read) | w3_write | w4_write;
-  assign busy = w1_second | r1_valid | w2_valid | w3_valid | w4_valid | victim_request | victim_wait | w1_fresh;
+  assign busy = w1_second | w1_read | w2_valid | w3_valid | w4_valid | victim_request | victim_wait | w1_fresh;
 
 endmodule
