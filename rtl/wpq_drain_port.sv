@@ -1,7 +1,8 @@
 // Drain port
 // A complete line buffer leaves as two beats on consecutive cycles, from flops
-// at the pins. The line's slot is freed and its tracker entry gets the address
-// at the edge that loads the first beat, so the same-line check never misses it.
+// at the pins. As soon as a buffer is complete, the line's slot is freed and
+// its tracker entry gets the address at the same edge, so a write to the row
+// gets its way back early and the same-line check never misses the line.
 module wpq_drain_port (
   input  logic         clock,
   input  logic         reset_n,
@@ -34,6 +35,7 @@ module wpq_drain_port (
   logic        second;
   logic        full;
   logic [31:0] tag_address;
+  logic [31:0] line_address;
 
   assign full = buffer_full[current];
   assign take = complete[current] & (~dr_valid | dr_last);
@@ -45,10 +47,41 @@ module wpq_drain_port (
     .address (tag_address)
   );
 
-  assign publish = take;
-  assign publish_entry = buffer_entry[current];
-  assign publish_address = full ? buffer_word[current][31:0] : tag_address;
-  assign publish_slot = buffer_slot[current];
+  assign line_address = full ? buffer_word[current][31:0] : tag_address;
+
+  // announce each complete buffer once, the older one first
+  logic [1:0]  announced;
+  logic [1:0]  waiting;
+  logic        chosen;
+  logic [31:0] chosen_tag_address;
+
+  assign waiting = complete & ~announced;
+  assign chosen = waiting[current] ? current : ~current;
+
+  wpq_unhash u_publish_unhash (
+    .tag     (buffer_tag[chosen]),
+    .row     (buffer_slot[chosen][7:2]),
+    .address (chosen_tag_address)
+  );
+
+  assign publish = |waiting;
+  assign publish_entry = buffer_entry[chosen];
+  assign publish_address = buffer_full[chosen] ? buffer_word[chosen][31:0] : chosen_tag_address;
+  assign publish_slot = buffer_slot[chosen];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      announced <= '0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (release_buffer[buffer]) begin
+          announced[buffer] <= 1'b0;
+        end else if (publish && chosen == buffer[0]) begin
+          announced[buffer] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     release_buffer = '0;
@@ -76,8 +109,8 @@ module wpq_drain_port (
 
   always_ff @(posedge clock) begin
     if (take) begin
-      dr_id <= publish_entry;
-      dr_addr <= publish_address;
+      dr_id <= buffer_entry[current];
+      dr_addr <= line_address;
       dr_data <= buffer_half0[current];
       dr_mask <= full ? '1 : buffer_word[current][31:0];
     end else if (second) begin
