@@ -20,14 +20,6 @@ sdc = ["constraints/wpq_slow.sdc"]
 name = "SHIFT"
 sdc = ["constraints/wpq_shift.sdc"]
 
-# Scan ports in the functional modes: once the chains are stitched their last
-# flops drive scan_out, so they get the south edge's budget against the chain's clock
-[[timing.port]]
-name = ["scan_*"]
-modes = ["FAST", "SLOW"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
 # Memories, with our own simulation models
 [[macro]]
 name = "fakeram7_64x256"
