@@ -514,6 +514,8 @@ module wpq_core #(
   logic [2:0] head_epoch [32];
   logic [2:0] current_epoch;
   logic [8:0] occupancy;
+  logic [8:0] unchosen;
+  logic       allocate_line;
   logic       refresh_pending;
 
   wpq_line_state u_state (
@@ -555,10 +557,12 @@ module wpq_core #(
     .head_epoch       (head_epoch),
     .current_epoch    (current_epoch),
     .occupancy        (occupancy),
+    .unchosen         (unchosen),
     .refresh_pending  (refresh_pending)
   );
 
   assign status_occupancy = occupancy;
+  assign allocate_line = mark & mark_allocate;
 
   // tracker
   logic        credit;
@@ -601,6 +605,8 @@ module wpq_core #(
     .cfg_urgent_enable  (cfg_urgent_enable),
     .flush              (flush),
     .occupancy          (occupancy),
+    .unchosen           (unchosen),
+    .allocate           (allocate_line),
     .list_nonempty      (list_nonempty),
     .list_head          (list_head),
     .head_epoch         (head_epoch),
@@ -727,7 +733,7 @@ module wpq_core #(
   assign read_active = ~reset_n | fe_rd_valid | ~read_empty | response | fe_rsp_valid;
   assign drain_traffic = readout_activity | dr_valid | ~tracker_empty | dr_done_valid;
   assign drain_active = ~reset_n | drain_on_any | victim_request | row_filled | pick_pending_any | drain_traffic;
-  assign link_update = pick_pending_any | (mark & mark_allocate);
+  assign link_update = pick_pending_any | allocate_line;
   assign state_active = ~reset_n | link_update | publish | refresh_pending;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_enable

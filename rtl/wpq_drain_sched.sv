@@ -1,9 +1,10 @@
 // Drain scheduler
-// Draining runs from the high watermark down to the low one, and always during
-// a flush. Each cycle we register a pick: a victim for a waiting write, else a
-// full row, else the oldest DRAM-bank list head by age epoch, where a bank with
-// a line in flight loses ties. The next cycle commits the pick if it is still
-// free of writes and outside the rows that the lookup pipeline is using.
+// Draining runs from the high watermark until exactly the low one is left
+// unchosen, and always during a flush. Each cycle we register a pick: a victim
+// for a waiting write, else a full row, else the oldest DRAM-bank list head by
+// age epoch, where a bank with a line in flight loses ties. The next cycle
+// commits the pick if it is still free of writes and outside the rows that the
+// lookup pipeline is using.
 module wpq_drain_sched (
   input  logic         clock,
   input  logic         drain_clock,
@@ -14,6 +15,8 @@ module wpq_drain_sched (
   input  logic         cfg_urgent_enable,
   input  logic         flush,
   input  logic [8:0]   occupancy,
+  input  logic [8:0]   unchosen,
+  input  logic         allocate,
 
   input  logic [31:0]  list_nonempty,
   input  logic [7:0]   list_head [32],
@@ -56,13 +59,41 @@ module wpq_drain_sched (
 );
 
   // watermarks
-  logic drain_on;
-  logic above_high;
-  logic drain_enable;
+  // A burst starts when occupancy reaches the high watermark and takes lines
+  // while more than the low watermark are left unchosen, counting the lines
+  // chosen but not yet read out, so that exactly the low watermark remains.
+  // Both outcomes of this cycle's commit are compared a cycle ahead and the
+  // registered commit picks one, which keeps the compare off the pick paths.
+  logic       drain_on;
+  logic       above_high;
+  logic       drain_enable;
+  logic [8:0] unchosen_plain;
+  logic       above_low_plain;
+  logic       above_low_less;
+  logic       committed;
+  logic       above_low;
+  logic       burst_taken;
+
+  assign unchosen_plain = unchosen + {8'd0, allocate};
+  assign above_low = committed ? above_low_less : above_low_plain;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
+      above_low_plain <= 1'b0;
+      above_low_less <= 1'b0;
+      committed <= 1'b0;
+    end else begin
+      above_low_plain <= {1'b0, unchosen_plain} > {1'b0, cfg_low_watermark};
+      above_low_less <= {1'b0, unchosen_plain} > {1'b0, cfg_low_watermark} + 10'd1;
+      committed <= commit;
+    end
+  end
+
+  // A low watermark at or above the high one still drains one line a burst.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
       drain_on <= 1'b0;
+      burst_taken <= 1'b0;
       above_high <= 1'b0;
       dr_urgent <= 1'b0;
     end else begin
@@ -70,13 +101,14 @@ module wpq_drain_sched (
       dr_urgent <= flush | (cfg_urgent_enable & (occupancy >= cfg_high_watermark));
       if (occupancy >= cfg_high_watermark) begin
         drain_on <= 1'b1;
-      end else if (occupancy <= cfg_low_watermark) begin
+      end else if (burst_taken & ~above_low) begin
         drain_on <= 1'b0;
       end
+      burst_taken <= drain_on & (burst_taken | commit);
     end
   end
 
-  assign drain_enable = drain_on | flush;
+  assign drain_enable = flush | (drain_on & (above_low | ~burst_taken));
 
   // rank the list heads: age epoch first, then no line in flight
   logic [3:0]  key [32];
@@ -227,6 +259,19 @@ module wpq_drain_sched (
 
   assign row_pick = (victim_request | (drain_enable & spare_ready)) & victim_found;
 
+  // One victim per waiting write. The request stays up for a few cycles after
+  // its victim commits, until the lookup sees the row draining, so a victim
+  // pick made in that time commits only as an ordinary drain.
+  logic victim_served;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      victim_served <= 1'b0;
+    end else begin
+      victim_served <= victim_request & (victim_served | (commit & pick_victim));
+    end
+  end
+
   // When the chosen list is the one whose head commits in this cycle, its
   // next line is taken instead, so one DRAM bank can give a line every cycle.
   logic same_list;
@@ -243,7 +288,7 @@ module wpq_drain_sched (
 
   always_ff @(posedge drain_clock) begin
     if (row_pick) begin
-      pick_victim <= 1'b1;
+      pick_victim <= victim_request;
       pick_slot <= {row_select, victim_way};
     end else begin
       pick_victim <= 1'b0;
@@ -262,7 +307,7 @@ module wpq_drain_sched (
   assign guarded = (guard_first && guard_first_row == pick_slot[7:2]) || (guard_second && guard_second_row == pick_slot[7:2]);
   assign line_free = pick_valid_line & ~pick_draining & ~pick_pending & ~guarded & ~pick_append_tail;
   assign room = credit & readout_accept;
-  assign commit = pick_valid & (pick_victim | drain_enable) & line_free & room;
+  assign commit = pick_valid & ((pick_victim & ~victim_served) | drain_enable) & line_free & room;
 
   // Reads give way to drains at or above the high watermark, and during a
   // flush until the queue has been read out completely.

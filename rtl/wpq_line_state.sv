@@ -52,6 +52,7 @@ module wpq_line_state (
   output logic [2:0]   head_epoch [32],
   output logic [2:0]   current_epoch,
   output logic [8:0]   occupancy,
+  output logic [8:0]   unchosen,
   output logic         refresh_pending
 );
 
@@ -418,6 +419,19 @@ module wpq_line_state (
         occupancy <= occupancy + 9'd1;
       end else begin
         occupancy <= occupancy - 9'd1;
+      end
+    end
+  end
+
+  // held lines not yet chosen for drain
+  always_ff @(posedge state_clock) begin
+    if (!reset_n) begin
+      unchosen <= '0;
+    end else if (allocate != commit) begin
+      if (allocate) begin
+        unchosen <= unchosen + 9'd1;
+      end else begin
+        unchosen <= unchosen - 9'd1;
       end
     end
   end
