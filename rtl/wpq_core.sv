@@ -174,6 +174,7 @@ module wpq_core #(
   logic [5:0]   compare_row;
   logic [3:0]   compare_valid;
   logic [3:0]   compare_draining;
+  logic [3:0]   compare_lingering;
   logic         mark;
   logic [7:0]   mark_slot;
   logic         mark_allocate;
@@ -187,6 +188,8 @@ module wpq_core #(
   logic [5:0]   guard_first_row;
   logic         guard_second;
   logic [5:0]   guard_second_row;
+  logic         upcoming_valid;
+  logic [5:0]   upcoming_row;
   logic         victim_request;
   logic         row_filled;
   logic [5:0]   victim_row;
@@ -251,6 +254,7 @@ module wpq_core #(
     .compare_row         (compare_row),
     .compare_valid       (compare_valid),
     .compare_draining    (compare_draining),
+    .compare_lingering   (compare_lingering),
     .mark                (mark),
     .mark_slot           (mark_slot),
     .mark_allocate       (mark_allocate),
@@ -264,6 +268,8 @@ module wpq_core #(
     .guard_first_row     (guard_first_row),
     .guard_second        (guard_second),
     .guard_second_row    (guard_second_row),
+    .upcoming_valid      (upcoming_valid),
+    .upcoming_row        (upcoming_row),
     .victim_request      (victim_request),
     .victim_row          (victim_row),
     .row_filled          (row_filled),
@@ -499,6 +505,7 @@ module wpq_core #(
   logic [7:0] pick_next;
   logic       pick_last;
   logic [31:0] pick_heads;
+  logic [31:0] pick_alone;
   logic       pick_append_tail;
   logic       commit;
   logic       publish;
@@ -516,49 +523,55 @@ module wpq_core #(
   logic [8:0] occupancy;
   logic [8:0] unchosen;
   logic       allocate_line;
-  logic       refresh_pending;
+  logic       update_pending;
+  logic       free;
+  logic [7:0] free_slot;
 
   wpq_line_state u_state (
-    .state_clock      (state_clock),
-    .bank_clock       (bank_clock),
-    .reset_n          (reset_n),
-    .compare_row      (compare_row),
-    .compare_valid    (compare_valid),
-    .compare_draining (compare_draining),
-    .mark             (mark),
-    .mark_slot        (mark_slot),
-    .mark_allocate    (mark_allocate),
-    .mark_full        (mark_full),
-    .mark_dram_bank   (mark_dram_bank),
-    .finish           (finish),
-    .finish_slot      (finish_slot),
-    .make_full        (make_full),
-    .make_full_slot   (valid_merge_address),
-    .sample_slot      (sample_slot),
-    .sample_full      (sample_full),
-    .pick_slot        (pick_slot),
-    .pick_valid       (pick_valid_line),
-    .pick_draining    (pick_draining),
-    .pick_pending     (pick_pending),
-    .pick_full        (pick_full),
-    .pick_next        (pick_next),
-    .pick_last        (pick_last),
-    .pick_heads       (pick_heads),
-    .pick_append_tail (pick_append_tail),
-    .commit           (commit),
-    .free             (publish),
-    .free_slot        (publish_slot),
-    .row_full         (row_full),
-    .victim_row       (row_select),
-    .victim_found     (victim_found),
-    .victim_way       (victim_way),
-    .list_nonempty    (list_nonempty),
-    .list_head        (list_head),
-    .head_epoch       (head_epoch),
-    .current_epoch    (current_epoch),
-    .occupancy        (occupancy),
-    .unchosen         (unchosen),
-    .refresh_pending  (refresh_pending)
+    .state_clock       (state_clock),
+    .bank_clock        (bank_clock),
+    .reset_n           (reset_n),
+    .compare_row       (compare_row),
+    .compare_valid     (compare_valid),
+    .compare_draining  (compare_draining),
+    .compare_lingering (compare_lingering),
+    .mark              (mark),
+    .mark_slot         (mark_slot),
+    .mark_allocate     (mark_allocate),
+    .mark_full         (mark_full),
+    .mark_dram_bank    (mark_dram_bank),
+    .finish            (finish),
+    .finish_slot       (finish_slot),
+    .make_full         (make_full),
+    .make_full_slot    (valid_merge_address),
+    .sample_slot       (sample_slot),
+    .sample_full       (sample_full),
+    .pick_slot         (pick_slot),
+    .pick_valid        (pick_valid_line),
+    .pick_draining     (pick_draining),
+    .pick_pending      (pick_pending),
+    .pick_full         (pick_full),
+    .pick_next         (pick_next),
+    .pick_last         (pick_last),
+    .pick_heads        (pick_heads),
+    .pick_alone        (pick_alone),
+    .pick_append_tail  (pick_append_tail),
+    .commit            (commit),
+    .free              (free),
+    .free_slot         (free_slot),
+    .publish           (publish),
+    .publish_slot      (publish_slot),
+    .row_full          (row_full),
+    .victim_row        (row_select),
+    .victim_found      (victim_found),
+    .victim_way        (victim_way),
+    .list_nonempty     (list_nonempty),
+    .list_head         (list_head),
+    .head_epoch        (head_epoch),
+    .current_epoch     (current_epoch),
+    .occupancy         (occupancy),
+    .unchosen          (unchosen),
+    .update_pending    (update_pending)
   );
 
   assign status_occupancy = occupancy;
@@ -607,6 +620,7 @@ module wpq_core #(
     .occupancy          (occupancy),
     .unchosen           (unchosen),
     .allocate           (allocate_line),
+    .free               (free),
     .list_nonempty      (list_nonempty),
     .list_head          (list_head),
     .head_epoch         (head_epoch),
@@ -624,6 +638,7 @@ module wpq_core #(
     .pick_next          (pick_next),
     .pick_last          (pick_last),
     .pick_heads         (pick_heads),
+    .pick_alone         (pick_alone),
     .pick_valid_line    (pick_valid_line),
     .pick_draining      (pick_draining),
     .pick_pending       (pick_pending),
@@ -632,6 +647,8 @@ module wpq_core #(
     .guard_second       (guard_second),
     .guard_second_row   (guard_second_row),
     .pick_append_tail   (pick_append_tail),
+    .upcoming_valid     (upcoming_valid),
+    .upcoming_row       (upcoming_row),
     .credit             (credit),
     .readout_accept     (readout_accept),
     .readout_busy       (readout_busy),
@@ -678,6 +695,8 @@ module wpq_core #(
     .tag_data       (tag_read_data),
     .release_buffer (release_buffer),
     .complete       (complete),
+    .free           (free),
+    .free_slot      (free_slot),
     .buffer_half0   (buffer_half0),
     .buffer_half1   (buffer_half1),
     .buffer_word    (buffer_word),
@@ -734,7 +753,7 @@ module wpq_core #(
   assign drain_traffic = readout_activity | dr_valid | ~tracker_empty | dr_done_valid;
   assign drain_active = ~reset_n | drain_on_any | victim_request | row_filled | pick_pending_any | drain_traffic;
   assign link_update = pick_pending_any | allocate_line;
-  assign state_active = ~reset_n | link_update | publish | refresh_pending;
+  assign state_active = ~reset_n | link_update | free | update_pending;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_enable
     logic marked;
@@ -745,7 +764,7 @@ module wpq_core #(
     assign marked = mark && mark_slot[7:6] == bank[1:0];
     assign finished = finish && finish_slot[7:6] == bank[1:0];
     assign merged = valid_merge && valid_merge_address[7:6] == bank[1:0];
-    assign freed = publish && publish_slot[7:6] == bank[1:0];
+    assign freed = free && free_slot[7:6] == bank[1:0];
     assign bank_active[bank] = ~reset_n | link_update | marked | finished | merged | freed;
   end
 

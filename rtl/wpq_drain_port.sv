@@ -1,8 +1,9 @@
 // Drain port
 // A complete line buffer leaves as two beats on consecutive cycles, from flops
-// at the pins. As soon as a buffer is complete, the line's slot is freed and
-// its tracker entry gets the address at the same edge, so a write to the row
-// gets its way back early and the same-line check never misses the line.
+// at the pins. As soon as a buffer is complete, its tracker entry gets the
+// address, one edge after the readout freed the line's slot; in that one
+// cycle the lookup still matches the freed way, so the same-line check never
+// misses the line.
 module wpq_drain_port (
   input  logic         clock,
   input  logic         reset_n,
@@ -68,6 +69,13 @@ module wpq_drain_port (
   assign publish_entry = buffer_entry[chosen];
   assign publish_address = buffer_full[chosen] ? buffer_word[chosen][31:0] : chosen_tag_address;
   assign publish_slot = buffer_slot[chosen];
+
+  // one buffer completes at a time, so each is announced at its first edge
+  always_comb begin
+    if (reset_n) begin
+      assert (!(waiting[0] && waiting[1]));
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

@@ -32,6 +32,8 @@ module wpq_drain_read (
 
   input  logic [1:0]   release_buffer,
   output logic [1:0]   complete,
+  output logic         free,
+  output logic [7:0]   free_slot,
   output logic [255:0] buffer_half0 [2],
   output logic [255:0] buffer_half1 [2],
   output logic [63:0]  buffer_word [2],
@@ -127,11 +129,15 @@ module wpq_drain_read (
 
   // line buffers
   logic [3:0] got [2];
+  logic [1:0] finishing;
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     logic [3:0] land;
+    logic [3:0] have;
 
     assign land = (arrive_buffer == buffer[0]) ? arrive : 4'd0;
+    assign have = got[buffer] | land;
+    assign finishing[buffer] = (|land) & have[0] & have[1] & have[2] & (have[3] | arrive_full);
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
@@ -163,6 +169,11 @@ module wpq_drain_read (
 
     assign complete[buffer] = got[buffer][0] & got[buffer][1] & got[buffer][2] & (got[buffer][3] | buffer_full[buffer]);
   end
+
+  // The slot is released at the edge where its last part lands, a cycle
+  // before the buffer shows complete and the tracker gets the address.
+  assign free = |finishing;
+  assign free_slot = arrive_slot;
 
   assign activity = line_valid | (|arrive) | (|got[0]) | (|got[1]);
 

@@ -4,7 +4,8 @@
 // for a waiting write, else a full row, else the oldest DRAM-bank list head by
 // age epoch, where a bank with a line in flight loses ties. The next cycle
 // commits the pick if it is still free of writes and outside the rows that the
-// lookup pipeline is using.
+// lookup pipeline is using; a head whose row the pipeline is about to use
+// yields to the next line of its list.
 module wpq_drain_sched (
   input  logic         clock,
   input  logic         drain_clock,
@@ -17,6 +18,7 @@ module wpq_drain_sched (
   input  logic [8:0]   occupancy,
   input  logic [8:0]   unchosen,
   input  logic         allocate,
+  input  logic         free,
 
   input  logic [31:0]  list_nonempty,
   input  logic [7:0]   list_head [32],
@@ -37,6 +39,7 @@ module wpq_drain_sched (
   input  logic [7:0]   pick_next,
   input  logic         pick_last,
   input  logic [31:0]  pick_heads,
+  input  logic [31:0]  pick_alone,
   input  logic         pick_valid_line,
   input  logic         pick_draining,
   input  logic         pick_pending,
@@ -46,6 +49,8 @@ module wpq_drain_sched (
   input  logic         guard_second,
   input  logic [5:0]   guard_second_row,
   input  logic         pick_append_tail,
+  input  logic         upcoming_valid,
+  input  logic [5:0]   upcoming_row,
 
   input  logic         credit,
   input  logic         readout_accept,
@@ -59,14 +64,17 @@ module wpq_drain_sched (
 );
 
   // watermarks
-  // A burst starts when occupancy reaches the high watermark and takes lines
-  // while more than the low watermark are left unchosen, counting the lines
-  // chosen but not yet read out, so that exactly the low watermark remains.
-  // Both outcomes of this cycle's commit are compared a cycle ahead and the
-  // registered commit picks one, which keeps the compare off the pick paths.
+  // A burst starts at the edge where occupancy reaches the high watermark, with
+  // a pick already registered, and takes lines while more than the low
+  // watermark are left unchosen, counting the lines chosen but not yet read
+  // out, so that exactly the low watermark remains. Both outcomes of this
+  // cycle's commit are compared a cycle ahead and the registered commit picks
+  // one, which keeps the compare off the pick paths.
   logic       drain_on;
   logic       above_high;
   logic       drain_enable;
+  logic [9:0] occupancy_next;
+  logic       start;
   logic [8:0] unchosen_plain;
   logic       above_low_plain;
   logic       above_low_less;
@@ -74,6 +82,8 @@ module wpq_drain_sched (
   logic       above_low;
   logic       burst_taken;
 
+  assign occupancy_next = {1'b0, occupancy} + {9'd0, allocate} - {9'd0, free};
+  assign start = occupancy_next >= {1'b0, cfg_high_watermark};
   assign unchosen_plain = unchosen + {8'd0, allocate};
   assign above_low = committed ? above_low_less : above_low_plain;
 
@@ -99,7 +109,7 @@ module wpq_drain_sched (
     end else begin
       above_high <= occupancy >= cfg_high_watermark;
       dr_urgent <= flush | (cfg_urgent_enable & (occupancy >= cfg_high_watermark));
-      if (occupancy >= cfg_high_watermark) begin
+      if (start) begin
         drain_on <= 1'b1;
       end else if (burst_taken & ~above_low) begin
         drain_on <= 1'b0;
@@ -111,17 +121,23 @@ module wpq_drain_sched (
   assign drain_enable = flush | (drain_on & (above_low | ~burst_taken));
 
   // rank the list heads: age epoch first, then no line in flight
+  // A list whose only line was pending as the pick in the last cycle is left
+  // out, so that the ranking registered at the edge where that line commits
+  // already names the next list and the scheduler loses no pick when a list
+  // runs out.
   logic [3:0]  key [32];
   logic [15:0] present;
   logic [3:0]  best;
   logic [3:0]  key_q [32];
   logic [3:0]  best_q;
+  logic        pick_valid;
+  logic [31:0] alone_q;
 
   always_comb begin
     present = '0;
     for (int bank = 0; bank < 32; bank++) begin
       key[bank] = {current_epoch - head_epoch[bank], flush | ~dram_bank_busy[bank]};
-      if (list_nonempty[bank]) begin
+      if (list_nonempty[bank] && !alone_q[bank]) begin
         present[key[bank]] = 1'b1;
       end
     end
@@ -137,6 +153,14 @@ module wpq_drain_sched (
   end
 
   always_ff @(posedge drain_clock) begin
+    if (!reset_n) begin
+      alone_q <= '0;
+    end else begin
+      alone_q <= pick_valid ? pick_alone : 32'd0;
+    end
+  end
+
+  always_ff @(posedge drain_clock) begin
     best_q <= best;
     for (int bank = 0; bank < 32; bank++) begin
       key_q[bank] <= key[bank];
@@ -144,7 +168,6 @@ module wpq_drain_sched (
   end
 
   // register the pick
-  logic        pick_valid;
   logic        pick_victim;
   logic [31:0] candidate;
   logic        chosen;
@@ -274,15 +297,20 @@ module wpq_drain_sched (
 
   // When the chosen list is the one whose head commits in this cycle, its
   // next line is taken instead, so one DRAM bank can give a line every cycle.
-  logic same_list;
+  // The next line is also taken when the head's row may be guarded in the
+  // next cycle, by the first beat that enters W1 or by the one that goes on
+  // to W2, because a pick that fails there costs the drain port a line slot.
+  logic risky;
+  logic skip_head;
 
-  assign same_list = commit & pick_heads[chosen_bank];
+  assign risky = (upcoming_valid && upcoming_row == pick_slot[7:2]) || (guard_first && guard_first_row == pick_slot[7:2]);
+  assign skip_head = (commit | (risky & ~pick_last)) & pick_heads[chosen_bank];
 
   always_ff @(posedge drain_clock) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= row_pick | (drain_enable & chosen & ~(same_list & pick_last));
+      pick_valid <= row_pick | ((drain_enable | (start & ~drain_on)) & chosen & ~(commit & pick_heads[chosen_bank] & pick_last));
     end
   end
 
@@ -292,7 +320,7 @@ module wpq_drain_sched (
       pick_slot <= {row_select, victim_way};
     end else begin
       pick_victim <= 1'b0;
-      pick_slot <= same_list ? pick_next : list_head[chosen_bank];
+      pick_slot <= skip_head ? pick_next : list_head[chosen_bank];
     end
   end
 

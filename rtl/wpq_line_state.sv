@@ -13,6 +13,7 @@ module wpq_line_state (
   input  logic [5:0]   compare_row,
   output logic [3:0]   compare_valid,
   output logic [3:0]   compare_draining,
+  output logic [3:0]   compare_lingering,
 
   // W2 update
   input  logic         mark,
@@ -37,10 +38,13 @@ module wpq_line_state (
   output logic [7:0]   pick_next,
   output logic         pick_last,
   output logic [31:0]  pick_heads,
+  output logic [31:0]  pick_alone,
   output logic         pick_append_tail,
   input  logic         commit,
   input  logic         free,
   input  logic [7:0]   free_slot,
+  input  logic         publish,
+  input  logic [7:0]   publish_slot,
 
   output logic [63:0]  row_full,
   input  logic [5:0]   victim_row,
@@ -53,7 +57,7 @@ module wpq_line_state (
   output logic [2:0]   current_epoch,
   output logic [8:0]   occupancy,
   output logic [8:0]   unchosen,
-  output logic         refresh_pending
+  output logic         update_pending
 );
 
   logic [255:0] valid;
@@ -263,6 +267,7 @@ module wpq_line_state (
   assign unlink_tail = |is_tail;
   assign pick_next = unlink_next;
   assign pick_heads = is_head;
+  assign pick_alone = is_head & is_tail;
   assign pick_last = unlink_tail;
 
   // An unlink and an append in one cycle touch different pointers unless the
@@ -339,7 +344,39 @@ module wpq_line_state (
     end
   end
 
-  assign refresh_pending = refresh;
+  // A freed slot lingers for one cycle, until its tracker entry holds the
+  // address; the lookup matches it as draining but may allocate it.
+  logic       linger;
+  logic [7:0] linger_slot;
+
+  always_ff @(posedge state_clock) begin
+    if (!reset_n) begin
+      linger <= 1'b0;
+    end else begin
+      linger <= free;
+    end
+  end
+
+  always_ff @(posedge state_clock) begin
+    if (free) begin
+      linger_slot <= free_slot;
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      compare_lingering[way] = linger && linger_slot == {compare_row, way[1:0]};
+    end
+  end
+
+  assign update_pending = refresh | linger;
+
+  // the tracker takes the address of the lingering slot at this edge
+  always_comb begin
+    if (reset_n && linger) begin
+      assert (publish && publish_slot == linger_slot);
+    end
+  end
 
   // row age matrix, bit set when the lower way is older
   logic [5:0] age [64];

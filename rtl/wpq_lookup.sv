@@ -48,6 +48,7 @@ module wpq_lookup (
   output logic [5:0]   compare_row,
   input  logic [3:0]   compare_valid,
   input  logic [3:0]   compare_draining,
+  input  logic [3:0]   compare_lingering,
   output logic         mark,
   output logic [7:0]   mark_slot,
   output logic         mark_allocate,
@@ -63,6 +64,8 @@ module wpq_lookup (
   output logic [5:0]   guard_first_row,
   output logic         guard_second,
   output logic [5:0]   guard_second_row,
+  output logic         upcoming_valid,
+  output logic [5:0]   upcoming_row,
   output logic         victim_request,
   output logic [5:0]   victim_row,
   output logic         row_filled,
@@ -233,21 +236,22 @@ module wpq_lookup (
   end
 
   wpq_tag_compare u_compare (
-    .row_data     (tag_read_data),
-    .bypass       (bypass),
-    .bypass_tags  (bypass_tags),
-    .way_valid    (compare_valid),
-    .way_reserved (reserved),
-    .way_draining (compare_draining),
-    .tag          (compare_tag),
-    .hit          (hit),
-    .hit_way      (hit_way),
-    .hit_draining (hit_draining),
-    .free_found   (free_found),
-    .last_free    (last_free),
-    .free_way     (free_way),
-    .row_draining (row_draining),
-    .new_tags     (new_tags)
+    .row_data      (tag_read_data),
+    .bypass        (bypass),
+    .bypass_tags   (bypass_tags),
+    .way_valid     (compare_valid),
+    .way_reserved  (reserved),
+    .way_draining  (compare_draining),
+    .way_lingering (compare_lingering),
+    .tag           (compare_tag),
+    .hit           (hit),
+    .hit_way       (hit_way),
+    .hit_draining  (hit_draining),
+    .free_found    (free_found),
+    .last_free     (last_free),
+    .free_way      (free_way),
+    .row_draining  (row_draining),
+    .new_tags      (new_tags)
   );
 
   // W1 decisions
@@ -336,6 +340,10 @@ module wpq_lookup (
   assign guard_first_row = w1_row;
   assign guard_second = w2_first;
   assign guard_second_row = w2_slot[7:2];
+
+  // the first beat that can be in W1 in the next cycle
+  assign upcoming_valid = w1_second ? (write_next_valid & ~write_next_last) : (write_head_valid & ~write_head_last);
+  assign upcoming_row = candidate_row;
 
   // W2
   logic w1_write;

@@ -2,7 +2,8 @@
 // The row read from the tag macro is replaced by the row of an allocation that
 // is still on its way to the macro, then compared way by way with the line
 // state. A miss takes the lowest free way, and the row with the new tag in that
-// way is what the allocation writes back, since the macro has no bit mask.
+// way is what the allocation writes back, since the macro has no bit mask. A
+// way freed by a drain in the last cycle still matches, as a draining line.
 module wpq_tag_compare (
   input  logic [255:0] row_data,
   input  logic         bypass,
@@ -10,6 +11,7 @@ module wpq_tag_compare (
   input  logic [3:0]   way_valid,
   input  logic [3:0]   way_reserved,
   input  logic [3:0]   way_draining,
+  input  logic [3:0]   way_lingering,
   input  logic [25:0]  tag,
   output logic         hit,
   output logic [1:0]   hit_way,
@@ -23,6 +25,7 @@ module wpq_tag_compare (
 
   logic [25:0] way_tag [4];
   logic [3:0]  occupied;
+  logic [3:0]  matchable;
   logic [3:0]  match;
 
   always_comb begin
@@ -36,15 +39,16 @@ module wpq_tag_compare (
   end
 
   assign occupied = way_valid | way_reserved;
+  assign matchable = occupied | way_lingering;
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      match[way] = occupied[way] && way_tag[way] == tag;
+      match[way] = matchable[way] && way_tag[way] == tag;
     end
   end
 
   assign hit = |match;
-  assign hit_draining = |(match & way_draining);
+  assign hit_draining = |(match & (way_draining | way_lingering));
   assign row_draining = |(way_valid & way_draining);
   assign free_found = ~&occupied;
   assign last_free = (occupied == 4'b1110) | (occupied == 4'b1101) | (occupied == 4'b1011) | (occupied == 4'b0111);

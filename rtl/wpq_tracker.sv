@@ -137,6 +137,15 @@ module wpq_tracker #(
     end
   end
 
+  // no address is held by two entries
+  always_comb begin
+    if (reset_n && publish) begin
+      for (int entry = 0; entry < DRAIN_DEPTH; entry++) begin
+        assert (!(held[entry] && !retire[entry] && address[entry] == publish_address));
+      end
+    end
+  end
+
   // same-line check
   always_comb begin
     for (int entry = 0; entry < DRAIN_DEPTH; entry++) begin
