@@ -49,6 +49,7 @@ module wpq_drain_sched (
   input  logic         guard_second,
   input  logic [5:0]   guard_second_row,
   input  logic         pick_append_tail,
+  input  logic         unlink_busy,
   input  logic         upcoming_valid,
   input  logic [5:0]   upcoming_row,
 
@@ -334,7 +335,7 @@ module wpq_drain_sched (
 
   assign guarded = (guard_first && guard_first_row == pick_slot[7:2]) || (guard_second && guard_second_row == pick_slot[7:2]);
   assign line_free = pick_valid_line & ~pick_draining & ~pick_pending & ~guarded & ~pick_append_tail;
-  assign room = credit & readout_accept;
+  assign room = credit & readout_accept & ~unlink_busy;
   assign commit = pick_valid & ((pick_victim & ~victim_served) | drain_enable) & line_free & room;
 
   // Reads give way to drains at or above the high watermark, and during a

@@ -40,6 +40,7 @@ module wpq_line_state (
   output logic [31:0]  pick_heads,
   output logic [31:0]  pick_alone,
   output logic         pick_append_tail,
+  output logic         unlink_busy,
   input  logic         commit,
   input  logic         free,
   input  logic [7:0]   free_slot,
@@ -275,12 +276,51 @@ module wpq_line_state (
   // not commit that line in that cycle.
   assign pick_append_tail = allocate && !append_empty && append_tail == pick_slot;
 
-  assign next_write_a = commit && !unlink_head;
-  assign next_slot_a = unlink_prev;
-  assign next_value_a = unlink_next;
-  assign prev_write_a = commit && !unlink_tail;
-  assign prev_slot_a = unlink_next;
-  assign prev_value_a = unlink_prev;
+  // Only a line inside its list has neighbours to join, since the prev of a
+  // head and the next of a tail are never read. Their links are written at
+  // the edge after the commit, from registers, which keeps the commit off the
+  // link enables; the scheduler commits nothing in that cycle, so no unlink
+  // reads a link that is still to be written.
+  logic       link_pending;
+  logic [7:0] link_prev;
+  logic [7:0] link_next;
+
+  always_ff @(posedge state_clock) begin
+    if (!reset_n) begin
+      link_pending <= 1'b0;
+    end else begin
+      link_pending <= commit && !unlink_head && !unlink_tail;
+    end
+  end
+
+  always_ff @(posedge state_clock) begin
+    if (commit) begin
+      link_prev <= unlink_prev;
+      link_next <= unlink_next;
+    end
+  end
+
+  assign next_write_a = link_pending;
+  assign next_slot_a = link_prev;
+  assign next_value_a = link_next;
+  assign prev_write_a = link_pending;
+  assign prev_slot_a = link_next;
+  assign prev_value_a = link_prev;
+  assign unlink_busy = link_pending;
+
+  // the committed line is linked in its list
+  always_comb begin
+    if (reset_n && commit) begin
+      assert (!link_pending);
+      if (!unlink_head) begin
+        assert (next[unlink_prev] == pick_slot);
+      end
+      if (!unlink_tail) begin
+        assert (prev[unlink_next] == pick_slot);
+      end
+    end
+  end
+
   assign next_write_b = allocate && !append_empty;
   assign next_slot_b = append_tail;
   assign next_value_b = mark_slot;
@@ -369,7 +409,7 @@ module wpq_line_state (
     end
   end
 
-  assign update_pending = refresh | linger;
+  assign update_pending = refresh | linger | link_pending;
 
   // the tracker takes the address of the lingering slot at this edge
   always_comb begin

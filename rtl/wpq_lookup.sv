@@ -222,19 +222,6 @@ module wpq_lookup (
   // the row and tag compared in W1 are registered a cycle ahead
   assign compare_row = compare_row_q;
 
-  always_comb begin
-    bypass = 1'b0;
-    bypass_tags = w3_tags;
-    reserved = '0;
-    if (w2_allocate && w2_slot[7:2] == compare_row) begin
-      bypass = 1'b1;
-      bypass_tags = w2_tags;
-      reserved[w2_slot[1:0]] = 1'b1;
-    end else if (w3_allocate && w3_slot[7:2] == compare_row) begin
-      bypass = 1'b1;
-    end
-  end
-
   wpq_tag_compare u_compare (
     .row_data      (tag_read_data),
     .bypass        (bypass),
@@ -301,6 +288,43 @@ module wpq_lookup (
   assign tag_write_row = w3_slot[7:2];
   assign tag_write_tags = w3_tags;
 
+  // The bypass is decided a cycle ahead, from the allocations that will be
+  // in W2 and W3 and the row that will be compared, so that the late tag data
+  // meets only the comparators on its way to the W1 decision. The W2 one wins,
+  // since its row already holds the W3 one.
+  logic       bypass_second;
+  logic       bypass_third;
+  logic       bypass_from_second;
+  logic [5:0] compare_row_next;
+
+  assign compare_row_next = read_go ? read_head_row : candidate_row;
+  assign bypass_second = first_go & ~hit & (w1_row == compare_row_next);
+  assign bypass_third = w2_allocate & (w2_slot[7:2] == compare_row_next);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      bypass <= 1'b0;
+      bypass_from_second <= 1'b0;
+      reserved <= '0;
+    end else begin
+      bypass <= bypass_second | bypass_third;
+      bypass_from_second <= bypass_second;
+      for (int way = 0; way < 4; way++) begin
+        reserved[way] <= bypass_second && free_way == way[1:0];
+      end
+    end
+  end
+
+  assign bypass_tags = bypass_from_second ? w2_tags : w3_tags;
+
+  // the registered bypass is the one of the allocations now in W2 and W3
+  always_comb begin
+    if (reset_n) begin
+      assert (bypass == ((w2_allocate && w2_slot[7:2] == compare_row) || (w3_allocate && w3_slot[7:2] == compare_row)));
+      assert (reserved == ((w2_allocate && w2_slot[7:2] == compare_row) ? 4'b0001 << w2_slot[1:0] : 4'b0000));
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       w1_second <= 1'b0;
@@ -322,13 +346,12 @@ module wpq_lookup (
     w1_address <= candidate_address;
     w1_row <= candidate_row;
     w1_dram_bank <= candidate_address[11:7];
+    compare_row_q <= compare_row_next;
     if (read_go) begin
-      compare_row_q <= read_head_row;
       compare_tag <= read_head_tag;
       w1_read_id <= read_head_id;
       w1_read_row <= read_head_row;
     end else begin
-      compare_row_q <= candidate_row;
       compare_tag <= candidate_tag;
     end
   end

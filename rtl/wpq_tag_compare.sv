@@ -41,9 +41,16 @@ module wpq_tag_compare (
   assign occupied = way_valid | way_reserved;
   assign matchable = occupied | way_lingering;
 
+  // Both tag sources are compared and the results selected, so the macro's
+  // late read data meets only the comparator on its way to the W1 decision.
+  logic [3:0] equal_macro;
+  logic [3:0] equal_bypass;
+
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      match[way] = matchable[way] && way_tag[way] == tag;
+      equal_macro[way] = row_data[64*way +: 26] == tag;
+      equal_bypass[way] = bypass_tags[26*way +: 26] == tag;
+      match[way] = matchable[way] && (bypass ? equal_bypass[way] : equal_macro[way]);
     end
   end
 
