@@ -507,7 +507,7 @@ module wpq_core #(
   logic [31:0] pick_heads;
   logic [31:0] pick_alone;
   logic       pick_append_tail;
-  logic       unlink_busy;
+  logic       link_pending;
   logic       commit;
   logic       publish;
   logic [4:0] publish_entry;
@@ -557,7 +557,7 @@ module wpq_core #(
     .pick_heads        (pick_heads),
     .pick_alone        (pick_alone),
     .pick_append_tail  (pick_append_tail),
-    .unlink_busy       (unlink_busy),
+    .link_pending      (link_pending),
     .commit            (commit),
     .free              (free),
     .free_slot         (free_slot),
@@ -649,7 +649,6 @@ module wpq_core #(
     .guard_second       (guard_second),
     .guard_second_row   (guard_second_row),
     .pick_append_tail   (pick_append_tail),
-    .unlink_busy        (unlink_busy),
     .upcoming_valid     (upcoming_valid),
     .upcoming_row       (upcoming_row),
     .credit             (credit),
@@ -768,7 +767,7 @@ module wpq_core #(
     assign finished = finish && finish_slot[7:6] == bank[1:0];
     assign merged = valid_merge && valid_merge_address[7:6] == bank[1:0];
     assign freed = free && free_slot[7:6] == bank[1:0];
-    assign bank_active[bank] = ~reset_n | link_update | unlink_busy | marked | finished | merged | freed;
+    assign bank_active[bank] = ~reset_n | link_update | link_pending | marked | finished | merged | freed;
   end
 
 endmodule

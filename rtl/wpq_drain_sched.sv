@@ -1,11 +1,11 @@
 // Drain scheduler
 // Draining runs from the high watermark until exactly the low one is left
 // unchosen, and always during a flush. Each cycle we register a pick: a victim
-// for a waiting write, else a full row, else the oldest DRAM-bank list head by
-// age epoch, where a bank with a line in flight loses ties. The next cycle
-// commits the pick if it is still free of writes and outside the rows that the
-// lookup pipeline is using; a head whose row the pipeline is about to use
-// yields to the next line of its list.
+// for a waiting write, else a full row (in turns with the age order), else the
+// oldest DRAM-bank list head by age epoch, where a bank with a line in flight
+// loses ties. The next cycle commits the pick if it is still free of writes
+// and outside the rows that the lookup pipeline is using; a head whose row the
+// pipeline is about to use yields to the next line of its list.
 module wpq_drain_sched (
   input  logic         clock,
   input  logic         drain_clock,
@@ -49,7 +49,6 @@ module wpq_drain_sched (
   input  logic         guard_second,
   input  logic [5:0]   guard_second_row,
   input  logic         pick_append_tail,
-  input  logic         unlink_busy,
   input  logic         upcoming_valid,
   input  logic [5:0]   upcoming_row,
 
@@ -281,7 +280,21 @@ module wpq_drain_sched (
   assign spare_ready = spare_valid & row_full[spare_row] & ~(commit & (pick_slot[7:2] == spare_row));
   assign row_select = victim_request ? victim_row : spare_row;
 
-  assign row_pick = (victim_request | (drain_enable & spare_ready)) & victim_found;
+  // Full rows and the age order take turns: a run of rows that fill in the
+  // reverse of their age would otherwise hold back the oldest line, which a
+  // sequential stream needs gone first where the fold mirrors its rows.
+  logic pick_spare;
+  logic spare_taken;
+
+  always_ff @(posedge drain_clock) begin
+    if (!reset_n) begin
+      spare_taken <= 1'b0;
+    end else if (commit && !pick_victim) begin
+      spare_taken <= pick_spare;
+    end
+  end
+
+  assign row_pick = (victim_request | (drain_enable & spare_ready & ~spare_taken)) & victim_found;
 
   // One victim per waiting write. The request stays up for a few cycles after
   // its victim commits, until the lookup sees the row draining, so a victim
@@ -318,9 +331,11 @@ module wpq_drain_sched (
   always_ff @(posedge drain_clock) begin
     if (row_pick) begin
       pick_victim <= victim_request;
+      pick_spare <= ~victim_request;
       pick_slot <= {row_select, victim_way};
     end else begin
       pick_victim <= 1'b0;
+      pick_spare <= 1'b0;
       pick_slot <= skip_head ? pick_next : list_head[chosen_bank];
     end
   end
@@ -335,7 +350,7 @@ module wpq_drain_sched (
 
   assign guarded = (guard_first && guard_first_row == pick_slot[7:2]) || (guard_second && guard_second_row == pick_slot[7:2]);
   assign line_free = pick_valid_line & ~pick_draining & ~pick_pending & ~guarded & ~pick_append_tail;
-  assign room = credit & readout_accept & ~unlink_busy;
+  assign room = credit & readout_accept;
   assign commit = pick_valid & ((pick_victim & ~victim_served) | drain_enable) & line_free & room;
 
   // Reads give way to drains at or above the high watermark, and during a

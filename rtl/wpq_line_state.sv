@@ -40,7 +40,7 @@ module wpq_line_state (
   output logic [31:0]  pick_heads,
   output logic [31:0]  pick_alone,
   output logic         pick_append_tail,
-  output logic         unlink_busy,
+  output logic         link_pending,
   input  logic         commit,
   input  logic         free,
   input  logic [7:0]   free_slot,
@@ -252,8 +252,8 @@ module wpq_line_state (
   logic [7:0]  append_tail;
   logic        append_empty;
 
-  assign unlink_next = next[pick_slot];
-  assign unlink_prev = prev[pick_slot];
+  assign unlink_next = (link_pending && link_prev == pick_slot) ? link_next : next[pick_slot];
+  assign unlink_prev = (link_pending && link_next == pick_slot) ? link_prev : prev[pick_slot];
   assign append_tail = list_tail[mark_dram_bank];
   assign append_empty = !list_nonempty[mark_dram_bank];
 
@@ -279,9 +279,7 @@ module wpq_line_state (
   // Only a line inside its list has neighbours to join, since the prev of a
   // head and the next of a tail are never read. Their links are written at
   // the edge after the commit, from registers, which keeps the commit off the
-  // link enables; the scheduler commits nothing in that cycle, so no unlink
-  // reads a link that is still to be written.
-  logic       link_pending;
+  // link enables; until then the two links are forwarded to the reads.
   logic [7:0] link_prev;
   logic [7:0] link_next;
 
@@ -306,17 +304,15 @@ module wpq_line_state (
   assign prev_write_a = link_pending;
   assign prev_slot_a = link_next;
   assign prev_value_a = link_prev;
-  assign unlink_busy = link_pending;
 
   // the committed line is linked in its list
   always_comb begin
     if (reset_n && commit) begin
-      assert (!link_pending);
       if (!unlink_head) begin
-        assert (next[unlink_prev] == pick_slot);
+        assert (((link_pending && link_prev == unlink_prev) ? link_next : next[unlink_prev]) == pick_slot);
       end
       if (!unlink_tail) begin
-        assert (prev[unlink_next] == pick_slot);
+        assert (((link_pending && link_next == unlink_next) ? link_prev : prev[unlink_next]) == pick_slot);
       end
     end
   end
