@@ -66,6 +66,44 @@ open(sys.argv[2], "w").write(text)
 PY
 cp -r "$hints" "$work/in/hints"
 
+# The checker finds no relation between the registers behind two levels of
+# clock gates when their clock is itself made from registers, as ck_core is
+# by the mux. So the net behind the mux's output gate is cut in the RTL, the
+# netlist and every stage of the hints alike: it becomes the input ck_core_cut,
+# which the check takes for a clock, and the gate drives the new output
+# ck_core_mux, so that the mux is still compared in full.
+python3 - "$work/in/ref.v" "$work/in/net.v" "$work/in/hints"/*.v <<'PY' || exit 5
+import re, sys
+for path in sys.argv[1:]:
+    text = open(path).read()
+    cell = re.search(r"^\s*\w+\s+\\u_clock_mux\.u_output_gate\s*\((.*?)\);", text, re.S | re.M)
+    if not cell:
+        sys.exit("eqcheck: no clock mux output gate in " + path)
+    pin = re.search(r"\.Y\(\s*(\\\S+\s|[\w$\[\]]+)\s*\)", cell.group(1))
+    if not pin:
+        sys.exit("eqcheck: the clock mux output gate has no Y pin in " + path)
+    net = pin.group(1).strip()
+    if net.startswith("\\"):
+        net += " "
+    start = cell.start(1) + pin.start()
+    text = text[:start] + ".Y(ck_core_mux)" + text[cell.start(1) + pin.end():]
+    head = re.search(r"module\s+wpq\s*\((.*?)\);", text, re.S)
+    text = text[:head.end(1)] + ",\n    ck_core_cut,\n    ck_core_mux);\n  input ck_core_cut;\n  output ck_core_mux;" + text[head.end(1) + 2:]
+    end = text.index("endmodule", head.start())
+    text = text[:end] + "  assign " + net + " = ck_core_cut;\n" + text[end:]
+    open(path, "w").write(text)
+PY
+
+# An x of the RTL (a read past the end of an array, say) may take any value
+# in the netlist, as synthesis is free to choose it.
+golden_x=free
+if grep -q -E "^(x|undriven|full_case|parallel_case) " "$work/in/ref.findings"; then
+    golden_x=dont_care
+fi
+
+# keys that the synthesis run says its hints need, such as clock_gates
+needed=$(sed -n 's/^# the job needs \([a-z_]*: [a-z_]*\)$/\1/p' "$hints/hints.lec")
+
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -75,9 +113,9 @@ verilog_design1_top: 'wpq'
 verilog_design2_top: 'wpq'
 liberty_files: [${quoted%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
-clock: [ck_a, ck_b, ck_apb, ck_shift]
+clock: [ck_core_cut, ck_a, ck_b, ck_apb, ck_shift]
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/hints']
@@ -85,6 +123,7 @@ threads: $threads
 budget_wall_s: 1800
 report_json: report.json
 log_file: eqcheck.log
+${needed}
 JOB
 
 cd "$work"

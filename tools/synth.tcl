@@ -44,6 +44,7 @@ synthesize -stages $hints
 write_hints $hints
 
 report_results > $reports/results.txt
+report_estimate -path_count 4 > $reports/estimate.txt
 report_cell_usage -flat > $reports/cells.txt
 report_checks -path_count 40 -format end > $reports/worst_ends.txt
 report_checks -path_count 10 > $reports/worst_paths.txt
