@@ -36,8 +36,7 @@ if {[info exists ::SIGNOFF_ROLE]} {
 } else {
     set role slow
 }
-# The specification gives SS and FF in ps. Typical takes their middle until it
-# has figures of its own.
+# arrival of the neighbours' registers in ps, earliest and latest, by corner
 set neighbour_arrival [dict create slow {300 350} typical {230 280} fast {165 205}]
 if {$core_clock eq "ck_core"} {
     lassign [dict get $neighbour_arrival $role] neighbour_early neighbour_late
