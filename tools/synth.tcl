@@ -17,10 +17,10 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
 # cells kept out of the netlist
-# Flops with a Q output have no scan twin, so every plain flop must map to DFFHQN for the layout's scan swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*}
+# Flops with a Q output have no scan twin, so every plain flop maps to DFFHQN,
+# which the layout swaps for SDFH. Scan flops come from the layout only.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHLx* DLLx*}
 set clock_gate ICGx1_ASAP7_75t_R
-unset_dont_use $clock_gate
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # sources
