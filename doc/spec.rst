@@ -9,13 +9,13 @@ flush domain. It merges later writes into lines it already holds, forwards held
 bytes to front-end reads, and drains lines to the DRAM scheduler. A power-fail
 request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
-macros and about 70,000 instances at its first synthesis (the estimate was
-48,000).
+macros and 49,384 cells in its synthesis (``make synth`` at commit 4e70726),
+against the estimate of 48,000.
 
 The ports, protocols and registers are specified cycle by cycle in
-interface.rst. RTL freeze has not been declared. No figure
-here comes from a run yet. Figures that rest on the typical-only SRAM views are
-marked as estimates.
+interface.rst, and the floorplan as placed in floorplan.rst. RTL freeze has not
+been declared. Each measured figure below names the run that made it. Figures
+that rest on the typical-only SRAM views are marked as estimates.
 
 Storage
 -------
@@ -95,8 +95,9 @@ Pipeline
 
 Writes and reads share one in-order lookup pipeline, in acceptance order. The
 plan had the tag read in W1 and the compare in W2. The RTL moves both a stage
-earlier, which keeps every rule below and lets a write that hits a full row
-go on without a wait.
+earlier: the tag row is read in the cycle before the compare, and the compare
+is in W1. This keeps every rule below and lets a write that hits a line of a
+full row go on without a wait.
 
 .. list-table::
    :header-rows: 1
@@ -104,19 +105,23 @@ go on without a wait.
    * - Stage
      - Work
    * - W0
-     - port registers and two-entry skid buffers for writes and reads, tag read
-       for the beat or read at the head of its buffer
+     - port registers, a three-entry write buffer whose head is the W1 stage and
+       a two-entry read buffer. The tag row of a first beat is read while it is
+       at or behind the head of the write buffer, and that of a read at the head
+       of the read buffer, one cycle before the compare.
    * - W1
      - tag compare with the line state (hit, way, free way, draining way),
-       same-line check against every drain in flight, hash of the next head
+       same-line check against every drain in flight, and every wait
    * - W2
      - line state written from the registered W1 results
    * - W3
-     - line-store write of the beat, byte-valid write, tag allocation write,
-       or for a partial beat on a held line the read of that half (and, for
-       the last beat, of the byte-valid word)
+     - line-store write of the beat, byte-valid write and tag allocation write
+       (three cycles after the lookup), or for a partial beat on a held line the
+       read of that half. The last beat of a write to a held partial line also
+       reads its byte-valid word here.
    * - W4
-     - merge of the read data by the new mask and write-back in the same cycle
+     - merge of the read data by the new mask and write-back in the same cycle,
+       for the line-store half and for the byte-valid word
 
 A write is accepted with its last beat, at edge *a*. Its first beat has read
 its tag row at the head of the write buffer and waits in W1 for the last beat.
@@ -159,11 +164,12 @@ This is the 6-cycle acknowledgment budget with nothing to spare, so no stage may
 be added between acceptance and the merge write-back. A write that merges
 nothing (a miss, or a held full line whose beats enable all or none of their
 bytes) stores its last byte at W3 and is acknowledged at edge a+5. The byte-valid
-word of a held partial line is read and written by the last beat alone, in the
-same one-cycle read-modify-write as the line store, so the two beats never
-contend for it. A read does its tag read in the cycle after it is accepted and
-its response is sampled 6 edges after acceptance. Both figures are those of the
-RTL as written, and the latency run checks them.
+word of a held partial line is read by the last beat at W3 and written by it at
+W4, in the same one-cycle read-modify-write as the line store, so the two beats
+never contend for it. The full flag is sampled at W3 of the last beat, in the
+cycle of that read. A read does its tag read in the cycle after it is accepted, and
+its response is sampled 6 edges after acceptance. The latency run measures
+``ack_cycles`` 6 on RTL 2fc7e35.
 
 Hazards
 -------
@@ -174,59 +180,106 @@ change it independently. These rules close every case we know of.
 1. **Allocations in one row.** A later lookup reads the tag row before an
    earlier allocation is written. Every pending allocation of the row is
    bypassed into the later compare, into the row data that the later
-   allocation writes back, and out of its free-way choice.
+   allocation writes back, and out of its free-way choice. The bypass is
+   decided a cycle ahead from registers, and an RTL assertion checks it
+   against the direct form in every bench run.
 2. **Write to a line in drain.** If the same-line check matches a tracker
    entry, or the compare finds the way draining, the write waits in W1 until
    that entry retires, and then proceeds as a miss. A slot with a write pending
-   (from its compare to its last store) is never chosen for drain, nor is a
-   slot of a row that a first beat ready to go on or the W2 stage holds.
+   (from its compare to its last store) is never chosen for drain. A list head
+   whose row the pipeline is about to use (the row of the first beat entering
+   W1 in the next cycle, or of a first beat that may go on from W1 now) yields
+   to the next line of its own list.
 3. **Full row.** A miss with no free way waits in W1 and asks for a victim
    drain of its row's oldest line without a write pending, whatever the
-   watermarks and DRAM-bank order say. The wait lasts until the victim has been
-   read out. The plan also had the scheduler prefer lines of full rows. The RTL
-   does without that, because the forced victim drain alone ends every wait.
+   watermarks and DRAM-bank order say. Exactly one victim is drained per
+   waiting write, and the wait lasts until the victim has been read out. While
+   a watermark drain or a flush runs, the scheduler also prefers lines of full
+   rows (see Drain), so fewer writes meet a full row at all.
 4. **Merge loop.** The loop from a macro's read data through byte selection to
    the same macro's write port is one cycle and is not pipelined, because the
    next write to that half must see the merged data. The W4 write-back owns its
    macro and byte-valid word in that cycle, and a read or drain that falls on it
-   waits one cycle.
+   waits one cycle. An RTL assertion checks in every bench run that no
+   line-store macro sees two accesses in one cycle.
 5. **Full flag.** A line can become full at W4 while the next write to it is
-   already past W1. The full flag is therefore sampled in the cycle that
-   accesses the byte-valid word (W3 of the last beat, or of a read), after any
-   wait, and never from an earlier stage.
+   already past W1. The full flag is therefore sampled in the cycle that reads
+   the byte-valid word (W3 of the last beat, or of a read), after any wait, and
+   never from an earlier stage.
 6. **Split write.** A first beat goes on from W1 only when its last beat is in
    W0. A read accepted between the two beats passes the waiting beat, which
    then reads its tag row again (one cycle). When a flush stops intake, a lone
    first beat is discarded. Nothing of it has been stored, so no slot is left
    with a write pending.
-7. **Reads.** A read of a slot being merged comes after the merge in the
+7. **Freed slot.** A drained slot is freed at the edge where the last part of
+   its readout lands in the drain buffer, and its tracker entry takes the
+   address one edge later. In that one cycle the lookup still sees the freed
+   way as a line in drain, so a write to that line waits exactly as in item 2,
+   and a read of it returns the bytes the slot still holds. The slot may be
+   allocated to another line in the same cycle.
+8. **Reads.** A read of a slot being merged comes after the merge in the
    pipeline and gets the merged data. A read of a line that has left for the
    DRAM scheduler returns only the bytes still held, with their mask. The DRAM
    scheduler keeps a later read of that address behind its write.
-8. **Flush priority.** From the synchronized ``pf_req`` until the flush is done,
-   drains win every macro cycle against reads, whatever the occupancy. As
-   built, reads wait at the head of their buffer until the queue is empty and
-   are then answered with a zero mask.
+9. **Drains before reads.** At or above the high watermark, a read waits at the
+   head of its buffer while a drain is being chosen or read out. From the
+   synchronized ``pf_req`` until the flush is done, reads wait at the head of
+   their buffer until the queue is empty and are then answered with a zero
+   mask. A read ordered before a write holds that write behind it until then.
 
 Drain
 -----
 
-Draining starts when occupancy reaches the high watermark and stops at the low
-one (defaults 192 and 160). Each DRAM bank keeps its lines in age order as a
-list linked through the line state, and the scheduler takes the oldest line
-among the DRAM banks (per-bank scheduling with read and write priority adjusted
-to the queue, the SPARC processor evolution article, section 12.2.3). Age is
-kept as a 3-bit epoch per line, one epoch per 32 allocations, and an epoch is
-not reused while a line of it is held. A DRAM bank that already has a line in
-flight only loses ties, and remaining ties go to the lowest DRAM bank number.
-It is never skipped, because a sequential stream puts long runs into one DRAM
-bank, and a flush ignores it. Below the high
-watermark, reads win the macro cycles that intake leaves free. At or above it
-drains win, and ``dr_urgent`` asks the DRAM scheduler to raise write priority.
+Draining is started by the watermarks, by a write waiting on a full row, or by
+a flush. Occupancy counts a line from the W2 edge of its first beat until its
+slot is freed (hazard 7).
 
-A slot is free again once both halves and its byte-valid word have been read
-out. From then on the tracker keeps the line's address until the DRAM
-scheduler's completion, which the W1 check compares against.
+**Watermarks.** A watermark burst starts in the cycle in which occupancy first
+equals HIGH_WATERMARK (default 192). Its first pick is registered in the cycle
+of the allocation that brings occupancy to the watermark, so a queue holding
+one line less drains nothing. The burst chooses lines only while more than
+LOW_WATERMARK (default 160) held lines are still unchosen, counting a line that
+is chosen but not yet read out as gone. With intake idle exactly LOW_WATERMARK
+lines therefore remain, and the next burst starts when occupancy reaches
+HIGH_WATERMARK again. With LOW_WATERMARK at or above HIGH_WATERMARK a burst
+takes one line. Victim drains and the flush are not limited by this count.
+``dr_urgent`` is a flop loaded with (flush, or URGENT_ENABLE and occupancy at
+or above HIGH_WATERMARK).
+
+**Order.** The scheduler picks one line a cycle at most, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Pick
+   * - 1
+     - the victim for a write waiting in W1 on a full row: the row's oldest line
+       without a write pending, by a per-row age order
+   * - 2
+     - while a watermark burst or a flush runs, a line of a full row, rows
+       taken in the order in which an allocation filled them and then any other
+       full row. A full-row pick is not taken right after a committed full-row
+       pick, so full rows and the age order of priority 3 take turns.
+   * - 3
+     - the oldest line among the DRAM banks
+
+Each DRAM bank keeps its lines in age order as a list linked through the line
+state (per-bank scheduling with read and write priority adjusted to the queue,
+the SPARC processor evolution article, section 12.2.3). Age is kept as a 3-bit
+epoch per line, one epoch per 32 allocations, and an epoch is not reused while
+a line of it is held. Priority 3 ranks the heads of the 32 lists by epoch. A
+DRAM bank that already has a line in flight only loses ties, and remaining ties
+go to the lowest DRAM bank number. Such a bank is never skipped, because a
+sequential stream puts long runs into one DRAM bank, and a flush ignores the
+rule. Two refinements keep the drain stream at full rate: a head yields to its
+next line as hazard 2 says, and a list whose only line was picked in the last
+cycle is left out of the next ranking. Age is thus exact only to an epoch. The
+bench holds the scheduler to this: in a flush of lines allocated from an empty
+queue, with no full row and no read, no line may leave while a line two or more
+epochs older is held. The RTL at 2fc7e35 fails this check (the apb run, listed
+in tb/pending). After both resets it drains 106 such lines bank by bank, so
+allocation 105 (epoch 3) leaves while allocation 0 (epoch 0) is still held.
 
 **Credit loop and DRAIN_DEPTH.** In the RTL a line committed at edge *t* has
 its first beat sampled at the pin at *t*\ +5 and its last at *t*\ +6 (readout,
@@ -236,11 +289,26 @@ carry a new line from about *t*\ +32. One line every 2 cycles thus needs 32 / 2
 = 16 entries in flight, and DRAIN_DEPTH is at least 16. With 16 the loop closes
 exactly at the DRAM scheduler's worst answer time, with no cycle to spare. The
 rule was to take the value from 16 to 32 that comes nearest the planned size.
-The first synthesis at 16 is already above it, so the rule keeps 16, and a
-larger value is taken only if the workload run's ``drain_cycles_per_line``
-needs the margin. It is cheap: a trial synthesis with DRAIN_DEPTH 24 (``make
-synth DRAIN_DEPTH=24``) gave 70,604 instances, 796 more than with 16, where the
-plan had assumed about 2,000 per step of 8.
+The synthesis of the RTL at 4e70726 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DRAIN_DEPTH
+     - Cells
+   * - 16
+     - 49,384
+   * - 20
+     - 50,246
+   * - 24
+     - 51,635
+   * - 32
+     - 52,229
+
+16 comes nearest the 48,000 of the estimate (2.9% above it) and is also the
+lowest value that closes the loop, so DRAIN_DEPTH stays at 16. The workload run
+confirms the loop: ``drain_cycles_per_line`` is 2.00 on RTL 2fc7e35 with the
+DRAM scheduler model answering in 8 to 24 cycles.
 
 **Flush budget.** ``flush_cycles`` counts core cycles from ``pf_req`` at the pin
 until the queue and tracker are empty. For a full queue:
@@ -265,9 +333,26 @@ until the queue and tracker are empty. For a full queue:
    * - total, against 600
      - 552
 
-The 48 cycles of margin are what is left for macro conflicts during the flush.
-Reads take none of them (hazard 8). ``pf_done`` then crosses into ``ck_apb``,
-which is signalling and outside the bound.
+The 48 cycles of margin are left for macro conflicts during the flush, and
+reads take none of them (hazard 9). The bench on RTL 2fc7e35 measured 546
+cycles in flush_fast and flush_slow (256 lines in one DRAM bank) and 547 in
+power_fail (a full queue with a read in every cycle). ``pf_done`` then crosses
+into ``ck_apb``, which is signalling and outside the bound.
+
+**Known limit.** The XOR fold can put five lines that lie close together in a
+sequential stream into one row. This happens where address bits 11 to 6 wrap
+from 63 to 0 with a carry pattern that places five lines within 194 to 196
+consecutive addresses in one row. With the queue at the 192 watermark it holds
+about 194 lines (192 unchosen and two in readout), so the fifth line finds its
+row full and waits 2 cycles for its victim. Sequential streams of 5,000
+full lines from 109 random bases were run on the core alone at RTL 2fc7e35,
+with the default watermarks and the DRAM scheduler answering in 8 to 24
+cycles. In 23 of them intake stalled once for 2 cycles, and the drain lost 3
+cycles over all 109. The workload stream of the bench does not meet such a
+point and runs at exactly 2.00 cycles per line in and out. The stall would go
+away only if a burst started before occupancy reaches HIGH_WATERMARK (one line
+earlier was enough in the same 109 streams), which the watermark rule above
+does not allow. The harness for these streams is not part of the repository.
 
 Rate change
 -----------
@@ -380,7 +465,7 @@ are tapped about 40 ps ahead, which helps the macro read paths and stays inside
 the skew limit. It covers only part of the macros' 50 ps input hold plus 8 ps of
 uncertainty at FF, so hold buffers on macro inputs are expected. These figures
 rest on the typical-only SRAM views and are estimates. The budget is derived
-again from the first clock-tree run.
+again from the first clock-tree run, which has not been made yet.
 
 **ck_core_out.** The forwarded clock is taken at the mux output and driven to
 the east pin by a dedicated buffer pair, beside ``ck_a`` and ``ck_b``. The
@@ -431,14 +516,19 @@ Resets
 It also resets the subchannel's front end and DRAM scheduler, so no line or
 credit is outstanding across it. ``rst_apb_n`` resets only the APB registers.
 Both are asynchronous and released through a reset synchronizer per domain, and
-the flops behind them use the synchronizer output as a synchronous reset. Both
-resets together drive a further synchronizer in each clock domain, which resets
-the mux enables and the working configuration. The only other exception is the
-selected-rate flop, which is reset asynchronously by the two reset pins
-together, because ``ck_core`` may have no edges at that time. Each ready is ANDed with its raw reset pin and with the synchronizer
-output, so it falls as soon as reset asserts and rises only after the logic
-behind it has left reset, even when ``ck_core`` was stopped during the reset.
-interface.rst gives what each reset alone and both together do at the ports.
+the flops behind them use the synchronizer output as a synchronous reset. The
+exceptions are the selected-rate flop and the two mux enables, which the two
+reset pins together reset asynchronously, because ``ck_core`` may have no edges
+at that time. The working configuration returns to the CONFIG reset values
+through a synchronizer of the overlap of both resets in ``ck_core``, on the
+first edges after ``ck_core`` restarts and before the queue leaves reset.
+
+Each ready is ANDed with its raw reset pin and with the synchronizer output, so
+it falls as soon as reset asserts and rises only after the logic behind it has
+left reset, even when ``ck_core`` was stopped during the reset. The ready flops
+of the write and read ports are high from the first edge after the core's
+synchronized reset releases. interface.rst gives what each reset alone and both
+together do at the ports.
 
 Ports
 -----
@@ -475,12 +565,11 @@ um\ :sup:`2`, and the macros 9 x 33.25 x 46.8 + 16.72 x 42.0 = 14,707
 um\ :sup:`2`. At 54% starting utilization that is a core of 21,380 / 0.54 =
 39,590 um\ :sup:`2`, or 157.3 x 251.7 um at 1.6 high to 1 wide.
 
-The first synthesis of the full design (``make synth`` with DRAIN_DEPTH 16)
-gave 69,808 instances, 12,689 of them flops, and 24,608 um\ :sup:`2` of cells
-and macros (the macros at their Liberty area of 14,345 um\ :sup:`2`). That is
-45% more instances than the estimate and well under the specification's ceiling
-of 96,000. The line state alone holds about 7,000 flops. The floorplan is
-therefore sized from the synthesis and not from the estimate:
+The core is sized from synthesis instead, and rederived whenever a synthesis
+moves the area by more than a few percent. The floorplan as placed was sized
+from the synthesis of commit 0975d1a (48,937 cells, 22,228 um\ :sup:`2` of
+cells and macros). The synthesis of the current RTL at 4e70726 gave 22,259
+um\ :sup:`2`, 0.14% more, so the same core holds it at 54.1%.
 
 .. list-table::
    :header-rows: 1
@@ -489,19 +578,17 @@ therefore sized from the synthesis and not from the estimate:
      - Derivation
      - Value
    * - core area
-     - 24,608 / 0.54
-     - 45,571 um\ :sup:`2`
+     - 22,228 / 0.54
+     - 41,164 um\ :sup:`2`
    * - core
-     - 1005 rows of 0.27 um, 3110 sites of 0.054 um
-     - 167.94 x 271.35 um
+     - 955 rows of 0.27 um, 2955 sites of 0.054 um
+     - 159.57 x 257.85 um
    * - die
      - core plus a 2.16 um margin on each side
-     - 172.26 x 275.67 um (1.600 to 1)
+     - 163.89 x 262.17 um (1.600 to 1)
 
-The figures are rederived whenever a synthesis moves the area by more than a
-few percent.
-
-**Columns.** From west to east the core has five columns:
+**Columns.** From west to east the core has five columns. floorplan.rst gives
+their coordinates, the pins, the power grid and the placed result.
 
 .. list-table::
    :header-rows: 1
@@ -510,14 +597,14 @@ few percent.
      - Width
      - Contents
    * - West region
-     - 20 um
+     - 17.0 um
      - ``fe_*`` port registers, hash, write control
    * - West macros
      - 33.25 um
      - tag macro and the four half-0 macros, mirrored (MY) so their pins face
        the spine
    * - Spine
-     - 36 um
+     - 34.0 um
      - tag compare and allocation beside the tag macro, byte-valid
        read-modify-write, each bank's merge muxes at its macro pins, the 512-bit
        gather for reads and drains
@@ -526,61 +613,103 @@ few percent.
      - byte-valid macro and the four half-1 macros, unrotated (R0) so their
        pins face the spine
    * - East region
-     - 45.4 um
-     - line state, drain scheduler, tracker, clock mux, ``dr_*`` and clock pins
+     - 42.08 um
+     - line state, drain scheduler, tracker, drain port, clock mux, ``dr_*``
+       and clock pins
 
 The east region is the widest because the line state holds over half of the
 flops. Five 46.8 um macros with four 1.104 um gaps stack to 238.4 um in a
-column, centred in the 271.35 um core height. Rows stop 2.16 um from the
-macros' sides and 1.08 um from their tops and bottoms. A further 3 um band in
-front of each macro's pins is kept free in global placement for the hold
-buffers that the macro inputs are expected to need (about five per input
-after the early clock tap). The density is set by routing (the gather and the
-967 west pins) rather than by cell area.
+column, centred in the 257.85 um core height with 9.7 um above and below. A
+3 um band in front of each macro's pins is kept free in global placement for
+the hold buffers that the macro inputs are expected to need. The density is
+set by routing (the gather and the 967 west pins) rather than by cell area.
 
-**Pins.** The 967 west pins along 271.35 um are one every 0.28 um, placed on
-the horizontal layers M4 and M6. The 337 east pins use the same layers, with
-``ck_a``, ``ck_b`` and ``ck_core_out`` together at the middle of the edge. The
-121 south pins go on M5 and M7.
-
-**Routing.** Signals route on M1 to M7, and M8 and M9 carry only the power mesh.
-The macros block M1 to M4, and M5 to M7 route over them. About 870 wires cross
-the west macro column (write data and mask in, response data and mask out) on
-about 3,700 M6 tracks over the 238.4 um column height.
-
-**Power grid.** The grid has M1 and M2 rails along the cell rows, M5 straps
-(also over the macros' supply pins on M4), M6 and M7 straps, and an M8 and M9
-mesh. Each
+**Routing and power.** Signals route on M2 to M7, M1 carries only the cells'
+pins and rails, and M8 and M9 carry only the power mesh. The macros block M1 to
+M4, and M5 to M7 route over them. The grid has M1 and M2 rails, M5 straps (also
+over the macros' M4 supply pins), M6 and M7 straps, and an M8 and M9 mesh. Each
 layer meets the next one up at right angles, so every via stack from M9 to M1
 exists, with the via cut pitches that the ASAP7 spacing rules need. The grid is
-fed at the block's M9 pins, where the chip's bumps land, with one 16 um pad per
-rail every 50 um each way (about 18 per rail on this die). Static drop stays
-within 2.5% per rail (15.75 mV at 0.63 V) with 3 mW per macro.
+fed at the block's M9 pins under the chip's bumps, one 16 um pad per rail every
+50 um each way, which puts 15 VDD and 12 VSS pads inside the core. Static drop
+must stay within 2.5% per rail (15.75 mV at 0.63 V) with 3 mW per macro. It has
+not been computed yet.
 
 **Cells.** Cells are RVT by default, LVT where a path needs it and SLVT on at
 most 28% of instances. At least 90% of the flops sit behind clock gates, so the
-idle slice stays at or below 15% of its full-load cell power.
+idle slice stays at or below 15% of its full-load cell power. The synthesis at
+4e70726 has these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells
+     - 49,384
+   * - flops
+     - 12,893
+   * - clock gates
+     - 2,176 (8 of them instantiated in the RTL)
+   * - flops behind a clock gate
+     - 98.6%
+   * - cell area with macros
+     - 22,259 um\ :sup:`2`
+   * - LVT, SLVT share of cells
+     - 4.1%, 0
+   * - worst slack at SS in FAST by the layout estimate
+     - +3 ps
+
+The ungated flops are the port readies and a few drain, watermark and flush
+control flops. The placed design of run 003 has 9.3% SLVT cells
+(floorplan.rst). The idle power has not been measured yet.
 
 DFT
 ---
 
-Scan uses ASAP7's SDFH flops. The flops are stitched into 16 chains by
-placement, each chain within one clock domain, and the lengths are balanced at
-scan insertion. The reset synchronizer flops, the mux flops and the
-selected-rate flop stay outside the chains, because they are reset
-asynchronously or make the clock that the chains shift on. In SHIFT ``scan_mode`` and
-``scan_en`` are high, every tree carries ``ck_shift`` and every port is timed
-with 4.5 ns against it. ``scan_out`` is tied low in the RTL and connected when
-the chains are stitched.
+Scan uses ASAP7's SDFH flops. The flops are stitched into 16 chains after the
+first placement, each chain within one clock domain, 15 on the core clock and
+one on ``ck_apb``. The reset synchronizer flops, the mux flops, the
+selected-rate flop and the twelve flops of the two presence counters stay
+outside the chains. The first ones are reset asynchronously or make the clock
+that the chains shift on, and the presence counters are clocked by ``ck_a``
+and ``ck_b`` in SHIFT, so ``ck_shift`` cannot shift them. In SHIFT
+``scan_mode`` and ``scan_en`` are high, every tree carries ``ck_shift`` and
+every port is timed with 4.5 ns against it. ``scan_out`` is tied low in the
+RTL. In the layout each chain's last flop drives it through an AND with
+``scan_mode``, so it stays low in FAST and SLOW and needs no output delay
+there. The scan shift simulation through every chain is not built yet.
 
 Model checking
 --------------
 
 The ordering rules above are model-checked in Murphi (``make model``), at the
-smallest size at which requests collide. One model covers the messages between
-the pipeline, the drain scheduler and the tracker. The other steps the lookup
-pipeline cycle by cycle with its tables and only the stalls and bypasses stated
-here. They check that no acknowledged byte is lost, that data and order are
-kept, and that nothing deadlocks. The models are not built yet. Their findings
-and what they leave out will be recorded here, and each counterexample becomes
-a bench case.
+smallest size at which requests collide. The message model covers writes,
+reads, the drain port and the flush with three lines in one row of two ways
+and two tracker entries. It checks that no acknowledged byte is lost, that data
+and order are kept, and that nothing deadlocks. Two faults are switched in to
+show that it finds them. models.rst gives what the model leaves out and what
+its writer had to decide. Results of ``make model`` on the model of commit
+aa0b967:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Expected
+     - Result
+   * - messages, no power fail
+     - pass
+     - pass, 1,352,443 states, 70 s
+   * - messages, with power fail
+     - pass
+     - pass, 2,459,841 states, 159 s
+   * - no victim drain of a full row
+     - deadlock found
+     - found, 36,246 states
+   * - reads ahead of drains in a flush
+     - flush fails to finish
+     - found, 2,459,933 states
+
+The second model, which steps the lookup pipeline cycle by cycle with its
+tables and only the stalls and bypasses stated here, is not built yet.
