@@ -349,8 +349,11 @@ address that the slice does not hold returns a zero mask. A full line returns
 all 64 mask bits set.
 
 Without contention (nothing else in the pipeline, no drain or flush) the
-response is sampled at most 8 cycles after the accepting edge (6 as built). Under contention
-it comes within the same 2,000-cycle watchdog as acknowledgments.
+response is sampled at most 8 cycles after the accepting edge (6 as built).
+Under contention it comes within the same 2,000-cycle watchdog as
+acknowledgments. Drains come before reads: at or above HIGH_WATERMARK a read
+waits while a drain is being chosen or read out, and during a flush every read
+waits until the queue is empty (see Power fail).
 
 Ordering
 --------
@@ -403,20 +406,40 @@ inside the same power-fail domain.
 
 Lines are drained for three reasons:
 
-* watermark drain, which starts when occupancy reaches HIGH_WATERMARK and stops
-  when occupancy falls to LOW_WATERMARK
-* victim drain of one line of a full row, when a write to that row finds no free
-  way (see Meeting points)
+* watermark drain. A burst starts in the cycle in which occupancy first equals
+  HIGH_WATERMARK, and a queue holding HIGH_WATERMARK - 1 lines drains nothing.
+  The burst chooses lines only while more than LOW_WATERMARK held lines are
+  still unchosen, so once intake is idle exactly LOW_WATERMARK lines are held
+  and OCCUPANCY reads LOW_WATERMARK. The next burst starts when occupancy
+  reaches HIGH_WATERMARK again.
+* victim drain of exactly one line of a full row for each write that waits on
+  that row for a free way (see Meeting points)
 * flush, which drains everything (see Power fail).
 
-Occupancy counts lines held, including a line whose data is still being read
-out for its drain. The order in which lines drain is the slice's choice (oldest
-first among the DRAM banks), except that a line's drains follow its writes in
-order and no address ever has two lines outstanding.
+Victim drains and the flush are not limited by LOW_WATERMARK. Occupancy counts
+a line from its allocation until the last part of its data has been read out
+for its drain.
+
+The order in which lines drain is the slice's choice, within these rules:
+
+* a line's drains follow its writes in order, and no address ever has two lines
+  outstanding
+* outside victim drains and lines of full rows, lines leave oldest first among
+  the DRAM banks, to within an age epoch of 32 allocations. In a flush or
+  watermark burst of lines allocated from an empty queue, with no full row and
+  no read, no line leaves while a line allocated two or more epochs (64
+  allocations) earlier is still held.
+* while a watermark burst or a flush runs, lines of full rows are preferred,
+  taking turns with the age order.
+
+The RTL at 2fc7e35 breaks the second rule in one case, which the apb run
+checks and tb/pending lists. After both resets it drains 106 lines allocated
+from empty bank by bank, so allocation 105 (epoch 3) leaves while allocation 0
+(epoch 0) is still held.
 
 ``dr_urgent`` is high while a flush is active, and while URGENT_ENABLE is set and
-occupancy is at or above HIGH_WATERMARK. It is registered and may lag occupancy
-by up to 2 cycles. With URGENT_ENABLE clear and no flush it stays low.
+occupancy is at or above HIGH_WATERMARK. It is a flop and may lag occupancy by
+up to 2 cycles. With URGENT_ENABLE clear and no flush it stays low.
 
 The testbench checks drains against the writes in this way. For each address,
 the drains seen at ``dr_*``, in order, must each carry the byte merge of a run of
@@ -461,10 +484,17 @@ Meeting points
        up in that cycle, is not chosen. The write merges first and the drain
        carries its bytes.
    * - A fifth distinct line for a row that holds four
-     - The write waits, and the slice drains one line of that row without a
-       write in progress (the oldest), whatever the watermarks and DRAM-bank
-       order say. The write then takes the freed way. Nothing is lost, and the
-       acknowledgment is delayed by the wait.
+     - The write waits, and the slice drains exactly one line of that row
+       without a write in progress (the oldest), whatever the watermarks and
+       DRAM-bank order say. The write then takes the freed way. Nothing is
+       lost, and the acknowledgment is delayed by the wait. Six distinct lines
+       for one row below the high watermark give two victim drains, of the two
+       oldest, and leave four lines.
+   * - A write or read to a line in the cycle after its data was read out for
+       its drain
+     - The line is treated as in drain. The write waits for its ``dr_done`` as
+       above, and the read returns the bytes the slot still holds, which the
+       read rule allows.
    * - A merge write-back and a read or drain on the same macro in one cycle
      - The merge has the macro. The read or drain waits one cycle. Only the
        latency shows.
@@ -475,7 +505,8 @@ Meeting points
        the flush is done, drains have priority over reads at every macro,
        whatever the occupancy, so reads do not lengthen the flush. As built,
        a read waits until the queue is empty and returns a zero mask, which
-       the read rule above allows.
+       the read rule above allows. A write accepted after such a read waits
+       behind it.
    * - A flush and a write whose last beat has not arrived
      - The first beat is discarded when intake stops. The write is never
        acknowledged, stored, drained or seen by a read.
@@ -502,7 +533,8 @@ then on the slice:
 * discards a first beat whose last beat has not been transferred
 * drains every line, ignoring the watermarks and giving drains priority over
   reads at every macro, with ``dr_urgent`` high
-* keeps accepting reads and answers them (as built, once the queue is empty)
+* keeps accepting reads and answers them (as built, with a zero mask once the
+  queue is empty)
 * raises an internal done flag once no write is in the pipeline and the queue
   and tracker are empty.
 
@@ -662,10 +694,11 @@ for at least 2 ``ck_apb`` cycles.
        the reset or is dropped, and is never applied in part. The reset never
        starts an update.
    * - Both together (asserted at the same time, in any order)
-     - All of the above. The selected rate returns to FAST at once, without
-       any clock edge. Both mux enables clear and ``ck_core_out`` stops low.
-       The working configuration is at the CONFIG reset values from the first
-       ``ck_core_out`` edge after the restart.
+     - All of the above. The selected rate returns to FAST and both mux
+       enables clear at once, without any clock edge, and ``ck_core_out`` stops
+       low. The working configuration is loaded with the CONFIG reset values
+       on the first ``ck_core`` edges after the restart, before the queue
+       leaves reset.
      - Nothing.
 
 After both resets each mux enable is released synchronously on its own source
@@ -681,7 +714,8 @@ reads return a zero mask.
 The first access after a reset is handled normally. A write or read offered in
 the first cycle after ``rst_core_n`` deasserts is transferred at the first edge
 where its ready is high, which is at most 6 cycles after deassertion, and is
-then acknowledged or answered as usual. An APB transfer started in the first
+then acknowledged or answered as usual. As built, both readies are high from
+the first edge after the core's reset synchronizer releases. An APB transfer started in the first
 ``ck_apb`` cycle after ``rst_apb_n`` deasserts sees wait states until
 ``apb_pready`` rises, at most 3 ``ck_apb`` cycles after deassertion, and then
 completes with its normal result.
@@ -689,14 +723,18 @@ completes with its normal result.
 Bounds and figures
 ------------------
 
+The results are those of the bench on RTL 2fc7e35 (``signoff run --only
+bench``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 50 12
+   :widths: 20 14 42 8 16
 
    * - Figure or bound
      - Run
      - How it is measured
      - Limit
+     - Result
    * - ``intake_cycles_per_line``
      - workload
      - (A(k+N) - A(k)) / N, where A(n) is the accepting edge of the *n*-th
@@ -704,17 +742,20 @@ Bounds and figures
        ``dr_valid`` (the queue first reaching its high watermark) and N is at
        least 1,000
      - 2.0
+     - 2.00
    * - ``drain_cycles_per_line``
      - workload
      - (D(j+N) - D(j)) / N, where D(n) is the edge of the first beat of the
        *n*-th drained line, line *j* is the first drained line and N is at least
        1,000
      - 2.0
+     - 2.00
    * - ``ack_cycles``
      - latency
      - largest number of edges from a write's accepting edge to the edge at
        which its ``fe_ack_valid`` is sampled, over writes without contention
        (full-line miss, partial miss, merge, in both halves)
+     - 6
      - 6
    * - ``flush_cycles``
      - flush_fast, flush_slow, power_fail
@@ -723,16 +764,29 @@ Bounds and figures
        retire and the done flag. The queue holds 256 lines and the DRAM
        scheduler model answers in 24 cycles.
      - 600
+     - 546, 546, 547
    * - response latency
      - latency
      - edges from a read's transfer to its response, without contention
      - 8
+     - pass
    * - liveness
      - every run
      - cycles from acceptance to acknowledgment or response
      - 2,000
+     - pass
 
-The workload run offers one sequential stream of full-line writes with
-``fe_wr_valid`` high in every cycle and the DRAM scheduler model answering in 8
-to 24 cycles. Rates are printed with two decimals and cycle counts as integers,
-for example ``FIGURE intake_cycles_per_line 2.00``.
+The limits on the two rates apply to the ratio itself, not to the figure
+rounded to two decimals. The workload run offers one sequential stream of
+full-line writes with ``fe_wr_valid`` high in every cycle and the DRAM
+scheduler model answering in 8 to 24 cycles. Rates are printed with two
+decimals and cycle counts as integers, for example ``FIGURE
+intake_cycles_per_line 2.00``. Every run passes on that RTL except apb, which
+fails its flush age-order check (see Drain port).
+
+A sequential stream does not always keep 2.0 cycles per line. Where line
+address bits 11 to 6 wrap with a carry pattern that puts five lines within
+194 to 196 consecutive addresses into one row, the fifth line meets a full row
+at the 192-line watermark and intake stalls once for 2 cycles. The workload
+stream meets no such point. spec.rst, section Drain, gives the cause and the
+measurement.
