@@ -5,24 +5,25 @@ The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets against the requirements. Each fault below came
 with a failing case, and the plan was changed to close it without easing a
 requirement. The specification (spec.rst, interface.rst) carries every fix.
-The last column names the bench run, model or flow check that covers the case.
-Where that check does not exist yet, the row says so. At this revision the
-testbench and the Murphi models are still being written, so none of the bench
-runs or models named below has run. The constraints and the layout flow through
-placement exist, and no sign-off run has been made.
+The last two columns name the bench run, model or flow check that covers the
+case and its current result. Bench results are those of ``signoff run --only
+bench`` on RTL 2fc7e35, and model results those of ``make model`` (models.rst).
+Where a check does not exist yet, the row says so. No sign-off run of the
+routed design has passed yet.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 34 30 22
+   :widths: 5 8 30 27 18 12
 
    * - ID
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Result
    * - R1
      - serious
      - Five lines hash to one row below the high watermark. The fifth misses
@@ -32,11 +33,13 @@ First review
      - A miss on a full row waits and forces a victim drain of the row's
        oldest line, whatever the watermarks and DRAM-bank order. Only lines
        with a write in progress are barred, and a slot is free once read out,
-       so the wait is short. A planned preference for lines of full rows in
-       ordinary drains was left out of the RTL, because the forced drain alone
-       ends the wait.
-     - sets run (five and more lines per row below the watermark, then a
-       flush). Pipeline model under ``make model``, not built yet.
+       so the wait is short. Exactly one victim is drained per waiting write,
+       and while draining the scheduler also prefers lines of full rows.
+     - sets (six lines for one row below the watermark, then a flush). Message
+       model, with the victim drain switched off as a fault. Pipeline model,
+       not built yet.
+     - sets pass, two victims for six lines. Model pass, and the fault gives
+       a deadlock.
    * - R2
      - serious
      - With one drain in flight per DRAM bank, a queue of one DRAM bank drains
@@ -47,6 +50,7 @@ First review
        the W1 check and the in-order port.
      - flush_fast and flush_slow with 256 lines in one DRAM bank
        (``flush_cycles``). workload (``drain_cycles_per_line``).
+     - pass, 546 and 546 cycles, drain 2.00
    * - R3
      - serious
      - Misses A then B in one row. B reads the row before A's allocation is
@@ -56,8 +60,11 @@ First review
      - Every pending allocation of the row is bypassed into the later compare,
        into the row data that the later allocation writes and out of its
        free-way choice.
-     - sets run (back-to-back misses to one row, then reads and drains of each
-       line). Pipeline model, not built yet.
+     - sets (four back-to-back misses in one row, then reads and drains of
+       each line, and rows holding 0 to 3 lines taking new lines 0 to 3 cycles
+       apart). RTL assertion on the registered bypass. Pipeline model, not
+       built yet.
+     - pass
    * - R4
      - serious
      - A tag lookup at W1 and an allocation write at W3 collide on the single
@@ -65,7 +72,9 @@ First review
      - Lookups and allocation writes use opposite cycle parities, with the
        allocation written three cycles after the lookup. Intake writes to the
        byte-valid and line stores take the parity that drain reads leave.
-     - workload (``intake_cycles_per_line`` 2.0 or less).
+     - workload (``intake_cycles_per_line`` 2.0 or less)
+     - pass, 2.00. A rare 2-cycle stall outside the bench is a known limit
+       (spec.rst, Drain).
    * - R5
      - serious
      - A merge write-back at W4 meets a read or drain of another line in the
@@ -74,8 +83,10 @@ First review
      - The W4 write-back owns its macro and byte-valid word. A read or drain
        that falls on it waits one cycle, and a read of the same slot comes
        after it in the pipeline.
-     - merge run (merges interleaved with reads and drains in one bank). An RTL
-       assertion that no macro gets two requests in a cycle, not built yet.
+     - merge (merges interleaved with reads and drains in one queue bank). RTL
+       assertion, checked in every bench run, of one access per line-store
+       macro per cycle. The tag and byte-valid macros have no such assertion.
+     - pass
    * - R6
      - serious
      - ``rst_apb_n`` alone resets the rate register to FAST while the slice
@@ -86,7 +97,9 @@ First review
        change only on an accepted UPDATE. Either reset alone leaves them. They
        return to FAST and the defaults only when both resets are asserted.
      - reset_core and reset_apb, each in SLOW during traffic, checking
-       CURRENT_RATE and the ``ck_core_out`` period afterwards.
+       CURRENT_RATE, the working configuration and the ``ck_core_out`` period
+       afterwards
+     - pass
    * - R7
      - serious
      - ``rst_core_n`` falls just before an edge while ``fe_wr_ready`` is high.
@@ -98,7 +111,8 @@ First review
        ``rst_core_n`` also resets the front end and DRAM scheduler, so no line
        or credit is outstanding across it.
      - reset_core and reset_apb (reset asserted between edges while a transfer
-       is offered, and an access in the first cycle after each reset ends).
+       is offered, and an access in the first cycle after each reset ends)
+     - pass
    * - R8
      - moderate
      - Firmware selects a source whose PLL is not running. The mux drops the
@@ -106,8 +120,10 @@ First review
        with acknowledged lines held and a later ``pf_req`` is never seen.
      - A presence check in ``ck_apb`` watches each source, and an UPDATE for a
        source without edges is refused with ``apb_pslverr``.
-     - rate_switch (stops ``ck_b`` and requests SLOW, expects the refusal and
-       an unchanged ``ck_core_out``).
+     - apb (stops ``ck_b`` and requests SLOW, expects the refusal and an
+       unchanged ``ck_core_out``)
+     - this check passes. The apb run fails on a later flush age-order check
+       (tb/pending).
    * - R9
      - moderate
      - The credit loop is about 30 cycles. With DRAIN_DEPTH 8, inside the
@@ -116,8 +132,11 @@ First review
      - DRAIN_DEPTH is at least 16, chosen from 16 to 32 at the first synthesis.
        The flush is counted from ``pf_req`` at the pin to an empty queue and
        tracker, about 552 cycles, and ``pf_done``'s crossing is outside it.
-     - flush_fast, flush_slow (``flush_cycles`` 600 or less, DRAM model at its
-       24-cycle worst case). workload (``drain_cycles_per_line``).
+       The synthesis at 4e70726 (RTL 2fc7e35) keeps 16 (49,384 cells, nearest
+       48,000).
+     - flush_fast, flush_slow, power_fail (``flush_cycles`` 600 or less, DRAM
+       model at its 24-cycle worst case). workload (``drain_cycles_per_line``).
+     - pass, 546, 546 and 547 cycles, drain 2.00
    * - R10
      - moderate
      - The insertion delay summed at SS through a pin buffer, the mux, a
@@ -126,22 +145,28 @@ First review
      - The test mux is folded into the mux's output gate, the trunk is a
        strong buffer pair on upper layers, root gates are regional with at most
        two levels under each, and the budget is rederived from the first tree.
-     - Insertion-delay script on the first clock-tree run in FAST and SLOW,
-       not built yet.
+     - insertion-delay script on the first clock-tree run in FAST and SLOW
+     - not built yet, no clock tree has been run
    * - R11
      - moderate
      - The grid had no M7 straps, so M8 reached M6 only where parallel straps
        overlapped. The drop could not be derived and a supply could be open.
      - M7 straps join M6 to M8, each layer crosses the next at right angles,
        and vias use the cut pitches that the spacing rules need.
-     - The sign-off grid and IR-drop checks, and the flow's supply check
-       (every supply pin on its net, every shape joined) at each stage through
-       placement in CI.
+     - the flow's supply check (every supply pin on its net, every shape
+       joined) at each stage through placement in CI. Sign-off grid and
+       IR-drop checks.
+     - supply check passes on run 003. Sign-off grid and IR drop not run
+       yet.
 
 Two points were noted without being faults. The W1 same-line check against
-every drain in flight is the tightest logic path (about 820 of 970 ps). The 40
+every drain in flight was expected to be the tightest logic path (about 820 of
+970 ps). In the synthesis at 4e70726 the whole slice meets 1.0 ns at SS by the
+layout estimate with 3 ps to spare, and the latest paths are in the age-epoch
+bookkeeping of the line state and the drain pick, not in the W1 check. The 40
 ps early clock at the macros covers only part of their 58 ps hold need at FF,
-so hold buffers are expected at the macro inputs.
+so hold buffers are expected at the macro inputs. Hold has not been judged
+with a clock tree yet.
 
 Second review
 -------------
@@ -151,13 +176,14 @@ was a reading of the plan, and nothing was run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 34 30 22
+   :widths: 5 8 30 27 18 12
 
    * - ID
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Result
    * - S1
      - serious
      - A held, acknowledged line L takes the first beat of a new write, which
@@ -168,7 +194,9 @@ was a reading of the plan, and nothing was run.
        adds nothing after acceptance. When a flush stops intake, a lone first
        beat is discarded and never acknowledged.
      - power_fail (``pf_req`` between the beats of a write to a held line,
-       with the front end pausing between beats).
+       with the front end pausing between beats). Message model with power
+       fail.
+     - pass. Model pass.
    * - S2
      - serious
      - The neighbours are clocked from ``ck_core_out``. With their own full
@@ -180,8 +208,10 @@ was a reading of the plan, and nothing was run.
        the neighbours balanced to the slice's port registers. ``fe_*`` and
        ``dr_*`` are timed against clocks with that latency and keep the
        required port delays.
-     - Sign-off timing and port checks in FAST and SLOW at SS and FF, with the
-       neighbours' register window in the clock constraints.
+     - sign-off timing and port checks in FAST and SLOW at SS, TT and FF, with
+       the neighbours' register window in the clock constraints
+     - constraints written. The sign-off timing run on a routed layout has not
+       finished yet.
    * - S3
      - serious
      - Write X completes line L while write Y to byte 0 of L follows directly.
@@ -193,6 +223,7 @@ was a reading of the plan, and nothing was run.
        after any wait, never from an earlier stage.
      - merge (a completing write followed directly by a write and a read to
        the same line, then its drain). random with seed 1.
+     - pass
    * - S4
      - serious
      - The queue is full at ``pf_req`` and the front end keeps reading held
@@ -202,8 +233,11 @@ was a reading of the plan, and nothing was run.
      - From the synchronized ``pf_req`` until the flush is done, drains have
        priority over reads at every macro, whatever the occupancy. Reads are
        still accepted and answered.
-     - power_fail (full queue, continuous reads of held lines and of the bank
-       being drained, ``flush_cycles`` 600 or less).
+     - power_fail (full queue, a read of a held line in every cycle,
+       ``flush_cycles`` 600 or less). Message model, with reads ahead of
+       drains switched in as a fault.
+     - pass, 547 cycles. Model pass, and the fault keeps the flush from
+       finishing.
    * - S5
      - serious
      - In SLOW a platform reset stops ``ck_b`` with both resets asserted. The
@@ -215,6 +249,35 @@ was a reading of the plan, and nothing was run.
        asynchronously and both mux enables clear. Each enable is released
        synchronously on its own source clock, so ``ck_core`` starts on
        ``ck_a`` alone.
-     - reset_apb (its last phase asserts both resets in SLOW with ``ck_b``
-       stopped, and ``ck_core_out`` must then run at 1.0 ns). Four-state power-up
-       simulation, not built yet.
+     - apb (asserts both resets in SLOW with ``ck_b`` stopped, and
+       ``ck_core_out`` must then run at 1.0 ns). Four-state power-up
+       simulation.
+     - this check passes. The apb run fails on a later check (see R8). The
+       four-state simulation is not built yet.
+
+Open after the reviews
+----------------------
+
+Two points found by the bench and by runs of the core are not review findings
+but stand open against the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Cause
+     - State
+   * - After both resets, 106 lines allocated from an empty queue (at most two
+       to a row, DRAM bank falling with age) are flushed. Allocation 105
+       (epoch 3) leaves while allocation 0 (epoch 0) is still held.
+     - The scheduler takes a list's next line ahead of older heads of other
+       DRAM banks, so it drains bank by bank.
+     - apb fails on RTL 2fc7e35 and is listed in tb/pending.
+   * - A sequential stream where address bits 11 to 6 wrap with a carry
+       pattern that puts five lines within 194 to 196 addresses into one row.
+       Intake stalls once for 2 cycles.
+     - At the 192 watermark about 194 lines are held, so the fifth line meets
+       a full row and waits for its victim.
+     - Known limit, in 23 of 109 random-base streams of 5,000 lines on the
+       core alone. The workload run is not affected (2.00).

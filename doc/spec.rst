@@ -9,8 +9,8 @@ flush domain. It merges later writes into lines it already holds, forwards held
 bytes to front-end reads, and drains lines to the DRAM scheduler. A power-fail
 request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
-macros and 49,384 cells in its synthesis (``make synth`` at commit 4e70726),
-against the estimate of 48,000.
+macros and 49,384 cells in its synthesis (``make synth`` at commit 4e70726,
+whose RTL is that of 2fc7e35), against the estimate of 48,000.
 
 The ports, protocols and registers are specified cycle by cycle in
 interface.rst, and the floorplan as placed in floorplan.rst. RTL freeze has not
@@ -289,7 +289,8 @@ carry a new line from about *t*\ +32. One line every 2 cycles thus needs 32 / 2
 = 16 entries in flight, and DRAIN_DEPTH is at least 16. With 16 the loop closes
 exactly at the DRAM scheduler's worst answer time, with no cycle to spare. The
 rule was to take the value from 16 to 32 that comes nearest the planned size.
-The synthesis of the RTL at 4e70726 gave:
+The synthesis of the current RTL (``make synth DRAIN_DEPTH=<n>`` at 4e70726)
+gave:
 
 .. list-table::
    :header-rows: 1
