@@ -10,10 +10,16 @@ one per subchannel, built in ASAP7 at 1.0 GHz.
    * - Document
      - Contents
    * - spec.rst
-     - the plan, with storage, pipeline, hazards, clocking, floorplan and budgets
+     - the plan, with storage, pipeline, hazards, drain order, clocking, size
+       and budgets
    * - interface.rst
      - ports, protocols, ordering, registers, resets and the figures the
-       testbench measures
+       testbench measures, with their results
+   * - floorplan.rst
+     - the floorplan as placed, with pins, power grid, scan and the placed
+       result
+   * - models.rst
+     - the Murphi models run by ``make model``, what they check and leave out
    * - integration.rst
      - notes for the chip team
    * - design_review.rst

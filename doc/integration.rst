@@ -4,8 +4,9 @@ Reuss-WPQ integration notes
 The ``wpq`` slice is placed once per DDR5 subchannel, 24 times on the server
 die. Each slice sits between its subchannel's front end (west) and DRAM
 scheduler and PHY (east), with APB, power fail, resets and test on the south
-edge. The ports and registers are specified in interface.rst and the clock
-figures in spec.rst, section Clocks and modes.
+edge. The die is 163.89 x 262.17 um (floorplan.rst). The ports and registers
+are specified in interface.rst and the clock figures in spec.rst, section
+Clocks and modes.
 
 Clocks
 ------
@@ -66,8 +67,10 @@ neighbours' latency (``fe_*``, ``dr_*``) or against ``ck_apb``:
 Minimum delays are zero. ``pf_req`` is asynchronous and synchronized inside, so
 its 4.5 ns is a bound on wire and buffering only. Every data port is driven from
 or captured in a flop at the pin. The three readies are ANDed with their reset
-pins, so ``rst_core_n`` has a combinational path to ``fe_wr_ready`` and
-``fe_rd_ready``, and ``rst_apb_n`` to ``apb_pready``.
+pins and with the reset synchronizer outputs, so ``rst_core_n`` has a
+combinational path to ``fe_wr_ready`` and ``fe_rd_ready``, and ``rst_apb_n`` to
+``apb_pready`` and ``pf_done``. ``scan_out`` is low in FAST and SLOW and needs
+no delay there.
 
 Resets
 ------
@@ -96,8 +99,11 @@ accepted, drains every line to the DRAM scheduler and then raises ``pf_done``
 ``pf_req``, provided the DRAM scheduler returns each completion within 24 cycles
 of a line's last beat. A write whose first beat was taken but whose last beat
 was not is discarded and never acknowledged, so the front end must treat only
-acknowledged writes as durable. Reads are still answered during the flush.
-``pf_done`` stays high until ``rst_core_n``.
+acknowledged writes as durable. Reads are still accepted during the flush.
+They are answered once the queue is empty, with a zero mask, so the front end
+must not expect flushed data from them. ``pf_done`` stays high until
+``rst_core_n``. The bench measured 546 cycles for a full queue in one DRAM bank
+in FAST and in SLOW, and 547 with a read in every cycle (RTL 2fc7e35).
 
 Rate change
 -----------
@@ -119,19 +125,26 @@ Power and test
 --------------
 
 Power is fed at the block's M9 pins, one 16 um pad per rail every 50 um each
-way, where the chip's bumps land. The block's static IR-drop limit is 2.5% per
-rail. Because the drops of chip and block add, the chip's share must be planned
-with that figure. Inside the block signals route on M1 to M7, and M8 and M9
-carry only the power mesh.
+way, where the chip's bumps land (VDD at 25 + 50k um and VSS at 50 + 50k um in
+both axes). The block's static IR-drop limit is 2.5% per rail. Because the
+drops of chip and block add, the chip's share must be planned with that figure.
+The block's drop has not been computed yet. Inside the block signals route on
+M2 to M7, and M8 and M9 carry only the power mesh.
 
 For test, ``scan_mode`` is held high and ``scan_en`` high while shifting, with
 ``ck_shift`` on every chain. The 16 chains run from ``scan_in`` to ``scan_out``
-bit by bit, and their lengths are in the hand-off views.
+bit by bit. In the placed design of run 003 fifteen chains of 843 or 844 flops
+hold the core clock's flops and one of 119 the ``ck_apb`` flops. The clock
+mux, the reset synchronizers, the selected-rate flop and the presence counters
+of ``ck_a`` and ``ck_b`` are not on any chain. Each ``scan_out`` is driven
+through an AND with ``scan_mode``, so it stays low outside test. The scan shift
+simulation has not been built yet.
 
 Hand-off views
 --------------
 
-``make`` builds GDS, LEF, Liberty (one per mode and corner), the netlist, SPEF
-and the per-mode SDC from the routed database. None of these has been built
-yet, and the flow that makes them is in progress. The README lists what has been
+``make`` is to build GDS, LEF, Liberty (one per mode and corner), the netlist,
+SPEF and the per-mode SDC from the routed database. None of these has been
+built yet, and the committed flow runs through placement. RTL freeze has not
+been declared. The README lists what has been
 built and its state of sign-off.
