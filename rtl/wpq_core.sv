@@ -503,9 +503,10 @@ module wpq_core #(
   logic       pick_pending;
   logic       pick_full;
   logic [7:0] pick_next;
+  logic [2:0] pick_epoch;
+  logic [2:0] pick_next_epoch;
   logic       pick_last;
   logic [31:0] pick_heads;
-  logic [31:0] pick_alone;
   logic       pick_append_tail;
   logic       link_pending;
   logic       commit;
@@ -553,9 +554,10 @@ module wpq_core #(
     .pick_pending      (pick_pending),
     .pick_full         (pick_full),
     .pick_next         (pick_next),
+    .pick_epoch        (pick_epoch),
+    .pick_next_epoch   (pick_next_epoch),
     .pick_last         (pick_last),
     .pick_heads        (pick_heads),
-    .pick_alone        (pick_alone),
     .pick_append_tail  (pick_append_tail),
     .link_pending      (link_pending),
     .commit            (commit),
@@ -638,9 +640,10 @@ module wpq_core #(
     .victim_way         (victim_way),
     .pick_slot          (pick_slot),
     .pick_next          (pick_next),
+    .pick_epoch         (pick_epoch),
+    .pick_next_epoch    (pick_next_epoch),
     .pick_last          (pick_last),
     .pick_heads         (pick_heads),
-    .pick_alone         (pick_alone),
     .pick_valid_line    (pick_valid_line),
     .pick_draining      (pick_draining),
     .pick_pending       (pick_pending),

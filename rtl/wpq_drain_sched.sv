@@ -37,9 +37,10 @@ module wpq_drain_sched (
 
   output logic [7:0]   pick_slot,
   input  logic [7:0]   pick_next,
+  input  logic [2:0]   pick_epoch,
+  input  logic [2:0]   pick_next_epoch,
   input  logic         pick_last,
   input  logic [31:0]  pick_heads,
-  input  logic [31:0]  pick_alone,
   input  logic         pick_valid_line,
   input  logic         pick_draining,
   input  logic         pick_pending,
@@ -121,49 +122,57 @@ module wpq_drain_sched (
   assign drain_enable = flush | (drain_on & (above_low | ~burst_taken));
 
   // rank the list heads: age epoch first, then no line in flight
-  // A list whose only line was pending as the pick in the last cycle is left
-  // out, so that the ranking registered at the edge where that line commits
-  // already names the next list and the scheduler loses no pick when a list
-  // runs out.
+  // The ranking is made twice, as it stands and as it will stand if the
+  // pending pick commits in this cycle (its list then ranks by the line after
+  // it, or drops out), and the commit selects one at the edge. The pick made
+  // from it two cycles later thus never sees a head that has already left.
   logic [3:0]  key [32];
   logic [15:0] present;
+  logic [15:0] present_rest;
   logic [3:0]  best;
+  logic [3:0]  best_rest;
+  logic [3:0]  moved_key;
+  logic        moved;
+  logic [3:0]  best_moved;
   logic [3:0]  key_q [32];
   logic [3:0]  best_q;
   logic        pick_valid;
-  logic [31:0] alone_q;
 
   always_comb begin
     present = '0;
+    present_rest = '0;
     for (int bank = 0; bank < 32; bank++) begin
       key[bank] = {current_epoch - head_epoch[bank], flush | ~dram_bank_busy[bank]};
-      if (list_nonempty[bank] && !alone_q[bank]) begin
+      if (list_nonempty[bank]) begin
         present[key[bank]] = 1'b1;
+      end
+      if (list_nonempty[bank] && !pick_heads[bank]) begin
+        present_rest[key[bank]] = 1'b1;
       end
     end
   end
 
   always_comb begin
     best = '0;
+    best_rest = '0;
     for (int value = 0; value < 16; value++) begin
       if (present[value]) begin
         best = value[3:0];
       end
+      if (present_rest[value]) begin
+        best_rest = value[3:0];
+      end
     end
   end
 
-  always_ff @(posedge drain_clock) begin
-    if (!reset_n) begin
-      alone_q <= '0;
-    end else begin
-      alone_q <= pick_valid ? pick_alone : 32'd0;
-    end
-  end
+  assign moved = (|pick_heads) & ~pick_last;
+  assign moved_key = {current_epoch - pick_next_epoch, flush | ~(|(pick_heads & dram_bank_busy))};
+  assign best_moved = (moved && moved_key > best_rest) ? moved_key : best_rest;
 
   always_ff @(posedge drain_clock) begin
-    best_q <= best;
+    best_q <= commit ? best_moved : best;
     for (int bank = 0; bank < 32; bank++) begin
-      key_q[bank] <= key[bank];
+      key_q[bank] <= (commit && pick_heads[bank]) ? moved_key : key[bank];
     end
   end
 
@@ -314,11 +323,15 @@ module wpq_drain_sched (
   // The next line is also taken when the head's row may be guarded in the
   // next cycle, by the first beat that enters W1 or by the one that goes on
   // to W2, because a pick that fails there costs the drain port a line slot.
+  // Either holds only within the head's epoch, since the ranking behind this
+  // pick knew the head and not the line after it.
   logic risky;
+  logic same_epoch;
   logic skip_head;
 
   assign risky = (upcoming_valid && upcoming_row == pick_slot[7:2]) || (guard_first && guard_first_row == pick_slot[7:2]);
-  assign skip_head = (commit | (risky & ~pick_last)) & pick_heads[chosen_bank];
+  assign same_epoch = pick_next_epoch == pick_epoch;
+  assign skip_head = (commit | (risky & ~pick_last)) & pick_heads[chosen_bank] & same_epoch;
 
   always_ff @(posedge drain_clock) begin
     if (!reset_n) begin

@@ -3,7 +3,9 @@
 // per queue bank. Each DRAM bank keeps its lines in allocation order as a
 // doubly linked list, so any line can be unlinked when it is chosen for drain.
 // Epochs give a coarse age for comparing list heads across DRAM banks, and a
-// small age matrix per row names the oldest way of a full row.
+// small age matrix per row names the oldest way of a full row. Each line also
+// keeps the epoch of the line after it, so a head's successor has its epoch
+// at hand when the head is chosen.
 module wpq_line_state (
   input  logic         state_clock,
   input  logic [3:0]   bank_clock,
@@ -36,9 +38,10 @@ module wpq_line_state (
   output logic         pick_pending,
   output logic         pick_full,
   output logic [7:0]   pick_next,
+  output logic [2:0]   pick_epoch,
+  output logic [2:0]   pick_next_epoch,
   output logic         pick_last,
   output logic [31:0]  pick_heads,
-  output logic [31:0]  pick_alone,
   output logic         pick_append_tail,
   output logic         link_pending,
   input  logic         commit,
@@ -67,14 +70,17 @@ module wpq_line_state (
   logic [255:0] pending;
   logic [2:0]   epoch [256];
   logic [7:0]   next [256];
+  logic [2:0]   next_epoch [256];
   logic [7:0]   prev [256];
 
   logic         next_write_a;
   logic [7:0]   next_slot_a;
   logic [7:0]   next_value_a;
+  logic [2:0]   next_epoch_value_a;
   logic         next_write_b;
   logic [7:0]   next_slot_b;
   logic [7:0]   next_value_b;
+  logic [2:0]   next_epoch_value_b;
   logic         prev_write_a;
   logic [7:0]   prev_slot_a;
   logic [7:0]   prev_value_a;
@@ -153,6 +159,7 @@ module wpq_line_state (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [2:0] bank_epoch [64];
     logic [7:0] bank_next [64];
+    logic [2:0] bank_next_epoch [64];
     logic [7:0] bank_prev [64];
 
     wpq_slot_bank u_slots (
@@ -168,8 +175,10 @@ module wpq_line_state (
       .free           (free_select[64*bank +: 64]),
       .next_write_a   (next_select_a[64*bank +: 64]),
       .next_value_a   (next_value_a),
+      .next_epoch_value_a (next_epoch_value_a),
       .next_write_b   (next_select_b[64*bank +: 64]),
       .next_value_b   (next_value_b),
+      .next_epoch_value_b (next_epoch_value_b),
       .prev_write_a   (prev_select_a[64*bank +: 64]),
       .prev_value_a   (prev_value_a),
       .prev_write_b   (prev_select_b[64*bank +: 64]),
@@ -180,12 +189,14 @@ module wpq_line_state (
       .pending        (pending[64*bank +: 64]),
       .epoch          (bank_epoch),
       .next           (bank_next),
+      .next_epoch     (bank_next_epoch),
       .prev           (bank_prev)
     );
 
     for (genvar index = 0; index < 64; index++) begin : g_slot
       assign epoch[64*bank + index] = bank_epoch[index];
       assign next[64*bank + index] = bank_next[index];
+      assign next_epoch[64*bank + index] = bank_next_epoch[index];
       assign prev[64*bank + index] = bank_prev[index];
     end
   end
@@ -248,11 +259,13 @@ module wpq_line_state (
   logic        unlink_head;
   logic        unlink_tail;
   logic [7:0]  unlink_next;
+  logic [2:0]  unlink_next_epoch;
   logic [7:0]  unlink_prev;
   logic [7:0]  append_tail;
   logic        append_empty;
 
   assign unlink_next = (link_pending && link_prev == pick_slot) ? link_next : next[pick_slot];
+  assign unlink_next_epoch = (link_pending && link_prev == pick_slot) ? link_next_epoch : next_epoch[pick_slot];
   assign unlink_prev = (link_pending && link_next == pick_slot) ? link_prev : prev[pick_slot];
   assign append_tail = list_tail[mark_dram_bank];
   assign append_empty = !list_nonempty[mark_dram_bank];
@@ -267,8 +280,9 @@ module wpq_line_state (
   assign unlink_head = |is_head;
   assign unlink_tail = |is_tail;
   assign pick_next = unlink_next;
+  assign pick_epoch = unlink_epoch;
+  assign pick_next_epoch = unlink_next_epoch;
   assign pick_heads = is_head;
-  assign pick_alone = is_head & is_tail;
   assign pick_last = unlink_tail;
 
   // An unlink and an append in one cycle touch different pointers unless the
@@ -282,6 +296,7 @@ module wpq_line_state (
   // link enables; until then the two links are forwarded to the reads.
   logic [7:0] link_prev;
   logic [7:0] link_next;
+  logic [2:0] link_next_epoch;
 
   always_ff @(posedge state_clock) begin
     if (!reset_n) begin
@@ -295,12 +310,14 @@ module wpq_line_state (
     if (commit) begin
       link_prev <= unlink_prev;
       link_next <= unlink_next;
+      link_next_epoch <= unlink_next_epoch;
     end
   end
 
   assign next_write_a = link_pending;
   assign next_slot_a = link_prev;
   assign next_value_a = link_next;
+  assign next_epoch_value_a = link_next_epoch;
   assign prev_write_a = link_pending;
   assign prev_slot_a = link_next;
   assign prev_value_a = link_prev;
@@ -320,33 +337,16 @@ module wpq_line_state (
   assign next_write_b = allocate && !append_empty;
   assign next_slot_b = append_tail;
   assign next_value_b = mark_slot;
+  assign next_epoch_value_b = current_epoch;
   assign prev_write_b = allocate && !append_empty;
   assign prev_slot_b = mark_slot;
   assign prev_value_b = append_tail;
 
-  // head epochs are refreshed a cycle after the head moves
-  logic        refresh;
-  logic [4:0]  refresh_bank;
-  logic [4:0]  head_bank;
-  logic [2:0]  refresh_epoch;
-
-  assign refresh_epoch = epoch[list_head[refresh_bank]];
-
-  always_comb begin
-    head_bank = '0;
-    for (int bank = 0; bank < 32; bank++) begin
-      if (is_head[bank]) begin
-        head_bank = bank[4:0];
-      end
-    end
-  end
-
+  // list heads, tails and head epochs
   always_ff @(posedge state_clock) begin
     if (!reset_n) begin
       list_nonempty <= '0;
-      refresh <= 1'b0;
     end else begin
-      refresh <= commit && unlink_head && !unlink_tail;
       for (int bank = 0; bank < 32; bank++) begin
         if (allocate && mark_dram_bank == bank[4:0]) begin
           list_nonempty[bank] <= 1'b1;
@@ -358,7 +358,6 @@ module wpq_line_state (
   end
 
   always_ff @(posedge state_clock) begin
-    refresh_bank <= head_bank;
     for (int bank = 0; bank < 32; bank++) begin
       if (allocate && append_empty && mark_dram_bank == bank[4:0]) begin
         list_head[bank] <= mark_slot;
@@ -374,8 +373,8 @@ module wpq_line_state (
 
       if (allocate && append_empty && mark_dram_bank == bank[4:0]) begin
         head_epoch[bank] <= current_epoch;
-      end else if (refresh && refresh_bank == bank[4:0]) begin
-        head_epoch[bank] <= refresh_epoch;
+      end else if (commit && is_head[bank]) begin
+        head_epoch[bank] <= unlink_next_epoch;
       end
     end
   end
@@ -405,7 +404,7 @@ module wpq_line_state (
     end
   end
 
-  assign update_pending = refresh | linger | link_pending;
+  assign update_pending = linger | link_pending;
 
   // the tracker takes the address of the lingering slot at this edge
   always_comb begin

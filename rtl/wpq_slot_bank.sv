@@ -14,8 +14,10 @@ module wpq_slot_bank (
 
   input  logic [63:0]  next_write_a,
   input  logic [7:0]   next_value_a,
+  input  logic [2:0]   next_epoch_value_a,
   input  logic [63:0]  next_write_b,
   input  logic [7:0]   next_value_b,
+  input  logic [2:0]   next_epoch_value_b,
   input  logic [63:0]  prev_write_a,
   input  logic [7:0]   prev_value_a,
   input  logic [63:0]  prev_write_b,
@@ -27,6 +29,7 @@ module wpq_slot_bank (
   output logic [63:0]  pending,
   output logic [2:0]   epoch [64],
   output logic [7:0]   next [64],
+  output logic [2:0]   next_epoch [64],
   output logic [7:0]   prev [64]
 );
 
@@ -61,8 +64,10 @@ module wpq_slot_bank (
     for (int index = 0; index < 64; index++) begin
       if (next_write_a[index]) begin
         next[index] <= next_value_a;
+        next_epoch[index] <= next_epoch_value_a;
       end else if (next_write_b[index]) begin
         next[index] <= next_value_b;
+        next_epoch[index] <= next_epoch_value_b;
       end
 
       if (prev_write_a[index]) begin
