@@ -1,17 +1,29 @@
-# Floorplan, power grid, pins, scan and placement
+# Floorplan, power grid, pins, scan, placement, clock tree, routing and the final views
 
 include tools/pnr.mk
 
 FLOW_DIR := build/flow
 FLOW_LOGS := $(FLOW_DIR)/logs
 PLACED_DEF := $(FLOW_DIR)/3_place.def
+FINAL_DEF := $(FLOW_DIR)/6_final.def
+FINAL_GDS := $(FLOW_DIR)/6_final.gds
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-fails flow-inputs-changed
+.PHONY: floorplan place cts route final gds eco picture picture-routed clock-report check-floorplan check-floorplan-fails flow-inputs-changed
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 place: $(FLOW_DIR)/3_place.odb
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+route: $(FLOW_DIR)/5_route.odb
+
+eco: $(FLOW_DIR)/5_eco.odb
+
+final: $(FINAL_DEF)
+
+gds: $(FINAL_GDS)
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage has a list of input hashes that is rewritten only when it differs.
@@ -34,8 +46,30 @@ $(eval $(call flow_stage,2_floorplan,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DI
 $(eval $(call flow_stage,3_1_scan,flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb,flow/scan_stitch.tcl))
 $(eval $(call flow_stage,3_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_scan.odb,flow/place.tcl))
 
+$(eval $(call flow_stage,4_1_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_place.odb,flow/cts.tcl))
+$(eval $(call flow_stage,4_cts,flow/cts_repair.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_1_cts.odb,flow/cts_repair.tcl))
+$(eval $(call flow_stage,5_route,flow/route.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb,flow/route.tcl))
+$(eval $(call flow_stage,5_eco,flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb,flow/eco.tcl))
+$(eval $(call flow_stage,6_final,flow/finish.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_eco.odb,flow/finish.tcl))
+
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
 $(PLACED_DEF): $(FLOW_DIR)/3_place.odb
+$(FINAL_DEF): $(FLOW_DIR)/6_final.odb
+
+# The merge with the cells' layouts is made by the layout viewer's own reader
+$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
+	$(GDS_RUN) -r flow/stream_gds.py -rd def=$(FINAL_DEF) -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  > $(FLOW_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
+	@grep '^stream:' $(FLOW_LOGS)/6_final_gds.log
+
+# Skew, insertion, stage delays and pulse widths of the tree, on the latest
+# stage that has one
+CLOCK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.odb))
+clock-report:
+	CLOCK_DB=$(CLOCK_DB) CLOCK_PARASITICS=$(if $(filter %4_cts.odb,$(CLOCK_DB)),placement,extracted) \
+	  $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report.log 2>&1 \
+	  || { grep -v '^read ' $(FLOW_LOGS)/clock_report.log | tail -40; exit 1; }
+	@cat $(FLOW_DIR)/clock_report.rpt
 
 # Layout picture for the README, drawn from the placed DEF
 picture: doc/images/wpq_placed.png
@@ -45,6 +79,15 @@ doc/images/wpq_placed.png: $(PLACED_DEF) flow/picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_LAYERS="M4 M5" PICTURE_WIDTH=1000 PICTURE_PNG=$(FLOW_DIR)/wpq_placed_full.png \
 	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	$(PICTURE_SHRINK) $(FLOW_DIR)/wpq_placed_full.png -resize 500x -colors 64 $@
+
+# The routed layout, upper layers, for the floorplan document
+picture-routed: doc/images/wpq_routed.png
+
+doc/images/wpq_routed.png: $(FINAL_DEF) flow/picture_routed.tcl
+	@mkdir -p doc/images $(FLOW_LOGS)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_LAYERS="M6 M7" PICTURE_WIDTH=1000 PICTURE_PNG=$(FLOW_DIR)/wpq_routed_full.png \
+	  $(PICTURE_RUN) flow/picture_routed.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1
+	$(PICTURE_SHRINK) $(FLOW_DIR)/wpq_routed_full.png -resize 400x -colors 32 $@
 
 # The placed design against the floorplan and scan plan
 check-floorplan: $(PLACED_DEF)

@@ -1,0 +1,125 @@
+source flow/setup.tcl
+
+open_stage 3_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set core_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+# Clock wires are routed on M5 and above, not at the platform's average of
+# 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+set core_net [[[$block findInst u_clock_mux.u_output_gate] findITerm Y] getNet]
+
+# Sinks kept out of the tree builder
+# The builder would hang the SRAMs on a macro tree of its own, and balance the
+# source clocks' few registers and the mux's falling-edge enables into the core
+# tree. Their pins leave their nets for the build and come back after it.
+set parked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend parked $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+foreach port {ck_a ck_b} {
+  set net [$block findNet $port]
+  foreach pin [$net getITerms] {
+    if {[[$pin getInst] getName] ne "u_clock_mux.u_output_gate"} {
+      lappend parked $pin $net
+      $pin disconnect
+    }
+  }
+}
+
+# Tree
+# The builder starts at the mux output and moves the regional root gates of
+# the RTL next to the end of its trunk. Low-threshold buffers and leaf clusters
+# of up to 30 sinks within 40 um gave the shortest tree of those tried (run
+# 004). Holding the root gates at the core centre cost 33 ps more.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 30 -sink_clustering_max_diameter 40
+foreach {pin net} $parked {
+  $pin connect $net
+}
+
+# Source clock registers
+# The presence counters and the source-clock reset synchronizers stand by the
+# south edge, 130 um from the clock pins. A buffer among them drives their
+# clock pins, and one at the pin drives the wire to it, so that no port drives
+# registers without a tree and their edges stay sharp.
+foreach port {ck_a ck_b} {
+  set loads {}
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach pin [[$block findNet $port] getITerms] {
+    set inst [$pin getInst]
+    if {[string match *DFF* [[$inst getMaster] getName]]} {
+      lappend loads "[$inst getName]/[[$pin getMTerm] getName]"
+      lassign [$inst getLocation] x y
+      set x_sum [expr {$x_sum + $x / double($dbu)}]
+      set y_sum [expr {$y_sum + $y / double($dbu)}]
+    }
+  }
+  set count [llength $loads]
+  set local [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $loads] \
+    -location [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]] -buffer_name ${port}_registers -net_name ${port}_registers]
+  set port_location [[$block findBTerm $port] getFirstPinLocation]
+  set x [expr {[lindex $port_location 1] / double($dbu) - 3.0}]
+  set y [expr {[lindex $port_location 2] / double($dbu)}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [get_full_name $local]/A] -location [list $x $y] \
+    -buffer_name ${port}_feed -net_name ${port}_feed
+}
+
+# Macro branch
+# The SRAM clock pins face the spine in five rows, and each takes 25 fF. One
+# buffer at the middle of the rows drives a buffer per row, which drives one
+# buffer at each pin. The branch leaves the trunk on the net that feeds the
+# write path's root gate. Its three stages bring the macros 35 ps ahead of the
+# registers at SS, which with the registers' own spread of 46 ps after routing
+# keeps the skew over all sinks under 80 ps (run 005).
+set trunk [[[$block findInst u_core.u_write_gate.u_cell] findITerm CLK] getNet]
+set macro_pins {}
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    $pin connect $trunk
+    lappend macro_pins "[$inst getName]/clk"
+    dict lappend rows [expr {round([[$pin getBBox] yMin] / $dbu / 10.0) * 10.0}] $inst
+  }
+}
+set spine_x [expr {$core_x - 12.0}]
+set spine_y [expr {([tcl::mathfunc::min {*}[dict keys $rows]] + [tcl::mathfunc::max {*}[dict keys $rows]]) / 2.0}]
+insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $macro_pins] -location [list $spine_x $spine_y] \
+  -buffer_name macro_clock_spine -net_name macro_clock_spine
+dict for {row macros} $rows {
+  set pins [lmap inst $macros {string cat [$inst getName] /clk}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pins] -location [list $spine_x $row] \
+    -buffer_name macro_clock_row -net_name macro_clock_row
+  foreach inst $macros {
+    set box [[$inst findITerm clk] getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x [expr {[$box xMax] / double($dbu) + 2.5}]
+    } else {
+      set x [expr {[$box xMin] / double($dbu) - 3.0}]
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+      -location [list $x [expr {[$box yMin] / double($dbu)}]] -buffer_name macro_clock_pin -net_name macro_clock_pin
+  }
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+check_macros
+check_supplies 0
+
+write_db $results/4_1_cts.odb
+write_def $results/4_1_cts.def

@@ -1,0 +1,69 @@
+source flow/setup.tcl
+source flow/timing.tcl
+
+set ::clock_tree_built 1
+open_stage 4_cts
+read_other_corners $modes
+propagate_clocks
+
+# Layers
+# Signals route on M2 to M7 and clocks on M4 to M7. The lower layers keep a
+# quarter of their tracks for the detours of pin access. Over the macro columns
+# only M5 to M7 are free, and the 870 front-end wires cross the west column on
+# M6. With a quarter held back there, 640 gcell edges over the west column and
+# the west region ran over the reserve (run 005), so the upper layers, which
+# reach no cell pins, keep a tenth.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.2
+set_global_routing_layer_adjustment M6-M7 0.1
+
+# Global route
+# A route that still overflows stops the stage here, with the congestion
+# report beside it.
+global_route -guide_file $results/5_1_grt.guide -congestion_report_file $results/5_1_grt_congestion.rpt
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+read_constraints_again $modes
+global_route -start_incremental
+repair_design -slew_margin 10 {*}[tool_options repair_design]
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_db $results/5_1_grt.odb
+write_def $results/5_1_grt.def
+write_figures 5_1_grt
+
+# Detailed routing starts only on a route that meets timing within 5% of the
+# shortest period.
+foreach scene {fast slow} {
+  set worst [expr {[sta::worst_slack_scene [sta::find_scene $scene] max] * 1e9}]
+  if {$worst < -0.050} {
+    error "global route misses setup in $scene by [format %.3f $worst] ns, too far to route"
+  }
+}
+
+# Detailed route
+detailed_route -output_drc $results/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set channel [open $results/5_route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+if {$markers > 0} {
+  error "$markers routing rule violations left, see $results/5_route_drc.rpt"
+}
+
+# ASAP7's technology has no antenna rules, so the check finds nothing by
+# construction. It stays, and would stop the stage on a kit that has them.
+set antennas [check_antennas -report_file $results/5_route_antenna.rpt]
+if {$antennas > 0} {
+  error "$antennas antenna violations"
+}
+
+global_connect
+write_db $results/5_route.odb
+write_def $results/5_route.def
