@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# The scan shift check must fail on a placed netlist with one chain broken.
+# Usage: tests/scan_shift_fails.sh NETLIST CHAIN_REPORT
+set -uo pipefail
+
+netlist=$1
+report=$2
+work=build/checks/scan_fault
+mkdir -p $work
+
+# exchange the SI nets of the two flops named in the case
+python3 - "$netlist" tests/cases/scan_faults/swap_si.txt $work/broken.v <<'PY' || exit 1
+import re, sys
+netlist, case, output = sys.argv[1:]
+names = [line.strip() for line in open(case) if line.strip() and not line.startswith('#')]
+text = open(netlist).read()
+spans = []
+for name in names:
+    match = re.search(r'\n\s*SDFH\w+\s+' + re.escape(name) + r'\s*\((.*?)\);', text, re.S)
+    if not match:
+        sys.exit(f'scan_shift_fails: {name} not in {netlist}')
+    pin = re.search(r'\.SI\(([^()]*)\)', match.group(0))
+    spans.append((match.start() + pin.start(1), match.start() + pin.end(1), pin.group(1)))
+if len(spans) != 2:
+    sys.exit('scan_shift_fails: the case must name two flops')
+(start0, end0, net0), (start1, end1, net1) = sorted(spans)
+text = text[:start0] + net1 + text[end0:start1] + net0 + text[end1:]
+open(output, 'w').write(text)
+print(f'scan_shift_fails: SI nets {net0} and {net1} exchanged')
+PY
+
+if scripts/scan_shift.sh $work/broken.v "$report" $work > $work/check.log 2>&1; then
+  cat $work/check.log
+  echo "scan_shift_fails: FAIL, the check passed a broken chain"
+  exit 1
+fi
+grep -E '^(chain 3 |SCAN)' $work/check.log
+echo "scan_shift_fails: PASS, the broken chain was caught"
