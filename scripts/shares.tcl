@@ -43,12 +43,16 @@ if {$block eq "NULL"} {
   give_up "no block in $::env(SHARES_DEF)"
 }
 
-# SLVT share of the standard cells, taps left out
+# SLVT share of the standard cells. Fill and decap cells (CORE SPACER) count
+# nowhere, taps count in the utilization only.
 set cells 0
 set slvt 0
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
     continue
@@ -132,7 +136,7 @@ dict for {source count} $ungated_sources {
   puts "shares      ungated flops from $source: $count"
 }
 
-# utilization: cells, taps and macros over the core
+# utilization: cells, taps and macros over the core, fill and decap left out
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / [$core area]}]
 set dbu [$block getDbUnitsPerMicron]
