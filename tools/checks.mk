@@ -19,13 +19,17 @@ checks: check-scan-shift check-reset-x check-shares
 checks-fail: check-scan-shift-fails check-reset-x-fails check-shares-fails
 
 # A copy of the placed netlist and its chain report, taken together, so that a
-# later placement can't change them under a running check. Missing files fail.
+# later placement can't change them under a running check. A file is copied
+# only when it differs, so checks that run side by side keep theirs. Missing
+# files fail.
 check-placed-copy:
 	@for file in $(FLOW_DIR)/3_place.v $(FLOW_DIR)/scan_chains.rpt $(FLOW_DIR)/3_place.def; do \
 	  [ -s $$file ] || { echo "missing $$file: run make place"; exit 1; }; \
 	done
 	@mkdir -p $(CHECKS_PLACED)
-	cp $(FLOW_DIR)/3_place.v $(FLOW_DIR)/scan_chains.rpt $(FLOW_DIR)/3_place.def $(CHECKS_PLACED)/
+	@for file in 3_place.v scan_chains.rpt 3_place.def; do \
+	  cmp -s $(FLOW_DIR)/$$file $(CHECKS_PLACED)/$$file || cp $(FLOW_DIR)/$$file $(CHECKS_PLACED)/$$file; \
+	done
 	@cd $(CHECKS_PLACED) && sha256sum 3_place.v scan_chains.rpt 3_place.def | tee SHA256
 
 check-scan-shift: check-placed-copy
