@@ -16,6 +16,9 @@ for case in tests/cases/reset_faults/*.patch; do
   if $RESET_X_RUN "$work/$name/rtl" "$work/$name/sim" > "$work/$name/check.log" 2>&1; then
     echo "reset_x_fails: $name passed the check"
     failed=1
+  elif ! grep -qE 'RESET X FAIL [0-9]+ outputs unknown' "$work/$name/check.log"; then
+    echo "reset_x_fails: $name did not run through"
+    failed=1
   else
     echo "reset_x_fails: $name caught: $(grep -E 'last X|RESET X' "$work/$name/check.log" | grep -v ' 0 unknown' | tr '\n' ' ')"
   fi

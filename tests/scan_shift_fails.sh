@@ -34,5 +34,7 @@ if scripts/scan_shift.sh $work/broken.v "$report" $work > $work/check.log 2>&1; 
   echo "scan_shift_fails: FAIL, the check passed a broken chain"
   exit 1
 fi
-grep -E '^(chain 3 |SCAN)' $work/check.log
+# only a chain that shifts wrongly counts, not a check that could not run
+grep -E '^chain .*mismatches [1-9]|^chain .*known_early [1-9]|^SCAN' $work/check.log
+grep -qE '^SCAN SHIFT FAIL [0-9]+ chains' $work/check.log || { echo "scan_shift_fails: FAIL, the check did not run through"; exit 1; }
 echo "scan_shift_fails: PASS, the broken chain was caught"

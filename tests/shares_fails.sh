@@ -16,6 +16,9 @@ expect_fail() {
   if env "$@" $SHARES_RUN scripts/shares.tcl > $work/$name.log 2>&1; then
     echo "shares_fails: $name passed the check"
     failed=1
+  elif ! grep -qE '^shares FAIL (slvt|gated):' $work/$name.log; then
+    echo "shares_fails: $name did not run through"
+    failed=1
   else
     echo "shares_fails: $name caught: $(grep '^shares FAIL' $work/$name.log | head -1)"
   fi
