@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a placed netlist through all 16 chains.
-# Usage: scripts/scan_shift.sh NETLIST CHAIN_REPORT WORK_DIR
-# Passes only when the bench's last line is SCAN SHIFT PASS.
+# Usage: scripts/scan_shift.sh NETLIST CHAIN_REPORT|trace WORK_DIR
+# With trace, the chain lengths are traced in the netlist itself. Passes only
+# when the bench's last line is SCAN SHIFT PASS.
 set -euo pipefail
 
 netlist=$1
@@ -9,10 +10,16 @@ report=$2
 work=$3
 timeout_s=${SCAN_SHIFT_TIMEOUT:-900}
 
+mkdir -p "$work"
+if [ "$report" = trace ]; then
+  [ -s "$netlist" ] || { echo "SCAN SHIFT FAIL missing $netlist"; exit 1; }
+  report=$work/traced.rpt
+  scripts/scan_trace.py "$netlist" "$report" || { echo "SCAN SHIFT FAIL chains not traced"; exit 1; }
+fi
+
 for file in "$netlist" "$report" models/fakeram7_64x256.sv models/fakeram_256x64.sv scripts/scan_shift_tb.sv; do
   [ -s "$file" ] || { echo "SCAN SHIFT FAIL missing $file"; exit 1; }
 done
-mkdir -p "$work"
 
 # chain lengths, one line a chain, all 16 present
 plusargs=()

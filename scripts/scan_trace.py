@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Chain lengths of a scan-stitched netlist, traced from each scan_in port
+through SI pins, buffers and inverters to its scan_out port. Writes one line a
+chain in the form of the flow's chain report; exits 1 on any chain it can't
+follow and on any scan flop that no chain reaches."""
+import re
+import sys
+
+netlist, output = sys.argv[1:]
+text = open(netlist).read()
+
+instance = re.compile(r'^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);', re.S | re.M)
+pin = re.compile(r'\.(\w+)\(\s*([^()]*?)\s*\)')
+
+# loads of every net, and the output net of each buffer, inverter and flop
+loads = {}
+cells = {}
+for match in instance.finditer(text):
+    cell, name, body = match.groups()
+    if cell in ('module', 'input', 'output', 'wire', 'assign'):
+        continue
+    pins = dict(pin.findall(body))
+    cells[name] = (cell, pins)
+    for port, net in pins.items():
+        loads.setdefault(net, []).append((name, port))
+
+
+def scan_port(net):
+    """The scan_out port that net reaches through buffers, or None."""
+    for _ in range(16):
+        if re.fullmatch(r'scan_out\[\d+\]', net):
+            return net
+        stages = [name for name, port in loads.get(net, []) if port == 'A' and cells[name][0].startswith(('BUF', 'HB'))]
+        if len(stages) != 1:
+            return None
+        net = cells[stages[0]][1]['Y']
+    return None
+
+
+def follow(net):
+    """Next flop on the scan path from net, or the scan_out port, searched
+    through every buffer and inverter that the net feeds: (kind, name, inversions)."""
+    found = []
+    frontier = [(net, 0)]
+    for _ in range(32):
+        next_frontier = []
+        for current, inversions in frontier:
+            for name, port in loads.get(current, []):
+                cell, pins = cells[name]
+                if port == 'SI':
+                    found.append(('flop', name, inversions))
+                elif cell.startswith('AND2') and port in ('A', 'B') and scan_port(pins['Y']):
+                    found.append(('out', scan_port(pins['Y']), inversions))
+                elif port == 'A' and re.match(r'(BUF|INV|HB)', cell):
+                    next_frontier.append((pins['Y'], inversions + cell.startswith('INV')))
+        frontier = next_frontier
+        if not frontier:
+            break
+    if len(found) != 1:
+        return 'lost', f'{net} ({len(found)} scan paths)', 0
+    return found[0]
+
+
+lines = []
+for chain in range(16):
+    net = f'scan_in[{chain}]'
+    length = 0
+    extra_inversions = 0
+    first = None
+    while True:
+        kind, name, inversions = follow(net)
+        extra_inversions += inversions
+        if kind == 'lost':
+            sys.exit(f'scan_trace: chain {chain} lost at net {name} after {length} flops')
+        if kind == 'out':
+            if name != f'scan_out[{chain}]':
+                sys.exit(f'scan_trace: chain {chain} ends at {name}')
+            break
+        length += 1
+        first = first or name
+        if length > 100000:
+            sys.exit(f'scan_trace: chain {chain} loops')
+        net = cells[name][1]['QN']
+    if extra_inversions % 2:
+        sys.exit(f'scan_trace: chain {chain} has {extra_inversions} inverters on its path')
+    lines.append(f'chain {chain} traced {length} flops, first {first}\n')
+
+# every scan flop must sit on exactly one chain
+scan_flops = sum(1 for cell, pins in cells.values() if 'SI' in pins)
+traced = sum(int(line.split()[3]) for line in lines)
+if traced != scan_flops:
+    sys.exit(f'scan_trace: {scan_flops - traced} scan flops on no chain ({traced} traced of {scan_flops})')
+
+open(output, 'w').writelines(lines)
+print(f'scan_trace: 16 chains traced, {sum(int(line.split()[3]) for line in lines)} flops')
