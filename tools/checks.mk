@@ -12,7 +12,7 @@ CHECKS_OPENROAD := timeout 600 openroad -no_init -no_splash -exit
 SHARES_SOURCE ?= $(CHECKS_PLACED)/3_place.def
 
 .PHONY: checks checks-fail check-placed-copy check-scan-shift check-scan-shift-fails \
-  check-reset-x check-reset-x-fails check-shares check-shares-fails
+  check-scan-shift-routed check-reset-x check-reset-x-fails check-shares check-shares-fails
 
 checks: check-scan-shift check-reset-x check-shares
 
@@ -34,6 +34,13 @@ check-placed-copy:
 
 check-scan-shift: check-placed-copy
 	scripts/scan_shift.sh $(CHECKS_PLACED)/3_place.v $(CHECKS_PLACED)/scan_chains.rpt $(CHECKS_DIR)/scan
+
+# the routed netlist, chains traced in the netlist itself
+check-scan-shift-routed:
+	@[ -s $(FLOW_DIR)/6_final.v ] || { echo "missing $(FLOW_DIR)/6_final.v: run make final"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/routed
+	cmp -s $(FLOW_DIR)/6_final.v $(CHECKS_DIR)/routed/6_final.v || cp $(FLOW_DIR)/6_final.v $(CHECKS_DIR)/routed/6_final.v
+	scripts/scan_shift.sh $(CHECKS_DIR)/routed/6_final.v trace $(CHECKS_DIR)/scan_routed
 
 check-scan-shift-fails: check-placed-copy
 	tests/scan_shift_fails.sh $(CHECKS_PLACED)/3_place.v $(CHECKS_PLACED)/scan_chains.rpt
