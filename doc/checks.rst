@@ -1,0 +1,197 @@
+Project checks beside sign-off
+==============================
+
+The sign-off command does not shift the scan chains, does not look for unknown
+outputs after reset, and does not measure the SLVT share or the share of flops
+behind clock gates. We cover these with three short checks of our own. Each
+has a twin that plants a fault and passes only if the check fails on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Planted faults (``make checks-fail``)
+   * - ``make check-scan-shift``
+     - scan shift through all 16 chains of the placed netlist
+     - ``check-scan-shift-fails``: two SI nets exchanged
+   * - ``make check-scan-shift-routed``
+     - the same on the routed netlist, chains traced in it
+     - the same case, with traced lengths
+   * - ``make check-reset-x``
+     - no control output unknown after reset, four-state RTL simulation
+     - ``check-reset-x-fails``: the ``pslverr`` flop without its reset
+   * - ``make check-shares``
+     - SLVT share, flops behind a clock gate, utilization
+     - ``check-shares-fails``: limits just past the figures, gates bypassed
+
+``make checks`` runs the three checks on the placed design and RTL, and
+``make checks-fail`` their twins. ``make check-scan-shift-routed`` stands
+apart, because it needs the routed netlist, and it fails at present (see
+below). The targets come from tools/checks.mk. None of them starts the layout flow: a
+missing netlist, DEF or chain report fails the check, so ``make place`` has to
+run first. The scan and shares checks work on a copy of the placed files in
+``build/checks/placed``, so that a new placement can't change them during a
+run. A simulator that exits with an error or runs into its time-out, a line of
+the chain report that doesn't parse, or a bench whose last line is not its
+PASS line all count as a failure.
+
+Scan shift
+----------
+
+scripts/scan_shift.sh reads the chain lengths from ``scan_chains.rpt`` (or,
+given ``trace``, from scripts/scan_trace.py) and simulates
+``build/flow/3_place.v`` in Icarus with the bench
+scripts/scan_shift_tb.sv. ``scan_mode`` and ``scan_en`` are held high, both
+resets released, and ``ck_shift`` and ``ck_apb`` run together at 10 ns as the
+tester drives them. Every chain gets its own pseudo-random sequence at
+``scan_in``, and the bench shifts the longest chain's length plus 256 edges.
+
+A chain of length L must show each input bit at ``scan_out`` exactly L edges
+later. Each SDFH flop stores its input inverted at QN, so the bit comes out
+inverted when L is odd. Every flop starts unknown, so the output must also stay
+X for the first L - 1 edges. A chain that is shorter than its report shows a
+known value too early, and one that is longer or cut shows mismatches.
+
+The routed netlist has no chain report of its own, so there the lengths are
+traced from each ``scan_in`` through SI pins, buffers and inverters to the AND
+gate in front of its ``scan_out``. The trace fails if a net reaches two SI
+pins, a chain ends at another chain's port, or any scan flop is left on no
+chain. On the placed netlist the traced lengths equal the report's.
+
+The cell models are written at run time by scripts/scan_cells.sh from the
+kit's typical Liberty files (read in place, never copied). Their flops update
+with nonblocking assignments, so a flop behind a clock gate samples its data
+before any flop on the ungated branch changes, although this placed netlist
+has no clock tree yet. The clock gate has no function in Liberty, so its model
+(a latch open while CLK is low, ANDed with CLK) is written by the same script.
+The kit's own Verilog models update their flops in the active region, and
+would race with flops behind the gates at zero delay.
+
+Result of the check at commit 2366d2c on the placed netlist of the RTL at
+d6499d1 (``3_place.v`` SHA-256 77db0291, ``scan_chains.rpt`` ad3ca169):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - Output
+     - Mismatches
+     - Known before length
+   * - 0, 2, 4, 7, 9, 11, 13
+     - 898
+     - as shifted in
+     - 0
+     - 0
+   * - 1, 3, 5, 8, 10, 12, 14, 15
+     - 899
+     - inverted
+     - 0
+     - 0
+   * - 6 (``ck_apb``)
+     - 119
+     - inverted
+     - 0
+     - 0
+
+The run took 1,155 shift edges and about 3 minutes on one thread. An earlier
+placement of the same day, with chains of 843 and 844 flops, also passed. In
+the planted case (tests/cases/scan_faults/swap_si.txt) chain 3 gave 136
+mismatches and a known output 150 edges early, and the check failed as it
+must. With traced lengths the same netlist fails in the trace, because the 150
+flops cut off the chain are on no chain.
+
+The routed netlist ``build/flow/6_final.v`` (SHA-256 2891d5c5) comes from the
+earlier placement. Icarus refuses it: 238 port buffers have an instance and a
+net of the same name (``port_buffer_90`` for example), which Verilog does not
+allow in one module, so ``make check-scan-shift-routed`` fails on it. The
+netlist that is handed off needs distinct net names there. In a copy with only
+those nets renamed (``port_buffer_net_90``), the traced chains of 843 and 844
+flops and the ``ck_apb`` chain of 119 all shifted with no mismatch in 1,100
+edges (3 minutes 51 seconds, check at 3fceb54). So the clock tree and the hold
+buffers in the chains shift correctly at zero delay.
+
+The check shifts only. It does no capture, no ATPG and no timing (hold in
+shift is sign-off's SHIFT mode). The macros and the flops that stay off the
+chains (clock mux, reset synchronizers, rate flop, presence counters) are not
+exercised. The routed netlist of the current placement was not built yet at
+the time of these runs.
+
+Four-state reset
+----------------
+
+The bench scripts/reset_x_tb.sv drives the RTL top in the team's simulator
+(tools/reset_x.sh), in four states, with the kit's Verilog models for the
+cells that the RTL instantiates and our own SRAM models. Every register starts
+unknown. Both resets start unknown and fall at 1.1 ns, so that every
+asynchronous clear sees its edge, with ``ck_a`` (1.0 ns), ``ck_b`` (1.25 ns)
+and ``ck_apb`` (10 ns) running, ``scan_mode`` and every other input at 0. Both
+are released at 100.3 ns, off any clock edge. From 50 ns after the release
+until 650 ns every control output is sampled every 0.37 ns: ``fe_wr_ready``,
+``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid``,
+``dr_last``, ``dr_urgent``, ``apb_pready``, ``apb_pslverr``, ``pf_done``,
+``ck_core_out`` and the 16 bits of ``scan_out``. A single X or Z fails the
+check.
+
+At commit 3ee57d5 on the RTL of d6499d1, all 27 outputs were known in all
+1,352 samples. The run took under a second. ``fe_ack_valid``,
+``fe_rsp_valid`` and ``dr_urgent`` were X until 103.3 ns, 3 ns after the
+release. While both resets are low the clock mux stops ``ck_core``, and the
+core's flops reset synchronously, so these outputs keep their power-up value
+through the whole reset. In silicon they can be high then. The check does not
+judge that window.
+
+The planted case (tests/cases/reset_faults/apb_pslverr_no_reset.patch, applied
+to a copy of the RTL under ``build/checks``) takes the reset off the
+``pslverr`` flop of the APB registers. ``apb_pslverr`` then stayed X in every
+sample and the check failed.
+
+The check covers one sequence: both resets together, with idle inputs. Each
+reset alone and reset in mid-traffic are left to the testbench. RTL in four
+states can also hide an X, because an ``if`` on X takes its else branch, so a
+run on the netlist would be stricter.
+
+Shares
+------
+
+scripts/shares.tcl reads a DEF with the kit's LEFs in OpenROAD. Fill and decap
+cells (LEF class CORE SPACER) count nowhere.
+
+* SLVT share: standard cells whose master ends in ``_SL``, over all standard
+  cells except taps and macros. Limit 28%.
+* Gated flops: from each flop's CLK pin the net is traced back through
+  buffers and inverters. The flop counts as gated when the trace ends at a
+  clock gate's output (root gates feed leaf gates, so either counts). Limit 90%.
+* Utilization: cells, taps and macros over the core area. This is reported and
+  not judged here, since the floorplan check holds it to 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SLVT
+     - Flops behind a gate
+     - Utilization
+   * - placed, RTL d6499d1 (``3_place.def`` 4fdbdf86), check 6aa9c23
+     - 1,854 of 57,070, 3.25%
+     - 13,443 of 13,626, 98.66%
+     - 59.77%
+   * - routed, an earlier netlist (``6_final.def`` 6ac01ce9), check 6aa9c23
+     - 1,857 of 63,065, 2.94%
+     - 12,623 of 12,801, 98.61%
+     - 60.69%
+
+Of the 183 ungated flops of the placed layout, 103 hang straight on
+``ck_apb``, 10 each on ``ck_a`` and ``ck_b`` (the clock mux, its reset
+synchronizers and the presence counters), and 60 on the mux output. The placed check takes about 3 s, the routed one
+10 s.
+
+The planted cases failed as they must: an SLVT limit of 3.0% and a gating
+limit of 99.0% (tests/cases/share_faults/limits.txt), and a copy of the placed
+layout in which the first 330 clock gates by name are bypassed, which moves
+1,504 flops to the mux output and gives 87.62%
+(tests/cases/share_faults/bypass_gates.tcl).
+
+A flop counts as gated by structure alone. Whether its gate is off when the
+queue is idle is a matter for the idle-power measurement.
