@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 # the protocol models run outside CI; `make model` fails while their fragment is missing
 -include model/model.mk
 
@@ -20,7 +21,10 @@ function:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# every check of a landing, with a closing count
+# every check of a landing, with a closing count: the function checks under
+# sign-off, the flow through placement with its own checks, equivalence, the
+# early sign-off, the floorplan check and the project's scan, reset and share
+# checks, each with its planted faults
 ci:
 	bash scripts/ci.sh
 

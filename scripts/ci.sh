@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(function place eqcheck early check-floorplan check-floorplan-fails)
+steps=(function place eqcheck early check-floorplan check-floorplan-fails checks checks-fail)
 passed=0
 failed=0
 missed=0
