@@ -60,7 +60,18 @@ fi
 endef
 
 MODEL_TARGETS := model-messages model-messages-power-fail \
-  model-messages-no-victim model-messages-reads-first
+  model-messages-no-victim model-messages-reads-first \
+  model-pipeline-writes model-pipeline-reads model-pipeline-power-fail \
+  model-pipeline-full-row model-pipeline-no-row-bypass \
+  model-pipeline-full-flag-early model-pipeline-wait-bars-row \
+  model-pipeline-check-before-compare
+
+# The pipeline model is too large to run whole inside the time limit, so it
+# runs in four configurations that together cover its cases.
+MODEL_WRITES := READS=false POWER_FAIL=false
+MODEL_READS := WRITES=1 POWER_FAIL=false
+MODEL_POWER_FAIL := WRITES=1 ENTRIES=2
+MODEL_FULL_ROW := LINES=3 HIGH_WATERMARK=3 WRITES=1 READS=false POWER_FAIL=false MARKS=false
 
 .PHONY: model $(MODEL_TARGETS)
 model: $(MODEL_TARGETS)
@@ -78,5 +89,33 @@ model-messages-no-victim:
 
 model-messages-reads-first:
 	@$(call model_check,messages_reads_first,wpq_messages,FLUSH_DRAINS_FIRST=false,flush finishes)
+
+# pipeline model
+model-pipeline-writes:
+	@$(call model_check,pipeline_writes,wpq_pipeline,$(MODEL_WRITES),pass)
+
+model-pipeline-reads:
+	@$(call model_check,pipeline_reads,wpq_pipeline,$(MODEL_READS),pass)
+
+model-pipeline-power-fail:
+	@$(call model_check,pipeline_power_fail,wpq_pipeline,$(MODEL_POWER_FAIL),pass)
+
+model-pipeline-full-row:
+	@$(call model_check,pipeline_full_row,wpq_pipeline,$(MODEL_FULL_ROW),pass)
+
+# faults: no row bypass into the written-back row, the full flag taken at W1,
+# a waiting first beat that bars its row, the same-line check a cycle before
+# the compare
+model-pipeline-no-row-bypass:
+	@$(call model_check,pipeline_no_row_bypass,wpq_pipeline,$(MODEL_WRITES) ROW_BYPASS=false,lookup missed a line that is held)
+
+model-pipeline-full-flag-early:
+	@$(call model_check,pipeline_full_flag_early,wpq_pipeline,$(MODEL_WRITES) FULL_AT_ACCESS=false,byte-valid word read as a mask holds a line address)
+
+model-pipeline-wait-bars-row:
+	@$(call model_check,pipeline_wait_bars_row,wpq_pipeline,$(MODEL_FULL_ROW) WAIT_LEAVES_ROW=false,the slice gets quiet)
+
+model-pipeline-check-before-compare:
+	@$(call model_check,pipeline_check_before_compare,wpq_pipeline,$(MODEL_WRITES) ENTRIES=2 CHECK_WITH_COMPARE=false,second line of one address outstanding)
 
 .DEFAULT_GOAL := $(model_saved_goal)
