@@ -9,8 +9,8 @@ flush domain. It merges later writes into lines it already holds, forwards held
 bytes to front-end reads, and drains lines to the DRAM scheduler. A power-fail
 request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
-macros and 49,384 cells in its synthesis (``make synth`` at commit 4e70726,
-whose RTL is that of 2fc7e35), against the estimate of 48,000.
+macros and 51,619 cells in the synthesis of the RTL at d6499d1 (``make
+synth``), against the estimate of 48,000.
 
 The ports, protocols and registers are specified cycle by cycle in
 interface.rst, and the floorplan as placed in floorplan.rst. RTL freeze has not
@@ -169,7 +169,7 @@ W4, in the same one-cycle read-modify-write as the line store, so the two beats
 never contend for it. The full flag is sampled at W3 of the last beat, in the
 cycle of that read. A read does its tag read in the cycle after it is accepted, and
 its response is sampled 6 edges after acceptance. The latency run measures
-``ack_cycles`` 6 on RTL 2fc7e35.
+``ack_cycles`` 6 on RTL d6499d1.
 
 Hazards
 -------
@@ -180,16 +180,23 @@ change it independently. These rules close every case we know of.
 1. **Allocations in one row.** A later lookup reads the tag row before an
    earlier allocation is written. Every pending allocation of the row is
    bypassed into the later compare, into the row data that the later
-   allocation writes back, and out of its free-way choice. The bypass is
-   decided a cycle ahead from registers, and an RTL assertion checks it
-   against the direct form in every bench run.
+   allocation writes back, and out of its free-way choice. A request that
+   waits in W1 (a first beat waiting for its last beat, a victim or a drain)
+   keeps accumulating the bypass into its registered row, because a single
+   bypass at its first compare would miss an allocation written while it
+   waits. The bypass is decided a cycle ahead from registers, and an RTL
+   assertion checks it against the direct form in every bench run.
 2. **Write to a line in drain.** If the same-line check matches a tracker
    entry, or the compare finds the way draining, the write waits in W1 until
    that entry retires, and then proceeds as a miss. A slot with a write pending
    (from its compare to its last store) is never chosen for drain. A list head
    whose row the pipeline is about to use (the row of the first beat entering
    W1 in the next cycle, or of a first beat that may go on from W1 now) yields
-   to the next line of its own list.
+   to the next line of its own list. A first beat bars its row in this way
+   only while its last beat is in W0, no read is ordered ahead of it and it
+   waits for nothing. A beat that waits for a victim, a drain or its last
+   beat leaves its row to the drains, or its own victim would never be
+   chosen.
 3. **Full row.** A miss with no free way waits in W1 and asks for a victim
    drain of its row's oldest line without a write pending, whatever the
    watermarks and DRAM-bank order say. Exactly one victim is drained per
@@ -216,9 +223,14 @@ change it independently. These rules close every case we know of.
    address one edge later. In that one cycle the lookup still sees the freed
    way as a line in drain, so a write to that line waits exactly as in item 2,
    and a read of it returns the bytes the slot still holds. The slot may be
-   allocated to another line in the same cycle.
+   allocated to another line in the same cycle. The same-line check and the
+   compare must stay in one cycle, because a line is always seen either in
+   drain or in the tracker only at that cycle.
 8. **Reads.** A read of a slot being merged comes after the merge in the
-   pipeline and gets the merged data. A read of a line that has left for the
+   pipeline and gets the merged data. A read takes the full flag and the
+   valid bit of its way at W3, when it accesses the macros. If a drain has
+   freed the slot since the compare, the read returns a zero mask for it,
+   which is right because the bytes are in the tracker's line. A read of a line that has left for the
    DRAM scheduler returns only the bytes still held, with their mask. The DRAM
    scheduler keeps a later read of that address behind its write.
 9. **Drains before reads.** At or above the high watermark, a read waits at the
@@ -226,6 +238,9 @@ change it independently. These rules close every case we know of.
    synchronized ``pf_req`` until the flush is done, reads wait at the head of
    their buffer until the queue is empty and are then answered with a zero
    mask. A read ordered before a write holds that write behind it until then.
+   Below the high watermark reads go before drain readouts. W3 intake stores,
+   the tag allocation write and W4 write-backs never wait, and a drain's tag
+   read for a partial line goes before a W0 lookup.
 
 Drain
 -----
@@ -272,14 +287,33 @@ a line of it is held. Priority 3 ranks the heads of the 32 lists by epoch. A
 DRAM bank that already has a line in flight only loses ties, and remaining ties
 go to the lowest DRAM bank number. Such a bank is never skipped, because a
 sequential stream puts long runs into one DRAM bank, and a flush ignores the
-rule. Two refinements keep the drain stream at full rate: a head yields to its
-next line as hazard 2 says, and a list whose only line was picked in the last
-cycle is left out of the next ranking. Age is thus exact only to an epoch. The
-bench holds the scheduler to this: in a flush of lines allocated from an empty
-queue, with no full row and no read, no line may leave while a line two or more
-epochs older is held. The RTL at 2fc7e35 fails this check (the apb run, listed
-in tb/pending). After both resets it drains 106 such lines bank by bank, so
-allocation 105 (epoch 3) leaves while allocation 0 (epoch 0) is still held.
+rule.
+
+Every line also keeps the epoch of its successor in the list (3 flops per
+slot, 768 in all). It is written with the next link, as the current epoch on
+an append and as the unlinked line's own successor epoch on an unlink from
+inside a list. A head's epoch is therefore exact from the edge after the
+previous head commits. The ranking is made twice in every cycle, once as the
+lists stand and once as they will stand if the pending pick commits (its list
+then ranked by the successor epoch, or dropped if it held one line), and the
+commit selects between the two at the edge. To keep the drain stream at full
+rate, the next line of a committing head's list can be taken at once, and a
+head can yield to its next line as hazard 2 says, but both only when that
+line is in the head's epoch. A pick thus never takes a head younger than the
+oldest held head, and age is exact to an epoch. The bench holds the scheduler
+to this in the apb run: in a flush of lines allocated from an empty queue, no
+line may leave while a line two or more epochs older is held, and each full
+row gives up a line within the first 2 x rows + 8 drains. Before this fix
+(RTL 2fc7e35) a head's epoch was refreshed two edges after the head left, so
+the flush after both resets drained bank by bank and allocation 105 (epoch 3)
+left while allocation 0 (epoch 0) was still held. At d6499d1 the apb run
+passes.
+
+One weakness remains. The ranking registers run on the gated drain clock. After
+a stretch of allocations with that clock stopped, the first pick when draining
+restarts uses the ranking of the last drain clock edge, which can be older than
+the lists. This affects only the order of that pick, never data, and no bench
+run shows a fault from it.
 
 **Credit loop and DRAIN_DEPTH.** In the RTL a line committed at edge *t* has
 its first beat sampled at the pin at *t*\ +5 and its last at *t*\ +6 (readout,
@@ -289,7 +323,7 @@ carry a new line from about *t*\ +32. One line every 2 cycles thus needs 32 / 2
 = 16 entries in flight, and DRAIN_DEPTH is at least 16. With 16 the loop closes
 exactly at the DRAM scheduler's worst answer time, with no cycle to spare. The
 rule was to take the value from 16 to 32 that comes nearest the planned size.
-The synthesis of the current RTL (``make synth DRAIN_DEPTH=<n>`` at 4e70726)
+The synthesis of the RTL of 2fc7e35 (``make synth DRAIN_DEPTH=<n>`` at 4e70726)
 gave:
 
 .. list-table::
@@ -307,9 +341,11 @@ gave:
      - 52,229
 
 16 comes nearest the 48,000 of the estimate (2.9% above it) and is also the
-lowest value that closes the loop, so DRAIN_DEPTH stays at 16. The workload run
-confirms the loop: ``drain_cycles_per_line`` is 2.00 on RTL 2fc7e35 with the
-DRAM scheduler model answering in 8 to 24 cycles.
+lowest value that closes the loop, so DRAIN_DEPTH stays at 16. The age-order
+fix of d6499d1 later added 768 flops, and its synthesis has 51,619 cells
+(7.5% above the estimate) at the same depth. The workload run confirms the
+loop: ``drain_cycles_per_line`` is 2.00 on RTL d6499d1 with the DRAM scheduler
+model answering in 8 to 24 cycles.
 
 **Flush budget.** ``flush_cycles`` counts core cycles from ``pf_req`` at the pin
 until the queue and tracker are empty. For a full queue:
@@ -335,7 +371,7 @@ until the queue and tracker are empty. For a full queue:
      - 552
 
 The 48 cycles of margin are left for macro conflicts during the flush, and
-reads take none of them (hazard 9). The bench on RTL 2fc7e35 measured 546
+reads take none of them (hazard 9). The bench on RTL d6499d1 measured 546
 cycles in flush_fast and flush_slow (256 lines in one DRAM bank) and 547 in
 power_fail (a full queue with a read in every cycle). ``pf_done`` then crosses
 into ``ck_apb``, which is signalling and outside the bound.
@@ -464,9 +500,45 @@ insertion to 350 ps from the ``ck_a`` and ``ck_b`` pins at SS:
 The registers thus see ``ck_core`` between 270 and 350 ps. The macro clock pins
 are tapped about 40 ps ahead, which helps the macro read paths and stays inside
 the skew limit. It covers only part of the macros' 50 ps input hold plus 8 ps of
-uncertainty at FF, so hold buffers on macro inputs are expected. These figures
-rest on the typical-only SRAM views and are estimates. The budget is derived
-again from the first clock-tree run, which has not been made yet.
+uncertainty at FF, so hold buffers on macro inputs are expected.
+
+The tree has now been built and routed on the placement of the netlist of
+0975d1a (runs 004 to 006). The builder starts at the mux output, with LVT
+buffers, the eight regional root gates within about 50 um of the core centre
+and three buffer levels under each root gate instead of two. The trunk takes
+more than planned and the mux and the tree under the root gates less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS (FAST)
+     - Plan
+     - Run 004 (estimated wires)
+     - Run 006 (routed, extracted)
+     - Limit
+   * - insertion, latest register
+     - 350 ps
+     - 330 ps
+     - 327 ps
+     - 350 ps
+   * - skew over all sinks
+     -
+     - 70.2 ps
+     - 69.3 ps
+     - 80 ps
+   * - macros ahead of the registers' mean
+     - 40 ps
+     - 42.7 ps
+     - 32 ps
+     -
+
+Run 006 has a skew of 55.1 ps at FF and 59.8 ps at TT. The macro lead was cut
+to about 30 ps in run 006 on purpose, because the register spread grew from 35
+to 46 ps with routing and a 40 ps lead left only 3 ps under the skew limit. The
+repair after the tree added 4,254 hold buffers (run 004), most of them the
+60 ps that each front-end and drain input needs. The SRAM figures rest on the
+typical-only views. The sign-off clocks check of the routed layout has not
+finished (runs 005 and 006).
 
 **ck_core_out.** The forwarded clock is taken at the mux output and driven to
 the east pin by a dedicated buffer pair, beside ``ck_a`` and ``ck_b``. The
@@ -499,8 +571,10 @@ land in the same window:
      - 165 to 205 ps
      - 165 to 205 ps
 
-All figures are from the ``ck_a`` or ``ck_b`` pin and are estimates until the
-first clock tree. The constraints time ``fe_*`` and ``dr_*`` against clocks on
+All figures are from the ``ck_a`` or ``ck_b`` pin. The layout runs have not
+reported ``ck_core_out`` at its pin on its own, so the first two columns are
+still estimates. Run 006 times the outputs' hold against the neighbours'
+window in every corner and meets it (+10 ps at TT). The constraints time ``fe_*`` and ``dr_*`` against clocks on
 ``ck_core_out`` that carry the neighbours' tree latency (minimum and maximum per
 corner) and keep the port delays of the requirements. In FAST at SS a front-end
 input launched at 350 + 400 ps must be captured by 1,000 + 300 - 30 ps, which
@@ -523,6 +597,17 @@ reset pins together reset asynchronously, because ``ck_core`` may have no edges
 at that time. The working configuration returns to the CONFIG reset values
 through a synchronizer of the overlap of both resets in ``ck_core``, on the
 first edges after ``ck_core`` restarts and before the queue leaves reset.
+
+Because ``ck_core`` stops while both resets are low, the core's flops cannot
+take their synchronous reset until it restarts. The four-state check
+(checks.rst, section Four-state reset) shows this at three outputs:
+``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` stay unknown through a
+reset of both domains and become known 3 ns after the release. In silicon they
+can be high during such a reset. The readies are low then, so no transfer is
+accepted, but a neighbour that samples these outputs during the reset could
+see a spurious acknowledgment, response or urgent request. This is a known
+weakness (see Known weaknesses). All 27 control outputs were known in every
+sample from 50 ns after the release, on the RTL of d6499d1.
 
 Each ready is ANDed with its raw reset pin and with the synchronizer output, so
 it falls as soon as reset asserts and rises only after the logic behind it has
@@ -569,8 +654,8 @@ um\ :sup:`2`. At 54% starting utilization that is a core of 21,380 / 0.54 =
 The core is sized from synthesis instead, and rederived whenever a synthesis
 moves the area by more than a few percent. The floorplan as placed was sized
 from the synthesis of commit 0975d1a (48,937 cells, 22,228 um\ :sup:`2` of
-cells and macros). The synthesis of the current RTL at 4e70726 gave 22,259
-um\ :sup:`2`, 0.14% more, so the same core holds it at 54.1%.
+cells and macros). The synthesis of the RTL at d6499d1 gave 22,626
+um\ :sup:`2`, 1.8% more, so the same core holds it at 55.0%.
 
 .. list-table::
    :header-rows: 1
@@ -638,8 +723,8 @@ not been computed yet.
 
 **Cells.** Cells are RVT by default, LVT where a path needs it and SLVT on at
 most 28% of instances. At least 90% of the flops sit behind clock gates, so the
-idle slice stays at or below 15% of its full-load cell power. The synthesis at
-4e70726 has these figures:
+idle slice stays at or below 15% of its full-load cell power. The synthesis of
+the RTL at d6499d1 has these figures:
 
 .. list-table::
    :header-rows: 1
@@ -647,23 +732,26 @@ idle slice stays at or below 15% of its full-load cell power. The synthesis at
    * - Figure
      - Value
    * - cells
-     - 49,384
+     - 51,619
    * - flops
-     - 12,893
+     - 13,626
    * - clock gates
-     - 2,176 (8 of them instantiated in the RTL)
-   * - flops behind a clock gate
-     - 98.6%
+     - 2,145 (8 of them instantiated in the RTL)
    * - cell area with macros
-     - 22,259 um\ :sup:`2`
+     - 22,626 um\ :sup:`2`
    * - LVT, SLVT share of cells
-     - 4.1%, 0
+     - 4.4%, 0
    * - worst slack at SS in FAST by the layout estimate
-     - +3 ps
+     - +5 ps
 
-The ungated flops are the port readies and a few drain, watermark and flush
-control flops. The placed design of run 003 has 9.3% SLVT cells
-(floorplan.rst). The idle power has not been measured yet.
+The shares check (checks.rst, section Shares) measures the layout itself. On
+the placement of the RTL at d6499d1 it found 1,854 SLVT cells of 57,070
+(3.25%) and 13,443 of 13,626 flops behind a clock gate (98.66%). The 183
+ungated flops are the APB registers' own flops on ``ck_apb``, the clock mux
+and presence counters on ``ck_a`` and ``ck_b``, and 60 on the mux output (the
+port readies and a few drain, watermark and flush control flops). The routed
+layout of runs 005 and 006 reads 2.94% and 98.61%. The idle power has not
+been measured yet.
 
 DFT
 ---
@@ -679,19 +767,48 @@ and ``ck_b`` in SHIFT, so ``ck_shift`` cannot shift them. In SHIFT
 every port is timed with 4.5 ns against it. ``scan_out`` is tied low in the
 RTL. In the layout each chain's last flop drives it through an AND with
 ``scan_mode``, so it stays low in FAST and SLOW and needs no output delay
-there. The scan shift simulation through every chain is not built yet.
+there.
+
+The scan shift check (checks.rst, section Scan shift) shifts a pseudo-random
+sequence through all 16 chains of the placed netlist and expects each bit at
+``scan_out`` exactly one chain length later. On the placed netlist of the RTL
+at d6499d1 it passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - Mismatches
+   * - 0, 2, 4, 7, 9, 11, 13
+     - 898
+     - 0
+   * - 1, 3, 5, 8, 10, 12, 14, 15
+     - 899
+     - 0
+   * - 6 (``ck_apb``)
+     - 119
+     - 0
+
+The routed netlist of the earlier placement (runs 005 and 006) has 238 port
+buffers whose instance and net share a name, which the simulator refuses, so
+the check fails on it. With those nets renamed in a copy, every chain of that
+netlist shifted with no mismatch. The hand-off netlist needs distinct names
+there. The check does no capture and no ATPG.
 
 Model checking
 --------------
 
-The ordering rules above are model-checked in Murphi (``make model``), at the
-smallest size at which requests collide. The message model covers writes,
+The ordering rules above are model-checked in Murphi by ``make model`` at the
+smallest size at which requests collide. A message model covers writes,
 reads, the drain port and the flush with three lines in one row of two ways
-and two tracker entries. It checks that no acknowledged byte is lost, that data
-and order are kept, and that nothing deadlocks. Two faults are switched in to
-show that it finds them. models.rst gives what the model leaves out and what
-its writer had to decide. Results of ``make model`` on the model of commit
-aa0b967:
+and two tracker entries. A pipeline model steps the lookup pipeline cycle by
+cycle with its tables, with only the stalls and bypasses stated here, in four
+configurations that each fit in five minutes. Both check that no acknowledged
+byte is lost, that data and order are kept, and that nothing deadlocks. Six
+faults are switched in to show that the models find them. models.rst gives the
+runs, what the models leave out and the counterexamples. One ``make -j4
+model`` run at d1bb3a2 took 5 minutes 7 seconds:
 
 .. list-table::
    :header-rows: 1
@@ -701,16 +818,69 @@ aa0b967:
      - Result
    * - messages, no power fail
      - pass
-     - pass, 1,352,443 states, 70 s
+     - pass, 1,352,443 states
    * - messages, with power fail
      - pass
-     - pass, 2,459,841 states, 159 s
+     - pass, 2,459,841 states
+   * - pipeline, two writes in flight
+     - pass
+     - pass, 627,199 states
+   * - pipeline, reads with one write in flight
+     - pass
+     - pass, 364,364 states
+   * - pipeline, reads and power fail, two tracker entries
+     - pass
+     - pass, 832,988 states
+   * - pipeline, three lines for two ways
+     - pass
+     - pass, 598,483 states
    * - no victim drain of a full row
-     - deadlock found
-     - found, 36,246 states
+     - deadlock
+     - found
    * - reads ahead of drains in a flush
-     - flush fails to finish
-     - found, 2,459,933 states
+     - flush never finishes
+     - found
+   * - a waiting lookup keeps the row it read
+     - lookup misses a held line
+     - found
+   * - full flag taken at W1
+     - address read as a mask
+     - found
+   * - a waiting first beat bars its row
+     - deadlock
+     - found
+   * - same-line check a cycle before the compare
+     - a line drained twice at once
+     - found
 
-The second model, which steps the lookup pipeline cycle by cycle with its
-tables and only the stalls and bypasses stated here, is not built yet.
+The models were written from this specification and had to settle some points
+it left open. They are folded into the hazards above: the bypass into a
+waiting request's row (hazard 1), when a first beat bars its row (hazard 2),
+the check and compare in one cycle (hazard 7), a read's zero mask for a slot
+freed after its compare (hazard 8) and the macro arbitration (hazard 9). The
+flush is done when no accepted write is in the pipeline, no line is held or
+in readout and every tracker entry has retired. The RTL follows every one of
+these points. Each counterexample is also written as a test case in
+tests/cases/, and design_review.rst names the bench run that covers it.
+
+Known weaknesses
+----------------
+
+These are known in the RTL at d6499d1 and are not changed yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness
+     - Effect
+   * - The drain ranking registers run on the gated drain clock (Drain).
+     - The first pick after a stretch with that clock stopped uses an older
+       ranking. Order only, and no bench run shows a fault.
+   * - ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` are unknown while
+       both resets are low (Resets).
+     - A neighbour that samples them during a reset of both domains could see
+       a spurious acknowledgment, response or urgent request. No transfer is
+       accepted, because the readies are low.
+   * - A sequential stream can put five lines into one row near the high
+       watermark (Drain, Known limit).
+     - Intake stalls once for 2 cycles.
