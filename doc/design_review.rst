@@ -6,10 +6,11 @@ it and recomputing its budgets against the requirements. Each fault below came
 with a failing case, and the plan was changed to close it without easing a
 requirement. The specification (spec.rst, interface.rst) carries every fix.
 The last two columns name the bench run, model or flow check that covers the
-case and its current result. Bench results are those of ``signoff run --only
-bench`` on RTL 2fc7e35, and model results those of ``make model`` (models.rst).
-Where a check does not exist yet, the row says so. No sign-off run of the
-routed design has passed yet.
+case and its current result. Bench results are those of the 12 bench runs on
+the RTL of d6499d1 with the bench of d1bb3a2, built with assertions on, where
+every run ends in ``BENCH PASS``. Model results are those of ``make model``
+(models.rst), and the project's own checks are in checks.rst. No sign-off run
+of the routed design has passed yet, and RTL freeze has not been declared.
 
 First review
 ------------
@@ -36,10 +37,11 @@ First review
        so the wait is short. Exactly one victim is drained per waiting write,
        and while draining the scheduler also prefers lines of full rows.
      - sets (six lines for one row below the watermark, then a flush). Message
-       model, with the victim drain switched off as a fault. Pipeline model,
-       not built yet.
-     - sets pass, two victims for six lines. Model pass, and the fault gives
-       a deadlock.
+       model, with the victim drain switched off as a fault. Pipeline model
+       with three lines for two ways, and with a waiting first beat barring
+       its row as a fault.
+     - sets pass, two victims for six lines. Both models pass, and both
+       faults give a deadlock.
    * - R2
      - serious
      - With one drain in flight per DRAM bank, a queue of one DRAM bank drains
@@ -62,9 +64,9 @@ First review
        free-way choice.
      - sets (four back-to-back misses in one row, then reads and drains of
        each line, and rows holding 0 to 3 lines taking new lines 0 to 3 cycles
-       apart). RTL assertion on the registered bypass. Pipeline model, not
-       built yet.
-     - pass
+       apart). RTL assertion on the registered bypass. Pipeline model, with
+       a waiting lookup keeping the row it read as a fault.
+     - pass. Model pass, and the fault misses a held line.
    * - R4
      - serious
      - A tag lookup at W1 and an allocation write at W3 collide on the single
@@ -122,8 +124,7 @@ First review
        source without edges is refused with ``apb_pslverr``.
      - apb (stops ``ck_b`` and requests SLOW, expects the refusal and an
        unchanged ``ck_core_out``)
-     - this check passes. The apb run fails on a later flush age-order check
-       (tb/pending).
+     - pass
    * - R9
      - moderate
      - The credit loop is about 30 cycles. With DRAIN_DEPTH 8, inside the
@@ -132,8 +133,8 @@ First review
      - DRAIN_DEPTH is at least 16, chosen from 16 to 32 at the first synthesis.
        The flush is counted from ``pf_req`` at the pin to an empty queue and
        tracker, about 552 cycles, and ``pf_done``'s crossing is outside it.
-       The synthesis at 4e70726 (RTL 2fc7e35) keeps 16 (49,384 cells, nearest
-       48,000).
+       The sweep at 4e70726 (RTL 2fc7e35) keeps 16 (49,384 cells, nearest
+       48,000). The RTL at d6499d1 has 51,619 cells at 16.
      - flush_fast, flush_slow, power_fail (``flush_cycles`` 600 or less, DRAM
        model at its 24-cycle worst case). workload (``drain_cycles_per_line``).
      - pass, 546, 546 and 547 cycles, drain 2.00
@@ -145,8 +146,10 @@ First review
      - The test mux is folded into the mux's output gate, the trunk is a
        strong buffer pair on upper layers, root gates are regional with at most
        two levels under each, and the budget is rederived from the first tree.
-     - insertion-delay script on the first clock-tree run in FAST and SLOW
-     - not built yet, no clock tree has been run
+     - the clock report of skew, insertion and stage delays on each tree
+       (runs 004 to 006). Sign-off clocks check.
+     - pass on run 006, insertion 327 ps and skew 69.3 ps at SS (limits 350
+       and 80 ps). The sign-off clocks check has not finished.
    * - R11
      - moderate
      - The grid had no M7 straps, so M8 reached M6 only where parallel straps
@@ -161,12 +164,14 @@ First review
 
 Two points were noted without being faults. The W1 same-line check against
 every drain in flight was expected to be the tightest logic path (about 820 of
-970 ps). In the synthesis at 4e70726 the whole slice meets 1.0 ns at SS by the
-layout estimate with 3 ps to spare, and the latest paths are in the age-epoch
-bookkeeping of the line state and the drain pick, not in the W1 check. The 40
-ps early clock at the macros covers only part of their 58 ps hold need at FF,
-so hold buffers are expected at the macro inputs. Hold has not been judged
-with a clock tree yet.
+970 ps). In the synthesis of the RTL at d6499d1 the whole slice meets 1.0 ns at
+SS by the layout estimate with 5 ps to spare, and the latest path runs from
+the drain pick to the tracker, not through the W1 check. The early clock at
+the macros covers only part of their 58 ps hold need at FF, so hold buffers
+were expected. The repair after the tree added 4,254 hold buffers (run 004),
+and the routed layout of run 006 holds with +13 ps at FF and +10 ps at TT in
+the flow's own timing. Sign-off on that layout still misses one hold path in
+SHIFT at FF by 0.7 ps (run 006).
 
 Second review
 -------------
@@ -196,7 +201,7 @@ was a reading of the plan, and nothing was run.
      - power_fail (``pf_req`` between the beats of a write to a held line,
        with the front end pausing between beats). Message model with power
        fail.
-     - pass. Model pass.
+     - pass. Both models pass with power fail.
    * - S2
      - serious
      - The neighbours are clocked from ``ck_core_out``. With their own full
@@ -210,8 +215,8 @@ was a reading of the plan, and nothing was run.
        required port delays.
      - sign-off timing and port checks in FAST and SLOW at SS, TT and FF, with
        the neighbours' register window in the clock constraints
-     - constraints written. The sign-off timing run on a routed layout has not
-       finished yet.
+     - run 005 missed the outputs' hold at TT by up to 0.8 ps. Run 006 meets
+       it, and its sign-off slack group fails only the SHIFT hold path above.
    * - S3
      - serious
      - Write X completes line L while write Y to byte 0 of L follows directly.
@@ -222,8 +227,9 @@ was a reading of the plan, and nothing was run.
      - The full flag is sampled in the cycle that accesses the byte-valid word,
        after any wait, never from an earlier stage.
      - merge (a completing write followed directly by a write and a read to
-       the same line, then its drain). random with seed 1.
-     - pass
+       the same line, then its drain). random with seed 1. Pipeline model,
+       with the full flag taken at W1 as a fault.
+     - pass. Model pass, and the fault reads an address as a mask.
    * - S4
      - serious
      - The queue is full at ``pf_req`` and the front end keeps reading held
@@ -250,16 +256,64 @@ was a reading of the plan, and nothing was run.
        synchronously on its own source clock, so ``ck_core`` starts on
        ``ck_a`` alone.
      - apb (asserts both resets in SLOW with ``ck_b`` stopped, and
-       ``ck_core_out`` must then run at 1.0 ns). Four-state power-up
-       simulation.
-     - this check passes. The apb run fails on a later check (see R8). The
-       four-state simulation is not built yet.
+       ``ck_core_out`` must then run at 1.0 ns). Four-state reset check
+       (``make check-reset-x``) from an unknown start with both resets low.
+     - pass. The four-state check passes, with all 27 control outputs known
+       from 50 ns after the release (see below for the reset window).
+
+Model counterexamples in the bench
+----------------------------------
+
+Each fault run of the models gives a counterexample, kept as a test case in
+tests/cases/. The bench does not read these files. Its runs contain the same
+request sequences, with the gaps swept, because the model's cycle counts are
+not the RTL's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 40 16
+
+   * - Test case
+     - Model run
+     - Bench run that covers it
+     - Result
+   * - model_full_row_victim.txt
+     - messages_no_victim
+     - sets, six lines for one row below the watermark, with two victim
+       drains of the two oldest lines
+     - pass
+   * - model_wait_bars_row.txt
+     - pipeline_wait_bars_row
+     - sets, the same six lines with both beats back to back, and rows
+       holding 0 to 3 lines that take lines up to a sixth
+     - pass
+   * - model_row_bypass.txt
+     - pipeline_no_row_bypass
+     - sets, four back-to-back misses in one row and rows taking new lines
+       0 to 3 cycles apart, then writes and reads that must hit
+     - pass
+   * - model_check_with_compare.txt
+     - pipeline_check_before_compare
+     - sets, a write to each line that drains at once, the next write 0 to
+       15 cycles later, so it meets every cycle of the drain
+     - pass
+   * - model_full_flag.txt
+     - pipeline_full_flag_early
+     - merge, a line made full with the next write and reads to it right
+       behind
+     - pass
+   * - model_flush_reads.txt
+     - messages_reads_first
+     - power_fail, ``pf_req`` below the high watermark while reads run, and
+       a full queue with a read in every cycle (547 cycles)
+     - pass
 
 Open after the reviews
 ----------------------
 
-Two points found by the bench and by runs of the core are not review findings
-but stand open against the specification.
+These points were found by the bench, the models' faults, the project's
+checks and runs of the core. They are not review findings. The first is
+closed, the others stand open against the specification.
 
 .. list-table::
    :header-rows: 1
@@ -271,9 +325,29 @@ but stand open against the specification.
    * - After both resets, 106 lines allocated from an empty queue (at most two
        to a row, DRAM bank falling with age) are flushed. Allocation 105
        (epoch 3) leaves while allocation 0 (epoch 0) is still held.
-     - The scheduler takes a list's next line ahead of older heads of other
-       DRAM banks, so it drains bank by bank.
-     - apb fails on RTL 2fc7e35 and is listed in tb/pending.
+     - A head's epoch was refreshed two edges after the head left, so the
+       scheduler took a list's next line ahead of older heads of other DRAM
+       banks and drained bank by bank.
+     - Fixed at d6499d1. Each line keeps its successor's epoch, the heads are
+       ranked with and without the pending commit, and the next line is
+       taken only within an epoch. apb passes.
+   * - After a stretch of allocations with the drain clock stopped, the next
+       drain starts.
+     - The ranking registers run on the gated drain clock, so the first pick
+       uses the ranking of the last drain clock edge.
+     - Open, order only. No bench run shows a fault.
+   * - Both resets low together.
+     - ``ck_core`` stops and the core's flops reset synchronously, so
+       ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` keep their
+       power-up value until 3 ns after the release.
+     - Open. The readies are low, so no transfer is accepted, but a
+       neighbour that samples these outputs during the reset could see a
+       spurious acknowledgment or response.
+   * - Scan shift of the routed netlist of runs 005 and 006.
+     - 238 port buffers have an instance and a net of the same name, which
+       the simulator refuses.
+     - Open, ``make check-scan-shift-routed`` fails. With the nets renamed in
+       a copy every chain shifts.
    * - A sequential stream where address bits 11 to 6 wrap with a carry
        pattern that puts five lines within 194 to 196 addresses into one row.
        Intake stalls once for 2 cycles.
