@@ -148,8 +148,8 @@ First review
        two levels under each, and the budget is rederived from the first tree.
      - the clock report of skew, insertion and stage delays on each tree
        (runs 004 to 006). Sign-off clocks check.
-     - pass on run 006, insertion 327 ps and skew 69.3 ps at SS (limits 350
-       and 80 ps). The sign-off clocks check has not finished.
+     - within the limits on run 006, insertion 327 ps and skew 69.3 ps at SS
+       (limits 350 and 80 ps). The sign-off clocks check has not finished.
    * - R11
      - moderate
      - The grid had no M7 straps, so M8 reached M6 only where parallel straps
