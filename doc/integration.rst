@@ -21,8 +21,9 @@ The other may stop, and an UPDATE that asks for a stopped source is refused.
 front end and DRAM scheduler must be clocked from it, so that they pause and
 change rate in the same cycle as the slice. Their clock trees must be balanced
 to the slice's port registers, with the latency after ``ck_core_out`` given in
-spec.rst (155 to 175 ps at SS, 120 to 145 ps at TT and 85 to 105 ps at FF,
-estimates until the first clock tree). A neighbour with a full 350 ps tree after ``ck_core_out`` captures
+spec.rst (155 to 175 ps at SS, 120 to 145 ps at TT and 85 to 105 ps at FF).
+The routed layout of run 006 meets the outputs' hold against these windows in
+every corner. A neighbour with a full 350 ps tree after ``ck_core_out`` captures
 too late and fails hold against the slice's outputs. Chip timing must use the
 same latencies as the block constraints.
 
@@ -89,6 +90,13 @@ resets the APB registers and leaves the queue, the rate and the working
 configuration alone, so it can be applied at any time. Hold ``rst_core_n`` for at
 least 8 ``ck_core`` cycles and ``rst_apb_n`` for at least 2 ``ck_apb`` cycles.
 
+While both resets are low, ``ck_core`` stops before the core's flops have
+reset, so ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` are undefined
+and can be high until shortly after the release (3 ns in the four-state
+check, checks.rst). The readies are low then, so no transfer is accepted. The
+neighbours must ignore these three outputs during a reset of both domains, or
+they may see a spurious acknowledgment, response or urgent request.
+
 Power-fail flush
 ----------------
 
@@ -103,7 +111,7 @@ acknowledged writes as durable. Reads are still accepted during the flush.
 They are answered once the queue is empty, with a zero mask, so the front end
 must not expect flushed data from them. ``pf_done`` stays high until
 ``rst_core_n``. The bench measured 546 cycles for a full queue in one DRAM bank
-in FAST and in SLOW, and 547 with a read in every cycle (RTL 2fc7e35).
+in FAST and in SLOW, and 547 with a read in every cycle (RTL d6499d1).
 
 Rate change
 -----------
@@ -133,18 +141,22 @@ M2 to M7, and M8 and M9 carry only the power mesh.
 
 For test, ``scan_mode`` is held high and ``scan_en`` high while shifting, with
 ``ck_shift`` on every chain. The 16 chains run from ``scan_in`` to ``scan_out``
-bit by bit. In the placed design of run 003 fifteen chains of 843 or 844 flops
-hold the core clock's flops and one of 119 the ``ck_apb`` flops. The clock
-mux, the reset synchronizers, the selected-rate flop and the presence counters
-of ``ck_a`` and ``ck_b`` are not on any chain. Each ``scan_out`` is driven
-through an AND with ``scan_mode``, so it stays low outside test. The scan shift
-simulation has not been built yet.
+bit by bit. In the placement of the RTL at d6499d1 fifteen chains of 898 or
+899 flops hold the core clock's flops and one of 119 the ``ck_apb`` flops. The
+clock mux, the reset synchronizers, the selected-rate flop and the presence
+counters of ``ck_a`` and ``ck_b`` are not on any chain. Each ``scan_out`` is
+driven through an AND with ``scan_mode``, so it stays low outside test. The
+scan shift check (checks.rst) shifts every chain of that placed netlist with
+no mismatch. On the routed netlist of runs 005 and 006 it fails, because 238
+port buffers share their name with a net, and the hand-off netlist must have
+distinct names there.
 
 Hand-off views
 --------------
 
 ``make`` is to build GDS, LEF, Liberty (one per mode and corner), the netlist,
-SPEF and the per-mode SDC from the routed database. None of these has been
-built yet, and the committed flow runs through placement. RTL freeze has not
-been declared. The README lists what has been
-built and its state of sign-off.
+SPEF and the per-mode SDC from the routed database. The flow now runs through
+the clock tree, routing and fill to GDS, and runs 005 and 006 streamed the
+netlist of 0975d1a to GDS. Neither passed sign-off, and the other views have
+not been built. RTL freeze has not been declared. The README lists what has
+been built and its state of sign-off.
