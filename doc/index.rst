@@ -20,6 +20,9 @@ one per subchannel, built in ASAP7 at 1.0 GHz.
        result
    * - models.rst
      - the Murphi models run by ``make model``, what they check and leave out
+   * - checks.rst
+     - the project's scan shift, four-state reset and share checks, with their
+       results and planted faults
    * - integration.rst
      - notes for the chip team
    * - design_review.rst
