@@ -114,6 +114,75 @@ dict for {row macros} $rows {
   }
 }
 
+# Port buffers
+# Every port that switches meets only a buffer or an inverter, so that its
+# load and drive are the cell's and not the logic's. A port whose net meets
+# other cells gets a buffer at its pin, which keeps the port's own net. The
+# clock ports have theirs from the tree.
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [string match ck_* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set inner [odb::dbNet_create $block port_buffer_$count]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_$count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_buffer_$count]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr count
+}
+puts "port buffers added: $count"
+
+# Scan enable tree
+# The scan enable stands under case analysis in every mode, so repair sees no
+# slew on its tree. The tree from placement has nets up to 160 um long with an
+# x2 driver, which sign-off read at 500 ps against the 320 ps limit, and
+# shorter ones at up to 322 ps (run 007). Every driver in the tree becomes the
+# x8 of its
+# kind, at the cost of some 100 um2.
+set tree [list [$block findNet scan_en]]
+set resized 0
+while {[llength $tree] > 0} {
+  set tree [lassign $tree net]
+  set driver ""
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+      lappend tree [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$driver ne "" && [regexp {^(BUF|INV)x[0-9a-z]+_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> kind flavour]} {
+    replace_cell [$driver getName] ${kind}x8_$flavour
+    incr resized
+  }
+}
+puts "scan enable drivers made x8: $resized"
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,22 +2,16 @@ source flow/setup.tcl
 source flow/timing.tcl
 
 set ::clock_tree_built 1
-open_stage 5_route
-read_other_corners $modes
-propagate_clocks
 
 # Parasitics
 # Sign-off's own extraction when a run has left one (ECO_SPEF), else ours from
-# the same rules. ASAP7 has one set of rules for every corner.
+# the same rules, written by the route. ASAP7 has one set of rules for every
+# corner.
+set spef $results/5_route.spef
 if {[info exists ::env(ECO_SPEF)]} {
   set spef $::env(ECO_SPEF)
-} else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef $results/5_route.spef
-  write_spef $spef
 }
-read_spef $spef
-read_constraints_again $modes
+open_timed $results/5_route.odb $spef
 write_figures 5_eco_before
 
 # Misses left on the routed design
@@ -94,10 +88,12 @@ if {$touched > 0} {
 write_db $results/5_eco.odb
 write_def $results/5_eco.def
 
+# Extracted wires for the final views, read here for this stage's figures
 if {$touched > 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/5_eco.spef
   read_spef $results/5_eco.spef
-  read_constraints_again $modes
+} else {
+  file copy -force $spef $results/5_eco.spef
 }
 write_figures 5_eco

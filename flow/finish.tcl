@@ -2,9 +2,7 @@ source flow/setup.tcl
 source flow/timing.tcl
 
 set ::clock_tree_built 1
-open_stage 5_eco
-read_other_corners $modes
-propagate_clocks
+open_timed $results/5_eco.odb $results/5_eco.spef
 
 # Fill
 # Every gap in the rows gets a filler of its neighbours' threshold, the
@@ -37,9 +35,8 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $results/6_final.v
 
-# Timing on extracted wires, each corner with the same rules
+# The final SPEF, and the figures on the ECO round's extraction of the same
+# wires, which fill does not touch
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-read_constraints_again $modes
 write_figures 6_final

@@ -54,7 +54,9 @@ $(eval $(call flow_stage,6_final,flow/finish.tcl flow/timing.tcl $(FLOW_COMMON) 
 
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
 $(PLACED_DEF): $(FLOW_DIR)/3_place.odb
+# written by the same stage, and looked at again once that has run
 $(FINAL_DEF): $(FLOW_DIR)/6_final.odb
+	@test -f $@
 
 # The merge with the cells' layouts is made by the layout viewer's own reader
 $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
@@ -64,9 +66,9 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
 
 # Skew, insertion, stage delays and pulse widths of the tree, on the latest
 # stage that has one
-CLOCK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.odb))
+CLOCK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/6_final.odb))
 clock-report:
-	CLOCK_DB=$(CLOCK_DB) CLOCK_PARASITICS=$(if $(filter %4_cts.odb,$(CLOCK_DB)),placement,extracted) \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_PARASITICS=$(if $(filter %4_cts.odb,$(CLOCK_DB)),placement,$(CLOCK_DB:.odb=.spef)) \
 	  $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report.log 2>&1 \
 	  || { grep -v '^read ' $(FLOW_LOGS)/clock_report.log | tail -40; exit 1; }
 	@cat $(FLOW_DIR)/clock_report.rpt

@@ -2,9 +2,7 @@ source flow/setup.tcl
 source flow/timing.tcl
 
 set ::clock_tree_built 1
-open_stage 4_cts
-read_other_corners $modes
-propagate_clocks
+open_timed $results/4_cts.odb placement
 
 # Layers
 # Signals route on M2 to M7 and clocks on M4 to M7. The lower layers keep a
@@ -25,7 +23,6 @@ global_route -guide_file $results/5_1_grt.guide -congestion_report_file $results
 
 # Repair on the global routes
 estimate_parasitics -global_routing
-read_constraints_again $modes
 global_route -start_incremental
 repair_design -slew_margin 10 {*}[tool_options repair_design]
 repair_timing -setup -setup_margin 5
@@ -67,3 +64,7 @@ if {$antennas > 0} {
 global_connect
 write_db $results/5_route.odb
 write_def $results/5_route.def
+
+# Extracted wires for the ECO round
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef

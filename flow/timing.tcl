@@ -22,47 +22,29 @@ proc corner_libs {corner} {
 }
 set corner_libs [dict create FF [corner_libs FF] TT [corner_libs TT]]
 
-# Each mode is read again for each of these corners, as MODE_FF and MODE_TT,
-# with the neighbours' clock latency of that corner, and timed with its cells
-# as scene mode_ff and mode_tt. The SRAM views are typical only and serve
-# every corner.
-proc read_other_corners {modes} {
-  global results corner_libs
-  foreach {corner role} {FF fast TT typical} {
-    set ::SIGNOFF_ROLE $role
-    foreach {mode sdc} $modes {
-      set log $results/sdc_[string tolower ${mode}_$corner].log
-      log_begin $log
-      read_sdc -mode ${mode}_$corner $sdc
-      log_end
-      set channel [open $log]
-      set text [read $channel]
-      close $channel
-      if {[regexp {not found} $text]} {
-        error "$sdc names objects that the design lacks, see $log"
-      }
-    }
-  }
-  unset ::SIGNOFF_ROLE
-  foreach corner {FF TT} {
-    foreach {mode sdc} $modes {
-      define_scene [string tolower ${mode}_$corner] -mode ${mode}_$corner -liberty [dict get $corner_libs $corner]
-    }
-  }
-}
+# Opening a database after the tree
+# Every mode is read at all three corners: MODE at SS, MODE_FF and MODE_TT,
+# each with the neighbours' clock latency of its corner, and timed in the
+# scenes named below (mode, mode_ff, mode_tt). The SRAM views are typical only
+# and serve every corner. Nine scenes took 25 GB in the repairs and were
+# stopped for memory beside other runs (run 007), so the stages time six. SLOW
+# shares the tree and the neighbours' window with FAST, so its hold at FF and
+# TT is FAST's, and SHIFT's hold binds at FF, where it has no neighbours.
+set scenes {fast slow shift fast_ff fast_tt shift_ff}
 
-# The constraints again, once the wires are known
-# The port budgets count from a register whose clock arrives nearest the mean,
-# and the constraints pick it as they are read. Read with the database alone,
-# they pick it on bare pins, which put the SHIFT inputs 11 ps off sign-off's
-# choice at FF (run 006). Each mode is read again once the wires are estimated
-# or extracted, into the same mode, which replaces its delays and clocks.
-proc read_constraints_again {modes} {
-  global results
-  foreach {corner role suffix} {SS slow "" FF fast _FF TT typical _TT} {
+# The constraints are read before the wires, which come from the placement or
+# from a SPEF. Read after them, they took over 30 GB in the timer and were
+# stopped (run 007).
+proc open_timed {database parasitics} {
+  global results modes platform slow_libs corner_libs
+  read_db $database
+  set_signal_layers
+  source $platform/setRC.tcl
+  set corners [list SS "" slow $slow_libs FF _FF fast [dict get $corner_libs FF] TT _TT typical [dict get $corner_libs TT]]
+  foreach {corner suffix role libs} $corners {
     set ::SIGNOFF_ROLE $role
     foreach {mode sdc} $modes {
-      set log $results/sdc_[string tolower $mode$suffix]_again.log
+      set log $results/sdc_[string tolower $mode$suffix].log
       log_begin $log
       read_sdc -mode $mode$suffix $sdc
       log_end
@@ -75,6 +57,19 @@ proc read_constraints_again {modes} {
     }
   }
   unset ::SIGNOFF_ROLE
+  foreach {corner suffix role libs} $corners {
+    foreach {mode sdc} $modes {
+      if {[string tolower $mode$suffix] in $::scenes} {
+        define_scene [string tolower $mode$suffix] -mode $mode$suffix -liberty $libs
+      }
+    }
+  }
+  if {$parasitics eq "placement"} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } else {
+    read_spef $parasitics
+  }
   propagate_clocks
 }
 
@@ -102,8 +97,6 @@ proc propagate_clocks {} {
   }
 }
 
-# Every scene of the stages after the tree
-set scenes {fast slow shift fast_ff slow_ff shift_ff fast_tt slow_tt shift_tt}
 
 # Figures of a stage: setup and hold by scene, and the reports of the worst
 # paths. Setup is judged at the slow corner, hold at all three.
@@ -122,7 +115,7 @@ proc write_figures {stage} {
     report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \
       -fields {slew capacitance fanout} -digits 1 > $results/${stage}_$scene.rpt
   }
-  foreach scene {fast_ff slow_ff shift_ff fast_tt slow_tt shift} {
+  foreach scene {fast_ff fast_tt shift_ff shift} {
     report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded \
       -fields {slew capacitance fanout} -digits 1 > $results/${stage}_${scene}_hold.rpt
   }

@@ -7,6 +7,7 @@ set database $results/4_cts.odb
 if {[info exists ::env(CLOCK_DB)]} {
   set database $::env(CLOCK_DB)
 }
+# placement, or the SPEF of a routed stage
 set parasitics placement
 if {[info exists ::env(CLOCK_PARASITICS)]} {
   set parasitics $::env(CLOCK_PARASITICS)
@@ -16,28 +17,10 @@ if {[info exists ::env(CLOCK_REPORT)]} {
   set report_file $::env(CLOCK_REPORT)
 }
 
+# Both functional modes at all three corners, and SHIFT for its pulse widths
+set scenes {fast slow shift fast_ff slow_ff shift_ff fast_tt slow_tt shift_tt}
 set ::clock_tree_built 1
-read_db $database
-read_mode_constraints $modes
-read_other_corners $modes
-set_signal_layers
-source $platform/setRC.tcl
-switch $parasitics {
-  placement {
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-  }
-  global {
-    estimate_parasitics -global_routing
-  }
-  extracted {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  }
-  default {
-    error "unknown parasitics $parasitics"
-  }
-}
-propagate_clocks
+open_timed $database $parasitics
 
 # Limits of the specification
 set skew_limit 80.0
