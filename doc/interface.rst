@@ -432,10 +432,10 @@ The order in which lines drain is the slice's choice, within these rules:
 * while a watermark burst or a flush runs, lines of full rows are preferred,
   taking turns with the age order.
 
-The RTL at 2fc7e35 breaks the second rule in one case, which the apb run
-checks and tb/pending lists. After both resets it drains 106 lines allocated
-from empty bank by bank, so allocation 105 (epoch 3) leaves while allocation 0
-(epoch 0) is still held.
+The apb run checks the second rule with 106 lines allocated from empty after
+both resets, at most two to a row. The RTL broke it up to 2fc7e35, draining
+bank by bank so that allocation 105 (epoch 3) left while allocation 0 (epoch 0)
+was still held, and meets it since d6499d1.
 
 ``dr_urgent`` is high while a flush is active, and while URGENT_ENABLE is set and
 occupancy is at or above HIGH_WATERMARK. It is a flop and may lag occupancy by

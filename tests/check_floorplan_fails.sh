@@ -6,10 +6,10 @@ placed=$1
 work=build/flow/check_faults
 mkdir -p "$work"
 
-CHECK_DEF=$placed FAULT_DEF=$work/faults.def $PNR_RUN tests/cases/floorplan_faults/plant.tcl > "$work/plant.log" 2>&1 \
+env CHECK_DEF=$placed FAULT_DEF=$work/faults.def $PNR_RUN tests/cases/floorplan_faults/plant.tcl > "$work/plant.log" 2>&1 \
   || { tail -20 "$work/plant.log"; echo "could not plant the faults"; exit 1; }
 
-CHECK_DEF=$work/faults.def CHECK_SETTINGS=tests/cases/floorplan_faults $PNR_RUN scripts/check_floorplan.tcl \
+env CHECK_DEF=$work/faults.def CHECK_SETTINGS=tests/cases/floorplan_faults $PNR_RUN scripts/check_floorplan.tcl \
   > "$work/check.log" 2>&1
 status=$?
 grep '^check_floorplan' "$work/check.log"

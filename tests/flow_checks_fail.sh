@@ -5,7 +5,7 @@ set -uo pipefail
 
 work=build/flow/flow_faults
 mkdir -p "$work"
-$PNR_RUN tests/cases/flow_faults/plant.tcl > "$work/plant.log" 2>&1
+env $PNR_RUN tests/cases/flow_faults/plant.tcl > "$work/plant.log" 2>&1
 status=$?
 grep '^flow check' "$work/plant.log"
 if [ "$status" -ne 0 ]; then

@@ -95,7 +95,7 @@ Debian's `rumur`.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `models/` | simulation models of the two SRAM macros |
-| `tb/` | the self-checking testbench, the reference model and `tb/pending` |
+| `tb/` | the self-checking testbench and the reference model |
 | `model/` | Murphi models of the ordering rules |
 | `constraints/` | constraints of FAST, SLOW and SHIFT |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and ECO scripts |
