@@ -28,6 +28,7 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off on the finished layout
-signoff: $(FINAL_DEF)
+# the whole sign-off on the finished layout, then the project's own checks
+signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory checks clock-report
