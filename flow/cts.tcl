@@ -15,9 +15,11 @@ set_wire_rc -clock -layer M5
 set core_net [[[$block findInst u_clock_mux.u_output_gate] findITerm Y] getNet]
 
 # Sinks kept out of the tree builder
-# The builder would hang the SRAMs on a macro tree of its own, and balance the
+# The builder would hang the SRAMs on a macro tree of its own, balance the
 # source clocks' few registers and the mux's falling-edge enables into the core
-# tree. Their pins leave their nets for the build and come back after it.
+# tree, and take the forwarded clock's buffer for a register and drive it from
+# a leaf, 330 ps late (run 009). Their pins leave their nets for the build and
+# come back after it.
 set parked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -35,6 +37,9 @@ foreach port {ck_a ck_b} {
     }
   }
 }
+set forward [[$block findInst u_clock_mux.u_forward_buffer] findITerm A]
+lappend parked $forward $core_net
+$forward disconnect
 
 # Tree
 # The builder starts at the mux output and moves the regional root gates of
@@ -45,6 +50,21 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 30 -sink_clustering_max_diameter 40
 foreach {pin net} $parked {
   $pin connect $net
+}
+
+# Forwarded clock
+# ck_core_out is taken at the mux output. Five buffers ahead of the RTL's own
+# put it at its pin within the specification's window at each corner, so that
+# the neighbours' trees of 155 to 175 ps land in the window of our port
+# registers. Four low-threshold ones left it at 153, 84 and 110 ps at SS, FF
+# and TT, at the low edge of the FF and TT windows (run 010).
+lassign [[$block findInst u_clock_mux.u_forward_buffer] getLocation] x y
+set index 0
+foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins u_clock_mux.u_forward_buffer/A] \
+    -location [list [expr {$x / double($dbu) - 1.0 - $index}] [expr {$y / double($dbu)}]] \
+    -buffer_name forward_delay -net_name forward_delay
+  incr index
 }
 
 # Source clock registers
@@ -79,9 +99,10 @@ foreach port {ck_a ck_b} {
 # The SRAM clock pins face the spine in five rows, and each takes 25 fF. One
 # buffer at the middle of the rows drives a buffer per row, which drives one
 # buffer at each pin. The branch leaves the trunk on the net that feeds the
-# write path's root gate. Its three stages bring the macros 35 ps ahead of the
-# registers at SS, which with the registers' own spread of 46 ps after routing
-# keeps the skew over all sinks under 80 ps (run 005).
+# write path's root gate. Its three stages bring the macros 20 to 24 ps ahead
+# of the registers' mean, short of the plan's 40 ps. With the registers spread
+# over 46 to 57 ps after routing, a lead of 35 ps left 1 ps under the 80 ps
+# limit on the skew over all sinks (run 010), so the first stage is an x4.
 set trunk [[[$block findInst u_core.u_write_gate.u_cell] findITerm CLK] getNet]
 set macro_pins {}
 set rows {}
@@ -96,7 +117,7 @@ foreach inst [$block getInsts] {
 }
 set spine_x [expr {$core_x - 12.0}]
 set spine_y [expr {([tcl::mathfunc::min {*}[dict keys $rows]] + [tcl::mathfunc::max {*}[dict keys $rows]]) / 2.0}]
-insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $macro_pins] -location [list $spine_x $spine_y] \
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $macro_pins] -location [list $spine_x $spine_y] \
   -buffer_name macro_clock_spine -net_name macro_clock_spine
 dict for {row macros} $rows {
   set pins [lmap inst $macros {string cat [$inst getName] /clk}]
@@ -134,7 +155,7 @@ foreach bterm [$block getBTerms] {
   if {!$bare} {
     continue
   }
-  set inner [odb::dbNet_create $block port_buffer_$count]
+  set inner [odb::dbNet_create $block port_net_$count]
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $inner
@@ -160,9 +181,8 @@ puts "port buffers added: $count"
 # The scan enable stands under case analysis in every mode, so repair sees no
 # slew on its tree. The tree from placement has nets up to 160 um long with an
 # x2 driver, which sign-off read at 500 ps against the 320 ps limit, and
-# shorter ones at up to 322 ps (run 007). Every driver in the tree becomes the
-# x8 of its
-# kind, at the cost of some 100 um2.
+# shorter ones at up to 322 ps (run 008). Every driver in the tree becomes the
+# x8 of its kind, at the cost of some 100 um2.
 set tree [list [$block findNet scan_en]]
 set resized 0
 while {[llength $tree] > 0} {

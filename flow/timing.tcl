@@ -27,14 +27,14 @@ set corner_libs [dict create FF [corner_libs FF] TT [corner_libs TT]]
 # each with the neighbours' clock latency of its corner, and timed in the
 # scenes named below (mode, mode_ff, mode_tt). The SRAM views are typical only
 # and serve every corner. Nine scenes took 25 GB in the repairs and were
-# stopped for memory beside other runs (run 007), so the stages time six. SLOW
+# stopped for memory beside other runs (run 008), so the stages time six. SLOW
 # shares the tree and the neighbours' window with FAST, so its hold at FF and
 # TT is FAST's, and SHIFT's hold binds at FF, where it has no neighbours.
 set scenes {fast slow shift fast_ff fast_tt shift_ff}
 
 # The constraints are read before the wires, which come from the placement or
 # from a SPEF. Read after them, they took over 30 GB in the timer and were
-# stopped (run 007).
+# stopped (run 008).
 proc open_timed {database parasitics} {
   global results modes platform slow_libs corner_libs
   read_db $database

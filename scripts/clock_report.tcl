@@ -235,6 +235,22 @@ foreach mode {FAST SLOW} {
   }
 }
 
+# Forwarded clock at its pin, its nominal arrival against the specification's
+# window per corner
+set window [dict create SS {145 175} FF {80 100} TT {110 135}]
+foreach mode {FAST SLOW} {
+  foreach {scene corner suffix} [list [string tolower $mode] SS "" [string tolower $mode]_ff FF _FF [string tolower $mode]_tt TT _TT] {
+    set_mode $mode$suffix
+    lassign [arrival $scene ck_core_out [get_ports ck_core_out] rise rise] early late
+    lassign [dict get $window $corner] low high
+    set nominal [middle [list $early $late]]
+    say [format "%s %s: ck_core_out at its pin %.1f ps, %.1f to %.1f with OCV (window %d to %d)" $mode $corner $nominal $early $late $low $high]
+    if {$nominal < $low || $nominal > $high} {
+      lappend failures "$mode $corner ck_core_out at [format %.1f [middle [list $early $late]]] ps"
+    }
+  }
+}
+
 # Pulse widths at the mux output and the forwarded clock pin
 set pulse_points [list [get_pins u_clock_mux.u_output_gate/Y] [get_ports ck_core_out]]
 foreach mode {FAST SLOW SHIFT} {
