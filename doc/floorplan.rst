@@ -236,3 +236,225 @@ lie over the west macro column, where the front-end buses cross on M6, and in
 the spine beside the bank 1 macros. ``signoff run --early`` passed on the
 placed DEF (taps, constraints, exceptions). Hold, routing and static IR drop
 were not judged at this stage.
+
+Clock tree
+----------
+
+``ck_a`` and ``ck_b`` meet at the glitch-free mux beside their pins at the
+middle of the east edge, and the mux's AO222 output gate also passes
+``ck_shift`` under ``scan_mode``. The tree starts at that gate. A trunk of two
+or three low-threshold buffers, from beside the mux to near the core centre,
+ends at the eight regional root gates of the RTL: write path, read path, drain,
+line state and one per queue bank. The tree builder places them around the end
+of the trunk, except the read path's gate, which it moves west towards its
+registers. Under each root gate it puts three levels of buffers, then the clock
+gate that synthesis inferred for a group of registers, and one leaf buffer.
+That is more than the plan's two levels, because the plan did not count the
+2,137 inferred gates. Leaf clusters hold up to 30 sinks within 40 um, and clock
+wires are estimated on M5.
+
+The SRAM clock pins take 25 fF each and are kept out of the builder. They hang
+on a branch of their own from the trunk: one buffer at the middle of the
+spine, one per row of macros and one beside each pin. The branch brings the
+macros 21 ps ahead of the registers' mean at SS (24 ps at FF, 22 ps at TT)
+rather than the plan's 40 ps. The registers spread over 46 to 57 ps once
+routed, and the skew over all sinks, macros included, must stay under 80 ps.
+A lead of 35 ps left 1 ps of that (run 010). The registers of ``ck_a``
+and ``ck_b`` ahead of the mux (presence counters and source-clock reset
+synchronizers) stand by the south edge and get a buffer at the pin and one
+among them. The mux's own falling-edge enable flops are clocked from the pins
+through the mux's inverters and not from the tree, so their enables change
+early in the low phase. ``ck_apb`` has a tree of its own, and ``ck_shift`` one
+buffer between its south pin and the mux.
+
+The forwarded clock ``ck_core_out`` is also kept out of the builder, which
+took its buffer for a sink and clocked it from a leaf, 334 ps after the
+``ck_a`` pin (run 009). It is taken at the mux output and passes five buffers
+ahead of the RTL's own, which put it at its pin where the specification's
+window expects it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``ck_core_out`` at its pin, nominal (with OCV)
+     - Specified window
+   * - SS
+     - 168 ps (157 to 180)
+     - 145 to 175 ps
+   * - FF
+     - 93 ps (87 to 99)
+     - 80 to 100 ps
+   * - TT
+     - 121 ps (112 to 129)
+     - 110 to 135 ps
+
+``scripts/clock_report.tcl`` (``make clock-report``) reads the latest stage on
+extracted wires and fails on skew over 80 ps, insertion over 350 ps, a pulse
+width check or a clock slew over 60 ps at TT. The figures below are run 011 on
+the extracted final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Registers min / mean / max
+     - Macros mean
+     - Skew over all sinks
+     - Insertion
+   * - FAST, SS
+     - 281 / 300 / 335 ps
+     - 279 ps
+     - 61.7 ps
+     - 335 ps
+   * - FAST, FF
+     - 165 / 178 / 201 ps
+     - 154 ps
+     - 52.6 ps
+     -
+   * - FAST, TT
+     - 207 / 221 / 248 ps
+     - 199 ps
+     - 55.6 ps
+     -
+   * - SLOW, SS
+     - 280 / 299 / 334 ps
+     - 279 ps
+     - 61.7 ps
+     - 334 ps
+
+The insertion budget, derived again from the latest register of the routed
+tree in FAST at SS (SLOW differs by under 1 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Plan
+     - Routed tree
+   * - pin to mux
+     - 30 ps
+     - 7 ps
+   * - mux and output gate
+     - 100 ps
+     - 29 ps
+   * - trunk to the root gates
+     - 60 ps
+     - 80 ps
+   * - root gate
+     - 40 ps
+     - 21 ps
+   * - tree under the root gate, leaf wire
+     - 120 ps
+     - 199 ps
+   * - total
+     - 350 ps
+     - 335 ps
+
+The mux and its output gate take far less than planned, and the trunk and the
+levels under the root gates more. Pulse widths at the mux output and at
+``ck_core_out``, shortest of high and low, with OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Mux output, SS / FF / TT
+     - ``ck_core_out``, SS / FF / TT
+   * - FAST (1.0 ns)
+     - 482 / 491 / 488 ps
+     - 448 / 480 / 469 ps
+   * - SLOW (1.25 ns)
+     - 606 / 615 / 612 ps
+     - 572 / 603 / 593 ps
+   * - SHIFT (10 ns)
+     - 4,975 / 4,985 / 4,982 ps
+     - 4,941 / 4,974 / 4,963 ps
+
+The largest clock slew at a register or SRAM pin at TT is 41.5 ps, at an SRAM
+clock pin, against the 60 ps that sign-off allows. The shortest pulse that any
+register or gate needs is 113 ps (a clock gate's low phase in FAST at SS).
+
+Timing repair and routing
+-------------------------
+
+After the tree the constraints are read again with ``ck_core`` as a clock of
+its own, so that the port budgets count from its mean arrival, and every mode
+is timed at SS, FF and TT, each with the neighbours' window of its corner.
+Six scenes are timed: FAST and SLOW at SS for setup, and FAST at FF and TT
+and SHIFT at SS and FF for hold. SLOW's hold is FAST's, since the two share
+the tree and the window. Every switching port gets a buffer where its net
+meets other cells (481 ports), and every driver of the scan enable's tree
+becomes an x8 cell, since its nets stand under case analysis and no repair
+sees their slew.
+
+Hold binds in three places, the first two foreseen by the plan: each
+front-end and drain input needs about 60 ps against the neighbours' early
+registers at FF, each SRAM input 50 ps, and each output about 25 ps against
+their late registers at TT. Hold repair adds about 9,000 buffers for these, which is
+why the utilization rises from 59.8% after placement to 61.5%.
+
+Signals route on M2 to M7 and clocks on M4 to M7. The global route holds back
+a quarter of M2 and M3, a fifth of M4 and M5 and a tenth of M6 and M7. With a
+quarter on every layer, 640 gcell edges over the west macro column ran into
+the reserve, where the front-end buses cross on M6, the one horizontal layer
+free over the macros (run 005). Detailed routing starts only on a global
+route that meets setup within 5% of the period. ASAP7 has no antenna rules,
+so the antenna check finds nothing by construction. An ECO round then times
+the layout on extracted wires (or on sign-off's SPEF, given as ``ECO_SPEF``),
+repairs slew 10% under its limits, setup misses and hold under 10 ps, and
+routes the changed nets again. Fill cells of each threshold close every row,
+and the GDS is merged from the final DEF and the cells' own layouts with the
+platform's layer map, the block's pin shapes copied to metal for the DRC deck.
+
+Routed result
+-------------
+
+.. image:: images/wpq_routed.png
+   :width: 300
+
+The picture shows M6 (horizontal) and M7 (vertical) of run 011, drawn by
+``make picture-routed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final layout, extracted)
+     - Flow
+     - Sign-off
+   * - FAST worst setup, SS
+     - +13 ps
+     - +15 ps
+   * - SLOW worst setup, SS
+     - +146 ps
+     - +151 ps
+   * - worst hold, SS / FF / TT
+     - +46 / +16 / +12 ps
+     - +45 / +15 / +7 ps
+   * - global route
+     - no edge over capacity, 152 of them into the reserve
+     -
+   * - router violations
+     - 0
+     - 0
+   * - cells (without taps and fill)
+     - 66,914
+     -
+   * - cell area, utilization
+     - 10,611 um\ :sup:`2`, 61.5%
+     -
+   * - hold buffers, clock buffers
+     - 9,060, 598
+     -
+   * - SLVT share of cells
+     - 1.4%
+     -
+
+The flow's figures are its own timer's on its own extraction, sign-off's those
+of ``signoff run --only slack,electrical,clocks,routing`` on the same DEF. That
+run passed slack in all three modes at all three corners, routing (no router
+violation, 822 mm of signal wire on M2 to M7, none on M8 or M9) and clocks
+(clock slew 29 ps at TT), and every slew and load limit. Its electrical group
+failed only on a row of ``signoff/pending`` that no longer has a miss under it.
+Not run here: the groups that ``--only`` leaves out, drc, lvs, power and static
+IR drop among them, which the whole sign-off runs.

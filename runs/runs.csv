@@ -6,3 +6,10 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003,2026-12-20,f2236d4,place,-0.038,-0.962,-0.035,564,,9444.5,FAST with the ready gates in the south-west corner; 73 endpoints miss; utilization 58.7%
 003,2026-12-20,f2236d4,place,0.000,0.000,-0.035,564,,9444.5,SLOW with the ready gates in the south-west corner; worst slack +0.091
 007,2026-12-20,d6499d1,signoff,0.037,0.000,0.008,0,0,10596.7,whole sign-off on the routed layout of d6499d1: SIGNOFF FAIL (port buffer net names stop the netlist checks; 33 slews on the scan enable tree; no record)
+004,2026-12-20,59d24bb+,cts,0.000,0.000,0.015,,,9750.9,tree on run 003's placement (netlist of 0975d1a); FAST worst +0.012 SLOW +0.040 after repair; hold at FF; skew 70.2 ps and insertion 330 ps at SS on estimated wires
+005,2026-12-20,59d24bb+,final,0.000,0.000,0.014,0,0,,first route to GDS on 0975d1a; FAST worst +0.007 extracted; 7 gcell edges into the routing reserve; sign-off: routing passes; 59 ports without buffer; output hold -0.8 ps at TT; clocks timed out
+006,2026-12-20,01a8a68,final,0.000,0.000,0.010,0,0,10071.9,TT timed; port buffers; one clock buffer per SRAM pin; FAST worst +0.026; hold at TT; sign-off: 19 scan enable slews; SHIFT scan input hold -0.7 ps at FF
+008,2026-12-20,01a8a68+,final,0.000,0.000,0.012,0,0,10608.3,whole flow again from synthesis of d6499d1 with six scenes; FAST worst +0.038; 125 gcell edges into the reserve; sign-off: slack and routing pass; 9 scan enable slews at 322 ps
+009,2026-12-20,d6beb5f,final,0.000,0.000,0.013,0,0,10622.7,every scan enable driver x8; FAST worst +0.039; skew 64.8 ps; sign-off: slack and routing pass and no slew misses; ck_core_out found at 334 ps
+010,2026-12-20,d6beb5f+,final,0.000,0.000,0.013,0,0,10605.5,forwarded clock off the tree; port buffer nets renamed; FAST worst +0.024; skew 78.9 ps; ck_core_out 110 ps at TT; sign-off: slack and routing pass and no slew misses
+011,2026-12-20,e96b09d,final,0.000,0.000,0.012,0,0,10611.4,final layout of d6499d1; FAST worst +0.013 SLOW +0.146 in the flow; skew 61.7 ps; insertion 335 ps; ck_core_out 168 ps; sign-off: slack and routing and clocks pass (setup +0.015 hold +0.007) and no slew misses
