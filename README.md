@@ -21,17 +21,18 @@ macros in the east column, all pins facing the spine between them.
 ## Targets and results
 
 Each figure names the run or commit that made it. The runs are in `runs/`.
-The RTL is at d6499d1 for every figure below but those of run 006, which
-used the netlist of 0975d1a.
+The RTL is at d6499d1 for every figure below. Run 011 is the latest routed
+layout (flow at e96b09d); its sign-off covered slack, clocks, electrical and
+routing only. Run 007 is the one whole sign-off run, on an earlier layout.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS with OCV, FAST / SLOW / SHIFT | slack 0 or more | +37 / +158 / +633 ps | run 007 | met, but 478 port buffer nets lack parasitics |
-| Hold at SS, TT and FF, every mode | slack 0 or more | +8 ps worst (SLOW, TT) | run 007 | met, same reservation |
+| Setup at SS with OCV, FAST / SLOW | slack 0 or more | +15 / +151 ps | run 011, sign-off's slack group | met |
+| Hold at SS, TT and FF, every mode | slack 0 or more | +6.9 ps worst (TT) | run 011, sign-off's slack group | met |
 | Placed setup in FAST at SS, ideal clocks | about -50 ps | -36 ps | `make place` at d6499d1 | met |
-| ck_core skew, each functional mode | 80 ps | 69.3 ps SS, 59.8 TT, 55.1 FF | `make clock-report`, run 006 | met on run 006, not measured on run 007 |
-| Insertion from ck_a and ck_b | 350 ps | 327 ps at SS | `make clock-report`, run 006 | met on run 006 |
-| Minimum pulse width at the mux output | reported in every mode | 481 ps low in FAST, 605 ps in SLOW, 4,973 ps in SHIFT, at SS | `make clock-report`, run 006 | reported |
+| ck_core skew, each functional mode | 80 ps | 61.7 ps SS, 55.6 TT, 52.6 FF | `make clock-report`, run 011 | met |
+| Insertion from ck_a and ck_b | 350 ps | 335 / 334 ps at SS | `make clock-report`, run 011 | met, 15 ps to spare |
+| Minimum pulse width at the mux output | reported in every mode | 482 ps in FAST, 606 ps in SLOW, about 4,975 ps in SHIFT, at SS | `make clock-report`, run 011 | reported |
 | Idle standard-cell power | 15% of full load | not measured | | open |
 | Flops behind clock gates | 90% | 98.66% | `make checks` at d6499d1 | met |
 | SLVT share of instances | 28% | 3.25% placed | `make checks` at d6499d1 | met |
@@ -51,7 +52,9 @@ used the netlist of 0975d1a.
 The whole run (run 007, RTL d6499d1) failed on gatesim, equiv, rtl,
 structure, crossings, power, ir and parasitics, all because 238 port buffers
 carry the same name as their nets, so the routed netlist cannot be read, and
-on 33 slews of the scan enable's buffer tree. `signoff/pending` lists each miss
+on 33 slews of the scan enable's buffer tree. Run 011 names the port buffers'
+nets apart and passes the slew limits, but no whole run has confirmed it yet.
+`signoff/pending` lists each miss
 with its figure, and `runs/007-first-whole-signoff.rst` has the report lines.
 Until the netlist can be read, power, static IR drop and the idle-power ratio
 are not measured.
