@@ -28,7 +28,13 @@ $(SYNTH_DIR)/drain_depth: synth-parameters
 	@echo $(DRAIN_DEPTH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+# rerun when the content of an input changes, not its date
+$(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) synth-parameters
+	@mkdir -p $(SYNTH_DIR)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	rm -rf $(SYNTH_HINTS)
 	mkdir -p $(SYNTH_DIR) $(SYNTH_HINTS)
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $@ $(SYNTH_HINTS) $(SYNTH_DIR) \
