@@ -102,3 +102,28 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-fails: $(PLACED_DEF)
 	PNR_RUN="$(PNR_RUN)" bash tests/check_floorplan_fails.sh $(PLACED_DEF)
 	PNR_RUN="$(PNR_RUN)" bash tests/flow_checks_fail.sh
+
+# Hand-off views: the GDS, the LEF abstract, the routed netlist and its SPEF,
+# the SDC of each mode, and a Liberty model of each mode at each corner, every
+# corner in a session of its own
+VIEW_DIR := build/views
+VIEW_SESSIONS := shapes SS TT FF
+VIEW_INPUTS := flow/views.tcl $(FINAL_DEF) $(wildcard constraints/*.sdc constraints/*.tcl)
+
+.PHONY: views
+
+views: $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/$(session).done) $(FINAL_GDS)
+	cp $(FINAL_GDS) $(VIEW_DIR)/wpq.gds
+	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/wpq.v
+	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/wpq.spef
+	@ls $(VIEW_DIR) | grep -v '\.done$$'
+
+$(VIEW_DIR)/views.inputs: $(VIEW_INPUTS) flow-inputs-changed
+	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
+	@sha256sum $(VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEW_DIR)/%.done: $(VIEW_DIR)/views.inputs
+	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	@touch $@
