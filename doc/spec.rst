@@ -598,6 +598,13 @@ at that time. The working configuration returns to the CONFIG reset values
 through a synchronizer of the overlap of both resets in ``ck_core``, on the
 first edges after ``ck_core`` restarts and before the queue leaves reset.
 
+In scan mode each reset synchronizer hands its pin straight through, so that
+the tester controls the resets. That bypass is an AO22 and an inverter from the
+library, instantiated in the synchronizer's wrapper. Built from the plain RTL
+mux, synthesis gave it a redundant term of the raw pin that a case value on
+``scan_mode`` does not remove, and the crossing check of the routed netlist then
+saw ``rst_core_n`` and ``rst_apb_n`` reach every flop of their domains.
+
 Because ``ck_core`` stops while both resets are low, the core's flops cannot
 take their synchronous reset until it restarts. The four-state check
 (checks.rst, section Four-state reset) shows this at three outputs:

@@ -20,6 +20,22 @@ module wpq_reset_sync (
   end
 
   // scan mode hands the pin straight through so the tester controls reset
-  assign reset_n_out = scan_mode ? reset_n : second_stage;
+  // The bypass is built from library cells. Synthesis gave the plain mux a
+  // redundant term of reset_n that a case value on scan_mode can't cut, so the
+  // raw pin appeared to clear every flop of the domain directly.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_scan_mode_invert (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_n),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (reset_n_out)
+  );
 
 endmodule
