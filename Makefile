@@ -11,11 +11,11 @@ include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/wpq.toml
 
-.PHONY: function early ci signoff
+.PHONY: function early ci signoff idle-power
 
-# testbench, design rules and mutants on the RTL
+# testbench, design rules, coverage and mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and taps on the placed layout
 early: $(PLACED_DEF)
@@ -28,7 +28,26 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off on the finished layout, then the project's own checks
+# the whole sign-off on the finished layout, then the project's own checks and
+# the hand-off views; the project's checks run even when sign-off fails
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory checks clock-report
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -k checks check-scan-shift-routed clock-report idle-power views || status=1; \
+	exit $$status
+
+# idle standard-cell power against the whole run's full-load power
+IDLE_CONFIG := signoff/wpq_idle.toml
+LOAD_REPORT := build/signoff/wpq/report.json
+IDLE_REPORT := build/signoff/idle/report.json
+
+idle-power: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(IDLE_CONFIG) --only power --out build/signoff/idle || true
+	python3 scripts/idle_power.py $(LOAD_REPORT) $(IDLE_REPORT)
+
+# the idle-power check on its planted reports
+.PHONY: check-idle-power-fails
+checks-fail: check-idle-power-fails
+
+check-idle-power-fails:
+	bash tests/idle_power_fails.sh
