@@ -309,11 +309,14 @@ the flush after both resets drained bank by bank and allocation 105 (epoch 3)
 left while allocation 0 (epoch 0) was still held. At d6499d1 the apb run
 passes.
 
-One weakness remains. The ranking registers run on the gated drain clock. After
-a stretch of allocations with that clock stopped, the first pick when draining
-restarts uses the ranking of the last drain clock edge, which can be older than
-the lists. This affects only the order of that pick, never data, and no bench
-run shows a fault from it.
+The ranking registers run on the gated drain clock. Up to the RTL of 45fc94e
+that clock stopped during a stretch of allocations with nothing to drain, so
+the first pick of the next burst used the ranking of the last drain clock
+edge, older than the lists. With random seeds 6 and 23 that first pick took
+allocation 72 and 87 while allocation 0 was still held, against the 64 of the
+age rule. The drain clock now also runs in the cycle after each allocation,
+which is when the lists change, so the ranking always follows them. Both seeds
+pass the age check of the random run on the new RTL and fail it on the old.
 
 **Credit loop and DRAIN_DEPTH.** In the RTL a line committed at edge *t* has
 its first beat sampled at the pin at *t*\ +5 and its last at *t*\ +6 (readout,
@@ -873,16 +876,13 @@ tests/cases/, and design_review.rst names the bench run that covers it.
 Known weaknesses
 ----------------
 
-These are known in the RTL at d6499d1 and are not changed yet:
+These are known in the frozen RTL and are not changed:
 
 .. list-table::
    :header-rows: 1
 
    * - Weakness
      - Effect
-   * - The drain ranking registers run on the gated drain clock (Drain).
-     - The first pick after a stretch with that clock stopped uses an older
-       ranking. Order only, and no bench run shows a fault.
    * - ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` are unknown while
        both resets are low (Resets).
      - A neighbour that samples them during a reset of both domains could see

@@ -752,11 +752,24 @@ module wpq_core #(
   // region, and reset, because the resets are synchronous.
   logic drain_traffic;
   logic link_update;
+  logic allocated;
+
+  // The drain ranking registers follow the lists even while nothing drains.
+  // An allocation changes the lists at the next edge, so the drain clock
+  // also runs in the cycle after it, and the first pick of a burst never
+  // uses a ranking older than the lists.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      allocated <= 1'b0;
+    end else begin
+      allocated <= allocate_line;
+    end
+  end
 
   assign write_active = ~reset_n | fe_wr_valid | ~write_empty | ~read_empty | lookup_busy | fe_ack_valid;
   assign read_active = ~reset_n | fe_rd_valid | ~read_empty | response | fe_rsp_valid;
   assign drain_traffic = readout_activity | dr_valid | ~tracker_empty | dr_done_valid;
-  assign drain_active = ~reset_n | drain_on_any | victim_request | row_filled | pick_pending_any | drain_traffic;
+  assign drain_active = ~reset_n | drain_on_any | victim_request | row_filled | pick_pending_any | drain_traffic | allocated;
   assign link_update = pick_pending_any | allocate_line;
   assign state_active = ~reset_n | link_update | free | update_pending;
 
