@@ -54,7 +54,7 @@
       "+test=flush_slow",
       "+test=merge",
       "+test=sets",
-      "+test=random +seed=1",
+      "+test=random +seed=6",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=apb",

@@ -430,7 +430,8 @@ The order in which lines drain is the slice's choice, within these rules:
   no read, no line leaves while a line allocated two or more epochs (64
   allocations) earlier is still held.
 * while a watermark burst or a flush runs, lines of full rows are preferred,
-  taking turns with the age order.
+  taking turns with the age order. A row counts as full while all four of its
+  ways hold lines and none of them has been chosen for a drain.
 
 The apb run checks the second rule with 106 lines allocated from empty after
 both resets, at most two to a row. The RTL broke it up to 2fc7e35, draining
