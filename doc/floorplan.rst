@@ -400,7 +400,20 @@ quarter on every layer, 640 gcell edges over the west macro column ran into
 the reserve, where the front-end buses cross on M6, the one horizontal layer
 free over the macros (run 005). Detailed routing starts only on a global
 route that meets setup within 5% of the period. ASAP7 has no antenna rules,
-so the antenna check finds nothing by construction. An ECO round then times
+so the antenna check finds nothing by construction.
+
+On the routed layout of the RTL at acf0d76 the latest sinks of ``ck_core``
+came to 352.5 ps from the ``ck_a`` pin at SS, over the 350 ps limit, all of
+them on one leaf of the write region (run 013). The stage
+``flow/insertion.tcl`` therefore times the routed tree and gives every leaf
+buffer and leaf gate above a sink later than 345 ps the SLVT flavour of the
+same cell. The footprint and the wires stay, and the cells above the leaves,
+to which the port registers and ``ck_core_out`` are balanced, are not touched.
+On that layout 9 cells were swapped and the latest sink moved to 343 ps. The
+port budgets count from the registers' mean arrival, so the ECO round reads
+the constraints afresh on the swapped tree before it repairs (run 014).
+
+An ECO round then times
 the layout on extracted wires (or on sign-off's SPEF, given as ``ECO_SPEF``),
 repairs slew 10% under its limits, setup misses and hold under 10 ps, and
 routes the changed nets again. Fill cells of each threshold close every row,

@@ -11,8 +11,9 @@ set spef $results/5_route.spef
 if {[info exists ::env(ECO_SPEF)]} {
   set spef $::env(ECO_SPEF)
 }
-open_timed $results/5_route.odb $spef
+open_timed $results/5_1_insertion.odb $spef
 write_figures 5_eco_before
+
 
 # Misses left on the routed design
 # Extraction reads the registers' clock about 15 ps earlier than the global

@@ -49,7 +49,8 @@ $(eval $(call flow_stage,3_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_s
 $(eval $(call flow_stage,4_1_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_place.odb,flow/cts.tcl))
 $(eval $(call flow_stage,4_cts,flow/cts_repair.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_1_cts.odb,flow/cts_repair.tcl))
 $(eval $(call flow_stage,5_route,flow/route.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb,flow/route.tcl))
-$(eval $(call flow_stage,5_eco,flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb,flow/eco.tcl))
+$(eval $(call flow_stage,5_1_insertion,flow/insertion.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb,flow/insertion.tcl))
+$(eval $(call flow_stage,5_eco,flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_insertion.odb,flow/eco.tcl))
 $(eval $(call flow_stage,6_final,flow/finish.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_eco.odb,flow/finish.tcl))
 
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
