@@ -57,6 +57,31 @@ if {$misses > 0} {
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 12
 }
+
+# Scan enable tree
+# Setup repair strings x1 inverters into the scan enable's tree, which stands
+# under case analysis in every mode, so no repair sees their slew. Sign-off
+# read 329 ps on nine of their loads against the 320 ps limit (run 013). As
+# after the clock tree, every driver in the tree becomes the x8 of its kind.
+set tree [list [$block findNet scan_en]]
+set resized 0
+while {[llength $tree] > 0} {
+  set tree [lassign $tree net]
+  set driver ""
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+      lappend tree [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$driver ne "" && [regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> kind size flavour] && $size ne "8"} {
+    replace_cell [$driver getName] ${kind}x8_$flavour
+    incr resized
+  }
+}
+puts "eco: scan enable drivers made x8: $resized"
 detailed_placement
 
 set touched 0
