@@ -2,8 +2,9 @@ Project checks beside sign-off
 ==============================
 
 The sign-off command does not shift the scan chains, does not look for unknown
-outputs after reset, and does not measure the SLVT share or the share of flops
-behind clock gates. We cover these with three short checks of our own. Each
+outputs after reset, and does not measure the SLVT share, the share of flops
+behind clock gates or the idle power. We cover these with four short checks of
+our own. Each
 has a twin that plants a fault and passes only if the check fails on it.
 
 .. list-table::
@@ -24,11 +25,15 @@ has a twin that plants a fault and passes only if the check fails on it.
    * - ``make check-shares``
      - SLVT share, flops behind a clock gate, utilization
      - ``check-shares-fails``: limits just past the figures, gates bypassed
+   * - ``make idle-power``
+     - idle standard-cell power against full load
+     - ``check-idle-power-fails``: six planted reports
 
 ``make checks`` runs the three checks on the placed design and RTL, and
-``make checks-fail`` their twins. ``make check-scan-shift-routed`` stands
-apart, because it needs the routed netlist, and it fails at present (see
-below). The targets come from tools/checks.mk. None of them starts the layout flow: a
+``make checks-fail`` their twins and the idle-power check's planted cases.
+``make check-scan-shift-routed`` and ``make idle-power`` stand apart, because
+they need the routed netlist, and ``make signoff`` runs them after the
+sign-off. The targets come from tools/checks.mk. None of them starts the layout flow: a
 missing netlist, DEF or chain report fails the check, so ``make place`` has to
 run first. The scan and shares checks work on a copy of the placed files in
 ``build/checks/placed``, so that a new placement can't change them during a
@@ -95,28 +100,27 @@ d6499d1 (``3_place.v`` SHA-256 77db0291, ``scan_chains.rpt`` ad3ca169):
      - 0
      - 0
 
-The run took 1,155 shift edges and about 3 minutes on one thread. An earlier
+The run took 1,155 shift edges and about 3 minutes on one thread. The
+placement of the frozen RTL (acf0d76) has the same chain lengths and passed
+too (runs 013 and 015). An earlier
 placement of the same day, with chains of 843 and 844 flops, also passed. In
 the planted case (tests/cases/scan_faults/swap_si.txt) chain 3 gave 136
 mismatches and a known output 150 edges early, and the check failed as it
 must. With traced lengths the same netlist fails in the trace, because the 150
 flops cut off the chain are on no chain.
 
-The routed netlist ``build/flow/6_final.v`` (SHA-256 2891d5c5) comes from the
-earlier placement. Icarus refuses it: 238 port buffers have an instance and a
-net of the same name (``port_buffer_90`` for example), which Verilog does not
-allow in one module, so ``make check-scan-shift-routed`` fails on it. The
-netlist that is handed off needs distinct net names there. In a copy with only
-those nets renamed (``port_buffer_net_90``), the traced chains of 843 and 844
-flops and the ``ck_apb`` chain of 119 all shifted with no mismatch in 1,100
-edges (3 minutes 51 seconds, check at 3fceb54). So the clock tree and the hold
-buffers in the chains shift correctly at zero delay.
+Up to run 011 the port buffers' nets had the names of the buffers, which
+Icarus refuses, and ``make check-scan-shift-routed`` failed on the routed
+netlist. The flow names those nets apart since then. On the routed netlist of
+the RTL at acf0d76 (run 013) the traced chains of 898 and 899 flops and the
+``ck_apb`` chain of 119 all shifted with no mismatch in 1,155 edges, in about
+5 minutes, so the clock tree and the hold buffers in the chains shift
+correctly at zero delay.
 
 The check shifts only. It does no capture, no ATPG and no timing (hold in
 shift is sign-off's SHIFT mode). The macros and the flops that stay off the
 chains (clock mux, reset synchronizers, rate flop, presence counters) are not
-exercised. The routed netlist of the current placement was not built yet at
-the time of these runs.
+exercised.
 
 Four-state reset
 ----------------
@@ -181,6 +185,14 @@ cells (LEF class CORE SPACER) count nowhere.
      - 1,857 of 63,065, 2.94%
      - 12,623 of 12,801, 98.61%
      - 60.69%
+   * - placed, RTL acf0d76, run 013
+     - 2,692 of 57,076, 4.72%
+     - 13,443 of 13,627, 98.65%
+     - 59.80%
+   * - routed, RTL acf0d76, run 015
+     - 723 of 66,810, 1.08%
+     - 13,443 of 13,627, 98.65%
+     - 62.28%
 
 Of the 183 ungated flops of the placed layout, 103 hang straight on
 ``ck_apb``, 10 each on ``ck_a`` and ``ck_b`` (the clock mux, its reset
@@ -195,3 +207,48 @@ layout in which the first 330 clock gates by name are bypassed, which moves
 
 A flop counts as gated by structure alone. Whether its gate is off when the
 queue is idle is a matter for the idle-power measurement.
+
+Idle power
+----------
+
+The workload run of the bench prints two windows: ``load_start_ns`` to
+``load_end_ns``, while lines come in and drain at full rate, and
+``idle_start_ns`` to ``idle_end_ns``, 500 ns in which the queue holds
+LOW_WATERMARK lines and no port moves. Sign-off's power check times the first
+window on the routed netlist with its parasitics (``signoff/wpq.toml``).
+``make idle-power`` runs the same check on the second window, with
+``signoff/wpq_idle.toml``, which differs only in its name and its window, and
+scripts/idle_power.py then divides the two standard-cell powers. A cell power
+is the check's total less its macro and pad power, since every macro is
+charged a fixed 3 mW on top of its own view. The limit is 15%.
+
+The script fails when a report is missing or unreadable, when either power
+check did not pass, when a figure is missing, when the window is empty, when
+the two runs read different versions of any common input (the DEF among
+them), or when the idle report is not a run of the idle configuration. Each of
+these is planted once in tests/cases/idle_power_faults and caught by
+``make check-idle-power-fails``, which also passes a good pair.
+
+Result on the routed layout of run 015 (power at TT in FAST, as sign-off
+times it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Total
+     - Macros
+     - Standard cells
+   * - full load, 518.7 to 2,518.7 ns
+     - 89.60 mW
+     - 58.87 mW
+     - 30.73 mW
+   * - idle, 2,858.7 to 3,358.7 ns
+     - 58.87 mW
+     - 58.19 mW
+     - 0.678 mW
+
+The ratio is 2.21%. The idle run of the power check took 13 minutes beside
+the whole sign-off. Both windows come from a simulation without cell delays,
+so glitch power is left out, and the macros' power is only what their views
+and the 3 mW each give.

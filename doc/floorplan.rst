@@ -426,7 +426,7 @@ Routed result
 .. image:: images/wpq_routed.png
    :width: 300
 
-The picture shows M6 (horizontal) and M7 (vertical) of run 011, drawn by
+The picture shows M6 (horizontal) and M7 (vertical) of run 015, drawn by
 ``make picture-routed``.
 
 .. list-table::
@@ -437,37 +437,30 @@ The picture shows M6 (horizontal) and M7 (vertical) of run 011, drawn by
      - Sign-off
    * - FAST worst setup, SS
      - +13 ps
-     - +15 ps
+     - +27 ps
    * - SLOW worst setup, SS
-     - +146 ps
-     - +151 ps
+     - +58 ps
+     - +59 ps
    * - worst hold, SS / FF / TT
-     - +46 / +16 / +12 ps
-     - +45 / +15 / +7 ps
-   * - global route
-     - no edge over capacity, 152 of them into the reserve
-     -
+     - +45 / +16 / +21 ps
+     - +44 / +16 / +20 ps
    * - router violations
      - 0
      - 0
    * - cells (without taps and fill)
-     - 66,914
-     -
+     - 66,810
+     - 66,810
    * - cell area, utilization
-     - 10,611 um\ :sup:`2`, 61.5%
-     -
+     - 10,725 um\ :sup:`2`, 61.8%
+     - 62.3% with taps
    * - hold buffers, clock buffers
-     - 9,060, 598
+     - 8,835, 721
      -
    * - SLVT share of cells
-     - 1.4%
-     -
+     - 1.1%
+     - 1.08% (shares check)
 
 The flow's figures are its own timer's on its own extraction, sign-off's those
-of ``signoff run --only slack,electrical,clocks,routing`` on the same DEF. That
-run passed slack in all three modes at all three corners, routing (no router
-violation, 822 mm of signal wire on M2 to M7, none on M8 or M9) and clocks
-(clock slew 29 ps at TT), and every slew and load limit. Its electrical group
-failed only on a row of ``signoff/pending`` that no longer has a miss under it.
-Not run here: the groups that ``--only`` leaves out, drc, lvs, power and static
-IR drop among them, which the whole sign-off runs.
+of the whole run 015 on the same DEF, which passed every check (SIGNOFF PASS).
+Its router check found no violation in 879.6 mm of signal wire on M2 to M7,
+none on M8 or M9.

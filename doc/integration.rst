@@ -22,8 +22,9 @@ front end and DRAM scheduler must be clocked from it, so that they pause and
 change rate in the same cycle as the slice. Their clock trees must be balanced
 to the slice's port registers, with the latency after ``ck_core_out`` given in
 spec.rst (155 to 175 ps at SS, 120 to 145 ps at TT and 85 to 105 ps at FF).
-The routed layout of run 006 meets the outputs' hold against these windows in
-every corner. A neighbour with a full 350 ps tree after ``ck_core_out`` captures
+The routed layout of run 015 meets the outputs' hold against these windows in
+every corner, with ``ck_core_out`` at 170, 122 and 94 ps from the source pin at
+SS, TT and FF. A neighbour with a full 350 ps tree after ``ck_core_out`` captures
 too late and fails hold against the slice's outputs. Chip timing must use the
 same latencies as the block constraints.
 
@@ -135,28 +136,56 @@ Power and test
 Power is fed at the block's M9 pins, one 16 um pad per rail every 50 um each
 way, where the chip's bumps land (VDD at 25 + 50k um and VSS at 50 + 50k um in
 both axes). The block's static IR-drop limit is 2.5% per rail. Because the
-drops of chip and block add, the chip's share must be planned with that figure.
-The block's drop has not been computed yet. Inside the block signals route on
-M2 to M7, and M8 and M9 carry only the power mesh.
+drops of chip and block add, the chip's share must be planned with that
+figure. Sign-off puts the block's own drop at 5.5 mV on VDD and 7.9 mV on VSS
+(run 015), at most 1.3% of 0.63 V, with the full-load workload and 3 mW per
+macro. Inside the block signals route on M2 to M7, and M8 and M9 carry only
+the power mesh.
 
 For test, ``scan_mode`` is held high and ``scan_en`` high while shifting, with
 ``ck_shift`` on every chain. The 16 chains run from ``scan_in`` to ``scan_out``
-bit by bit. In the placement of the RTL at d6499d1 fifteen chains of 898 or
-899 flops hold the core clock's flops and one of 119 the ``ck_apb`` flops. The
-clock mux, the reset synchronizers, the selected-rate flop and the presence
-counters of ``ck_a`` and ``ck_b`` are not on any chain. Each ``scan_out`` is
-driven through an AND with ``scan_mode``, so it stays low outside test. The
-scan shift check (checks.rst) shifts every chain of that placed netlist with
-no mismatch. On the routed netlist of runs 005 and 006 it fails, because 238
-port buffers share their name with a net, and the hand-off netlist must have
-distinct names there.
+bit by bit. Fifteen chains of 898 or 899 flops hold the core clock's flops and
+one of 119 the ``ck_apb`` flops. The clock mux, the reset synchronizers, the
+selected-rate flop and the presence counters of ``ck_a`` and ``ck_b`` are not
+on any chain. In scan mode each reset synchronizer passes its pin straight
+through, so the tester controls both resets. Each ``scan_out`` is driven
+through an AND with ``scan_mode``, so it stays low outside test. The scan shift
+check (checks.rst) shifts every chain of the placed and of the routed netlist
+of run 015 with no mismatch.
 
 Hand-off views
 --------------
 
-``make`` is to build GDS, LEF, Liberty (one per mode and corner), the netlist,
-SPEF and the per-mode SDC from the routed database. The flow now runs through
-the clock tree, routing and fill to GDS, and runs 005 and 006 streamed the
-netlist of 0975d1a to GDS. Neither passed sign-off, and the other views have
-not been built. RTL freeze has not been declared. The README lists what has
-been built and its state of sign-off.
+``make views`` writes the hand-off views of the routed block into
+``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``wpq.gds``
+     - the layout, merged with the cells' own layouts
+   * - ``wpq.lef``
+     - abstract with the pins, the M9 supply pins and every used layer
+       blocked over the die
+   * - ``wpq.v``
+     - the routed netlist, without fill and tap cells
+   * - ``wpq.spef``
+     - parasitics of the routed netlist (ASAP7 has one set of extraction
+       rules, so one file serves every corner)
+   * - ``wpq_fast.sdc``, ``wpq_slow.sdc``, ``wpq_shift.sdc``
+     - the constraints of each mode as signed off, flattened, with the
+       neighbours' latency of the SS corner
+   * - ``wpq_<mode>_<corner>.lib``
+     - a timing model of each mode at SS, TT and FF
+
+Each Liberty model is written in a session that has loaded only its own
+corner's libraries, because with several corners loaded the fast model takes
+the slow clock-to-output and hides hold misses at the top. The models leave
+out the ports' driving cell, which the top times with its own drivers, and
+path exceptions with ``-through`` or ``-to``, which the writer can't carry
+(the model may then be too tight). Chip timing that needs the TT or FF
+neighbours' latency must take it from spec.rst, section Clocks and modes, or
+source the block constraints in ``constraints/`` with ``SIGNOFF_ROLE`` set to
+``typical`` or ``fast``.

@@ -13,8 +13,10 @@ macros and 51,619 cells in the synthesis of the RTL at d6499d1 (``make
 synth``), against the estimate of 48,000.
 
 The ports, protocols and registers are specified cycle by cycle in
-interface.rst, and the floorplan as placed in floorplan.rst. RTL freeze has not
-been declared. Each measured figure below names the run that made it. Figures
+interface.rst, and the floorplan as placed in floorplan.rst. The RTL (rtl/
+and models/) is frozen at commit acf0d76, the last change to it, and any later
+change to it is made as an ECO. Each measured figure below names the run that
+made it. Figures
 that rest on the typical-only SRAM views are marked as estimates.
 
 Storage
@@ -574,9 +576,11 @@ land in the same window:
      - 165 to 205 ps
      - 165 to 205 ps
 
-All figures are from the ``ck_a`` or ``ck_b`` pin. The layout runs have not
-reported ``ck_core_out`` at its pin on its own, so the first two columns are
-still estimates. Run 006 times the outputs' hold against the neighbours'
+All figures are from the ``ck_a`` or ``ck_b`` pin. The clock report of the
+final layout (run 014) puts ``ck_core_out`` at 170.2, 121.8 and 94.1 ps at SS,
+TT and FF, inside the first column, but with on-chip variation its SS spread
+of 158 to 182 ps reaches past 175 ps. The second column is the neighbours'
+design figure. Run 006 times the outputs' hold against the neighbours'
 window in every corner and meets it (+10 ps at TT). The constraints time ``fe_*`` and ``dr_*`` against clocks on
 ``ck_core_out`` that carry the neighbours' tree latency (minimum and maximum per
 corner) and keep the port delays of the requirements. In FAST at SS a front-end
@@ -728,8 +732,11 @@ layer meets the next one up at right angles, so every via stack from M9 to M1
 exists, with the via cut pitches that the ASAP7 spacing rules need. The grid is
 fed at the block's M9 pins under the chip's bumps, one 16 um pad per rail every
 50 um each way, which puts 15 VDD and 12 VSS pads inside the core. Static drop
-must stay within 2.5% per rail (15.75 mV at 0.63 V) with 3 mW per macro. It has
-not been computed yet.
+must stay within 2.5% per rail (15.75 mV at 0.63 V) with 3 mW per macro.
+Sign-off's static analysis of the routed layout, fed at the 45 M9 pin pieces
+of each rail with the power of the full-load workload, gives 5.5 mV on VDD and
+7.9 mV on VSS (run 015), an estimate since the macros' power is only their
+views' and the 3 mW each.
 
 **Cells.** Cells are RVT by default, LVT where a path needs it and SLVT on at
 most 28% of instances. At least 90% of the flops sit behind clock gates, so the
@@ -754,14 +761,19 @@ the RTL at d6499d1 has these figures:
    * - worst slack at SS in FAST by the layout estimate
      - +5 ps
 
-The shares check (checks.rst, section Shares) measures the layout itself. On
-the placement of the RTL at d6499d1 it found 1,854 SLVT cells of 57,070
-(3.25%) and 13,443 of 13,626 flops behind a clock gate (98.66%). The 183
-ungated flops are the APB registers' own flops on ``ck_apb``, the clock mux
-and presence counters on ``ck_a`` and ``ck_b``, and 60 on the mux output (the
-port readies and a few drain, watermark and flush control flops). The routed
-layout of runs 005 and 006 reads 2.94% and 98.61%. The idle power has not
-been measured yet.
+The shares check (checks.rst, section Shares) measures the layout itself.
+On the placement of the RTL at acf0d76 it found 2,692 SLVT cells of 57,076
+(4.72%) and 13,443 of 13,627 flops behind a clock gate (98.65%), and on the
+routed layout of run 015 723 SLVT cells of 66,810 (1.08%), since the repairs
+after placement work in LVT. The 184 ungated flops are the APB registers' own
+flops on ``ck_apb``, the clock mux, reset synchronizers and presence counters
+on ``ck_a`` and ``ck_b``, and 61 on the mux output (the port readies, a few
+drain, watermark and flush control flops, and the flop that keeps the drain
+clock running after an allocation). Idle standard-cell power is 0.678 mW against
+30.73 mW at full load, 2.21% (``make idle-power`` on run 015), because with no
+traffic every region's clock gate stays closed and only the ungated flops, the
+trunk and leakage draw power.
+
 
 DFT
 ---
@@ -873,6 +885,36 @@ in readout and every tracker entry has retired. The RTL follows every one of
 these points. Each counterexample is also written as a test case in
 tests/cases/, and design_review.rst names the bench run that covers it.
 
+Testbench
+---------
+
+The self-checking testbench (tb/wpq_tb.sv, with the front-end, DRAM and APB
+agents beside it) checks every drain, acknowledgment and read response against
+the reference model tb/wpq_ref_model.sv, which was written from interface.rst.
+It has twelve runs, each selected by ``+test``: workload, rate_switch, latency,
+flush_fast, flush_slow, merge, sets, random (seed 6), reset_core, reset_apb,
+apb and power_fail. They take about 4.4 s of simulation together. The workload
+run measures intake and drain at full load and prints the power windows.
+
+Three checks were added for mutants that survived. The SLOW flush takes the
+rows of its full queue in steps of seven, so that neighbours in a DRAM bank's
+list lie in different sets. The apb run flushes a second queue with full rows
+13, 31 and 59 behind 96 older lines, and each full row must give up a line
+within the first 2 x rows + 8 drains while every other line keeps the age
+order. The random run ends with three rounds of 192 lines from an empty queue,
+three to a row, each drained to empty by one watermark burst, and no drain may
+take a line allocated 64 or more allocations after one that is still held.
+The epoch count runs on through an empty queue, so that distance is the one
+that holds wherever the epoch boundaries fall.
+
+On the frozen RTL sign-off's mutant check catches 28 of 30 mutants over all
+modules and 18 of 20 in control logic. Four survive. Mutant 13 holds
+``scan_mode`` at 0 at the reset bypass's inverter, which no functional run
+can see. Mutant 30 only adds tag reads whose data nothing uses. Mutant 91 only
+makes the OCCUPANCY snapshot fresher than interface.rst requires. Mutant 110
+only offers a newly full row one cycle earlier, which the drain order leaves
+free.
+
 Known weaknesses
 ----------------
 
@@ -891,3 +933,32 @@ These are known in the frozen RTL and are not changed:
    * - A sequential stream can put five lines into one row near the high
        watermark (Drain, Known limit).
      - Intake stalls once for 2 cycles.
+
+These are known in the checks and the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness
+     - Effect
+   * - The RTL assertion of one access per macro and cycle covers the eight
+       line-store macros only.
+     - A double access to the tag or byte-valid macro would show only as
+       wrong data at the ports.
+   * - The equivalence proof cuts the clock net behind the mux output gate
+       (tools/README.rst, Equivalence).
+     - The mux is compared at its pins, but registers are paired without the
+       mux in their clock path. Sign-off's own equiv and rtl checks compare
+       the routed netlist whole.
+   * - ``ck_core_out`` lands at 170.1 ps at SS (Clocks and modes).
+     - Inside the 145 to 175 ps window, but the spread with on-chip
+       variation, 158 to 182 ps, reaches past it.
+   * - The layout stages time six of the nine mode and corner scenes
+       (floorplan.rst, Timing repair and routing).
+     - SLOW at FF and TT and SHIFT at TT are timed only by sign-off, which
+       passes them.
+   * - The placement script uses a command and an option of the router's own
+       (``repair_design -case_ports`` and ``check_routability``) outside
+       tools/.
+     - The placement stage needs that router until they move behind
+       ``tool_options`` as in the later stages.

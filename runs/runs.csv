@@ -13,3 +13,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,2026-12-20,d6beb5f,final,0.000,0.000,0.013,0,0,10622.7,every scan enable driver x8; FAST worst +0.039; skew 64.8 ps; sign-off: slack and routing pass and no slew misses; ck_core_out found at 334 ps
 010,2026-12-20,d6beb5f+,final,0.000,0.000,0.013,0,0,10605.5,forwarded clock off the tree; port buffer nets renamed; FAST worst +0.024; skew 78.9 ps; ck_core_out 110 ps at TT; sign-off: slack and routing pass and no slew misses
 011,2026-12-20,e96b09d,final,0.000,0.000,0.012,0,0,10611.4,final layout of d6499d1; FAST worst +0.013 SLOW +0.146 in the flow; skew 61.7 ps; insertion 335 ps; ck_core_out 168 ps; sign-off: slack and routing and clocks pass (setup +0.015 hold +0.007) and no slew misses
+012,2026-12-20,a1040df,signoff,0.015,0.000,0.007,0,0,10611.4,whole sign-off on run 011's layout rebuilt from a clean folder: SIGNOFF FAIL with 20 passed; the routed netlist is read and gatesim equiv rtl power ir parasitics pass (stale pending rows); 15 unread APB inputs; reset bypass and rate select crossings
+013,2026-12-20,acf0d76,final,0.008,0.000,0.016,0,0,10670.4,frozen RTL (reset bypass from library cells; drain clock runs after each allocation); sign-off stopped in clocks: electrical fails on 9 scan enable loads at 329 ps; insertion 352.5 ps over 350
+014,2026-12-20,c83c215,final,0.013,0.000,0.016,0,0,10673.2,insertion stage swaps 9 leaf clock cells to SLVT: insertion 343.4 ps and skew 54.5 ps; sign-off stopped after electrical failed as in 013
+015,2026-12-20,b2353a6,signoff,0.027,0.000,0.016,0,0,10725.2,scan enable drivers made x8 again after the ECO's repairs; whole sign-off SIGNOFF PASS (28 passed) with --record; insertion 343.3 ps skew 54.3 ps; idle power 2.21%; IR drop 7.94 mV

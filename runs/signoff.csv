@@ -1,0 +1,22 @@
+name,figure,value
+wpq,bench_ack_cycles,6
+wpq,bench_drain_cycles_per_line,2
+wpq,bench_flush_cycles,546
+wpq,bench_idle_end_ns,3358.7
+wpq,bench_idle_start_ns,2858.7
+wpq,bench_intake_cycles_per_line,2
+wpq,bench_load_end_ns,2518.7
+wpq,bench_load_start_ns,518.7
+wpq,cell_area_um2,10725.2
+wpq,core_area_um2,41145.1
+wpq,die_area_um2,42967
+wpq,excepted_endpoints,256
+wpq,exceptions,39
+wpq,hold_slack_ns,0.015772
+wpq,max_delays_ns,2.25
+wpq,period_ns,1
+wpq,power_mw,89.6015
+wpq,setup_slack_ns,0.027136
+wpq,synth_cells,51066
+wpq,timed_endpoints,97878
+wpq,wire_length_um,879601
