@@ -957,8 +957,3 @@ These are known in the checks and the layout:
        (floorplan.rst, Timing repair and routing).
      - SLOW at FF and TT and SHIFT at TT are timed only by sign-off, which
        passes them.
-   * - The placement script uses a command and an option of the router's own
-       (``repair_design -case_ports`` and ``check_routability``) outside
-       tools/.
-     - The placement stage needs that router until they move behind
-       ``tool_options`` as in the later stages.

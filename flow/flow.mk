@@ -7,7 +7,7 @@ FLOW_LOGS := $(FLOW_DIR)/logs
 PLACED_DEF := $(FLOW_DIR)/3_place.def
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(PNR_OPTIONS_FILE) $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: floorplan place cts route final gds eco picture picture-routed clock-report check-floorplan check-floorplan-fails flow-inputs-changed
 

@@ -16,11 +16,11 @@ check_supplies 1
 
 # Electrical repair
 # scan_en reaches every scan flop and stands under case analysis in the
-# functional modes. A fanout limit on its port and -case_ports give it a
-# buffer tree.
+# functional modes. A fanout limit on its port, and repair of nets under case
+# analysis, give it a buffer tree.
 estimate_parasitics -placement
 set_max_fanout 32 [get_ports scan_en]
-repair_design -case_ports
+repair_design {*}[tool_options repair_design]
 
 # Legal placement
 detailed_placement
@@ -37,7 +37,7 @@ write_def $results/3_place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/3_place.v
 
 # Congestion: a trial global route of a copy
-set routable [check_routability -report_file $results/3_place_congestion.rpt]
+set routable [congestion_trial $results/3_place_congestion.rpt]
 
 # Placed timing, slow corner, per mode
 estimate_parasitics -placement

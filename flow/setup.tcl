@@ -7,6 +7,19 @@ set results build/flow
 file mkdir $results
 source flow/checks.tcl
 
+# Options and commands of the router's own, from the tool's make include.
+# A step that needs one of its commands stops where the file is not given.
+set tool_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
+proc tool_options {command} {
+  if {[dict exists $::tool_options $command]} {
+    return [dict get $::tool_options $command]
+  }
+  return {}
+}
+
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

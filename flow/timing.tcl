@@ -73,18 +73,6 @@ proc open_timed {database parasitics} {
   propagate_clocks
 }
 
-# Options of the router's own for some steps, from the tool's make include
-set tool_options {}
-if {[info exists ::env(PNR_OPTIONS)]} {
-  source $::env(PNR_OPTIONS)
-}
-proc tool_options {command} {
-  if {[dict exists $::tool_options $command]} {
-    return [dict get $::tool_options $command]
-  }
-  return {}
-}
-
 # After the tree every clock is propagated, in every mode
 proc propagate_clocks {} {
   foreach mode [get_modes] {

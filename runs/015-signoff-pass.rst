@@ -58,3 +58,9 @@ Liberty models of this layout. The checks and the views ran from the files
 of this layout by hand while the sign-off ran, with the same commands that
 ``make signoff`` runs after it; ``make signoff`` itself was not run end to
 end.
+
+The placement stage's own router option and congestion trial then moved into
+the router's options file, which every stage now counts among its inputs. The
+layout was rebuilt from synthesis in another checkout of that flow (14 minutes
+30 seconds), and its final DEF and netlist are byte for byte those of this run
+(DEF SHA-256 129107ae, netlist 5a5340d8), so these figures stand for it.

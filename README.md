@@ -72,9 +72,7 @@ written down in the documents:
   (doc/spec.rst, Testbench).
 * The equivalence proof cuts the clock net behind the mux output gate to
   finish (tools/README.rst), the one-access assertion covers the line-store
-  macros only, the flow times six of the nine mode and corner scenes, and the
-  placement script calls a command and an option of the router's own outside
-  `tools/`.
+  macros only, and the flow times six of the nine mode and corner scenes.
 
 ## Building and testing
 
