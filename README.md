@@ -24,7 +24,8 @@ project's own checks of the same layout. `signoff/pending` has no open item.
 
 Every figure below comes from run 015: the RTL at acf0d76, the flow at
 b2353a6, built by `make gds` from synthesis, and the whole `signoff run` on
-that layout. The runs are in `runs/`.
+that layout. The flow at 525cf13 rebuilds that layout byte for byte. The runs
+are in `runs/`.
 
 | Target | Limit | Measured (run 015) | Source | State |
 |---|---|---|---|---|
