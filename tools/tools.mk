@@ -18,7 +18,7 @@ SYNTH_HINTS := $(SYNTH_DIR)/hints
 SYNTH_SDC := constraints/wpq_fast.sdc
 SYNTH_INPUTS := tools/synth.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc constraints/*.tcl) $(SYNTH_DIR)/drain_depth
 
-.PHONY: synth eqcheck tools-present synth-parameters
+.PHONY: synth equivalence tools-present synth-parameters
 
 synth: $(SYNTH_NETLIST)
 
@@ -45,7 +45,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 # equivalence of the flow's last netlist, or of synthesis before the flow has run
 EQ_NETLIST ?= $(firstword $(wildcard build/flow/3_place.v) $(SYNTH_NETLIST))
 
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	EQCHECK=$(EQCHECK) SYNTH=$(SYNTH) bash tools/eqcheck.sh $(EQ_NETLIST) $(SYNTH_HINTS) build/eqcheck \
 	  $(DRAIN_DEPTH) $(TOOL_THREADS) $(RTL_SOURCES)
 
