@@ -13,10 +13,20 @@ set reset_stages [get_cells {u_*reset_sync.first_stage* u_*reset_sync.second_sta
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}] -to $reset_stages $core_period
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}] -to $reset_stages
 
-# rst_core_n also pulls both front-end readies low at once. The bound leaves
-# the ready the part of a core cycle that its output budget does not take.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {fe_wr_ready fe_rd_ready}] $core_period
-set_false_path -hold -from [get_ports rst_core_n] -to [get_ports {fe_wr_ready fe_rd_ready}]
+# rst_core_n also pulls both front-end readies, the valids, the durable
+# acknowledgment and the urgent request low at once, with no clock edge. The
+# bound leaves each the part of a core cycle that its output budget does not
+# take. Hold is not timed, since the reset pins are asynchronous to every clock
+# and the neighbours are reset with the slice.
+set reset_gated_outputs [get_ports {fe_wr_ready fe_rd_ready fe_ack_valid fe_rsp_valid dr_valid dr_urgent}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_gated_outputs $core_period
+set_false_path -hold -from [get_ports rst_core_n] -to $reset_gated_outputs
+
+# rst_apb_n pulls the APB handshake and pf_done low the same way, with the
+# same bound.
+set apb_reset_gated_outputs [get_ports {apb_pready apb_pslverr pf_done}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_apb_n] -to $apb_reset_gated_outputs $core_period
+set_false_path -hold -from [get_ports rst_apb_n] -to $apb_reset_gated_outputs
 
 # configuration update request, synchronized into the core
 set_max_delay -ignore_clock_latency -from [get_clocks ck_apb] -to [get_pins u_config.u_request_sync.first_stage*/D] $core_period

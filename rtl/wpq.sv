@@ -103,7 +103,12 @@ module wpq #(
 
   logic        fe_wr_ready_q;
   logic        fe_rd_ready_q;
+  logic        fe_ack_valid_q;
+  logic        fe_rsp_valid_q;
+  logic        dr_valid_q;
+  logic        dr_urgent_q;
   logic        apb_pready_q;
+  logic        apb_pslverr_q;
 
   // resets
   // Both resets together return the rate to FAST and stop the mux, so their
@@ -250,7 +255,7 @@ module wpq #(
     .pwdata                (apb_pwdata),
     .prdata                (apb_prdata),
     .pready_q              (apb_pready_q),
-    .pslverr               (apb_pslverr),
+    .pslverr               (apb_pslverr_q),
     .update_request        (update_request),
     .update_slow           (update_slow),
     .update_high_watermark (update_high_watermark),
@@ -282,23 +287,23 @@ module wpq #(
     .fe_wr_data         (fe_wr_data),
     .fe_wr_mask         (fe_wr_mask),
     .fe_wr_ready_q      (fe_wr_ready_q),
-    .fe_ack_valid       (fe_ack_valid),
+    .fe_ack_valid       (fe_ack_valid_q),
     .fe_ack_id          (fe_ack_id),
     .fe_rd_valid        (fe_rd_valid),
     .fe_rd_id           (fe_rd_id),
     .fe_rd_addr         (fe_rd_addr),
     .fe_rd_ready_q      (fe_rd_ready_q),
-    .fe_rsp_valid       (fe_rsp_valid),
+    .fe_rsp_valid       (fe_rsp_valid_q),
     .fe_rsp_id          (fe_rsp_id),
     .fe_rsp_data        (fe_rsp_data),
     .fe_rsp_mask        (fe_rsp_mask),
-    .dr_valid           (dr_valid),
+    .dr_valid           (dr_valid_q),
     .dr_last            (dr_last),
     .dr_id              (dr_id),
     .dr_addr            (dr_addr),
     .dr_data            (dr_data),
     .dr_mask            (dr_mask),
-    .dr_urgent          (dr_urgent),
+    .dr_urgent          (dr_urgent_q),
     .dr_done_valid      (dr_done_valid),
     .dr_done_id         (dr_done_id),
     .cfg_high_watermark (cfg_high_watermark),
@@ -316,7 +321,18 @@ module wpq #(
   // resets stop ck_core.
   assign fe_wr_ready = fe_wr_ready_q && rst_core_n && core_reset_n;
   assign fe_rd_ready = fe_rd_ready_q && rst_core_n && core_reset_n;
+
+  // The valids, the durable acknowledgment and the urgent request are held
+  // low the same way. Their flops reset on a clock edge, and ck_core may have
+  // none while rst_core_n is low, so without this a front end could take a
+  // stale acknowledgment as durable, or the DRAM scheduler a stale request,
+  // from a slice in reset (Design review, reset of both domains).
+  assign fe_ack_valid = fe_ack_valid_q && rst_core_n && core_reset_n;
+  assign fe_rsp_valid = fe_rsp_valid_q && rst_core_n && core_reset_n;
+  assign dr_valid     = dr_valid_q && rst_core_n && core_reset_n;
+  assign dr_urgent    = dr_urgent_q && rst_core_n && core_reset_n;
   assign apb_pready = apb_pready_q && rst_apb_n && apb_reset_n;
+  assign apb_pslverr = apb_pslverr_q && rst_apb_n && apb_reset_n;
   assign pf_done = pf_done_sync && rst_apb_n;
 
   // Scan chains are stitched in the layout.
