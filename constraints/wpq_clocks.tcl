@@ -37,7 +37,9 @@ if {[info exists ::SIGNOFF_ROLE]} {
     set role slow
 }
 # arrival of the neighbours' registers in ps, earliest and latest, by corner
-set neighbour_arrival [dict create slow {300 350} typical {230 280} fast {165 205}]
+# The TT and FF rows take in both the neighbours' own figures and the SS row
+# scaled as this library's trees scale (0.75 at TT, 0.61 at FF).
+set neighbour_arrival [dict create slow {300 350} typical {224 280} fast {165 213}]
 if {$core_clock eq "ck_core"} {
     lassign [dict get $neighbour_arrival $role] neighbour_early neighbour_late
 } else {

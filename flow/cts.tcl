@@ -53,19 +53,21 @@ foreach {pin net} $parked {
 }
 
 # Forwarded clock
-# ck_core_out is taken at the mux output. Five buffers ahead of the RTL's own
-# put it at its pin within the specification's window at each corner, so that
-# the neighbours' trees of 155 to 175 ps land in the window of our port
-# registers. Four low-threshold ones left it at 153, 84 and 110 ps at SS, FF
-# and TT, at the low edge of the FF and TT windows (run 010).
+# ck_core_out is taken at the mux output, through five buffers ahead of the
+# RTL's own. Its spread with OCV has to lie inside the specification's window
+# at SS, TT and FF at once, and low-threshold cells with a hold buffer last
+# scale across the corners closest to the neighbours' trees. This mix left
+# 1.4 ps or more at every edge when timed on run 015's routed layout; the
+# earlier one of four BUFx2 and an RVT driver reached 182 ps at SS (run 016).
 lassign [[$block findInst u_clock_mux.u_forward_buffer] getLocation] x y
 set index 0
-foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL} {
   insert_buffer -buffer_cell $cell -load_pins [get_pins u_clock_mux.u_forward_buffer/A] \
     -location [list [expr {$x / double($dbu) - 1.0 - $index}] [expr {$y / double($dbu)}]] \
     -buffer_name forward_delay -net_name forward_delay
   incr index
 }
+[$block findInst u_clock_mux.u_forward_buffer] swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
 # Source clock registers
 # The presence counters and the source-clock reset synchronizers stand by the
