@@ -15,8 +15,9 @@ testbench all sample and drive these ports on its rising edges. A cycle in
 this document is one ``ck_core`` period, and "edge *n*" is the *n*-th rising
 edge of ``ck_core_out`` as the testbench counts them. A transfer happens at an
 edge where valid and ready are both sampled high. Outputs are driven from
-flops, except the three readies and ``pf_done``, which are also gated by their
-reset pins (see Resets).
+flops. The readies, valids, the acknowledgment, the urgent request,
+``apb_pslverr`` and ``pf_done`` are also gated by their reset pins (see
+Resets).
 
 Ports
 -----
@@ -260,7 +261,7 @@ The ``fe_*`` ports are on the west edge, ``dr_*`` and the clocks on the east
 edge, and the rest on the south edge. The drain depth DRAIN_DEPTH is a
 parameter from 16 to 32, fixed at the first synthesis and readable in the ID
 register. The arrival of ``ck_core_out`` and the latency that the neighbours
-must add after it are given in spec.rst, section Clocks and modes.
+must add after it are given in the specification, section Clocks and modes.
 
 Addresses
 ---------
@@ -680,22 +681,27 @@ for at least 2 ``ck_apb`` cycles.
    * - ``rst_core_n`` alone
      - Queue, line state, tracker, pipeline, flush state and done flag. Writes
        not yet acknowledged and reads not yet answered are dropped.
-       ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_valid`` are low from the
-       first ``ck_core`` edge after assertion. ``dr_done_valid`` is ignored.
+       ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``,
+       ``dr_valid`` and ``dr_urgent`` are low from the assertion, without a
+       clock edge, until the core's reset synchronizer releases.
+       ``dr_done_valid`` is ignored.
        ``pf_done`` falls within 4 ``ck_apb`` cycles.
      - Selected rate and working configuration. ``ck_core_out`` keeps running.
        APB registers. An update that is pending completes after the reset.
    * - ``rst_apb_n`` alone
      - CONFIG, RATE, UPDATE_PENDING and the APB transfer in progress.
-       ``pf_done`` is low during the reset and shows the done flag again within
-       4 ``ck_apb`` cycles after it.
+       ``apb_pready``, ``apb_pslverr`` and ``pf_done`` are low from the
+       assertion until the APB domain's reset synchronizer releases, and
+       ``pf_done`` shows the done flag again within 4 ``ck_apb`` cycles after
+       it.
      - Everything in ``ck_core``, including the selected rate and the working
        configuration. Queue traffic goes on with nothing lost or delayed. An
        update already in flight either completes with the values written before
        the reset or is dropped, and is never applied in part. The reset never
        starts an update.
    * - Both together (asserted at the same time, in any order)
-     - All of the above. The selected rate returns to FAST and both mux
+     - All of the above, with every gated output low while ``ck_core``
+       is stopped. The selected rate returns to FAST and both mux
        enables clear at once, without any clock edge, and ``ck_core_out`` stops
        low. The working configuration is loaded with the CONFIG reset values
        on the first ``ck_core`` edges after the restart, before the queue
@@ -789,5 +795,5 @@ A sequential stream does not always keep 2.0 cycles per line. Where line
 address bits 11 to 6 wrap with a carry pattern that puts five lines within
 194 to 196 consecutive addresses into one row, the fifth line meets a full row
 at the 192-line watermark and intake stalls once for 2 cycles. The workload
-stream meets no such point. spec.rst, section Drain, gives the cause and the
+stream meets no such point. The specification, section Drain, gives the cause and the
 measurement.

@@ -145,3 +145,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; scan_out is tied low in the RTL"
+
+# Planted faults that the bench must catch
+[[fault]]
+patch = "tests/cases/faults/reset_outputs_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/rate_switch_unsynchronized.patch"
+fails = "bench"
