@@ -9,7 +9,7 @@ FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(PNR_OPTIONS_FILE) $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: floorplan place cts route final gds eco picture picture-routed clock-report check-floorplan check-floorplan-fails flow-inputs-changed
+.PHONY: floorplan place cts route final gds eco clock-report check-floorplan check-floorplan-fails flow-inputs-changed
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
@@ -73,24 +73,6 @@ clock-report:
 	  $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report.log 2>&1 \
 	  || { grep -v '^read ' $(FLOW_LOGS)/clock_report.log | tail -40; exit 1; }
 	@cat $(FLOW_DIR)/clock_report.rpt
-
-# Layout picture for the README, drawn from the placed DEF
-picture: doc/images/wpq_placed.png
-
-doc/images/wpq_placed.png: $(PLACED_DEF) flow/picture.tcl
-	@mkdir -p doc/images $(FLOW_LOGS)
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_LAYERS="M4 M5" PICTURE_WIDTH=1000 PICTURE_PNG=$(FLOW_DIR)/wpq_placed_full.png \
-	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
-	$(PICTURE_SHRINK) $(FLOW_DIR)/wpq_placed_full.png -resize 500x -colors 64 $@
-
-# The routed layout, upper layers, for the floorplan document
-picture-routed: doc/images/wpq_routed.png
-
-doc/images/wpq_routed.png: $(FINAL_DEF) flow/picture_routed.tcl
-	@mkdir -p doc/images $(FLOW_LOGS)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_LAYERS="M6 M7" PICTURE_WIDTH=1000 PICTURE_PNG=$(FLOW_DIR)/wpq_routed_full.png \
-	  $(PICTURE_RUN) flow/picture_routed.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1
-	$(PICTURE_SHRINK) $(FLOW_DIR)/wpq_routed_full.png -resize 400x -colors 32 $@
 
 # The placed design against the floorplan and scan plan
 check-floorplan: $(PLACED_DEF)
