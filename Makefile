@@ -6,6 +6,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include formal/formal.mk
+include scripts/handoff.mk
+include scripts/integration.mk
+include scripts/report.mk
 # the protocol models run outside CI; `make model` fails while their fragment is missing
 -include model/model.mk
 
@@ -19,21 +23,30 @@ function:
 
 # constraints and taps on the placed layout
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # every check of a landing, with a closing count: the function checks under
-# sign-off, the flow through placement with its own checks, equivalence, the
-# early sign-off, the floorplan check and the project's scan, reset and share
-# checks, each with its planted faults
+# sign-off, the proof of the clock mux, the flow through placement with its own
+# checks, equivalence, the early sign-off, the floorplan check and the
+# project's scan, reset and share checks, each with its planted faults
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off on the finished layout, then the project's own checks and
-# the hand-off views; the project's checks run even when sign-off fails
+# the whole sign-off on the finished layout, then the project's own checks,
+# the hand-off views and the figures of the documents; the project's steps run
+# even when sign-off fails
+SIGNOFF_STEPS := checks check-scan-shift-routed clock-report idle-power views \
+  check-constraint-table check-constraint-table-fails liberty-compare liberty-compare-fails \
+  picture cell-kinds cell-kinds-fails worst-paths worst-paths-fails
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
+# later runs are held to within 2%
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory -k checks check-scan-shift-routed clock-report idle-power views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || status=1; \
 	exit $$status
 
 # idle standard-cell power against the whole run's full-load power

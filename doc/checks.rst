@@ -211,16 +211,35 @@ queue is idle is a matter for the idle-power measurement.
 Idle power
 ----------
 
-The workload run of the bench prints two windows: ``load_start_ns`` to
-``load_end_ns``, while lines come in and drain at full rate, and
-``idle_start_ns`` to ``idle_end_ns``, 500 ns in which the queue holds
-LOW_WATERMARK lines and no port moves. Sign-off's power check times the first
-window on the routed netlist with its parasitics (``signoff/wpq.toml``).
-``make idle-power`` runs the same check on the second window, with
-``signoff/wpq_idle.toml``, which differs only in its name and its window, and
-scripts/idle_power.py then divides the two standard-cell powers. A cell power
-is the check's total less its macro and pad power, since every macro is
-charged a fixed 3 mW on top of its own view. The limit is 15%.
+The specification asks that the slice's standard cells draw no more than 15%
+of their full-load power while the queue holds data and no traffic moves. We
+measure both from one run of the bench's sustained workload: 1,300 sequential
+full-line writes offered at the front end's full rate, drained by the
+watermarks, after which the queue holds exactly LOW_WATERMARK lines (160) and
+every port stands still. The run prints two windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Span
+     - Configuration
+   * - full load, ``load_start_ns`` to ``load_end_ns``
+     - 1,000 lines in and out at two cycles a line, 2,000 ns
+     - ``signoff/wpq.toml``
+   * - idle, ``idle_start_ns`` to ``idle_end_ns``
+     - 500 ns with 160 lines held, no write, read, drain or APB transfer
+     - ``signoff/wpq_idle.toml``
+
+The bench fails the run if a drain beat falls in the idle window or if
+OCCUPANCY does not read 160 after it. Sign-off's power check runs the workload
+on the final netlist, takes the activity of every pin in its window, and
+computes power with the routed parasitics in FAST at TT. The whole sign-off
+does this for the full-load window. ``make idle-power`` runs the same check
+alone with ``signoff/wpq_idle.toml``, which differs only in its name and its
+window, and scripts/idle_power.py then divides the two standard-cell powers. A
+cell power is the check's total less its macro and pad power, since the
+configuration charges every macro a fixed 3 mW on top of its own view.
 
 The script fails when a report is missing or unreadable, when either power
 check did not pass, when a figure is missing, when the window is empty, when
@@ -229,8 +248,8 @@ them), or when the idle report is not a run of the idle configuration. Each of
 these is planted once in tests/cases/idle_power_faults and caught by
 ``make check-idle-power-fails``, which also passes a good pair.
 
-Result on the routed layout of run 015 (power at TT in FAST, as sign-off
-times it):
+Result on the routed layout of run 015, with the activity of 100% of its
+284,412 pins in both windows:
 
 .. list-table::
    :header-rows: 1
@@ -239,16 +258,30 @@ times it):
      - Total
      - Macros
      - Standard cells
+     - Clock, sequential, combinational
    * - full load, 518.7 to 2,518.7 ns
      - 89.60 mW
      - 58.87 mW
      - 30.73 mW
+     - 9.10, 8.38, 13.26 mW
    * - idle, 2,858.7 to 3,358.7 ns
      - 58.87 mW
      - 58.19 mW
      - 0.678 mW
+     - 0.53, 0.12, 0.03 mW
 
-The ratio is 2.21%. The idle run of the power check took 13 minutes beside
-the whole sign-off. Both windows come from a simulation without cell delays,
-so glitch power is left out, and the macros' power is only what their views
-and the 3 mW each give.
+Idle standard-cell power is 0.678 of 30.73 mW, 2.21% against the 15% limit.
+It is this low because 13,443 of the 13,627 flops (98.65%, shares check on the
+routed DEF of run 015) sit behind a clock gate, and with no traffic every
+region's gate stays closed. What is left is the trunk, the gates' own clock
+pins, the 184 ungated flops and leakage. The idle run of the power check took
+13 minutes beside the whole sign-off, and the division was run again on the
+two reports of run 015 with the same result.
+
+The figures rest on three things. The macros' power is only what their
+typical-only views state plus the 3 mW each, so the totals and the macro
+column are estimates. The ratio itself takes the macros out, and they reach it
+only through the load of their clock pins on the ungated macro branch. The
+activity comes from a simulation without cell delays, so glitch power is left
+out of both windows. Power is computed at TT, as sign-off times it, and not at
+SS or FF.

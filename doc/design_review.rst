@@ -4,13 +4,14 @@ Reuss-WPQ design review
 The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets against the requirements. Each fault below came
 with a failing case, and the plan was changed to close it without easing a
-requirement. The specification (spec.rst, interface.rst) carries every fix.
+requirement. The specification and the ports and registers document carry every fix.
 The last two columns name the bench run, model or flow check that covers the
 case and its current result. Bench results are those of the 12 bench runs on
 the RTL of d6499d1 with the bench of d1bb3a2, built with assertions on, where
 every run ends in ``BENCH PASS``. Model results are those of ``make model``
-(models.rst), and the project's own checks are in checks.rst. No sign-off run
-of the routed design has passed yet, and RTL freeze has not been declared.
+(the protocol models' document), and the project's own checks are described
+with the checks. The third review, of the signed-off layout of run 015, names
+its own runs.
 
 First review
 ------------
@@ -76,7 +77,7 @@ First review
        byte-valid and line stores take the parity that drain reads leave.
      - workload (``intake_cycles_per_line`` 2.0 or less)
      - pass, 2.00. A rare 2-cycle stall outside the bench is a known limit
-       (spec.rst, Drain).
+       (specification, Drain).
    * - R5
      - serious
      - A merge write-back at W4 meets a read or drain of another line in the
@@ -261,6 +262,55 @@ was a reading of the plan, and nothing was run.
      - pass. The four-state check passes, with all 27 control outputs known
        from 50 ns after the release (see below for the reset window).
 
+Review of the signed-off layout
+-------------------------------
+
+A reading of the repository at the first passing sign-off (run 015) found two
+more faults. The first changed the RTL after the freeze (7c402df, noted in
+the specification beside the freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - serious
+     - The platform asserts both resets while a write's acknowledgment is
+       high. ``ck_core`` stops, the core's flops reset only on a clock edge,
+       and ``fe_ack_valid`` stays high for the whole reset. A front end that
+       samples it retires as durable a write that was never stored, and the
+       DRAM scheduler can take ``dr_urgent`` or ``dr_valid`` from a slice in
+       reset. At power-up the same outputs are unknown.
+     - ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid`` and ``dr_urgent`` are
+       ANDed with ``rst_core_n`` and the core's synchronized reset, as the
+       readies were, and ``apb_pslverr`` with ``rst_apb_n`` and the APB
+       domain's. Each is low from its reset's assertion until the logic behind
+       it has left reset. The new paths from the reset pins have a bound and a
+       reason in the constraints.
+     - four-state reset check (mid-traffic resets of each domain and of both,
+       and power-up), which fails on the old top as a planted case. Bench
+       runs reset_core and reset_apb, with a reset monitor on every output,
+       and the planted fault ``reset_outputs_ungated``.
+     - RESULT_L1
+   * - L2
+     - moderate
+     - ``ck_core_out`` lands at 170.1 ps at SS in run 015, inside the
+       specification's window of 145 to 175 ps, but with on-chip variation
+       it spans 158.3 to 181.9 ps, and at FF 88.0 to 100.2 ps against 80 to
+       100. A neighbour whose tree is at its slow end then captures after
+       the slice's latest port register.
+     - The clock report judges the spread with OCV at SS, TT and FF. The
+       forwarded path's buffers were changed to the mix that came closest
+       of those timed on run 015's layout (run 016).
+     - clock report, ``ck_core_out`` lines
+     - RESULT_L2
+
 Model counterexamples in the bench
 ----------------------------------
 
@@ -312,8 +362,8 @@ Open after the reviews
 ----------------------
 
 These points were found by the bench, the models' faults, the project's
-checks and runs of the core. They are not review findings. The first is
-closed, the others stand open against the specification.
+checks and runs of the core. They are not review findings. The last stands
+open against the specification, and the others are closed.
 
 .. list-table::
    :header-rows: 1
@@ -335,19 +385,20 @@ closed, the others stand open against the specification.
        drain starts.
      - The ranking registers run on the gated drain clock, so the first pick
        uses the ranking of the last drain clock edge.
-     - Open, order only. No bench run shows a fault.
+     - Fixed at acf0d76. The drain clock also runs in the cycle after each
+       allocation. random with seed 6 checks the age order strictly and
+       fails on the older RTL.
    * - Both resets low together.
      - ``ck_core`` stops and the core's flops reset synchronously, so
        ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` keep their
        power-up value until 3 ns after the release.
-     - Open. The readies are low, so no transfer is accepted, but a
-       neighbour that samples these outputs during the reset could see a
-       spurious acknowledgment or response.
+     - Closed by L1 above.
    * - Scan shift of the routed netlist of runs 005 and 006.
      - 238 port buffers have an instance and a net of the same name, which
        the simulator refuses.
-     - Open, ``make check-scan-shift-routed`` fails. With the nets renamed in
-       a copy every chain shifts.
+     - Closed. With the port buffers' nets named apart (run 010), ``make
+       check-scan-shift-routed`` shifts every chain of the routed netlist
+       (run 015).
    * - A sequential stream where address bits 11 to 6 wrap with a carry
        pattern that puts five lines within 194 to 196 addresses into one row.
        Intake stalls once for 2 cycles.

@@ -11,10 +11,18 @@ the gather and the tag compare sit. The front-end port registers stand west of
 the columns by the ``fe_*`` pins, and the line state, scheduler, tracker, drain
 port and clock mux east of them by the ``dr_*`` and clock pins.
 
-.. image:: images/wpq_placed.png
+.. image:: images/wpq_signoff.png
    :width: 300
 
-The picture is the placed layout of run 003, drawn by ``make picture``.
+The picture is the signed-off layout of run FINALRUN, drawn by ``make picture``
+from the final DEF. The macros are outlined and named (tag, valid, and B\ *b*
+H\ *h* for bank *b*, half *h*), with the west region, the spine and the east
+region of standard cells around them. Only the clock trunk's wires are drawn,
+in green on M4 to M7, from the mux at the middle of the east edge into the
+spine and up the macro branch to each macro's clock pin. Clock cells are
+yellow and the other cells grey. The pins are ticks on the die edge, ``fe_*``
+in cyan on the west, ``dr_*`` in green and the clocks in red on the east, and
+APB, power fail, resets and scan in orange on the south.
 
 Size
 ----
@@ -422,12 +430,6 @@ platform's layer map, the block's pin shapes copied to metal for the DRC deck.
 
 Routed result
 -------------
-
-.. image:: images/wpq_routed.png
-   :width: 300
-
-The picture shows M6 (horizontal) and M7 (vertical) of run 015, drawn by
-``make picture-routed``.
 
 .. list-table::
    :header-rows: 1

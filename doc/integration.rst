@@ -1,102 +1,317 @@
 Reuss-WPQ integration notes
 ===========================
 
-The ``wpq`` slice is placed once per DDR5 subchannel, 24 times on the server
-die. Each slice sits between its subchannel's front end (west) and DRAM
-scheduler and PHY (east), with APB, power fail, resets and test on the south
-edge. The die is 163.89 x 262.17 um (floorplan.rst). The ports and registers
-are specified in interface.rst and the clock figures in spec.rst, section
-Clocks and modes.
+The server die carries 24 ``wpq`` slices, one for each DDR5 subchannel of its
+12 channels. Each slice sits between its subchannel's front end, on its west
+edge, and the subchannel's DRAM scheduler and PHY, on its east edge. APB, power
+fail, the resets and the test pins are on the south edge. The block is
+163.89 x 262.17 um. The slices share no logic: each takes ``ck_a`` and ``ck_b``
+from the PLLs of its channel's PHY, forwards its own ``ck_core_out`` to its
+neighbours, and has its own APB registers. The two subchannels of a channel run
+at one data rate, so firmware changes the rate of both slices of a channel
+together (section Rate change).
+
+Every figure below comes from run 015, the signed-off layout of the RTL at
+acf0d76 (DEF SHA-256 129107ae, netlist 5a5340d8), unless another run is named.
+The ports and registers are specified in the ports and registers document, and
+the clock plan in the specification, section Clocks and modes.
 
 Clocks
 ------
 
-``ck_a`` (1.0 ns, DDR5-8000) and ``ck_b`` (1.25 ns, DDR5-6400) come from the two
-PHY PLLs and enter at the middle of the east edge. They are asynchronous to each
-other and to ``ck_apb``. The slice runs on one of them at a time through its
-glitch-free mux. The selected source must keep running while it is selected.
-The other may stop, and an UPDATE that asks for a stopped source is refused.
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Period
+     - Use
+   * - ``ck_a``
+     - east, middle
+     - 1.0 ns
+     - FAST source, from the DDR5-8000 PLL
+   * - ``ck_b``
+     - east, middle
+     - 1.25 ns
+     - SLOW source, from the DDR5-6400 PLL
+   * - ``ck_core_out``
+     - east, middle
+     - as ``ck_core``
+     - the slice's core clock, forwarded to the front end and the DRAM
+       scheduler
+   * - ``ck_apb``
+     - south
+     - 10 ns
+     - APB registers, presence check, ``pf_done``
+   * - ``ck_shift``
+     - south
+     - 10 ns
+     - scan shift only, from the same tester source as ``ck_apb``
+
+``ck_a``, ``ck_b`` and ``ck_apb`` are asynchronous to each other. The three
+east pins stand 1.92 um apart at the middle of the edge. The slice runs on one
+source at a time through its glitch-free mux. The selected source must keep
+running while it is selected. The other may stop, and an UPDATE that asks for a
+stopped source is refused.
 
 ``ck_core_out`` is the slice's ``ck_core`` on the east edge. The subchannel's
 front end and DRAM scheduler must be clocked from it, so that they pause and
-change rate in the same cycle as the slice. Their clock trees must be balanced
-to the slice's port registers, with the latency after ``ck_core_out`` given in
-spec.rst (155 to 175 ps at SS, 120 to 145 ps at TT and 85 to 105 ps at FF).
-The routed layout of run 015 meets the outputs' hold against these windows in
-every corner, with ``ck_core_out`` at 170, 122 and 94 ps from the source pin at
-SS, TT and FF. A neighbour with a full 350 ps tree after ``ck_core_out`` captures
-too late and fails hold against the slice's outputs. Chip timing must use the
-same latencies as the block constraints.
-
-Port budgets
-------------
-
-The slice meets these delays at its pins against ``ck_core_out`` with the
-neighbours' latency (``fe_*``, ``dr_*``) or against ``ck_apb``:
+change rate in the same cycle as the slice. Their trees must be balanced to the
+slice's port registers, and chip timing must use the same latencies as the
+block constraints. The specification, section Clocks and modes, sets these
+windows from the ``ck_a`` or ``ck_b`` pin:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Mode
-     - Input delay
-     - Output delay
-   * - ``fe_*``
-     - FAST
-     - 400 ps
-     - 450 ps
-   * - ``fe_*``
-     - SLOW
-     - 500 ps
-     - 560 ps
-   * - ``dr_*``
-     - FAST
-     - 450 ps
-     - 500 ps
-   * - ``dr_*``
-     - SLOW
-     - 560 ps
-     - 625 ps
-   * - ``apb_*``, ``pf_*``
-     - FAST, SLOW
-     - 4.5 ns
-     - 4.5 ns
-   * - every port
-     - SHIFT
-     - 4.5 ns against ``ck_shift``
-     - 4.5 ns against ``ck_shift``
+   * - Corner
+     - ``ck_core_out`` at its pin, with OCV
+     - Neighbours' tree after it
+     - Neighbours' registers
+     - Run 015, FAST and SLOW
+   * - SS
+     - 145 to 175 ps
+     - 155 to 175 ps
+     - 300 to 350 ps
+     - 158.1 to 182.5 ps
+   * - TT
+     - 108 to 135 ps
+     - 116 to 145 ps
+     - 224 to 280 ps
+     - 113.0 to 130.1 ps
+   * - FF
+     - 80 to 107 ps
+     - 85 to 106 ps
+     - 165 to 213 ps
+     - 87.2 to 100.2 ps
 
-Minimum delays are zero. ``pf_req`` is asynchronous and synchronized inside, so
-its 4.5 ns is a bound on wire and buffering only. Every data port is driven from
-or captured in a flop at the pin. The three readies are ANDed with their reset
-pins and with the reset synchronizer outputs, so ``rst_core_n`` has a
-combinational path to ``fe_wr_ready`` and ``fe_rd_ready``, and ``rst_apb_n`` to
-``apb_pready`` and ``pf_done``. ``scan_out`` is low in FAST and SLOW and needs
-no delay there.
+The last column is the clock report of run 015, over both modes, with the
+BUFx4 driver that the block constraints put on every input. It fits the TT and
+FF rows, but at SS the latest arrival with OCV reaches 182.5 ps, past 175 ps.
+The driver at the top moves the whole column: without one, as the hand-off
+views time it, the same pin sees 148.5 to 170.6 ps at SS in FAST (section
+Liberty models against flat timing). A neighbour with a full 350 ps tree after
+``ck_core_out`` captures too late and fails hold against the slice's outputs.
+
+Pulse widths
+~~~~~~~~~~~~
+
+The shortest high and low phases, with OCV, at the mux output
+(``u_clock_mux.u_output_gate/Y``) and at the ``ck_core_out`` pin (clock report
+of run 015):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Mux output, high / low
+     - ``ck_core_out``, high / low
+     - Tightest check in the scene: pin, needs, has
+     - Model at the source pin, high / low
+   * - FAST (1.0 ns)
+     - SS
+     - 493.9 / 482.0 ps
+     - 491.6 / 448.2 ps
+     - clock gate ``clockgate$_675``, low, 119.9 ps, 458.5 ps
+     - 136.3 / 187.6 ps
+   * - FAST
+     - TT
+     - 495.2 / 487.8 ps
+     - 489.0 / 469.1 ps
+     - clock gate ``clockgate$_224``, low, 84.5 ps, 469.5 ps
+     - 91.9 / 133.8 ps
+   * - FAST
+     - FF
+     - 495.5 / 491.3 ps
+     - 488.9 / 479.5 ps
+     - clock gate ``clockgate$_224``, low, 59.9 ps, 474.7 ps
+     - 68.1 / 101.7 ps
+   * - SLOW (1.25 ns)
+     - SS
+     - 619.0 / 605.3 ps
+     - 616.7 / 571.3 ps
+     - ``u_fast_reset_sync.first_stage``, high, 61.0 ps, 495.9 ps
+     - 136.5 / 188.5 ps
+   * - SLOW
+     - TT
+     - 620.3 / 611.4 ps
+     - 614.1 / 592.5 ps
+     - ``u_clock_mux.u_fast_first``, high, 41.1 ps, 497.1 ps
+     - 92.1 / 134.5 ps
+   * - SLOW
+     - FF
+     - 620.6 / 614.8 ps
+     - 614.1 / 602.9 ps
+     - ``u_clock_mux.u_fast_first``, high, 30.5 ps, 498.2 ps
+     - 68.3 / 102.4 ps
+   * - SHIFT (10 ns)
+     - SS
+     - 4,990.4 / 4,974.6 ps
+     - 4,988.1 / 4,940.7 ps
+     - ``u_fast_reset_sync.first_stage``, high, 61.0 ps, 495.9 ps
+     - 140.9 / 192.1 ps
+   * - SHIFT
+     - TT
+     - 4,993.6 / 4,981.2 ps
+     - 4,987.3 / 4,962.5 ps
+     - ``u_clock_mux.u_fast_first``, high, 41.1 ps, 497.1 ps
+     - 94.3 / 137.8 ps
+   * - SHIFT
+     - FF
+     - 4,994.5 / 4,985.0 ps
+     - 4,987.9 / 4,973.2 ps
+     - ``u_clock_mux.u_fast_first``, high, 30.5 ps, 498.2 ps
+     - 69.7 / 105.9 ps
+
+The tightest check is the clock report's worst pulse-width check of each scene
+over every clock. In FAST it is the low phase of a clock gate on ``ck_core``,
+which needs 119.9 ps at SS and has 458.5 ps. In SLOW and
+SHIFT it is a flop of ``ck_a``'s own, which keeps its 1.0 ns period in those
+modes, and the cells on ``ck_core`` are the same cells as in FAST with more
+time. The last column is the requirement that the Liberty model of run 015
+states at ``ck_a``, ``ck_b`` or ``ck_shift`` for a sharp edge, which is what
+the top checks at the pin. It is larger than the cells' own because it also
+covers the narrowing of each phase along the tree, with on-chip variation.
+
+The SRAM views give no pulse width for the macros' clock pin. Both have only a
+minimum period of 157 ps on ``clk``, far below every period here, so the table
+holds no SRAM requirement, and one would rest on the typical-only views
+anyway.
+
+Port budgets
+------------
+
+The slice meets these delays at its pins. The front-end and drain ports are
+timed against the slice's port registers at their mean clock arrival and,
+again, against the neighbours' registers in the window above, and APB and
+``pf_done`` against ``ck_apb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - FAST, input / output
+     - SLOW, input / output
+     - SHIFT, input / output
+   * - West
+     - ``fe_*``
+     - 400 / 450 ps
+     - 500 / 560 ps
+     - 4.5 / 4.5 ns against ``ck_shift``
+   * - East
+     - ``dr_*``
+     - 450 / 500 ps
+     - 560 / 625 ps
+     - 4.5 / 4.5 ns against ``ck_shift``
+   * - South
+     - ``apb_*``, ``pf_done``
+     - 4.5 / 4.5 ns against ``ck_apb``
+     - 4.5 / 4.5 ns against ``ck_apb``
+     - 4.5 / 4.5 ns against ``ck_shift``
+   * - South
+     - ``scan_in``, ``scan_out``
+     - not timed, ``scan_out`` is low
+     - not timed, ``scan_out`` is low
+     - 4.5 / 4.5 ns against ``ck_shift``
+
+Minimum delays are zero. Every data port is driven from or captured in a flop
+at the pin. An input delay counts from the clock edge at the
+register that launches the input, and an output delay is the time that the
+capturing register needs before its edge. In FAST at SS, for example, a
+front-end input launched by a neighbour's register at up to 350 ps must reach
+the pin by 750 ps. Every output is timed with a 5 fF load and every input with a
+BUFx4 driver.
+
+``pf_req`` is asynchronous and goes only to its synchronizer, so it needs no
+budget. The resets reach their synchronizers within one core period. Since the
+RTL change of 7c402df, ``rst_core_n`` also pulls ``fe_wr_ready``,
+``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid`` and
+``dr_urgent`` low through an AND at the pin, within one core period, and
+``rst_apb_n`` does the same to ``apb_pready``, ``apb_pslverr`` and ``pf_done``
+within 10 ns. These paths have no hold check, because the neighbours are reset
+with the slice. The layout of run 015 predates that change: in its netlist only
+the three readies and ``pf_done`` are gated, and the other outputs come
+straight from their flops. The timing constraints document lists every
+exception with its reason.
+
+Rate change
+-----------
+
+Firmware changes the rate through APB without relocking a PLL or emptying the
+queue:
+
+1. Read STATUS (0x010) and check that the target source is present
+   (CLOCK_A_PRESENT, bit 2, or CLOCK_B_PRESENT, bit 3).
+2. Write RATE (0x008) with 0 for FAST or 1 for SLOW and, if wanted, CONFIG
+   (0x004).
+3. Write 1 to UPDATE (0x00C). An error response (``apb_pslverr``) means that
+   the source has no edges or that an update is still pending, and nothing has
+   changed.
+4. Poll STATUS until UPDATE_PENDING (bit 1) is 0. CURRENT_RATE (bit 0) then
+   shows the new rate.
+
+The slice loads the new rate and configuration at the third ``ck_core`` edge
+after the UPDATE access (the fourth if a synchronizer resolves late), and
+UPDATE_PENDING clears within 8 ``ck_apb`` cycles when both sources run. During
+the switch ``ck_core_out`` has no edges for at most 10 ns and no phase shorter
+than half a period of the faster source, and the neighbours pause with it. The platform must set the DRAM side to the new
+data rate in step with the switch, as the PHY requires, and must do so for both
+slices of the channel. The bench's rate_switch run, in the sign-off of run
+015, switches during the sustained workload and loses, duplicates and
+reorders no write.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_apb_n`` are asynchronous and active low. At power-up
-both are asserted together. This selects FAST and stops ``ck_core_out`` while
-they are held. Once either is released, ``ck_core_out`` starts on ``ck_a``
-within 8 ``ck_a`` cycles, whether or not ``ck_b`` runs, so ``ck_a`` must run
-before the resets are released. The order of release is free.
+both are asserted together. Hold ``rst_core_n`` for at least 8 ``ck_core``
+cycles and ``rst_apb_n`` for at least 2 ``ck_apb`` cycles. The order of release
+is free, but ``ck_a`` must run before the first release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - At the ports while it is held
+     - After its release
+   * - ``rst_core_n`` alone
+     - ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``,
+       ``dr_valid`` and ``dr_urgent`` go low at the assertion, with no clock
+       edge, and stay low. ``dr_done_valid`` is ignored. ``pf_done`` falls
+       within 4 ``ck_apb`` cycles. ``ck_core_out`` keeps running at the
+       selected rate, and APB works.
+     - The queue is empty and every drain credit is free. The readies are high
+       from the first edge after the core's reset synchronizer releases, at
+       most 6 cycles after the release. Rate and working configuration are
+       those from before the reset.
+   * - ``rst_apb_n`` alone
+     - ``apb_pready``, ``apb_pslverr`` and ``pf_done`` go low at the assertion.
+       Queue traffic and ``ck_core_out`` go on untouched.
+     - CONFIG and RATE hold their reset values, but the working configuration
+       and rate in ``ck_core`` are kept. ``apb_pready`` rises within 3
+       ``ck_apb`` cycles, and ``pf_done`` shows the flush state again within 4.
+   * - Both together
+     - All of the above. The selected rate returns to FAST, and ``ck_core_out``
+       stops low at once.
+     - Once either reset is released, ``ck_core_out`` starts on ``ck_a``
+       within 8 ``ck_a`` cycles, whether or not ``ck_b`` runs. The working
+       configuration takes the CONFIG reset values before the queue leaves
+       reset.
 
 ``rst_core_n`` empties the queue. Before asserting it alone, the platform must
 flush the slice (below) and must reset the subchannel's front end and DRAM
 scheduler with it, because no write, line or credit may be outstanding across
-it. ``rst_core_n`` alone keeps the rate and configuration. ``rst_apb_n`` alone
-resets the APB registers and leaves the queue, the rate and the working
-configuration alone, so it can be applied at any time. Hold ``rst_core_n`` for at
-least 8 ``ck_core`` cycles and ``rst_apb_n`` for at least 2 ``ck_apb`` cycles.
+it. ``rst_apb_n`` alone can be applied at any time.
 
-While both resets are low, ``ck_core`` stops before the core's flops have
-reset, so ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` are undefined
-and can be high until shortly after the release (3 ns in the four-state
-check, checks.rst). The readies are low then, so no transfer is accepted. The
-neighbours must ignore these three outputs during a reset of both domains, or
-they may see a spurious acknowledgment, response or urgent request.
+Before 7c402df, ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` kept
+their last value while both resets were low, because ``ck_core`` stops then and
+their flops reset on a clock edge. That is the netlist of run 015 and of its
+hand-off views. From 7c402df on they are held low with the readies, so a
+neighbour can no longer take a stale acknowledgment, response or urgent
+request from a slice in reset.
 
 Power-fail flush
 ----------------
@@ -114,78 +329,365 @@ must not expect flushed data from them. ``pf_done`` stays high until
 ``rst_core_n``. The bench measured 546 cycles for a full queue in one DRAM bank
 in FAST and in SLOW, and 547 with a read in every cycle (RTL d6499d1).
 
-Rate change
------------
+Power
+-----
 
-Firmware changes rate through APB without relocking a PLL or emptying the
-queue:
+Power enters at the block's M9 pins, under the chip's bumps. The bumps land as
+16 um pads every 50 um each way, VDD at 25 + 50k um and VSS at 50 + 50k um in
+both axes from the block's origin. The block's supply pins are the pieces of
+its own M9 straps under the pads that fall on the core, 45 pieces a rail in the
+LEF. Inside the block signals route on M2 to M7, and M8 and M9 carry only the
+power mesh.
 
-1. Check in STATUS that the target source is present.
-2. Write RATE (0 for FAST, 1 for SLOW) and, if wanted, CONFIG.
-3. Write 1 to UPDATE. An error response means that the source has no edges or
-   that an update is still pending, and nothing has changed.
-4. Poll STATUS until UPDATE_PENDING is 0. CURRENT_RATE then shows the new rate.
-
-During the switch ``ck_core_out`` has no edges for at most 10 ns and no short
-pulse. The DRAM side must be set to the new data rate by the platform in step
-with the switch, as the PHY requires.
-
-Power and test
---------------
-
-Power is fed at the block's M9 pins, one 16 um pad per rail every 50 um each
-way, where the chip's bumps land (VDD at 25 + 50k um and VSS at 50 + 50k um in
-both axes). The block's static IR-drop limit is 2.5% per rail. Because the
-drops of chip and block add, the chip's share must be planned with that
-figure. Sign-off puts the block's own drop at 5.5 mV on VDD and 7.9 mV on VSS
-(run 015), at most 1.3% of 0.63 V, with the full-load workload and 3 mW per
-macro. Inside the block signals route on M2 to M7, and M8 and M9 carry only
-the power mesh.
-
-For test, ``scan_mode`` is held high and ``scan_en`` high while shifting, with
-``ck_shift`` on every chain. The 16 chains run from ``scan_in`` to ``scan_out``
-bit by bit. Fifteen chains of 898 or 899 flops hold the core clock's flops and
-one of 119 the ``ck_apb`` flops. The clock mux, the reset synchronizers, the
-selected-rate flop and the presence counters of ``ck_a`` and ``ck_b`` are not
-on any chain. In scan mode each reset synchronizer passes its pin straight
-through, so the tester controls both resets. Each ``scan_out`` is driven
-through an AND with ``scan_mode``, so it stays low outside test. The scan shift
-check (checks.rst) shifts every chain of the placed and of the routed netlist
-of run 015 with no mismatch.
-
-Hand-off views
---------------
-
-``make views`` writes the hand-off views of the routed block into
-``build/views``:
+The static IR-drop limit is 2.5% per rail, from the bump to the cell, which is
+15.75 mV at 0.63 V. The drops of the chip's grid and of the block add, so the
+limit is shared between the two levels. The block takes 1.5% and leaves 1.0%
+to the chip grid:
 
 .. list-table::
    :header-rows: 1
 
+   * - Level
+     - Share per rail
+     - At 0.63 V
+     - Run 015, VSS / VDD
+   * - Block, from its M9 pins to the cells
+     - 1.5%
+     - 9.45 mV
+     - 7.94 / 5.53 mV
+   * - Chip grid, from the bump to the block's M9 pins
+     - 1.0%
+     - 6.30 mV
+     -
+   * - Total
+     - 2.5%
+     - 15.75 mV
+     -
+
+The block's figures are sign-off's static analysis of run 015, which feeds the
+block at its M9 pins as ideal sources, so they are the block's own share. They
+take the full-load workload's power (89.60 mW a slice, FAST at TT, with
+3 mW per SRAM macro). They are estimates, because the macros' power is only
+their views' and the 3 mW each. The block share leaves 1.51 mV on VSS and
+3.92 mV on VDD. The chip grid must hold its own drop to each slice's pins
+within 6.30 mV with all 24 slices at full load, about 2.2 W together.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+   * - ``scan_mode``
+     - high for the whole test: passes ``ck_shift`` to the core, lets each
+       ``scan_out`` through its AND and makes each reset synchronizer pass its
+       pin through
+   * - ``scan_en``
+     - high while shifting
+   * - ``ck_shift``
+     - shift clock, 10 ns, from the same tester source as ``ck_apb``
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, 16 pairs spread
+       along the south edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock in function
+     - Length
+     - ``scan_out`` shows the bit
+   * - 0, 2, 4, 7, 9, 11, 13
+     - ``ck_core``
+     - 898
+     - as shifted in
+   * - 1, 3, 5, 8, 10, 12, 14, 15
+     - ``ck_core``
+     - 899
+     - inverted
+   * - 6
+     - ``ck_apb``
+     - 119
+     - inverted
+
+To shift, the tester holds ``scan_mode`` high and both resets released, sets
+``scan_en`` high and runs ``ck_shift`` and ``ck_apb`` together at 10 ns. Inputs
+may change up to 4.5 ns after a rising edge, and outputs are valid 4.5 ns
+before the next. Each bit leaves a chain exactly one chain length after it
+enters, 899 edges for the longest, inverted on chains of odd length because
+each SDFH flop stores its input inverted. ``ck_a`` and ``ck_b`` may keep running,
+since they reach only the clock mux, its reset synchronizers and the presence
+counters. Those flops and the selected-rate flop are on no chain. In test,
+``ck_core_out`` carries ``ck_shift``, and outside test each ``scan_out`` is
+held low by an AND with ``scan_mode``. The scan shift check (project checks
+document, section Scan shift) shifted every chain of the routed netlist of
+run 015 with no mismatch in 1,155 edges. Only shift is timed and checked:
+capture has no mode of its own and no patterns exist.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views``. Those
+of run 015 were written from its final layout (the netlist and SPEF in the
+folder are byte for byte the layout's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
    * - File
-     - Contents
+     - Models
+     - Leaves out
    * - ``wpq.gds``
      - the layout, merged with the cells' own layouts
+     - nothing of the layout
    * - ``wpq.lef``
-     - abstract with the pins, the M9 supply pins and every used layer
-       blocked over the die
+     - the outline, every signal pin on its edge and layer, the 45 M9 pieces
+       of each supply rail, and M1 to M9 blocked over the whole block
+     - the inside, so the top may not route over the block
    * - ``wpq.v``
-     - the routed netlist, without fill and tap cells
+     - the routed netlist, 66,810 cells with hold buffers and scan chains
+     - fill and tap cells
    * - ``wpq.spef``
-     - parasitics of the routed netlist (ASAP7 has one set of extraction
-       rules, so one file serves every corner)
+     - the parasitics of every routed net, one file for every corner, since
+       ASAP7 has one set of extraction rules
+     - coupling between the block and the top
    * - ``wpq_fast.sdc``, ``wpq_slow.sdc``, ``wpq_shift.sdc``
-     - the constraints of each mode as signed off, flattened, with the
-       neighbours' latency of the SS corner
+     - each mode's constraints as signed off, flattened
+     - the neighbours' latency of TT and FF, since the files carry SS
    * - ``wpq_<mode>_<corner>.lib``
-     - a timing model of each mode at SS, TT and FF
+     - a timing model of each mode at SS, TT and FF: setup and hold of every
+       input, clock-to-output of every output, the arc to ``ck_core_out``, the
+       reset paths, pin capacitances, and pulse width and period at the
+       clock pins
+     - the ports' driving cell, path exceptions with ``-through`` or ``-to``,
+       power, and on-chip variation on the delay arcs (see below)
 
-Each Liberty model is written in a session that has loaded only its own
+Each Liberty model was written in a session that had loaded only its own
 corner's libraries, because with several corners loaded the fast model takes
-the slow clock-to-output and hides hold misses at the top. The models leave
-out the ports' driving cell, which the top times with its own drivers, and
-path exceptions with ``-through`` or ``-to``, which the writer can't carry
-(the model may then be too tight). Chip timing that needs the TT or FF
-neighbours' latency must take it from spec.rst, section Clocks and modes, or
-source the block constraints in ``constraints/`` with ``SIGNOFF_ROLE`` set to
-``typical`` or ``fast``.
+the slow clock-to-output and hides hold misses at the top. The models leave out
+the ports' driving cell, which the top times with its own drivers. Their
+delay arcs carry no on-chip variation, so the top must derate them as it
+derates its own cells (section Liberty models against flat timing). Path
+exceptions with ``-through`` or ``-to`` are left out because the writer can't
+carry them, so the model may then be too tight. Chip timing that needs the TT
+or FF neighbours' latency must take it from the specification, section Clocks
+and modes, or source the block constraints with ``SIGNOFF_ROLE`` set to
+``typical`` or ``fast``. The macros inside are timed from their typical-only
+views at every corner with a 10% derate, but no port arc of the models passes
+through a macro, since every port is registered at its pin.
+
+Liberty models against flat timing
+----------------------------------
+
+``make liberty-compare`` (scripts/liberty_compare.tcl, in OpenSTA, one
+session a mode and corner) times the flat routed netlist with its SPEF and the
+mode's constraints at one corner, and then a wrapper around that mode's
+Liberty model at the same corner. Each session loads only its own corner's
+libraries. It writes one row an arc to ``build/views/liberty_compare.txt`` and
+fails when a model, a corner or an arc can't be read. ``make
+liberty-compare-fails`` puts the SLOW model at SS in place of the FAST one,
+whose arcs are related to ``ck_b``, and passes only if the comparison fails on
+it, which it did (no setup check of the front-end inputs against ``ck_a``).
+The nine sessions took 16 to 18 minutes on two threads.
+
+The figures are taken as the model writer takes them. An input's setup is the
+data delay from the pin to a register, less that register's clock latency
+from the source pin, plus its setup time, and its hold the other way round. The
+port delays cancel out, and each group takes its worst input. A clock-to-output
+is the arrival at the pin after the source clock's rising edge, at the 5 fF
+load, early and late. Neither side has a driver on its inputs. The model is
+timed twice: as written, and with the block's own 5% derate on its delays, as a
+top would apply it.
+
+The table below is FAST at SS, from ``make liberty-compare`` on the views of
+run 015. A negative difference means that the model gives the smaller figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (FAST, SS)
+     - Model
+     - Model, derated
+     - Flat
+     - Model less flat
+     - Derated less flat
+   * - ``fe_*`` setup
+     - 194.6 ps
+     - 194.6 ps
+     - 194.4 ps
+     - +0.1 ps
+     - +0.1 ps
+   * - ``fe_*`` hold
+     - 149.1 ps
+     - 149.1 ps
+     - 150.6 ps
+     - -1.5 ps
+     - -1.5 ps
+   * - ``dr_*`` setup
+     - 115.0 ps
+     - 115.0 ps
+     - 114.9 ps
+     - +0.1 ps
+     - +0.1 ps
+   * - ``dr_*`` hold
+     - 164.0 ps
+     - 164.0 ps
+     - 165.5 ps
+     - -1.5 ps
+     - -1.5 ps
+   * - ``fe_wr_ready`` clock to output, late / early
+     - 707.1 / 610.6 ps
+     - 742.4 / 580.1 ps
+     - 744.0 / 579.9 ps
+     - -36.9 / +30.7 ps
+     - -1.6 / +0.2 ps
+   * - ``fe_rd_ready`` clock to output, late / early
+     - 669.9 / 610.1 ps
+     - 703.4 / 579.6 ps
+     - 704.9 / 579.4 ps
+     - -35.0 / +30.7 ps
+     - -1.5 / +0.2 ps
+   * - ``fe_ack_valid`` clock to output, late / early
+     - 487.0 / 455.4 ps
+     - 511.3 / 432.6 ps
+     - 512.7 / 432.3 ps
+     - -25.8 / +23.1 ps
+     - -1.4 / +0.3 ps
+   * - ``fe_rsp_valid`` clock to output, late / early
+     - 469.2 / 436.6 ps
+     - 492.7 / 414.8 ps
+     - 493.8 / 414.4 ps
+     - -24.6 / +22.3 ps
+     - -1.1 / +0.4 ps
+   * - ``dr_valid`` clock to output, late / early
+     - 508.2 / 482.0 ps
+     - 533.6 / 457.9 ps
+     - 535.4 / 457.7 ps
+     - -27.2 / +24.3 ps
+     - -1.7 / +0.2 ps
+   * - ``dr_urgent`` clock to output, late / early
+     - 564.8 / 518.7 ps
+     - 593.0 / 492.8 ps
+     - 594.6 / 492.7 ps
+     - -29.8 / +26.1 ps
+     - -1.5 / +0.1 ps
+   * - ``ck_core_out`` arrival, late / early
+     - 161.2 / 156.6 ps
+     - 169.3 / 148.8 ps
+     - 170.6 / 148.5 ps
+     - -9.4 / +8.1 ps
+     - -1.3 / +0.3 ps
+
+Over every mode and corner the differences stay in these ranges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Checks, model less flat
+     - Clock to output, model less flat
+     - Clock to output, derated less flat
+     - ``ck_core_out``, model less flat
+     - ``ck_core_out``, derated less flat
+   * - SS
+     - FAST
+     - -1.5 to +0.1 ps
+     - -36.9 to +30.7 ps
+     - -1.7 to +0.4 ps
+     - -9.4 to +8.1 ps
+     - -1.3 to +0.3 ps
+   * - SS
+     - SLOW
+     - -1.6 to +0.4 ps
+     - -36.9 to +30.4 ps
+     - -1.7 to +0.2 ps
+     - -9.3 to +7.7 ps
+     - -1.2 to 0.0 ps
+   * - SS
+     - SHIFT
+     - -1.6 to +0.4 ps
+     - -38.0 to +34.7 ps
+     - -1.6 to +0.7 ps
+     - -10.9 to +9.3 ps
+     - -1.2 to 0.0 ps
+   * - TT
+     - FAST
+     - -0.6 to +0.1 ps
+     - -24.8 to +22.1 ps
+     - -0.9 to +0.4 ps
+     - -6.4 to +5.8 ps
+     - -0.6 to +0.2 ps
+   * - TT
+     - SLOW
+     - -0.7 to +0.2 ps
+     - -24.8 to +21.9 ps
+     - -1.0 to +0.2 ps
+     - -6.4 to +5.6 ps
+     - -0.7 to 0.0 ps
+   * - TT
+     - SHIFT
+     - -0.7 to +0.2 ps
+     - -26.1 to +24.0 ps
+     - -0.6 to +0.2 ps
+     - -7.6 to +6.8 ps
+     - -0.6 to 0.0 ps
+   * - FF
+     - FAST
+     - -0.4 to 0.0 ps
+     - -19.1 to +17.4 ps
+     - -0.6 to +0.2 ps
+     - -4.8 to +4.5 ps
+     - -0.3 to +0.1 ps
+   * - FF
+     - SLOW
+     - -0.5 to +0.1 ps
+     - -19.1 to +17.2 ps
+     - -0.6 to +0.1 ps
+     - -4.8 to +4.4 ps
+     - -0.3 to 0.0 ps
+   * - FF
+     - SHIFT
+     - -0.4 to +0.1 ps
+     - -19.5 to +18.1 ps
+     - -0.4 to +0.1 ps
+     - -5.8 to +5.3 ps
+     - -0.3 to 0.0 ps
+
+The checks agree within 1.6 ps in every scene. The model asks up to 1.6 ps
+less hold than the flat netlist, so a top sees the slice's inputs that much
+optimistic for hold, and its setup is within 0.4 ps. The delays differ by
+more. At SS the model's clock-to-output arcs are 22 to 38 ps closer together
+than flat timing, early and late, and ``ck_core_out`` 8 to 11 ps. The model's
+delay arcs carry no on-chip variation, while its checks do. The clock tree
+takes about 300 ps of every clock-to-output at SS, and its variation with the
+5% derate makes up the gap, which shrinks at TT and FF with the tree. With the
+block's own derate applied to the model, every delay comes within 1.7 ps of
+flat timing. A top must therefore put its on-chip variation on the model's
+delays, as it does on its own cells, and leave the checks alone. No arc
+compared here passes through an SRAM macro, so the typical-only SRAM timing
+plays no part in these figures.
+
+In SHIFT, OpenSTA can't time the flat netlist as the constraints stand.
+The kit's clock gate has its rising GCLK arc only as the default arc, and the
+timer drops that arc once the gate's SE pin is held at 1, so no rising edge of
+``ck_shift`` passes a clock gate and the gated flops launch and capture
+nothing. The comparison therefore holds the scan flops' SE at 1 instead of
+``scan_en``, which leaves the gates' SE unknown. With the constraints as they
+stand, the SHIFT input requirements at SS came out 28 to 149 ps below the
+model's, because every check behind a gate was missing, and the outputs behind
+the gates had no arrival at all. The model, written by the router's timer, has
+them, and with the SE held at the flops the two agree as in the other modes.
+
+Neither side drives the clock pins, so the flat arrivals of ``ck_core_out``
+here (147.0 to 170.6 ps at SS, 105.9 to 122.4 ps at TT and 82.1 to 94.5 ps at
+FF, over FAST and SLOW) are those of a sharp edge at ``ck_a`` or ``ck_b``. The
+clock report times the same pin behind the BUFx4 driver of the block
+constraints and finds it 10 to 11 ps later at SS, 7 ps at TT and 5 to 6 ps at
+FF. The run 015 figures of section Clocks therefore hold for a source edge like
+that driver's. A sharper edge at the top puts the pin's early arrival below the
+TT row (105.9 against 108 ps), and a slower one moves its late arrival further
+past the SS row.

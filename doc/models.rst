@@ -8,7 +8,7 @@ rows fill, lines are in drain, or power fails. We check these rules with two
 Murphi models at the smallest size at which requests collide. One model covers
 the messages between the front end, the slice and the DRAM scheduler. The
 other steps the lookup pipeline cycle by cycle with its tables. Both were
-written from the plan, doc/spec.rst and doc/interface.rst, not from the RTL.
+written from the plan, the specification and the ports and registers document, not from the RTL.
 
 ``make model`` runs them, outside CI. Each run copies a model to
 ``build/model/`` with some of its constants changed, generates the verifier
@@ -148,7 +148,7 @@ Pipeline model
 model/wpq_pipeline.m steps the slice one ``ck_core`` cycle per rule. The front
 end and the DRAM scheduler choose their inputs in every cycle. These are a
 first beat, a last beat with its bytes, a read, a ``dr_done`` and
-``pf_req``. The stages are those of doc/spec.rst, section Pipeline:
+``pf_req``. The stages are those of the specification, section Pipeline:
 
 .. list-table::
    :header-rows: 1

@@ -12,10 +12,14 @@ one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
 macros and 51,619 cells in the synthesis of the RTL at d6499d1 (``make
 synth``), against the estimate of 48,000.
 
-The ports, protocols and registers are specified cycle by cycle in
-interface.rst, and the floorplan as placed in floorplan.rst. The RTL (rtl/
-and models/) is frozen at commit acf0d76, the last change to it, and any later
-change to it is made as an ECO. Each measured figure below names the run that
+The ports, protocols and registers are specified cycle by cycle in the
+interface specification, and the floorplan as placed in the floorplan notes.
+The RTL (rtl/ and models/) was frozen at commit acf0d76. One change followed
+the freeze, at 7c402df, because the review of the signed-off layout found that
+a front end could take a stale acknowledgment as durable from a slice in reset
+(Design review, L1): the valids, the acknowledgment, the urgent request and
+``apb_pslverr`` are now held low from their reset's assertion. The layout was
+built again from synthesis for it. Any later change is made as an ECO. Each measured figure below names the run that
 made it. Figures
 that rest on the typical-only SRAM views are marked as estimates.
 
@@ -546,17 +550,19 @@ typical-only views. The sign-off clocks check of the routed layout has not
 finished (runs 005 and 006).
 
 **ck_core_out.** The forwarded clock is taken at the mux output and driven to
-the east pin by a dedicated buffer pair, beside ``ck_a`` and ``ck_b``. The
-neighbours clock their registers from it through a tree of their own, which
-they balance to the slice's port registers. The port registers sit in the upper
-part of the register window (300 to 350 ps at SS), so the neighbours' registers
-land in the same window:
+the east pin through five buffers and the RTL's own driver, beside ``ck_a``
+and ``ck_b``. The neighbours clock their registers from it through a tree of
+their own, which they balance to the slice's port registers. The port
+registers sit in the upper part of the register window (300 to 350 ps at SS),
+so the neighbours' registers must land in the same window. The neighbours'
+figures below carry their own on-chip variation, so the slice's pin is judged
+by its spread with OCV, from the earliest to the latest arrival:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``ck_core_out`` at its pin
+     - ``ck_core_out`` at its pin, with OCV
      - Neighbours' tree after it
      - Neighbours' registers
      - Slice port registers
@@ -566,24 +572,48 @@ land in the same window:
      - 300 to 350 ps
      - 300 to 350 ps
    * - TT
-     - 110 to 135 ps
-     - 120 to 145 ps
-     - 230 to 280 ps
-     - 230 to 280 ps
+     - 108 to 135 ps
+     - 116 to 145 ps
+     - 224 to 280 ps
+     - 224 to 280 ps
    * - FF
-     - 80 to 100 ps
-     - 85 to 105 ps
-     - 165 to 205 ps
-     - 165 to 205 ps
+     - 80 to 107 ps
+     - 85 to 106 ps
+     - 165 to 213 ps
+     - 165 to 213 ps
 
-All figures are from the ``ck_a`` or ``ck_b`` pin. The clock report of the
-final layout (run 014) puts ``ck_core_out`` at 170.2, 121.8 and 94.1 ps at SS,
-TT and FF, inside the first column, but with on-chip variation its SS spread
-of 158 to 182 ps reaches past 175 ps. The second column is the neighbours'
-design figure. Run 006 times the outputs' hold against the neighbours'
-window in every corner and meets it (+10 ps at TT). The constraints time ``fe_*`` and ``dr_*`` against clocks on
-``ck_core_out`` that carry the neighbours' tree latency (minimum and maximum per
-corner) and keep the port delays of the requirements. In FAST at SS a front-end
+All figures are from the ``ck_a`` or ``ck_b`` pin, and each column follows
+from the two after it (the pin's window is the registers' window less the
+tree's). SS is the anchor, where setup binds. The first issue of this table
+had TT and FF rows of 110 to 135 and 80 to 100 ps at the pin, scaled from SS
+by about 0.77 and 0.56. This library's trees scale by 0.75 at TT and 0.61 at
+FF (the slice's own register tree in run 015: 243.7 and 198.1 ps mean against
+326.0 at SS), so those rows asked the forwarded path for a corner scaling
+that no path of these cells has. A path that ends below 175 ps at SS with its
+spread starts below 110 ps at TT, and the buffer mixes timed on run 015's
+routed layout missed all three old windows together by 0.5 ps at best
+(run 016). The slice's own port registers at TT already reached 224 ps, under
+the old 230.
+
+The TT and FF rows are therefore derived again, so that they hold both the
+neighbours' old figures and the SS row scaled as the library scales. Each row
+of the neighbours' registers is the union of the two (TT: 230 to 280 and 224
+to 262; FF: 165 to 205 and 182 to 213), and so is each row of their tree (TT:
+120 to 145 and 116 to 131; FF: 85 to 105 and 94 to 106). This widens the
+window at the pin only where the port timing takes the same widening. The
+constraints time every port against the neighbours' registers' row of its
+corner (``ck_neighbour``, in the clock constraints), so with the new rows a
+neighbour that captures as late as 213 ps at FF or launches as early as 224
+ps at TT is timed, and the layout's hold repair and sign-off meet it
+(Design review, L2).
+
+On the layout of run 017 the clock report puts ``ck_core_out`` at 147.8 to
+171.6 ps at SS, 108.6 to 125.8 ps at TT and 86.9 to 100.4 ps at FF, over FAST
+and SLOW, inside every row. The closest edge is TT's, 0.6 ps above 108 ps.
+
+The constraints time ``fe_*`` and ``dr_*`` against a virtual clock,
+``ck_neighbour``, whose latency from the source pin is the neighbours'
+registers' row of each corner, and keep the port delays of the requirements. In FAST at SS a front-end
 input launched at 350 + 400 ps must be captured by 1,000 + 300 - 30 ps, which
 leaves about 500 ps for the input path and setup. For hold, data that may change
 at 300 ps must not reach a port register clocked at up to 350 + 8 ps, so each
@@ -613,27 +643,27 @@ mux, synthesis gave it a redundant term of the raw pin that a case value on
 saw ``rst_core_n`` and ``rst_apb_n`` reach every flop of their domains.
 
 Because ``ck_core`` stops while both resets are low, the core's flops cannot
-take their synchronous reset until it restarts. The four-state check
-(checks.rst, section Four-state reset) shows this at three outputs:
-``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` stay unknown through a
-reset of both domains and become known 3 ns after the release. In silicon they
-can be high during such a reset. The readies are low then, so no transfer is
-accepted, but a neighbour that samples these outputs during the reset could
-see a spurious acknowledgment, response or urgent request. This is a known
-weakness (see Known weaknesses). All 27 control outputs were known in every
-sample from 50 ns after the release, on the RTL of d6499d1.
-
-Each ready is ANDed with its raw reset pin and with the synchronizer output, so
-it falls as soon as reset asserts and rises only after the logic behind it has
-left reset, even when ``ck_core`` was stopped during the reset. The ready flops
+take their synchronous reset until it restarts. Every ready, valid,
+acknowledgment and request output is therefore ANDed with its raw reset pin
+and with the synchronizer output (``fe_wr_ready``, ``fe_rd_ready``,
+``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid`` and ``dr_urgent`` with
+``rst_core_n``, and ``apb_pready``, ``apb_pslverr`` and ``pf_done`` with
+``rst_apb_n``). Each falls as soon as its reset asserts and rises only after
+the logic behind it has left reset, even when ``ck_core`` was stopped during
+the reset. Before 7c402df the acknowledgment, the response valid and the
+urgent request kept their last value through a reset of both domains, and a
+front end could have retired a write that was never stored (Design review,
+L1). The four-state check (the checks' section Four-state reset) asserts each
+reset alone and both together in mid-traffic and finds no control output
+unknown from the first assertion on. The ready flops
 of the write and read ports are high from the first edge after the core's
-synchronized reset releases. interface.rst gives what each reset alone and both
+synchronized reset releases. The ports and registers document gives what each reset alone and both
 together do at the ports.
 
 Ports
 -----
 
-The port list, protocols and register map are in interface.rst. Every data port
+The port list, protocols and register map are in the ports and registers document. Every data port
 is registered at its pin, except the three readies and ``pf_done``, which are
 also gated by their reset pins. The pin count per edge, from
 the port table:
@@ -687,7 +717,7 @@ um\ :sup:`2`, 1.8% more, so the same core holds it at 55.0%.
      - core plus a 2.16 um margin on each side
      - 163.89 x 262.17 um (1.600 to 1)
 
-**Columns.** From west to east the core has five columns. floorplan.rst gives
+**Columns.** From west to east the core has five columns. The floorplan notes give
 their coordinates, the pins, the power grid and the placed result.
 
 .. list-table::
@@ -731,7 +761,8 @@ over the macros' M4 supply pins), M6 and M7 straps, and an M8 and M9 mesh. Each
 layer meets the next one up at right angles, so every via stack from M9 to M1
 exists, with the via cut pitches that the ASAP7 spacing rules need. The grid is
 fed at the block's M9 pins under the chip's bumps, one 16 um pad per rail every
-50 um each way, which puts 15 VDD and 12 VSS pads inside the core. Static drop
+50 um each way, which puts 15 pads of each rail on the block (45 M9 pin
+pieces per rail, as the pad grid and the LEF give them). Static drop
 must stay within 2.5% per rail (15.75 mV at 0.63 V) with 3 mW per macro.
 Sign-off's static analysis of the routed layout, fed at the 45 M9 pin pieces
 of each rail with the power of the full-load workload, gives 5.5 mV on VDD and
@@ -761,7 +792,7 @@ the RTL at d6499d1 has these figures:
    * - worst slack at SS in FAST by the layout estimate
      - +5 ps
 
-The shares check (checks.rst, section Shares) measures the layout itself.
+The shares check (project checks, section Shares) measures the layout itself.
 On the placement of the RTL at acf0d76 it found 2,692 SLVT cells of 57,076
 (4.72%) and 13,443 of 13,627 flops behind a clock gate (98.65%), and on the
 routed layout of run 015 723 SLVT cells of 66,810 (1.08%), since the repairs
@@ -791,7 +822,7 @@ RTL. In the layout each chain's last flop drives it through an AND with
 ``scan_mode``, so it stays low in FAST and SLOW and needs no output delay
 there.
 
-The scan shift check (checks.rst, section Scan shift) shifts a pseudo-random
+The scan shift check (project checks, section Scan shift) shifts a pseudo-random
 sequence through all 16 chains of the placed netlist and expects each bit at
 ``scan_out`` exactly one chain length later. On the placed netlist of the RTL
 at d6499d1 it passed:
@@ -828,7 +859,7 @@ and two tracker entries. A pipeline model steps the lookup pipeline cycle by
 cycle with its tables, with only the stalls and bypasses stated here, in four
 configurations that each fit in five minutes. Both check that no acknowledged
 byte is lost, that data and order are kept, and that nothing deadlocks. Six
-faults are switched in to show that the models find them. models.rst gives the
+faults are switched in to show that the models find them. The Murphi models' document gives the
 runs, what the models leave out and the counterexamples. One ``make -j4
 model`` run at d1bb3a2 took 5 minutes 7 seconds:
 
@@ -883,18 +914,97 @@ freed after its compare (hazard 8) and the macro arbitration (hazard 9). The
 flush is done when no accepted write is in the pipeline, no line is held or
 in readout and every tracker entry has retired. The RTL follows every one of
 these points. Each counterexample is also written as a test case in
-tests/cases/, and design_review.rst names the bench run that covers it.
+tests/cases/, and the design review names the bench run that covers it.
 
 Testbench
 ---------
 
 The self-checking testbench (tb/wpq_tb.sv, with the front-end, DRAM and APB
 agents beside it) checks every drain, acknowledgment and read response against
-the reference model tb/wpq_ref_model.sv, which was written from interface.rst.
-It has twelve runs, each selected by ``+test``: workload, rate_switch, latency,
-flush_fast, flush_slow, merge, sets, random (seed 6), reset_core, reset_apb,
-apb and power_fail. They take about 4.4 s of simulation together. The workload
-run measures intake and drain at full load and prints the power windows.
+the reference model tb/wpq_ref_model.sv, which was written from the interface
+specification. It has twelve runs, each selected by ``+test``, and they take
+about 6.2 s of simulation together (the bench log of the sign-off's bench
+check, with the bench of this commit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - workload
+     - One sequential stream of full lines at the port's full rate. Measures
+       ``intake_cycles_per_line`` and ``drain_cycles_per_line`` over 1,000
+       lines, ``dr_urgent`` against the occupancy seen at the pins, and prints
+       the full-load and idle windows for power.
+   * - rate_switch
+     - Rate changes in three phases, each ending with every accepted write
+       drained and the DRAM image compared with the model. Workload: four
+       switches (FAST to SLOW and back, twice) under a full-rate stream that
+       wraps every 320 lines, with reads. Flush: SLOW is requested and
+       ``pf_req`` rises before the new rate is loaded, then FAST is requested
+       while the queue drains. Stopped source: ``ck_b`` stops in FAST and
+       ``ck_a`` in SLOW, the UPDATE for the stopped source must be refused with
+       ``apb_pslverr`` while traffic goes on at the old rate, and the switch
+       follows once the source runs again. Each phase prints one line, for
+       example ``rate_switch: workload phase, 904 writes, 4 switches, no loss,
+       duplicate or reorder``. No interval of ``ck_core_out`` may exceed 10 ns,
+       and no high or low phase may be shorter than half a ``ck_a`` period.
+   * - latency
+     - ``ack_cycles`` over misses and merges in both halves, and the response
+       latency of reads, without contention.
+   * - flush_fast, flush_slow
+     - ``flush_cycles`` for a full queue of 256 lines in one DRAM bank, with
+       the DRAM scheduler model at 24 cycles, in each mode.
+   * - merge
+     - Partial writes into held lines with reads around them, merges against
+       reads and drains on one queue bank, drains winning the macros above
+       the high watermark, and a line completed with the next write behind it.
+   * - sets
+     - Back-to-back misses in one row, writes to lines in drain, victim
+       drains of the two oldest lines when six lines share a row, and rows
+       that meet later lookups at every distance.
+   * - random (seed 6)
+     - Random writes and reads with row conflicts and pauses between beats,
+       then the age order of watermark drains from an empty queue.
+   * - reset_core
+     - ``rst_core_n`` alone in mid-traffic in SLOW, then both resets together
+       in mid-traffic in SLOW. Each is asserted between edges with a write
+       beat offered, writes and reads waiting and lines outstanding. After
+       ``rst_core_n`` alone the rate and the working configuration are kept.
+       After both, ``ck_core_out`` has stopped low with no edge, restarts on
+       ``ck_a``, and the rate and the working configuration are back at their
+       reset values. A write and a read are offered at the instant
+       ``rst_core_n`` deasserts, and an APB read of CONFIG at the instant
+       ``rst_apb_n`` deasserts.
+   * - reset_apb
+     - ``rst_apb_n`` alone in mid-traffic in SLOW, with intake at full rate
+       through it, an UPDATE cut by the reset (applied whole or dropped, with
+       the rate and the low watermark in agreement), and ``pf_done`` across
+       a reset. The first transfer after each release starts at that instant.
+   * - apb
+     - Registers, UPDATE, refusals, a request for a stopped source, both
+       resets with ``ck_b`` stopped, and the drain order of a flush.
+   * - power_fail
+     - Flushes between the two beats of a write, with writes waiting and
+       reads running, and of a full queue with a read in every cycle.
+
+Every run also watches the reset windows. While ``rst_core_n`` is low,
+``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid`` and ``dr_urgent`` must be 0,
+and while ``rst_apb_n`` is low, ``apb_pready`` and ``apb_pslverr`` must be 0.
+An unknown value fails too. Because ``ck_core_out`` stops while both resets
+are low, the monitor does not use it. It samples every 0.23 ns on a timer of
+the testbench, and 1 ps after each assertion.
+
+Two planted faults show that the new checks work (tests/cases/faults). With
+the four outputs taken straight from their flops, the reset_core, rate_switch,
+apb and power_fail runs fail, because an acknowledgment, response, drain beat
+or urgent request is still high 1 ps after ``rst_core_n`` asserts. With the
+mux's output gate enabled straight from the rate select instead of from its
+synchronizers, every run that changes the rate fails on a ``ck_core_out``
+pulse shorter than half a ``ck_a`` period. In RTL simulation every flop sees
+such a pulse alike, so the scoreboard alone would pass it. The pulse and gap
+monitor is the check that stands for the mux.
 
 Three checks were added for mutants that survived. The SLOW flush takes the
 rows of its full queue in steps of seven, so that neighbours in a DRAM bank's
@@ -907,29 +1017,24 @@ take a line allocated 64 or more allocations after one that is still held.
 The epoch count runs on through an empty queue, so that distance is the one
 that holds wherever the epoch boundaries fall.
 
-On the frozen RTL sign-off's mutant check catches 28 of 30 mutants over all
+With the RTL of 7c402df sign-off's mutant check catches 28 of 30 mutants over all
 modules and 18 of 20 in control logic. Four survive. Mutant 13 holds
 ``scan_mode`` at 0 at the reset bypass's inverter, which no functional run
 can see. Mutant 30 only adds tag reads whose data nothing uses. Mutant 91 only
-makes the OCCUPANCY snapshot fresher than interface.rst requires. Mutant 110
+makes the OCCUPANCY snapshot fresher than the ports and registers document requires. Mutant 110
 only offers a newly full row one cycle earlier, which the drain order leaves
 free.
 
 Known weaknesses
 ----------------
 
-These are known in the frozen RTL and are not changed:
+These are known in the RTL and are not changed:
 
 .. list-table::
    :header-rows: 1
 
    * - Weakness
      - Effect
-   * - ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` are unknown while
-       both resets are low (Resets).
-     - A neighbour that samples them during a reset of both domains could see
-       a spurious acknowledgment, response or urgent request. No transfer is
-       accepted, because the readies are low.
    * - A sequential stream can put five lines into one row near the high
        watermark (Drain, Known limit).
      - Intake stalls once for 2 cycles.
@@ -946,7 +1051,7 @@ These are known in the checks and the layout:
      - A double access to the tag or byte-valid macro would show only as
        wrong data at the ports.
    * - The equivalence proof cuts the clock net behind the mux output gate
-       (tools/README.rst, Equivalence).
+       (tools notes, Equivalence).
      - The mux is compared at its pins, but registers are paired without the
        mux in their clock path. Sign-off's own equiv and rtl checks compare
        the routed netlist whole.
@@ -954,6 +1059,6 @@ These are known in the checks and the layout:
      - Inside the 145 to 175 ps window, but the spread with on-chip
        variation, 158 to 182 ps, reaches past it.
    * - The layout stages time six of the nine mode and corner scenes
-       (floorplan.rst, Timing repair and routing).
+       (floorplan notes, Timing repair and routing).
      - SLOW at FF and TT and SHIFT at TT are timed only by sign-off, which
        passes them.

@@ -1,0 +1,48 @@
+# Liberty models of the hand-off views against flat timing of the routed netlist
+
+COMPARE_VIEWS ?= $(or $(VIEW_DIR),build/views)
+COMPARE_DIR := $(COMPARE_VIEWS)/liberty_compare
+COMPARE_TABLE := $(COMPARE_VIEWS)/liberty_compare.txt
+COMPARE_RUN := timeout 1800 sta -threads 2 -no_init -no_splash -exit
+COMPARE_SCENES := $(foreach corner,ss tt ff,$(foreach mode,fast slow shift,$(mode)_$(corner)))
+COMPARE_PARTS := $(foreach scene,$(COMPARE_SCENES),$(COMPARE_DIR)/$(scene).txt)
+COMPARE_INPUTS := scripts/liberty_compare.tcl $(wildcard constraints/*.sdc constraints/*.tcl) \
+  $(COMPARE_VIEWS)/wpq.v $(COMPARE_VIEWS)/wpq.spef
+
+.PHONY: liberty-compare liberty-compare-fails
+
+liberty-compare: $(COMPARE_TABLE)
+	@cat $<
+
+$(COMPARE_TABLE): $(COMPARE_PARTS)
+	@{ printf '%-3s %-6s %-36s %8s %8s %8s %7s %7s\n' '' mode arc model derated flat 'm - f' 'd - f'; \
+	  cat $^; } > $@.new
+	@mv $@.new $@
+
+# one session a mode and corner; a missing model has no rule and stops make
+$(COMPARE_DIR)/%.txt: $(COMPARE_VIEWS)/wpq_%.lib $(COMPARE_INPUTS)
+	@mkdir -p $(COMPARE_DIR)
+	COMPARE_MODE=$(word 1,$(subst _, ,$*)) COMPARE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  COMPARE_VIEWS=$(COMPARE_VIEWS) COMPARE_OUTPUT=$@ \
+	  $(COMPARE_RUN) scripts/liberty_compare.tcl > $(COMPARE_DIR)/$*.log 2>&1 \
+	  || { grep -v '^Warning' $(COMPARE_DIR)/$*.log | tail -20; exit 1; }
+
+# Planted case: the SLOW model at SS stands in for the FAST one. Its arcs are
+# related to ck_b, so the comparison must find no arc against ck_a.
+COMPARE_PLANTED := $(COMPARE_DIR)/planted
+
+liberty-compare-fails:
+	@mkdir -p $(COMPARE_PLANTED)
+	@for file in wpq.v wpq.spef; do \
+	  [ -s $(COMPARE_VIEWS)/$$file ] || { echo "missing $(COMPARE_VIEWS)/$$file: run make views"; exit 1; }; \
+	  ln -sf $(abspath $(COMPARE_VIEWS))/$$file $(COMPARE_PLANTED)/$$file; \
+	done
+	@ln -sf $(abspath $(COMPARE_VIEWS))/wpq_slow_ss.lib $(COMPARE_PLANTED)/wpq_fast_ss.lib
+	@if COMPARE_MODE=fast COMPARE_CORNER=ss COMPARE_VIEWS=$(COMPARE_PLANTED) COMPARE_OUTPUT=$(COMPARE_PLANTED)/fast_ss.txt \
+	  $(COMPARE_RUN) scripts/liberty_compare.tcl > $(COMPARE_PLANTED)/fast_ss.log 2>&1; then \
+	  echo "liberty-compare-fails: the SLOW model passed as the FAST one"; exit 1; \
+	fi
+	@grep -q ' in model' $(COMPARE_PLANTED)/fast_ss.log \
+	  || { echo "liberty-compare-fails: failed for another reason"; grep -v '^Warning' $(COMPARE_PLANTED)/fast_ss.log | tail -5; exit 1; }
+	@grep '^Error' $(COMPARE_PLANTED)/fast_ss.log | head -1
+	@echo "liberty-compare-fails: PASS, the SLOW model in place of the FAST one was refused"

@@ -64,13 +64,13 @@ written down in the documents:
   record, since the run wrote `runs/signoff.csv` for later runs to compare.
 * `ck_core_out` arrives at 170.1 ps at SS, inside the 145 to 175 ps window,
   but its spread with on-chip variation (158 to 182 ps) reaches past it
-  (doc/spec.rst, Clocks and modes).
+  (specification, Clocks and modes).
 * `fe_ack_valid`, `fe_rsp_valid` and `dr_urgent` are unknown while both resets
   are low, and a sequential stream can stall intake once for 2 cycles near the
-  high watermark (doc/spec.rst, Known weaknesses).
+  high watermark (specification, Known weaknesses).
 * Four mutants survive: two that no functional run can see or that only add
   unused reads, and two whose behaviour the specification leaves free
-  (doc/spec.rst, Testbench).
+  (specification, Testbench).
 * The equivalence proof cuts the clock net behind the mux output gate to
   finish (tools/README.rst), the one-access assertion covers the line-store
   macros only, and the flow times six of the nine mode and corner scenes.
