@@ -22,17 +22,16 @@ SYNTH_INPUTS := tools/synth.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc cons
 
 synth: $(SYNTH_NETLIST)
 
-# rewritten only when the trial's DRAIN_DEPTH differs from the last build's
+# rewritten only when the trial's DRAIN_DEPTH differs from the last build's;
+# the temporary file is the make's own, since checks run side by side
 $(SYNTH_DIR)/drain_depth: synth-parameters
 	@mkdir -p $(SYNTH_DIR)
-	@echo $(DRAIN_DEPTH) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; echo $(DRAIN_DEPTH) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # rerun when the content of an input changes, not its date
 $(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) synth-parameters
 	@mkdir -p $(SYNTH_DIR)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(SYNTH_INPUTS) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	rm -rf $(SYNTH_HINTS)
