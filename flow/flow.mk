@@ -26,14 +26,14 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # A stage runs again when the content of its inputs changes, not their dates.
-# Each stage has a list of input hashes that is rewritten only when it differs.
+# Each stage has a list of input hashes that is rewritten only when it differs,
+# through a temporary file of each make's own, since checks run side by side.
 flow-inputs-changed:
 
 define flow_stage
 $(FLOW_DIR)/$(1).inputs: $(2) flow-inputs-changed
 	@mkdir -p $(FLOW_LOGS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	$(PNR_RUN) $(3) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
