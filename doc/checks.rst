@@ -20,17 +20,43 @@ has a twin that plants a fault and passes only if the check fails on it.
      - the same on the routed netlist, chains traced in it
      - the same case, with traced lengths
    * - ``make check-reset-x``
-     - no control output unknown after reset, four-state RTL simulation
-     - ``check-reset-x-fails``: the ``pslverr`` flop without its reset
+     - no control output unknown from a reset's assertion on, and the outputs
+       that a reset holds low at 0, four-state RTL simulation of power-up and
+       of each reset in mid-traffic
+     - ``check-reset-x-fails``: the ``pslverr`` flop without its reset, the
+       RTL top of acf0d76
    * - ``make check-shares``
      - SLVT share, flops behind a clock gate, utilization
      - ``check-shares-fails``: limits just past the figures, gates bypassed
    * - ``make idle-power``
      - idle standard-cell power against full load
      - ``check-idle-power-fails``: six planted reports
+   * - ``make proof-clock-mux``
+     - formal proof of the clock mux under the relaxed timing of its first
+       enable stages (the timing constraints' document)
+     - ``proof-clock-mux-fails``: interlock tied high, second stage bypassed
+   * - ``make check-constraint-table``
+     - every exception and clock command of the views' SDC has a row in the
+       constraint tables, and every row a command
+     - ``check-constraint-table-fails``: four planted SDC commands, two stale
+       rows
+   * - ``make liberty-compare``
+     - each Liberty model's main arcs against flat timing, per mode and corner
+     - ``liberty-compare-fails``: the SLOW model in place of the FAST one
+   * - ``make cell-kinds``
+     - every routed instance counted into exactly one kind
+     - ``cell-kinds-fails``: a hold buffer renamed
+   * - ``make worst-paths``
+     - the worst setup path per mode at SS and hold path at FF from
+       sign-off's reports
+     - ``worst-paths-fails``: SHIFT missing, FAST at FF missing
 
 ``make checks`` runs the three checks on the placed design and RTL, and
-``make checks-fail`` their twins and the idle-power check's planted cases.
+``make checks-fail`` their twins and the idle-power check's planted cases. CI
+also runs the proof of the clock mux and its planted faults. The checks of
+the views, the cell count and the worst paths need the signed-off layout and
+sign-off's reports, so ``make signoff`` runs them with their planted cases
+after the sign-off.
 ``make check-scan-shift-routed`` and ``make idle-power`` stand apart, because
 they need the routed netlist, and ``make signoff`` runs them after the
 sign-off. The targets come from tools/checks.mk. None of them starts the layout flow: a
@@ -125,36 +151,118 @@ exercised.
 Four-state reset
 ----------------
 
-The bench scripts/reset_x_tb.sv drives the RTL top in the team's simulator
+The bench scripts/reset_x_tb.sv drives the RTL top in the simulator
 (tools/reset_x.sh), in four states, with the kit's Verilog models for the
 cells that the RTL instantiates and our own SRAM models. Every register starts
-unknown. Both resets start unknown and fall at 1.1 ns, so that every
-asynchronous clear sees its edge, with ``ck_a`` (1.0 ns), ``ck_b`` (1.25 ns)
-and ``ck_apb`` (10 ns) running, ``scan_mode`` and every other input at 0. Both
-are released at 100.3 ns, off any clock edge. From 50 ns after the release
-until 650 ns every control output is sampled every 0.37 ns: ``fe_wr_ready``,
-``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid``,
-``dr_last``, ``dr_urgent``, ``apb_pready``, ``apb_pslverr``, ``pf_done``,
-``ck_core_out`` and the 16 bits of ``scan_out``. A single X or Z fails the
-check.
+unknown. ``ck_a`` (1.0 ns), ``ck_b`` (1.25 ns) and ``ck_apb`` (10 ns) run
+throughout, ``scan_mode`` stays at 0, and the slice runs in FAST.
 
-At commit 3ee57d5 on the RTL of d6499d1, all 27 outputs were known in all
-1,352 samples. The run took under a second. ``fe_ack_valid``,
-``fe_rsp_valid`` and ``dr_urgent`` were X until 103.3 ns, 3 ns after the
-release. While both resets are low the clock mux stops ``ck_core``, and the
-core's flops reset synchronously, so these outputs keep their power-up value
-through the whole reset. In silicon they can be high then. The check does not
-judge that window.
+The control outputs are ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``,
+``fe_rsp_valid``, ``dr_valid``, ``dr_last``, ``dr_urgent``, ``apb_pready``,
+``apb_pslverr``, ``pf_done``, ``ck_core_out`` and the 16 bits of ``scan_out``.
+The bench samples them 10 ps after every clock edge, every reset edge and every
+change of one of them. From the power-up assertion at 1.1 ns to the end of the
+run, a single X or Z fails the check. While ``rst_core_n`` is low,
+``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``,
+``dr_valid`` and ``dr_urgent`` must be exactly 0, and while ``rst_apb_n`` is
+low, so must ``apb_pready`` and ``apb_pslverr``.
 
-The planted case (tests/cases/reset_faults/apb_pslverr_no_reset.patch, applied
-to a copy of the RTL under ``build/checks``) takes the reset off the
-``pslverr`` flop of the APB registers. ``apb_pslverr`` then stayed X in every
-sample and the check failed.
+Both resets start unknown and fall at 1.1 ns, so that every asynchronous clear
+sees its edge, and are released at 100.3 ns, off any clock edge. Once STATUS
+shows ``ck_a`` present, the bench sets the watermarks to 16 and 8 through
+CONFIG and UPDATE and starts traffic on every port. The front end offers
+full-line writes to new lines back to back and a read of a line written just
+before in every fifth cycle. Each drained line is completed 8 cycles after its
+last beat, and APB reads STATUS back to back. The front end and the DRAM side
+drop their requests and completions when ``rst_core_n`` asserts, since they are
+reset with the slice. Each mid-traffic reset is asserted 0.3 ns after the first
+``ck_core_out`` edge at which the outputs listed below are all high. It is held
+for 40 ns, and 100 ns of traffic follow its release.
 
-The check covers one sequence: both resets together, with idle inputs. Each
-reset alone and reset in mid-traffic are left to the testbench. RTL in four
-states can also hide an X, because an ``if`` on X takes its else branch, so a
-run on the netlist would be stricter.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 14 46
+
+   * - Case
+     - Reset
+     - Asserted
+     - High at assertion
+   * - core 1
+     - ``rst_core_n`` alone
+     - 343.8 ns
+     - ``fe_rd_ready``, ``fe_ack_valid``, ``dr_valid``, ``dr_urgent``
+   * - core 2
+     - ``rst_core_n`` alone
+     - 509.8 ns
+     - ``fe_wr_ready``, ``fe_rd_ready``, ``fe_rsp_valid``, ``dr_valid``
+   * - APB
+     - ``rst_apb_n`` alone
+     - 675.8 ns
+     - ``fe_wr_ready``, ``fe_rsp_valid``, ``dr_valid``, ``apb_pready``
+   * - both 1
+     - both, at the same instant
+     - 993.8 ns
+     - ``fe_wr_ready``, ``fe_rd_ready``, ``fe_rsp_valid``, ``dr_urgent``,
+       ``apb_pready``
+   * - both 2
+     - both, at the same instant
+     - 2198.8 ns
+     - ``fe_rd_ready``, ``fe_ack_valid``, ``dr_valid``, ``dr_urgent``,
+       ``apb_pready``
+
+In this traffic an acknowledgment and a read response never fell in one cycle,
+so the cases wait for different outputs. Both resets together return the
+watermarks to 192 and 160, so the queue fills further before case both 2.
+
+The first four lines come with 8 idle cycles between them. The drain
+scheduler's pick register has no reset, and while writes keep arriving each
+load of it depends on its own old value. In four states it then stays X into
+the first watermark burst and spreads to every control output. With writes
+back to back from the start, ``fe_rd_ready`` went X at 317.5 ns.
+
+On the RTL of 7c402df, all 27 outputs were known and the held outputs 0 in all
+7,493 samples. The check took about half a
+second.
+
+The planted cases are patches applied to a copy of the RTL under
+``build/checks``, and tests/reset_x_fails.sh requires the failure line to name
+the outputs given for each. tests/cases/reset_faults/apb_pslverr_no_reset.patch
+takes the reset off the ``pslverr`` flop, and ``apb_pslverr`` stayed X from
+the release of ``rst_apb_n`` until the first APB transfer. tests/cases/reset_x_window/outputs_from_flops.patch
+turns the top back into the one of acf0d76, whose ``fe_ack_valid``,
+``fe_rsp_valid``, ``dr_valid`` and ``dr_urgent`` leave straight from their
+flops. The check then failed with
+``RESET X FAIL 3 outputs unknown: fe_ack_valid fe_rsp_valid dr_urgent, 4 not 0
+in reset: fe_ack_valid fe_rsp_valid dr_valid dr_urgent``.
+
+.. list-table:: Failing samples by case on the RTL top of acf0d76
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Output
+     - X or Z
+     - Not 0 in reset
+   * - ``fe_ack_valid``
+     - power-up 318, after it 11
+     - power-up 318, core 1 3, both 2 129
+   * - ``fe_rsp_valid``
+     - power-up 318, after it 11
+     - power-up 318, core 2 2, both 1 129
+   * - ``dr_valid``
+     - none
+     - core 1 3, core 2 2, both 2 129
+   * - ``dr_urgent``
+     - power-up 318, after it 11
+     - power-up 318, core 1 3, both 1 129, both 2 129
+
+A flop that was 1 when ``rst_core_n`` alone asserted stayed 1 until the next
+``ck_core`` edge. With both resets the clock mux stops ``ck_core``, so the 1
+stayed for the whole reset.
+
+The check does not cover SLOW, the two resets asserted one after the other,
+``pf_done`` or ``apb_pslverr`` at 1, or scan mode. Every assertion falls 0.3 ns
+after a ``ck_a`` edge. RTL in four states can also hide an X, because an
+``if`` on X takes its else branch, so a run on the netlist would be stricter.
 
 Shares
 ------

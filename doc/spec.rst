@@ -9,8 +9,8 @@ flush domain. It merges later writes into lines it already holds, forwards held
 bytes to front-end reads, and drains lines to the DRAM scheduler. A power-fail
 request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
-macros and 51,619 cells in the synthesis of the RTL at d6499d1 (``make
-synth``), against the estimate of 48,000.
+macros and 51,115 cells in the synthesis of the RTL at 7c402df (``make
+synth``), which is its planned size (Floorplan, Size).
 
 The ports, protocols and registers are specified cycle by cycle in the
 interface specification, and the floorplan as placed in the floorplan notes.
@@ -689,11 +689,87 @@ the port table:
 Floorplan
 ---------
 
-**Size.** The plan started from the estimate of 48,000 instances. At an
-average of 0.139 um\ :sup:`2` per instance the cells would take 6,670
-um\ :sup:`2`, and the macros 9 x 33.25 x 46.8 + 16.72 x 42.0 = 14,707
-um\ :sup:`2`. At 54% starting utilization that is a core of 21,380 / 0.54 =
-39,590 um\ :sup:`2`, or 157.3 x 251.7 um at 1.6 high to 1 wide.
+**Size.** The planned size is the synthesis of the RTL at DRAIN_DEPTH 16,
+which is the smallest depth that closes the credit loop (Credit loop and
+DRAIN_DEPTH): 51,115 cells and the ten macros in the synthesis of the RTL at
+7c402df (run 017), 6.5% above the requirements' first estimate of 48,000
+instances. Nothing is padded to reach a size or cut to meet one. The plan
+started from that estimate. At an average of 0.139 um\ :sup:`2` per instance
+the cells would take 6,670 um\ :sup:`2`, and the macros 9 x 33.25 x 46.8 +
+16.72 x 42.0 = 14,707 um\ :sup:`2`. At 54% starting utilization that is a
+core of 21,380 / 0.54 = 39,590 um\ :sup:`2`, or 157.3 x 251.7 um at 1.6 high
+to 1 wide.
+
+The layout adds cells that synthesis does not place. ``make cell-kinds``
+counts every instance of the routed DEF into exactly one kind, and fails
+otherwise. On the layout of run 017 the 51,115 cells of synthesis (macros
+included) become 66,265 standard cells and the ten macros. The layout drops
+1,069 cells of synthesis (buffers that scan stitching and repair removed, and
+gates that repair rebuilt) and adds 16,219:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - logic and flops of synthesis, as synthesized
+     - 29,535
+     - 3,177.4
+   * - logic of synthesis, resized by repair (drive or threshold)
+     - 4,758
+     - 499.2
+   * - flops of synthesis made scan flops
+     - 13,598
+     - 4,969.8
+   * - clock gates of synthesis, and the RTL's 8 root gates
+     - 2,145
+     - 599.9
+   * - clock tree buffers, and 25 placed by the flow (macro branch,
+       forwarded clock, source-clock registers)
+     - 578
+     - 94.0
+   * - hold buffers on the scan chains' links
+     - 3,719
+     - 294.8
+   * - hold buffers after the input ports
+     - 3,398
+     - 281.1
+   * - hold buffers before the output ports
+     - 536
+     - 49.1
+   * - hold buffers at the SRAM inputs
+     - 39
+     - 2.9
+   * - hold buffers between registers
+     - 370
+     - 31.6
+   * - port buffers
+     - 478
+     - 37.3
+   * - setup and slew repair buffers and inverters (placement, later rounds)
+     - 4,508 + 1,142
+     - 447.6
+   * - logic rebuilt by repair
+     - 609
+     - 68.8
+   * - tie cells of the router
+     - 163
+     - 7.1
+   * - scan enable tree, and 16 scan-out gates
+     - 689
+     - 114.1
+   * - standard cells
+     - 66,265
+     - 10,674.8
+
+Taps (1,192), boundary cells (5,444) and fill (457,510, no decap) come on top.
+Hold buffers are the largest addition (8,062). A scan chain links
+neighbouring flops QN to SI with no logic between them, so in SHIFT at FF two
+flops on different leaves need a buffer on the link. The inputs need about
+60 ps at FF against the neighbours' earliest registers (Clocks and modes).
+Scan flops take 47% of the standard-cell area, because every DFFHQN became
+the larger SDFH.
 
 The core is sized from synthesis instead, and rederived whenever a synthesis
 moves the area by more than a few percent. The floorplan as placed was sized
