@@ -22,11 +22,9 @@ set reset_gated_outputs [get_ports {fe_wr_ready fe_rd_ready fe_ack_valid fe_rsp_
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_gated_outputs $core_period
 set_false_path -hold -from [get_ports rst_core_n] -to $reset_gated_outputs
 
-# rst_apb_n pulls the APB handshake and pf_done low the same way. Their bound
-# is the APB period, of which the output budget takes 4.5 ns.
-set apb_reset_gated_outputs [get_ports {apb_pready apb_pslverr pf_done}]
-set_max_delay -ignore_clock_latency -from [get_ports rst_apb_n] -to $apb_reset_gated_outputs 10000
-set_false_path -hold -from [get_ports rst_apb_n] -to $apb_reset_gated_outputs
+# rst_apb_n pulls the APB handshake and pf_done low the same way, but has no
+# bound there. The specification caps every max delay at 4.5 ns, which is the
+# APB outputs' whole output budget and leaves the path no time.
 
 # configuration update request, synchronized into the core
 set_max_delay -ignore_clock_latency -from [get_clocks ck_apb] -to [get_pins u_config.u_request_sync.first_stage*/D] $core_period

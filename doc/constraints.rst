@@ -185,20 +185,6 @@ FAST
      - both
      - Hold is not timed, because the neighbours are in reset with the slice.
      - As above.
-   * - ``set_max_delay 10000 -ignore_clock_latency -from [get_ports
-       {rst_apb_n}] -to [get_ports {apb_pready apb_pslverr pf_done}]``
-     - both
-     - ``rst_apb_n`` pulls the APB handshake and ``pf_done`` low without a
-       clock edge. The bound is the APB period, of which the output delay
-       takes 4.5 ns.
-     - Each output stays low until the APB domain's reset synchronizer
-       releases.
-   * - ``set_false_path -hold -from [get_ports {rst_apb_n}] -to [get_ports
-       {apb_pready apb_pslverr pf_done}]``
-     - both
-     - Hold is not timed, because the reset pin is asynchronous to every
-       clock.
-     - As above.
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks {ck_apb}]
        -to [get_pins {u_config.u_request_sync.first_stage*/D
        u_status.u_request_sync.first_stage*/D}]``
@@ -433,16 +419,6 @@ their own clocks. Reasons that are the same as in FAST are not repeated.
      - both
      - As in FAST.
      - As in FAST.
-   * - ``set_max_delay 10000 -ignore_clock_latency -from [get_ports
-       {rst_apb_n}] -to [get_ports {apb_pready apb_pslverr pf_done}]``
-     - both
-     - As in FAST.
-     - As in FAST.
-   * - ``set_false_path -hold -from [get_ports {rst_apb_n}] -to [get_ports
-       {apb_pready apb_pslverr pf_done}]``
-     - both
-     - As in FAST.
-     - As in FAST.
    * - ``set_max_delay 1250 -ignore_clock_latency -from [get_clocks {ck_apb}]
        -to [get_pins {u_config.u_request_sync.first_stage*/D
        u_status.u_request_sync.first_stage*/D}]``
@@ -626,6 +602,14 @@ budgets), counted from the mean clock arrival at the registers. Every output
 gets a 5 fF load and every input a BUFx4 driver, except in the timing models,
 which leave the driver to the top. The on-chip variation is a 5% derate on
 cells and nets, and 10% on the SRAM macros, whose views are typical only.
+
+``rst_apb_n`` also pulls ``apb_pready``, ``apb_pslverr`` and ``pf_done`` low
+through an AND at the pin, as ``rst_core_n`` does to the front-end and drain
+outputs, but that path has no bound. The specification caps any max delay at
+4.5 ns, which is the APB outputs' whole output delay and would leave the path
+no time, and the pin has no input delay, so the path is not timed. Its
+assertion is asynchronous to every clock, and the path is one AND gate and the
+port buffer.
 
 The two paths inside one clock at the mux's first enable stages
 (``u_fast_first`` in FAST, ``u_slow_first`` in SLOW) are covered by a formal

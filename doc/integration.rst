@@ -229,9 +229,10 @@ budget. The resets reach their synchronizers within one core period. Since the
 RTL change of 7c402df, ``rst_core_n`` also pulls ``fe_wr_ready``,
 ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid`` and
 ``dr_urgent`` low through an AND at the pin, within one core period, and
-``rst_apb_n`` does the same to ``apb_pready``, ``apb_pslverr`` and ``pf_done``
-within 10 ns. These paths have no hold check, because the neighbours are reset
-with the slice. The layout of run 015 predates that change: in its netlist only
+``rst_apb_n`` does the same to ``apb_pready``, ``apb_pslverr`` and ``pf_done``,
+on a path that is not timed (the timing constraints' document gives why).
+These paths have no hold check, because the neighbours are reset with the
+slice. The layout of run 015 predates that change: in its netlist only
 the three readies and ``pf_done`` are gated, and the other outputs come
 straight from their flops. The timing constraints document lists every
 exception with its reason.

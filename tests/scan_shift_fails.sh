@@ -38,10 +38,13 @@ fi
 grep -E '^chain .*mismatches [1-9]|^chain .*known_early [1-9]|^SCAN' $work/check.log
 grep -qE '^SCAN SHIFT FAIL [0-9]+ chains' $work/check.log || { echo "scan_shift_fails: FAIL, the check did not run through"; exit 1; }
 
-# with lengths traced in the netlist, the flops cut off the chain must show
+# with lengths traced in the netlist, the broken chains must show: flops cut
+# off into a loop when both flops are on one chain, or a chain that ends at
+# another chain's output when they are on two
 if scripts/scan_shift.sh $work/broken.v trace $work/traced > $work/check_traced.log 2>&1; then
   echo "scan_shift_fails: FAIL, the traced check passed a broken chain"
   exit 1
 fi
-grep -E 'scan flops on no chain' $work/check_traced.log || { echo "scan_shift_fails: FAIL, the traced check did not run through"; exit 1; }
+grep -E 'scan flops on no chain|chain [0-9]+ ends at scan_out\[[0-9]+\]' $work/check_traced.log \
+  || { echo "scan_shift_fails: FAIL, the traced check did not run through"; exit 1; }
 echo "scan_shift_fails: PASS, the broken chain was caught"
