@@ -1131,9 +1131,35 @@ These are known in the checks and the layout:
      - The mux is compared at its pins, but registers are paired without the
        mux in their clock path. Sign-off's own equiv and rtl checks compare
        the routed netlist whole.
-   * - ``ck_core_out`` lands at 170.1 ps at SS (Clocks and modes).
-     - Inside the 145 to 175 ps window, but the spread with on-chip
-       variation, 158 to 182 ps, reaches past it.
+   * - ``ck_core_out``'s spread with OCV fills most of its window (Clocks and
+       modes), and the closest edge, TT's early one, had 0.6 ps to spare in
+       run 017.
+     - A layout change can move the forwarded path by about a picosecond, so
+       every rebuild has to be judged by the clock report again.
+   * - The layout stages read each mode's constraints before the scenes are
+       defined, and the timer then drops the 5 fF output loads.
+     - The flow's own timing of the output ports is optimistic (on the flat
+       netlist ``fe_ack_valid`` saw 0.37 fF against 5 fF, 466.6 against
+       509.6 ps). Sign-off reads the loads and passes the outputs.
+   * - The path from ``rst_apb_n`` through the AND at ``apb_pready``,
+       ``apb_pslverr`` and ``pf_done`` is not timed (the timing constraints'
+       document).
+     - One gate and a port buffer, asserted asynchronously.
+   * - The proof of the clock mux assumes that ``select_slow`` holds for 5
+       ``ck_core`` edges between changes. The UPDATE handshake gives 6 by our
+       reading of the RTL, which is not proved.
+     - A faster handshake would need the proof run again.
+   * - The four-state check starts its traffic with four spaced writes,
+       because the drain scheduler's pick register has no reset and stays
+       unknown under back-to-back writes in four states. It runs in FAST only
+       and asserts both resets at one instant.
+     - Any start value of that register gives a legal pick, by our reading,
+       which is not proved. SLOW and resets asserted one after the other are
+       covered by the bench, in two states only.
+   * - The testbench's scoreboard cannot see a glitch of the clock mux, since
+       every flop of the RTL sees a runt pulse alike.
+     - The bench's pulse and gap monitor of ``ck_core_out`` stands for the
+       mux, at zero delay.
    * - The layout stages time six of the nine mode and corner scenes
        (floorplan notes, Timing repair and routing).
      - SLOW at FF and TT and SHIFT at TT are timed only by sign-off, which

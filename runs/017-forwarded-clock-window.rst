@@ -64,4 +64,17 @@ drc, lvs or bench checks) passed:
      - 51,066 / 66,810
      - 51,115 / 66,265
 
-This layout is the one that the clean-checkout run rebuilds from synthesis.
+The sdc check of the same run failed, and so did the early sign-off of CI:
+
+.. code-block:: text
+
+   FAIL  sdc          33 of 35 items passed, 2964 s
+           fail limits/FAST: set_max_delay: 10 (at most 4.5)
+           fail limits/SLOW: set_max_delay: 10 (at most 4.5)
+
+The specification caps any max delay at 4.5 ns, and the new bound from
+``rst_apb_n`` to the APB outputs was the APB period. With the APB outputs'
+4.5 ns output delay no smaller bound leaves that path any time, so the bound
+was dropped and the path is untimed, as it was before 7c402df (the timing
+constraints' document says so). The constraints are read by synthesis, so the
+clean-checkout run (018) builds a slightly different layout from this one.

@@ -17,3 +17,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013,2026-12-20,acf0d76,final,0.008,0.000,0.016,0,0,10670.4,frozen RTL (reset bypass from library cells; drain clock runs after each allocation); sign-off stopped in clocks: electrical fails on 9 scan enable loads at 329 ps; insertion 352.5 ps over 350
 014,2026-12-20,c83c215,final,0.013,0.000,0.016,0,0,10673.2,insertion stage swaps 9 leaf clock cells to SLVT: insertion 343.4 ps and skew 54.5 ps; sign-off stopped after electrical failed as in 013
 015,2026-12-20,b2353a6,signoff,0.027,0.000,0.016,0,0,10725.2,scan enable drivers made x8 again after the ECO's repairs; whole sign-off SIGNOFF PASS (28 passed) with --record; insertion 343.3 ps skew 54.3 ps; idle power 2.21%; IR drop 7.94 mV
+016,2026-12-20,7c402df,final,0.005,0.000,0.015,0,,10670.4,RTL with the reset-gated valids; forwarded clock of 2 LVT and 2 SLVT BUFx3 buffers: ck_core_out 150.9 to 174.7 ps at SS but 108.5 ps at TT against 110; flow figures only
+017,2026-12-20,f22b71d,final,0.022,0.000,0.015,0,0,10674.8,forwarded clock of SLVT buffers and a hold buffer with the TT and FF rows derived again: spread inside every window (0.6 ps at TT); sign-off --only logic layout and timing: slack +28.6 ps FAST and +14.1 ps hold; sdc failed on the 10 ns rst_apb_n bound
