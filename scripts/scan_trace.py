@@ -51,8 +51,8 @@ def follow(net):
                     found.append(('flop', name, inversions))
                 elif cell.startswith('AND2') and port in ('A', 'B') and scan_port(pins['Y']):
                     found.append(('out', scan_port(pins['Y']), inversions))
-                elif port == 'A' and re.match(r'(BUF|INV|HB)', cell):
-                    next_frontier.append((pins['Y'], inversions + cell.startswith('INV')))
+                elif port == 'A' and re.match(r'(BUF|INV|HB|CKINVDC)', cell):
+                    next_frontier.append((pins['Y'], inversions + cell.startswith(('INV', 'CKINVDC'))))
         frontier = next_frontier
         if not frontier:
             break

@@ -38,13 +38,22 @@ fi
 grep -E '^chain .*mismatches [1-9]|^chain .*known_early [1-9]|^SCAN' $work/check.log
 grep -qE '^SCAN SHIFT FAIL [0-9]+ chains' $work/check.log || { echo "scan_shift_fails: FAIL, the check did not run through"; exit 1; }
 
-# with lengths traced in the netlist, the broken chains must show: flops cut
-# off into a loop when both flops are on one chain, or a chain that ends at
-# another chain's output when they are on two
+# with lengths traced in the netlist, the unbroken netlist must pass first, so
+# that a break that the tracer reports is the planted one
+if ! scripts/scan_shift.sh "$netlist" trace $work/traced_clean > $work/check_traced_clean.log 2>&1; then
+  tail -3 $work/check_traced_clean.log
+  echo "scan_shift_fails: FAIL, the traced check fails on the unbroken netlist"
+  exit 1
+fi
+
+# then the tracer must find the break in the broken one, in one
+# of the forms it takes with the flops' places on their chains: flops cut off
+# the chains, a chain that ends at another chain's output, loops or is lost at
+# a net that reaches no scan input
 if scripts/scan_shift.sh $work/broken.v trace $work/traced > $work/check_traced.log 2>&1; then
   echo "scan_shift_fails: FAIL, the traced check passed a broken chain"
   exit 1
 fi
-grep -E 'scan flops on no chain|chain [0-9]+ ends at scan_out\[[0-9]+\]' $work/check_traced.log \
+grep -E 'scan_trace: ([0-9]+ scan flops on no chain|chain [0-9]+ (ends at scan_out\[[0-9]+\]|loops|lost at net))' $work/check_traced.log \
   || { echo "scan_shift_fails: FAIL, the traced check did not run through"; exit 1; }
 echo "scan_shift_fails: PASS, the broken chain was caught"
