@@ -190,8 +190,13 @@ while {[llength $nets] > 0} {
 # Kinds
 # Physical cells go by master, cells of synthesis by their name in the
 # netlist, and the rest by the names that the flow and the router give them.
+# A clock inverter (CKINVDC) does an inverter's job, and repair sizes one
+# into the other.
 proc function_of {master} {
   regsub {x[0-9a-z]+(DC|f)?_ASAP7_75t_(R|L|SL)$} $master {} base
+  if {$base eq "CKINVDC"} {
+    set base INV
+  }
   return $base
 }
 
