@@ -301,6 +301,14 @@ cells (LEF class CORE SPACER) count nowhere.
      - 723 of 66,810, 1.08%
      - 13,443 of 13,627, 98.65%
      - 62.28%
+   * - placed, RTL 7c402df, run 018
+     - 2,847 of 57,254, 4.97%
+     - 13,443 of 13,627, 98.65%
+     - 59.82%
+   * - routed, RTL 7c402df, run 018
+     - 764 of 64,642, 1.18%
+     - 13,443 of 13,627, 98.65%
+     - 61.75%
 
 Of the 183 ungated flops of the placed layout, 103 hang straight on
 ``ck_apb``, 10 each on ``ck_a`` and ``ck_b`` (the clock mux, its reset
@@ -356,8 +364,8 @@ them), or when the idle report is not a run of the idle configuration. Each of
 these is planted once in tests/cases/idle_power_faults and caught by
 ``make check-idle-power-fails``, which also passes a good pair.
 
-Result on the routed layout of run 015, with the activity of 100% of its
-284,412 pins in both windows:
+Result on the signed-off layout of run 018, with the activity of 100% of its
+279,886 pins in both windows:
 
 .. list-table::
    :header-rows: 1
@@ -368,23 +376,22 @@ Result on the routed layout of run 015, with the activity of 100% of its
      - Standard cells
      - Clock, sequential, combinational
    * - full load, 518.7 to 2,518.7 ns
-     - 89.60 mW
-     - 58.87 mW
-     - 30.73 mW
-     - 9.10, 8.38, 13.26 mW
+     - 89.10 mW
+     - 58.86 mW
+     - 30.24 mW
+     - 8.73, 8.35, 13.15 mW
    * - idle, 2,858.7 to 3,358.7 ns
-     - 58.87 mW
+     - 58.83 mW
      - 58.19 mW
-     - 0.678 mW
-     - 0.53, 0.12, 0.03 mW
+     - 0.637 mW
+     - 0.49, 0.12, 0.03 mW
 
-Idle standard-cell power is 0.678 of 30.73 mW, 2.21% against the 15% limit.
+Idle standard-cell power is 0.637 of 30.24 mW, 2.11% against the 15% limit.
 It is this low because 13,443 of the 13,627 flops (98.65%, shares check on the
-routed DEF of run 015) sit behind a clock gate, and with no traffic every
+routed DEF of run 018) sit behind a clock gate, and with no traffic every
 region's gate stays closed. What is left is the trunk, the gates' own clock
-pins, the 184 ungated flops and leakage. The idle run of the power check took
-13 minutes beside the whole sign-off, and the division was run again on the
-two reports of run 015 with the same result.
+pins, the 184 ungated flops and leakage. Run 015 gave 0.678 of 30.73 mW
+(2.21%) on the layout before the reset gating.
 
 The figures rest on three things. The macros' power is only what their
 typical-only views state plus the 3 mW each, so the totals and the macro

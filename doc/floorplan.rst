@@ -14,7 +14,7 @@ port and clock mux east of them by the ``dr_*`` and clock pins.
 .. image:: images/wpq_signoff.png
    :width: 300
 
-The picture is the signed-off layout of run FINALRUN, drawn by ``make picture``
+The picture is the signed-off layout of run 018, drawn by ``make picture``
 from the final DEF. The macros are outlined and named (tag, valid, and B\ *b*
 H\ *h* for bank *b*, half *h*), with the west region, the spine and the east
 region of standard cells around them. Only the clock trunk's wires are drawn,
@@ -438,31 +438,33 @@ Routed result
      - Flow
      - Sign-off
    * - FAST worst setup, SS
-     - +13 ps
-     - +27 ps
+     - +12 ps
+     - +14.4 ps
    * - SLOW worst setup, SS
-     - +58 ps
-     - +59 ps
+     - +41 ps
+     - +43.9 ps
    * - worst hold, SS / FF / TT
-     - +45 / +16 / +21 ps
-     - +44 / +16 / +20 ps
+     - +38 / +11 / +11 ps
+     - +35.9 / +9.0 / +7.6 ps
    * - router violations
      - 0
      - 0
    * - cells (without taps and fill)
-     - 66,810
-     - 66,810
+     - 64,642
+     - 64,642
    * - cell area, utilization
-     - 10,725 um\ :sup:`2`, 61.8%
-     - 62.3% with taps
+     - 10,507 um\ :sup:`2`
+     - 61.75% with taps
    * - hold buffers, clock buffers
-     - 8,835, 721
+     - 6,449, 622 (``make cell-kinds``)
      -
    * - SLVT share of cells
-     - 1.1%
-     - 1.08% (shares check)
+     - 1.18% (shares check)
+     -
 
 The flow's figures are its own timer's on its own extraction, sign-off's those
-of the whole run 015 on the same DEF, which passed every check (SIGNOFF PASS).
-Its router check found no violation in 879.6 mm of signal wire on M2 to M7,
-none on M8 or M9.
+of the whole run 018 on the same DEF, which passed every check (SIGNOFF PASS).
+Its router check found no violation in 873.3 mm of signal wire on M2 to M7,
+none on M8 or M9. The flow's timer reads the output loads as dropped
+(specification, Known weaknesses), so its output figures are optimistic, and
+sign-off's stand.

@@ -9,8 +9,8 @@ flush domain. It merges later writes into lines it already holds, forwards held
 bytes to front-end reads, and drains lines to the DRAM scheduler. A power-fail
 request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
-macros and 51,115 cells in the synthesis of the RTL at 7c402df (``make
-synth``), which is its planned size (Floorplan, Size).
+macros and 51,244 cells in the synthesis of the RTL at 7c402df (``make
+synth``, run 018), which is its planned size (Floorplan, Size).
 
 The ports, protocols and registers are specified cycle by cycle in the
 interface specification, and the floorplan as placed in the floorplan notes.
@@ -607,9 +607,11 @@ neighbour that captures as late as 213 ps at FF or launches as early as 224
 ps at TT is timed, and the layout's hold repair and sign-off meet it
 (Design review, L2).
 
-On the layout of run 017 the clock report puts ``ck_core_out`` at 147.8 to
+On the layout of run 017 the clock report put ``ck_core_out`` at 147.8 to
 171.6 ps at SS, 108.6 to 125.8 ps at TT and 86.9 to 100.4 ps at FF, over FAST
-and SLOW, inside every row. The closest edge is TT's, 0.6 ps above 108 ps.
+and SLOW, and on the signed-off layout of run 018 at 148.4 to 172.0 ps, 109.0
+to 126.1 ps and 87.3 to 100.6 ps, inside every row. The closest edge is TT's,
+1.0 ps above 108 ps in run 018.
 
 The constraints time ``fe_*`` and ``dr_*`` against a virtual clock,
 ``ck_neighbour``, whose latency from the source pin is the neighbours'
@@ -691,8 +693,8 @@ Floorplan
 
 **Size.** The planned size is the synthesis of the RTL at DRAIN_DEPTH 16,
 which is the smallest depth that closes the credit loop (Credit loop and
-DRAIN_DEPTH): 51,115 cells and the ten macros in the synthesis of the RTL at
-7c402df (run 017), 6.5% above the requirements' first estimate of 48,000
+DRAIN_DEPTH): 51,244 cells and the ten macros in the synthesis of the signed-off
+run 018 (RTL 7c402df), 6.8% above the requirements' first estimate of 48,000
 instances. Nothing is padded to reach a size or cut to meet one. The plan
 started from that estimate. At an average of 0.139 um\ :sup:`2` per instance
 the cells would take 6,670 um\ :sup:`2`, and the macros 9 x 33.25 x 46.8 +
@@ -702,10 +704,10 @@ to 1 wide.
 
 The layout adds cells that synthesis does not place. ``make cell-kinds``
 counts every instance of the routed DEF into exactly one kind, and fails
-otherwise. On the layout of run 017 the 51,115 cells of synthesis (macros
-included) become 66,265 standard cells and the ten macros. The layout drops
-1,069 cells of synthesis (buffers that scan stitching and repair removed, and
-gates that repair rebuilt) and adds 16,219:
+otherwise. On the signed-off layout of run 018 the 51,254 cells of its
+synthesis (macros included) become 64,642 standard cells and the ten macros.
+The layout drops 1,076 cells of synthesis (buffers that scan stitching and
+repair removed, and gates that repair rebuilt) and adds 14,474:
 
 .. list-table::
    :header-rows: 1
@@ -714,62 +716,62 @@ gates that repair rebuilt) and adds 16,219:
      - Cells
      - Area (um\ :sup:`2`)
    * - logic and flops of synthesis, as synthesized
-     - 29,535
-     - 3,177.4
+     - 29,391
+     - 3,151.1
    * - logic of synthesis, resized by repair (drive or threshold)
-     - 4,758
-     - 499.2
+     - 5,034
+     - 520.2
    * - flops of synthesis made scan flops
      - 13,598
-     - 4,969.8
+     - 4,965.8
    * - clock gates of synthesis, and the RTL's 8 root gates
      - 2,145
-     - 599.9
+     - 597.6
    * - clock tree buffers, and 25 placed by the flow (macro branch,
        forwarded clock, source-clock registers)
-     - 578
-     - 94.0
+     - 622
+     - 99.9
    * - hold buffers on the scan chains' links
-     - 3,719
-     - 294.8
+     - 2,283
+     - 179.4
    * - hold buffers after the input ports
-     - 3,398
-     - 281.1
+     - 3,565
+     - 286.4
    * - hold buffers before the output ports
-     - 536
-     - 49.1
+     - 471
+     - 43.9
    * - hold buffers at the SRAM inputs
-     - 39
-     - 2.9
+     - 14
+     - 1.0
    * - hold buffers between registers
-     - 370
-     - 31.6
+     - 116
+     - 10.1
    * - port buffers
      - 478
      - 37.3
    * - setup and slew repair buffers and inverters (placement, later rounds)
-     - 4,508 + 1,142
-     - 447.6
+     - 4,174 + 1,299
+     - 431.0
    * - logic rebuilt by repair
-     - 609
-     - 68.8
+     - 607
+     - 64.0
    * - tie cells of the router
-     - 163
-     - 7.1
+     - 164
+     - 7.2
    * - scan enable tree, and 16 scan-out gates
-     - 689
-     - 114.1
+     - 681
+     - 112.7
    * - standard cells
-     - 66,265
-     - 10,674.8
+     - 64,642
+     - 10,507.5
 
-Taps (1,192), boundary cells (5,444) and fill (457,510, no decap) come on top.
-Hold buffers are the largest addition (8,062). A scan chain links
+Taps (1,192), boundary cells (5,444) and fill (463,279, no decap) come on top.
+Hold buffers are the largest addition (6,449). A scan chain links
 neighbouring flops QN to SI with no logic between them, so in SHIFT at FF two
 flops on different leaves need a buffer on the link. The inputs need about
 60 ps at FF against the neighbours' earliest registers (Clocks and modes).
 Scan flops take 47% of the standard-cell area, because every DFFHQN became
-the larger SDFH.
+the larger SDFH. Run 017, whose synthesis had 51,115 cells, routed 66,265.
 
 The core is sized from synthesis instead, and rederived whenever a synthesis
 moves the area by more than a few percent. The floorplan as placed was sized
@@ -841,9 +843,9 @@ fed at the block's M9 pins under the chip's bumps, one 16 um pad per rail every
 pieces per rail, as the pad grid and the LEF give them). Static drop
 must stay within 2.5% per rail (15.75 mV at 0.63 V) with 3 mW per macro.
 Sign-off's static analysis of the routed layout, fed at the 45 M9 pin pieces
-of each rail with the power of the full-load workload, gives 5.5 mV on VDD and
-7.9 mV on VSS (run 015), an estimate since the macros' power is only their
-views' and the 3 mW each.
+of each rail with the power of the full-load workload, gives 6.84 mV on VDD
+and 8.79 mV on VSS (run 018), an estimate since the macros' power is only
+their views' and the 3 mW each.
 
 **Cells.** Cells are RVT by default, LVT where a path needs it and SLVT on at
 most 28% of instances. At least 90% of the flops sit behind clock gates, so the
@@ -869,15 +871,15 @@ the RTL at d6499d1 has these figures:
      - +5 ps
 
 The shares check (project checks, section Shares) measures the layout itself.
-On the placement of the RTL at acf0d76 it found 2,692 SLVT cells of 57,076
-(4.72%) and 13,443 of 13,627 flops behind a clock gate (98.65%), and on the
-routed layout of run 015 723 SLVT cells of 66,810 (1.08%), since the repairs
-after placement work in LVT. The 184 ungated flops are the APB registers' own
+On the placement of run 018 it found 2,847 SLVT cells of 57,254 (4.97%) and
+13,443 of 13,627 flops behind a clock gate (98.65%), and on its routed layout
+764 SLVT cells of 64,642 (1.18%), since the repairs after placement work in
+LVT. The 184 ungated flops are the APB registers' own
 flops on ``ck_apb``, the clock mux, reset synchronizers and presence counters
 on ``ck_a`` and ``ck_b``, and 61 on the mux output (the port readies, a few
 drain, watermark and flush control flops, and the flop that keeps the drain
-clock running after an allocation). Idle standard-cell power is 0.678 mW against
-30.73 mW at full load, 2.21% (``make idle-power`` on run 015), because with no
+clock running after an allocation). Idle standard-cell power is 0.637 mW against
+30.24 mW at full load, 2.11% (``make idle-power`` on run 018), because with no
 traffic every region's clock gate stays closed and only the ungated flops, the
 trunk and leakage draw power.
 
@@ -1133,7 +1135,7 @@ These are known in the checks and the layout:
        the routed netlist whole.
    * - ``ck_core_out``'s spread with OCV fills most of its window (Clocks and
        modes), and the closest edge, TT's early one, had 0.6 ps to spare in
-       run 017.
+       run 017 and 1.0 ps in run 018.
      - A layout change can move the forwarded path by about a picosecond, so
        every rebuild has to be judged by the clock report again.
    * - The layout stages read each mode's constraints before the scenes are
