@@ -48,15 +48,19 @@ cell-kinds:
 	@grep '^cell_kinds' $(REPORT_DIR)/cell_kinds.log
 	@cat $(REPORT_DIR)/cell_kinds.rpt
 
-# A hold buffer renamed to a name that no kind takes must stop the count
+# The first hold buffer of the layout renamed to a name that no kind takes
+# must stop the count
 cell-kinds-fails:
 	@mkdir -p $(REPORT_DIR)/faults
-	sed 's/\bhold10262\b/spare10262/g' $(SIGNOFF_DEF) > $(REPORT_DIR)/faults/unknown_cell.def
-	KINDS_DEF=$(REPORT_DIR)/faults/unknown_cell.def KINDS_PLACED_DEF=$(PLACED_LAYOUT) KINDS_NETLIST=$(SYNTH_NETLIST) \
+	@hold=$$(grep -o -m1 '^ *- hold[0-9]* ' $(SIGNOFF_DEF) | tr -d ' -'); \
+	  [ -n "$$hold" ] || { echo "no hold buffer in $(SIGNOFF_DEF)"; exit 1; }; \
+	  spare=spare$${hold#hold}; echo "cell-kinds-fails: $$hold renamed $$spare"; \
+	  sed "s/\b$$hold\b/$$spare/g" $(SIGNOFF_DEF) > $(REPORT_DIR)/faults/unknown_cell.def; \
+	  KINDS_DEF=$(REPORT_DIR)/faults/unknown_cell.def KINDS_PLACED_DEF=$(PLACED_LAYOUT) KINDS_NETLIST=$(SYNTH_NETLIST) \
 	  KINDS_REPORT=$(REPORT_DIR)/faults/cell_kinds.rpt $(REPORT_OPENROAD) scripts/cell_kinds.tcl \
 	  > $(REPORT_DIR)/faults/cell_kinds.log 2>&1; \
 	  status=$$?; grep '^cell_kinds' $(REPORT_DIR)/faults/cell_kinds.log; \
-	  [ $$status -ne 0 ] && grep -q '^cell_kinds FAIL 1 cells of no kind, such as spare10262' $(REPORT_DIR)/faults/cell_kinds.log \
+	  [ $$status -ne 0 ] && grep -q "^cell_kinds FAIL 1 cells of no kind, such as $$spare" $(REPORT_DIR)/faults/cell_kinds.log \
 	  || { echo "cell_kinds did not fail on the renamed cell"; exit 1; }
 	@rm -f $(REPORT_DIR)/faults/unknown_cell.def
 	@echo "cell_kinds failed on the planted cell, as it must"
