@@ -21,9 +21,13 @@ one per subchannel, built in ASAP7 at 1.0 GHz.
    * - models.rst
      - the Murphi models run by ``make model``, what they check and leave out
    * - checks.rst
-     - the project's scan shift, four-state reset and share checks, with their
-       results and planted faults
+     - the project's own checks beside sign-off, with their results and
+       planted faults
+   * - constraints.rst
+     - the timing constraints of each mode, with the reason and the safeguard
+       of every exception
    * - integration.rst
-     - notes for the chip team
+     - notes for the chip team: views, clocks, port budgets, resets, power,
+       scan and the rate change
    * - design_review.rst
      - faults found in the plan, their fixes and the checks that cover them

@@ -11,8 +11,9 @@ neighbours, and has its own APB registers. The two subchannels of a channel run
 at one data rate, so firmware changes the rate of both slices of a channel
 together (section Rate change).
 
-Every figure below comes from run 015, the signed-off layout of the RTL at
-acf0d76 (DEF SHA-256 129107ae, netlist 5a5340d8), unless another run is named.
+Every figure below comes from run 018, the signed-off layout that the release
+ships, made from the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256
+89b48183, netlist 9feaad66), unless another run is named.
 The ports and registers are specified in the ports and registers document, and
 the clock plan in the specification, section Clocks and modes.
 
@@ -68,37 +69,37 @@ windows from the ``ck_a`` or ``ck_b`` pin:
      - ``ck_core_out`` at its pin, with OCV
      - Neighbours' tree after it
      - Neighbours' registers
-     - Run 015, FAST and SLOW
+     - Run 018, FAST and SLOW
    * - SS
      - 145 to 175 ps
      - 155 to 175 ps
      - 300 to 350 ps
-     - 158.1 to 182.5 ps
+     - 148.4 to 172.0 ps
    * - TT
      - 108 to 135 ps
      - 116 to 145 ps
      - 224 to 280 ps
-     - 113.0 to 130.1 ps
+     - 109.0 to 126.1 ps
    * - FF
      - 80 to 107 ps
      - 85 to 106 ps
      - 165 to 213 ps
-     - 87.2 to 100.2 ps
+     - 87.3 to 100.6 ps
 
-The last column is the clock report of run 015, over both modes, with the
-BUFx4 driver that the block constraints put on every input. It fits the TT and
-FF rows, but at SS the latest arrival with OCV reaches 182.5 ps, past 175 ps.
-The driver at the top moves the whole column: without one, as the hand-off
-views time it, the same pin sees 148.5 to 170.6 ps at SS in FAST (section
-Liberty models against flat timing). A neighbour with a full 350 ps tree after
-``ck_core_out`` captures too late and fails hold against the slice's outputs.
+The last column is the clock report of run 018, over both modes, with the
+BUFx4 driver that the block constraints put on every input. Every spread lies
+inside its row. The least room is at the early end of TT (109.0 against
+108 ps) and at the late end of SS (172.0 against 175 ps). The driver at the top
+moves the whole column: without one, as the hand-off views time it, the same
+pin sees 137.5 to 159.6 ps at SS, which starts below the SS row (section
+Liberty models against flat timing).
 
 Pulse widths
 ~~~~~~~~~~~~
 
 The shortest high and low phases, with OCV, at the mux output
 (``u_clock_mux.u_output_gate/Y``) and at the ``ck_core_out`` pin (clock report
-of run 015):
+of run 018):
 
 .. list-table::
    :header-rows: 1
@@ -111,65 +112,65 @@ of run 015):
      - Model at the source pin, high / low
    * - FAST (1.0 ns)
      - SS
-     - 493.9 / 482.0 ps
-     - 491.6 / 448.2 ps
-     - clock gate ``clockgate$_675``, low, 119.9 ps, 458.5 ps
-     - 136.3 / 187.6 ps
+     - 494.0 / 482.2 ps
+     - 488.5 / 453.2 ps
+     - clock gate ``clockgate$_675``, low, 124.9 ps, 463.6 ps
+     - 142.2 / 185.2 ps
    * - FAST
      - TT
-     - 495.2 / 487.8 ps
-     - 489.0 / 469.1 ps
-     - clock gate ``clockgate$_224``, low, 84.5 ps, 469.5 ps
-     - 91.9 / 133.8 ps
+     - 495.2 / 487.9 ps
+     - 488.2 / 470.5 ps
+     - clock gate ``clockgate$_675``, low, 83.6 ps, 473.9 ps
+     - 97.6 / 127.2 ps
    * - FAST
      - FF
-     - 495.5 / 491.3 ps
-     - 488.9 / 479.5 ps
-     - clock gate ``clockgate$_224``, low, 59.9 ps, 474.7 ps
-     - 68.1 / 101.7 ps
+     - 495.5 / 491.4 ps
+     - 488.4 / 479.8 ps
+     - clock gate ``clockgate$_715``, low, 69.0 ps, 474.9 ps
+     - 93.3 / 113.8 ps
    * - SLOW (1.25 ns)
      - SS
-     - 619.0 / 605.3 ps
-     - 616.7 / 571.3 ps
-     - ``u_fast_reset_sync.first_stage``, high, 61.0 ps, 495.9 ps
-     - 136.5 / 188.5 ps
+     - 619.2 / 605.5 ps
+     - 613.8 / 576.4 ps
+     - ``u_fast_reset_sync.first_stage``, high, 60.3 ps, 495.8 ps
+     - 142.4 / 186.0 ps
    * - SLOW
      - TT
-     - 620.3 / 611.4 ps
-     - 614.1 / 592.5 ps
-     - ``u_clock_mux.u_fast_first``, high, 41.1 ps, 497.1 ps
-     - 92.1 / 134.5 ps
+     - 620.4 / 611.5 ps
+     - 613.4 / 594.0 ps
+     - ``u_clock_mux.u_fast_first``, high, 41.4 ps, 497.0 ps
+     - 97.8 / 127.9 ps
    * - SLOW
      - FF
-     - 620.6 / 614.8 ps
-     - 614.1 / 602.9 ps
-     - ``u_clock_mux.u_fast_first``, high, 30.5 ps, 498.2 ps
-     - 68.3 / 102.4 ps
+     - 620.7 / 614.9 ps
+     - 613.6 / 603.2 ps
+     - ``u_clock_mux.u_fast_first``, high, 30.5 ps, 498.1 ps
+     - 93.5 / 114.5 ps
    * - SHIFT (10 ns)
      - SS
-     - 4,990.4 / 4,974.6 ps
-     - 4,988.1 / 4,940.7 ps
-     - ``u_fast_reset_sync.first_stage``, high, 61.0 ps, 495.9 ps
-     - 140.9 / 192.1 ps
+     - 4,990.8 / 4,973.7 ps
+     - 4,985.3 / 4,944.7 ps
+     - ``u_fast_reset_sync.first_stage``, high, 60.3 ps, 495.8 ps
+     - 146.0 / 190.2 ps
    * - SHIFT
      - TT
-     - 4,993.6 / 4,981.2 ps
-     - 4,987.3 / 4,962.5 ps
-     - ``u_clock_mux.u_fast_first``, high, 41.1 ps, 497.1 ps
-     - 94.3 / 137.8 ps
+     - 4,993.4 / 4,980.9 ps
+     - 4,986.4 / 4,963.5 ps
+     - ``u_clock_mux.u_fast_first``, high, 41.4 ps, 497.0 ps
+     - 100.7 / 131.6 ps
    * - SHIFT
      - FF
-     - 4,994.5 / 4,985.0 ps
-     - 4,987.9 / 4,973.2 ps
-     - ``u_clock_mux.u_fast_first``, high, 30.5 ps, 498.2 ps
-     - 69.7 / 105.9 ps
+     - 4,994.3 / 4,984.7 ps
+     - 4,987.2 / 4,973.1 ps
+     - ``u_clock_mux.u_fast_first``, high, 30.5 ps, 498.1 ps
+     - 95.8 / 118.5 ps
 
 The tightest check is the clock report's worst pulse-width check of each scene
 over every clock. In FAST it is the low phase of a clock gate on ``ck_core``,
-which needs 119.9 ps at SS and has 458.5 ps. In SLOW and
+which needs 124.9 ps at SS and has 463.6 ps. In SLOW and
 SHIFT it is a flop of ``ck_a``'s own, which keeps its 1.0 ns period in those
 modes, and the cells on ``ck_core`` are the same cells as in FAST with more
-time. The last column is the requirement that the Liberty model of run 015
+time. The last column is the requirement that the Liberty model of run 018
 states at ``ck_a``, ``ck_b`` or ``ck_shift`` for a sharp edge, which is what
 the top checks at the pin. It is larger than the cells' own because it also
 covers the narrowing of each phase along the tree, with on-chip variation.
@@ -232,10 +233,7 @@ RTL change of 7c402df, ``rst_core_n`` also pulls ``fe_wr_ready``,
 ``rst_apb_n`` does the same to ``apb_pready``, ``apb_pslverr`` and ``pf_done``,
 on a path that is not timed (the timing constraints' document gives why).
 These paths have no hold check, because the neighbours are reset with the
-slice. The layout of run 015 predates that change: in its netlist only
-the three readies and ``pf_done`` are gated, and the other outputs come
-straight from their flops. The timing constraints document lists every
-exception with its reason.
+slice. The timing constraints document lists every exception with its reason.
 
 Rate change
 -----------
@@ -260,7 +258,7 @@ the switch ``ck_core_out`` has no edges for at most 10 ns and no phase shorter
 than half a period of the faster source, and the neighbours pause with it. The platform must set the DRAM side to the new
 data rate in step with the switch, as the PHY requires, and must do so for both
 slices of the channel. The bench's rate_switch run, in the sign-off of run
-015, switches during the sustained workload and loses, duplicates and
+018, switches during the sustained workload and loses, duplicates and
 reorders no write.
 
 Resets
@@ -309,10 +307,9 @@ it. ``rst_apb_n`` alone can be applied at any time.
 
 Before 7c402df, ``fe_ack_valid``, ``fe_rsp_valid`` and ``dr_urgent`` kept
 their last value while both resets were low, because ``ck_core`` stops then and
-their flops reset on a clock edge. That is the netlist of run 015 and of its
-hand-off views. From 7c402df on they are held low with the readies, so a
-neighbour can no longer take a stale acknowledgment, response or urgent
-request from a slice in reset.
+their flops reset on a clock edge. From 7c402df on they are held low with the
+readies, so a neighbour can no longer take a stale acknowledgment, response or
+urgent request from a slice in reset.
 
 Power-fail flush
 ----------------
@@ -351,11 +348,11 @@ to the chip grid:
    * - Level
      - Share per rail
      - At 0.63 V
-     - Run 015, VSS / VDD
+     - Run 018, VSS / VDD
    * - Block, from its M9 pins to the cells
      - 1.5%
      - 9.45 mV
-     - 7.94 / 5.53 mV
+     - 8.79 / 6.84 mV
    * - Chip grid, from the bump to the block's M9 pins
      - 1.0%
      - 6.30 mV
@@ -365,13 +362,13 @@ to the chip grid:
      - 15.75 mV
      -
 
-The block's figures are sign-off's static analysis of run 015, which feeds the
+The block's figures are sign-off's static analysis of run 018, which feeds the
 block at its M9 pins as ideal sources, so they are the block's own share. They
-take the full-load workload's power (89.60 mW a slice, FAST at TT, with
+take the full-load workload's power (89.10 mW a slice, FAST at TT, with
 3 mW per SRAM macro). They are estimates, because the macros' power is only
-their views' and the 3 mW each. The block share leaves 1.51 mV on VSS and
-3.92 mV on VDD. The chip grid must hold its own drop to each slice's pins
-within 6.30 mV with all 24 slices at full load, about 2.2 W together.
+their views' and the 3 mW each. The block share leaves 0.66 mV on VSS and
+2.61 mV on VDD. The chip grid must hold its own drop to each slice's pins
+within 6.30 mV with all 24 slices at full load, about 2.1 W together.
 
 Test
 ----
@@ -400,11 +397,11 @@ Test
      - Clock in function
      - Length
      - ``scan_out`` shows the bit
-   * - 0, 2, 4, 7, 9, 11, 13
+   * - 0, 2, 5, 8, 11, 13
      - ``ck_core``
      - 898
      - as shifted in
-   * - 1, 3, 5, 8, 10, 12, 14, 15
+   * - 1, 3, 4, 7, 9, 10, 12, 14, 15
      - ``ck_core``
      - 899
      - inverted
@@ -424,15 +421,18 @@ counters. Those flops and the selected-rate flop are on no chain. In test,
 ``ck_core_out`` carries ``ck_shift``, and outside test each ``scan_out`` is
 held low by an AND with ``scan_mode``. The scan shift check (project checks
 document, section Scan shift) shifted every chain of the routed netlist of
-run 015 with no mismatch in 1,155 edges. Only shift is timed and checked:
-capture has no mode of its own and no patterns exist.
+run 018 with no mismatch in 1,155 edges. This needed the chain tracer of
+e2cd088, which follows the clock inverter that repair put on a scan link of
+chain 8. With the tracer of b8e43a3 the check failed in run 018's own ``make
+signoff``. Only shift is timed and checked: capture has no mode of its own and
+no patterns exist.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``. Those
-of run 015 were written from its final layout (the netlist and SPEF in the
-folder are byte for byte the layout's).
+of run 018 were written from its final layout (the netlist, SPEF and GDS in
+the folder are byte for byte the layout's).
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +449,8 @@ folder are byte for byte the layout's).
        of each supply rail, and M1 to M9 blocked over the whole block
      - the inside, so the top may not route over the block
    * - ``wpq.v``
-     - the routed netlist, 66,810 cells with hold buffers and scan chains
+     - the routed netlist, 64,642 standard cells and the ten SRAM macros, with
+       hold buffers and scan chains
      - fill and tap cells
    * - ``wpq.spef``
      - the parasitics of every routed net, one file for every corner, since
@@ -491,8 +492,9 @@ libraries. It writes one row an arc to ``build/views/liberty_compare.txt`` and
 fails when a model, a corner or an arc can't be read. ``make
 liberty-compare-fails`` puts the SLOW model at SS in place of the FAST one,
 whose arcs are related to ``ck_b``, and passes only if the comparison fails on
-it, which it did (no setup check of the front-end inputs against ``ck_a``).
-The nine sessions took 16 to 18 minutes on two threads.
+it, which it did on the views of run 018 (no setup check of the front-end
+inputs against ``ck_a``). Each session that finished took about 3 minutes on
+two threads.
 
 The figures are taken as the model writer takes them. An input's setup is the
 data delay from the pin to a register, less that register's clock latency
@@ -504,7 +506,7 @@ timed twice: as written, and with the block's own 5% derate on its delays, as a
 top would apply it.
 
 The table below is FAST at SS, from ``make liberty-compare`` on the views of
-run 015. A negative difference means that the model gives the smaller figure.
+run 018. A negative difference means that the model gives the smaller figure.
 
 .. list-table::
    :header-rows: 1
@@ -516,73 +518,74 @@ run 015. A negative difference means that the model gives the smaller figure.
      - Model less flat
      - Derated less flat
    * - ``fe_*`` setup
-     - 194.6 ps
-     - 194.6 ps
-     - 194.4 ps
-     - +0.1 ps
-     - +0.1 ps
+     - 209.5 ps
+     - 209.5 ps
+     - 209.5 ps
+     - 0.0 ps
+     - 0.0 ps
    * - ``fe_*`` hold
-     - 149.1 ps
-     - 149.1 ps
-     - 150.6 ps
-     - -1.5 ps
-     - -1.5 ps
+     - 171.4 ps
+     - 171.4 ps
+     - 171.8 ps
+     - -0.4 ps
+     - -0.4 ps
    * - ``dr_*`` setup
-     - 115.0 ps
-     - 115.0 ps
-     - 114.9 ps
-     - +0.1 ps
-     - +0.1 ps
+     - 77.7 ps
+     - 77.7 ps
+     - 77.3 ps
+     - +0.4 ps
+     - +0.4 ps
    * - ``dr_*`` hold
-     - 164.0 ps
-     - 164.0 ps
-     - 165.5 ps
-     - -1.5 ps
-     - -1.5 ps
+     - 232.9 ps
+     - 232.9 ps
+     - 233.3 ps
+     - -0.4 ps
+     - -0.4 ps
    * - ``fe_wr_ready`` clock to output, late / early
-     - 707.1 / 610.6 ps
-     - 742.4 / 580.1 ps
-     - 744.0 / 579.9 ps
-     - -36.9 / +30.7 ps
-     - -1.6 / +0.2 ps
+     - 671.3 / 536.6 ps
+     - 704.8 / 509.8 ps
+     - 705.8 / 509.5 ps
+     - -34.5 / +27.1 ps
+     - -0.9 / +0.3 ps
    * - ``fe_rd_ready`` clock to output, late / early
-     - 669.9 / 610.1 ps
-     - 703.4 / 579.6 ps
-     - 704.9 / 579.4 ps
-     - -35.0 / +30.7 ps
-     - -1.5 / +0.2 ps
+     - 661.4 / 546.6 ps
+     - 694.4 / 519.3 ps
+     - 695.3 / 519.0 ps
+     - -34.0 / +27.6 ps
+     - -0.9 / +0.3 ps
    * - ``fe_ack_valid`` clock to output, late / early
-     - 487.0 / 455.4 ps
-     - 511.3 / 432.6 ps
-     - 512.7 / 432.3 ps
-     - -25.8 / +23.1 ps
-     - -1.4 / +0.3 ps
+     - 586.9 / 483.7 ps
+     - 616.2 / 459.5 ps
+     - 618.2 / 459.0 ps
+     - -31.3 / +24.6 ps
+     - -1.9 / +0.5 ps
    * - ``fe_rsp_valid`` clock to output, late / early
-     - 469.2 / 436.6 ps
-     - 492.7 / 414.8 ps
-     - 493.8 / 414.4 ps
-     - -24.6 / +22.3 ps
-     - -1.1 / +0.4 ps
+     - 585.1 / 467.3 ps
+     - 614.3 / 443.9 ps
+     - 616.3 / 443.6 ps
+     - -31.2 / +23.7 ps
+     - -2.0 / +0.3 ps
    * - ``dr_valid`` clock to output, late / early
-     - 508.2 / 482.0 ps
-     - 533.6 / 457.9 ps
-     - 535.4 / 457.7 ps
-     - -27.2 / +24.3 ps
-     - -1.7 / +0.2 ps
+     - 618.5 / 496.9 ps
+     - 649.4 / 472.1 ps
+     - 651.4 / 471.9 ps
+     - -32.9 / +25.0 ps
+     - -2.0 / +0.2 ps
    * - ``dr_urgent`` clock to output, late / early
-     - 564.8 / 518.7 ps
-     - 593.0 / 492.8 ps
-     - 594.6 / 492.7 ps
-     - -29.8 / +26.1 ps
-     - -1.5 / +0.1 ps
+     - 623.0 / 536.1 ps
+     - 654.1 / 509.3 ps
+     - 655.8 / 509.0 ps
+     - -32.9 / +27.1 ps
+     - -1.7 / +0.3 ps
    * - ``ck_core_out`` arrival, late / early
-     - 161.2 / 156.6 ps
-     - 169.3 / 148.8 ps
-     - 170.6 / 148.5 ps
-     - -9.4 / +8.1 ps
-     - -1.3 / +0.3 ps
+     - 151.7 / 146.7 ps
+     - 159.3 / 139.4 ps
+     - 159.6 / 139.1 ps
+     - -7.9 / +7.6 ps
+     - -0.3 / +0.3 ps
 
-Over every mode and corner the differences stay in these ranges:
+Over every mode and corner that was measured, the differences stay in these
+ranges:
 
 .. list-table::
    :header-rows: 1
@@ -596,77 +599,77 @@ Over every mode and corner the differences stay in these ranges:
      - ``ck_core_out``, derated less flat
    * - SS
      - FAST
-     - -1.5 to +0.1 ps
-     - -36.9 to +30.7 ps
-     - -1.7 to +0.4 ps
-     - -9.4 to +8.1 ps
-     - -1.3 to +0.3 ps
+     - -0.4 to +0.4 ps
+     - -34.5 to +27.6 ps
+     - -2.0 to +0.5 ps
+     - -7.9 to +7.6 ps
+     - -0.3 to +0.3 ps
    * - SS
      - SLOW
-     - -1.6 to +0.4 ps
-     - -36.9 to +30.4 ps
-     - -1.7 to +0.2 ps
-     - -9.3 to +7.7 ps
-     - -1.2 to 0.0 ps
+     - -0.5 to +0.6 ps
+     - -34.5 to +27.3 ps
+     - -2.0 to +0.2 ps
+     - -7.8 to +7.2 ps
+     - -0.3 to 0.0 ps
    * - SS
      - SHIFT
-     - -1.6 to +0.4 ps
-     - -38.0 to +34.7 ps
-     - -1.6 to +0.7 ps
-     - -10.9 to +9.3 ps
-     - -1.2 to 0.0 ps
+     - -0.6 to +0.7 ps
+     - -35.4 to +32.5 ps
+     - -1.5 to +0.4 ps
+     - -9.5 to +8.6 ps
+     - -0.5 to 0.0 ps
    * - TT
      - FAST
-     - -0.6 to +0.1 ps
-     - -24.8 to +22.1 ps
-     - -0.9 to +0.4 ps
-     - -6.4 to +5.8 ps
-     - -0.6 to +0.2 ps
+     - 0.0 to +0.4 ps
+     - -23.5 to +19.7 ps
+     - -0.5 to +0.2 ps
+     - -5.8 to +5.6 ps
+     - -0.2 to +0.1 ps
    * - TT
      - SLOW
-     - -0.7 to +0.2 ps
-     - -24.8 to +21.9 ps
-     - -1.0 to +0.2 ps
-     - -6.4 to +5.6 ps
-     - -0.7 to 0.0 ps
+     - +0.1 to +0.4 ps
+     - -23.9 to +19.4 ps
+     - -1.0 to +0.1 ps
+     - -5.8 to +5.4 ps
+     - -0.3 to 0.0 ps
    * - TT
      - SHIFT
-     - -0.7 to +0.2 ps
-     - -26.1 to +24.0 ps
-     - -0.6 to +0.2 ps
-     - -7.6 to +6.8 ps
-     - -0.6 to 0.0 ps
+     - not measured
+     -
+     -
+     -
+     -
    * - FF
      - FAST
-     - -0.4 to 0.0 ps
-     - -19.1 to +17.4 ps
-     - -0.6 to +0.2 ps
-     - -4.8 to +4.5 ps
-     - -0.3 to +0.1 ps
+     - -0.2 to +0.1 ps
+     - -18.1 to +15.2 ps
+     - -0.5 to +0.3 ps
+     - -4.6 to +4.5 ps
+     - -0.1 to +0.1 ps
    * - FF
      - SLOW
+     - -0.2 to +0.1 ps
+     - -18.2 to +15.0 ps
      - -0.5 to +0.1 ps
-     - -19.1 to +17.2 ps
-     - -0.6 to +0.1 ps
-     - -4.8 to +4.4 ps
-     - -0.3 to 0.0 ps
+     - -4.5 to +4.4 ps
+     - -0.1 to 0.0 ps
    * - FF
      - SHIFT
-     - -0.4 to +0.1 ps
-     - -19.5 to +18.1 ps
-     - -0.4 to +0.1 ps
-     - -5.8 to +5.3 ps
-     - -0.3 to 0.0 ps
+     - not measured
+     -
+     -
+     -
+     -
 
-The checks agree within 1.6 ps in every scene. The model asks up to 1.6 ps
-less hold than the flat netlist, so a top sees the slice's inputs that much
-optimistic for hold, and its setup is within 0.4 ps. The delays differ by
-more. At SS the model's clock-to-output arcs are 22 to 38 ps closer together
-than flat timing, early and late, and ``ck_core_out`` 8 to 11 ps. The model's
-delay arcs carry no on-chip variation, while its checks do. The clock tree
-takes about 300 ps of every clock-to-output at SS, and its variation with the
-5% derate makes up the gap, which shrinks at TT and FF with the tree. With the
-block's own derate applied to the model, every delay comes within 1.7 ps of
+The checks agree within 0.7 ps in every scene that was measured. The model asks
+up to 0.6 ps less hold than the flat netlist, so a top sees the slice's inputs
+that much optimistic for hold, and its setup is within 0.7 ps. The delays
+differ by more. At SS the model's clock-to-output arcs are 23 to 35 ps closer
+together than flat timing, early and late, and ``ck_core_out`` 7 to 10 ps. The
+model's delay arcs carry no on-chip variation, while its checks do. The clock
+tree takes about 320 ps of every clock-to-output at SS, and its variation with
+the 5% derate makes up the gap, which shrinks at TT and FF with the tree. With
+the block's own derate applied to the model, every delay comes within 2.0 ps of
 flat timing. A top must therefore put its on-chip variation on the model's
 delays, as it does on its own cells, and leave the checks alone. No arc
 compared here passes through an SRAM macro, so the typical-only SRAM timing
@@ -677,18 +680,26 @@ The kit's clock gate has its rising GCLK arc only as the default arc, and the
 timer drops that arc once the gate's SE pin is held at 1, so no rising edge of
 ``ck_shift`` passes a clock gate and the gated flops launch and capture
 nothing. The comparison therefore holds the scan flops' SE at 1 instead of
-``scan_en``, which leaves the gates' SE unknown. With the constraints as they
-stand, the SHIFT input requirements at SS came out 28 to 149 ps below the
-model's, because every check behind a gate was missing, and the outputs behind
-the gates had no arrival at all. The model, written by the router's timer, has
-them, and with the SE held at the flops the two agree as in the other modes.
+``scan_en``, which leaves the gates' SE unknown. On the views of run 015, with
+the constraints as they stand, the SHIFT input requirements at SS came out 28
+to 149 ps below the model's, because every check behind a gate was missing,
+and the outputs behind the gates had no arrival at all. The model, written by
+the router's timer, has them, and with the SE held at the flops the two agree
+at SS as in the other modes.
+
+SHIFT at TT and FF was not measured on run 018. The TT session was still in
+its flat half when its 30-minute time-out ended it, and the FF session was
+ended before it finished, so ``make liberty-compare`` failed and wrote no
+``liberty_compare.txt``. The figures above are the seven finished sessions'
+own rows in ``build/views/liberty_compare``.
 
 Neither side drives the clock pins, so the flat arrivals of ``ck_core_out``
-here (147.0 to 170.6 ps at SS, 105.9 to 122.4 ps at TT and 82.1 to 94.5 ps at
+here (137.5 to 159.6 ps at SS, 102.2 to 118.1 ps at TT and 82.2 to 94.7 ps at
 FF, over FAST and SLOW) are those of a sharp edge at ``ck_a`` or ``ck_b``. The
 clock report times the same pin behind the BUFx4 driver of the block
-constraints and finds it 10 to 11 ps later at SS, 7 ps at TT and 5 to 6 ps at
-FF. The run 015 figures of section Clocks therefore hold for a source edge like
-that driver's. A sharper edge at the top puts the pin's early arrival below the
-TT row (105.9 against 108 ps), and a slower one moves its late arrival further
-past the SS row.
+constraints and finds it 10.0 to 13.3 ps later at SS, 6.5 to 8.6 ps at TT and
+4.9 to 6.3 ps at FF. The run 018 figures of section Clocks therefore hold for
+a source edge like that driver's. A sharper edge at the top puts the pin's
+early arrival below the SS and TT rows (137.5 against 145 ps and 102.2 against
+108 ps), and a slower one leaves its late arrival only 3.0 ps before the end
+of the SS row.

@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,2026-12-20,b2353a6,signoff,0.027,0.000,0.016,0,0,10725.2,scan enable drivers made x8 again after the ECO's repairs; whole sign-off SIGNOFF PASS (28 passed) with --record; insertion 343.3 ps skew 54.3 ps; idle power 2.21%; IR drop 7.94 mV
 016,2026-12-20,7c402df,final,0.005,0.000,0.015,0,,10670.4,RTL with the reset-gated valids; forwarded clock of 2 LVT and 2 SLVT BUFx3 buffers: ck_core_out 150.9 to 174.7 ps at SS but 108.5 ps at TT against 110; flow figures only
 017,2026-12-20,f22b71d,final,0.022,0.000,0.015,0,0,10674.8,forwarded clock of SLVT buffers and a hold buffer with the TT and FF rows derived again: spread inside every window (0.6 ps at TT); sign-off --only logic layout and timing: slack +28.6 ps FAST and +14.1 ps hold; sdc failed on the 10 ns rst_apb_n bound
+018,2026-12-20,b8e43a3,signoff,0.014,0.000,0.008,0,0,10507.5,clean checkout with build/ empty: make signoff SIGNOFF_FLAGS=--record from synthesis; SIGNOFF PASS (29 passed); ck_core_out inside every window; skew 69.8 ps; insertion 344.2 ps; idle power 2.11%; IR 8.79 mV; die 42967 um2
+019,2026-12-20,e2cd088,release,0.014,0.000,0.008,0,0,10507.5,signoff run --release on run 018's build: SIGNOFF PASS (30 passed) with every recorded figure within 2%; release 1.0

@@ -6,111 +6,161 @@ acknowledges each one as durable once it is stored, merges later writes into
 lines it holds, forwards held bytes to front-end reads and drains lines to the
 DRAM scheduler over a credited port. A power-fail request stops intake and
 drains the whole queue. The block is one flat level, `wpq`, in ASAP7 at
-1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros and 66,810 cells in the
+1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros and 64,642 cells in the
 routed layout. It runs in three modes: FAST (ck_a, 1.0 ns), SLOW (ck_b, 1.25 ns)
 and SHIFT (scan).
 
-<img src="doc/images/wpq_placed.png" width="240" alt="placed layout">
+<img src="doc/images/wpq_signoff.png" width="240" alt="signed-off layout">
 
-The picture is the placed layout (run 003): the tag macro and the four half-0
-line-store macros in the west column, the byte-valid macro and the four half-1
-macros in the east column, all pins facing the spine between them.
+The picture is the signed-off layout of run 018, drawn by `make picture`: the
+tag macro and the four half-0 line-store macros in the west column, the
+byte-valid macro and the four half-1 macros in the east column, the spine
+between them, the clock trunk in green from the mux at the middle of the east
+edge, and the pins as ticks by interface.
 
-The RTL is frozen at commit acf0d76. The whole sign-off passes in all three
-modes on the routed layout of that RTL (run 015, SIGNOFF PASS), and so do the
-project's own checks of the same layout. `signoff/pending` has no open item.
+**Release 1.0** is the commit tagged `v1.0`. The RTL is that of 7c402df,
+frozen at acf0d76 with one later change, which holds every valid,
+acknowledgment and request output low during its reset. The layout is that of
+b8e43a3; later commits change only documents, records and the project's check
+scripts. From a clean checkout with `build/` empty, `make signoff` gave
+SIGNOFF PASS in all three modes (run 018), and `signoff run signoff/wpq.toml
+--release` on the same build gave SIGNOFF PASS with 30 checks and every
+recorded figure within 2% (run 019). One item of the project's own stays open
+in `signoff/pending`: the Liberty models of SHIFT at TT and FF were not
+compared with flat timing on this layout (below).
 
 ## Targets and results
 
-Every figure below comes from run 015: the RTL at acf0d76, the flow at
-b2353a6, built by `make gds` from synthesis, and the whole `signoff run` on
-that layout. The flow at 525cf13 rebuilds that layout byte for byte. The runs
-are in `runs/`.
+Every figure below comes from run 018: a clean checkout of b8e43a3, `make
+signoff SIGNOFF_FLAGS=--record` from synthesis to GDS, the whole sign-off and
+the project's steps after it. The two steps whose scripts were mended after
+that run (the routed scan shift and the cell count's planted case) ran again
+on the same build once mended (runs/018). The runs are in `runs/`.
 
-| Target | Limit | Measured (run 015) | Source | State |
+| Target | Limit | Measured (run 018) | Source | State |
 |---|---|---|---|---|
-| Whole sign-off, all three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | `signoff run signoff/wpq.toml --record` | met |
-| Setup at SS with OCV, FAST / SLOW / SHIFT | slack 0 or more | +27 / +59 / +605 ps | sign-off, slack | met |
-| Hold at SS, TT and FF, every mode | slack 0 or more | +15.8 ps worst (FF), +20 ps at TT, +44 ps at SS | sign-off, slack | met |
-| ck_core skew, each functional mode | 80 ps | 54.3 ps SS, 50.4 TT, 51.5 FF | `make clock-report` | met |
-| Insertion from ck_a and ck_b | 350 ps | 343.3 / 343.5 ps at SS | `make clock-report` | met |
-| Minimum pulse width at the mux output | reported in every mode | 482.0 ps FAST, 605.3 ps SLOW, 4,974.6 ps SHIFT, at SS | `make clock-report` | reported |
-| Idle standard-cell power | 15% of full load | 2.21% (0.678 of 30.73 mW) | `make idle-power` | met |
-| Flops behind clock gates | 90% | 98.65% (13,443 of 13,627) | `make check-shares` on the routed DEF | met |
-| SLVT share of instances | 28% | 1.08% | `make check-shares` on the routed DEF | met |
-| Static IR drop per rail, 3 mW per macro | 2.5% | VSS 7.94 mV, VDD 5.53 mV (1.13% and 0.79% of sign-off's 0.70 V, 1.26% and 0.88% of 0.63 V) | sign-off, ir | met |
+| Whole sign-off, all three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | `make signoff` | met |
+| Release bars | nothing open | SIGNOFF PASS, 30 checks passed, record within 2% | `signoff run --release` (run 019) | met |
+| Outline | 43,000 um² | 42,967 um² (163.89 x 262.17 um) | sign-off, goals | met |
+| Setup at SS with OCV, FAST / SLOW / SHIFT | slack 0 or more | +14.4 / +43.9 / +613.8 ps | sign-off, slack | met |
+| Setup at TT / FF, FAST | slack 0 or more | +167 / +252 ps | sign-off, slack | met |
+| Hold, every mode, SS / TT / FF | slack 0 or more | +35.9 / +7.6 / +9.0 ps (worst mode) | sign-off, slack | met |
+| ck_core skew, each functional mode | 80 ps | 69.8 ps SS, 68.1 TT, 67.7 FF | `make clock-report` | met |
+| Insertion from ck_a and ck_b | 350 ps | 344.2 / 343.8 ps at SS | `make clock-report` | met |
+| `ck_core_out` with OCV, in its window | SS 145–175, TT 108–135, FF 80–107 ps | 148.4–172.0, 109.0–126.1, 87.3–100.6 ps | `make clock-report` | met |
+| Minimum pulse width at the mux output, high / low | above the driven cells' need | FAST 494.0 / 482.2, SLOW 619.2 / 605.5, SHIFT 4,990.8 / 4,973.7 ps at SS (table below) | `make clock-report` | met |
+| Idle standard-cell power | 15% of full load | 2.11% (0.637 of 30.24 mW) | `make idle-power` | met |
+| Flops behind clock gates | 90% | 98.65% (13,443 of 13,627) | shares check on the routed DEF | met |
+| SLVT share of instances | 28% | 1.18% (764 of 64,642) | shares check on the routed DEF | met |
+| Static IR drop per rail, 3 mW per macro | 2.5% | VDD 6.84 mV, VSS 8.79 mV (0.98% and 1.26% of sign-off's 0.70 V, 1.09% and 1.40% of 0.63 V) | sign-off, ir | met |
 | Durable acknowledgment | 6 cycles | 6 | bench, latency run | met |
-| Flush of a full queue, either mode | 600 cycles | 546 FAST, 546 SLOW, 547 with reads and a write cut by the flush | bench | met |
+| Flush of a full queue, either mode | 600 cycles | 546 FAST, 546 SLOW, 547 with reads | bench | met |
 | Intake at full load | 2.0 cycles per line | 2.00 | bench, workload run | met |
 | Drain at full load | 2.0 cycles per line | 2.00 | bench, workload run | met |
-| Rate switch during the workload | no write lost, duplicated or reordered | passes | bench, rate_switch run | met |
-| Size | 48,000 planned, 96,000 ceiling | 51,066 cells at synthesis (50,908 without buffers and ties), 66,810 routed | sign-off, size | noted, over the plan |
+| Rate switch during the workload, a flush and with a source stopped | no write lost, duplicated or reordered | 904 writes and 4 switches, 241 writes and 2 switches in a flush, 512 writes with 2 refused switches: none lost, duplicated or reordered; the planted unsynchronized enable is caught | bench, rate_switch run; sign-off, faults | met |
+| Outputs in reset | no valid, acknowledgment or request while its reset is low | none, in every run; four-state check 27 outputs known | bench monitor, `make check-reset-x` | met |
+| Size | the limits' 96,000 cells, 1.5 times at most; planned: the synthesis at DRAIN_DEPTH 16 | 51,244 cells at synthesis, 64,642 routed | sign-off, size; `make cell-kinds` | met |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off, coverage | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90% | sign-off, mutants | met |
 | Equivalence of the routed netlist | proved | passes | sign-off, equiv and rtl | met |
 | DRC and LVS | no marker beyond a stock block's | pass, pass | sign-off, drc and lvs | met |
 | Scan shift through all 16 chains | no mismatch | placed and routed netlists pass | `make checks`, `make check-scan-shift-routed` | met |
-| No control output unknown after reset | four-state simulation | 27 outputs known | `make check-reset-x` | met |
+
+Minimum pulse width, shortest high and low phase with OCV at the mux output
+(`u_clock_mux.u_output_gate/Y`), against the largest minimum pulse width that
+a cell on the clock needs in that scene (run 018; the SRAM views state no
+pulse width on their clock pin, only a 157 ps minimum period):
+
+| Mode | SS high / low | TT high / low | FF high / low | Largest need (SS / TT / FF) |
+|---|---|---|---|---|
+| FAST | 494.0 / 482.2 ps | 495.2 / 487.9 ps | 495.5 / 491.4 ps | 124.9 / 83.6 / 69.0 ps |
+| SLOW | 619.2 / 605.5 ps | 620.4 / 611.5 ps | 620.7 / 614.9 ps | 60.3 / 41.4 / 30.5 ps |
+| SHIFT | 4,990.8 / 4,973.7 ps | 4,993.4 / 4,980.9 ps | 4,994.3 / 4,984.7 ps | 60.3 / 41.4 / 30.5 ps |
 
 Figures on paths and power through the SRAM macros are estimates, because their
 timing views are typical only and their power is what Liberty and the 3 mW per
 macro give.
 
-Nothing is open against the targets. These limits of the result are known and
-written down in the documents:
+## What is open
 
-* Not applicable in the sign-off run: antenna (ASAP7 has no antenna rules),
-  frozen, rebuilt, levels and faults (nothing of the kind is listed), and
-  record, since the run wrote `runs/signoff.csv` for later runs to compare.
-* `ck_core_out` arrives at 170.1 ps at SS, inside the 145 to 175 ps window,
-  but its spread with on-chip variation (158 to 182 ps) reaches past it
-  (specification, Clocks and modes).
-* `fe_ack_valid`, `fe_rsp_valid` and `dr_urgent` are unknown while both resets
-  are low, and a sequential stream can stall intake once for 2 cycles near the
-  high watermark (specification, Known weaknesses).
-* Four mutants survive: two that no functional run can see or that only add
-  unused reads, and two whose behaviour the specification leaves free
-  (specification, Testbench).
+Nothing is open against the targets. One hand-off figure is open in
+`signoff/pending`: the Liberty models of SHIFT at TT and FF were not compared
+with flat timing on the layout of run 018, because the flat timing session in
+SHIFT ran into its 30-minute limit at TT and was stopped at FF. SHIFT at SS and
+FAST and SLOW at every corner compared within 2.0 ps once derated, and all
+nine sessions compared on run 015's views. The cause was not found. These
+limits of the result are known and written down in the documents:
+
+* Not applicable in the sign-off runs: antenna (ASAP7 has no antenna rules),
+  frozen, rebuilt and levels (nothing of the kind is listed). Run 018 wrote
+  `runs/signoff.csv`, and the release run compared its figures with it.
+* In run 018's own `make signoff` the routed scan shift and the planted case
+  of the cell count failed on gaps in the project's scripts (a clock inverter
+  on a scan link, an instance name of an older layout). Both were mended and
+  passed again on the same build; runs/018 gives the details.
+* `ck_core_out` meets its window with the BUFx4 driver that the constraints
+  put on `ck_a` and `ck_b`. With an ideal edge at the pin it arrives about
+  11 ps earlier and starts below the SS row (integration notes, Clocks).
+* The margins are thin: FAST setup +14.4 ps, hold +7.6 ps at TT, insertion
+  344.2 of 350 ps, and `ck_core_out` 1.0 ps inside its TT row. The TT and FF
+  rows of the forwarded clock's window were derived again, because the first
+  issue's rows asked for a corner scaling that no path of this library has
+  (specification, Clocks and modes; design review, L2).
+* A sequential stream can stall intake once for 2 cycles near the high
+  watermark, four mutants survive, the path from `rst_apb_n` to the APB
+  outputs is not timed, the flow's own timer drops the output loads, and the
+  proof of the clock mux assumes a select that holds for 5 edges
+  (specification, Known weaknesses and Testbench).
 * The equivalence proof cuts the clock net behind the mux output gate to
-  finish (tools/README.rst), the one-access assertion covers the line-store
-  macros only, and the flow times six of the nine mode and corner scenes.
+  finish (tools notes), the one-access assertion covers the line-store macros
+  only, and the flow times six of the nine mode and corner scenes.
+
+CI (`make ci`) passed 10 of 10 in a clean clone of 8cd4572 in 16 minutes,
+while the release run shared the machine.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-testbench, design rules, coverage and mutants under sign-off, synthesis and
-the layout flow through global placement with its own checks, the equivalence
-proof of the placed netlist, the early sign-off on the placed layout, the
-floorplan check with its planted faults, and the project's scan, reset and
-share checks with the planted faults of every project check. It ends with a line `N passed, N failed`. A
-step that signoff/pending lists under its own name counts as a listed miss.
+testbench, design rules, coverage and mutants under sign-off, the formal proof
+of the clock mux, synthesis and the layout flow through global placement with
+its own checks, and then, side by side, the equivalence proof of the placed
+netlist, the early sign-off on the placed layout, the floorplan check and the
+project's scan, reset and share checks, each with its planted faults. It ends
+with a line `N passed, N failed`. A step that signoff/pending lists under its
+own name counts as a listed miss.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis at SS into `build/synth/wpq.v` |
 | `make place` | floorplan, power grid, pins, scan, placement into `build/flow/3_place.def` |
-| `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make equivalence` | proves the placed netlist equal to the RTL |
 | `make cts route eco final gds` | clock tree, routing, insertion stage, ECO, final layout and GDS |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner |
-| `make clock-report` | skew, insertion and pulse widths of the clock tree |
-| `make idle-power` | idle standard-cell power against full load, after `make signoff`'s run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make early` | `signoff run --early` on the placed layout |
-| `make signoff` | the whole sign-off on the final layout, then the project's checks, the clock report, idle power and the views |
+| `make proof-clock-mux` | formal proof of the clock mux under its relaxed first-stage timing |
+| `make signoff` | the whole sign-off on the final layout, then the project's checks, the clock report, idle power, the views and their checks, the picture, the cell count and the worst paths (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make clock-report` | skew, insertion, `ck_core_out` and pulse widths of the clock tree |
+| `make idle-power` | idle standard-cell power against full load, after `make signoff`'s run |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner |
+| `make check-constraint-table` | the constraint tables against the views' SDC |
+| `make liberty-compare` | the Liberty models' main arcs against flat timing |
+| `make picture`, `make cell-kinds`, `make worst-paths` | the layout picture, the routed cells by kind, the worst paths of sign-off's reports |
 | `make model` | the Murphi models, outside CI |
 
 `build/` is a working folder and is never committed. Every result is rebuilt
 from the committed files. From a clean checkout `make gds` takes about 15
-minutes on 6 threads and the whole sign-off about an hour.
+minutes on 6 threads, the whole sign-off about an hour and the steps after it
+about 45 minutes.
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off, configured in
-`signoff/wpq.toml`), Verilator, Yosys, OpenROAD and KLayout, and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Synthesis, place and route,
-simulation and equivalence run on the team's tools, which `tools/README.rst`
-lists with their versions and the step that each runs. `make model` also needs
-Debian's `rumur`.
+`signoff/wpq.toml`), Verilator, Yosys with SymbiYosys, OpenROAD with OpenSTA,
+KLayout and ImageMagick, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. Synthesis, place and route, simulation and equivalence run on
+the team's tools, which the tools notes (`tools/README.rst`) list with their
+versions and the step that each runs. `make model` also needs Debian's
+`rumur`.
 
 ## Repository
 
@@ -120,10 +170,11 @@ Debian's `rumur`.
 | `models/` | simulation models of the two SRAM macros |
 | `tb/` | the self-checking testbench and the reference model |
 | `model/` | Murphi models of the ordering rules |
+| `formal/` | the formal proof of the clock mux |
 | `constraints/` | constraints of FAST, SLOW and SHIFT |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, insertion, ECO and view scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, insertion, ECO, view and picture scripts |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `scripts/`, `tests/` | the project's own checks and their test cases |
-| `doc/` | the specification (`spec.rst`), ports and registers (`interface.rst`), the design review, the floorplan, the models, the project's checks and integration notes |
+| `doc/` | the specification, ports and registers, timing constraints, design review, floorplan, Murphi models, project checks and integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
