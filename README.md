@@ -115,8 +115,8 @@ limits of the result are known and written down in the documents:
   finish (tools notes), the one-access assertion covers the line-store macros
   only, and the flow times six of the nine mode and corner scenes.
 
-CI (`make ci`) passed 10 of 10 in a clean clone of 8cd4572 in 16 minutes,
-while the release run shared the machine.
+CI (`make ci`) passed 10 of 10 in a clean clone of the release commit in
+15 minutes 18 seconds (its steps in 918 s, side by side after placement).
 
 ## Building and testing
 
