@@ -104,6 +104,13 @@ proc port_arrival {port scene clock {transition both}} {
 proc measure {scene capture launch forwarded} {
   global groups valid_ports
   set figures {}
+  # The ports' input delays refer to a clock pin of the tree (-reference_pin):
+  # in SHIFT an SRAM's clock pin at TT and FF, a reset synchronizer's at SS.
+  # Started before any unfiltered update, a search from the port groups did
+  # not end in 30 minutes in SHIFT at TT and FF on run 018's views; after
+  # one, it took under a second. The cause inside the timer was not found.
+  # All arrivals are therefore found first.
+  report_worst_slack -max -digits 3
   foreach group $groups {
     set ports [get_ports $group -filter "direction == input"]
     dict set figures "$group setup" [input_check $ports max $scene $capture]
