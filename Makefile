@@ -37,6 +37,7 @@ ci:
 # even when sign-off fails
 SIGNOFF_STEPS := checks check-scan-shift-routed clock-report idle-power views \
   check-constraint-table check-constraint-table-fails liberty-compare liberty-compare-fails \
+  forwarded-clock forwarded-clock-fails \
   picture cell-kinds cell-kinds-fails worst-paths worst-paths-fails
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which

@@ -43,6 +43,10 @@ has a twin that plants a fault and passes only if the check fails on it.
    * - ``make liberty-compare``
      - each Liberty model's main arcs against flat timing, per mode and corner
      - ``liberty-compare-fails``: the SLOW model in place of the FAST one
+   * - ``make forwarded-clock``
+     - ``ck_core_out`` inside its window in FAST and SLOW at SS, TT and FF,
+       each timed in a session with one corner's libraries alone
+     - ``forwarded-clock-fails``: FAST at TT timed with the SS libraries
    * - ``make cell-kinds``
      - every routed instance counted into exactly one kind
      - ``cell-kinds-fails``: a hold buffer renamed

@@ -46,3 +46,41 @@ liberty-compare-fails:
 	  || { echo "liberty-compare-fails: failed for another reason"; grep -v '^Warning' $(COMPARE_PLANTED)/fast_ss.log | tail -5; exit 1; }
 	@grep '^Error' $(COMPARE_PLANTED)/fast_ss.log | head -1
 	@echo "liberty-compare-fails: PASS, the SLOW model in place of the FAST one was refused"
+
+# ck_core_out with one corner loaded, one session a mode and corner
+FORWARD_DIR := $(COMPARE_VIEWS)/forwarded_clock
+FORWARD_TABLE := $(COMPARE_VIEWS)/forwarded_clock.txt
+FORWARD_RUN := timeout 1200 sta -threads 1 -no_init -no_splash -exit
+FORWARD_SCENES := $(foreach corner,ss tt ff,$(foreach mode,fast slow,$(mode)_$(corner)))
+FORWARD_PARTS := $(foreach scene,$(FORWARD_SCENES),$(FORWARD_DIR)/$(scene).txt)
+
+.PHONY: forwarded-clock forwarded-clock-fails
+
+forwarded-clock: $(FORWARD_TABLE)
+	@cat $<
+
+$(FORWARD_TABLE): $(FORWARD_PARTS)
+	@cat $^ > $@.new
+	@mv $@.new $@
+
+$(FORWARD_DIR)/%.txt: scripts/forwarded_clock.tcl $(COMPARE_INPUTS)
+	@mkdir -p $(FORWARD_DIR)
+	FORWARD_MODE=$(word 1,$(subst _, ,$*)) FORWARD_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FORWARD_VIEWS=$(COMPARE_VIEWS) FORWARD_OUTPUT=$@ \
+	  $(FORWARD_RUN) scripts/forwarded_clock.tcl > $(FORWARD_DIR)/$*.log 2>&1 \
+	  || { grep -v '^Warning' $(FORWARD_DIR)/$*.log | tail -20; exit 1; }
+
+# Planted case: FAST at TT timed with the SS libraries must miss the TT window
+FORWARD_PLANTED := $(FORWARD_DIR)/planted
+
+forwarded-clock-fails:
+	@mkdir -p $(FORWARD_PLANTED)
+	@if FORWARD_MODE=fast FORWARD_CORNER=tt FORWARD_LIB_CORNER=ss FORWARD_VIEWS=$(COMPARE_VIEWS) \
+	  FORWARD_OUTPUT=$(FORWARD_PLANTED)/fast_tt.txt \
+	  $(FORWARD_RUN) scripts/forwarded_clock.tcl > $(FORWARD_PLANTED)/fast_tt.log 2>&1; then \
+	  echo "forwarded-clock-fails: the SS libraries passed under the TT window"; exit 1; \
+	fi
+	@grep -q 'outside its window' $(FORWARD_PLANTED)/fast_tt.log \
+	  || { echo "forwarded-clock-fails: failed for another reason"; grep -v '^Warning' $(FORWARD_PLANTED)/fast_tt.log | tail -5; exit 1; }
+	@grep '^forwarded_clock:' $(FORWARD_PLANTED)/fast_tt.log
+	@echo "forwarded-clock-fails: PASS, SS delays under the TT window were refused"

@@ -144,6 +144,7 @@ own name counts as a listed miss.
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner |
 | `make check-constraint-table` | the constraint tables against the views' SDC |
 | `make liberty-compare` | the Liberty models' main arcs against flat timing |
+| `make forwarded-clock` | `ck_core_out` against its window, one corner loaded in each session |
 | `make picture`, `make cell-kinds`, `make worst-paths` | the layout picture, the routed cells by kind, the worst paths of sign-off's reports |
 | `make model` | the Murphi models, outside CI |
 
