@@ -94,6 +94,15 @@ moves the whole column: without one, as the hand-off views time it, the same
 pin sees 137.5 to 159.6 ps at SS, which starts below the SS row (section
 Liberty models against flat timing).
 
+The clock report loads all three corners in one session. ``make
+forwarded-clock`` times the pin again in a session of its own for each mode and
+corner, with that corner's libraries alone, from the views' netlist and SPEF
+and the same constraints. On the views of run 018 it gives 148.3 to 172.5 ps
+at SS, 109.0 to 126.3 ps at TT and 87.2 to 100.8 ps at FF over both modes
+(run 020), within 0.6 ps of the clock report and inside every row; the least
+room stays at the early end of TT (109.0 against 108 ps) and becomes 2.5 ps at
+the late end of SS.
+
 Pulse widths
 ~~~~~~~~~~~~
 
@@ -493,8 +502,8 @@ fails when a model, a corner or an arc can't be read. ``make
 liberty-compare-fails`` puts the SLOW model at SS in place of the FAST one,
 whose arcs are related to ``ck_b``, and passes only if the comparison fails on
 it, which it did on the views of run 018 (no setup check of the front-end
-inputs against ``ck_a``). Each session that finished took about 3 minutes on
-two threads.
+inputs against ``ck_a``). Each session took about 2 minutes on two threads,
+six side by side (run 020).
 
 The figures are taken as the model writer takes them. An input's setup is the
 data delay from the pin to a register, less that register's clock latency
@@ -584,8 +593,8 @@ run 018. A negative difference means that the model gives the smaller figure.
      - -7.9 / +7.6 ps
      - -0.3 / +0.3 ps
 
-Over every mode and corner that was measured, the differences stay in these
-ranges:
+Over every mode and corner, the differences stay in these ranges (run 020,
+the views of run 018):
 
 .. list-table::
    :header-rows: 1
@@ -634,11 +643,11 @@ ranges:
      - -0.3 to 0.0 ps
    * - TT
      - SHIFT
-     - not measured
-     -
-     -
-     -
-     -
+     - +0.2 to +0.4 ps
+     - -24.7 to +22.6 ps
+     - -0.4 to +0.2 ps
+     - -7.0 to +6.5 ps
+     - -0.2 to 0.0 ps
    * - FF
      - FAST
      - -0.2 to +0.1 ps
@@ -655,13 +664,13 @@ ranges:
      - -0.1 to 0.0 ps
    * - FF
      - SHIFT
-     - not measured
-     -
-     -
-     -
-     -
+     - -0.1 to +0.1 ps
+     - -18.5 to +17.2 ps
+     - -0.1 to +0.5 ps
+     - -5.6 to +5.3 ps
+     - -0.1 to 0.0 ps
 
-The checks agree within 0.7 ps in every scene that was measured. The model asks
+The checks agree within 0.7 ps in every scene. The model asks
 up to 0.6 ps less hold than the flat netlist, so a top sees the slice's inputs
 that much optimistic for hold, and its setup is within 0.7 ps. The delays
 differ by more. At SS the model's clock-to-output arcs are 23 to 35 ps closer
@@ -687,11 +696,17 @@ and the outputs behind the gates had no arrival at all. The model, written by
 the router's timer, has them, and with the SE held at the flops the two agree
 at SS as in the other modes.
 
-SHIFT at TT and FF was not measured on run 018. The TT session was still in
-its flat half when its 30-minute time-out ended it, and the FF session was
-ended before it finished, so ``make liberty-compare`` failed and wrote no
-``liberty_compare.txt``. The figures above are the seven finished sessions'
-own rows in ``build/views/liberty_compare``.
+The ports' input delays refer to a clock pin of the tree (``-reference_pin``
+of the constraints' port budgets): in SHIFT an SRAM's clock pin at TT and FF,
+and a reset synchronizer's at SS. In run 018, each session began with the
+search from the front-end inputs, before any unfiltered timing update, and
+that search did not end at TT within the session's 30 minutes, or at FF
+before it was stopped; SHIFT at TT and FF were not compared then. A search
+from a single input did not end within 6 minutes either, while after one
+unfiltered update (about 30 seconds) the same searches took under a second.
+The cause inside the timer was not found. The comparison now finds all
+arrivals first, and in run 020 all nine sessions finished on the views of run
+018, with the seven earlier sessions' rows unchanged to the last digit.
 
 Neither side drives the clock pins, so the flat arrivals of ``ck_core_out``
 here (137.5 to 159.6 ps at SS, 102.2 to 118.1 ps at TT and 82.2 to 94.7 ps at

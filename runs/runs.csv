@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017,2026-12-20,f22b71d,final,0.022,0.000,0.015,0,0,10674.8,forwarded clock of SLVT buffers and a hold buffer with the TT and FF rows derived again: spread inside every window (0.6 ps at TT); sign-off --only logic layout and timing: slack +28.6 ps FAST and +14.1 ps hold; sdc failed on the 10 ns rst_apb_n bound
 018,2026-12-20,b8e43a3,signoff,0.014,0.000,0.008,0,0,10507.5,clean checkout with build/ empty: make signoff SIGNOFF_FLAGS=--record from synthesis; SIGNOFF PASS (29 passed); ck_core_out inside every window; skew 69.8 ps; insertion 344.2 ps; idle power 2.11%; IR 8.79 mV; die 42967 um2
 019,2026-12-20,e2cd088,release,0.014,0.000,0.008,0,0,10507.5,signoff run --release on run 018's build: SIGNOFF PASS (30 passed) with every recorded figure within 2%; release 1.0
+020,2026-12-20,8bb4dfd,views,0.014,0.000,0.008,0,0,10507.5,Liberty comparison on run 018's views with all arrivals found before the port-group searches: all nine mode and corner sessions in 4.6 min; SHIFT at TT and FF within 0.4 and 0.5 ps of flat timing once derated
