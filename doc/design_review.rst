@@ -313,7 +313,7 @@ the specification beside the freeze).
        forwarded path's buffers were changed to the mix that left the most
        room of those timed on run 015's layout (runs 016 and 017).
      - clock report, ``ck_core_out`` lines
-     - pass. No mix of buffers fits the first issue's TT and FF rows, which
+     - pass. No mix of buffers fits the first edition's TT and FF rows, which
        did not scale as the library does. With those rows derived again
        (specification, Clocks and modes) the spread is 148.4 to 172.0 ps at
        SS, 109.0 to 126.1 ps at TT and 87.3 to 100.6 ps at FF (run 018).

@@ -13,7 +13,10 @@ together (section Rate change).
 
 Every figure below comes from run 018, the signed-off layout that the release
 ships, made from the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256
-89b48183, netlist 9feaad66), unless another run is named.
+89b48183, netlist 9feaad66), unless another run is named. The release's own
+clean-checkout run (021, at 8bb4dfd) made the same layout to the byte, and the
+same views but for the dates inside the GDS, and its clock report and Liberty
+comparison are the same files as those of runs 018 and 020.
 The ports and registers are specified in the ports and registers document, and
 the clock plan in the specification, section Clocks and modes.
 

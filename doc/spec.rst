@@ -584,7 +584,7 @@ by its spread with OCV, from the earliest to the latest arrival:
 
 All figures are from the ``ck_a`` or ``ck_b`` pin, and each column follows
 from the two after it (the pin's window is the registers' window less the
-tree's). SS is the anchor, where setup binds. The first issue of this table
+tree's). SS is the anchor, where setup binds. The first edition of this table
 had TT and FF rows of 110 to 135 and 80 to 100 ps at the pin, scaled from SS
 by about 0.77 and 0.56. This library's trees scale by 0.75 at TT and 0.61 at
 FF (the slice's own register tree in run 015: 243.7 and 198.1 ps mean against

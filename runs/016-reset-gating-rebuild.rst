@@ -16,7 +16,7 @@ The forwarded clock was given a new buffer mix, chosen on run 015's routed
 layout by timing every buffer kind at each of the six positions of the path
 (the mux output to the pin) and adding the changes. Two searches, over ten and
 then fifteen kinds, found no mix whose spread with OCV lies inside all three
-windows of the specification's first issue (SS 145 to 175, TT 110 to 135, FF
+windows of the specification's first edition (SS 145 to 175, TT 110 to 135, FF
 80 to 100 ps). The best missed by 0.5 ps, because a path that ends below
 175 ps at SS with its spread starts below 110 ps at TT. The mix built here
 came closest with SS inside:

@@ -22,3 +22,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,2026-12-20,b8e43a3,signoff,0.014,0.000,0.008,0,0,10507.5,clean checkout with build/ empty: make signoff SIGNOFF_FLAGS=--record from synthesis; SIGNOFF PASS (29 passed); ck_core_out inside every window; skew 69.8 ps; insertion 344.2 ps; idle power 2.11%; IR 8.79 mV; die 42967 um2
 019,2026-12-20,e2cd088,release,0.014,0.000,0.008,0,0,10507.5,signoff run --release on run 018's build: SIGNOFF PASS (30 passed) with every recorded figure within 2%; release 1.0
 020,2026-12-20,8bb4dfd,views,0.014,0.000,0.008,0,0,10507.5,Liberty comparison on run 018's views with all arrivals found before the port-group searches: all nine mode and corner sessions in 4.6 min; SHIFT at TT and FF within 0.4 and 0.5 ps of flat timing once derated
+021,2026-12-20,8bb4dfd,signoff,0.014,0.000,0.008,0,0,10507.5,clean checkout with build/ empty: make signoff (exit 0) from synthesis in 113 min; SIGNOFF PASS (30 passed) with every figure as recorded by run 018; same DEF (89b48183); Liberty comparison of all nine sessions
+022,2026-12-20,8bb4dfd,release,0.014,0.000,0.008,0,0,10507.5,signoff run --release on run 021's build: SIGNOFF PASS (30 passed), record within 2%, release true, signoff/pending empty; release 1.0

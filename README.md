@@ -12,7 +12,7 @@ and SHIFT (scan).
 
 <img src="doc/images/wpq_signoff.png" width="240" alt="signed-off layout">
 
-The picture is the signed-off layout of run 018, drawn by `make picture`: the
+The picture is the signed-off layout of runs 018 and 021, drawn by `make picture`: the
 tag macro and the four half-0 line-store macros in the west column, the
 byte-valid macro and the four half-1 macros in the east column, the spine
 between them, the clock trunk in green from the mux at the middle of the east
@@ -20,35 +20,37 @@ edge, and the pins as ticks by interface.
 
 **Release 1.0** is the commit tagged `v1.0`. The RTL is that of 7c402df,
 frozen at acf0d76 with one later change, which holds every valid,
-acknowledgment and request output low during its reset. The layout is that of
-b8e43a3; later commits change only documents, records and the project's check
-scripts. From a clean checkout with `build/` empty, `make signoff` gave
-SIGNOFF PASS in all three modes (run 018), and `signoff run signoff/wpq.toml
---release` on the same build gave SIGNOFF PASS with 30 checks and every
-recorded figure within 2% (run 019). One item of the project's own stays open
-in `signoff/pending`: the Liberty models of SHIFT at TT and FF were not
-compared with flat timing on this layout (below).
+acknowledgment and request output low during its reset. From a clean checkout
+of 8bb4dfd with `build/` empty, `make signoff` ran from synthesis through the
+whole sign-off and every project step and ended with exit 0: SIGNOFF PASS in
+all three modes, 30 checks passed (run 021). `signoff run signoff/wpq.toml
+--release` on the same build then gave SIGNOFF PASS with 30 checks, every
+recorded figure within 2%, and the release mark (run 022). The layout is the
+same as run 018's, to the byte of its DEF. Later commits change only
+documents, records and one project check (`make forwarded-clock`, run on the
+same build). Nothing is open: `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below comes from run 018: a clean checkout of b8e43a3, `make
-signoff SIGNOFF_FLAGS=--record` from synthesis to GDS, the whole sign-off and
-the project's steps after it. The two steps whose scripts were mended after
-that run (the routed scan shift and the cell count's planted case) ran again
-on the same build once mended (runs/018). The runs are in `runs/`.
+Every figure below comes from run 021: a clean checkout of 8bb4dfd, `make
+signoff` from synthesis to GDS, the whole sign-off and the project's steps
+after it, which gave the same layout and the same figures as run 018 (a clean
+checkout of b8e43a3, which recorded `runs/signoff.csv`). The runs are in
+`runs/`.
 
-| Target | Limit | Measured (run 018) | Source | State |
+| Target | Limit | Measured (run 021) | Source | State |
 |---|---|---|---|---|
-| Whole sign-off, all three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | `make signoff` | met |
-| Release bars | nothing open | SIGNOFF PASS, 30 checks passed, record within 2% | `signoff run --release` (run 019) | met |
+| Whole sign-off, all three modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable; `make signoff` exit 0 | `make signoff` | met |
+| Release bars | nothing open | SIGNOFF PASS, 30 checks passed, record within 2%, release mark | `signoff run --release` (run 022) | met |
 | Outline | 43,000 um² | 42,967 um² (163.89 x 262.17 um) | sign-off, goals | met |
 | Setup at SS with OCV, FAST / SLOW / SHIFT | slack 0 or more | +14.4 / +43.9 / +613.8 ps | sign-off, slack | met |
 | Setup at TT / FF, FAST | slack 0 or more | +167 / +252 ps | sign-off, slack | met |
 | Hold, every mode, SS / TT / FF | slack 0 or more | +35.9 / +7.6 / +9.0 ps (worst mode) | sign-off, slack | met |
 | ck_core skew, each functional mode | 80 ps | 69.8 ps SS, 68.1 TT, 67.7 FF | `make clock-report` | met |
 | Insertion from ck_a and ck_b | 350 ps | 344.2 / 343.8 ps at SS | `make clock-report` | met |
-| `ck_core_out` with OCV, in its window | SS 145–175, TT 108–135, FF 80–107 ps | 148.4–172.0, 109.0–126.1, 87.3–100.6 ps | `make clock-report` | met |
+| `ck_core_out` with OCV, in its window | SS 145–175, TT 108–135, FF 80–107 ps | 148.4–172.0, 109.0–126.1, 87.3–100.6 ps; with one corner loaded a session 148.3–172.5, 109.0–126.3, 87.2–100.8 ps | `make clock-report`, `make forwarded-clock` | met |
 | Minimum pulse width at the mux output, high / low | above the driven cells' need | FAST 494.0 / 482.2, SLOW 619.2 / 605.5, SHIFT 4,990.8 / 4,973.7 ps at SS (table below) | `make clock-report` | met |
+| Liberty models against flat timing, FAST / SLOW / SHIFT at SS, TT and FF | the main arcs compared per mode and corner | all nine: checks within 0.7 ps, delays within 2.0 ps with the block's derate on the model | `make liberty-compare` | met |
 | Idle standard-cell power | 15% of full load | 2.11% (0.637 of 30.24 mW) | `make idle-power` | met |
 | Flops behind clock gates | 90% | 98.65% (13,443 of 13,627) | shares check on the routed DEF | met |
 | SLVT share of instances | 28% | 1.18% (764 of 64,642) | shares check on the routed DEF | met |
@@ -68,7 +70,7 @@ on the same build once mended (runs/018). The runs are in `runs/`.
 
 Minimum pulse width, shortest high and low phase with OCV at the mux output
 (`u_clock_mux.u_output_gate/Y`), against the largest minimum pulse width that
-a cell on the clock needs in that scene (run 018; the SRAM views state no
+a cell on the clock needs in that scene (run 021; the SRAM views state no
 pulse width on their clock pin, only a 157 ps minimum period):
 
 | Mode | SS high / low | TT high / low | FF high / low | Largest need (SS / TT / FF) |
@@ -83,28 +85,24 @@ macro give.
 
 ## What is open
 
-Nothing is open against the targets. One hand-off figure is open in
-`signoff/pending`: the Liberty models of SHIFT at TT and FF were not compared
-with flat timing on the layout of run 018, because the flat timing session in
-SHIFT ran into its 30-minute limit at TT and was stopped at FF. SHIFT at SS and
-FAST and SLOW at every corner compared within 2.0 ps once derated, and all
-nine sessions compared on run 015's views. The cause was not found. These
-limits of the result are known and written down in the documents:
+Nothing is open against the targets or the hand-off, and `signoff/pending` is
+empty. The Liberty comparison of SHIFT at TT and FF, open at the first tag of
+1.0, closed once its script found every arrival before its searches from the
+ports (run 020). These limits of the result are known and written down in the
+documents:
 
 * Not applicable in the sign-off runs: antenna (ASAP7 has no antenna rules),
   frozen, rebuilt and levels (nothing of the kind is listed). Run 018 wrote
-  `runs/signoff.csv`, and the release run compared its figures with it.
-* In run 018's own `make signoff` the routed scan shift and the planted case
-  of the cell count failed on gaps in the project's scripts (a clock inverter
-  on a scan link, an instance name of an older layout). Both were mended and
-  passed again on the same build; runs/018 gives the details.
+  `runs/signoff.csv`, and runs 021 and 022 compared their figures with it.
+* Why the timer's search from the ports did not end in SHIFT at TT and FF,
+  before any unfiltered update, was not found (runs/020).
 * `ck_core_out` meets its window with the BUFx4 driver that the constraints
   put on `ck_a` and `ck_b`. With an ideal edge at the pin it arrives about
   11 ps earlier and starts below the SS row (integration notes, Clocks).
 * The margins are thin: FAST setup +14.4 ps, hold +7.6 ps at TT, insertion
   344.2 of 350 ps, and `ck_core_out` 1.0 ps inside its TT row. The TT and FF
   rows of the forwarded clock's window were derived again, because the first
-  issue's rows asked for a corner scaling that no path of this library has
+  edition's rows asked for a corner scaling that no path of this library has
   (specification, Clocks and modes; design review, L2).
 * A sequential stream can stall intake once for 2 cycles near the high
   watermark, four mutants survive, the path from `rst_apb_n` to the APB
@@ -150,8 +148,8 @@ own name counts as a listed miss.
 
 `build/` is a working folder and is never committed. Every result is rebuilt
 from the committed files. From a clean checkout `make gds` takes about 15
-minutes on 6 threads, the whole sign-off about an hour and the steps after it
-about 45 minutes.
+minutes on 6 threads, the whole sign-off 50 to 60 minutes and the steps after
+it about 50 minutes (run 021: `make signoff` in 113 minutes in all).
 
 ## Tools
 
