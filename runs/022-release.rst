@@ -28,5 +28,6 @@ nothing of the project's own is open.
 
 This is release 1.0 of the block. Its tag ``v1.0`` had first been set on
 8b8da0a, after runs 018 and 019, while the Liberty comparison of SHIFT at TT
-and FF was still open; it now stands on the commit that records runs 020 to
-022.
+and FF was still open. It was moved to the release commit, which follows the
+commit that records runs 020 to 022 and changes only documents (README,
+Release 1.0).

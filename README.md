@@ -113,9 +113,9 @@ documents:
   finish (tools notes), the one-access assertion covers the line-store macros
   only, and the flow times six of the nine mode and corner scenes.
 
-CI (`make ci`) passed 10 of 10 in a clean clone of b61acbb, whose files the
-release commit changes only in this line, in 15 minutes 23 seconds (steps
-side by side after placement).
+CI (`make ci`) passed 10 of 10 in a clean clone of b61acbb, in 15 minutes
+23 seconds (steps side by side after placement). The release commit changes
+only this line and a sentence of runs/022 against it.
 
 ## Building and testing
 
