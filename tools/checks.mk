@@ -8,7 +8,8 @@ CHECKS_PLACED := $(CHECKS_DIR)/placed
 CHECKS_OPENROAD := timeout 600 openroad -no_init -no_splash -exit
 
 # layout for the shares: the copy of the placed one, or another that is named
-# (make check-shares SHARES_SOURCE=build/flow/6_final.def)
+# (make check-shares SHARES_SOURCE=build/eco/6_final.def), which needs no
+# placement
 SHARES_SOURCE ?= $(CHECKS_PLACED)/3_place.def
 
 .PHONY: checks checks-fail check-placed-copy check-scan-shift check-scan-shift-fails \
@@ -35,29 +36,61 @@ check-placed-copy:
 check-scan-shift: check-placed-copy
 	scripts/scan_shift.sh $(CHECKS_PLACED)/3_place.v $(CHECKS_PLACED)/scan_chains.rpt $(CHECKS_DIR)/scan
 
-# the routed netlist, chains traced in the netlist itself
+# the shipped routed netlist, or another that is named, chains traced in the
+# netlist itself
+SCAN_ROUTED_NETLIST ?= $(RELEASE_DIR)/6_final.v
+
 check-scan-shift-routed:
-	@[ -s $(FLOW_DIR)/6_final.v ] || { echo "missing $(FLOW_DIR)/6_final.v: run make final"; exit 1; }
+	@[ -s $(SCAN_ROUTED_NETLIST) ] || { echo "missing $(SCAN_ROUTED_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/routed
-	cmp -s $(FLOW_DIR)/6_final.v $(CHECKS_DIR)/routed/6_final.v || cp $(FLOW_DIR)/6_final.v $(CHECKS_DIR)/routed/6_final.v
-	scripts/scan_shift.sh $(CHECKS_DIR)/routed/6_final.v trace $(CHECKS_DIR)/scan_routed
+	cmp -s $(SCAN_ROUTED_NETLIST) $(CHECKS_DIR)/routed/wpq.v || cp $(SCAN_ROUTED_NETLIST) $(CHECKS_DIR)/routed/wpq.v
+	scripts/scan_shift.sh $(CHECKS_DIR)/routed/wpq.v trace $(CHECKS_DIR)/scan_routed
 
 check-scan-shift-fails: check-placed-copy
 	tests/scan_shift_fails.sh $(CHECKS_PLACED)/3_place.v $(CHECKS_PLACED)/scan_chains.rpt
 
-# four-state reset of the RTL top in the team's simulator
-check-reset-x:
-	tools/reset_x.sh rtl $(CHECKS_DIR)/reset_x
+# four-state reset of the ECO's RTL top in the team's simulator, and the
+# planted cases on copies of it
+check-reset-x: eco-rtl
+	tools/reset_x.sh $(ECO_RTL_DIR) $(CHECKS_DIR)/reset_x
 
-check-reset-x-fails:
-	RESET_X_RUN=tools/reset_x.sh tests/reset_x_fails.sh
+check-reset-x-fails: eco-rtl
+	RESET_X_RUN=tools/reset_x.sh tests/reset_x_fails.sh $(CHECKS_DIR)/reset_fault
 
-check-shares: check-placed-copy
-	@[ -s $(SHARES_SOURCE) ] || { echo "missing $(SHARES_SOURCE): run make place"; exit 1; }
+# The same bench on a netlist: the ECO's routed one unless another is named
+# (make check-reset-x-routed RESET_X_NETLIST=build/eco/synth/wpq.v), and
+# release 1.0's routed one as the failing twin
+RESET_X_NETLIST ?= $(RELEASE_DIR)/6_final.v
+RESET_X_BASE_NETLIST ?= $(FLOW_DIR)/6_final.v
+
+.PHONY: check-reset-x-routed check-reset-x-routed-fails
+
+check-reset-x-routed:
+	tools/reset_x_gates.sh $(RESET_X_NETLIST) $(CHECKS_DIR)/reset_x_routed
+
+check-reset-x-routed-fails:
+	RESET_X_RUN=tools/reset_x_gates.sh tests/reset_x_base_fails.sh $(RESET_X_BASE_NETLIST) $(CHECKS_DIR)/reset_x_base
+
+# the placed copy is taken only when the shares read it
+SHARES_COPY := $(if $(filter $(CHECKS_PLACED)/%,$(SHARES_SOURCE)),check-placed-copy)
+
+check-shares: $(SHARES_COPY)
+	@[ -s $(SHARES_SOURCE) ] || { echo "missing $(SHARES_SOURCE)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
 	SHARES_DEF=$(SHARES_SOURCE) $(CHECKS_OPENROAD) scripts/shares.tcl > $(CHECKS_DIR)/shares.log 2>&1 \
 	  || { grep -v '^\[INFO' $(CHECKS_DIR)/shares.log | tail -20; exit 1; }
 	@grep '^shares' $(CHECKS_DIR)/shares.log
 	@tail -n 1 $(CHECKS_DIR)/shares.log | grep -qx 'shares PASS'
 
-check-shares-fails: check-placed-copy
-	SHARES_RUN="$(CHECKS_OPENROAD)" tests/shares_fails.sh $(CHECKS_PLACED)/3_place.def
+check-shares-fails: $(SHARES_COPY)
+	@[ -s $(SHARES_SOURCE) ] || { echo "missing $(SHARES_SOURCE)"; exit 1; }
+	SHARES_RUN="$(CHECKS_OPENROAD)" tests/shares_fails.sh $(SHARES_SOURCE)
+
+# the shares of the shipped layout, and their planted cases on it
+.PHONY: check-shares-routed check-shares-routed-fails
+
+check-shares-routed:
+	@$(MAKE) --no-print-directory check-shares SHARES_SOURCE=$(RELEASE_DEF)
+
+check-shares-routed-fails:
+	@$(MAKE) --no-print-directory check-shares-fails SHARES_SOURCE=$(RELEASE_DEF)

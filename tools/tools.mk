@@ -52,3 +52,26 @@ tools-present:
 	@for tool in $(SYNTH) $(EQCHECK) $(PNR) $(SIM); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# synthesis of the ECO's RTL, the frozen RTL with the patches of eco/ applied
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/wpq.v
+ECO_SYNTH_HINTS := $(ECO_SYNTH_DIR)/hints
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_DIR)/rtl.inputs tools/synth.tcl $(wildcard constraints/*.sdc constraints/*.tcl) synth-parameters
+	@$(MAKE) --no-print-directory $(ECO_DIR)/rtl.done
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@new=$@.$$$$.new; sha256sum tools/synth.tcl $(ECO_RTL_DIR)/*.sv $(wildcard constraints/*.sdc constraints/*.tcl) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs
+	rm -rf $(ECO_SYNTH_HINTS)
+	mkdir -p $(ECO_SYNTH_HINTS)
+	$(SYNTH) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $@ $(ECO_SYNTH_HINTS) $(ECO_SYNTH_DIR) \
+	  default $(TOOL_THREADS) $(SYNTH_SDC) $(sort $(wildcard $(ECO_RTL_DIR)/*.sv)) 2> $(ECO_SYNTH_DIR)/synth.log \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(ECO_SYNTH_DIR)/synth.log
