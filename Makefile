@@ -3,8 +3,12 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
+# release 1.1 is an ECO on release 1.0's routed database, built in its own folder
+ECO_DIR := build/eco
+
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include tools/checks.mk
 include formal/formal.mk
 include scripts/handoff.mk
@@ -18,7 +22,7 @@ SIGNOFF_CONFIG := signoff/wpq.toml
 .PHONY: function early ci signoff idle-power
 
 # testbench, design rules, coverage and mutants on the RTL
-function:
+function: $(ECO_DIR)/rtl.done
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and taps on the placed layout
@@ -32,10 +36,12 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off on the finished layout, then the project's own checks,
-# the hand-off views and the figures of the documents; the project's steps run
-# even when sign-off fails
-SIGNOFF_STEPS := checks check-scan-shift-routed clock-report idle-power views \
+# the whole sign-off on the shipped layout, then the project's own checks on
+# it, the hand-off views and the figures of the documents; the project's steps
+# run even when sign-off fails
+SIGNOFF_STEPS := check-scan-shift-routed check-reset-x check-reset-x-fails \
+  check-reset-x-routed check-reset-x-routed-fails check-shares-routed check-shares-routed-fails \
+  clock-report idle-power views compare-views compare-views-fails \
   check-constraint-table check-constraint-table-fails liberty-compare liberty-compare-fails \
   forwarded-clock forwarded-clock-fails \
   picture cell-kinds cell-kinds-fails worst-paths worst-paths-fails
@@ -44,7 +50,7 @@ SIGNOFF_STEPS := checks check-scan-shift-routed clock-report idle-power views \
 # later runs are held to within 2%
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(RELEASE_DEF) $(RELEASE_GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || status=1; \
@@ -55,7 +61,7 @@ IDLE_CONFIG := signoff/wpq_idle.toml
 LOAD_REPORT := build/signoff/wpq/report.json
 IDLE_REPORT := build/signoff/idle/report.json
 
-idle-power: $(FINAL_DEF) $(FINAL_GDS)
+idle-power: $(RELEASE_DEF) $(RELEASE_GDS)
 	signoff run $(IDLE_CONFIG) --only power --out build/signoff/idle || true
 	python3 scripts/idle_power.py $(LOAD_REPORT) $(IDLE_REPORT)
 

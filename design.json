@@ -1,7 +1,7 @@
 {
   "top": "wpq",
   "files": [
-    "rtl/*.sv"
+    "build/eco/rtl/*.sv"
   ],
   "inc": [],
   "clocks": [

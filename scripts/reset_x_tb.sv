@@ -1,13 +1,20 @@
-// Four-state reset check of the RTL top: power-up, then each reset alone and
-// both together in mid-traffic
+// Four-state reset check of the wpq top, one scenario a run (+scenario=NAME)
 `timescale 1ns/1ps
 module reset_x_tb;
 
+  localparam realtime FIRST_FALL_NS = 1.1;
   localparam realtime POWER_UP_NS = 100.3;
+  localparam realtime STAGGER_NS = 23.05;
+  localparam realtime SETTLE_NS = 0.05;
   localparam realtime ASSERT_NS = 0.3;
   localparam realtime HOLD_NS = 40.0;
   localparam realtime RESUME_NS = 100.0;
+  localparam realtime FAST_PERIOD_NS = 1.0;
+  localparam realtime SLOW_PERIOD_NS = 1.25;
+  localparam realtime TIME_LIMIT_NS = 20000.0;
   localparam int TRIGGER_CYCLES = 2000;
+  localparam int FIRST_CYCLES = 32;
+  localparam int DRAINED_LINES = 8;
   localparam int DONE_CYCLES = 8;
 
   // Reads leave four idle cycles between them, so that intake outruns the
@@ -29,6 +36,16 @@ module reset_x_tb;
   localparam logic [OUTPUTS-1:0] CORE_HELD = (1 << WR_READY) | (1 << RD_READY) | (1 << ACK_VALID) |
                                              (1 << RSP_VALID) | (1 << DR_VALID) | (1 << DR_URGENT);
   localparam logic [OUTPUTS-1:0] APB_HELD = (1 << APB_PREADY) | (1 << APB_PSLVERR);
+
+  // registers
+  localparam logic [11:0] CONFIG = 12'h004;
+  localparam logic [11:0] RATE = 12'h008;
+  localparam logic [11:0] UPDATE = 12'h00C;
+  localparam logic [11:0] STATUS = 12'h010;
+  localparam int CURRENT_RATE = 0;
+  localparam int UPDATE_PENDING = 1;
+  localparam int CLOCK_A_PRESENT = 2;
+  localparam int CLOCK_B_PRESENT = 3;
 
   // CONFIG: urgent enable, low watermark 8, high watermark 16
   localparam logic [31:0] CONFIG_VALUE = 32'h8008_0010;
@@ -88,8 +105,12 @@ module reset_x_tb;
   endfunction
 
   // sampling
+  // A reset pin that is 0 holds its outputs low from then on. Unknowns are
+  // counted once both pins have fallen, because until then the domain that is
+  // not yet in reset is unknown by design.
+  string scenario = "";
   string phase = "start";
-  bit checking = 0;
+  bit armed = 0;
   int samples = 0;
   int unknown [OUTPUTS];
   int not_low [OUTPUTS];
@@ -98,6 +119,7 @@ module reset_x_tb;
   int unknown_in [OUTPUTS][string];
   int not_low_in [OUTPUTS][string];
   string phases [$];
+  string problems [$];
 
   function automatic void enter(string name);
     phase = name;
@@ -114,12 +136,29 @@ module reset_x_tb;
     return text;
   endfunction
 
+  // A sample that falls at the very instant of an assertion leaves the held
+  // outputs to the sample that the reset edge itself starts. The time is noted
+  // before the pin moves, so that no sample can see the pin low first.
+  realtime core_asserted_at = -1.0;
+  realtime apb_asserted_at = -1.0;
+
+  function automatic void drive_core_reset(logic level);
+    if (level == 1'b0) core_asserted_at = $realtime;
+    rst_core_n = level;
+  endfunction
+
+  function automatic void drive_apb_reset(logic level);
+    if (level == 1'b0) apb_asserted_at = $realtime;
+    rst_apb_n = level;
+  endfunction
+
   function automatic void sample();
     logic [OUTPUTS-1:0] held;
-    held = (rst_core_n === 1'b0 ? CORE_HELD : '0) | (rst_apb_n === 1'b0 ? APB_HELD : '0);
+    held = (rst_core_n === 1'b0 && $realtime > core_asserted_at ? CORE_HELD : '0) |
+           (rst_apb_n === 1'b0 && $realtime > apb_asserted_at ? APB_HELD : '0);
     samples++;
     for (int index = 0; index < OUTPUTS; index++) begin
-      if ($isunknown(control[index])) begin
+      if (armed && $isunknown(control[index])) begin
         if (unknown[index] == 0) first_unknown[index] = $realtime;
         unknown[index]++;
         unknown_in[index][phase]++;
@@ -132,21 +171,21 @@ module reset_x_tb;
     end
   endfunction
 
-  // Every output is sampled 10 ps after each clock edge, each reset edge and
-  // each change of a control output, once the zero-delay logic has settled.
+  // Every output is sampled SETTLE_NS after each clock edge, each reset edge
+  // and each change of a control output. The RTL settles at once, and a
+  // netlist's flops switch 10 ps after their clock.
   always @(ck_a or ck_b or ck_apb or rst_core_n or rst_apb_n or control) begin
-    #0.01;
-    if (checking) sample();
+    #(SETTLE_NS);
+    sample();
   end
 
   // front end
-  // Full-line writes to new lines, each after write_gap idle cycles, and
-  // reads of lines written just before, each after READ_GAP idle cycles.
-  // The front end is reset with the slice.
+  // A full-line write offered in every cycle and a read after each READ_GAP
+  // idle cycles, both from the first edge of ck_core_out after rst_core_n
+  // rises. Reads fetch lines written just before. The front end is reset with
+  // the slice.
   bit traffic = 0;
-  int write_gap = 0;
-  int write_idle = 0;
-  int read_idle = 0;
+  int read_idle = READ_GAP;
   bit second_beat = 0;
   int line = 0;
   int read_line = 0;
@@ -154,13 +193,8 @@ module reset_x_tb;
   always @(posedge ck_core_out) begin
     if (rst_core_n === 1'b1 && traffic) begin
       if (fe_wr_valid && fe_wr_ready === 1'b1) begin
-        if (second_beat) begin
-          line++;
-          write_idle = 0;
-        end
+        if (second_beat) line++;
         second_beat = !second_beat;
-      end else if (!fe_wr_valid) begin
-        write_idle++;
       end
       if (fe_rd_valid && fe_rd_ready === 1'b1) begin
         read_line = line > 2 ? line - 2 : 0;
@@ -169,7 +203,7 @@ module reset_x_tb;
         read_idle++;
       end
       #0.1;
-      fe_wr_valid = second_beat || write_idle >= write_gap;
+      fe_wr_valid = 1;
       fe_wr_last = second_beat;
       fe_wr_id = 8'(line);
       fe_wr_addr = 32'h0010_0000 + 32'(line);
@@ -183,12 +217,14 @@ module reset_x_tb;
 
   // DRAM scheduler: each drained line completes DONE_CYCLES after its last beat
   int core_cycle = 0;
+  int drained = 0;
   int done_due [$];
   logic [4:0] done_entry [$];
 
   always @(posedge ck_core_out) begin
     core_cycle++;
     if (rst_core_n === 1'b1 && dr_valid === 1'b1 && dr_last === 1'b1) begin
+      drained++;
       done_due.push_back(core_cycle + DONE_CYCLES);
       done_entry.push_back(dr_id);
     end
@@ -203,6 +239,7 @@ module reset_x_tb;
 
   always @(negedge rst_core_n) begin
     second_beat = 0;
+    read_idle = READ_GAP;
     fe_wr_valid = 0;
     fe_rd_valid = 0;
     done_due.delete();
@@ -235,90 +272,263 @@ module reset_x_tb;
     apb_penable = 0;
   endtask
 
-  // Mid-traffic reset: asserted between edges after a core cycle in which
-  // every output in wanted is high, held for HOLD_NS and released off any
-  // clock edge
-  task automatic reset_in_traffic(input string name, input bit core, input bit apb,
-                                  input logic [OUTPUTS-1:0] wanted);
-    int waited = 0;
-    do begin
-      @(posedge ck_core_out);
-      #0.01;
-      waited++;
-    end while ((control & wanted) !== wanted && waited < TRIGGER_CYCLES);
-    if ((control & wanted) !== wanted) begin
-      $error("RESET X FAIL no cycle with%s high before the %s reset", high_names(wanted), name);
-      $finish(0);
-    end
-    #(ASSERT_NS - 0.01);
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    apb_transfer(1, address, data);
+    if (apb_error !== 1'b0) fail($sformatf("write of %h to register %h refused", data, address));
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input string what);
+    do apb_transfer(0, STATUS, '0); while (apb_read_data[bit_index] !== value && $realtime < TIME_LIMIT_NS);
+    if (apb_read_data[bit_index] !== value) fail({"STATUS never showed ", what});
+  endtask
+
+  // Working configuration with low watermarks, so that drains and the urgent
+  // request start early, and the rate that firmware selects
+  bit slow_selected = 0;
+
+  task automatic configure(input bit slow);
+    wait_status(CLOCK_A_PRESENT, 1, "ck_a present");
+    if (slow) wait_status(CLOCK_B_PRESENT, 1, "ck_b present");
+    apb_write(CONFIG, CONFIG_VALUE);
+    apb_write(RATE, 32'(slow));
+    apb_write(UPDATE, 32'h1);
+    wait_status(UPDATE_PENDING, 0, "the update done");
+    if (apb_read_data[CURRENT_RATE] !== slow) fail("CURRENT_RATE is not the rate written");
+    slow_selected = slow;
+  endtask
+
+  // resets
+  // Each case is asserted between edges, held for HOLD_NS and released off
+  // any clock edge. Staggered cases put STAGGER_NS between the two pins and
+  // release them in the order of assertion. Every clock edge falls on a
+  // 0.125 ns grid, and every reset edge stays off it.
+  typedef enum {CORE, APB, BOTH, CORE_FIRST, APB_FIRST} reset_kind;
+
+  task automatic apply_reset(input string name, input reset_kind kind);
     enter(name);
-    if (core) rst_core_n = 0;
-    if (apb) rst_apb_n = 0;
-    $display("%s reset asserted at %0.2f ns with%s high", name, $realtime, high_names(control & wanted));
+    case (kind)
+      CORE: drive_core_reset(0);
+      APB: drive_apb_reset(0);
+      BOTH: begin
+        drive_core_reset(0);
+        drive_apb_reset(0);
+      end
+      CORE_FIRST: begin
+        drive_core_reset(0);
+        #(STAGGER_NS);
+        drive_apb_reset(0);
+      end
+      APB_FIRST: begin
+        drive_apb_reset(0);
+        #(STAGGER_NS);
+        drive_core_reset(0);
+      end
+    endcase
+    if (kind != CORE && kind != APB) slow_selected = 0;
     #(HOLD_NS);
-    rst_core_n = 1;
-    rst_apb_n = 1;
+
+    // traffic starts with the first release that it has not yet seen
+    traffic = 1;
+    case (kind)
+      CORE: drive_core_reset(1);
+      APB: drive_apb_reset(1);
+      BOTH: begin
+        drive_core_reset(1);
+        drive_apb_reset(1);
+      end
+      CORE_FIRST: begin
+        drive_core_reset(1);
+        #(STAGGER_NS);
+        drive_apb_reset(1);
+      end
+      APB_FIRST: begin
+        drive_apb_reset(1);
+        #(STAGGER_NS);
+        drive_core_reset(1);
+      end
+    endcase
     enter({"after ", name});
+    after_release(name, kind != APB);
+  endtask
+
+  // intake over the first cycles after each release of rst_core_n
+  realtime core_released_at;
+  int lines_at_release;
+  int intake_lines;
+  bit intake_counted;
+
+  always @(posedge rst_core_n) begin
+    core_released_at = $realtime;
+    lines_at_release = line;
+    intake_counted = 0;
+    repeat (FIRST_CYCLES) @(posedge ck_core_out);
+    intake_lines = line - lines_at_release;
+    intake_counted = 1;
+  end
+
+  // The rate is measured on ck_core_out over the first cycles after the last
+  // release.
+  task automatic after_release(input string name, input bit core);
+    realtime edges [$];
+    realtime expected = slow_selected ? SLOW_PERIOD_NS : FAST_PERIOD_NS;
+    realtime period;
+    fork
+      begin
+        fork
+          repeat (FIRST_CYCLES) begin
+            @(posedge ck_core_out);
+            edges.push_back($realtime);
+          end
+          #(RESUME_NS);
+        join_any
+        disable fork;
+      end
+    join
+    if (edges.size() < FIRST_CYCLES) begin
+      fail($sformatf("ck_core_out gave %0d edges in %0.0f ns after the %s release", edges.size(), RESUME_NS, name));
+    end
+    period = edges[FIRST_CYCLES - 1] - edges[FIRST_CYCLES - 2];
+    if (core) begin
+      wait (intake_counted);
+      $display("%s: rst_core_n released at %0.2f ns, %0d lines taken in the first %0d cycles, ck_core_out period %0.3f ns",
+               name, core_released_at, intake_lines, FIRST_CYCLES, period);
+    end else begin
+      $display("%s: rst_apb_n released, ck_core_out period %0.3f ns", name, period);
+    end
+    if (period < expected - 0.001 || period > expected + 0.001) begin
+      fail($sformatf("ck_core_out period %0.3f ns after the %s release, %0.3f expected", period, name, expected));
+    end
     #(RESUME_NS);
   endtask
 
-  initial begin
-    for (int index = 0; index < OUTPUTS; index++) begin
-      unknown[index] = 0;
-      not_low[index] = 0;
-    end
+  // Mid-traffic reset, after a core cycle in which every output in wanted is
+  // high
+  task automatic reset_in_traffic(input string name, input reset_kind kind, input logic [OUTPUTS-1:0] wanted);
+    int waited = 0;
+    do begin
+      @(posedge ck_core_out);
+      #(SETTLE_NS);
+      waited++;
+    end while ((control & wanted) !== wanted && waited < TRIGGER_CYCLES);
+    if ((control & wanted) !== wanted) fail($sformatf("no cycle with%s high before the %s reset", high_names(wanted), name));
+    #(ASSERT_NS - SETTLE_NS);
+    if (wanted == '0) $display("%s reset asserted at %0.2f ns", name, $realtime);
+    else $display("%s reset asserted at %0.2f ns with%s high", name, $realtime, high_names(control & wanted));
+    apply_reset(name, kind);
+  endtask
 
-    // Power-up: the resets start unknown and fall together, so that every
-    // asynchronous clear sees its edge. Release comes off any clock edge.
-    #1.1;
+  // Power-up: the resets start unknown and each falls from X, so that every
+  // asynchronous clear sees its edge. The RTL's own assertions are switched
+  // on once both have fallen. Before that, ck_core gives X edges, and the
+  // zero-delay RTL takes a reset synchronizer whose pin is still unknown out
+  // of reset on them.
+  task automatic power_up(input reset_kind kind);
+    $assertoff(0, dut);
+    #(FIRST_FALL_NS);
     enter("power-up");
-    checking = 1;
-    rst_core_n = 0;
-    rst_apb_n = 0;
-    #(POWER_UP_NS - 1.1);
-    rst_core_n = 1;
-    rst_apb_n = 1;
+    case (kind)
+      BOTH: begin
+        drive_core_reset(0);
+        drive_apb_reset(0);
+        arm();
+        #(POWER_UP_NS - FIRST_FALL_NS);
+        drive_core_reset(1);
+        drive_apb_reset(1);
+      end
+      CORE_FIRST: begin
+        drive_core_reset(0);
+        #(STAGGER_NS);
+        drive_apb_reset(0);
+        arm();
+        #(POWER_UP_NS - FIRST_FALL_NS - STAGGER_NS);
+        drive_core_reset(1);
+        #(STAGGER_NS);
+        drive_apb_reset(1);
+      end
+      APB_FIRST: begin
+        drive_apb_reset(0);
+        #(STAGGER_NS);
+        drive_core_reset(0);
+        arm();
+        #(POWER_UP_NS - FIRST_FALL_NS - STAGGER_NS);
+        drive_apb_reset(1);
+        #(STAGGER_NS);
+        drive_core_reset(1);
+      end
+    endcase
     enter("after power-up");
-    $display("power-up reset released at %0.2f ns", $realtime);
+  endtask
 
-    // Lower watermarks once ck_a is seen present, so that drains and the
-    // urgent request start early
-    do apb_transfer(0, 12'h010, '0); while (apb_read_data[2] !== 1'b1 && $realtime < 1000.0);
-    apb_transfer(1, 12'h004, CONFIG_VALUE);
-    apb_transfer(1, 12'h00C, 32'h1);
-    if (apb_error !== 1'b0) begin
-      $error("RESET X FAIL configuration update refused");
-      $finish(0);
+  function automatic void arm();
+    armed = 1;
+    $asserton(0, dut);
+  endfunction
+
+  task automatic wait_drained(input int lines);
+    int target = drained + lines;
+    int waited = 0;
+    while (drained < target && waited < TRIGGER_CYCLES) begin
+      @(posedge ck_core_out);
+      waited++;
     end
+    if (drained < target) fail($sformatf("%0d lines drained in %0d cycles, %0d expected", drained, waited, target));
+  endtask
 
-    // The drain pick register has no reset, and each load of it depends on
-    // its own value while writes keep arriving. In four states it would stay
-    // X into the first burst, so a few lines with idle cycles between them
-    // come first and let it load a list head.
-    write_gap = 8;
+  // scenarios
+  // fast: both resets at power-up, traffic from the first core cycle, then
+  // mid-traffic resets in FAST.
+  // In this traffic an acknowledgment and a read response never fall in one
+  // cycle, so each case waits for its own set of outputs. Both resets
+  // together return the watermarks to 192 and 160, so the last cases fill the
+  // queue further.
+  task automatic run_fast();
     traffic = 1;
-    wait (line == 4);
-    write_gap = 0;
+    power_up(BOTH);
+    after_release("power-up", 1);
+    configure(0);
     fork
-      forever apb_transfer(0, 12'h010, '0);
+      forever apb_transfer(0, STATUS, '0);
     join_none
-
-    // In this traffic an acknowledgment and a read response never fall in one
-    // cycle, so each case waits for its own set of outputs. Both resets
-    // together return the watermarks to 192 and 160, so the last case fills
-    // the queue further.
-    reset_in_traffic("core 1", 1, 0, (1 << ACK_VALID) | (1 << DR_VALID) | (1 << DR_URGENT) | (1 << RD_READY));
-    reset_in_traffic("core 2", 1, 0, (1 << RSP_VALID) | (1 << DR_VALID) | (1 << WR_READY) | (1 << RD_READY));
-    reset_in_traffic("APB", 0, 1, (1 << APB_PREADY) | (1 << RSP_VALID) | (1 << DR_VALID) | (1 << WR_READY));
-    reset_in_traffic("both 1", 1, 1, (1 << APB_PREADY) | (1 << RSP_VALID) | (1 << DR_URGENT) | (1 << WR_READY) |
+    reset_in_traffic("core 1", CORE, (1 << ACK_VALID) | (1 << DR_VALID) | (1 << DR_URGENT) | (1 << RD_READY));
+    reset_in_traffic("core 2", CORE, (1 << RSP_VALID) | (1 << DR_VALID) | (1 << WR_READY) | (1 << RD_READY));
+    reset_in_traffic("APB", APB, (1 << APB_PREADY) | (1 << RSP_VALID) | (1 << DR_VALID) | (1 << WR_READY));
+    reset_in_traffic("both 1", BOTH, (1 << APB_PREADY) | (1 << RSP_VALID) | (1 << DR_URGENT) | (1 << WR_READY) |
                                      (1 << RD_READY));
-    reset_in_traffic("both 2", 1, 1, (1 << APB_PREADY) | (1 << ACK_VALID) | (1 << DR_VALID) | (1 << DR_URGENT) |
+    reset_in_traffic("both 2", BOTH, (1 << APB_PREADY) | (1 << ACK_VALID) | (1 << DR_VALID) | (1 << DR_URGENT) |
                                      (1 << RD_READY));
+    reset_in_traffic("APB then core", APB_FIRST, (1 << APB_PREADY) | (1 << ACK_VALID) | (1 << DR_VALID) |
+                                                 (1 << WR_READY));
+  endtask
 
-    report();
-    $finish(0);
-  end
+  // slow: SLOW is selected with the queue idle, then rst_core_n alone, which
+  // keeps the rate, so that traffic starts in SLOW from the first cycle after
+  // its release. No write may come before that release: the first one
+  // allocates a line, and a later reset would then load the drain pick from
+  // a known list head.
+  task automatic run_slow();
+    power_up(BOTH);
+    after_release("power-up", 1);
+    configure(1);
+    reset_in_traffic("core, idle in SLOW", CORE, '0);
+    fork
+      forever apb_transfer(0, STATUS, '0);
+    join_none
+    reset_in_traffic("core in SLOW", CORE, (1 << ACK_VALID) | (1 << DR_VALID) | (1 << DR_URGENT) | (1 << RD_READY));
+    reset_in_traffic("APB in SLOW", APB, (1 << APB_PREADY) | (1 << RSP_VALID) | (1 << DR_VALID) | (1 << WR_READY));
+    reset_in_traffic("core then APB in SLOW", CORE_FIRST, (1 << APB_PREADY) | (1 << ACK_VALID) | (1 << DR_VALID) |
+                                                          (1 << DR_URGENT) | (1 << RD_READY));
+  endtask
 
+  // staggered power-up with the configuration's reset values, run until the
+  // first watermark burst has drained
+  task automatic run_staggered(input reset_kind kind);
+    traffic = 1;
+    power_up(kind);
+    after_release("power-up", 1);
+    wait_drained(DRAINED_LINES);
+  endtask
+
+  // verdict
   function automatic void report();
     string unknown_names = "";
     string not_low_names = "";
@@ -342,12 +552,42 @@ module reset_x_tb;
         not_low_outputs++;
       end
     end
-    if (unknown_outputs == 0 && not_low_outputs == 0 && samples > 1000) begin
-      $display("RESET X PASS %0d outputs in %0d samples", OUTPUTS, samples);
+    foreach (problems[index]) $display("RESET X FAIL %s: %s", scenario, problems[index]);
+    if (unknown_outputs == 0 && not_low_outputs == 0 && problems.size() == 0 && samples > 1000) begin
+      $display("RESET X PASS %s: %0d outputs in %0d samples, %0d lines drained", scenario, OUTPUTS, samples, drained);
     end else begin
-      $error("RESET X FAIL %0d outputs unknown:%s, %0d not 0 in reset:%s (%0d samples)", unknown_outputs,
-             unknown_names, not_low_outputs, not_low_names, samples);
+      $error("RESET X FAIL %s: %0d outputs unknown:%s, %0d not 0 in reset:%s (%0d samples)", scenario,
+             unknown_outputs, unknown_names, not_low_outputs, not_low_names, samples);
     end
   endfunction
+
+  // A failed step ends the run with the verdict on what was seen so far.
+  function automatic void fail(string problem);
+    problems.push_back(problem);
+    report();
+    $finish(0);
+  endfunction
+
+  initial begin
+    for (int index = 0; index < OUTPUTS; index++) begin
+      unknown[index] = 0;
+      not_low[index] = 0;
+    end
+    void'($value$plusargs("scenario=%s", scenario));
+    case (scenario)
+      "fast": run_fast();
+      "slow": run_slow();
+      "core_first": run_staggered(CORE_FIRST);
+      "apb_first": run_staggered(APB_FIRST);
+      default: fail("no scenario given (+scenario=fast, slow, core_first or apb_first)");
+    endcase
+    report();
+    $finish(0);
+  end
+
+  initial begin
+    #(TIME_LIMIT_NS);
+    fail($sformatf("time limit of %0.0f ns", TIME_LIMIT_NS));
+  end
 
 endmodule

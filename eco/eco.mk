@@ -1,0 +1,96 @@
+# Release 1.1: the frozen RTL with the patches of eco/, and the ECO on release
+# 1.0's routed database
+
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-rtl
+
+eco-rtl: $(ECO_DIR)/rtl.done
+
+# a copy of rtl/ with every patch applied, made again when the content of
+# either changes
+$(ECO_DIR)/rtl.inputs: $(RTL_SOURCES) $(ECO_PATCHES) flow-inputs-changed
+	@mkdir -p $(ECO_DIR)
+	@new=$@.$$$$.new; sha256sum $(RTL_SOURCES) $(ECO_PATCHES) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.inputs
+	rm -rf $(ECO_RTL_DIR) $@
+	mkdir -p $(ECO_RTL_DIR)
+	cp $(RTL_SOURCES) $(ECO_RTL_DIR)
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR) -p1 < $$patch || exit 1; done
+	touch $@
+
+# Base
+# Release 1.0's routed layout, rebuilt by the flow above from the frozen RTL.
+# A base whose DEF differs from the released one stops the ECO.
+BASE_DEF_SHA256 := 89b48183bc90677ca78144cf7b7a7fe402d766553bcf443b889575632c9aba00
+
+$(ECO_DIR)/base.checked: $(FINAL_DEF) flow/check_digest.sh
+	@mkdir -p $(ECO_DIR)
+	@rm -f $@
+	flow/check_digest.sh $(FINAL_DEF) $(BASE_DEF_SHA256) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Patch
+ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach part,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(part))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+$(ECO_DIR)/patch.inputs: flow/eco_patch.py $(ECO_SYNTH_NETLIST) $(ECO_DIR)/base.checked flow-inputs-changed
+	@new=$@.$$$$.new; sha256sum flow/eco_patch.py $(ECO_SYNTH_NETLIST) $(FINAL_DEF) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
+	python3 flow/eco_patch.py --base-def $(FINAL_DEF) --new-netlist $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	  --tcl $@ --report $(ECO_DIR)/patch.rpt
+
+# Stages on the base database, each rerun when the content of its inputs changes
+define eco_stage
+$(ECO_DIR)/$(1).inputs: $(2) flow-inputs-changed
+	@mkdir -p $(ECO_DIR)
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).inputs
+	$(PNR_RUN) $(3) > $(ECO_DIR)/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_stage,eco_1_patch,flow/eco_patch.tcl $(FLOW_COMMON) $(ECO_DIR)/patch.tcl $(FLOW_DIR)/6_final.odb,flow/eco_patch.tcl))
+$(eval $(call eco_stage,eco_2_route,flow/eco_route.tcl $(FLOW_COMMON) $(ECO_DIR)/eco_1_patch.odb,flow/eco_route.tcl))
+
+# The new wiring spliced into the patched layout, which must otherwise equal
+# the base
+$(ECO_DIR)/eco_2_route.def: $(ECO_DIR)/eco_2_route.odb flow/eco_splice.py
+	python3 flow/eco_splice.py --base $(FINAL_DEF) --patched $(ECO_DIR)/eco_1_patch.def \
+	  --routed $(ECO_DIR)/eco_2_route_scratch.def --nets $(ECO_DIR)/eco_nets.txt --cells $(ECO_DIR)/eco_cells.txt \
+	  --out $@ > $(ECO_DIR)/eco_splice.log 2>&1 || { cat $(ECO_DIR)/eco_splice.log; rm -f $@; exit 1; }
+	@cat $(ECO_DIR)/eco_splice.log
+
+$(eval $(call eco_stage,6_final,flow/eco_final.tcl $(FLOW_COMMON) $(ECO_DIR)/eco_2_route.def,flow/eco_final.tcl))
+
+# The layout that release 1.1 ships
+RELEASE_DIR := $(ECO_DIR)
+RELEASE_DEF := $(RELEASE_DIR)/6_final.def
+RELEASE_GDS := $(RELEASE_DIR)/6_final.gds
+
+.PHONY: eco-layout eco-gds
+
+eco-layout: $(RELEASE_DEF)
+
+eco-gds: $(RELEASE_GDS)
+
+$(RELEASE_DEF): $(RELEASE_DIR)/6_final.odb
+	@test -f $@
+
+$(RELEASE_GDS): $(RELEASE_DEF) flow/stream_gds.py
+	$(GDS_RUN) -r flow/stream_gds.py -rd def=$(RELEASE_DEF) -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  > $(RELEASE_DIR)/6_final_gds.log 2>&1 || { tail -20 $(RELEASE_DIR)/6_final_gds.log; exit 1; }
+	@grep '^stream:' $(RELEASE_DIR)/6_final_gds.log
+
+# The base's digest check and the splice's check, each on a planted fault
+.PHONY: check-eco-fails
+
+check-eco-fails: $(ECO_DIR)/eco_2_route.def
+	BASE_DEF_SHA256=$(BASE_DEF_SHA256) tests/eco_fails.sh $(FINAL_DEF) $(ECO_DIR) $(ECO_DIR)/faults
