@@ -65,14 +65,16 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py
 	  > $(FLOW_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
 	@grep '^stream:' $(FLOW_LOGS)/6_final_gds.log
 
-# Skew, insertion, stage delays and pulse widths of the tree, on the latest
-# stage that has one
-CLOCK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/6_final.odb))
+# Skew, insertion, stage delays and pulse widths of the tree, on the shipped
+# layout unless another stage is named (make clock-report
+# CLOCK_DB=build/flow/4_cts.odb). The report is written beside the database.
+CLOCK_DB ?= $(RELEASE_DIR)/6_final.odb
+CLOCK_OUTPUT = $(dir $(CLOCK_DB))clock_report
 clock-report:
 	CLOCK_DB=$(CLOCK_DB) CLOCK_PARASITICS=$(if $(filter %4_cts.odb,$(CLOCK_DB)),placement,$(CLOCK_DB:.odb=.spef)) \
-	  $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report.log 2>&1 \
-	  || { grep -v '^read ' $(FLOW_LOGS)/clock_report.log | tail -40; exit 1; }
-	@cat $(FLOW_DIR)/clock_report.rpt
+	  CLOCK_REPORT=$(CLOCK_OUTPUT).rpt $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_OUTPUT).log 2>&1 \
+	  || { grep -v '^read ' $(CLOCK_OUTPUT).log | tail -40; exit 1; }
+	@cat $(CLOCK_OUTPUT).rpt
 
 # The placed design against the floorplan and scan plan
 check-floorplan: $(PLACED_DEF)
@@ -88,17 +90,20 @@ check-floorplan-fails: $(PLACED_DEF)
 
 # Hand-off views: the GDS, the LEF abstract, the routed netlist and its SPEF,
 # the SDC of each mode, and a Liberty model of each mode at each corner, every
-# corner in a session of its own
-VIEW_DIR := build/views
+# corner in a session of its own, from the shipped layout unless another
+# folder is named (make views VIEW_LAYOUT=build/flow). The default is the ECO's
+# folder because eco/eco.mk, which names the release's, is read after this file.
+VIEW_DIR ?= build/views
 VIEW_SESSIONS := shapes SS TT FF
-VIEW_INPUTS := flow/views.tcl $(FINAL_DEF) $(wildcard constraints/*.sdc constraints/*.tcl)
+VIEW_LAYOUT ?= $(ECO_DIR)
+VIEW_INPUTS := flow/views.tcl $(VIEW_LAYOUT)/6_final.def $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: views
 
-views: $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/$(session).done) $(FINAL_GDS)
-	cp $(FINAL_GDS) $(VIEW_DIR)/wpq.gds
-	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/wpq.v
-	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/wpq.spef
+views: $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/$(session).done) $(VIEW_LAYOUT)/6_final.gds
+	cp $(VIEW_LAYOUT)/6_final.gds $(VIEW_DIR)/wpq.gds
+	cp $(VIEW_LAYOUT)/6_final.v $(VIEW_DIR)/wpq.v
+	cp $(VIEW_LAYOUT)/6_final.spef $(VIEW_DIR)/wpq.spef
 	@ls $(VIEW_DIR) | grep -v '\.done$$'
 
 $(VIEW_DIR)/views.inputs: $(VIEW_INPUTS) flow-inputs-changed
@@ -106,7 +111,13 @@ $(VIEW_DIR)/views.inputs: $(VIEW_INPUTS) flow-inputs-changed
 	@sha256sum $(VIEW_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+VIEW_LOG = $(FLOW_LOGS)/$(notdir $(VIEW_DIR))_$*.log
+
 $(VIEW_DIR)/%.done: $(VIEW_DIR)/views.inputs
-	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	VIEW_CORNER=$* VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/views.tcl > $(VIEW_LOG) 2>&1 \
+	  || { tail -20 $(VIEW_LOG); exit 1; }
 	@touch $@
+
+# Release 1.0's views go here, for the comparison with the shipped ones
+# (make compare-views)
+BASE_VIEW_DIR := build/views_base

@@ -8,8 +8,16 @@
 set_thread_count 2
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set results build/flow
+# the shipped layout unless VIEW_LAYOUT names another folder
+set results build/eco
+if {[info exists ::env(VIEW_LAYOUT)]} {
+  set results $::env(VIEW_LAYOUT)
+}
+# build/views unless VIEW_DIR names another folder
 set views build/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
 file mkdir $views
 set view $::env(VIEW_CORNER)
 

@@ -1,4 +1,5 @@
-# Cells of the routed layout by kind, against the synthesized netlist
+# Cells of the routed layout by kind, against the synthesized netlist of the
+# base layout, with the cells of a later ECO as kinds of their own
 
 proc give_up {reason} {
   puts "cell_kinds FAIL $reason"
@@ -189,7 +190,8 @@ while {[llength $nets] > 0} {
 
 # Kinds
 # Physical cells go by master, cells of synthesis by their name in the
-# netlist, and the rest by the names that the flow and the router give them.
+# netlist, and the rest by the names that the flow, the router and the ECO
+# give them.
 # A clock inverter (CKINVDC) does an inverter's job, and repair sizes one
 # into the other.
 proc function_of {master} {
@@ -205,6 +207,12 @@ proc kind_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set type [[$inst getMaster] getType]
+  if {[regexp {^eco_fill_[0-9]+$} $name]} {
+    if {[string match FILLER* $master]} {
+      return "fill added by the ECO"
+    }
+    return ""
+  }
   if {[string match FILLER* $master] || $type eq "CORE_SPACER"} {
     return fill
   }
@@ -219,6 +227,9 @@ proc kind_of {inst} {
   }
   if {[[$inst getMaster] isBlock]} {
     return "SRAM macros"
+  }
+  if {[regexp {^eco_cell[0-9]+$} $name]} {
+    return "cells added by the ECO"
   }
   if {[dict exists $synthesized $name]} {
     set before [dict get $synthesized $name]
@@ -295,10 +306,12 @@ set order {
   "tie cells of the router"
   "scan enable tree"
   "scan-out gates"
+  "cells added by the ECO"
   "tap cells"
   "boundary cells"
   decap
   fill
+  "fill added by the ECO"
 }
 foreach kind $order {
   dict set counts $kind 0
@@ -335,14 +348,15 @@ if {$sum != $total} {
   give_up "the kinds hold $sum cells, the layout $total"
 }
 set physical 0
-foreach kind {"tap cells" "boundary cells" decap fill} {
+set physical_kinds {"tap cells" "boundary cells" decap fill "fill added by the ECO"}
+foreach kind $physical_kinds {
   incr physical [dict get $counts $kind]
 }
 set macros [dict get $counts "SRAM macros"]
 set cells [expr {$total - $physical - $macros}]
 set cell_area 0.0
 foreach kind $order {
-  if {$kind ni {"tap cells" "boundary cells" decap fill "SRAM macros"}} {
+  if {$kind ni [concat $physical_kinds {"SRAM macros"}]} {
     set cell_area [expr {$cell_area + [dict get $areas $kind]}]
   }
 }

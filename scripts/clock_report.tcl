@@ -3,10 +3,13 @@
 source flow/setup.tcl
 source flow/timing.tcl
 
-set database $results/4_cts.odb
+# the shipped layout unless another database is named, with the logs and the
+# report beside it
+set database build/eco/6_final.odb
 if {[info exists ::env(CLOCK_DB)]} {
   set database $::env(CLOCK_DB)
 }
+set results [file dirname $database]
 # placement, or the SPEF of a routed stage
 set parasitics placement
 if {[info exists ::env(CLOCK_PARASITICS)]} {

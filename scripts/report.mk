@@ -5,7 +5,10 @@ FLOW_DIR ?= build/flow
 REPORT_DIR ?= build/report
 REPORT_THREADS ?= 2
 REPORT_OPENROAD := timeout 900 openroad -no_init -no_splash -exit -threads $(REPORT_THREADS)
-SIGNOFF_DEF ?= $(FLOW_DIR)/6_final.def
+# The shipped layout. Its cells are named by release 1.0's placement and
+# synthesis (SYNTH_NETLIST), because the ECO's own synthesis numbers the gates
+# anew.
+SIGNOFF_DEF ?= $(RELEASE_DEF)
 PLACED_LAYOUT ?= $(FLOW_DIR)/3_place.def
 SIGNOFF_TIMING ?= build/signoff/wpq/timing
 SIGNOFF_PARASITICS ?= build/signoff/wpq/parasitics
@@ -17,7 +20,7 @@ SIGNOFF_PICTURE := doc/images/wpq_signoff.png
 # pull in the flow's stages, which rebuild the layout whenever an input of
 # synthesis changes.
 $(REPORT_DIR)/signoff_def.sha256: report-def-changed
-	@[ -s $(SIGNOFF_DEF) ] || { echo "missing $(SIGNOFF_DEF): run make final"; exit 1; }
+	@[ -s $(SIGNOFF_DEF) ] || { echo "missing $(SIGNOFF_DEF): run make eco-layout"; exit 1; }
 	@mkdir -p $(REPORT_DIR)
 	@sha256sum $(SIGNOFF_DEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

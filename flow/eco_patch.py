@@ -1,0 +1,782 @@
+#!/usr/bin/env python3
+"""Functional patch for the ECO: the registers whose next state differs between
+the base layout and the new synthesis, and the gates that compute the new
+next state from nets the base layout already has."""
+
+import argparse
+import fnmatch
+import gzip
+import random
+import re
+import sys
+from collections import defaultdict
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+PREFIX = "eco_"
+
+
+# Liberty
+
+def open_text(path):
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+def read_liberty(paths):
+    """Pins, directions and output functions of every cell."""
+    cells = {}
+    for path in paths:
+        with open_text(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            body = group_body(text, match.end() - 1)
+            cell = {"inputs": [], "outputs": {}, "sequential": False}
+            if re.search(r"\b(ff|latch|statetable)\s*\(", body) or "clock_gating_integrated_cell" in body:
+                cell["sequential"] = True
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+                pin_body = group_body(body, pin.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                if direction is None:
+                    continue
+                if direction.group(1) == "input":
+                    cell["inputs"].append(pin.group(1))
+                elif direction.group(1) in ("output", "inout"):
+                    cell["outputs"][pin.group(1)] = function.group(1) if function else None
+            cell["output_buses"] = []
+            for bus in re.finditer(r"\bbus\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+                bus_body = group_body(body, bus.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", bus_body)
+                if direction and direction.group(1) == "output":
+                    cell["output_buses"].append(bus.group(1))
+            cells[name] = cell
+    return cells
+
+
+BRACES = re.compile(r"[{}]")
+
+
+def group_body(text, brace):
+    depth = 0
+    for match in BRACES.finditer(text, brace):
+        if match.group() == "{":
+            depth += 1
+        else:
+            depth -= 1
+            if depth == 0:
+                return text[brace + 1:match.start()]
+    raise ValueError("unbalanced Liberty group")
+
+
+def compile_function(expression, pins):
+    """A Liberty function as a Python expression over the pin values."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[()!*+^&|']|\S", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def parse_or():
+        left = parse_xor()
+        while peek() in ("+", "|"):
+            take()
+            left = "(%s | %s)" % (left, parse_xor())
+        return left
+
+    def parse_xor():
+        left = parse_and()
+        while peek() == "^":
+            take()
+            left = "(%s ^ %s)" % (left, parse_and())
+        return left
+
+    def parse_and():
+        left = parse_not()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")", "'")):
+            if peek() in ("*", "&"):
+                take()
+            left = "(%s & %s)" % (left, parse_not())
+        return left
+
+    def parse_not():
+        if peek() == "!":
+            take()
+            value = "(MASK ^ %s)" % parse_not()
+        elif peek() == "(":
+            take()
+            value = parse_or()
+            if take() != ")":
+                raise ValueError("bad function " + expression)
+        else:
+            token = take()
+            if token == "1":
+                value = "MASK"
+            elif token == "0":
+                value = "0"
+            elif token in pins:
+                value = "v[%r]" % token
+            else:
+                raise ValueError("unknown pin %s in %s" % (token, expression))
+        while peek() == "'":
+            take()
+            value = "(MASK ^ %s)" % value
+        return value
+
+    result = parse_or()
+    if position != len(tokens):
+        raise ValueError("bad function " + expression)
+    return eval("lambda v: " + result, {"MASK": MASK})
+
+
+# Netlists
+
+def verilog_to_def(name):
+    """Escaped Verilog identifiers carry their brackets escaped in the layout."""
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
+def read_verilog(path):
+    """Instances of a flat netlist: name, master and pin to net."""
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    tokens = re.findall(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhd][0-9a-fA-FxzXZ_]+|\d+|[()\[\]{},;.:]", text)
+    instances = {}
+    ports = {}
+    position = 0
+    count = len(tokens)
+    while position < count:
+        token = tokens[position]
+        if token in ("module",):
+            while tokens[position] != ";":
+                position += 1
+            position += 1
+            continue
+        if token in ("input", "output", "inout", "wire"):
+            direction = token
+            position += 1
+            low = high = None
+            if tokens[position] == "[":
+                high = int(tokens[position + 1])
+                low = int(tokens[position + 3])
+                position += 5
+            while tokens[position] != ";":
+                if tokens[position] != ",":
+                    name = tokens[position]
+                    if direction != "wire":
+                        if high is None:
+                            ports[name] = direction
+                        else:
+                            for bit in range(min(low, high), max(low, high) + 1):
+                                ports["%s[%d]" % (name, bit)] = direction
+                position += 1
+            position += 1
+            continue
+        if token == "endmodule":
+            position += 1
+            continue
+        master = token
+        name = tokens[position + 1]
+        position += 2
+        if tokens[position] != "(":
+            raise ValueError("unexpected %s near %s" % (tokens[position], name))
+        position += 1
+        pins = {}
+        while tokens[position] != ")":
+            if tokens[position] == ",":
+                position += 1
+                continue
+            if tokens[position] != ".":
+                raise ValueError("unexpected %s in %s" % (tokens[position], name))
+            pin = tokens[position + 1]
+            position += 3
+            expression = []
+            depth = 1
+            while True:
+                if tokens[position] == "(":
+                    depth += 1
+                elif tokens[position] == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                expression.append(tokens[position])
+                position += 1
+            position += 1
+            if expression and expression[0] == "{":
+                bits = []
+                index = 1
+                while expression[index] != "}":
+                    if expression[index] == ",":
+                        index += 1
+                        continue
+                    if expression[index + 1] == "[":
+                        bits.append("%s[%s]" % (expression[index], expression[index + 2]))
+                        index += 4
+                    else:
+                        bits.append(expression[index])
+                        index += 1
+                for offset, bit in enumerate(bits):
+                    pins["%s[%d]" % (pin, len(bits) - 1 - offset)] = verilog_to_def(bit)
+            elif expression:
+                net = expression[0]
+                if len(expression) == 4 and expression[1] == "[":
+                    net = "%s[%s]" % (expression[0], expression[2])
+                elif len(expression) != 1:
+                    raise ValueError("unsupported connection %s.%s" % (name, pin))
+                pins[pin] = verilog_to_def(net)
+        position += 2
+        instances[verilog_to_def(name)] = {"master": master, "pins": pins}
+    return instances, ports
+
+
+def read_def(path):
+    """Components with their places, and each net's pins, from a layout."""
+    instances = {}
+    places = {}
+    nets = {}
+    net_use = {}
+    ports = {}
+    section = None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if stripped.startswith("PINS "):
+                section = "pins"
+                continue
+            if stripped.startswith("NETS "):
+                section = "nets"
+                continue
+            if stripped.startswith("END "):
+                section = None
+                continue
+            if section == "components" and stripped.startswith("- "):
+                fields = stripped.split()
+                instances[fields[1]] = {"master": fields[2], "pins": {}}
+                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", stripped)
+                if place:
+                    places[fields[1]] = (int(place.group(1)), int(place.group(2)))
+            elif section == "pins" and stripped.startswith("- "):
+                fields = stripped.split()
+                direction = re.search(r"\+ DIRECTION (\w+)", stripped)
+                current = fields[1]
+                ports[current] = direction.group(1).lower() if direction else None
+            elif section == "pins" and "+ DIRECTION" in stripped and current:
+                ports[current] = re.search(r"\+ DIRECTION (\w+)", stripped).group(1).lower()
+            elif section == "pins" and ("PLACED" in stripped or "FIXED" in stripped) and current:
+                place = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", stripped)
+                places.setdefault("PIN " + current, (int(place.group(1)), int(place.group(2))))
+            elif section == "nets":
+                if stripped.startswith("- "):
+                    current = stripped.split()[1]
+                    nets[current] = []
+                    net_use[current] = "SIGNAL"
+                    stripped = stripped[2 + len(current) + 1:]
+                if current is None:
+                    continue
+                if "+ ROUTED" in stripped or "NEW " in stripped or stripped.startswith("+ "):
+                    use = re.search(r"\+ USE (\w+)", stripped)
+                    if use:
+                        net_use[current] = use.group(1)
+                    head = stripped.split("+")[0]
+                else:
+                    head = stripped
+                for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+                    if re.fullmatch(r"[-\d*]+", inst) or re.fullmatch(r"[-\d*]+", pin):
+                        continue
+                    nets[current].append((inst, pin))
+                use = re.search(r"\+ USE (\w+)", stripped)
+                if use:
+                    net_use[current] = use.group(1)
+                if stripped.endswith(";"):
+                    current = None
+    port_nets = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_nets[pin] = net
+                continue
+            instances[inst]["pins"][pin] = net
+    return instances, ports, port_nets, places, net_use
+
+
+# Random simulation
+
+class Simulation:
+    def __init__(self, instances, ports, port_nets, cells, seed_values):
+        self.instances = instances
+        self.cells = cells
+        self.value = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.seed_values = seed_values
+        self.value["1'b0"] = 0
+        self.value["1'b1"] = MASK
+        for name, inst in instances.items():
+            cell = cells.get(inst["master"])
+            if cell is None:
+                continue
+            for pin, net in inst["pins"].items():
+                if is_output(cell, pin):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port, direction in ports.items():
+            if direction == "input":
+                self.value[port_nets.get(port, port)] = seed_values(("port", port))
+        self.functions = {}
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            cell = self.cells[master]
+            self.functions[key] = compile_function(cell["outputs"][pin], cell["inputs"])
+        return self.functions[key]
+
+    def net(self, net):
+        """The signature of a net, evaluated on demand."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.value:
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.value[current] = self.seed_values(("floating", current))
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            inst = self.instances[name]
+            cell = self.cells[inst["master"]]
+            if cell["sequential"] or cell["outputs"].get(pin) is None:
+                state = self.seed_values(("state", name))
+                function = cell["outputs"].get(pin)
+                if function is not None and re.fullmatch(r"\s*!\s*\w+\s*", function):
+                    state ^= MASK
+                elif function is None or not re.fullmatch(r"\s*\w+\s*", function):
+                    state = self.seed_values(("output", name, pin))
+                self.value[current] = state
+                stack.pop()
+                continue
+            missing = [inst["pins"][input_pin] for input_pin in cell["inputs"]
+                       if input_pin in inst["pins"] and inst["pins"][input_pin] not in self.value]
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs = {input_pin: self.value[inst["pins"][input_pin]] for input_pin in cell["inputs"]
+                      if input_pin in inst["pins"]}
+            self.value[current] = self.function(inst["master"], pin)(inputs)
+            stack.pop()
+        return self.value[net]
+
+
+def make_seeds(seed, held_low):
+    chunks = [(0.5, 1024), (0.25, 1024), (0.75, 1024), (0.0625, 512), (0.9375, 512)]
+    cache = {}
+
+    def draw(key):
+        if key in cache:
+            return cache[key]
+        if key[0] == "port" and key[1] in held_low:
+            cache[key] = 0
+            return 0
+        generator = random.Random("%s/%s" % (seed, "/".join(str(part) for part in key)))
+        value = 0
+        offset = 0
+        for probability, width in chunks:
+            if probability == 0.5:
+                part = generator.getrandbits(width)
+            elif probability < 0.5:
+                part = generator.getrandbits(width)
+                for _ in range({0.25: 1, 0.0625: 3}[probability]):
+                    part &= generator.getrandbits(width)
+            else:
+                part = generator.getrandbits(width)
+                for _ in range({0.75: 1, 0.9375: 3}[probability]):
+                    part |= generator.getrandbits(width)
+            value |= part << offset
+            offset += width
+        cache[key] = value
+        return value
+
+    return draw
+
+
+def is_output(cell, pin):
+    return pin in cell["outputs"] or pin.split("[")[0] in cell["output_buses"]
+
+
+def constant_like(signature):
+    return signature == 0 or signature == MASK
+
+
+# Patch
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base-def", required=True)
+    parser.add_argument("--new-netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--held-low", nargs="*", default=["scan_en"])
+    parser.add_argument("--inserted-ports", nargs="*", default=["scan_out*"])
+    parser.add_argument("--and-cell", default="AND2x2_ASAP7_75t_SL")
+    parser.add_argument("--or-and-cell", default="OA21x2_ASAP7_75t_SL")
+    parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_SL")
+    parser.add_argument("--or3-cell", default="OR3x1_ASAP7_75t_SL")
+    parser.add_argument("--port-and-cell", default="AND2x4_ASAP7_75t_SL")
+    parser.add_argument("--buffer-cell", default="BUFx4_ASAP7_75t_SL")
+    parser.add_argument("--far-um", type=float, default=20.0)
+    parser.add_argument("--stage-ps", type=float, default=40.0)
+    parser.add_argument("--wire-ps-per-um2", type=float, default=0.0043)
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    base, base_ports, base_port_nets, places, net_use = read_def(arguments.base_def)
+    new, new_ports = read_verilog(arguments.new_netlist)
+    for instances in (base, new):
+        unknown = sorted({inst["master"] for inst in instances.values()} - set(cells))
+        unknown = [master for master in unknown if not master.startswith(("TAPCELL", "FILLER", "DECAP"))]
+        if unknown:
+            sys.exit("eco_patch: no Liberty for " + " ".join(unknown))
+
+    seeds = make_seeds(1, set(arguments.held_low))
+    base_sim = Simulation(base, base_ports, base_port_nets, cells, seeds)
+    new_sim = Simulation(new, new_ports, {}, cells, seeds)
+
+    # Registers whose next state differs
+    def data_pin(inst):
+        cell = cells[inst["master"]]
+        for pin in ("D",):
+            if pin in cell["inputs"] and pin in inst["pins"]:
+                return pin
+        return None
+
+    registers = sorted(name for name, inst in new.items()
+                       if cells[inst["master"]]["sequential"] and data_pin(inst))
+    missing = [name for name in registers if name not in base]
+    if missing:
+        sys.exit("eco_patch: registers missing from the base layout: " + " ".join(missing[:20]))
+    # Endpoints whose function differs: a register's data input, or the input
+    # of the buffer or inverter that drives an output port. Each has the base
+    # net at its pin and the function that it must have now.
+    # A chain of buffers in front of a register's data input, such as hold
+    # buffers, stays in place, and the endpoint is the chain's first input.
+    endpoints = []
+    for name in registers:
+        new_net = new[name]["pins"][data_pin(new[name])]
+        base_net = base[name]["pins"].get(data_pin(base[name]) or "D")
+        if base_net is None:
+            sys.exit("eco_patch: %s has no data input in the base layout" % name)
+        endpoint = (name, "D")
+        while base_net in base_sim.driver and len(base_sim.loads[base_net]) == 1:
+            driver, _ = base_sim.driver[base_net]
+            if not base[driver]["master"].startswith("BUF") or "A" not in base[driver]["pins"]:
+                break
+            endpoint = (driver, "A")
+            base_net = base[driver]["pins"]["A"]
+        endpoints.append((endpoint[0], endpoint[1], new_net, base_net, new_sim.net(new_net)))
+    for port, direction in sorted(new_ports.items()):
+        if direction != "output" or port not in base_port_nets:
+            continue
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.inserted_ports):
+            continue
+        driver = base_sim.driver.get(base_port_nets[port])
+        if driver is None:
+            continue
+        name, pin = driver
+        endpoints.append((name, pin, port, base_port_nets[port], new_sim.net(port)))
+    changed = [endpoint for endpoint in endpoints if endpoint[4] != base_sim.net(endpoint[3])]
+    if not changed:
+        sys.exit("eco_patch: no register or output changed its function")
+
+    # Base nets by signature, each kept with its driver's place
+    by_signature = defaultdict(list)
+    for net, (name, pin) in base_sim.driver.items():
+        if net_use.get(net, "SIGNAL") != "SIGNAL":
+            continue
+        signature = base_sim.net(net)
+        if not constant_like(signature):
+            by_signature[signature].append(net)
+    for port, direction in base_ports.items():
+        net = base_port_nets.get(port)
+        if direction == "input" and net and port not in arguments.held_low and not constant_like(base_sim.net(net)):
+            by_signature[base_sim.net(net)].append(net)
+
+    net_ports = {net: port for port, net in base_port_nets.items()}
+    port_inputs = {net for port, net in base_port_nets.items() if base_ports.get(port) == "input"}
+
+    def distance(net, target):
+        """How far the nearest pin of a base net, driver or load, stands from a place."""
+        points = [places["PIN " + net_ports[net]]] if net in net_ports and "PIN " + net_ports[net] in places else []
+        if net in base_sim.driver:
+            points.append(places.get(base_sim.driver[net][0]))
+        points.extend(places.get(name) for name, _ in base_sim.loads.get(net, []))
+        points = [point for point in points if point is not None]
+        if not points:
+            return float("inf")
+        return min(abs(point[0] - target[0]) + abs(point[1] - target[1]) for point in points)
+
+    # Copy each changed register's cone until it meets a base net of the same function
+    new_cells = []
+    mapped = {}
+    reused = {}
+    counter = [0]
+
+    def new_name(kind):
+        counter[0] += 1
+        return "%s%s%d" % (PREFIX, kind, counter[0])
+
+    # Buffer and inverter stages between a base net and the gate or register
+    # that makes its function
+    stages = {}
+
+    def depth(net):
+        if net not in stages:
+            stages[net] = 0
+            driver = base_sim.driver.get(net)
+            if driver is not None:
+                master = base[driver[0]]["master"]
+                if master.startswith(("BUF", "INV")) and "A" in base[driver[0]]["pins"]:
+                    stages[net] = 1 + depth(base[driver[0]]["pins"]["A"])
+        return stages[net]
+
+    # A base net with no pin near the patch reaches it through a buffer of the
+    # patch's own, placed beside the net's driver, so that the long wire loads
+    # no base cell. Of the base nets with the same function, the one with the
+    # earliest estimated arrival at the patch is taken. A buffer stage counts
+    # as 40 ps, and a wire grows with the square of its length: 330 um from the
+    # core reset's synchronizer to the dr_last gate took 470 ps at SS, while
+    # the last taps of the reset's buffer tree, eleven stages deep, arrived
+    # 480 ps after its root.
+    def arrival(net, target):
+        length = distance(net, target) / 1000
+        return arguments.stage_ps * depth(net) + arguments.wire_ps_per_um2 * length * length
+
+    def reuse_note(net, target):
+        reused[net] = "stages %d, %.1f um away" % (depth(net), distance(net, target) / 1000)
+
+    buffered = {}
+
+    def reuse(net, target):
+        reuse_note(net, target)
+        if distance(net, target) <= arguments.far_um * 1000 or net in port_inputs:
+            return net
+        if net not in buffered:
+            output = new_name("net")
+            new_cells.append((new_name("cell"), arguments.buffer_cell, {"A": net, "Y": output}))
+            buffered[net] = output
+        return buffered[net]
+
+    def map_net(net, target):
+        if net in mapped:
+            return mapped[net]
+        signature = new_sim.net(net)
+        candidates = by_signature.get(signature, [])
+        if candidates:
+            best = min(candidates, key=lambda candidate: arrival(candidate, target))
+            mapped[net] = reuse(best, target)
+            return mapped[net]
+        if net not in new_sim.driver:
+            sys.exit("eco_patch: %s has no driver and no match in the base layout" % net)
+        name, pin = new_sim.driver[net]
+        inst = new[name]
+        cell = cells[inst["master"]]
+        if cell["sequential"]:
+            sys.exit("eco_patch: register output %s has no match in the base layout" % net)
+        output = new_name("net")
+        mapped[net] = output
+        connections = {pin: output}
+        for input_pin in cell["inputs"]:
+            if input_pin in inst["pins"]:
+                connections[input_pin] = map_net(inst["pins"][input_pin], target)
+        new_cells.append((new_name("cell"), inst["master"], connections))
+        return output
+
+    def cone_cost(net, seen):
+        if net in seen or new_sim.net(net) in by_signature:
+            return 0
+        seen.add(net)
+        if net not in new_sim.driver:
+            return len(new) + 1
+        name, pin = new_sim.driver[net]
+        cell = cells[new[name]["master"]]
+        if cell["sequential"]:
+            return len(new) + 1
+        return 1 + sum(cone_cost(new[name]["pins"][input_pin], seen) for input_pin in cell["inputs"]
+                       if input_pin in new[name]["pins"])
+
+    # Where each new function is the old one ANDed with a condition, or ORed
+    # with one, the patch puts a gate after the old net and leaves its cone
+    # alone. The condition is a net, or the OR of two nets, of the base layout
+    # or of the new synthesis, whose cone is then copied as above.
+    def gating_for(group):
+        old_states = [base_sim.net(endpoint[3]) for endpoint in group]
+        new_states = [endpoint[4] for endpoint in group]
+        if all(new_state & ~old_state & MASK == 0 for new_state, old_state in zip(new_states, old_states)):
+            form = "and"
+            blocked = 0
+            for new_state, old_state in zip(new_states, old_states):
+                blocked |= old_state & ~new_state & MASK
+            needed = new_states
+        elif all(old_state & ~new_state & MASK == 0 for new_state, old_state in zip(new_states, old_states)):
+            form = "or"
+            blocked = 0
+            for new_state in new_states:
+                blocked |= ~new_state & MASK
+            needed = [new_state & ~old_state & MASK for new_state, old_state in zip(new_states, old_states)]
+        else:
+            return None
+        conditions = {}
+        target = places[group[0][0]]
+        for signature, nets in by_signature.items():
+            if signature & blocked == 0:
+                conditions[signature] = (0, min(nets, key=lambda net: arrival(net, target)), "base")
+        for net in new_sim.driver:
+            signature = new_sim.net(net)
+            if signature & blocked == 0 and not constant_like(signature) and signature not in conditions:
+                cost = cone_cost(net, set())
+                if cost <= len(group) + 4:
+                    conditions[signature] = (cost, net, "new")
+        ranked = sorted(conditions, key=lambda signature: conditions[signature][0])
+        best = None
+        for first in ranked:
+            if all(need & ~first & MASK == 0 for need in needed):
+                best = (conditions[first][0], form, [conditions[first]])
+                break
+        for first in ranked:
+            for second in ranked:
+                cost = conditions[first][0] + conditions[second][0] + 1
+                if best is not None and cost >= best[0]:
+                    break
+                if all(need & ~(first | second) & MASK == 0 for need in needed):
+                    best = (cost, form, [conditions[first], conditions[second]])
+                    break
+        return best
+
+    gates = {("and", 1): (arguments.and_cell, ["A"]), ("and", 2): (arguments.or_and_cell, ["A1", "A2"]),
+             ("or", 1): (arguments.or_cell, ["B"]), ("or", 2): (arguments.or3_cell, ["B", "C"])}
+    old_pin = {("and", 1): "B", ("and", 2): "B", ("or", 1): "A", ("or", 2): "A"}
+
+    # Endpoints that share a condition are gated by one copy of it. Groups are
+    # taken greedily, the longest run of endpoints in name order first.
+    rewired = []
+    remaining = list(changed)
+    while remaining:
+        for size in range(len(remaining), 0, -1):
+            gating = gating_for(remaining[:size])
+            if gating is not None:
+                break
+        group = remaining[:size] if gating is not None else remaining[:1]
+        remaining = remaining[len(group):]
+        if gating is None:
+            name, pin, new_net, base_net, _ = group[0]
+            if base_net in net_ports:
+                sys.exit("eco_patch: output %s needs a new cone, which only a gate after its driver can take" % base_net)
+            rewired.append((name, pin, map_net(new_net, places[name])))
+            continue
+        _, form, condition = gating
+        target = places[group[0][0]]
+        inputs = [reuse(net, target) if source == "base" else map_net(net, target) for _, net, source in condition]
+        master, condition_pins = gates[(form, len(inputs))]
+        for name, pin, _, base_net, _ in group:
+            output = new_name("net")
+            pins = dict(zip(condition_pins, inputs))
+            cell_master = master
+            if base_net in net_ports:
+                # the gate drives the port, and the port's old driver a net of its own
+                if (form, len(inputs)) == ("and", 1):
+                    cell_master = arguments.port_and_cell
+                pins[old_pin[(form, len(inputs))]] = output
+                pins["Y"] = base_net
+                rewired.append((name, pin, output))
+            else:
+                pins[old_pin[(form, len(inputs))]] = base_net
+                pins["Y"] = output
+                rewired.append((name, pin, output))
+            new_cells.append((new_name("cell"), cell_master, pins))
+
+    # Gates of the base that drive nothing once the patch is in
+    loads = defaultdict(set)
+    for name, inst in base.items():
+        cell = cells.get(inst["master"])
+        if cell is None:
+            continue
+        for pin, net in inst["pins"].items():
+            if not is_output(cell, pin):
+                loads[net].add((name, pin))
+    for name, pin, net in rewired:
+        loads[base[name]["pins"][pin]].discard((name, pin))
+        loads[net].add((name, pin))
+    for cell_name, master, connections in new_cells:
+        for pin, net in connections.items():
+            if pin in cells[master]["inputs"]:
+                loads[net].add((cell_name, pin))
+    port_nets = set(base_port_nets.values())
+    removed = []
+    queue = [base[name]["pins"][pin] for name, pin, _ in rewired]
+    while queue:
+        net = queue.pop()
+        if loads[net] or net in port_nets or net not in base_sim.driver:
+            continue
+        name, _ = base_sim.driver[net]
+        if name in removed:
+            continue
+        cell = cells[base[name]["master"]]
+        if cell["sequential"]:
+            continue
+        outputs = [base[name]["pins"][pin] for pin in cell["outputs"] if pin in base[name]["pins"]]
+        if any(loads[output] for output in outputs):
+            continue
+        removed.append(name)
+        for pin, input_net in base[name]["pins"].items():
+            if pin in cell["inputs"]:
+                loads[input_net].discard((name, pin))
+                queue.append(input_net)
+
+    with open(arguments.tcl, "w") as handle:
+        handle.write("# generated by flow/eco_patch.py from %s and %s\n" % (arguments.base_def, arguments.new_netlist))
+        handle.write("set eco_endpoints {%s}\n" %  " ".join("{%s/%s}" % (name, pin) for name, pin, _, _, _ in changed))
+        handle.write("set eco_cells {\n")
+        for cell_name, master, connections in new_cells:
+            pins = " ".join("{%s} {%s}" % (pin, net) for pin, net in sorted(connections.items()))
+            handle.write("  {%s %s {%s}}\n" % (cell_name, master, pins))
+        handle.write("}\n")
+        handle.write("set eco_rewired {\n")
+        for name, pin, net in rewired:
+            handle.write("  {{%s} %s {%s}}\n" % (name, pin, net))
+        handle.write("}\n")
+        handle.write("set eco_removed {%s}\n" % " ".join("{%s}" % name for name in removed))
+
+    with open(arguments.report, "w") as handle:
+        handle.write("eco_patch: %d endpoints with a new function: %s\n"
+                     % (len(changed),  " ".join("%s/%s" % (name, pin) for name, pin, _, _, _ in changed)))
+        handle.write("eco_patch: %d new cells, %d base nets reused, %d base cells left without loads\n"
+                     % (len(new_cells), len(reused), len(removed)))
+        for cell_name, master, connections in new_cells:
+            handle.write("new %s %s %s\n" % (cell_name, master, " ".join("%s=%s" % item for item in sorted(connections.items()))))
+        for name in removed:
+            handle.write("removed %s %s\n" % (name, base[name]["master"]))
+        for net, note in sorted(reused.items()):
+            handle.write("reused %s %s\n" % (net, note))
+    with open(arguments.report) as handle:
+        print("".join(line for line in handle if line.startswith("eco_patch")), end="")
+
+
+if __name__ == "__main__":
+    main()
