@@ -84,3 +84,38 @@ forwarded-clock-fails:
 	  || { echo "forwarded-clock-fails: failed for another reason"; grep -v '^Warning' $(FORWARD_PLANTED)/fast_tt.log | tail -5; exit 1; }
 	@grep '^forwarded_clock:' $(FORWARD_PLANTED)/fast_tt.log
 	@echo "forwarded-clock-fails: PASS, SS delays under the TT window were refused"
+
+# Release 1.0's views against the shipped ones. Only the sessions that write
+# the LEF, SDC and Liberty files are brought up to date, with each layout
+# marked old, so that neither the flow nor the ECO can start here and release
+# 1.0's GDS is not needed.
+VIEWS_REPORT := $(VIEW_DIR)/compare_views.rpt
+VIEWS_PLANTED := build/checks/compare_views_planted
+VIEWS_PLANTED_PIN := fe_wr_valid
+VIEWS_TIMING := $(foreach mode,fast slow shift,wpq_$(mode).sdc $(foreach corner,ss tt ff,wpq_$(mode)_$(corner).lib))
+
+.PHONY: compare-views compare-views-fails
+
+compare-views:
+	$(MAKE) --no-print-directory VIEW_LAYOUT=$(FLOW_DIR) VIEW_DIR=$(BASE_VIEW_DIR) -o $(FINAL_DEF) \
+	  $(foreach session,$(VIEW_SESSIONS),$(BASE_VIEW_DIR)/$(session).done)
+	$(MAKE) --no-print-directory -o $(RELEASE_DEF) $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/$(session).done)
+	python3 scripts/compare_views.py $(BASE_VIEW_DIR) $(VIEW_DIR) --report $(VIEWS_REPORT)
+
+# Planted case: one pin of the shipped LEF moved by 8 nm, compared with the
+# shipped views. That pin must be the only failure.
+compare-views-fails:
+	@rm -rf $(VIEWS_PLANTED)
+	@mkdir -p $(VIEWS_PLANTED)
+	@for file in $(VIEWS_TIMING); do \
+	  [ -s $(VIEW_DIR)/$$file ] || { echo "missing $(VIEW_DIR)/$$file: run make views"; exit 1; }; \
+	  ln -s $(abspath $(VIEW_DIR))/$$file $(VIEWS_PLANTED)/$$file; \
+	done
+	awk -v pin=$(VIEWS_PLANTED_PIN) -f tests/cases/views_faults/move_pin.awk $(VIEW_DIR)/wpq.lef > $(VIEWS_PLANTED)/wpq.lef
+	@if python3 scripts/compare_views.py $(VIEW_DIR) $(VIEWS_PLANTED) > $(VIEWS_PLANTED)/compare_views.log 2>&1; then \
+	  echo "compare-views-fails: the moved pin passed"; exit 1; \
+	fi
+	@tail -1 $(VIEWS_PLANTED)/compare_views.log | grep -qx 'COMPARE VIEWS FAIL LEF pins changed: $(VIEWS_PLANTED_PIN)' \
+	  || { echo "compare-views-fails: failed for another reason"; tail -5 $(VIEWS_PLANTED)/compare_views.log; exit 1; }
+	@grep '^  pin $(VIEWS_PLANTED_PIN):' $(VIEWS_PLANTED)/compare_views.log
+	@echo "compare-views-fails: PASS, $(VIEWS_PLANTED_PIN) moved by 8 nm was refused"
