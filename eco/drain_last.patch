@@ -17,15 +17,15 @@
      .dr_id              (dr_id),
      .dr_addr            (dr_addr),
      .dr_data            (dr_data),
-@@ -331,6 +332,11 @@
-   assign fe_rsp_valid = fe_rsp_valid_q && rst_core_n && core_reset_n;
-   assign dr_valid     = dr_valid_q && rst_core_n && core_reset_n;
-   assign dr_urgent    = dr_urgent_q && rst_core_n && core_reset_n;
-+
+@@ -335,6 +336,11 @@
+   assign apb_pslverr = apb_pslverr_q && rst_apb_n && apb_reset_n;
+   assign pf_done = pf_done_sync && rst_apb_n;
+ 
 +  // dr_last only qualifies dr_valid, but its flop too has had no edge while
 +  // both resets stopped ck_core. It is held low by the synchronized reset
 +  // alone, which keeps the raw pin off the port.
 +  assign dr_last = dr_last_q && core_reset_n;
-   assign apb_pready = apb_pready_q && rst_apb_n && apb_reset_n;
-   assign apb_pslverr = apb_pslverr_q && rst_apb_n && apb_reset_n;
-   assign pf_done = pf_done_sync && rst_apb_n;
++
+   // Scan chains are stitched in the layout.
+   assign scan_out = '0;
+ 

@@ -6,8 +6,10 @@ next state from nets the base layout already has."""
 import argparse
 import fnmatch
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -71,7 +73,7 @@ def group_body(text, brace):
     raise ValueError("unbalanced Liberty group")
 
 
-def compile_function(expression, pins):
+def function_source(expression, pins):
     """A Liberty function as a Python expression over the pin values."""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[()!*+^&|']|\S", expression)
     position = 0
@@ -133,7 +135,12 @@ def compile_function(expression, pins):
     result = parse_or()
     if position != len(tokens):
         raise ValueError("bad function " + expression)
-    return eval("lambda v: " + result, {"MASK": MASK})
+    return result
+
+
+def compile_function(expression, pins):
+    """A Liberty function as a Python function of the pin values."""
+    return eval("lambda v: " + function_source(expression, pins), {"MASK": MASK})
 
 
 # Netlists
@@ -335,9 +342,11 @@ class Simulation:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
+        self.port_keys = {}
         for port, direction in ports.items():
             if direction == "input":
                 self.value[port_nets.get(port, port)] = seed_values(("port", port))
+                self.port_keys[port_nets.get(port, port)] = ("port", port)
         self.functions = {}
 
     def function(self, master, pin):
@@ -384,7 +393,10 @@ class Simulation:
         return self.value[net]
 
 
-def make_seeds(seed, held_low):
+def make_seeds(seed, held_low, forced=()):
+    """Random patterns for each register, port or floating net, the first
+    columns balanced and the later ones biased, and the last ones taken from
+    the forced assignments."""
     chunks = [(0.5, 1024), (0.25, 1024), (0.75, 1024), (0.0625, 512), (0.9375, 512)]
     cache = {}
 
@@ -410,10 +422,156 @@ def make_seeds(seed, held_low):
                     part |= generator.getrandbits(width)
             value |= part << offset
             offset += width
+        for column, assignment in enumerate(forced):
+            if key in assignment:
+                bit = 1 << (WIDTH - 1 - column)
+                value = value | bit if assignment[key] else value & ~bit
         cache[key] = value
         return value
 
     return draw
+
+
+def verilog_function(expression, pins, names):
+    """A Liberty function as a Verilog expression over the named wires."""
+    python = function_source(expression, pins)
+    python = python.replace("(MASK ^ ", "(~")
+    python = re.sub(r"\bMASK\b", "1'b1", python)
+    return re.sub(r"v\['(\w+)'\]", lambda match: names[match.group(1)], python)
+
+
+class Cone:
+    """Verilog wires for the cones of one netlist's nets, down to registers
+    and ports, with the same leaves as the simulation."""
+
+    def __init__(self, sim, side, variables, held_low, lines):
+        self.sim = sim
+        self.side = side
+        self.variables = variables
+        self.held_low = held_low
+        self.lines = lines
+        self.wires = {}
+        self.count = 0
+
+    def variable(self, key):
+        if key[0] == "port" and key[1] in self.held_low:
+            return "1'b0"
+        if key not in self.variables:
+            self.variables[key] = "x%d" % len(self.variables)
+        return self.variables[key]
+
+    def wire(self, net):
+        sim = self.sim
+        wires = self.wires
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in wires:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'b1"):
+                wires[current] = current
+            elif current in sim.port_keys:
+                wires[current] = self.variable(sim.port_keys[current])
+            elif current not in sim.driver:
+                wires[current] = self.variable(("floating", current))
+            else:
+                name, pin = sim.driver[current]
+                inst = sim.instances[name]
+                cell = sim.cells[inst["master"]]
+                function = cell["outputs"].get(pin)
+                if cell["sequential"] or function is None:
+                    if function is not None and re.fullmatch(r"\s*!\s*\w+\s*", function):
+                        wires[current] = "(~%s)" % self.variable(("state", name))
+                    elif function is not None and re.fullmatch(r"\s*\w+\s*", function):
+                        wires[current] = self.variable(("state", name))
+                    else:
+                        wires[current] = self.variable(("output", name, pin))
+                else:
+                    inputs = {input_pin: inst["pins"][input_pin] for input_pin in cell["inputs"] if input_pin in inst["pins"]}
+                    missing = [input_net for input_net in inputs.values() if input_net not in wires]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    self.count += 1
+                    wire = "%s%d" % (self.side, self.count)
+                    names = {input_pin: wires[input_net] for input_pin, input_net in inputs.items()}
+                    self.lines.append("  wire %s = %s;" % (wire, verilog_function(function, cell["inputs"], names)))
+                    wires[current] = wire
+            stack.pop()
+        return wires[net]
+
+
+def prove(patch, base, base_ports, base_port_nets, new, new_ports, cells, held_low, folder):
+    """None if the patched layout computes the new synthesis's function at
+    every changed endpoint, else a counterexample as an assignment of the
+    registers and ports."""
+    patched = {name: inst for name, inst in base.items() if name not in patch["removed"]}
+    for name, pin, net in patch["rewired"]:
+        patched[name] = dict(patched[name], pins=dict(patched[name]["pins"], **{pin: net}))
+    for cell_name, master, connections in patch["new_cells"]:
+        patched[cell_name] = {"master": master, "pins": dict(connections)}
+
+    def no_seed(key):
+        return 0
+
+    patched_sim = Simulation(patched, base_ports, base_port_nets, cells, no_seed)
+    new_sim = Simulation(new, new_ports, {}, cells, no_seed)
+    variables = {}
+    lines = []
+    differences = []
+    left_cone = Cone(patched_sim, "a", variables, held_low, lines)
+    right_cone = Cone(new_sim, "b", variables, held_low, lines)
+    for name, pin, new_net, base_net, _ in patch["changed"]:
+        old_net = base_net if base_net in base_port_nets.values() else patched[name]["pins"][pin]
+        differences.append("(%s ^ %s)" % (left_cone.wire(old_net), right_cone.wire(new_net)))
+    os.makedirs(folder, exist_ok=True)
+    source = os.path.join(folder, "miter.v")
+    with open(source, "w") as handle:
+        handle.write("// generated by flow/eco_patch.py: the patched layout against the new synthesis\n")
+        handle.write("module miter(%s);\n" % ", ".join(["output diff"] + ["input " + name for name in variables.values()]))
+        handle.write("\n".join(lines) + "\n")
+        handle.write("  assign diff = %s;\n" % " | ".join(differences))
+        handle.write("endmodule\n")
+    # The miter is proved by ABC's SAT sweeping, which finds the many equal
+    # nets of two netlists of one function much faster than a plain SAT
+    # solver.
+    log = os.path.join(folder, "miter.log")
+    graph = os.path.join(folder, "miter.aig")
+    names = os.path.join(folder, "miter.map")
+    found = os.path.join(folder, "miter.cex")
+    for path in (graph, names, found):
+        if os.path.exists(path):
+            os.remove(path)
+    with open(log, "w") as handle:
+        status = subprocess.run(["yosys", "-q", "-p", "read_verilog %s; hierarchy -top miter; proc; opt_clean; aigmap; "
+                                 "write_aiger -map %s %s" % (source, names, graph)],
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=1800).returncode
+        if status == 0:
+            status = subprocess.run(["yosys-abc", "-c", "read_aiger %s; iprove; write_cex -n %s" % (graph, found)],
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=3600).returncode
+    with open(log) as handle:
+        text = handle.read()
+    if status == 0 and re.search(r"^UNSATISFIABLE", text, re.MULTILINE):
+        return None
+    if status != 0 or not re.search(r"^SATISFIABLE", text, re.MULTILINE) or not os.path.exists(found):
+        sys.exit("eco_patch: the proof did not run to an end, see %s" % log)
+    inputs = {}
+    with open(names) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "input":
+                inputs[int(fields[1])] = fields[3]
+    keys = {name: key for key, name in variables.items()}
+    assignment = {}
+    with open(found) as handle:
+        for line in handle:
+            match = re.fullmatch(r"pi(\d+)@0=([01])", line.strip())
+            if match:
+                assignment[keys[inputs[int(match.group(1))]]] = match.group(2) == "1"
+    if not assignment:
+        sys.exit("eco_patch: no counterexample values in %s" % found)
+    return assignment
 
 
 def is_output(cell, pin):
@@ -439,10 +597,13 @@ def main():
     parser.add_argument("--or-and-cell", default="OA21x2_ASAP7_75t_SL")
     parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_SL")
     parser.add_argument("--or3-cell", default="OR3x1_ASAP7_75t_SL")
-    parser.add_argument("--port-and-cell", default="AND2x4_ASAP7_75t_SL")
+    parser.add_argument("--port-buffer-cell", default="BUFx4f_ASAP7_75t_R")
     parser.add_argument("--buffer-cell", default="BUFx4_ASAP7_75t_SL")
     parser.add_argument("--far-um", type=float, default=20.0)
     parser.add_argument("--stage-ps", type=float, default=40.0)
+    parser.add_argument("--proof-rounds", type=int, default=12)
+    parser.add_argument("--variants", type=int, default=63)
+    parser.add_argument("--proof-dir", default="build/eco/proof")
     parser.add_argument("--wire-ps-per-um2", type=float, default=0.0043)
     arguments = parser.parse_args()
 
@@ -455,299 +616,337 @@ def main():
         if unknown:
             sys.exit("eco_patch: no Liberty for " + " ".join(unknown))
 
-    seeds = make_seeds(1, set(arguments.held_low))
-    base_sim = Simulation(base, base_ports, base_port_nets, cells, seeds)
-    new_sim = Simulation(new, new_ports, {}, cells, seeds)
+    def build_patch(forced):
+        """The patch that random simulation finds, with the forced patterns in its
+        last columns."""
+        seeds = make_seeds(1, set(arguments.held_low), forced)
+        base_sim = Simulation(base, base_ports, base_port_nets, cells, seeds)
+        new_sim = Simulation(new, new_ports, {}, cells, seeds)
 
-    # Registers whose next state differs
-    def data_pin(inst):
-        cell = cells[inst["master"]]
-        for pin in ("D",):
-            if pin in cell["inputs"] and pin in inst["pins"]:
-                return pin
-        return None
-
-    registers = sorted(name for name, inst in new.items()
-                       if cells[inst["master"]]["sequential"] and data_pin(inst))
-    missing = [name for name in registers if name not in base]
-    if missing:
-        sys.exit("eco_patch: registers missing from the base layout: " + " ".join(missing[:20]))
-    # Endpoints whose function differs: a register's data input, or the input
-    # of the buffer or inverter that drives an output port. Each has the base
-    # net at its pin and the function that it must have now.
-    # A chain of buffers in front of a register's data input, such as hold
-    # buffers, stays in place, and the endpoint is the chain's first input.
-    endpoints = []
-    for name in registers:
-        new_net = new[name]["pins"][data_pin(new[name])]
-        base_net = base[name]["pins"].get(data_pin(base[name]) or "D")
-        if base_net is None:
-            sys.exit("eco_patch: %s has no data input in the base layout" % name)
-        endpoint = (name, "D")
-        while base_net in base_sim.driver and len(base_sim.loads[base_net]) == 1:
-            driver, _ = base_sim.driver[base_net]
-            if not base[driver]["master"].startswith("BUF") or "A" not in base[driver]["pins"]:
-                break
-            endpoint = (driver, "A")
-            base_net = base[driver]["pins"]["A"]
-        endpoints.append((endpoint[0], endpoint[1], new_net, base_net, new_sim.net(new_net)))
-    for port, direction in sorted(new_ports.items()):
-        if direction != "output" or port not in base_port_nets:
-            continue
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.inserted_ports):
-            continue
-        driver = base_sim.driver.get(base_port_nets[port])
-        if driver is None:
-            continue
-        name, pin = driver
-        endpoints.append((name, pin, port, base_port_nets[port], new_sim.net(port)))
-    changed = [endpoint for endpoint in endpoints if endpoint[4] != base_sim.net(endpoint[3])]
-    if not changed:
-        sys.exit("eco_patch: no register or output changed its function")
-
-    # Base nets by signature, each kept with its driver's place
-    by_signature = defaultdict(list)
-    for net, (name, pin) in base_sim.driver.items():
-        if net_use.get(net, "SIGNAL") != "SIGNAL":
-            continue
-        signature = base_sim.net(net)
-        if not constant_like(signature):
-            by_signature[signature].append(net)
-    for port, direction in base_ports.items():
-        net = base_port_nets.get(port)
-        if direction == "input" and net and port not in arguments.held_low and not constant_like(base_sim.net(net)):
-            by_signature[base_sim.net(net)].append(net)
-
-    net_ports = {net: port for port, net in base_port_nets.items()}
-    port_inputs = {net for port, net in base_port_nets.items() if base_ports.get(port) == "input"}
-
-    def distance(net, target):
-        """How far the nearest pin of a base net, driver or load, stands from a place."""
-        points = [places["PIN " + net_ports[net]]] if net in net_ports and "PIN " + net_ports[net] in places else []
-        if net in base_sim.driver:
-            points.append(places.get(base_sim.driver[net][0]))
-        points.extend(places.get(name) for name, _ in base_sim.loads.get(net, []))
-        points = [point for point in points if point is not None]
-        if not points:
-            return float("inf")
-        return min(abs(point[0] - target[0]) + abs(point[1] - target[1]) for point in points)
-
-    # Copy each changed register's cone until it meets a base net of the same function
-    new_cells = []
-    mapped = {}
-    reused = {}
-    counter = [0]
-
-    def new_name(kind):
-        counter[0] += 1
-        return "%s%s%d" % (PREFIX, kind, counter[0])
-
-    # Buffer and inverter stages between a base net and the gate or register
-    # that makes its function
-    stages = {}
-
-    def depth(net):
-        if net not in stages:
-            stages[net] = 0
-            driver = base_sim.driver.get(net)
-            if driver is not None:
-                master = base[driver[0]]["master"]
-                if master.startswith(("BUF", "INV")) and "A" in base[driver[0]]["pins"]:
-                    stages[net] = 1 + depth(base[driver[0]]["pins"]["A"])
-        return stages[net]
-
-    # A base net with no pin near the patch reaches it through a buffer of the
-    # patch's own, placed beside the net's driver, so that the long wire loads
-    # no base cell. Of the base nets with the same function, the one with the
-    # earliest estimated arrival at the patch is taken. A buffer stage counts
-    # as 40 ps, and a wire grows with the square of its length: 330 um from the
-    # core reset's synchronizer to the dr_last gate took 470 ps at SS, while
-    # the last taps of the reset's buffer tree, eleven stages deep, arrived
-    # 480 ps after its root.
-    def arrival(net, target):
-        length = distance(net, target) / 1000
-        return arguments.stage_ps * depth(net) + arguments.wire_ps_per_um2 * length * length
-
-    def reuse_note(net, target):
-        reused[net] = "stages %d, %.1f um away" % (depth(net), distance(net, target) / 1000)
-
-    buffered = {}
-
-    def reuse(net, target):
-        reuse_note(net, target)
-        if distance(net, target) <= arguments.far_um * 1000 or net in port_inputs:
-            return net
-        if net not in buffered:
-            output = new_name("net")
-            new_cells.append((new_name("cell"), arguments.buffer_cell, {"A": net, "Y": output}))
-            buffered[net] = output
-        return buffered[net]
-
-    def map_net(net, target):
-        if net in mapped:
-            return mapped[net]
-        signature = new_sim.net(net)
-        candidates = by_signature.get(signature, [])
-        if candidates:
-            best = min(candidates, key=lambda candidate: arrival(candidate, target))
-            mapped[net] = reuse(best, target)
-            return mapped[net]
-        if net not in new_sim.driver:
-            sys.exit("eco_patch: %s has no driver and no match in the base layout" % net)
-        name, pin = new_sim.driver[net]
-        inst = new[name]
-        cell = cells[inst["master"]]
-        if cell["sequential"]:
-            sys.exit("eco_patch: register output %s has no match in the base layout" % net)
-        output = new_name("net")
-        mapped[net] = output
-        connections = {pin: output}
-        for input_pin in cell["inputs"]:
-            if input_pin in inst["pins"]:
-                connections[input_pin] = map_net(inst["pins"][input_pin], target)
-        new_cells.append((new_name("cell"), inst["master"], connections))
-        return output
-
-    def cone_cost(net, seen):
-        if net in seen or new_sim.net(net) in by_signature:
-            return 0
-        seen.add(net)
-        if net not in new_sim.driver:
-            return len(new) + 1
-        name, pin = new_sim.driver[net]
-        cell = cells[new[name]["master"]]
-        if cell["sequential"]:
-            return len(new) + 1
-        return 1 + sum(cone_cost(new[name]["pins"][input_pin], seen) for input_pin in cell["inputs"]
-                       if input_pin in new[name]["pins"])
-
-    # Where each new function is the old one ANDed with a condition, or ORed
-    # with one, the patch puts a gate after the old net and leaves its cone
-    # alone. The condition is a net, or the OR of two nets, of the base layout
-    # or of the new synthesis, whose cone is then copied as above.
-    def gating_for(group):
-        old_states = [base_sim.net(endpoint[3]) for endpoint in group]
-        new_states = [endpoint[4] for endpoint in group]
-        if all(new_state & ~old_state & MASK == 0 for new_state, old_state in zip(new_states, old_states)):
-            form = "and"
-            blocked = 0
-            for new_state, old_state in zip(new_states, old_states):
-                blocked |= old_state & ~new_state & MASK
-            needed = new_states
-        elif all(old_state & ~new_state & MASK == 0 for new_state, old_state in zip(new_states, old_states)):
-            form = "or"
-            blocked = 0
-            for new_state in new_states:
-                blocked |= ~new_state & MASK
-            needed = [new_state & ~old_state & MASK for new_state, old_state in zip(new_states, old_states)]
-        else:
+        # Registers whose next state differs
+        def data_pin(inst):
+            cell = cells[inst["master"]]
+            for pin in ("D",):
+                if pin in cell["inputs"] and pin in inst["pins"]:
+                    return pin
             return None
-        conditions = {}
-        target = places[group[0][0]]
-        for signature, nets in by_signature.items():
-            if signature & blocked == 0:
-                conditions[signature] = (0, min(nets, key=lambda net: arrival(net, target)), "base")
-        for net in new_sim.driver:
+
+        registers = sorted(name for name, inst in new.items()
+                           if cells[inst["master"]]["sequential"] and data_pin(inst))
+        missing = [name for name in registers if name not in base]
+        if missing:
+            sys.exit("eco_patch: registers missing from the base layout: " + " ".join(missing[:20]))
+        # Endpoints whose function differs: a register's data input, or the input
+        # of the buffer or inverter that drives an output port. Each has the base
+        # net at its pin and the function that it must have now.
+        # A chain of buffers in front of a register's data input, such as hold
+        # buffers, stays in place, and the endpoint is the chain's first input.
+        endpoints = []
+        for name in registers:
+            new_net = new[name]["pins"][data_pin(new[name])]
+            base_net = base[name]["pins"].get(data_pin(base[name]) or "D")
+            if base_net is None:
+                sys.exit("eco_patch: %s has no data input in the base layout" % name)
+            endpoint = (name, "D")
+            while base_net in base_sim.driver and len(base_sim.loads[base_net]) == 1:
+                driver, _ = base_sim.driver[base_net]
+                if not base[driver]["master"].startswith("BUF") or "A" not in base[driver]["pins"]:
+                    break
+                endpoint = (driver, "A")
+                base_net = base[driver]["pins"]["A"]
+            endpoints.append((endpoint[0], endpoint[1], new_net, base_net, new_sim.net(new_net)))
+        for port, direction in sorted(new_ports.items()):
+            if direction != "output" or port not in base_port_nets:
+                continue
+            if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.inserted_ports):
+                continue
+            driver = base_sim.driver.get(base_port_nets[port])
+            if driver is None:
+                continue
+            name, pin = driver
+            endpoints.append((name, pin, port, base_port_nets[port], new_sim.net(port)))
+        changed = [endpoint for endpoint in endpoints if endpoint[4] != base_sim.net(endpoint[3])]
+        if not changed:
+            sys.exit("eco_patch: no register or output changed its function")
+
+        # Base nets by signature, each kept with its driver's place
+        by_signature = defaultdict(list)
+        for net, (name, pin) in base_sim.driver.items():
+            if net_use.get(net, "SIGNAL") != "SIGNAL":
+                continue
+            signature = base_sim.net(net)
+            if not constant_like(signature):
+                by_signature[signature].append(net)
+        for port, direction in base_ports.items():
+            net = base_port_nets.get(port)
+            if direction == "input" and net and port not in arguments.held_low and not constant_like(base_sim.net(net)):
+                by_signature[base_sim.net(net)].append(net)
+
+        net_ports = {net: port for port, net in base_port_nets.items()}
+        port_inputs = {net for port, net in base_port_nets.items() if base_ports.get(port) == "input"}
+
+        def distance(net, target):
+            """How far the nearest pin of a base net, driver or load, stands from a place."""
+            points = [places["PIN " + net_ports[net]]] if net in net_ports and "PIN " + net_ports[net] in places else []
+            if net in base_sim.driver:
+                points.append(places.get(base_sim.driver[net][0]))
+            points.extend(places.get(name) for name, _ in base_sim.loads.get(net, []))
+            points = [point for point in points if point is not None]
+            if not points:
+                return float("inf")
+            return min(abs(point[0] - target[0]) + abs(point[1] - target[1]) for point in points)
+
+        # Copy each changed register's cone until it meets a base net of the same function
+        new_cells = []
+        mapped = {}
+        reused = {}
+        counter = [0]
+
+        def new_name(kind):
+            counter[0] += 1
+            return "%s%s%d" % (PREFIX, kind, counter[0])
+
+        # Buffer and inverter stages between a base net and the gate or register
+        # that makes its function
+        stages = {}
+
+        def depth(net):
+            if net not in stages:
+                stages[net] = 0
+                driver = base_sim.driver.get(net)
+                if driver is not None:
+                    master = base[driver[0]]["master"]
+                    if master.startswith(("BUF", "INV")) and "A" in base[driver[0]]["pins"]:
+                        stages[net] = 1 + depth(base[driver[0]]["pins"]["A"])
+            return stages[net]
+
+        # A base net with no pin near the patch reaches it through a buffer of the
+        # patch's own, placed beside the net's driver, so that the long wire loads
+        # no base cell. Of the base nets with the same function, the one with the
+        # earliest estimated arrival at the patch is taken. A buffer stage counts
+        # as 40 ps, and a wire grows with the square of its length: 330 um from the
+        # core reset's synchronizer to the dr_last gate took 470 ps at SS, while
+        # the last taps of the reset's buffer tree, eleven stages deep, arrived
+        # 480 ps after its root.
+        def arrival(net, target):
+            length = distance(net, target) / 1000
+            return arguments.stage_ps * depth(net) + arguments.wire_ps_per_um2 * length * length
+
+        def reuse_note(net, target):
+            reused[net] = "stages %d, %.1f um away" % (depth(net), distance(net, target) / 1000)
+
+        buffered = {}
+
+        def reuse(net, target):
+            reuse_note(net, target)
+            if distance(net, target) <= arguments.far_um * 1000 or net in port_inputs:
+                return net
+            if net not in buffered:
+                output = new_name("net")
+                new_cells.append((new_name("cell"), arguments.buffer_cell, {"A": net, "Y": output}))
+                buffered[net] = output
+            return buffered[net]
+
+        def map_net(net, target):
+            if net in mapped:
+                return mapped[net]
             signature = new_sim.net(net)
-            if signature & blocked == 0 and not constant_like(signature) and signature not in conditions:
-                cost = cone_cost(net, set())
-                if cost <= len(group) + 4:
-                    conditions[signature] = (cost, net, "new")
-        ranked = sorted(conditions, key=lambda signature: conditions[signature][0])
-        best = None
-        for first in ranked:
-            if all(need & ~first & MASK == 0 for need in needed):
-                best = (conditions[first][0], form, [conditions[first]])
-                break
-        for first in ranked:
-            for second in ranked:
-                cost = conditions[first][0] + conditions[second][0] + 1
-                if best is not None and cost >= best[0]:
-                    break
-                if all(need & ~(first | second) & MASK == 0 for need in needed):
-                    best = (cost, form, [conditions[first], conditions[second]])
-                    break
-        return best
-
-    gates = {("and", 1): (arguments.and_cell, ["A"]), ("and", 2): (arguments.or_and_cell, ["A1", "A2"]),
-             ("or", 1): (arguments.or_cell, ["B"]), ("or", 2): (arguments.or3_cell, ["B", "C"])}
-    old_pin = {("and", 1): "B", ("and", 2): "B", ("or", 1): "A", ("or", 2): "A"}
-
-    # Endpoints that share a condition are gated by one copy of it. Groups are
-    # taken greedily, the longest run of endpoints in name order first.
-    rewired = []
-    remaining = list(changed)
-    while remaining:
-        for size in range(len(remaining), 0, -1):
-            gating = gating_for(remaining[:size])
-            if gating is not None:
-                break
-        group = remaining[:size] if gating is not None else remaining[:1]
-        remaining = remaining[len(group):]
-        if gating is None:
-            name, pin, new_net, base_net, _ = group[0]
-            if base_net in net_ports:
-                sys.exit("eco_patch: output %s needs a new cone, which only a gate after its driver can take" % base_net)
-            rewired.append((name, pin, map_net(new_net, places[name])))
-            continue
-        _, form, condition = gating
-        target = places[group[0][0]]
-        inputs = [reuse(net, target) if source == "base" else map_net(net, target) for _, net, source in condition]
-        master, condition_pins = gates[(form, len(inputs))]
-        for name, pin, _, base_net, _ in group:
+            candidates = by_signature.get(signature, [])
+            if candidates:
+                best = min(candidates, key=lambda candidate: arrival(candidate, target))
+                mapped[net] = reuse(best, target)
+                return mapped[net]
+            if net not in new_sim.driver:
+                sys.exit("eco_patch: %s has no driver and no match in the base layout" % net)
+            name, pin = new_sim.driver[net]
+            inst = new[name]
+            cell = cells[inst["master"]]
+            if cell["sequential"]:
+                sys.exit("eco_patch: register output %s has no match in the base layout" % net)
             output = new_name("net")
-            pins = dict(zip(condition_pins, inputs))
-            cell_master = master
-            if base_net in net_ports:
-                # the gate drives the port, and the port's old driver a net of its own
-                if (form, len(inputs)) == ("and", 1):
-                    cell_master = arguments.port_and_cell
-                pins[old_pin[(form, len(inputs))]] = output
-                pins["Y"] = base_net
-                rewired.append((name, pin, output))
-            else:
-                pins[old_pin[(form, len(inputs))]] = base_net
-                pins["Y"] = output
-                rewired.append((name, pin, output))
-            new_cells.append((new_name("cell"), cell_master, pins))
+            mapped[net] = output
+            connections = {pin: output}
+            for input_pin in cell["inputs"]:
+                if input_pin in inst["pins"]:
+                    connections[input_pin] = map_net(inst["pins"][input_pin], target)
+            new_cells.append((new_name("cell"), inst["master"], connections))
+            return output
 
-    # Gates of the base that drive nothing once the patch is in
-    loads = defaultdict(set)
-    for name, inst in base.items():
-        cell = cells.get(inst["master"])
-        if cell is None:
-            continue
-        for pin, net in inst["pins"].items():
-            if not is_output(cell, pin):
-                loads[net].add((name, pin))
-    for name, pin, net in rewired:
-        loads[base[name]["pins"][pin]].discard((name, pin))
-        loads[net].add((name, pin))
-    for cell_name, master, connections in new_cells:
-        for pin, net in connections.items():
-            if pin in cells[master]["inputs"]:
-                loads[net].add((cell_name, pin))
-    port_nets = set(base_port_nets.values())
-    removed = []
-    queue = [base[name]["pins"][pin] for name, pin, _ in rewired]
-    while queue:
-        net = queue.pop()
-        if loads[net] or net in port_nets or net not in base_sim.driver:
-            continue
-        name, _ = base_sim.driver[net]
-        if name in removed:
-            continue
-        cell = cells[base[name]["master"]]
-        if cell["sequential"]:
-            continue
-        outputs = [base[name]["pins"][pin] for pin in cell["outputs"] if pin in base[name]["pins"]]
-        if any(loads[output] for output in outputs):
-            continue
-        removed.append(name)
-        for pin, input_net in base[name]["pins"].items():
-            if pin in cell["inputs"]:
-                loads[input_net].discard((name, pin))
-                queue.append(input_net)
+        def cone_cost(net, seen):
+            if net in seen or new_sim.net(net) in by_signature:
+                return 0
+            seen.add(net)
+            if net not in new_sim.driver:
+                return len(new) + 1
+            name, pin = new_sim.driver[net]
+            cell = cells[new[name]["master"]]
+            if cell["sequential"]:
+                return len(new) + 1
+            return 1 + sum(cone_cost(new[name]["pins"][input_pin], seen) for input_pin in cell["inputs"]
+                           if input_pin in new[name]["pins"])
+
+        # Where each new function is the old one ANDed with a condition, or ORed
+        # with one, the patch puts a gate after the old net and leaves its cone
+        # alone. The condition is a net, or the OR of two nets, of the base layout
+        # or of the new synthesis, whose cone is then copied as above.
+        def gating_for(group):
+            old_states = [base_sim.net(endpoint[3]) for endpoint in group]
+            new_states = [endpoint[4] for endpoint in group]
+            if all(new_state & ~old_state & MASK == 0 for new_state, old_state in zip(new_states, old_states)):
+                form = "and"
+                blocked = 0
+                for new_state, old_state in zip(new_states, old_states):
+                    blocked |= old_state & ~new_state & MASK
+                needed = new_states
+            elif all(old_state & ~new_state & MASK == 0 for new_state, old_state in zip(new_states, old_states)):
+                form = "or"
+                blocked = 0
+                for new_state in new_states:
+                    blocked |= ~new_state & MASK
+                needed = [new_state & ~old_state & MASK for new_state, old_state in zip(new_states, old_states)]
+            else:
+                return None
+            conditions = {}
+            target = places[group[0][0]]
+            for signature, nets in by_signature.items():
+                if signature & blocked == 0:
+                    conditions[signature] = (0, min(nets, key=lambda net: arrival(net, target)), "base")
+            for net in new_sim.driver:
+                signature = new_sim.net(net)
+                if signature & blocked == 0 and not constant_like(signature) and signature not in conditions:
+                    cost = cone_cost(net, set())
+                    if cost <= len(group) + 4:
+                        conditions[signature] = (cost, net, "new")
+            ranked = sorted(conditions, key=lambda signature: conditions[signature][0])
+            best = None
+            for first in ranked:
+                if all(need & ~first & MASK == 0 for need in needed):
+                    best = (conditions[first][0], form, [conditions[first]])
+                    break
+            for first in ranked:
+                for second in ranked:
+                    cost = conditions[first][0] + conditions[second][0] + 1
+                    if best is not None and cost >= best[0]:
+                        break
+                    if all(need & ~(first | second) & MASK == 0 for need in needed):
+                        best = (cost, form, [conditions[first], conditions[second]])
+                        break
+            return best
+
+        gates = {("and", 1): (arguments.and_cell, ["A"]), ("and", 2): (arguments.or_and_cell, ["A1", "A2"]),
+                 ("or", 1): (arguments.or_cell, ["B"]), ("or", 2): (arguments.or3_cell, ["B", "C"])}
+        old_pin = {("and", 1): "B", ("and", 2): "B", ("or", 1): "A", ("or", 2): "A"}
+
+        # Endpoints that share a condition are gated by one copy of it. Groups are
+        # taken greedily, the longest run of endpoints in name order first.
+        rewired = []
+        remaining = list(changed)
+        while remaining:
+            for size in range(len(remaining), 0, -1):
+                gating = gating_for(remaining[:size])
+                if gating is not None:
+                    break
+            group = remaining[:size] if gating is not None else remaining[:1]
+            remaining = remaining[len(group):]
+            if gating is None:
+                name, pin, new_net, base_net, _ = group[0]
+                if base_net in net_ports:
+                    sys.exit("eco_patch: output %s needs a new cone, which only a gate after its driver can take" % base_net)
+                rewired.append((name, pin, map_net(new_net, places[name])))
+                continue
+            _, form, condition = gating
+            target = places[group[0][0]]
+            inputs = [reuse(net, target) if source == "base" else map_net(net, target) for _, net, source in condition]
+            master, condition_pins = gates[(form, len(inputs))]
+            for name, pin, _, base_net, _ in group:
+                output = new_name("net")
+                pins = dict(zip(condition_pins, inputs))
+                if base_net in net_ports:
+                    # The port's old driver gets a net of its own, and the
+                    # gate drives the port through a port buffer, as every
+                    # output has one. The buffer is listed first, so that it
+                    # is placed after the gate, beside it.
+                    gated = new_name("net")
+                    new_cells.append((new_name("cell"), arguments.port_buffer_cell, {"A": gated, "Y": base_net}))
+                    pins[old_pin[(form, len(inputs))]] = output
+                    pins["Y"] = gated
+                    rewired.append((name, pin, output))
+                else:
+                    pins[old_pin[(form, len(inputs))]] = base_net
+                    pins["Y"] = output
+                    rewired.append((name, pin, output))
+                new_cells.append((new_name("cell"), master, pins))
+
+        # Gates of the base that drive nothing once the patch is in
+        loads = defaultdict(set)
+        for name, inst in base.items():
+            cell = cells.get(inst["master"])
+            if cell is None:
+                continue
+            for pin, net in inst["pins"].items():
+                if not is_output(cell, pin):
+                    loads[net].add((name, pin))
+        for name, pin, net in rewired:
+            loads[base[name]["pins"][pin]].discard((name, pin))
+            loads[net].add((name, pin))
+        for cell_name, master, connections in new_cells:
+            for pin, net in connections.items():
+                if pin in cells[master]["inputs"]:
+                    loads[net].add((cell_name, pin))
+        port_nets = set(base_port_nets.values())
+        removed = []
+        queue = [base[name]["pins"][pin] for name, pin, _ in rewired]
+        while queue:
+            net = queue.pop()
+            if loads[net] or net in port_nets or net not in base_sim.driver:
+                continue
+            name, _ = base_sim.driver[net]
+            if name in removed:
+                continue
+            cell = cells[base[name]["master"]]
+            if cell["sequential"]:
+                continue
+            outputs = [base[name]["pins"][pin] for pin in cell["outputs"] if pin in base[name]["pins"]]
+            if any(loads[output] for output in outputs):
+                continue
+            removed.append(name)
+            for pin, input_net in base[name]["pins"].items():
+                if pin in cell["inputs"]:
+                    loads[input_net].discard((name, pin))
+                    queue.append(input_net)
+        return {"changed": changed, "new_cells": new_cells, "rewired": rewired, "removed": removed,
+                "reused": reused, "base_sim": base_sim, "new_sim": new_sim}
+
+    # A patch found by simulation can miss a function that differs only in
+    # rare states, such as an equality of two registered keys. Each patch is
+    # therefore proved on the changed endpoints, and a counterexample is
+    # added to the simulation as a pattern of its own until the proof holds.
+    forced = []
+    for attempt in range(1, arguments.proof_rounds + 1):
+        patch = build_patch(forced)
+        counterexample = prove(patch, base, base_ports, base_port_nets, new, new_ports, cells,
+                               set(arguments.held_low), arguments.proof_dir)
+        if counterexample is None:
+            print("eco_patch: the patch is proved equal to the new synthesis at every changed endpoint, "
+                  "in round %d" % attempt)
+            break
+        # The counterexample goes in with variants that flip a few of its
+        # values each, since the rare states that tell two functions apart,
+        # such as equal keys, come in neighbourhoods.
+        generator = random.Random(attempt)
+        forced.append(counterexample)
+        for _ in range(arguments.variants):
+            forced.append({key: value ^ (generator.random() < 0.03) for key, value in counterexample.items()})
+        print("eco_patch: round %d: %d new cells, counterexample over %d registers and ports"
+              % (attempt, len(patch["new_cells"]), len(counterexample)))
+    else:
+        sys.exit("eco_patch: no proved patch after %d rounds" % arguments.proof_rounds)
+    changed = patch["changed"]
+    new_cells = patch["new_cells"]
+    rewired = patch["rewired"]
+    removed = patch["removed"]
+    reused = patch["reused"]
+    base_sim = patch["base_sim"]
 
     with open(arguments.tcl, "w") as handle:
         handle.write("# generated by flow/eco_patch.py from %s and %s\n" % (arguments.base_def, arguments.new_netlist))
