@@ -39,7 +39,7 @@ ci:
 # the whole sign-off on the shipped layout, then the project's own checks on
 # it, the hand-off views and the figures of the documents; the project's steps
 # run even when sign-off fails
-SIGNOFF_STEPS := check-scan-shift-routed check-reset-x check-reset-x-fails \
+SIGNOFF_STEPS := check-eco-fails check-scan-shift-routed check-reset-x check-reset-x-fails \
   check-reset-x-routed check-reset-x-routed-fails check-shares-routed check-shares-routed-fails \
   clock-report idle-power views compare-views compare-views-fails \
   check-constraint-table check-constraint-table-fails liberty-compare liberty-compare-fails \

@@ -21,13 +21,25 @@ has a twin that plants a fault and passes only if the check fails on it.
      - the same case, with traced lengths
    * - ``make check-reset-x``
      - no control output unknown from a reset's assertion on, and the outputs
-       that a reset holds low at 0, four-state RTL simulation of power-up and
-       of each reset in mid-traffic
-     - ``check-reset-x-fails``: the ``pslverr`` flop without its reset, the
-       RTL top of acf0d76
+       that a reset holds low at 0, four-state simulation of the ECO's RTL
+       from power-up with the resets together and one after the other, with
+       traffic from the first cycle after each release, in FAST and SLOW
+     - ``check-reset-x-fails``: the drain pick without the ECO's change, the
+       ``pslverr`` flop without its reset, the RTL top of acf0d76
+   * - ``make check-reset-x-routed``
+     - the same on the ECO's routed netlist
+     - ``check-reset-x-routed-fails``: release 1.0's routed netlist
    * - ``make check-shares``
      - SLVT share, flops behind a clock gate, utilization
      - ``check-shares-fails``: limits just past the figures, gates bypassed
+   * - ``make check-shares-routed``
+     - the same on the shipped layout
+     - ``check-shares-routed-fails``: the same cases
+   * - ``make eco-layout``
+     - the base layout against release 1.0's DEF digest, and the ECO's layout
+       against the base outside the changed nets, cells and fill
+     - ``check-eco-fails``: a base cell moved by a site, a wire of a held net
+       moved, a changed net left without wiring
    * - ``make idle-power``
      - idle standard-cell power against full load
      - ``check-idle-power-fails``: six planted reports
@@ -47,6 +59,10 @@ has a twin that plants a fault and passes only if the check fails on it.
      - ``ck_core_out`` inside its window in FAST and SLOW at SS, TT and FF,
        each timed in a session with one corner's libraries alone
      - ``forwarded-clock-fails``: FAST at TT timed with the SS libraries
+   * - ``make compare-views``
+     - the shipped views against release 1.0's: outline and pins of the LEF,
+       the SDC of each mode, and every arc and pin of the nine Liberty models
+     - ``compare-views-fails``: one pin of the LEF moved by 8 nm
    * - ``make cell-kinds``
      - every routed instance counted into exactly one kind
      - ``cell-kinds-fails``: a hold buffer renamed
@@ -61,9 +77,12 @@ also runs the proof of the clock mux and its planted faults. The checks of
 the views, the cell count and the worst paths need the signed-off layout and
 sign-off's reports, so ``make signoff`` runs them with their planted cases
 after the sign-off.
-``make check-scan-shift-routed`` and ``make idle-power`` stand apart, because
-they need the routed netlist, and ``make signoff`` runs them after the
-sign-off. The targets come from tools/checks.mk. None of them starts the layout flow: a
+``make check-scan-shift-routed``, ``make check-reset-x-routed``, ``make
+check-shares-routed`` and ``make idle-power`` stand apart, because they need
+the shipped layout, and ``make signoff`` runs them after the sign-off. CI runs
+the four-state check of the RTL and its planted cases, and leaves the check of
+the routed netlist to ``make signoff``, because CI never has a routed
+database. The targets come from tools/checks.mk. None of them starts the layout flow: a
 missing netlist, DEF or chain report fails the check, so ``make place`` has to
 run first. The scan and shares checks work on a copy of the placed files in
 ``build/checks/placed``, so that a new placement can't change them during a
@@ -155,118 +174,246 @@ exercised.
 Four-state reset
 ----------------
 
-The bench scripts/reset_x_tb.sv drives the RTL top in the simulator
-(tools/reset_x.sh), in four states, with the kit's Verilog models for the
-cells that the RTL instantiates and our own SRAM models. Every register starts
-unknown. ``ck_a`` (1.0 ns), ``ck_b`` (1.25 ns) and ``ck_apb`` (10 ns) run
-throughout, ``scan_mode`` stays at 0, and the slice runs in FAST.
+The bench scripts/reset_x_tb.sv drives the top in the simulator in four
+states, one run per scenario. tools/reset_x.sh runs it on the ECO's RTL
+(``build/eco/rtl``, the frozen RTL with the patches of eco/, made by ``make
+eco-rtl``) with the kit's Verilog models for the cells that the RTL
+instantiates and our own SRAM models. Every register starts unknown. ``ck_a``
+(1.0 ns), ``ck_b`` (1.25 ns) and ``ck_apb`` (10 ns) run throughout, and
+``scan_mode`` and ``scan_en`` stay at 0.
 
 The control outputs are ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``,
 ``fe_rsp_valid``, ``dr_valid``, ``dr_last``, ``dr_urgent``, ``apb_pready``,
 ``apb_pslverr``, ``pf_done``, ``ck_core_out`` and the 16 bits of ``scan_out``.
-The bench samples them 10 ps after every clock edge, every reset edge and every
-change of one of them. From the power-up assertion at 1.1 ns to the end of the
-run, a single X or Z fails the check. While ``rst_core_n`` is low,
-``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``,
+The bench samples them 50 ps after every clock edge, every reset edge and every
+change of one of them. From the moment both resets have fallen at power-up to
+the end of the run, a single X or Z fails the check. While ``rst_core_n`` is
+low, ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``,
 ``dr_valid`` and ``dr_urgent`` must be exactly 0, and while ``rst_apb_n`` is
-low, so must ``apb_pready`` and ``apb_pslverr``.
+low, so must ``apb_pready`` and ``apb_pslverr``. This holds from the first
+fall, also while the other pin is still unknown.
 
-Both resets start unknown and fall at 1.1 ns, so that every asynchronous clear
-sees its edge, and are released at 100.3 ns, off any clock edge. Once STATUS
-shows ``ck_a`` present, the bench sets the watermarks to 16 and 8 through
-CONFIG and UPDATE and starts traffic on every port. The front end offers
-full-line writes to new lines back to back and a read of a line written just
-before in every fifth cycle. Each drained line is completed 8 cycles after its
-last beat, and APB reads STATUS back to back. The front end and the DRAM side
-drop their requests and completions when ``rst_core_n`` asserts, since they are
-reset with the slice. Each mid-traffic reset is asserted 0.3 ns after the first
-``ck_core_out`` edge at which the outputs listed below are all high. It is held
-for 40 ns, and 100 ns of traffic follow its release.
+Traffic starts at the first ``ck_core_out`` edge after ``rst_core_n`` rises
+and never waits. The front end offers a full-line write to a new line in every
+cycle, so intake takes a line every two cycles unless a read holds it up, and a
+read of a line written just before in every fifth cycle. Each drained line is
+completed 8 cycles after its last beat. The front end and the DRAM side drop
+their requests and completions when ``rst_core_n`` asserts, since they are
+reset with the slice. After every release the bench measures the period of
+``ck_core_out``, which must be 1.25 ns after ``rst_core_n`` or ``rst_apb_n``
+alone in SLOW and 1.0 ns after both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 14 46
+   :widths: 14 86
+
+   * - Scenario
+     - Order of events
+   * - fast
+     - Both resets fall at 1.1 ns and rise at 100.3 ns, and traffic starts.
+       Once STATUS shows ``ck_a`` present, CONFIG and UPDATE set the watermarks
+       to 16 and 8, and APB then reads STATUS back to back. Six mid-traffic
+       resets follow (below).
+   * - slow
+     - Both resets fall at 1.1 ns and rise at 100.3 ns with the ports idle.
+       Once both sources are present, firmware writes CONFIG (watermarks 16
+       and 8), RATE (SLOW) and UPDATE, and waits for CURRENT_RATE. Then
+       ``rst_core_n`` alone is asserted at 467.18 ns, still idle, and traffic
+       starts in SLOW at the first edge after its release at 507.18 ns. Three
+       mid-traffic resets follow.
+   * - core_first
+     - ``rst_core_n`` falls at 1.1 ns and ``rst_apb_n`` at 24.15 ns.
+       ``rst_core_n`` rises at 100.3 ns, traffic starts, and ``rst_apb_n``
+       rises at 123.35 ns. The run ends once 8 lines have drained at the
+       reset values of the watermarks.
+   * - apb_first
+     - ``rst_apb_n`` falls at 1.1 ns and ``rst_core_n`` at 24.15 ns.
+       ``rst_apb_n`` rises at 100.3 ns, ``ck_core`` restarts with the core
+       still in reset, and ``rst_core_n`` rises at 123.35 ns, when traffic
+       starts. The run ends as core_first does.
+
+Each mid-traffic reset is asserted 0.3 ns after the first ``ck_core_out`` edge
+at which the outputs listed below are all high, and held for 40 ns. The two
+staggered cases put 23.05 ns between the pins and release them in the order of
+assertion. Every clock edge falls on a 0.125 ns grid, and no reset edge does.
+Traffic goes on for 100 ns after each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 12 46
 
    * - Case
      - Reset
-     - Asserted
+     - Asserted (ns)
      - High at assertion
    * - core 1
-     - ``rst_core_n`` alone
-     - 343.8 ns
+     - ``rst_core_n`` alone, FAST
+     - 524.8
      - ``fe_rd_ready``, ``fe_ack_valid``, ``dr_valid``, ``dr_urgent``
    * - core 2
-     - ``rst_core_n`` alone
-     - 509.8 ns
+     - ``rst_core_n`` alone, FAST
+     - 698.8
      - ``fe_wr_ready``, ``fe_rd_ready``, ``fe_rsp_valid``, ``dr_valid``
    * - APB
-     - ``rst_apb_n`` alone
-     - 675.8 ns
+     - ``rst_apb_n`` alone, FAST
+     - 878.8
      - ``fe_wr_ready``, ``fe_rsp_valid``, ``dr_valid``, ``apb_pready``
    * - both 1
-     - both, at the same instant
-     - 993.8 ns
+     - both at one instant
+     - 1073.8
      - ``fe_wr_ready``, ``fe_rd_ready``, ``fe_rsp_valid``, ``dr_urgent``,
        ``apb_pready``
    * - both 2
-     - both, at the same instant
-     - 2198.8 ns
+     - both at one instant
+     - 2792.8
+     - ``fe_rd_ready``, ``fe_ack_valid``, ``dr_valid``, ``dr_urgent``,
+       ``apb_pready``
+   * - APB then core
+     - ``rst_apb_n``, then ``rst_core_n``
+     - 3521.8
+     - ``fe_wr_ready``, ``fe_ack_valid``, ``dr_valid``, ``apb_pready``
+   * - core in SLOW
+     - ``rst_core_n`` alone, SLOW
+     - 653.42
+     - ``fe_rd_ready``, ``fe_ack_valid``, ``dr_valid``, ``dr_urgent``
+   * - APB in SLOW
+     - ``rst_apb_n`` alone, SLOW
+     - 852.17
+     - ``fe_wr_ready``, ``fe_rsp_valid``, ``dr_valid``, ``apb_pready``
+   * - core then APB in SLOW
+     - ``rst_core_n``, then ``rst_apb_n``, back to FAST
+     - 1039.67
      - ``fe_rd_ready``, ``fe_ack_valid``, ``dr_valid``, ``dr_urgent``,
        ``apb_pready``
 
 In this traffic an acknowledgment and a read response never fell in one cycle,
 so the cases wait for different outputs. Both resets together return the
-watermarks to 192 and 160, so the queue fills further before case both 2.
+watermarks to 192 and 160, so the queue fills further before both 2 and APB
+then core.
 
-The first four lines come with 8 idle cycles between them. The drain
-scheduler's pick register has no reset, and while writes keep arriving each
-load of it depends on its own old value. In four states it then stays X into
-the first watermark burst and spreads to every control output. With writes
-back to back from the start, ``fe_rd_ready`` went X at 317.5 ns.
+The scenarios are built around the drain scheduler's pick register of release
+1.0. With no DRAM-bank list chosen it loads the first list's head, which has no
+reset. The drain clock runs in reset and stops while the queue is idle, so
+from power-up the pick stays unknown until the first writes, and with writes
+back to back each later load depends on its old value. A single write before a
+core reset would give that head a value and the reset would load it into the
+pick. The slow scenario therefore selects SLOW with the ports idle and reaches
+traffic through ``rst_core_n`` alone, which keeps the rate. With two writes
+before that reset, it passed on the frozen RTL.
 
-On the RTL of 7c402df, all 27 outputs were known and the held outputs 0 in all
-7,493 samples. The check took about half a
-second.
-
-The planted cases are patches applied to a copy of the RTL under
-``build/checks``, and tests/reset_x_fails.sh requires the failure line to name
-the outputs given for each. tests/cases/reset_faults/apb_pslverr_no_reset.patch
-takes the reset off the ``pslverr`` flop, and ``apb_pslverr`` stayed X from
-the release of ``rst_apb_n`` until the first APB transfer. tests/cases/reset_x_window/outputs_from_flops.patch
-turns the top back into the one of acf0d76, whose ``fe_ack_valid``,
-``fe_rsp_valid``, ``dr_valid`` and ``dr_urgent`` leave straight from their
-flops. The check then failed with
-``RESET X FAIL 3 outputs unknown: fe_ack_valid fe_rsp_valid dr_urgent, 4 not 0
-in reset: fe_ack_valid fe_rsp_valid dr_valid dr_urgent``.
-
-.. list-table:: Failing samples by case on the RTL top of acf0d76
+.. list-table:: Results (about 1.7 s for the four runs)
    :header-rows: 1
-   :widths: 18 36 46
+   :widths: 14 40 46
+
+   * - Scenario
+     - ECO RTL
+     - Frozen RTL, first unknowns
+   * - fast
+     - pass, 11,978 samples, 500 lines drained
+     - ``fe_rd_ready`` 363.55 ns, ``fe_wr_ready`` 364.55 ns,
+       ``fe_ack_valid`` 366.55 ns
+   * - slow
+     - pass, 4,036 samples, 73 lines drained
+     - ``fe_rd_ready`` 595.67 ns, ``fe_wr_ready`` 596.92 ns,
+       ``fe_ack_valid`` 599.42 ns
+   * - core_first
+     - pass, 2,463 samples
+     - ``fe_rd_ready`` 753.55 ns, ``fe_wr_ready`` 754.55 ns,
+       ``fe_ack_valid`` 756.55 ns
+   * - apb_first
+     - pass, 2,527 samples
+     - ``fe_rd_ready`` 773.55 ns, ``fe_wr_ready`` 774.55 ns,
+       ``fe_ack_valid`` 776.55 ns
+
+On the frozen RTL the unknown reaches the outputs when the first drain burst
+starts. The RTL's own assertions are switched on only once both resets have
+fallen, because before that a reset synchronizer whose pin is still unknown
+leaves reset on the X edges of ``ck_core``.
+
+The planted cases are patches applied to a copy of the ECO's RTL under
+``build/checks``. tests/reset_x_fails.sh requires each to fail in every
+scenario, and the failure lines to name the outputs given for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Case
+     - Fault
+     - Named
+   * - reset_faults/drain_pick_without_fix
+     - the ECO's change to the drain pick taken out again
+     - unknown ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``
+   * - reset_faults/apb_pslverr_no_reset
+     - the ``pslverr`` flop without its reset
+     - unknown ``apb_pslverr``
+   * - reset_x_window/outputs_from_flops
+     - the top of acf0d76, whose ``fe_ack_valid``, ``fe_rsp_valid``,
+       ``dr_valid`` and ``dr_urgent`` leave straight from their flops
+     - unknown ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_urgent``; not 0 in
+       reset ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid``, ``dr_urgent``
+
+Netlist runs
+~~~~~~~~~~~~
+
+tools/reset_x_gates.sh runs the same bench on a netlist whose top is ``wpq``,
+two scenarios at a time. It uses the kit's Verilog models without their timing
+checks, with a copy of each under the LVT and SLVT suffixes, since the kit
+models the RVT cells only. A routed netlist has a clock tree, and at zero delay
+a flop behind a long buffer chain could sample a value that a flop on a short
+branch has already changed. An SDF file therefore gives the clock-to-output
+path of every flop 10 ps and leaves every other path at zero, so every flop
+samples an edge before any flop switches. The run fails unless the simulator
+reports that delay on every flop of the netlist. ``scan_mode`` and ``scan_en``
+stay low, so the routed netlist's ``scan_out`` gates hold each chain's end at 0.
+
+``make check-reset-x-routed`` runs it on the ECO's routed netlist
+(``RESET_X_NETLIST``, by default build/eco/6_final.v), and ``make
+check-reset-x-routed-fails`` on release 1.0's (build/flow/6_final.v), which
+must fail in every scenario with ``fe_wr_ready``, ``fe_rd_ready`` and
+``fe_ack_valid`` named unknown. Both run in ``make signoff``.
+
+A netlist in four states is stricter than the RTL, where an ``if`` on X takes
+its else branch. With the drain pick's fix alone, the RTL check passed, but the
+synthesized netlist of that RTL failed in every scenario, and so did release
+1.0's netlists (about 5 s each):
+
+.. list-table:: First unknowns on the netlist of the pick's fix alone
+   :header-rows: 1
+   :widths: 20 16 64
 
    * - Output
-     - X or Z
-     - Not 0 in reset
-   * - ``fe_ack_valid``
-     - power-up 318, after it 11
-     - power-up 318, core 1 3, both 2 129
-   * - ``fe_rsp_valid``
-     - power-up 318, after it 11
-     - power-up 318, core 2 2, both 1 129
-   * - ``dr_valid``
-     - none
-     - core 1 3, core 2 2, both 2 129
-   * - ``dr_urgent``
-     - power-up 318, after it 11
-     - power-up 318, core 1 3, both 1 129, both 2 129
+     - First X
+     - Cause
+   * - ``dr_last``
+     - 1.15 ns (24.20 ns in the staggered runs)
+     - Its flop (``u_core.u_port.dr_last``) has a synchronous reset only and
+       is not gated by the reset pins. While both resets hold ``ck_core``
+       stopped it keeps its power-up value, until the first edges after the
+       release. In the RTL an X edge of ``ck_core`` before the resets fall
+       gives it a value.
+   * - ``ck_core_out`` and the gated outputs
+     - 105.55 ns
+     - At the first ``ck_core`` edge after the release (103.5 ns) the
+       selected-rate flop (``u_config.select_slow``) loads
+       ``u_apb_regs.update_slow``, which has no reset, because its load
+       (``u_config.u_request_sync`` without ``update_acknowledge``) comes from
+       flops that had no edge while the resets stopped ``ck_core``. The RTL's
+       ``if (load)`` on X keeps FAST.
 
-A flop that was 1 when ``rst_core_n`` alone asserted stayed 1 until the next
-``ck_core`` edge. With both resets the clock mux stops ``ck_core``, so the 1
-stayed for the whole reset.
+The second is a fault of the design and not only of the simulation. In the
+chip a power-up can leave the request synchronizer at 1 and the acknowledgment
+at 0, and the slice then leaves reset in SLOW if ``update_slow`` woke as 1.
+The same holds after both resets that stop ``ck_core`` in the cycle of an
+update's load. Release 1.1 therefore also holds the rate's load off until
+both domains' synchronized resets have released, and gates ``dr_last`` with
+the core's synchronized reset (specification, beside the freeze). On the
+ECO's routed netlist all four scenarios pass (about 50 s), and release 1.0's
+routed netlist fails all four (eight outputs unknown in fast, core_first and
+apb_first, four in slow).
 
-The check does not cover SLOW, the two resets asserted one after the other,
-``pf_done`` or ``apb_pslverr`` at 1, or scan mode. Every assertion falls 0.3 ns
-after a ``ck_a`` edge. RTL in four states can also hide an X, because an
-``if`` on X takes its else branch, so a run on the netlist would be stricter.
+The check does not cover ``pf_done`` or ``apb_pslverr`` at 1, a flush, or
+scan mode.
 
 Shares
 ------

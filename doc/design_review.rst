@@ -10,8 +10,8 @@ case and its current result. Bench results are those of the 12 bench runs on
 the RTL of d6499d1 with the bench of d1bb3a2, built with assertions on, where
 every run ends in ``BENCH PASS``. Model results are those of ``make model``
 (the protocol models' document), and the project's own checks are described
-with the checks. The third review, of the signed-off layout of run 015, names
-its own runs.
+with the checks. The third review, of the signed-off layout of run 015, and
+the review of the release 1.1 plan name their own runs.
 
 First review
 ------------
@@ -317,6 +317,94 @@ the specification beside the freeze).
        did not scale as the library does. With those rows derived again
        (specification, Clocks and modes) the spread is 148.4 to 172.0 ps at
        SS, 109.0 to 126.1 ps at TT and 87.3 to 100.6 ps at FF (run 018).
+
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.1 changes the RTL after release 1.0 and is made as an ECO on 1.0's
+routed layout (specification, beside the freeze). A reading of that plan
+against the repository at release 1.0 and the sign-off's rules found five
+faults, and each was fixed in the plan before the ECO was built. The results
+are those of run 024, the clean-checkout ``make signoff`` of release 1.1,
+unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - serious
+     - The router moves wires of nets that it was not asked to route, clock
+       trunks too, whether they are FIXED or dont_touch. Sign-off's frozen
+       check compares the tree's cells, places and sinks but not its wires,
+       so a moved trunk passes it and then costs insertion (5.8 ps left) or
+       the forwarded clock's TT edge (1.0 ps left).
+     - The changed nets are routed in a scratch session read from the DEF,
+       where every other net is special wiring, and only their wiring is
+       spliced into the patched layout. The splice stops if any other net,
+       cell, pin or supply shape differs from the base. The records quote
+       sign-off's ``nets_rerouted``.
+     - ``flow/eco_splice.py`` in ``make eco-layout``, ``make
+       check-eco-fails``, sign-off frozen, ``make clock-report``, ``make
+       forwarded-clock``
+     - pass. 45 nets routed, 67,577 nets equal to the base, byte for byte.
+       ``nets_rerouted`` 49 (the 45 and the four nets of the swept gates).
+       Skew, insertion (344.2 and 343.8 ps) and ``ck_core_out`` at every
+       corner came out as in release 1.0, to the tenth of a picosecond.
+   * - E2
+     - moderate
+     - The four-state reset check simulates RTL, and CI never has a routed
+       database, so a check of the routed netlist cannot run there.
+     - CI runs the RTL check with the pick's fix taken out as its planted
+       case. ``make signoff`` runs the same bench on the ECO's routed netlist,
+       with release 1.0's routed netlist as the failing twin.
+     - ``make check-reset-x``, ``check-reset-x-fails`` (CI); ``make
+       check-reset-x-routed``, ``check-reset-x-routed-fails``
+     - pass. Release 1.0's netlist fails in all four scenarios, the ECO's
+       passes all four.
+   * - E3
+     - serious
+     - While no list is chosen the pick loads the first list's head, whose
+       registers have no reset, so a reset on the pick register alone can
+       go unknown again at the first drain edge after the first allocation.
+     - The change was sized on the RTL check before any layout work: the
+       pick loads slot 0 while no list is chosen, which leaves the heads and
+       epochs without a reset. The netlist check then found two more
+       unknowns (rate select, ``dr_last``), each fixed with one term.
+     - ``make check-reset-x`` on the frozen RTL, on the pick's fix alone and
+       on the three patches
+     - pass. The frozen RTL fails in all four scenarios, the pick's fix
+       alone passes the RTL check, and release 1.0's netlist fails the
+       netlist check by the rate select and ``dr_last``.
+   * - E4
+     - moderate
+     - Scan shift and shares read the placed database, and the cell count
+       names cells by the synthesis, which the 1.1 RTL numbers anew. Every
+       project step would judge a fresh placement, not what ships.
+     - Every step of ``make signoff`` reads the ECO's layout: scan shift on
+       its routed netlist, shares on its DEF, the cell count against the
+       base's synthesis with the ECO's cells as a kind of their own, the
+       clock report, forwarded clock, idle power, views, constraint table,
+       Liberty comparison and the comparison of 1.0's and 1.1's views.
+     - ``make signoff`` (Makefile, ``SIGNOFF_STEPS``)
+     - pass, every step (run 024).
+   * - E5
+     - minor
+     - A mutant that drops the new term can be seen only in four states, and
+       an extra bench does not count at a release.
+     - If such a mutant is drawn and survives, it is listed with the
+       four-state check that stands for it, and the bars are shown to hold.
+     - sign-off, mutants
+     - pass. No mutant of the 30 falls on the pick's or the rate select's new
+       term. One inverts ``dr_last`` at its new gate and is caught. The same
+       four survive as in release 1.0, 93.3% and 90% against bars of 85% and
+       70%.
 
 Model counterexamples in the bench
 ----------------------------------

@@ -297,10 +297,10 @@ window expects it:
      - 121 ps (112 to 129)
      - 110 to 135 ps
 
-``scripts/clock_report.tcl`` (``make clock-report``) reads the latest stage on
-extracted wires and fails on skew over 80 ps, insertion over 350 ps, a pulse
-width check or a clock slew over 60 ps at TT. The figures below are run 011 on
-the extracted final layout.
+``scripts/clock_report.tcl`` (``make clock-report``) reads the shipped layout,
+or the stage that ``CLOCK_DB`` names, on extracted wires and fails on skew over
+80 ps, insertion over 350 ps, a pulse width check or a clock slew over 60 ps at
+TT. The figures below are run 011 on the extracted final layout.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +468,66 @@ Its router check found no violation in 873.3 mm of signal wire on M2 to M7,
 none on M8 or M9. The flow's timer reads the output loads as dropped
 (specification, Known weaknesses), so its output figures are optimistic, and
 sign-off's stand.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made on release 1.0's routed layout, not by a new layout.
+``make eco-layout`` first rebuilds release 1.0 with the flow above, at its
+fixed thread counts, and stops unless the routed DEF has release 1.0's
+SHA-256 (89b48183). The ECO then runs as stages of its own in ``build/eco``,
+each with its database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - What it does
+   * - ``patch.tcl`` (flow/eco_patch.py)
+     - Simulates release 1.0's netlist and the synthesis of the patched RTL
+       on 4,096 random patterns, registers matched by name, and finds the
+       registers and outputs whose function changed. Where the new function
+       is the old one ANDed or ORed with a condition, it puts one gate after
+       the old net, else it copies the new cone down to nets that the base
+       already has. Gates that drive nothing afterwards are swept. The patch
+       is then proved equal to the new synthesis at every changed endpoint
+       by ABC's SAT sweeping on a miter of both cones. A counterexample,
+       with 63 variants of it, joins the patterns and the patch is found
+       again until the proof holds.
+   * - ``eco_1_patch`` (flow/eco_patch.tcl)
+     - Applies the patch to the routed database and places each new cell on
+       fill cells beside its load, with one free site on either side. No
+       other cell moves. The fill that is left, and the sites of the swept
+       gates, get fill cells again. Nets whose pins changed lose their wires.
+   * - ``eco_2_route`` (flow/eco_route.tcl, flow/eco_splice.py)
+     - Routes the changed nets in a scratch session read from the DEF, where
+       every other net is special wiring, so that the router sees those
+       wires only as blockages. The new wiring is spliced into the patched
+       DEF, and the splice stops if any other net, cell, pin or supply shape
+       differs from release 1.0.
+   * - ``6_final`` (flow/eco_final.tcl)
+     - Placement, supply and routing checks, the final database, netlist and
+       SPEF, then the GDS.
+
+The router moves wires of nets that it was not asked to route, FIXED or
+dont_touch alike, and a moved clock trunk would pass the frozen check yet cost
+insertion, with 5.8 ps left, or the forwarded clock's TT edge, with 1.0 ps
+left. That is why every other net is held as special wiring. A condition taken
+from random simulation alone was seen to differ from the new one only when
+two registered keys of the drain scheduler are equal, which random patterns
+seldom set, and sign-off's equivalence check failed on it (run 023), hence
+the proof.
+
+A base net that has no pin within 20 um of the patch reaches it through a
+buffer of the patch's own, placed beside the net's driver, so that the long
+wire loads no cell of release 1.0. Of the base nets with the same function,
+the patch takes the one with the earliest estimated arrival: 40 ps a buffer
+stage and a wire delay that grows with the square of its length. The nearest
+pin alone had taken ``dr_last``'s reset from the last level of the reset's
+buffer tree and missed the output budget by 235 ps in the placement estimate.
+No timing repair was needed and none ran, so no cell was resized.
+
+``make check-eco-fails`` plants three faults, one cell of the base moved by a
+site, a wire of a held net moved, and a changed net left without wiring, and
+each must stop its stage.

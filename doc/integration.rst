@@ -11,9 +11,11 @@ neighbours, and has its own APB registers. The two subchannels of a channel run
 at one data rate, so firmware changes the rate of both slices of a channel
 together (section Rate change).
 
-Every figure below comes from run 018, the signed-off layout that the release
-ships, made from the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256
-89b48183, netlist 9feaad66), unless another run is named. The release's own
+Release 1.1 ships an ECO of release 1.0's layout (section Release 1.1). Every
+figure below comes from run 018, release 1.0's signed-off layout, made from
+the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256 89b48183, netlist
+9feaad66), unless another run is named. Section Release 1.1 gives what the ECO
+changed, which is little beyond ``dr_last``. The release's own
 clean-checkout run (021, at 8bb4dfd) made the same layout to the byte, and the
 same views but for the dates inside the GDS, and its clock report and Liberty
 comparison are the same files as those of runs 018 and 020.
@@ -721,3 +723,83 @@ a source edge like that driver's. A sharper edge at the top puts the pin's
 early arrival below the SS and TT rows (137.5 against 145 ps and 102.2 against
 108 ps), and a slower one leaves its late arrival only 3.0 ps before the end
 of the SS row.
+
+Release 1.1
+-----------
+
+Release 1.1 fixes three unknowns after reset and is made as an ECO on release
+1.0's routed layout, so that a top swaps the block's views instead of taking a
+new layout. The RTL change and its reasons are given in the specification,
+beside the freeze. At the ports it changes this:
+
+* While no list is chosen, the drain pick loads slot 0. Nothing at the ports
+  changes in two-state simulation, and a four-state simulation of the top no
+  longer sees the drain outputs go unknown under back-to-back writes after
+  reset.
+* The selected rate loads only once the synchronized resets of both domains
+  have released, so the slice always leaves a power-up in FAST, as the ports
+  and registers document specifies.
+* ``dr_last`` is held low while the core's synchronized reset is asserted, as
+  ``dr_valid`` is.
+
+The ECO (floorplan notes, Release 1.1 ECO) keeps every pin, the outline, the
+placement of every cell that stays and the clock tree. Sign-off compares the
+shipped layout with release 1.0's routed DEF (its frozen check) and passes
+with these figures in run 024:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen item
+     - Figure
+   * - ports, pin shapes, pin order, outline, clock tree
+     - unchanged
+   * - cells added
+     - 25 (11 gates, 4 inverters and 10 buffers), and 57 fill cells
+   * - cells removed
+     - 4, the rate select's old next-state logic, swept
+   * - cells resized or moved
+     - 0
+   * - nets routed again
+     - 49, the 45 changed nets and the four nets of the swept gates; every other
+       net's wiring equals 1.0's
+
+The views of both releases were compared by ``make compare-views`` in run 024
+(every Liberty arc by its worst table value, the LEF's pins and shapes, each
+mode's SDC line by line):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - ``wpq.lef``
+     - the same: 163.89 x 262.17 um, 1,427 pins with the same shapes, and
+       the same obstructions
+   * - ``wpq_fast.sdc``, ``wpq_slow.sdc``, ``wpq_shift.sdc``
+     - the same, line for line (7,044, 7,044 and 4,312 commands)
+   * - ``wpq_<mode>_<corner>.lib``
+     - the same 25,176 arcs and pins in the nine models. 1,024 tables moved
+       by more than 0.5 ps: ``dr_last``'s clock-to-output by up to +240.8 ps
+       at SS (the table's largest load and slew), since it now comes through
+       the core's synchronized reset, ``scan_in[9]``'s checks by up to
+       12.0 ps, 40 bits of ``dr_data`` by up to 11.2 ps, the ``ck_shift``
+       minimum period by 10.9 ps, ``dr_valid`` by 3.1 ps and ``scan_out[7]``
+       by 1.7 ps. The pin loads of 175 outputs moved, by 0.24 fF at most
+       (``dr_data[33]``), because new wires run beside theirs.
+   * - ``wpq.gds``, ``wpq.v``, ``wpq.spef``
+     - new cells and wires, not compared by the script
+
+At the 5 fF load of the port budgets, sign-off gives ``dr_last`` +54.5 ps of
+setup slack at FAST SS (run 024), the second-worst setup slack of the block
+after +14.4 ps at ``fe_wr_valid``.
+
+A top that takes release 1.1 must swap the GDS, the netlist, the SPEF and the
+nine Liberty models. The LEF and the three SDC files are the same as 1.0's,
+so its floorplan, routing and constraints stay. It must rerun its timing (the
+``dr_last`` clock-to-output moved most), its DRC and LVS with the new GDS, and
+its equivalence check against the new netlist. The base layout holds no spare
+cells, so the ECO put its new cells on fill sites and changed every layer. A
+change after masks would likewise change every layer, and this remains a
+known weakness of the block.

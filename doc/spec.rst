@@ -19,9 +19,30 @@ the freeze, at 7c402df, because the review of the signed-off layout found that
 a front end could take a stale acknowledgment as durable from a slice in reset
 (Design review, L1): the valids, the acknowledgment, the urgent request and
 ``apb_pslverr`` are now held low from their reset's assertion. The layout was
-built again from synthesis for it. Any later change is made as an ECO. Each measured figure below names the run that
-made it. Figures
-that rest on the typical-only SRAM views are marked as estimates.
+built again from synthesis for it. That RTL is release 1.0.
+
+Release 1.1 is a functional ECO on release 1.0's routed layout, so rtl/ stays
+as released and the change is three patches in eco/, which ``make eco-rtl``
+applies to a copy under build/eco/rtl. The four-state reset check, run with
+back-to-back writes from the first cycle after each release, found the drain
+pick unknown: while no list is chosen, ``pick_slot`` loads the first list's
+head, and the list heads and epochs have no reset. We load slot 0 in that
+case instead (eco/drain_pick.patch). A reset on the heads would have touched
+hundreds of flops and the layout's whole drain scheduler, whereas the pick
+change adds one condition on eight flops that the drain ignores until a list
+is chosen. The same check on the synthesized netlist then showed two
+unknowns that the RTL's ``if`` statements hide, and each got the smallest
+change that clears it. The selected rate loads only once both domains'
+synchronized resets have released (eco/rate_select.patch), because its
+request synchronizer has had no clock edge while the resets stopped
+``ck_core``, and without this the slice can leave a power-up in SLOW.
+``dr_last`` is held low by the core's synchronized reset like the other drain
+outputs (eco/drain_last.patch). Nothing else in the RTL changed. The ECO and
+its sign-off are described in the floorplan notes (Release 1.1 ECO) and the
+integration notes (Release 1.1).
+
+Each measured figure below names the run that made it. Figures that rest on
+the typical-only SRAM views are marked as estimates.
 
 Storage
 -------
@@ -1151,17 +1172,25 @@ These are known in the checks and the layout:
        ``ck_core`` edges between changes. The UPDATE handshake gives 6 by our
        reading of the RTL, which is not proved.
      - A faster handshake would need the proof run again.
-   * - The four-state check starts its traffic with four spaced writes,
-       because the drain scheduler's pick register has no reset and stays
-       unknown under back-to-back writes in four states. It runs in FAST only
-       and asserts both resets at one instant.
-     - Any start value of that register gives a legal pick, by our reading,
-       which is not proved. SLOW and resets asserted one after the other are
-       covered by the bench, in two states only.
+   * - In the four-state check of the RTL an ``if`` on X takes its else
+       branch, and that hid the two unknowns that the netlist check found
+       (the checks' section Four-state reset).
+     - The check of the routed netlist, run by ``make signoff``, stands for
+       the RTL check there. CI runs only the RTL check.
+   * - The drain pick's change and the rate select's new condition are seen
+       only in four states. No mutant of the 30 drawn falls on either (one
+       inverts ``dr_last`` at its new gate, and the bench catches it).
+     - A two-state bench passes with or without them. The four-state check
+       of the RTL fails without the pick's change, and that of the routed
+       netlist without either (release 1.0's netlist is its failing twin).
    * - The testbench's scoreboard cannot see a glitch of the clock mux, since
        every flop of the RTL sees a runt pulse alike.
      - The bench's pulse and gap monitor of ``ck_core_out`` stands for the
        mux, at zero delay.
+   * - The layout holds no spare cells, so release 1.1's ECO placed its new
+       cells on fill sites and changed every layer.
+     - A change after masks would also be all-layer (integration notes,
+       Release 1.1).
    * - The layout stages time six of the nine mode and corner scenes
        (floorplan notes, Timing repair and routing).
      - SLOW at FF and TT and SHIFT at TT are timed only by sign-off, which
