@@ -24,3 +24,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,2026-12-20,8bb4dfd,views,0.014,0.000,0.008,0,0,10507.5,Liberty comparison on run 018's views with all arrivals found before the port-group searches: all nine mode and corner sessions in 4.6 min; SHIFT at TT and FF within 0.4 and 0.5 ps of flat timing once derated
 021,2026-12-20,8bb4dfd,signoff,0.014,0.000,0.008,0,0,10507.5,clean checkout with build/ empty: make signoff (exit 0) from synthesis in 113 min; SIGNOFF PASS (30 passed) with every figure as recorded by run 018; same DEF (89b48183); Liberty comparison of all nine sessions
 022,2026-12-20,8bb4dfd,release,0.014,0.000,0.008,0,0,10507.5,signoff run --release on run 021's build: SIGNOFF PASS (30 passed), record within 2%, release true, signoff/pending empty; release 1.0
+023,2026-12-21,fc0a740+,signoff,0.014,0.000,0.008,0,0,10509.5,first sign-off of the release 1.1 ECO on release 1.0's rebuilt layout (digest 89b48183): SIGNOFF FAIL; equiv and rtl on the eight pick_slot flops (condition matched by random simulation only); dr_last without a port buffer; a planted fault broke an eco patch; frozen passed (24 added; 4 removed; 48 nets)
+024,2026-12-21,89d908b,signoff,0.014,0.000,0.008,0,0,10509.5,clean checkout with build/ empty: make signoff --record; base DEF 89b48183 rebuilt and checked; ECO patch proved in round 2; SIGNOFF PASS (30 passed) with frozen (25 added; 4 removed; 0 resized or moved; 49 nets); every project step passed but the clock report (stopped by the kernel for memory beside run 025) which passed when run again; release 1.1
+025,2026-12-21,89d908b,release,0.014,0.000,0.008,0,0,10509.5,signoff run --release on run 024's build: SIGNOFF PASS (31 passed); record within 2% (every figure equal); release true; signoff/pending empty; release 1.1
+026,2026-12-21,89d908b,slack,0.014,0.000,0.008,0,0,10507.5,signoff run --only slack on release 1.0's layout as rebuilt for run 024 (base DEF 89b48183): per mode and corner setup and hold of release 1.0 for the comparison in runs/024

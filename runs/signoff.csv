@@ -7,7 +7,7 @@ wpq,bench_idle_start_ns,2858.7
 wpq,bench_intake_cycles_per_line,2
 wpq,bench_load_end_ns,2518.7
 wpq,bench_load_start_ns,518.7
-wpq,cell_area_um2,10507.5
+wpq,cell_area_um2,10509.5
 wpq,core_area_um2,41145.1
 wpq,die_area_um2,42967
 wpq,excepted_endpoints,272
@@ -15,8 +15,8 @@ wpq,exceptions,39
 wpq,hold_slack_ns,0.0076
 wpq,max_delays_ns,2.25
 wpq,period_ns,1
-wpq,power_mw,89.0951
-wpq,setup_slack_ns,0.014442
-wpq,synth_cells,51244
+wpq,power_mw,89.1044
+wpq,setup_slack_ns,0.014439
+wpq,synth_cells,51192
 wpq,timed_endpoints,97878
-wpq,wire_length_um,873334
+wpq,wire_length_um,874384
