@@ -144,7 +144,10 @@ documents:
   finish (tools notes), the one-access assertion covers the line-store macros
   only, and the flow times six of the nine mode and corner scenes.
 
-@CINOTE@
+CI (`make ci`) passed 10 of 10 in a clean clone of 5fb649d with an empty
+home folder, in 16 minutes (steps side by side after placement; the last
+steps of run 024 ran on the machine during its first minutes). Later commits
+change only documents and records.
 
 ## Building and testing
 
