@@ -3,11 +3,17 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
-# release 1.1 is an ECO on release 1.0's routed database, built in its own folder
+# a later ECO on the released layout is built in a folder of its own
 ECO_DIR := build/eco
 
 include tools/tools.mk
 include flow/flow.mk
+
+# the layout that the release ships
+RELEASE_DIR := $(FLOW_DIR)
+RELEASE_DEF := $(FINAL_DEF)
+RELEASE_GDS := $(FINAL_GDS)
+
 include eco/eco.mk
 include tools/checks.mk
 include formal/formal.mk
@@ -22,7 +28,7 @@ SIGNOFF_CONFIG := signoff/wpq.toml
 .PHONY: function early ci signoff idle-power
 
 # testbench, design rules, coverage and mutants on the RTL
-function: $(ECO_DIR)/rtl.done
+function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and taps on the placed layout
@@ -39,7 +45,7 @@ ci:
 # the whole sign-off on the shipped layout, then the project's own checks on
 # it, the hand-off views and the figures of the documents; the project's steps
 # run even when sign-off fails
-SIGNOFF_STEPS := check-eco-fails check-scan-shift-routed check-reset-x check-reset-x-fails \
+SIGNOFF_STEPS := check-scan-shift-routed check-reset-x check-reset-x-fails \
   check-reset-x-routed check-reset-x-routed-fails check-shares-routed check-shares-routed-fails \
   clock-report idle-power views compare-views compare-views-fails \
   check-constraint-table check-constraint-table-fails liberty-compare liberty-compare-fails \

@@ -1,7 +1,7 @@
 {
   "top": "wpq",
   "files": [
-    "build/eco/rtl/*.sv"
+    "rtl/*.sv"
   ],
   "inc": [],
   "clocks": [

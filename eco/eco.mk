@@ -1,5 +1,6 @@
-# Release 1.1: the frozen RTL with the patches of eco/, and the ECO on release
-# 1.0's routed database
+# A functional ECO on the released routed database: rtl/ with the patches of
+# eco/, and the stages that splice the change into the base layout. Release
+# 1.1's patches are kept in eco/release-1.1 and are folded into rtl/.
 
 ECO_RTL_DIR := $(ECO_DIR)/rtl
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -22,8 +23,8 @@ $(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.inputs
 	touch $@
 
 # Base
-# Release 1.0's routed layout, rebuilt by the flow above from the frozen RTL.
-# A base whose DEF differs from the released one stops the ECO.
+# The released routed layout, rebuilt by the flow above. A base whose DEF
+# differs from the released one stops the ECO.
 BASE_DEF_SHA256 := 89b48183bc90677ca78144cf7b7a7fe402d766553bcf443b889575632c9aba00
 
 $(ECO_DIR)/base.checked: $(FINAL_DEF) flow/check_digest.sh
@@ -70,24 +71,22 @@ $(ECO_DIR)/eco_2_route.def: $(ECO_DIR)/eco_2_route.odb flow/eco_splice.py
 
 $(eval $(call eco_stage,6_final,flow/eco_final.tcl $(FLOW_COMMON) $(ECO_DIR)/eco_2_route.def,flow/eco_final.tcl))
 
-# The layout that release 1.1 ships
-RELEASE_DIR := $(ECO_DIR)
-RELEASE_DEF := $(RELEASE_DIR)/6_final.def
-RELEASE_GDS := $(RELEASE_DIR)/6_final.gds
-
 .PHONY: eco-layout eco-gds
 
-eco-layout: $(RELEASE_DEF)
+ECO_DEF := $(ECO_DIR)/6_final.def
+ECO_GDS := $(ECO_DIR)/6_final.gds
 
-eco-gds: $(RELEASE_GDS)
+eco-layout: $(ECO_DEF)
 
-$(RELEASE_DEF): $(RELEASE_DIR)/6_final.odb
+eco-gds: $(ECO_GDS)
+
+$(ECO_DEF): $(ECO_DIR)/6_final.odb
 	@test -f $@
 
-$(RELEASE_GDS): $(RELEASE_DEF) flow/stream_gds.py
-	$(GDS_RUN) -r flow/stream_gds.py -rd def=$(RELEASE_DEF) -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
-	  > $(RELEASE_DIR)/6_final_gds.log 2>&1 || { tail -20 $(RELEASE_DIR)/6_final_gds.log; exit 1; }
-	@grep '^stream:' $(RELEASE_DIR)/6_final_gds.log
+$(ECO_GDS): $(ECO_DEF) flow/stream_gds.py
+	$(GDS_RUN) -r flow/stream_gds.py -rd def=$(ECO_DEF) -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  > $(ECO_DIR)/6_final_gds.log 2>&1 || { tail -20 $(ECO_DIR)/6_final_gds.log; exit 1; }
+	@grep '^stream:' $(ECO_DIR)/6_final_gds.log
 
 # The base's digest check and the splice's check, each on a planted fault
 .PHONY: check-eco-fails

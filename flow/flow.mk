@@ -91,11 +91,10 @@ check-floorplan-fails: $(PLACED_DEF)
 # Hand-off views: the GDS, the LEF abstract, the routed netlist and its SPEF,
 # the SDC of each mode, and a Liberty model of each mode at each corner, every
 # corner in a session of its own, from the shipped layout unless another
-# folder is named (make views VIEW_LAYOUT=build/flow). The default is the ECO's
-# folder because eco/eco.mk, which names the release's, is read after this file.
+# folder is named (make views VIEW_LAYOUT=build/eco).
 VIEW_DIR ?= build/views
 VIEW_SESSIONS := shapes SS TT FF
-VIEW_LAYOUT ?= $(ECO_DIR)
+VIEW_LAYOUT ?= $(FLOW_DIR)
 VIEW_INPUTS := flow/views.tcl $(VIEW_LAYOUT)/6_final.def $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: views

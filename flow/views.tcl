@@ -9,7 +9,7 @@ set_thread_count 2
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 # the shipped layout unless VIEW_LAYOUT names another folder
-set results build/eco
+set results build/flow
 if {[info exists ::env(VIEW_LAYOUT)]} {
   set results $::env(VIEW_LAYOUT)
 }

@@ -34,10 +34,6 @@ listed() {
     [ -f signoff/pending ] && grep -q -E "^$1[[:space:]]" signoff/pending
 }
 
-# The ECO's RTL is copied and patched once, before the checks that read it
-# run side by side.
-make --no-print-directory eco-rtl > "$logs/eco-rtl.log" 2>&1 || echo "copy of the ECO's RTL failed, see $logs/eco-rtl.log"
-
 started=$(date +%s)
 for step in "${first[@]}"; do
     run_step "$step" &

@@ -5,7 +5,7 @@ source flow/timing.tcl
 
 # the shipped layout unless another database is named, with the logs and the
 # report beside it
-set database build/eco/6_final.odb
+set database build/flow/6_final.odb
 if {[info exists ::env(CLOCK_DB)]} {
   set database $::env(CLOCK_DB)
 }

@@ -2,9 +2,9 @@
 # level wpq, shared by the sign-off and the idle-power configurations
 
 [files]
-synth = "build/eco/synth/wpq.v"
-def = "build/eco/6_final.def"
-gds = "build/eco/6_final.gds"
+synth = "build/synth/wpq.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # Modes, each with its own constraints
 [[mode]]
@@ -147,13 +147,10 @@ stage = "layout"
 reason = "scan flops and chains are added after synthesis; scan_out is tied low in the RTL"
 
 # Planted faults that the bench must catch
-# Each patch is made to the frozen RTL, so the ECO's copy is made again after it.
 [[fault]]
 patch = "tests/cases/faults/reset_outputs_ungated.patch"
-build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/rate_switch_unsynchronized.patch"
-build = "make eco-rtl"
 fails = "bench"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The four-state reset check of a netlist must fail on release 1.0's netlist,
+# The four-state reset check of a netlist must fail on the synthesized twin
 # whose drain pick has no reset: every scenario fails and names the outputs
 # that the unknown pick reaches.
 # Usage: RESET_X_RUN=runner tests/reset_x_base_fails.sh NETLIST WORK_DIR

@@ -2,12 +2,12 @@
 # The four-state reset check must fail on RTL with one control flop's reset
 # taken out or the drain pick's fix taken out (tests/cases/reset_faults) and on
 # the RTL top whose outputs are not held low in reset
-# (tests/cases/reset_x_window), each applied to a copy of the ECO's RTL.
+# (tests/cases/reset_x_window), each applied to a copy of rtl/.
 # Usage: RESET_X_RUN=runner tests/reset_x_fails.sh [WORK_DIR]
 set -uo pipefail
 
 work=${1:-build/checks/reset_fault}
-rtl=build/eco/rtl
+rtl=rtl
 
 # outputs that the failure lines must list between them, and the scenarios
 # that must fail, by case
@@ -27,7 +27,7 @@ declare -A scenarios_expected=(
   [outputs_from_flops]="fast slow core_first apb_first"
 )
 
-[ -s "$rtl/wpq.sv" ] || { echo "reset_x_fails: $rtl missing, run make eco-rtl"; exit 1; }
+[ -s "$rtl/wpq.sv" ] || { echo "reset_x_fails: $rtl missing"; exit 1; }
 
 failed=0
 cases=(tests/cases/reset_faults/*.patch tests/cases/reset_x_window/*.patch)

@@ -49,27 +49,46 @@ check-scan-shift-routed:
 check-scan-shift-fails: check-placed-copy
 	tests/scan_shift_fails.sh $(CHECKS_PLACED)/3_place.v $(CHECKS_PLACED)/scan_chains.rpt
 
-# four-state reset of the ECO's RTL top in the team's simulator, and the
-# planted cases on copies of it
-check-reset-x: eco-rtl
-	tools/reset_x.sh $(ECO_RTL_DIR) $(CHECKS_DIR)/reset_x
+# four-state reset of the RTL top in the team's simulator, and the planted
+# cases on copies of it
+check-reset-x:
+	tools/reset_x.sh rtl $(CHECKS_DIR)/reset_x
 
-check-reset-x-fails: eco-rtl
+check-reset-x-fails:
 	RESET_X_RUN=tools/reset_x.sh tests/reset_x_fails.sh $(CHECKS_DIR)/reset_fault
 
-# The same bench on a netlist: the ECO's routed one unless another is named
-# (make check-reset-x-routed RESET_X_NETLIST=build/eco/synth/wpq.v), and
-# release 1.0's routed one as the failing twin
+# The same bench on a netlist: the shipped routed one unless another is named
+# (make check-reset-x-routed RESET_X_NETLIST=build/synth/wpq.v). Its failing
+# twin is rtl/ with the drain pick's reset fix taken out, synthesized as the
+# flow's netlist is.
 RESET_X_NETLIST ?= $(RELEASE_DIR)/6_final.v
-RESET_X_BASE_NETLIST ?= $(FLOW_DIR)/6_final.v
+RESET_TWIN_DIR := $(CHECKS_DIR)/reset_twin
+RESET_TWIN_PATCH := tests/cases/reset_faults/drain_pick_without_fix.patch
+RESET_TWIN_NETLIST := $(RESET_TWIN_DIR)/synth/wpq.v
 
-.PHONY: check-reset-x-routed check-reset-x-routed-fails
+.PHONY: check-reset-x-routed check-reset-x-routed-fails reset-twin-synth
 
 check-reset-x-routed:
 	tools/reset_x_gates.sh $(RESET_X_NETLIST) $(CHECKS_DIR)/reset_x_routed
 
-check-reset-x-routed-fails:
-	RESET_X_RUN=tools/reset_x_gates.sh tests/reset_x_base_fails.sh $(RESET_X_BASE_NETLIST) $(CHECKS_DIR)/reset_x_base
+$(RESET_TWIN_DIR)/synth.inputs: $(RTL_SOURCES) $(RESET_TWIN_PATCH) tools/synth.tcl $(wildcard constraints/*.sdc constraints/*.tcl) flow-inputs-changed
+	@mkdir -p $(RESET_TWIN_DIR)
+	@new=$@.$$$$.new; sha256sum $(RTL_SOURCES) $(RESET_TWIN_PATCH) tools/synth.tcl $(wildcard constraints/*.sdc constraints/*.tcl) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(RESET_TWIN_NETLIST): $(RESET_TWIN_DIR)/synth.inputs
+	rm -rf $(RESET_TWIN_DIR)/rtl $(RESET_TWIN_DIR)/synth
+	mkdir -p $(RESET_TWIN_DIR)/rtl $(RESET_TWIN_DIR)/synth/hints
+	cp $(RTL_SOURCES) $(RESET_TWIN_DIR)/rtl
+	patch -s --fuzz=0 -d $(RESET_TWIN_DIR) -p1 < $(RESET_TWIN_PATCH)
+	$(SYNTH) --run-record $(RESET_TWIN_DIR)/synth/run.json tools/synth.tcl $@ $(RESET_TWIN_DIR)/synth/hints $(RESET_TWIN_DIR)/synth \
+	  default $(TOOL_THREADS) $(SYNTH_SDC) $(addprefix $(RESET_TWIN_DIR)/rtl/,$(notdir $(RTL_SOURCES))) 2> $(RESET_TWIN_DIR)/synth/synth.log \
+	  || { tail -20 $(RESET_TWIN_DIR)/synth/synth.log; exit 1; }
+
+reset-twin-synth: $(RESET_TWIN_NETLIST)
+
+check-reset-x-routed-fails: $(RESET_TWIN_NETLIST)
+	RESET_X_RUN=tools/reset_x_gates.sh tests/reset_x_base_fails.sh $(RESET_TWIN_NETLIST) $(RESET_TWIN_DIR)/check
 
 # the placed copy is taken only when the shares read it
 SHARES_COPY := $(if $(filter $(CHECKS_PLACED)/%,$(SHARES_SOURCE)),check-placed-copy)
