@@ -103,6 +103,21 @@ proc mean {values} {
 set dr_above [lmap y $dr_y {expr {$y > $clock_y ? $y : [continue]}}]
 set dr_below [lmap y $dr_y {expr {$y < $clock_y ? $y : [continue]}}]
 
+# Spare clusters, marked at the mean place of their cells
+set spares 0
+set clusters {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(r[0-9]+c[0-9]+)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  incr spares
+  lassign [$inst getLocation] x y
+  dict lappend clusters $cluster [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+set cluster_marks [lmap {cluster places} $clusters {
+  list [mean [lmap place $places {lindex $place 0}]] [mean [lmap place $places {lindex $place 1}]]
+}]
+
 gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
@@ -125,6 +140,14 @@ gui::show {
   select -type Inst -name macro_clock_* -highlight 1
   select -type Inst -name u_clock_mux.* -highlight 1
 
+  # Spare cells
+  if {$spares > 0} {
+    select -type Inst -name spare_* -highlight 3
+  }
+  foreach place $cluster_marks {
+    gui::add_label {*}$place "o" center magenta 11
+  }
+
   foreach {x y text} $macro_labels {
     gui::add_label $x $y $text center white 16
   }
@@ -143,6 +166,9 @@ gui::show {
   gui::add_label [expr {$die_x1 + $margin / 2}] [mean $dr_below] "dr" center green 15
   gui::add_label [expr {$die_x1 + $margin / 2}] $clock_y "ck" center red 15
   gui::add_label [expr {$die_x1 / 2}] [expr {-$margin / 2}] "apb  pf  rst  scan" center orange 15
+  if {$spares > 0} {
+    gui::add_label [expr {$die_x1 / 2}] [expr {$die_y1 + $margin / 4}] "spare cells" center magenta 13
+  }
 
   save_image -area [list [expr {-$margin}] [expr {-$margin}] [expr {$die_x1 + $margin}] [expr {$die_y1 + $margin / 2}]] \
     -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

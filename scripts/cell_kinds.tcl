@@ -48,10 +48,12 @@ if {[dict size $synthesized] == 0} {
   give_up "no cells in $::env(KINDS_NETLIST)"
 }
 
-# Paths of the hold buffers
-# A hold buffer is judged by the ports and SRAM inputs that its combinational
-# cone reaches: forward from the data inputs, backward from the outputs and
-# from the SRAM inputs. A buffer in more than one cone takes the first.
+# Paths of the hold cells
+# Every instance named hold* is a hold cell, a repair buffer or one of the
+# kit's delay cells (HB1 to HB4), whoever inserted it. A hold cell is judged by
+# the ports and SRAM inputs that its combinational cone reaches: forward from
+# the data inputs, backward from the outputs and from the SRAM inputs. A cell
+# in more than one cone takes the first.
 proc stops_cone {inst} {
   set master [$inst getMaster]
   expr {[$master isBlock] || [$master isSequential]}
@@ -107,12 +109,25 @@ set from_inputs [cone $inputs forward]
 set to_outputs [cone $outputs backward]
 set to_srams [cone $sram_inputs backward]
 
-# A buffer whose chain of plain buffers ends only at scan inputs serves the
-# shift path between two flops of a chain.
+proc hold_master {master} {
+  regexp {^(BUF|HB[1-4])x} $master
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# A hold cell whose chain of hold cells and plain buffers ends only at scan
+# inputs serves the shift path between two flops of a chain.
 proc scan_link {inst} {
   set front [list $inst]
   for {set index 0} {$index < [llength $front]} {incr index} {
-    set net [[[lindex $front $index] findITerm Y] getNet]
+    set net [output_net [lindex $front $index]]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       return 0
     }
@@ -121,7 +136,7 @@ proc scan_link {inst} {
         continue
       }
       set load [$iterm getInst]
-      if {[regexp {^(BUF|HB)x} [[$load getMaster] getName]]} {
+      if {[string match hold* [$load getName]] || [regexp {^BUFx} [[$load getMaster] getName]]} {
         lappend front $load
       } elseif {[[$iterm getMTerm] getName] ne "SI"} {
         return 0
@@ -135,18 +150,18 @@ proc hold_kind {inst} {
   global from_inputs to_outputs to_srams
   set name [$inst getName]
   if {[scan_link $inst]} {
-    return "hold buffers, scan chain links"
+    return "hold cells, scan chain links"
   }
   if {[dict exists $from_inputs $name]} {
-    return "hold buffers, from input ports"
+    return "hold cells, from input ports"
   }
   if {[dict exists $to_outputs $name]} {
-    return "hold buffers, to output ports"
+    return "hold cells, to output ports"
   }
   if {[dict exists $to_srams $name]} {
-    return "hold buffers, to SRAM inputs"
+    return "hold cells, to SRAM inputs"
   }
-  return "hold buffers, between registers"
+  return "hold cells, between registers"
 }
 
 # Repair buffers of the placement
@@ -202,6 +217,35 @@ proc function_of {master} {
   return $base
 }
 
+# Spare cells
+# A spare whose master does not do the function in its name takes no kind.
+set spare_masters {
+  inv INV buf BUF nand2 NAND2 nor2 NOR2 aoi21 {AOI21 AO21} oai21 {OAI21 OA21} xor2 XOR2 dff DFFHQN
+  tie_lo TIELO tie_hi TIEHI
+}
+set spare_clusters {}
+
+proc spare_kind {name master} {
+  global spare_masters spare_clusters
+  if {![regexp {^spare_(r[0-9]+c[0-9]+)_(tie_lo|tie_hi|[a-z0-9]+_[0-9]+)$} $name -> cluster role]} {
+    return ""
+  }
+  regsub {_[0-9]+$} $role {} function
+  if {![dict exists $spare_masters $function] || [function_of $master] ni [dict get $spare_masters $function]} {
+    return ""
+  }
+  dict set spare_clusters $cluster 1
+  switch -- $function {
+    tie_lo - tie_hi {
+      return "spare tie cells"
+    }
+    dff {
+      return "spare flops"
+    }
+  }
+  return "spare gates"
+}
+
 proc kind_of {inst} {
   global synthesized scan_tree placed
   set name [$inst getName]
@@ -213,11 +257,12 @@ proc kind_of {inst} {
     }
     return ""
   }
-  if {[string match FILLER* $master] || $type eq "CORE_SPACER"} {
-    return fill
-  }
+  # The kit's decap is a CORE SPACER like the fill, so it is told apart first.
   if {[string match DECAP* $master]} {
     return decap
+  }
+  if {[string match FILLER* $master] || $type eq "CORE_SPACER"} {
+    return fill
   }
   if {$type eq "CORE_WELLTAP" || [string match TAPCELL* $master]} {
     if {[string match PHY_EDGE_ROW_* $name]} {
@@ -230,6 +275,9 @@ proc kind_of {inst} {
   }
   if {[regexp {^eco_cell[0-9]+$} $name]} {
     return "cells added by the ECO"
+  }
+  if {[regexp {^spare_r[0-9]+c[0-9]+_} $name]} {
+    return [spare_kind $name $master]
   }
   if {[dict exists $synthesized $name]} {
     set before [dict get $synthesized $name]
@@ -258,6 +306,9 @@ proc kind_of {inst} {
       return "clock branches placed by the flow"
     }
     hold* {
+      if {![hold_master $master]} {
+        return ""
+      }
       return [hold_kind $inst]
     }
     port_buffer_* {
@@ -294,11 +345,11 @@ set order {
   "SRAM macros"
   "clock tree buffers"
   "clock branches placed by the flow"
-  "hold buffers, scan chain links"
-  "hold buffers, from input ports"
-  "hold buffers, to output ports"
-  "hold buffers, to SRAM inputs"
-  "hold buffers, between registers"
+  "hold cells, scan chain links"
+  "hold cells, from input ports"
+  "hold cells, to output ports"
+  "hold cells, to SRAM inputs"
+  "hold cells, between registers"
   "port buffers"
   "repair buffers and inverters, placement"
   "repair buffers and inverters, later rounds"
@@ -307,6 +358,9 @@ set order {
   "scan enable tree"
   "scan-out gates"
   "cells added by the ECO"
+  "spare gates"
+  "spare flops"
+  "spare tie cells"
   "tap cells"
   "boundary cells"
   decap
@@ -321,6 +375,8 @@ foreach kind $order {
 set total 0
 set unknown {}
 set present 0
+set delay_cells 0
+set delay_area 0.0
 foreach inst [$block getInsts] {
   incr total
   set kind [kind_of $inst]
@@ -332,34 +388,39 @@ foreach inst [$block getInsts] {
     incr present
   }
   set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   dict incr counts $kind
-  dict set areas $kind [expr {[dict get $areas $kind] + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+  if {[string match "hold cells, *" $kind] && [string match HB* [$master getName]]} {
+    incr delay_cells
+    set delay_area [expr {$delay_area + $area}]
+  }
 }
 if {[llength $unknown] > 0} {
   give_up "[llength $unknown] cells of no kind, such as [join [lrange $unknown 0 4] {, }]"
 }
 
 # Sums
-set sum 0
-foreach kind $order {
-  incr sum [dict get $counts $kind]
-}
-if {$sum != $total} {
-  give_up "the kinds hold $sum cells, the layout $total"
-}
-set physical 0
-set physical_kinds {"tap cells" "boundary cells" decap fill "fill added by the ECO"}
-foreach kind $physical_kinds {
-  incr physical [dict get $counts $kind]
-}
-set macros [dict get $counts "SRAM macros"]
-set cells [expr {$total - $physical - $macros}]
-set cell_area 0.0
-foreach kind $order {
-  if {$kind ni [concat $physical_kinds {"SRAM macros"}]} {
-    set cell_area [expr {$cell_area + [dict get $areas $kind]}]
+proc sum_of {table kinds} {
+  set sum 0
+  foreach kind $kinds {
+    set sum [expr {$sum + [dict get $table $kind]}]
   }
+  return $sum
 }
+
+if {[sum_of $counts $order] != $total} {
+  give_up "the kinds hold [sum_of $counts $order] cells, the layout $total"
+}
+
+# Decap and fill are physical only, and the spares are logic that serves no
+# function yet, so the standard cells are given with and without them.
+set physical_kinds {"tap cells" "boundary cells" decap fill "fill added by the ECO"}
+set spare_kinds {"spare gates" "spare flops" "spare tie cells"}
+set hold_kinds [lsearch -all -inline -glob $order "hold cells, *"]
+set cell_kinds [lmap kind $order {expr {$kind in [concat $physical_kinds {"SRAM macros"}] ? [continue] : $kind}}]
+set function_kinds [lmap kind $cell_kinds {expr {$kind in $spare_kinds ? [continue] : $kind}}]
+set cells [sum_of $counts $cell_kinds]
 set removed [expr {[dict size $synthesized] - $present}]
 
 set report [open $::env(KINDS_REPORT) w]
@@ -367,9 +428,23 @@ puts $report [format "%-46s %8s %11s" kind cells "area (um2)"]
 foreach kind $order {
   puts $report [format "%-46s %8d %11.1f" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
+puts $report ""
+foreach {label kinds} [list \
+    "hold cells" $hold_kinds \
+    "spare cells" $spare_kinds \
+    "standard cells, spares included" $cell_kinds \
+    "standard cells without spares" $function_kinds] {
+  puts $report [format "%-46s %8d %11.1f" $label [sum_of $counts $kinds] [sum_of $areas $kinds]]
+}
+puts $report [format "%-46s %8d %11.1f" "hold cells that are delay cells (HB1 to HB4)" $delay_cells $delay_area]
+puts $report [format "%-46s %8d" "spare clusters" [dict size $spare_clusters]]
 puts $report [format "%-46s %8d" "all instances of the layout" $total]
-puts $report [format "%-46s %8d %11.1f" "standard cells without taps, boundary and fill" $cells $cell_area]
 puts $report [format "%-46s %8d" "synthesized netlist, macros included" [dict size $synthesized]]
 puts $report [format "%-46s %8d" "cells of synthesis no longer in the layout" $removed]
+puts $report ""
+puts $report "Standard cells leave out taps, boundary cells, decap, fill and the SRAM macros."
+puts $report "Hold cells are the instances named hold*, buffers or delay cells."
 close $report
-puts "cell_kinds PASS $total instances in [llength $order] kinds, $cells standard cells"
+puts "cell_kinds PASS $total instances in [llength $order] kinds, $cells standard cells with\
+  [sum_of $counts $spare_kinds] spares, [sum_of $counts $function_kinds] without,\
+  [sum_of $counts $hold_kinds] hold cells, [dict get $counts decap] decap"

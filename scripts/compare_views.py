@@ -39,8 +39,13 @@ def listed(names, limit=5):
 
 # LEF abstract
 
+SUPPLY_USES = ("POWER", "GROUND")
+MACRO_STATEMENTS = ("CLASS", "ORIGIN", "FOREIGN", "SYMMETRY", "SITE")
+
+
 def read_lef(path):
-    size, pins, obstructions = None, {}, set()
+    """Size, macro statements, pins in file order, and obstructions of MACRO wpq."""
+    size, statements, pins, obstructions = None, {}, {}, set()
     in_macro, pin, shapes, layer = False, None, None, None
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split("#")[0].replace(";", " ; ").split()
@@ -62,8 +67,12 @@ def read_lef(path):
                 shapes.add((layer, " ".join(coordinates)))
         elif words[0] == "SIZE" and pin is None:
             size = (float(words[1]), float(words[3]))
+        elif words[0] in MACRO_STATEMENTS and pin is None:
+            statements[words[0]] = " ".join(words[1:-1])
         elif words[0] == "PIN":
             pin = words[1]
+            if pin in pins:
+                raise ViewError(f"{path}:{number}: pin {pin} given twice")
             pins[pin] = {"DIRECTION": None, "USE": None, "shapes": set()}
         elif words[0] in ("DIRECTION", "USE") and pin is not None:
             pins[pin][words[0]] = words[1]
@@ -76,16 +85,21 @@ def read_lef(path):
         elif words == ["END", "wpq"]:
             if size is None or not pins:
                 raise ViewError(f"{path}: macro wpq has no SIZE or no pins")
-            return size, pins, obstructions
+            return size, statements, pins, obstructions
     raise ViewError(f"{path}: no complete MACRO wpq")
 
 
 def compare_lef(base_path, new_path, report, failures):
-    base_size, base_pins, base_obstructions = read_lef(base_path)
-    new_size, new_pins, new_obstructions = read_lef(new_path)
+    base_size, base_statements, base_pins, base_obstructions = read_lef(base_path)
+    new_size, new_statements, new_pins, new_obstructions = read_lef(new_path)
     report.append(f"LEF: size {base_size[0]} x {base_size[1]} um in base, {new_size[0]} x {new_size[1]} um in new")
     if base_size != new_size:
-        failures.append("LEF size differs")
+        failures.append("size differs")
+    for name in sorted(base_statements.keys() | new_statements.keys()):
+        base, new = base_statements.get(name), new_statements.get(name)
+        if base != new:
+            report.append(f"  {name}: {base} in base, {new} in new")
+            failures.append(f"{name} differs")
 
     missing = base_pins.keys() - new_pins.keys()
     added = new_pins.keys() - base_pins.keys()
@@ -93,9 +107,9 @@ def compare_lef(base_path, new_path, report, failures):
     report.append(f"LEF: {len(base_pins)} pins in base, {len(new_pins)} in new, {len(missing)} missing, "
                   f"{len(added)} added, {len(changed)} changed")
     if missing:
-        failures.append(f"LEF pins missing: {listed(missing)}")
+        failures.append(f"pins missing: {listed(missing)}")
     if added:
-        failures.append(f"LEF pins added: {listed(added)}")
+        failures.append(f"pins added: {listed(added)}")
     for name in changed[:SHOWN]:
         base, new = base_pins[name], new_pins[name]
         for key in ("DIRECTION", "USE"):
@@ -106,15 +120,37 @@ def compare_lef(base_path, new_path, report, failures):
         for layer, shape in sorted(new["shapes"] - base["shapes"]):
             report.append(f"  pin {name}: new only  {layer} {shape}")
     if changed:
-        failures.append(f"LEF pins changed: {listed(changed)}")
+        failures.append(f"pins changed: {listed(changed)}")
 
-    # obstructions are reported only, since an ECO may add wiring under them
+    # Supply pins are left out of the order, which is no part of the
+    # interface and which the abstract writer does not keep between layouts.
+    def signal_order(pins, others):
+        return [name for name, pin in pins.items() if pin["USE"] not in SUPPLY_USES and name in others]
+
+    def supply_order(pins):
+        return " ".join(name for name, pin in pins.items() if pin["USE"] in SUPPLY_USES) or "none"
+
+    base_order = signal_order(base_pins, new_pins)
+    new_order = signal_order(new_pins, base_pins)
+    report.append(f"LEF: supply pins {supply_order(base_pins)} in base, {supply_order(new_pins)} in new "
+                  f"(order not compared)")
+    if base_order == new_order:
+        report.append(f"LEF: {len(base_order)} signal pins in the same order")
+    else:
+        first = next(index for index, (base, new) in enumerate(zip(base_order, new_order)) if base != new)
+        report.append(f"LEF: signal pin order differs from place {first + 1}: {base_order[first]} in base, "
+                      f"{new_order[first]} in new")
+        failures.append(f"signal pin order differs from {base_order[first]}")
+
     layers = sorted({layer for layer, _ in base_obstructions | new_obstructions})
     report.append(f"LEF obstructions: {'layer':8} {'base':>6} {'new':>6} {'added':>6} {'removed':>8}")
     for layer in layers:
         base = {shape for shape in base_obstructions if shape[0] == layer}
         new = {shape for shape in new_obstructions if shape[0] == layer}
         report.append(f"{'':18}{layer:8} {len(base):6} {len(new):6} {len(new - base):6} {len(base - new):8}")
+    changed_layers = sorted({layer for layer, _ in base_obstructions ^ new_obstructions})
+    if changed_layers:
+        failures.append(f"obstructions differ on {listed(changed_layers)}")
 
 
 # SDC of each mode
@@ -269,25 +305,25 @@ def compare_model(name, base_path, new_path, threshold, summary, moved, failures
     return len(common)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("base", type=Path, help="views folder of the earlier release")
-    parser.add_argument("new", type=Path, help="views folder of the release")
-    parser.add_argument("--threshold", type=float, default=0.5, help="ps of worst value that counts as moved")
-    parser.add_argument("--rows", type=int, default=100, help="moved tables listed")
-    parser.add_argument("--report", type=Path, help="by default compare_views.rpt in the new folder")
-    arguments = parser.parse_args()
-    report_path = arguments.report or arguments.new / "compare_views.rpt"
-
-    report = [f"Views of {arguments.new} against {arguments.base} (base)",
-              "wpq.gds, wpq.v and wpq.spef are not compared.", ""]
+def lef_main(arguments):
+    report = [f"LEF abstract {arguments.new} against {arguments.base} (base)"]
     failures = []
-
     try:
-        compare_lef(arguments.base / "wpq.lef", arguments.new / "wpq.lef", report, failures)
+        compare_lef(arguments.base, arguments.new, report, failures)
     except (ViewError, ValueError, IndexError) as error:
-        failures.append(f"LEF: {error}")
-    report.append("")
+        failures.append(str(error))
+    if failures:
+        report += [f"fail: {failure}" for failure in failures]
+        report.append(f"COMPARE LEF FAIL {'; '.join(failures)[:2000]}")
+    else:
+        report.append("COMPARE LEF PASS size, pins, pin shapes, signal pin order and obstructions equal")
+    return report, failures
+
+
+def models_main(arguments):
+    report = [f"SDC and Liberty views of {arguments.new} against {arguments.base} (base)",
+              "Moved arcs are listed, not failed. A missing, added or unreadable arc, pin or file fails.", ""]
+    failures = []
 
     for mode in MODES:
         try:
@@ -337,14 +373,36 @@ def main():
 
     if failures:
         report += [f"fail: {failure}" for failure in failures]
-        report.append(f"COMPARE VIEWS FAIL {'; '.join(failures)[:2000]}")
+        report.append(f"COMPARE MODELS FAIL {'; '.join(failures)[:2000]}")
     else:
-        report.append(f"COMPARE VIEWS PASS LEF pins and size equal, SDC equal, {compared} arcs in 9 models, "
+        report.append(f"COMPARE MODELS PASS SDC equal, {compared} arcs in 9 models, "
                       f"{len(moved)} tables moved by more than {arguments.threshold} ps")
+    return report, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    views = parser.add_subparsers(dest="views", required=True)
+    lef = views.add_parser("lef", help="the LEF abstract: size, pins, pin shapes, pin order, obstructions")
+    lef.add_argument("base", type=Path, help="LEF of the earlier release")
+    lef.add_argument("new", type=Path, help="LEF of the release")
+    lef.set_defaults(run=lef_main)
+    models = views.add_parser("models", help="the SDC of each mode and the nine Liberty models")
+    models.add_argument("base", type=Path, help="views folder of the earlier release")
+    models.add_argument("new", type=Path, help="views folder of the release")
+    models.add_argument("--threshold", type=float, default=0.5, help="ps of worst value that counts as moved")
+    models.add_argument("--rows", type=int, default=100, help="moved tables listed")
+    models.set_defaults(run=models_main)
+    for subparser in (lef, models):
+        subparser.add_argument("--report", type=Path, help="file that also takes the report")
+    arguments = parser.parse_args()
+
+    report, failures = arguments.run(arguments)
     text = "\n".join(report) + "\n"
     print(text, end="")
-    report_path.parent.mkdir(parents=True, exist_ok=True)
-    report_path.write_text(text)
+    if arguments.report:
+        arguments.report.parent.mkdir(parents=True, exist_ok=True)
+        arguments.report.write_text(text)
     return 1 if failures else 0
 
 

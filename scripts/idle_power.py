@@ -36,7 +36,9 @@ def cell_power(path, expected_name):
         fail(f"{path}: empty power window ({figures['workload_ns']} ns)")
 
     # The macros are charged a fixed power by the configuration, so the
-    # standard cells' share is what is left.
+    # standard cells' share is what is left. It holds the hold cells and the
+    # spare cells, whose inputs are tied, so they only leak. Decap and fill are
+    # physical only and have no power model, so they are in neither run.
     cells = figures["power_mw"] - figures["macro_power_mw"] - figures["pad_power_mw"]
     if cells <= 0:
         fail(f"{path}: no standard-cell power left ({cells:.4f} mW)")
@@ -60,6 +62,7 @@ def main():
             fail(f"the two runs read different versions of {name}")
 
     ratio = 100.0 * idle / load
+    print("idle_power: standard cells with hold and spare cells (spares leak only), without decap and fill")
     print(f"idle_power: full load {load:.3f} mW over {load_report['figures']['workload_ns']:.1f} ns")
     print(f"idle_power: idle {idle:.3f} mW over {idle_report['figures']['workload_ns']:.1f} ns")
     print(f"idle_power: ratio {ratio:.2f}%, limit {LIMIT_PCT:.0f}%")

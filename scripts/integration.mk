@@ -85,37 +85,51 @@ forwarded-clock-fails:
 	@grep '^forwarded_clock:' $(FORWARD_PLANTED)/fast_tt.log
 	@echo "forwarded-clock-fails: PASS, SS delays under the TT window were refused"
 
-# Release 1.0's views against the shipped ones. Only the sessions that write
-# the LEF, SDC and Liberty files are brought up to date, with each layout
-# marked old, so that neither the flow nor the ECO can start here and release
-# 1.0's GDS is not needed.
+# LEF abstract against release 1.1's, which is committed in views/ with a
+# note of its generator, so that no other commit is built here. The views'
+# shapes session is brought up to date with the layout marked old.
+VIEWS_REFERENCE := views/release-1.1/wpq.lef
 VIEWS_REPORT := $(VIEW_DIR)/compare_views.rpt
 VIEWS_PLANTED := build/checks/compare_views_planted
 VIEWS_PLANTED_PIN := fe_wr_valid
-VIEWS_TIMING := $(foreach mode,fast slow shift,wpq_$(mode).sdc $(foreach corner,ss tt ff,wpq_$(mode)_$(corner).lib))
 
-.PHONY: compare-views compare-views-fails
+.PHONY: compare-views compare-views-fails compare-liberty-release-1.1
 
 compare-views:
-	$(MAKE) --no-print-directory VIEW_LAYOUT=$(FLOW_DIR) VIEW_DIR=$(BASE_VIEW_DIR) -o $(FINAL_DEF) \
-	  $(foreach session,$(VIEW_SESSIONS),$(BASE_VIEW_DIR)/$(session).done)
-	$(MAKE) --no-print-directory -o $(RELEASE_DEF) $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/$(session).done)
-	python3 scripts/compare_views.py $(BASE_VIEW_DIR) $(VIEW_DIR) --report $(VIEWS_REPORT)
+	$(MAKE) --no-print-directory -o $(RELEASE_DEF) $(VIEW_DIR)/shapes.done
+	python3 scripts/compare_views.py lef $(VIEWS_REFERENCE) $(VIEW_DIR)/wpq.lef --report $(VIEWS_REPORT)
 
-# Planted case: one pin of the shipped LEF moved by 8 nm, compared with the
-# shipped views. That pin must be the only failure.
+# Planted cases on the reference: one pin moved by 8 nm must be the only
+# failure, two signal pins exchanged in the file must fail on their order, and
+# the supply pins exchanged must pass.
 compare-views-fails:
 	@rm -rf $(VIEWS_PLANTED)
 	@mkdir -p $(VIEWS_PLANTED)
-	@for file in $(VIEWS_TIMING); do \
-	  [ -s $(VIEW_DIR)/$$file ] || { echo "missing $(VIEW_DIR)/$$file: run make views"; exit 1; }; \
-	  ln -s $(abspath $(VIEW_DIR))/$$file $(VIEWS_PLANTED)/$$file; \
-	done
-	awk -v pin=$(VIEWS_PLANTED_PIN) -f tests/cases/views_faults/move_pin.awk $(VIEW_DIR)/wpq.lef > $(VIEWS_PLANTED)/wpq.lef
-	@if python3 scripts/compare_views.py $(VIEW_DIR) $(VIEWS_PLANTED) > $(VIEWS_PLANTED)/compare_views.log 2>&1; then \
+	awk -v pin=$(VIEWS_PLANTED_PIN) -f tests/cases/views_faults/move_pin.awk $(VIEWS_REFERENCE) > $(VIEWS_PLANTED)/moved_pin.lef
+	python3 tests/cases/views_faults/swap_pins.py $(VIEWS_REFERENCE) signal $(VIEWS_PLANTED)/signal_order.lef
+	python3 tests/cases/views_faults/swap_pins.py $(VIEWS_REFERENCE) supply $(VIEWS_PLANTED)/supply_order.lef
+	@if python3 scripts/compare_views.py lef $(VIEWS_REFERENCE) $(VIEWS_PLANTED)/moved_pin.lef > $(VIEWS_PLANTED)/moved_pin.log 2>&1; then \
 	  echo "compare-views-fails: the moved pin passed"; exit 1; \
 	fi
-	@tail -1 $(VIEWS_PLANTED)/compare_views.log | grep -qx 'COMPARE VIEWS FAIL LEF pins changed: $(VIEWS_PLANTED_PIN)' \
-	  || { echo "compare-views-fails: failed for another reason"; tail -5 $(VIEWS_PLANTED)/compare_views.log; exit 1; }
-	@grep '^  pin $(VIEWS_PLANTED_PIN):' $(VIEWS_PLANTED)/compare_views.log
-	@echo "compare-views-fails: PASS, $(VIEWS_PLANTED_PIN) moved by 8 nm was refused"
+	@tail -1 $(VIEWS_PLANTED)/moved_pin.log | grep -qx 'COMPARE LEF FAIL pins changed: $(VIEWS_PLANTED_PIN)' \
+	  || { echo "compare-views-fails: the moved pin failed for another reason"; tail -5 $(VIEWS_PLANTED)/moved_pin.log; exit 1; }
+	@grep '^  pin $(VIEWS_PLANTED_PIN):' $(VIEWS_PLANTED)/moved_pin.log
+	@if python3 scripts/compare_views.py lef $(VIEWS_REFERENCE) $(VIEWS_PLANTED)/signal_order.lef > $(VIEWS_PLANTED)/signal_order.log 2>&1; then \
+	  echo "compare-views-fails: the exchanged signal pins passed"; exit 1; \
+	fi
+	@tail -1 $(VIEWS_PLANTED)/signal_order.log | grep -q '^COMPARE LEF FAIL signal pin order differs from ' \
+	  || { echo "compare-views-fails: the exchanged signal pins failed for another reason"; tail -5 $(VIEWS_PLANTED)/signal_order.log; exit 1; }
+	@grep '^LEF: signal pin order' $(VIEWS_PLANTED)/signal_order.log
+	@python3 scripts/compare_views.py lef $(VIEWS_REFERENCE) $(VIEWS_PLANTED)/supply_order.lef > $(VIEWS_PLANTED)/supply_order.log 2>&1 \
+	  || { echo "compare-views-fails: the exchanged supply pins failed"; tail -5 $(VIEWS_PLANTED)/supply_order.log; exit 1; }
+	@grep '^LEF: supply pins' $(VIEWS_PLANTED)/supply_order.log
+	@echo "compare-views-fails: PASS, $(VIEWS_PLANTED_PIN) moved by 8 nm and two signal pins exchanged were refused, the supply pins exchanged passed"
+
+# The SDC of each mode and the Liberty models against release 1.1's, from a
+# folder of its views (its `make views` output), outside sign-off. Moved arcs
+# are listed. A missing arc or pin, an SDC line changed, or a file that can't
+# be read fails.
+VIEWS_11_DIR ?= build/views-1.1
+
+compare-liberty-release-1.1:
+	python3 scripts/compare_views.py models $(VIEWS_11_DIR) $(VIEW_DIR) --report $(VIEW_DIR)/compare_models_release_1.1.rpt

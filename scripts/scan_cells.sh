@@ -4,6 +4,9 @@
 # behind a clock gate samples its data before any flop on the ungated branch
 # changes. The integrated clock gates have no function in Liberty, so their
 # model (a latch open while CLK is low, ANDed with CLK) is written here.
+# Hold delay cells, tie cells and the spare cells' masters have models like any
+# other cell. Decap has no Liberty model and is physical only, so a netlist that
+# holds it fails to compile.
 # Usage: scripts/scan_cells.sh OUTPUT.v
 set -euo pipefail
 
@@ -39,4 +42,4 @@ MODEL
   done
 } > "$output"
 rm "$output.cells"
-echo "scan_cells: $(grep -c '^module' "$output") cell models in $output"
+echo "scan_cells: $(grep -c '^module' "$output") cell models in $output, none for decap"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Chain lengths of a scan-stitched netlist, traced from each scan_in port
-through SI pins, buffers and inverters to its scan_out port. Writes one line a
-chain in the form of the flow's chain report; exits 1 on any chain it can't
-follow and on any scan flop that no chain reaches."""
+through SI pins, buffers, inverters and hold cells to its scan_out port. Writes
+one line a chain in the form of the flow's chain report; exits 1 on any chain
+it can't follow and on any scan flop that no chain reaches. Spare flops are
+plain flops on no chain, and are only counted."""
 import re
 import sys
 
@@ -25,12 +26,20 @@ for match in instance.finditer(text):
         loads.setdefault(net, []).append((name, port))
 
 
+def passes(name, cell, pins):
+    """A buffer, inverter or hold cell that the scan path goes through. Every
+    instance named hold* is a hold cell, a buffer or one of the kit's delay
+    cells."""
+    return 'Y' in pins and (re.match(r'(BUF|INV|HB|CKINVDC)', cell) is not None or name.startswith('hold'))
+
+
 def scan_port(net):
     """The scan_out port that net reaches through buffers, or None."""
     for _ in range(16):
         if re.fullmatch(r'scan_out\[\d+\]', net):
             return net
-        stages = [name for name, port in loads.get(net, []) if port == 'A' and cells[name][0].startswith(('BUF', 'HB'))]
+        stages = [name for name, port in loads.get(net, [])
+                  if port == 'A' and not cells[name][0].startswith(('INV', 'CKINVDC')) and passes(name, *cells[name])]
         if len(stages) != 1:
             return None
         net = cells[stages[0]][1]['Y']
@@ -51,7 +60,7 @@ def follow(net):
                     found.append(('flop', name, inversions))
                 elif cell.startswith('AND2') and port in ('A', 'B') and scan_port(pins['Y']):
                     found.append(('out', scan_port(pins['Y']), inversions))
-                elif port == 'A' and re.match(r'(BUF|INV|HB|CKINVDC)', cell):
+                elif port == 'A' and passes(name, cell, pins):
                     next_frontier.append((pins['Y'], inversions + cell.startswith(('INV', 'CKINVDC'))))
         frontier = next_frontier
         if not frontier:
@@ -91,5 +100,8 @@ traced = sum(int(line.split()[3]) for line in lines)
 if traced != scan_flops:
     sys.exit(f'scan_trace: {scan_flops - traced} scan flops on no chain ({traced} traced of {scan_flops})')
 
+spare_flops = sum(1 for name, (cell, pins) in cells.items()
+                  if re.fullmatch(r'spare_r\d+c\d+_dff_\d+', name) and 'CLK' in pins and 'SI' not in pins)
+
 open(output, 'w').writelines(lines)
-print(f'scan_trace: 16 chains traced, {sum(int(line.split()[3]) for line in lines)} flops')
+print(f'scan_trace: 16 chains traced, {traced} flops; {spare_flops} spare flops, which are no scan flops, left out')

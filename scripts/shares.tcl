@@ -44,10 +44,17 @@ if {$block eq "NULL"} {
 }
 
 # SLVT share of the standard cells. Fill and decap cells (CORE SPACER) count
-# nowhere, taps count in the utilization only.
+# nowhere, taps count in the utilization only. Spare cells count in the
+# utilization but not in the SLVT share, so that their RVT cells do not lower
+# it. Hold cells count as any other cell.
+proc spare {inst} {
+  regexp {^spare_r[0-9]+c[0-9]+_} [$inst getName]
+}
+
 set cells 0
 set slvt 0
 set area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
@@ -55,6 +62,10 @@ foreach inst [$block getInsts] {
   }
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  if {[spare $inst]} {
+    incr spare_cells
     continue
   }
   incr cells
@@ -68,6 +79,7 @@ if {$cells == 0} {
 set slvt_share [expr {100.0 * $slvt / $cells}]
 verdict slvt [expr {$slvt_share <= $slvt_limit}] \
   [format "%d of %d cells, %.2f%% (limit %.1f%%)" $slvt $cells $slvt_share $slvt_limit]
+puts "shares      left out of the SLVT share: $spare_cells spare cells, and fill and decap"
 
 # Flops behind a clock gate: from each flop's clock pin back through buffers
 # and inverters to the driver that starts the branch
@@ -106,12 +118,19 @@ proc clock_source {iterm} {
   return "too deep"
 }
 
+# Spare flops have their clock pin tied and clock nothing, so they are left
+# out of the gated share.
 set flops 0
 set gated 0
+set spare_flops 0
 set ungated_sources [dict create]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(SDF|DFF)} $name]} {
+    continue
+  }
+  if {[spare $inst]} {
+    incr spare_flops
     continue
   }
   incr flops
@@ -135,8 +154,10 @@ verdict gated [expr {$gated_share >= $gated_limit}] \
 dict for {source count} $ungated_sources {
   puts "shares      ungated flops from $source: $count"
 }
+puts "shares      left out of the gated share: $spare_flops spare flops"
 
-# utilization: cells, taps and macros over the core, fill and decap left out
+# utilization: cells, spares, taps and macros over the core, fill and decap
+# left out
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / [$core area]}]
 set dbu [$block getDbUnitsPerMicron]
