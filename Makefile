@@ -20,6 +20,7 @@ include formal/formal.mk
 include scripts/handoff.mk
 include scripts/integration.mk
 include scripts/report.mk
+include scripts/spares.mk
 # the protocol models run outside CI; `make model` fails while their fragment is missing
 -include model/model.mk
 
@@ -42,24 +43,33 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off on the shipped layout, then the project's own checks on
-# it, the hand-off views and the figures of the documents; the project's steps
-# run even when sign-off fails
-SIGNOFF_STEPS := check-scan-shift-routed check-reset-x check-reset-x-fails \
+# The whole sign-off on the shipped layout, and the project's own checks on
+# it, the hand-off views and the figures of the documents. The steps that
+# read only the layout run beside the sign-off, one at a time, and the ones
+# that read its reports after it, with the clock report, which needs 23 GB
+# and is kept away from the sign-off's timing. The steps run even when
+# sign-off fails.
+SIGNOFF_BESIDE := check-scan-shift-routed check-reset-x check-reset-x-fails \
   check-reset-x-routed check-reset-x-routed-fails check-shares-routed check-shares-routed-fails \
-  clock-report idle-power views compare-views compare-views-fails \
+  check-spare-reach check-spare-reach-fails views compare-views compare-views-fails \
   check-constraint-table check-constraint-table-fails liberty-compare liberty-compare-fails \
-  forwarded-clock forwarded-clock-fails \
-  picture cell-kinds cell-kinds-fails worst-paths worst-paths-fails
+  forwarded-clock forwarded-clock-fails picture cell-kinds cell-kinds-fails
+SIGNOFF_AFTER := clock-report idle-power worst-paths worst-paths-fails
+SIGNOFF_STEPS := $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
+SIGNOFF_LOG := build/signoff/wpq.log
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # later runs are held to within 2%
 SIGNOFF_FLAGS ?=
 
 signoff: $(RELEASE_DEF) $(RELEASE_GDS)
+	@mkdir -p $(dir $(SIGNOFF_LOG))
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_BESIDE) || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_AFTER) || status=1; \
 	exit $$status
 
 # idle standard-cell power against the whole run's full-load power

@@ -142,42 +142,7 @@ dict for {row macros} $rows {
 # load and drive are the cell's and not the logic's. A port whose net meets
 # other cells gets a buffer at its pin, which keeps the port's own net. The
 # clock ports have theirs from the tree.
-set count 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] in {POWER GROUND} || [string match ck_* [$bterm getName]] || $net eq "NULL"} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  set inner [odb::dbNet_create $block port_net_$count]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_$count]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_buffer_$count]
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-  lassign [$bterm getFirstPinLocation] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  incr count
-}
-puts "port buffers added: $count"
+buffer_bare_ports
 
 # Scan enable tree
 # The scan enable stands under case analysis in every mode, so repair sees no

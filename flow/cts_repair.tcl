@@ -4,7 +4,7 @@ source flow/timing.tcl
 # The constraints are read again with the tree in place, so that ck_core is a
 # clock of its own and the port budgets count from its mean arrival.
 set ::clock_tree_built 1
-open_timed $results/4_1_cts.odb placement
+open_timed $results/4_2_scan.odb placement
 
 check_constraints
 
@@ -19,7 +19,8 @@ repair_timing -setup -setup_margin 10
 # FF binds the registers and TT the outputs against the neighbours' window.
 # Each SRAM input needs 50 ps of hold, and the buffers that it takes go into
 # the bands that the floorplan keeps at the macro pins.
-repair_timing -hold -hold_margin 15
+repair_hold 15 10
+buffer_bare_ports
 
 detailed_placement
 check_placement -verbose

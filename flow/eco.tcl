@@ -55,7 +55,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 {*}[tool_options repair_design]
 if {$misses > 0} {
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 12
+  repair_hold 12 5
 }
 
 # Scan enable tree
@@ -82,6 +82,7 @@ while {[llength $tree] > 0} {
   }
 }
 puts "eco: scan enable drivers made x8: $resized"
+buffer_bare_ports
 detailed_placement
 
 set touched 0

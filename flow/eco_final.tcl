@@ -20,10 +20,6 @@ if {$markers > 0} {
 
 write_db $results/6_final.odb
 write_def $results/6_final.def
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $results/6_final.v
+write_verilog -remove_cells [physical_masters] $results/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef

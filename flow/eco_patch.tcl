@@ -291,8 +291,4 @@ foreach scene {fast_ff fast_tt shift_ff shift} {
 
 write_db $results/eco_1_patch.odb
 write_def $results/eco_1_patch.def
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $results/eco_1_patch.v
+write_verilog -remove_cells [physical_masters] $results/eco_1_patch.v

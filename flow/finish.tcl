@@ -4,11 +4,37 @@ source flow/timing.tcl
 set ::clock_tree_built 1
 open_timed $results/5_eco.odb $results/5_eco.spef
 
+# Decap
+# The decap placed before detailed routing is locked, so the repair rounds
+# can neither move nor remove it. It is counted here against the
+# specification's figure of 62 pF, and against what the route placed.
+source flow/decap.tcl
+set block [ord::get_db_block]
+set farads [dict create]
+foreach cell [decap_cells] {
+  dict set farads [lindex $cell 0] [lindex $cell 2]
+}
+set decap_count 0
+set decap_ff 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^(DECAPx[0-9]+)_ASAP7_75t_} [[$inst getMaster] getName] -> base]} {
+    incr decap_count
+    set decap_ff [expr {$decap_ff + [dict get $farads $base]}]
+  }
+}
+set channel [open $results/5_route_decap.rpt]
+set placed [dict get [read $channel] cells]
+close $channel
+puts [format "decap: %d cells, %.1f pF (route placed %d)" $decap_count [expr {$decap_ff / 1000.0}] $placed]
+if {$decap_count != $placed || $decap_ff < 62000} {
+  error "decap: $decap_count cells and $decap_ff fF, against $placed placed by the route and 62000 fF specified"
+}
+
 # Fill
 # Every gap in the rows gets a filler of its neighbours' threshold, the
 # half-site one included, so that wells, implants and rails run unbroken.
-# Decaps are left out, since cells added after routing can break spacing to
-# the wires.
+# No decap is added here, since cells added after routing can break spacing
+# to the wires.
 set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
@@ -33,7 +59,7 @@ if {$markers > 0} {
 # the router's patches.
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $results/6_final.v
+write_verilog -remove_cells [physical_masters] $results/6_final.v
 
 # The final SPEF, and the figures on the ECO round's extraction of the same
 # wires, which fill does not touch

@@ -44,14 +44,15 @@ $(eval $(call flow_stage,2_1_pdn,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floor
 $(eval $(call flow_stage,2_2_pins,flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_1_pdn.odb,flow/pins.tcl))
 $(eval $(call flow_stage,2_floorplan,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_2_pins.odb,flow/scan_swap.tcl))
 $(eval $(call flow_stage,3_1_scan,flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb,flow/scan_stitch.tcl))
-$(eval $(call flow_stage,3_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_scan.odb,flow/place.tcl))
+$(eval $(call flow_stage,3_place,flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_scan.odb,flow/place.tcl))
 
 $(eval $(call flow_stage,4_1_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_place.odb,flow/cts.tcl))
-$(eval $(call flow_stage,4_cts,flow/cts_repair.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_1_cts.odb,flow/cts_repair.tcl))
-$(eval $(call flow_stage,5_route,flow/route.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb,flow/route.tcl))
+$(eval $(call flow_stage,4_2_scan,flow/scan_restitch.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_1_cts.odb,flow/scan_restitch.tcl))
+$(eval $(call flow_stage,4_cts,flow/cts_repair.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_2_scan.odb,flow/cts_repair.tcl))
+$(eval $(call flow_stage,5_route,flow/route.tcl flow/decap.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb,flow/route.tcl))
 $(eval $(call flow_stage,5_1_insertion,flow/insertion.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb,flow/insertion.tcl))
 $(eval $(call flow_stage,5_eco,flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_insertion.odb,flow/eco.tcl))
-$(eval $(call flow_stage,6_final,flow/finish.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_eco.odb,flow/finish.tcl))
+$(eval $(call flow_stage,6_final,flow/finish.tcl flow/decap.tcl flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_eco.odb,flow/finish.tcl))
 
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
 $(PLACED_DEF): $(FLOW_DIR)/3_place.odb
@@ -116,7 +117,3 @@ $(VIEW_DIR)/%.done: $(VIEW_DIR)/views.inputs
 	VIEW_CORNER=$* VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/views.tcl > $(VIEW_LOG) 2>&1 \
 	  || { tail -20 $(VIEW_LOG); exit 1; }
 	@touch $@
-
-# Release 1.0's views go here, for the comparison with the shipped ones
-# (make compare-views)
-BASE_VIEW_DIR := build/views_base

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/spares.tcl
 
 open_stage 3_1_scan
 
@@ -8,6 +9,9 @@ open_stage 3_1_scan
 # on the first netlist, and 0.58 gave the best slack. It also leaves room for
 # the repair and hold buffers that come later.
 global_placement -timing_driven -density 0.58 -skip_initial_place
+
+# Spare cells
+place_spare_clusters
 write_def $results/3_2_global.def
 
 check_constraints

@@ -26,7 +26,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 {*}[tool_options repair_design]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold 10 5
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -44,6 +45,43 @@ foreach scene {fast slow} {
     error "global route misses setup in $scene by [format %.3f $worst] ns, too far to route"
   }
 }
+
+# Decap
+# Anchors: every cell of the clock tree, the mux and the root gates, and
+# points along both sides of each macro, where its M4 supply pins end. The
+# amount and the share of free sites kept for the repair rounds are derived in
+# the specification.
+source flow/decap.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set anchors {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y <= [$box yMax]} {incr y $dbu} {
+      lappend anchors [list [expr {[$box xMin] / double($dbu) - 3.0}] [expr {$y / double($dbu)}]]
+      lappend anchors [list [expr {[$box xMax] / double($dbu) + 3.0}] [expr {$y / double($dbu)}]]
+    }
+  } elseif {[string match clkbuf_* $name] || [string match u_clock_mux.* $name] || [string match macro_clock_* $name]
+            || ([string match ICG* $master] && ![string match {clockgate$_*} $name])} {
+    set box [$inst getBBox]
+    lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+set decap_cells [decap_cells]
+set decap_target_ff 62000
+set decap_keep_share 0.25
+set decap [place_decap $decap_target_ff $decap_cells $decap_keep_share $anchors 5.0]
+global_connect
+check_placement -verbose
+set report [open $results/5_route_decap.rpt w]
+dict for {key value} $decap {
+  puts $report "$key $value"
+}
+close $report
+puts "decap: $decap"
 
 # Detailed route
 detailed_route -output_drc $results/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

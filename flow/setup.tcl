@@ -45,6 +45,18 @@ foreach lib $slow_libs {
 # Fractional-drive cells crowd the pins, as on the platform's own flow
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# Cells without function: taps, fill and decap stay out of every netlist
+proc physical_masters {} {
+  set masters {TAPCELL_ASAP7_75t_R}
+  foreach vt {R L SL} {
+    lappend masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    foreach size {1 2 4 6 10} {
+      lappend masters DECAPx${size}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
+}
+
 # Each mode's constraints go into a log of their own, so that an object the
 # SDC names and the design lacks stops the stage instead of passing as a warning.
 proc read_mode_constraints {modes} {
@@ -95,4 +107,54 @@ proc open_stage {previous} {
   read_mode_constraints $modes
   set_signal_layers
   source $platform/setRC.tcl
+}
+
+# Port buffers
+# A port whose net meets a cell other than a buffer or an inverter gets a
+# buffer of its own at its pin, dont_touch, which keeps the port's own net.
+# Repair after the tree can take out a buffer that stood alone on a port's
+# net, so each repair stage calls this again.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || [string match ck_* [$bterm getName]] || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set index 0
+    while {[$block findNet port_net_$index] ne "NULL"} {
+      incr index
+    }
+    set inner [odb::dbNet_create $block port_net_$index]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_buffer_$index]
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr count
+  }
+  puts "port buffers added: $count"
+  return $count
 }

@@ -120,7 +120,8 @@ proc write_figures {stage} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
-    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+        || [string match DECAP* [$master getName]]} {
       continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -133,4 +134,76 @@ proc write_figures {stage} {
   puts $metrics [format "cell_area_um2 %.1f\ncells %d\nutilization_pct %.2f\nslvt_pct %.1f" $cell_area $cells \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
   close $metrics
+}
+
+# Hold repair
+# The kit's delay cells give about twice a buffer's delay for its area, so
+# they are allowed for hold repair alone and barred again after it. The
+# stem from an input port up to its first net that branches stays as it is
+# during the repair, so that hold delay goes on the branches that need it
+# and not ahead of every branch (release 1.0 put 212.7 ps of hold buffers on
+# the stem of fe_wr_valid, ahead of the FAST corner's worst setup path).
+# Hold repair keeps the stage's setup margin.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set branched_inputs {fe_wr_valid}
+
+proc input_stem {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set stem {}
+  while {$net ne "NULL"} {
+    lappend stem $net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $outputs] != 1} {
+      break
+    }
+    set next [[lindex $outputs 0] getNet]
+    set branches 0
+    foreach iterm [$next getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr branches
+      }
+    }
+    if {$branches > 1} {
+      lappend stem $next
+      break
+    }
+    set net $next
+  }
+  return $stem
+}
+
+proc repair_hold {margin setup_margin} {
+  global hold_cells branched_inputs
+  set stems {}
+  foreach port $branched_inputs {
+    foreach net [input_stem $port] {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend stems $net
+      }
+    }
+  }
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -hold_missed_only
+  set_dont_use $hold_cells
+  foreach net $stems {
+    $net setDoNotTouch 0
+  }
+  puts "repair_hold: [llength $stems] stem nets of $branched_inputs held during the repair"
 }

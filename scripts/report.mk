@@ -21,7 +21,7 @@ SIGNOFF_PICTURE := doc/images/wpq_signoff.png
 # pull in the flow's stages, which rebuild the layout whenever an input of
 # synthesis changes.
 $(REPORT_DIR)/signoff_def.sha256: report-def-changed
-	@[ -s $(SIGNOFF_DEF) ] || { echo "missing $(SIGNOFF_DEF): run make eco-layout"; exit 1; }
+	@[ -s $(SIGNOFF_DEF) ] || { echo "missing $(SIGNOFF_DEF): run make final"; exit 1; }
 	@mkdir -p $(REPORT_DIR)
 	@sha256sum $(SIGNOFF_DEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
