@@ -238,6 +238,7 @@ dict for {key flops} $leaves {
 # half and down its eastern half, so that both ends lie at the south edge,
 # where the scan pins are.
 set chains {}
+set end_links {}
 dict for {clock keys} $domains {
   set count [dict get $shares $clock]
   set size [dict get $domain_size $clock]
@@ -275,13 +276,22 @@ dict for {clock keys} $domains {
     }
 
     # A chain that ended on a synchronizer's first stage would carry a
-    # crossing out to scan_out, so such flops move back from the end.
+    # crossing out to scan_out, so the last flop that passes the test below
+    # moves to the end. The test runs in SHIFT, where every flop shifts on
+    # ck_shift, so any flop fed from another flop counts as a first stage,
+    # and each chain ends on a flop fed from ports alone. That is stricter
+    # than needed, and such a flop is never a synchronizer.
+    set_mode SHIFT_FF
     set tail [expr {[llength $chain] - 1}]
     while {$tail > 0 && [is_first_stage [lindex $chain $tail] $clock]} {
       incr tail -1
     }
     if {$tail < [llength $chain] - 1} {
       set moved [lrange $chain [expr {$tail + 1}] end]
+      if {$tail > 0} {
+        dict set end_links "[lindex $chain [expr {$tail - 1}]] [lindex $moved 0]" 1
+      }
+      dict set end_links "[lindex $moved end] [lindex $chain $tail]" 1
       set chain [concat [lrange $chain 0 [expr {$tail - 1}]] $moved [list [lindex $chain $tail]]]
     }
     set x_sum 0
@@ -345,8 +355,8 @@ foreach entry $chains pin $pin_order {
     } else {
       set reason "next leaf on the strip's path; capture no later than launch"
     }
-    if {[is_first_stage $capture $clock] || [is_first_stage $launch $clock]} {
-      set reason "$reason; a synchronizer's first stage moved off the chain's end"
+    if {[dict exists $end_links "$launch $capture"]} {
+      set reason "$reason; made by moving the chain's end to a flop fed from ports alone"
     }
     puts $link_report [format "%-6s %-60s %-60s %9.1f %9.1f  %s" $index [$launch getName] [$capture getName] $launch_ps $capture_ps $reason]
   }
