@@ -41,7 +41,7 @@ endef
 
 $(eval $(call flow_stage,1_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST),flow/floorplan.tcl))
 $(eval $(call flow_stage,2_1_pdn,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb,flow/pdn.tcl))
-$(eval $(call flow_stage,2_2_pins,flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_1_pdn.odb,flow/pins.tcl))
+$(eval $(call flow_stage,2_2_pins,flow/pins.tcl views/release-1.1/wpq.lef $(FLOW_COMMON) $(FLOW_DIR)/2_1_pdn.odb,flow/pins.tcl))
 $(eval $(call flow_stage,2_floorplan,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_2_pins.odb,flow/scan_swap.tcl))
 $(eval $(call flow_stage,3_1_scan,flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb,flow/scan_stitch.tcl))
 $(eval $(call flow_stage,3_place,flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_scan.odb,flow/place.tcl))
