@@ -149,8 +149,11 @@ buffer_bare_ports
 # slew on its tree. The tree from placement has nets up to 160 um long with an
 # x2 driver, which sign-off read at 500 ps against the 320 ps limit, and
 # shorter ones at up to 322 ps (run 008). Every driver in the tree becomes the
-# x8 of its kind, at the cost of some 100 um2.
-set tree [list [$block findNet scan_en]]
+# x8 of its kind, at the cost of some 100 um2. scan_mode stands under case
+# analysis too, and its tree to the scan-out gates and the clock mux read 694
+# ps in sign-off (run 029), so it is treated alike. Port buffers keep their
+# cell.
+set tree [list [$block findNet scan_en] [$block findNet scan_mode]]
 set resized 0
 while {[llength $tree] > 0} {
   set tree [lassign $tree net]
@@ -163,7 +166,8 @@ while {[llength $tree] > 0} {
       lappend tree [[$inst findITerm Y] getNet]
     }
   }
-  if {$driver ne "" && [regexp {^(BUF|INV)x[0-9a-z]+_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> kind flavour]} {
+  if {$driver ne "" && ![$driver isDoNotTouch]
+      && [regexp {^(BUF|INV)x[0-9a-z]+_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> kind flavour]} {
     replace_cell [$driver getName] ${kind}x8_$flavour
     incr resized
   }

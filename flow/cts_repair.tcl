@@ -12,14 +12,16 @@ check_constraints
 repair_design {*}[tool_options repair_design]
 
 # Setup, at the slow corner
-# The repair aims 10 ps past zero, for the routes to come.
-repair_timing -setup -setup_margin 10
+# The repair aims 25 ps past zero. FAST has to keep release 1.1's +14.4 ps at
+# sign-off, and routing took 37 ps from this stage's figure and the stages
+# after it repair to 20 ps (run 029).
+repair_timing -setup -setup_margin 25
 
 # Hold, at all three corners
 # FF binds the registers and TT the outputs against the neighbours' window.
 # Each SRAM input needs 50 ps of hold, and the buffers that it takes go into
 # the bands that the floorplan keeps at the macro pins.
-repair_hold 15 10
+repair_hold 15 25
 buffer_bare_ports
 
 detailed_placement

@@ -22,11 +22,11 @@ write_figures 5_eco_before
 # hold buffers and still left 2 ps here (run 006), so the outputs are mended
 # in this round instead. Hold counts as missed under 10 ps, since sign-off's
 # timer has read port paths with long wires up to 20 ps shorter than ours
-# (run 006).
+# (run 006), and setup under 15 ps, which FAST has to keep at sign-off.
 set misses 0
 foreach scene $scenes {
   set handle [sta::find_scene $scene]
-  if {[sta::worst_slack_scene $handle max] < 0 || [sta::worst_slack_scene $handle min] < 10e-12} {
+  if {[sta::worst_slack_scene $handle max] < 15e-12 || [sta::worst_slack_scene $handle min] < 10e-12} {
     incr misses
   }
 }
@@ -54,16 +54,17 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin 10 {*}[tool_options repair_design]
 if {$misses > 0} {
-  repair_timing -setup -setup_margin 5
-  repair_hold 12 5
+  repair_timing -setup -setup_margin 20
+  repair_hold 12 20
 }
 
 # Scan enable tree
 # Setup repair strings x1 inverters into the scan enable's tree, which stands
 # under case analysis in every mode, so no repair sees their slew. Sign-off
 # read 329 ps on nine of their loads against the 320 ps limit (run 013). As
-# after the clock tree, every driver in the tree becomes the x8 of its kind.
-set tree [list [$block findNet scan_en]]
+# after the clock tree, every driver in the tree becomes the x8 of its kind,
+# in the scan_mode tree too.
+set tree [list [$block findNet scan_en] [$block findNet scan_mode]]
 set resized 0
 while {[llength $tree] > 0} {
   set tree [lassign $tree net]
@@ -76,7 +77,8 @@ while {[llength $tree] > 0} {
       lappend tree [[$inst findITerm Y] getNet]
     }
   }
-  if {$driver ne "" && [regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> kind size flavour] && $size ne "8"} {
+  if {$driver ne "" && ![$driver isDoNotTouch]
+      && [regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> kind size flavour] && $size ne "8"} {
     replace_cell [$driver getName] ${kind}x8_$flavour
     incr resized
   }

@@ -25,8 +25,8 @@ global_route -guide_file $results/5_1_grt.guide -congestion_report_file $results
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 {*}[tool_options repair_design]
-repair_timing -setup -setup_margin 5
-repair_hold 10 5
+repair_timing -setup -setup_margin 20
+repair_hold 10 20
 buffer_bare_ports
 detailed_placement
 global_route -end_incremental

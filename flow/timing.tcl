@@ -142,10 +142,11 @@ proc write_figures {stage} {
 # stem from an input port up to its first net that branches stays as it is
 # during the repair, so that hold delay goes on the branches that need it
 # and not ahead of every branch (release 1.0 put 212.7 ps of hold buffers on
-# the stem of fe_wr_valid, ahead of the FAST corner's worst setup path).
-# Hold repair keeps the stage's setup margin.
+# the stem of fe_wr_valid, ahead of the FAST corner's worst setup path, and
+# run 029 an 89 ps delay cell on fe_rd_valid's). Hold repair keeps the
+# stage's setup margin.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set branched_inputs {fe_wr_valid}
+set branched_inputs {fe_wr_valid fe_rd_valid}
 
 proc input_stem {port} {
   set block [ord::get_db_block]
