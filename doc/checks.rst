@@ -21,14 +21,15 @@ has a twin that plants a fault and passes only if the check fails on it.
      - the same case, with traced lengths
    * - ``make check-reset-x``
      - no control output unknown from a reset's assertion on, and the outputs
-       that a reset holds low at 0, four-state simulation of the ECO's RTL
+       that a reset holds low at 0, four-state simulation of the RTL
        from power-up with the resets together and one after the other, with
        traffic from the first cycle after each release, in FAST and SLOW
-     - ``check-reset-x-fails``: the drain pick without the ECO's change, the
+     - ``check-reset-x-fails``: the drain pick without its reset fix, the
        ``pslverr`` flop without its reset, the RTL top of acf0d76
    * - ``make check-reset-x-routed``
-     - the same on the ECO's routed netlist
-     - ``check-reset-x-routed-fails``: release 1.0's routed netlist
+     - the same on the shipped routed netlist
+     - ``check-reset-x-routed-fails``: ``rtl/`` with the drain pick's fix taken
+       out, synthesized as the flow's netlist is
    * - ``make check-shares``
      - SLVT share, flops behind a clock gate, utilization
      - ``check-shares-fails``: limits just past the figures, gates bypassed
@@ -36,10 +37,17 @@ has a twin that plants a fault and passes only if the check fails on it.
      - the same on the shipped layout
      - ``check-shares-routed-fails``: the same cases
    * - ``make eco-layout``
-     - the base layout against release 1.0's DEF digest, and the ECO's layout
-       against the base outside the changed nets, cells and fill
+     - for a later ECO: the base layout against the released DEF digest, and
+       the ECO's layout against the base outside the changed nets, cells and
+       fill
      - ``check-eco-fails``: a base cell moved by a site, a wire of a held net
-       moved, a changed net left without wiring
+       moved, a changed net left without wiring (run in release 1.1, not in
+       ``make signoff`` of release 2.0)
+   * - ``make check-spare-reach``
+     - the largest distance from any standard cell to a spare of each
+       function, against 20 um
+     - ``check-spare-reach-fails``: the cluster whose loss leaves the widest
+       gap taken out, the limit not given
    * - ``make idle-power``
      - idle standard-cell power against full load
      - ``check-idle-power-fails``: six planted reports
@@ -60,12 +68,20 @@ has a twin that plants a fault and passes only if the check fails on it.
        each timed in a session with one corner's libraries alone
      - ``forwarded-clock-fails``: FAST at TT timed with the SS libraries
    * - ``make compare-views``
-     - the shipped views against release 1.0's: outline and pins of the LEF,
-       the SDC of each mode, and every arc and pin of the nine Liberty models
-     - ``compare-views-fails``: one pin of the LEF moved by 8 nm
+     - the shipped LEF against release 1.1's, committed in
+       ``views/release-1.1``: size, pins, pin shapes, signal pin order and
+       obstructions
+     - ``compare-views-fails``: one pin moved by 8 nm and two signal pins
+       exchanged must fail, the supply pins exchanged must pass
+   * - ``make compare-liberty-release-1.1``
+     - the SDC and the nine Liberty models against release 1.1's views, moved
+       arcs listed (outside ``make signoff``)
+     - none; a missing arc, pin or file fails
    * - ``make cell-kinds``
-     - every routed instance counted into exactly one kind
-     - ``cell-kinds-fails``: a hold buffer renamed
+     - every routed instance counted into exactly one kind, hold cells by
+       class, spares and decap apart
+     - ``cell-kinds-fails``: a hold cell renamed, a logic cell given a hold
+       name
    * - ``make worst-paths``
      - the worst setup path per mode at SS and hold path at FF from
        sign-off's reports
@@ -81,8 +97,8 @@ after the sign-off.
 check-shares-routed`` and ``make idle-power`` stand apart, because they need
 the shipped layout, and ``make signoff`` runs them after the sign-off. CI runs
 the four-state check of the RTL and its planted cases, and leaves the check of
-the routed netlist to ``make signoff``, because CI never has a routed
-database. The targets come from tools/checks.mk. None of them starts the layout flow: a
+the routed netlist and its synthesized twin to ``make signoff``, because CI
+never has a routed database. The targets come from tools/checks.mk. None of them starts the layout flow: a
 missing netlist, DEF or chain report fails the check, so ``make place`` has to
 run first. The scan and shares checks work on a copy of the placed files in
 ``build/checks/placed``, so that a new placement can't change them during a
@@ -175,9 +191,8 @@ Four-state reset
 ----------------
 
 The bench scripts/reset_x_tb.sv drives the top in the simulator in four
-states, one run per scenario. tools/reset_x.sh runs it on the ECO's RTL
-(``build/eco/rtl``, the frozen RTL with the patches of eco/, made by ``make
-eco-rtl``) with the kit's Verilog models for the cells that the RTL
+states, one run per scenario. tools/reset_x.sh runs it on ``rtl/``, which
+holds release 1.1's three reset fixes, with the kit's Verilog models for the cells that the RTL
 instantiates and our own SRAM models. Every register starts unknown. ``ck_a``
 (1.0 ns), ``ck_b`` (1.25 ns) and ``ck_apb`` (10 ns) run throughout, and
 ``scan_mode`` and ``scan_en`` stay at 0.
@@ -306,8 +321,8 @@ before that reset, it passed on the frozen RTL.
    :widths: 14 40 46
 
    * - Scenario
-     - ECO RTL
-     - Frozen RTL, first unknowns
+     - RTL with the fixes
+     - Frozen RTL of release 1.0, first unknowns
    * - fast
      - pass, 11,978 samples, 500 lines drained
      - ``fe_rd_ready`` 363.55 ns, ``fe_wr_ready`` 364.55 ns,
@@ -330,7 +345,7 @@ starts. The RTL's own assertions are switched on only once both resets have
 fallen, because before that a reset synchronizer whose pin is still unknown
 leaves reset on the X edges of ``ck_core``.
 
-The planted cases are patches applied to a copy of the ECO's RTL under
+The planted cases are patches applied to a copy of ``rtl/`` under
 ``build/checks``. tests/reset_x_fails.sh requires each to fail in every
 scenario, and the failure lines to name the outputs given for it.
 
@@ -342,7 +357,7 @@ scenario, and the failure lines to name the outputs given for it.
      - Fault
      - Named
    * - reset_faults/drain_pick_without_fix
-     - the ECO's change to the drain pick taken out again
+     - the drain pick's reset fix taken out again
      - unknown ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``
    * - reset_faults/apb_pslverr_no_reset
      - the ``pslverr`` flop without its reset
@@ -367,11 +382,15 @@ samples an edge before any flop switches. The run fails unless the simulator
 reports that delay on every flop of the netlist. ``scan_mode`` and ``scan_en``
 stay low, so the routed netlist's ``scan_out`` gates hold each chain's end at 0.
 
-``make check-reset-x-routed`` runs it on the ECO's routed netlist
-(``RESET_X_NETLIST``, by default build/eco/6_final.v), and ``make
-check-reset-x-routed-fails`` on release 1.0's (build/flow/6_final.v), which
-must fail in every scenario with ``fe_wr_ready``, ``fe_rd_ready`` and
-``fe_ack_valid`` named unknown. Both run in ``make signoff``.
+``make check-reset-x-routed`` runs it on the shipped routed netlist
+(``RESET_X_NETLIST``, by default build/flow/6_final.v). Its failing twin,
+``make check-reset-x-routed-fails``, copies ``rtl/``, takes the drain pick's
+fix out with the planted patch reset_faults/drain_pick_without_fix,
+synthesizes the copy as the flow's netlist is synthesized
+(``build/checks/reset_twin``) and runs the bench on that netlist. It must
+fail in every scenario with ``fe_wr_ready``, ``fe_rd_ready`` and
+``fe_ack_valid`` named unknown, as release 1.0's netlist did. Both run in
+``make signoff``.
 
 A netlist in four states is stricter than the RTL, where an ``if`` on X takes
 its else branch. With the drain pick's fix alone, the RTL check passed, but the

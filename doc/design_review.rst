@@ -406,6 +406,103 @@ unless another run is named.
        four survive as in release 1.0, 93.3% and 90% against bars of 85% and
        70%.
 
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 is a new layout of release 1.1's RTL with spare cells, decap and
+hold repair at cause, and release 1.1's interface (specification, Base
+layers). A reading of that plan against the repository at release 1.1 and
+the sign-off's rules found five faults, each fixed in the plan before the
+layout was built. The results are those of run 030, the clean-checkout
+``make signoff`` of release 2.0, unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - F1
+     - serious
+     - The ECO round after the first detailed route repairs design, setup
+       and hold and resizes every scan-enable driver, then legalizes. With
+       decap in every gap, legalization fails or moves decap under routed
+       wires, and a filler removal deletes it, since the kit's decap is
+       ``CLASS CORE SPACER`` like fill.
+     - Decap takes at most three quarters of a gap and reaches 62 pF only,
+       it is locked, and no stage removes fill. The final stage counts it
+       against 62 pF and against what the route placed, and stops on a
+       difference.
+     - ``flow/route.tcl``, ``flow/finish.tcl``, sign-off drc, routing and
+       placement
+     - pass. 21,138 decap cells, 62.0 pF, placed before detailed routing; the
+       ECO round then added 7 hold cells, resized 687 scan-enable drivers and
+       routed 1,959 nets again around them, the final count equalled the
+       route's, and drc, routing and placement passed.
+   * - F2
+     - serious
+     - The final netlist removed only taps and fill, so decap, which has no
+       Liberty model, would reach the scan-shift and four-state simulations,
+       the hand-off netlist, the cell count (as fill) and the stage figures.
+     - One list of physical masters (taps, fill and every decap cell) is left
+       out of every netlist the flow writes. The stage figures skip decap,
+       and the cell count gives it a kind of its own, tested before fill.
+     - ``make check-scan-shift-routed``, ``make check-reset-x-routed``,
+       ``make cell-kinds``, sign-off lvs, gatesim, equiv and rtl
+     - pass. No netlist carries decap; scan shift (16 chains) and the
+       four-state check (four scenarios) pass on the routed netlist, the cell
+       count gives decap its own kind, and lvs, gatesim, equiv and rtl pass.
+   * - F3
+     - moderate
+     - The routed four-state check had release 1.0's netlist as its failing
+       twin. Once ``rtl/`` carries the fix, the flow's netlist passes and the
+       check would lose its planted case, and the fault builds and
+       ``design.json`` named the patched copy that release 2.0 retires.
+     - The twin is ``rtl/`` with the drain pick's fix taken out by the
+       planted patch, synthesized as the flow's netlist is. CI's planted
+       case, the fault builds and ``design.json`` name ``rtl/``.
+     - ``make check-reset-x-fails`` (CI), ``make check-reset-x-routed``,
+       ``check-reset-x-routed-fails``, sign-off faults
+     - pass. The synthesized twin fails in all four scenarios, CI's planted
+       case is caught, and the faults check caught both bench faults.
+   * - F4
+     - moderate
+     - The kit's hold cells were on the dont-use list, the cell count found
+       hold cells by the repair's names only, the scan-link trace missed the
+       delay cells, and one delay cell in a chain lowers a count without
+       saving area.
+     - The goal is in hold-cell count and area. Every instance named
+       ``hold*``, buffer or delay cell, is a hold cell in the cell count and
+       the scan trace, and any other master under that name has no kind.
+       The delay cells are allowed for hold repair alone.
+     - ``make cell-kinds``, ``cell-kinds-fails``
+     - pass. 1,575 hold cells (127.3 um\ :sup:`2`), 1,529 of them delay
+       cells; a hold cell renamed and a NAND2 given a hold name are refused.
+   * - F5
+     - moderate
+     - Rebuilding release 1.1 inside ``make signoff`` to compare its LEF adds
+       release 1.0's layout, the ECO and the views, about 25 minutes and
+       another heavy session, to a run whose clock report already needs
+       23 GB. Sign-off's ``rebuilt`` check compares text and fails on the
+       order of the supply pins alone.
+     - Release 1.1's LEF is generated once from a clean checkout of 1212f38
+       and committed in ``views/release-1.1`` with a note of its generator.
+       ``make compare-views`` holds 2.0's LEF to it by pins, shapes, signal
+       pin order, size and obstructions. The SDC files are unchanged in the
+       repository.
+     - ``make compare-views``, ``compare-views-fails``
+     - pass. The LEF equals release 1.1's; a pin moved by 8 nm and two signal
+       pins exchanged are refused, the supply pins exchanged pass. Run 028,
+       whose pins were placed afresh, failed it on 1,368 pins.
+
+The reviewer found spare gates and flops sound against sign-off's checks
+with no entry of their own, and tie-driven spare inputs sound against the
+shares and timing checks. Sign-off passed with them (run 030).
+
 Model counterexamples in the bench
 ----------------------------------
 

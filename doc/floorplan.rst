@@ -121,6 +121,13 @@ Pins
 Signals route on M2 to M7. M1 holds only the cells' pins and rails, and M8 and
 M9 carry only the power mesh.
 
+Release 1.0 placed the pins by these rules. Since release 2.0 the pin stage
+no longer places them: it gives every signal pin the layer and shape of
+release 1.1's LEF abstract (``views/release-1.1``), which holds release 1.0's
+pins, so that the interface stays as it was. Placed afresh from the folded
+RTL's netlist, 1,368 of the 1,425 signal pins had moved along their edge
+(run 028).
+
 Power grid
 ----------
 
@@ -531,3 +538,89 @@ No timing repair was needed and none ran, so no cell was resized.
 ``make check-eco-fails`` plants three faults, one cell of the base moved by a
 site, a wire of a held net moved, and a changed net left without wiring, and
 each must stop its stage.
+
+Release 2.0 layout
+------------------
+
+Release 2.0 is laid out again from synthesis by the flow above, with the
+floorplan, grid, pins, tree and routing settings of release 1.0 and these
+changes (specification, Base layers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Change
+   * - ``3_place``
+     - After global placement ``flow/spares.tcl`` makes 77 clusters of 17
+       spare cells on a grid of at most 20 x 20 um over the rows, 1,309
+       cells, 2.27% of the 57,778 standard cells there. Legalization then
+       places them with the rest.
+   * - ``2_2_pins``
+     - Every signal pin takes the layer and shape of release 1.1's LEF
+       abstract (section Pins).
+   * - ``4_1_cts``
+     - The port buffers come from a procedure that each repair stage calls
+       again, since setup repair after the tree had taken out the lone
+       buffer on ``rst_core_n``'s net (run 027). The drivers of the
+       ``scan_mode`` tree become x8 cells, as the scan enable's do (run 029).
+   * - ``4_2_scan``
+     - ``flow/scan_restitch.tcl`` lays the 16 chains again along the tree's
+       427 leaves (2,377 clock nets below them): 427 links cross leaves,
+       219 of them capture later than they launch, by up to 24.2 ps at FF.
+       ``build/flow/scan_links.rpt`` lists each with its reason, and
+       ``scan_chains_cts.rpt`` gives the chains (847 to 952 flops on the core
+       clock, 119 on ``ck_apb``).
+   * - ``4_cts``, ``5_route``, ``5_eco``
+     - Setup repair aims 25 ps past zero after the tree and 20 ps on global
+       routes and in the ECO round, which also runs when setup is under
+       15 ps. Hold repair allows the kit's delay cells, pads only the ends
+       under its margin, keeps the stage's setup margin and holds the stems
+       of ``fe_wr_valid`` and ``fe_rd_valid`` to their first branch. It
+       added 1,254, 314 and 7 hold cells in the three stages.
+   * - ``5_route``
+     - After the repair on global routes, ``flow/decap.tcl`` places 21,138
+       decap cells, 62.0 pF in 3,957 um\ :sup:`2`, in 29% of the free
+       sites, all of them within 5 um of a clock cell or a macro side. They
+       are locked before detailed routing, which ended with no violation.
+   * - ``6_final``
+     - The decap is counted again (21,138 cells, 62.0 pF, as placed), and
+       the netlist leaves out taps, fill and decap.
+
+The ECO stages of release 1.1 stay for the next change on this layout. Their
+digest check is set to release 2.0's routed DEF.
+
+.. list-table:: Routed result of release 2.0 (run 030)
+   :header-rows: 1
+
+   * - Figure
+     - Flow
+     - Sign-off
+   * - FAST worst setup, SS
+     - +32 ps
+     - +33.5 ps
+   * - SLOW worst setup, SS
+     - +159 ps
+     - +160.8 ps
+   * - worst hold, SS / FF / TT
+     - +33 / +13 / +12 ps
+     - +34.8 / +10.9 / +8.6 ps
+   * - router violations
+     - 0
+     - 0
+   * - standard cells, area
+     - 61,046, 10,226 um\ :sup:`2`
+     - 61,046, 10,226.0 um\ :sup:`2`
+   * - decap
+     - 21,138 cells, 62.0 pF
+     -
+   * - SLVT share of cells
+     - 2.60% (shares check, spares left out)
+     -
+
+The flow's figures are its own timer's on its own extraction, sign-off's those
+of run 030 on the same DEF. Setup repair after the tree took FAST from -121
+ps after placement to +41 ps, global routes read +22 ps, extraction +18 ps,
+and the ECO round, which ran for the hold of FAST at TT (7 ps, under its
+10 ps), left +32 ps.

@@ -18,6 +18,9 @@ one per subchannel, built in ASAP7 at 1.0 GHz.
    * - floorplan.rst
      - the floorplan as placed, with pins, power grid, scan and the placed
        result
+   * - spare_cells.rst
+     - the spare-cell clusters: grid, contents, map, and how a change on the
+       metal layers uses them
    * - models.rst
      - the Murphi models run by ``make model``, what they check and leave out
    * - checks.rst

@@ -11,11 +11,14 @@ neighbours, and has its own APB registers. The two subchannels of a channel run
 at one data rate, so firmware changes the rate of both slices of a channel
 together (section Rate change).
 
-Release 1.1 ships an ECO of release 1.0's layout (section Release 1.1). Every
-figure below comes from run 018, release 1.0's signed-off layout, made from
+Release 2.0 ships a new layout of release 1.1's RTL with release 1.1's
+interface (section Release 2.0), and release 1.1 an ECO of release 1.0's
+layout (section Release 1.1). Every figure below comes from run 018, release
+1.0's signed-off layout, made from
 the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256 89b48183, netlist
 9feaad66), unless another run is named. Section Release 1.1 gives what the ECO
-changed, which is little beyond ``dr_last``. The release's own
+changed, which is little beyond ``dr_last``, and section Release 2.0 gives
+release 2.0's own figures. The release's own
 clean-checkout run (021, at 8bb4dfd) made the same layout to the byte, and the
 same views but for the dates inside the GDS, and its clock report and Liberty
 comparison are the same files as those of runs 018 and 020.
@@ -803,3 +806,163 @@ its equivalence check against the new netlist. The base layout holds no spare
 cells, so the ECO put its new cells on fill sites and changed every layer. A
 change after masks would likewise change every layer, and this remains a
 known weakness of the block.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.1's RTL, for a top's next full
+tapeout. Its function and its interface are release 1.1's: the same outline
+(163.89 x 262.17 um), ports, pin shapes and pin order, the same three SDC
+files, port budgets, ``ck_core_out`` windows and clock limits. What changes
+is inside: spare cells for a later change on the metal layers, decap, and a
+third of release 1.0's hold cells (specification, Base layers).
+
+A top that takes release 2.0 keeps and swaps these views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Top
+     - Release 2.0 against release 1.1
+   * - ``wpq.lef``
+     - keeps
+     - the same size, 1,427 pins with the same shapes and the same order of
+       signal pins, the same obstructions (``make compare-views`` against
+       ``views/release-1.1/wpq.lef``, run 030)
+   * - ``constraints/wpq_fast.sdc``, ``wpq_slow.sdc``, ``wpq_shift.sdc``
+     - keeps
+     - unchanged in the repository. The views' SDC, written from them on the
+       layout, name the register that stands at the clocks' mean arrival and
+       list the cells of the reset and ready gates from the new netlist, so
+       those object names differ from release 1.1's views
+   * - ``wpq_<mode>_<corner>.lib``
+     - swaps
+     - the same 25,176 arcs and pins in the nine models; the values move with
+       the new layout (below)
+   * - ``wpq.gds``, ``wpq.v``, ``wpq.spef``
+     - swaps
+     - a new layout. The netlist holds the spare cells but no decap, taps or
+       fill
+
+The top must then run its timing with the new models or flat, its DRC and
+LVS with the new GDS, and its equivalence check against the new netlist.
+
+Liberty moves
+~~~~~~~~~~~~~
+
+``make compare-liberty-release-1.1`` compared the nine models of run 030
+with release 1.1's, built once from a clean checkout of 1212f38, by the worst
+value of each table. Every arc and pin is present in both, and almost every
+table moved, as a new layout moves every path. The largest moves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc (model)
+     - Release 1.1 (ps)
+     - Release 2.0 (ps)
+     - Move (ps)
+   * - ``apb_pready`` from ``rst_apb_n``, delay (FAST, SS)
+     - 399.8
+     - 848.5
+     - +448.7
+   * - ``apb_pready`` from ``ck_apb``, clock to output (FAST, SS)
+     - 554.5
+     - 947.4
+     - +392.9
+   * - ``pf_done`` from ``rst_apb_n``, delay (FAST, SS)
+     - 509.9
+     - 850.8
+     - +340.9
+   * - ``apb_pslverr`` from ``rst_apb_n``, delay (FAST, SS)
+     - 488.6
+     - 814.8
+     - +326.2
+   * - ``dr_data[32]`` output transition (every mode, FF)
+     - 613.2
+     - 247.4
+     - -365.8
+   * - ``fe_rsp_data[454]`` output transition (every mode, SS)
+     - 516.7
+     - 838.4
+     - +321.7
+
+Of the 2,786 tables of each functional model and the 2,820 of each SHIFT
+model, all but at most seven moved by more than 0.5 ps, and the loads of
+1,394 to 1,396 pins changed.
+
+The worst value of a table is taken at its largest index, and a load index
+follows the limit of the cell that drives the pin, so the output transition
+tables of ``dr_data`` and ``fe_rsp_data`` move with their new drivers rather
+than with their timing at the budgets' 5 fF. The APB outputs and ``pf_done``
+are slower, by up to 449 ps from ``rst_apb_n`` (an untimed path,
+specification, Known weaknesses) and 393 ps from ``ck_apb``, inside their
+4.5 ns budget. At the 5 fF load of the port budgets, sign-off
+gives every port its budget in every mode and corner (run 030).
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 77 clusters of 17 spare cells, 1,309 in all, on a 20 um grid
+over every standard-cell region. The spare cells' notes give the map, the
+mix and how a metal-only change uses them. Each cluster holds two INVx2,
+three BUFx2, three BUFx4, two NAND2x1, a NOR2x1, an AOI21x1, an OAI21x1, an
+XOR2x1 and a DFFHQNx1, RVT, with inputs tied through its own TIELO and TIEHI
+and outputs open. Every standard cell of run 030 has a spare of each
+function within 14.61 um. A change that keeps the base layers, as sign-off's
+frozen check does with ``base_layers``, cuts a spare's inputs from its tie
+net and wires them on the metal layers. A spare flop takes its clock from a
+leaf of the tree near its cluster, and the clock report must then be run
+again. The spare flops are no scan flops and stay out of the chains.
+
+Decap
+~~~~~
+
+The block holds 21,138 decap cells, 62.0 pF at TT in 3,957 um\ :sup:`2`,
+placed before detailed routing beside the clock tree, the mux, the root gates
+and the macros' sides, and locked (specification, Base layers). They are
+physical cells like fill: the GDS and the DEF carry them, and the netlist,
+SPEF and Liberty models don't. The static IR figures don't count them, and
+their leakage, about 0.2 uW at TT, is in none of the power figures. A top's
+LVS takes them as the kit's decap cells, as it takes fill.
+
+The integration figures of the earlier sections (clocks, pulse widths, power
+and IR) are release 1.0's unless a section names another run. Release 2.0's
+are these (run 030):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 024)
+     - Release 2.0 (run 030)
+   * - ``ck_core_out`` with OCV, one corner a session, SS / TT / FF
+     - 148.3-172.5 / 109.0-126.3 / 87.2-100.8 ps
+     - 149.8-173.7 / 109.9-127.1 / 87.9-101.1 ps
+   * - insertion from ``ck_a`` / ``ck_b`` at SS
+     - 344.2 / 343.8 ps
+     - 345.2 / 345.3 ps
+   * - skew of ``ck_core``, SS / TT / FF
+     - 69.8 / 68.1 / 67.7 ps
+     - 49.9 / 49.9 / 51.9 ps
+   * - shortest high / low phase at the mux output, FAST at SS
+     - 494.0 / 482.2 ps
+     - 493.8 / 481.9 ps
+   * - power in the workload, standard cells / all
+     - 30.245 / 89.10 mW
+     - 29.286 / 88.17 mW
+   * - static IR drop, VDD / VSS
+     - 6.84 / 8.79 mV
+     - 7.24 / 9.29 mV
+   * - longest scan chain
+     - 899 flops
+     - 952 flops
+
+VSS's drop is 1.47% of 0.63 V, 0.16 mV inside the block's 1.5% of the IR
+split (section Power). A tester's shift now takes 952 edges for the longest
+chain, since the chains were laid again along the clock tree's leaves
+(specification, DFT).

@@ -725,10 +725,10 @@ to 1 wide.
 
 The layout adds cells that synthesis does not place. ``make cell-kinds``
 counts every instance of the routed DEF into exactly one kind, and fails
-otherwise. On the signed-off layout of run 018 the 51,254 cells of its
-synthesis (macros included) become 64,642 standard cells and the ten macros.
-The layout drops 1,076 cells of synthesis (buffers that scan stitching and
-repair removed, and gates that repair rebuilt) and adds 14,474:
+otherwise. On the signed-off layout of release 2.0 (run 030) the 51,202
+cells of its synthesis (macros included) become 61,046 standard cells and the
+ten macros. The layout drops 792 cells of synthesis (buffers that scan
+stitching and repair removed, and gates that repair rebuilt) and adds these:
 
 .. list-table::
    :header-rows: 1
@@ -737,62 +737,64 @@ repair removed, and gates that repair rebuilt) and adds 14,474:
      - Cells
      - Area (um\ :sup:`2`)
    * - logic and flops of synthesis, as synthesized
-     - 29,391
-     - 3,151.1
+     - 28,632
+     - 3,064.5
    * - logic of synthesis, resized by repair (drive or threshold)
-     - 5,034
-     - 520.2
+     - 6,025
+     - 624.3
    * - flops of synthesis made scan flops
      - 13,598
-     - 4,965.8
+     - 4,966.7
    * - clock gates of synthesis, and the RTL's 8 root gates
      - 2,145
-     - 597.6
+     - 601.8
    * - clock tree buffers, and 25 placed by the flow (macro branch,
        forwarded clock, source-clock registers)
-     - 622
-     - 99.9
-   * - hold buffers on the scan chains' links
-     - 2,283
-     - 179.4
-   * - hold buffers after the input ports
-     - 3,565
-     - 286.4
-   * - hold buffers before the output ports
-     - 471
-     - 43.9
-   * - hold buffers at the SRAM inputs
-     - 14
-     - 1.0
-   * - hold buffers between registers
-     - 116
-     - 10.1
+     - 554
+     - 89.0
+   * - hold cells on the scan chains' links
+     - 196
+     - 12.9
+   * - hold cells after the input ports
+     - 1,081
+     - 87.3
+   * - hold cells before the output ports
+     - 162
+     - 15.0
+   * - hold cells at the SRAM inputs
+     - 0
+     - 0
+   * - hold cells between registers
+     - 136
+     - 12.1
    * - port buffers
-     - 478
-     - 37.3
+     - 479
+     - 37.4
    * - setup and slew repair buffers and inverters (placement, later rounds)
-     - 4,174 + 1,299
-     - 431.0
+     - 4,208 + 1,318
+     - 426.8
    * - logic rebuilt by repair
-     - 607
-     - 64.0
+     - 347
+     - 37.1
    * - tie cells of the router
-     - 164
-     - 7.2
+     - 163
+     - 7.1
    * - scan enable tree, and 16 scan-out gates
-     - 681
-     - 112.7
+     - 693
+     - 113.9
+   * - spare cells: 1,078 gates, 77 flops, 154 tie cells
+     - 1,309
+     - 130.2
    * - standard cells
-     - 64,642
-     - 10,507.5
+     - 61,046
+     - 10,226.0
 
-Taps (1,192), boundary cells (5,444) and fill (463,279, no decap) come on top.
-Hold buffers are the largest addition (6,449). A scan chain links
-neighbouring flops QN to SI with no logic between them, so in SHIFT at FF two
-flops on different leaves need a buffer on the link. The inputs need about
-60 ps at FF against the neighbours' earliest registers (Clocks and modes).
-Scan flops take 47% of the standard-cell area, because every DFFHQN became
-the larger SDFH. Run 017, whose synthesis had 51,115 cells, routed 66,265.
+Taps (1,192), boundary cells (5,444), decap (21,138) and fill (337,053) come
+on top. Release 1.0's hold buffers were the largest addition (6,449, 520
+um\ :sup:`2`, run 018); release 2.0 has 1,575 hold cells (127.3
+um\ :sup:`2`), 1,529 of them the kit's delay cells (Base layers). Scan flops
+take 49% of the standard-cell area, because every DFFHQN became the larger
+SDFH.
 
 The core is sized from synthesis instead, and rederived whenever a synthesis
 moves the area by more than a few percent. The floorplan as placed was sized
@@ -910,7 +912,10 @@ DFT
 
 Scan uses ASAP7's SDFH flops. The flops are stitched into 16 chains after the
 first placement, each chain within one clock domain, 15 on the core clock and
-one on ``ck_apb``. The reset synchronizer flops, the mux flops, the
+one on ``ck_apb``. Once the clock tree is built, the chains are laid again
+along its leaves (Base layers, Hold repair by class), with the same chains a
+domain and the same scan ports, so the lengths differ from those of the
+first stitch. The reset synchronizer flops, the mux flops, the
 selected-rate flop and the twelve flops of the two presence counters stay
 outside the chains. The first ones are reset asynchronously or make the clock
 that the chains shift on, and the presence counters are clocked by ``ck_a``
@@ -947,6 +952,184 @@ buffers whose instance and net share a name, which the simulator refuses, so
 the check fails on it. With those nets renamed in a copy, every chain of that
 netlist shifted with no mismatch. The hand-off netlist needs distinct names
 there. The check does no capture and no ATPG.
+
+Base layers
+-----------
+
+Release 2.0 is a new layout of the same RTL and the same interface. It puts
+into the base layers what a later change on the metal layers needs, which
+release 1.1 had to do without, and it takes back the hold cells that release
+1.0's closure spent.
+
+**Spare cells.** A later fix should find every cell it needs within a short
+wire of the logic it changes. We place 77 clusters on a grid of at most
+20 x 20 um over every standard-cell region (the west strip, the spine, the
+east region and the bands above, below and beside the macro columns). Any
+point of a grid cell of side *p* lies within *p*/sqrt(2) of its centre, 14.1
+um for 20 um, and legalization spreads a cluster by about 2 um, so the limit
+of the reach check is 20 um with room for later moves. The mix follows
+release 1.1's fix, which took 11 gates, 4 inverters and 10 buffers, most of
+the buffers driving 20 um of wire or a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell (RVT)
+     - Per cluster
+   * - inverter
+     - INVx2
+     - 2
+   * - buffer
+     - BUFx2, BUFx4
+     - 3, 3
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2, 1
+   * - AOI21, OAI21
+     - AOI21x1, OAI21x1
+     - 1, 1
+   * - XOR2
+     - XOR2x1
+     - 1
+   * - flop
+     - DFFHQNx1
+     - 1
+   * - tie cells
+     - TIELOx1, TIEHIx1
+     - 1, 1
+
+That is 17 cells a cluster and 1,309 in all, about 2% of the routed standard
+cells. Every input is tied through the cluster's own tie cells to the level
+at which it does not control its gate, and every output is open. The gates,
+ties and tie nets are dont_touch. The flop is not, because the tree builder
+stops at a dont_touch flop; its D and clock are tied low, so it is no sink of
+the tree. The clusters are made right after global placement, before repair
+and the clock tree. The shares leave spares out of the SLVT share and spare
+flops out of the gated share, the cell count gives them kinds of their own,
+the scan trace lists the spare flops as outside the chains, and idle power
+counts their leakage with the other cells. The spare-cell notes give the map
+and how a metal-only change uses them.
+
+**Decap.** The kit's decap cells are physical cells with no Liberty model.
+We size them by the switched charge of a full-load cycle. Release 1.1's
+full-load standard-cell power was 30.245 mW at 0.7 V and 1 GHz, and its
+leakage is under 0.1 mW at TT, so a cycle switches
+*C* = *P* / (*V*\ :sup:`2` *f*) = 61.7 pF and draws 43 pC. The rule is that at
+a droop of 5% of the supply the decap gives at least 5% of that charge, which
+makes it at least the switched capacitance itself, 62 pF. The cells'
+capacitance comes from the kit's extracted netlists in ngspice
+(``scripts/decap_cap.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um\ :sup:`2`)
+     - TT, 0.7 V (fF)
+     - SS, 0.63 V (fF)
+     - Leakage at TT (pA)
+   * - DECAPx1
+     - 0.058
+     - 0.56
+     - 0.49
+     - 2.5
+   * - DECAPx2
+     - 0.087
+     - 1.13
+     - 0.99
+     - 10.5
+   * - DECAPx4
+     - 0.146
+     - 2.19
+     - 1.91
+     - 10.5
+   * - DECAPx6
+     - 0.204
+     - 3.25
+     - 2.82
+     - 14.6
+   * - DECAPx10
+     - 0.321
+     - 5.36
+     - 4.65
+     - 25.5
+
+Decap goes in after the repair on global routes and before detailed routing,
+since cells added after routing can break spacing to the wires. It fills the
+gaps within 5 um of the clock mux, the root gates, every buffer of the tree
+and both sides of each macro (where the macros' M4 supply pins end) first,
+nearest first, and then other gaps spread over the die, each gap taking the
+largest cells that fit and the threshold flavour of its left neighbour. A
+quarter of every gap that takes decap stays free, and gaps that no decap
+reaches stay free too. Release 1.0's repair rounds after routing took 1,953
+hold buffers (run 008) and resized 668 drivers (run 015), about 200
+um\ :sup:`2`, and the sites left free are many times that. Decap is locked, so
+legalization neither moves nor removes it, and no stage after it removes
+fill. It is physical only: no netlist carries it, the stage figures and the
+shares skip it, and the cell count gives it a kind of its own. The final
+stage counts it against 62 pF and against what the route placed, and stops on
+a difference. The static IR check of sign-off does not see decap, and its
+leakage (about 0.2 uW at TT) is in none of the power figures. The layout of
+run 030 holds 21,138 decap cells (7,082 DECAPx10, 3,510 x6, 2,429 x4, 4,858
+x2 and 3,259 x1), 62.0 pF at TT in 3,957 um\ :sup:`2`, in 29% of the free
+sites.
+
+**Hold repair by class.** Release 1.0 closed hold with 6,449 buffers (520
+um\ :sup:`2`): 2,283 on scan links, 3,565 after the input ports, 471 before
+the output ports, 14 at the SRAM inputs and 116 between registers. Each class
+has its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause in release 1.0
+     - Means in release 2.0
+   * - scan links
+     - Chains stitched by x strips before the tree, so that most links joined
+       flops on different leaves and a later capture cost a buffer in SHIFT
+       at FF.
+     - Chains laid again after the tree, leaf by leaf. A leaf is a clock
+       buffer's net with the clock gates below it. Inside a leaf the clock
+       nets go latest first, and each strip of leaves runs in the direction
+       with the least late capture at its crossings. Every crossing link is
+       listed with its reason in ``scan_links.rpt``.
+   * - inputs
+     - The min-0 budget counts from the registers' mean arrival, and the
+       neighbours' earliest registers launch about 30 ps before it at FF,
+       while our port registers sit late in the tree. Each input needed
+       about 60 ps at FF, three or four BUFx2. The repair also padded every
+       end that met its margin narrowly.
+     - The kit's delay cells (HB1 to HB4) are allowed for hold repair alone
+       and barred again after it. HB4 gives about 36 ps at FF for 0.10
+       um\ :sup:`2`, against 15 ps for a BUFx2's 0.07. Only ends under the
+       margin are padded. The port registers' tap is kept, because
+       ``ck_core_out``'s windows are balanced to it.
+   * - ``fe_wr_valid``
+     - 212.7 ps of hold buffers on the stem from the port, ahead of every
+       branch, and so on the FAST corner's worst setup path.
+     - The stem up to its first net that branches is held during each hold
+       repair, so the delay goes on the branches that need it.
+   * - every class
+     - The repair could spend a path's whole setup slack on hold.
+     - Hold repair keeps the stage's setup margin (10 ps after the tree, 5 ps
+       later).
+
+The hold margins are those of release 1.0's stages, because each covers a
+measured change of hold slack up to sign-off: 15 ps after the tree, where
+the estimate of the clock wires gives way to routed ones, 10 ps on global
+routes, and 12 ps in the ECO round on extracted wires, where sign-off read
+hold up to 3.4 ps below the flow at TT (floorplan notes, Routed result) and
+port paths with long wires up to 20 ps below it in run 006. What changes is
+that they now bound the repair: only ends under the margin get hold cells.
+
+The goal is a third fewer hold cells and a third less hold-cell area than
+release 1.0, at most 4,300 cells and 347 um\ :sup:`2`, with FAST setup at SS
+no worse than release 1.1's +14.4 ps and the full-load standard-cell power no
+higher than its 30.245 mW. Every instance named ``hold*`` is a hold cell,
+buffer or delay cell alike, in the cell count and in the scan trace.
+
 
 Model checking
 --------------
@@ -1156,7 +1339,9 @@ These are known in the checks and the layout:
        the routed netlist whole.
    * - ``ck_core_out``'s spread with OCV fills most of its window (Clocks and
        modes), and the closest edge, TT's early one, had 0.6 ps to spare in
-       run 017 and 1.0 ps in run 018.
+       run 017 and 1.0 ps in run 018. In release 2.0 (run 030) the
+       closest edge is SLOW's late one at SS, 1.3 ps under 175 ps with one
+       corner a session.
      - A layout change can move the forwarded path by about a picosecond, so
        every rebuild has to be judged by the clock report again.
    * - The layout stages read each mode's constraints before the scenes are
@@ -1182,15 +1367,26 @@ These are known in the checks and the layout:
        inverts ``dr_last`` at its new gate, and the bench catches it).
      - A two-state bench passes with or without them. The four-state check
        of the RTL fails without the pick's change, and that of the routed
-       netlist without either (release 1.0's netlist is its failing twin).
+       netlist without the pick's (its failing twin is ``rtl/`` with that
+       fix taken out, synthesized).
    * - The testbench's scoreboard cannot see a glitch of the clock mux, since
        every flop of the RTL sees a runt pulse alike.
      - The bench's pulse and gap monitor of ``ck_core_out`` stands for the
        mux, at zero delay.
-   * - The layout holds no spare cells, so release 1.1's ECO placed its new
-       cells on fill sites and changed every layer.
-     - A change after masks would also be all-layer (integration notes,
-       Release 1.1).
+   * - A cluster holds 14 logic cells and one flop, and a spare flop needs
+       its clock taken from a leaf of the tree.
+     - A fix larger than a cluster draws on two, and a fix with a flop needs
+       the clock report run again. A metal-only change has not been made.
+   * - The chains' end rule runs in SHIFT, where every flop shifts on
+       ``ck_shift``, so a flop fed from another flop counts as a
+       synchronizer's first stage.
+     - Each chain ends on a flop fed from ports alone, which is stricter than
+       needed. The chains laid again by leaf differ in length (847 to 952
+       flops on the core clock), so a shift takes 952 edges.
+   * - Decap is sized by a rule on the switched charge, with capacitance from
+       the kit's extracted cell netlists, which leave out the rails.
+     - The static IR check does not see decap, and its leakage is in no power
+       figure. No dynamic drop analysis was run.
    * - The layout stages time six of the nine mode and corner scenes
        (floorplan notes, Timing repair and routing).
      - SLOW at FF and TT and SHIFT at TT are timed only by sign-off, which

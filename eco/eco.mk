@@ -25,7 +25,7 @@ $(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.inputs
 # Base
 # The released routed layout, rebuilt by the flow above. A base whose DEF
 # differs from the released one stops the ECO.
-BASE_DEF_SHA256 := 89b48183bc90677ca78144cf7b7a7fe402d766553bcf443b889575632c9aba00
+BASE_DEF_SHA256 := 8771863b17181121f0feadbe714efe701930ee7c8e23140eb95335e2be0b4d56
 
 $(ECO_DIR)/base.checked: $(FINAL_DEF) flow/check_digest.sh
 	@mkdir -p $(ECO_DIR)

@@ -28,3 +28,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 024,2026-12-21,89d908b,signoff,0.014,0.000,0.008,0,0,10509.5,clean checkout with build/ empty: make signoff --record; base DEF 89b48183 rebuilt and checked; ECO patch proved in round 2; SIGNOFF PASS (30 passed) with frozen (25 added; 4 removed; 0 resized or moved; 49 nets); every project step passed but the clock report (stopped by the kernel for memory beside run 025) which passed when run again; release 1.1
 025,2026-12-21,89d908b,release,0.014,0.000,0.008,0,0,10509.5,signoff run --release on run 024's build: SIGNOFF PASS (31 passed); record within 2% (every figure equal); release true; signoff/pending empty; release 1.1
 026,2026-12-21,89d908b,slack,0.014,0.000,0.008,0,0,10507.5,signoff run --only slack on release 1.0's layout as rebuilt for run 024 (base DEF 89b48183): per mode and corner setup and hold of release 1.0 for the comparison in runs/024
+027,2026-12-21,3a02628+,cts,0.015,0.000,0.014,,,,release 1.0's tree stage with the chains laid again by leaf (hold cells on scan links 2061 to 194) and hold repair with delay cells padding only ends under the margin (4297 hold cells to 1159); development of release 2.0
+027,2026-12-21,455f707+,signoff,0.055,0.000,0.010,0,0,10189.9,first whole layout of release 2.0 (spares; decap in every gap; 1384 hold cells): SIGNOFF FAIL on electrical (rst_core_n met logic) and record (release 1.1's figures)
+027,2026-12-21,455f707,slack,0.038,0.000,0.011,0,0,10212.3,decap sized to 62 pF and port buffers placed again after each repair: signoff --only slack electrical passed; forwarded clock inside every row
+028,2026-12-21,444c8bc,signoff,0.038,0.000,0.011,0,0,10212.3,clean checkout: SIGNOFF PASS (28 passed; lock not applicable without the lock beside the clone) but make compare-views failed on 1368 signal pins placed afresh; stopped during idle power
+029,2026-12-21,8f74434,slack,0.008,0.000,0.008,0,,10264.1,clean checkout with release 1.1's pins: electrical failed on the scan_mode tree (694 ps) and FAST setup +8.2 ps missed the +14.4 ps goal; stopped during the sdc check

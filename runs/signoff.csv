@@ -7,16 +7,16 @@ wpq,bench_idle_start_ns,2858.7
 wpq,bench_intake_cycles_per_line,2
 wpq,bench_load_end_ns,2518.7
 wpq,bench_load_start_ns,518.7
-wpq,cell_area_um2,10509.5
+wpq,cell_area_um2,10226
 wpq,core_area_um2,41145.1
 wpq,die_area_um2,42967
 wpq,excepted_endpoints,272
 wpq,exceptions,39
-wpq,hold_slack_ns,0.0076
+wpq,hold_slack_ns,0.008602
 wpq,max_delays_ns,2.25
 wpq,period_ns,1
-wpq,power_mw,89.1044
-wpq,setup_slack_ns,0.014439
+wpq,power_mw,88.1673
+wpq,setup_slack_ns,0.033533
 wpq,synth_cells,51192
 wpq,timed_endpoints,97878
-wpq,wire_length_um,874384
+wpq,wire_length_um,887460
