@@ -1106,15 +1106,20 @@ has its cause:
        um\ :sup:`2`, against 15 ps for a BUFx2's 0.07. Only ends under the
        margin are padded. The port registers' tap is kept, because
        ``ck_core_out``'s windows are balanced to it.
-   * - ``fe_wr_valid``
-     - 212.7 ps of hold buffers on the stem from the port, ahead of every
-       branch, and so on the FAST corner's worst setup path.
+   * - ``fe_wr_valid``, ``fe_rd_valid``
+     - 212.7 ps of hold buffers on the stem from ``fe_wr_valid``, ahead of
+       every branch, and so on the FAST corner's worst setup path.
      - The stem up to its first net that branches is held during each hold
-       repair, so the delay goes on the branches that need it.
+       repair, so the delay goes on the branches that need it; likewise for
+       ``fe_rd_valid``, where run 029 had an 89 ps delay cell ahead of both
+       branches.
    * - every class
-     - The repair could spend a path's whole setup slack on hold.
-     - Hold repair keeps the stage's setup margin (10 ps after the tree, 5 ps
-       later).
+     - The repair could spend a path's setup slack down to its stage's
+       margin of 5 to 10 ps, and FAST's worst path then carried 196 ps of
+       hold cells at +8.2 ps (run 029).
+     - Setup and hold repair keep 25 ps after the tree and 20 ps on global
+       routes and in the ECO round: sign-off's floor of +14.4 ps, plus what
+       routing took after the global routes.
 
 The hold margins are those of release 1.0's stages, because each covers a
 measured change of hold slack up to sign-off: 15 ps after the tree, where
