@@ -34,3 +34,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 028,2026-12-21,444c8bc,signoff,0.038,0.000,0.011,0,0,10212.3,clean checkout: SIGNOFF PASS (28 passed; lock not applicable without the lock beside the clone) but make compare-views failed on 1368 signal pins placed afresh; stopped during idle power
 029,2026-12-21,8f74434,slack,0.008,0.000,0.008,0,,10264.1,clean checkout with release 1.1's pins: electrical failed on the scan_mode tree (694 ps) and FAST setup +8.2 ps missed the +14.4 ps goal; stopped during the sdc check
 030,2026-12-21,5c5558a,signoff,0.0335,0.000,0.0086,0,0,10226.0,clean checkout with build/ empty: make signoff --record exit 0 in 76 minutes; SIGNOFF PASS (29 passed); every project step passed; 1575 hold cells (127.3 um2); spares 1309 within 14.61 um; decap 62.0 pF; LEF equal to release 1.1; release 2.0
+031,2026-12-21,5c5558a,release,0.0335,0.000,0.0086,0,0,10226.0,signoff run --release on run 030 build after make signoff ended: SIGNOFF PASS (30 passed); record within 2% (23 of 23); release true; signoff/pending empty; release 2.0
