@@ -4,7 +4,7 @@
 A clone of main at 444c8bc in a new folder, with ``build/`` empty, ran
 ``make signoff SIGNOFF_FLAGS=--record`` from 17:08. The flow rebuilt the
 layout of run 027's last development run to the byte (routed DEF SHA-256
-0551bb9d). The folder had no ``../shared`` beside it, so sign-off's lock
+0551bb9d). The folder had no lock beside it, so sign-off's lock
 check had nothing to compare. The whole sign-off passed at 18:21:
 
 .. code-block:: text
