@@ -8,7 +8,7 @@ set -euo pipefail
 netlist=$1
 work=$2
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-scenarios=(fast slow core_first apb_first)
+scenarios=(fast slow core_first apb_first apb_late)
 
 for file in "$netlist" models/fakeram7_64x256.sv models/fakeram_256x64.sv scripts/reset_x_tb.sv; do
   [ -s "$file" ] || { echo "RESET X FAIL missing $file"; exit 1; }
@@ -78,10 +78,14 @@ run_scenario() {
   echo "$status" > "$work/$scenario.status"
 }
 
-for index in "${!scenarios[@]}"; do
-  run_scenario "${scenarios[$index]}" &
-  if (( index % 2 == 1 )); then
-    wait
+# two runs at a time, the next one starting as soon as either ends
+running=0
+for scenario in "${scenarios[@]}"; do
+  run_scenario "$scenario" &
+  running=$((running + 1))
+  if (( running == 2 )); then
+    wait -n || true
+    running=$((running - 1))
   fi
 done
 wait

@@ -62,16 +62,16 @@ ECO_SYNTH_HINTS := $(ECO_SYNTH_DIR)/hints
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_DIR)/rtl.inputs tools/synth.tcl $(wildcard constraints/*.sdc constraints/*.tcl) synth-parameters
+$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_DIR)/rtl.inputs tools/synth.tcl synth-parameters
 	@$(MAKE) --no-print-directory $(ECO_DIR)/rtl.done
 	@mkdir -p $(ECO_SYNTH_DIR)
-	@new=$@.$$$$.new; sha256sum tools/synth.tcl $(ECO_RTL_DIR)/*.sv $(wildcard constraints/*.sdc constraints/*.tcl) > $$new; \
+	@new=$@.$$$$.new; sha256sum tools/synth.tcl $(ECO_RTL_DIR)/*.sv $(ECO_CONSTRAINTS_DIR)/*.sdc $(ECO_CONSTRAINTS_DIR)/*.tcl > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs
 	rm -rf $(ECO_SYNTH_HINTS)
 	mkdir -p $(ECO_SYNTH_HINTS)
 	$(SYNTH) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $@ $(ECO_SYNTH_HINTS) $(ECO_SYNTH_DIR) \
-	  default $(TOOL_THREADS) $(SYNTH_SDC) $(sort $(wildcard $(ECO_RTL_DIR)/*.sv)) 2> $(ECO_SYNTH_DIR)/synth.log \
+	  default $(TOOL_THREADS) $(ECO_CONSTRAINTS_DIR)/$(notdir $(SYNTH_SDC)) $(sort $(wildcard $(ECO_RTL_DIR)/*.sv)) 2> $(ECO_SYNTH_DIR)/synth.log \
 	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $(ECO_SYNTH_DIR)/synth.log
