@@ -1,25 +1,35 @@
-# A functional ECO on the released routed database: rtl/ with the patches of
-# eco/, and the stages that splice the change into the base layout. Release
-# 1.1's patches are kept in eco/release-1.1 and are folded into rtl/.
+# A change to the released layout as an ECO: copies of rtl/, tb/ and
+# constraints/ under build/eco with the patches of the release applied, and
+# the stages that put the change into the base layout. rtl/, tb/ and
+# constraints/ stay the base release's, so that make rebuilds its layout.
+# Release 1.1's patches are kept in eco/release-1.1 and are folded into rtl/.
 
+ECO_RELEASE := release-2.1
 ECO_RTL_DIR := $(ECO_DIR)/rtl
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TB_DIR := $(ECO_DIR)/tb
+ECO_CONSTRAINTS_DIR := $(ECO_DIR)/constraints
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_RELEASE)/*.patch))
+ECO_COPIED := $(RTL_SOURCES) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
 .PHONY: eco-rtl
 
 eco-rtl: $(ECO_DIR)/rtl.done
 
-# a copy of rtl/ with every patch applied, made again when the content of
-# either changes
-$(ECO_DIR)/rtl.inputs: $(RTL_SOURCES) $(ECO_PATCHES) flow-inputs-changed
+# made again when the content of a copied file or a patch changes
+$(ECO_DIR)/rtl.inputs: $(ECO_COPIED) $(ECO_PATCHES) flow-inputs-changed
 	@mkdir -p $(ECO_DIR)
-	@new=$@.$$$$.new; sha256sum $(RTL_SOURCES) $(ECO_PATCHES) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+	@new=$@.$$$$.new; sha256sum $(ECO_COPIED) $(ECO_PATCHES) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
+# The copied constraints source each other from the copy, so that the ECO's
+# modes read its own crossings.
 $(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.inputs
-	rm -rf $(ECO_RTL_DIR) $@
-	mkdir -p $(ECO_RTL_DIR)
+	rm -rf $(ECO_RTL_DIR) $(ECO_TB_DIR) $(ECO_CONSTRAINTS_DIR) $@
+	mkdir -p $(ECO_RTL_DIR) $(ECO_TB_DIR) $(ECO_CONSTRAINTS_DIR)
 	cp $(RTL_SOURCES) $(ECO_RTL_DIR)
+	cp $(sort $(wildcard tb/*.sv)) $(ECO_TB_DIR)
+	cp $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) $(ECO_CONSTRAINTS_DIR)
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR) -p1 < $$patch || exit 1; done
+	sed -i 's#^source constraints/#source $(ECO_CONSTRAINTS_DIR)/#' $(ECO_CONSTRAINTS_DIR)/*.sdc $(ECO_CONSTRAINTS_DIR)/*.tcl
 	touch $@
 
 # Base
@@ -44,9 +54,12 @@ $(ECO_DIR)/patch.inputs: flow/eco_patch.py $(ECO_SYNTH_NETLIST) $(ECO_DIR)/base.
 	@new=$@.$$$$.new; sha256sum flow/eco_patch.py $(ECO_SYNTH_NETLIST) $(FINAL_DEF) > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
+# The change is mapped onto the base's spare cells, so that it needs new
+# metal alone
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
 	python3 flow/eco_patch.py --base-def $(FINAL_DEF) --new-netlist $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --tcl $@ --report $(ECO_DIR)/patch.rpt
+	  --tcl $@ --report $(ECO_DIR)/patch.rpt --spares --spare-map $(ECO_DIR)/spare_map.rpt \
+	  --spares-used $(ECO_DIR)/spares_used.txt --proof-dir $(ECO_DIR)/proof
 
 # Stages on the base database, each rerun when the content of its inputs changes
 define eco_stage
