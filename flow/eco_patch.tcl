@@ -44,18 +44,51 @@ proc patch_net {name} {
   return $net
 }
 
+# Spares, their tie nets and held stems are dont_touch, which refuses a new
+# connection, so each pin is moved with the mark lifted and the mark put back
+proc reconnect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  set held {}
+  foreach object [list $inst [$iterm getNet] $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+# New cells, or with spares the spare cells that the patch takes. A spare's
+# input leaves its tie net for the patch's net; inputs that the patch does not
+# name stay tied.
 set added {}
+set spares_taken {}
 foreach cell $eco_cells {
   lassign $cell name master_name pins
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no master $master_name for $name"
+  if {$eco_spares} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+      error "no spare $master_name named $name in the base layout"
+    }
+    lappend spares_taken $inst
+  } else {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "no master $master_name for $name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend added $inst
   }
-  set inst [odb::dbInst_create $block $master $name]
   foreach {pin net_name} $pins {
-    [$inst findITerm $pin] connect [patch_net $net_name]
+    reconnect $inst $pin [patch_net $net_name]
   }
-  lappend added $inst
 }
 
 foreach rewire $eco_rewired {
@@ -64,9 +97,7 @@ foreach rewire $eco_rewired {
   if {$inst eq "NULL"} {
     error "no instance $inst_name in the base layout"
   }
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect [patch_net $net_name]
+  reconnect $inst $pin [patch_net $net_name]
 }
 
 # Fillers from one x to another in a row, named as the ECO's own
@@ -263,6 +294,9 @@ set channel [open $results/eco_cells.txt w]
 foreach inst $added {
   puts $channel "added [$inst getName]"
 }
+foreach inst $spares_taken {
+  puts $channel "spare [$inst getName]"
+}
 foreach name $eco_removed {
   puts $channel "removed $name"
 }
@@ -282,10 +316,12 @@ puts "eco: [llength $changed] nets to route"
 estimate_parasitics -placement
 write_figures eco_1_patch
 report_checks -to $data_pins -path_delay max -group_path_count 8 -digits 1 > $results/eco_1_patch_paths.rpt
-report_checks -through [get_pins -of_objects [get_cells eco_*]] -path_delay max -group_path_count 10 \
+set patch_cells [concat [lmap inst $added {$inst getName}] [lmap inst $spares_taken {$inst getName}]]
+set patch_pins [get_pins -of_objects [get_cells $patch_cells]]
+report_checks -through $patch_pins -path_delay max -group_path_count 10 \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $results/eco_1_patch_paths.rpt
 foreach scene {fast_ff fast_tt shift_ff shift} {
-  report_checks -scenes $scene -through [get_pins -of_objects [get_cells eco_*]] -path_delay min \
+  report_checks -scenes $scene -through $patch_pins -path_delay min \
     -group_path_count 5 -digits 1 >> $results/eco_1_patch_paths.rpt
 }
 

@@ -14,6 +14,31 @@ set channel [open $results/eco_nets.txt]
 set changed [split [string trim [read $channel]] \n]
 close $channel
 
+# Clock nets that feed buffers or clock gates are the trees' trunks, and the
+# forwarded clock's nets carry ck_core_out, whose window has about a
+# picosecond to spare. New wires keep 0.1 um from their shapes on each layer,
+# so that the change does not couple into them.
+proc keeps_clear {net} {
+  set name [$net getName]
+  if {[string match forward_delay* $name] || $name eq "ck_core_out"} {
+    return 1
+  }
+  if {[$net getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set kept_clear 0
+
 set held 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getName] in $changed} {
@@ -23,6 +48,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
+  set clear [keeps_clear $net]
+  incr kept_clear $clear
   set special [odb::dbSWire_create $net ROUTED]
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
@@ -38,13 +65,17 @@ foreach net [$block getNets] {
       odb::dbSBox_create $special $via [expr {[$box xMin] - [$bounds xMin]}] [expr {[$box yMin] - [$bounds yMin]}] NONE
     } else {
       odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      if {$clear} {
+        odb::dbObstruction_create $block [$shape getTechLayer] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+      }
     }
   }
   odb::dbWire_destroy $wire
   $net setSpecial
   incr held
 }
-puts "eco: $held nets held as special wiring, [llength $changed] to route"
+puts "eco: $held nets held as special wiring, $kept_clear of them kept clear, [llength $changed] to route"
 
 set_signal_layers
 global_route -guide_file $results/eco_2_route.guide -congestion_report_file $results/eco_2_route_congestion.rpt
@@ -56,14 +87,26 @@ for {set call 1} {$call <= 3} {incr call} {
   set channel [open $results/eco_2_route_drc.rpt]
   set report [read $channel]
   close $channel
-  set markers [regexp -all -line {^\s*violation type:} $report]
-  puts "eco: routing call $call leaves $markers violations"
+  # The keep-clear boxes stand on held wiring, which the final check reports
+  # against them. Only markers on a changed net count here; the spliced
+  # layout is checked again without the boxes (flow/eco_final.tcl).
+  set markers 0
+  set again {}
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+    set names [lmap {whole name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    set ours [lmap name $names {expr {$name in $changed ? $name : [continue]}}]
+    if {[llength $ours] > 0} {
+      incr markers
+      lappend again {*}$ours
+    }
+  }
+  puts "eco: routing call $call leaves $markers violations on changed nets"
   if {$markers == 0} {
     break
   }
-  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+  foreach name [lsort -unique $again] {
     set net [$block findNet $name]
-    if {$name in $changed && [$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       puts "eco: $name is routed again"
     }

@@ -87,7 +87,9 @@ def main():
     for name in sorted(changed):
         if name not in routed_nets:
             faults.append("changed net %s is missing from the routed layout" % name)
-        elif "+ ROUTED" not in routed_nets[name]:
+        elif "+ ROUTED" not in routed_nets[name] and len(re.findall(r"\( \S+ \S+ \)", routed_nets[name].split("+")[0])) > 1:
+            # a net left with its driver alone, such as a tie cell whose
+            # loads the change took, needs no wiring
             faults.append("changed net %s has no wiring" % name)
         if name not in patched_nets:
             faults.append("changed net %s is missing from the patched layout" % name)
@@ -154,6 +156,25 @@ def main():
     for name in result_cells:
         if name not in base_cells and name not in listed.get("added", set()):
             faults.append("cell %s is new and not in the patch" % name)
+
+    # Layers whose wiring the change touches: those of the changed nets' old
+    # and new wires, and of their vias' cuts and plates
+    via_layers = {}
+    for name, text in list(base_vias.items()) + list(routed_vias.items()):
+        via_layers[name] = set(re.findall(r"\bLAYERS (\w+) (\w+) (\w+)", text)[0]) \
+            if re.search(r"\bLAYERS ", text) else set(re.findall(r"\+ RECT (\w+)", text))
+    touched = set()
+    for name in changed:
+        for text in (base_nets.get(name, ""), result_nets.get(name, "")):
+            for segment in re.split(r"\b(?:ROUTED|NEW)\s+", text)[1:]:
+                words = segment.split()
+                touched.add(words[0])
+                via = re.search(r"\)\s+(\w+)\s*(?:;|$)", segment.strip())
+                if via and via.group(1) not in ("N", "S", "E", "W"):
+                    tech = re.fullmatch(r"VIA(\d)(\d)", via.group(1))
+                    touched.update({"M" + tech.group(1), "V" + tech.group(1), "M" + tech.group(2)} if tech
+                                   else via_layers.get(via.group(1), {via.group(1)}))
+    print("eco_splice: layers touched by the changed nets' old and new wiring: %s" % " ".join(sorted(touched)))
 
     print("eco_splice: %d nets routed again, %d nets kept as in the base, %d removed, %d vias added, %d cells added, "
           "%d removed, %d fillers taken" % (len(changed), kept, len(dropped), len([n for n in routed_order if n not in base_vias]),
