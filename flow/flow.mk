@@ -1,4 +1,4 @@
-# Floorplan, power grid, pins, scan, placement, clock tree, routing and the final views
+# Floorplan, power grid, pins, scan, placement, clock tree and routing
 
 include tools/pnr.mk
 
@@ -88,32 +88,3 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-fails: $(PLACED_DEF)
 	PNR_RUN="$(PNR_RUN)" bash tests/check_floorplan_fails.sh $(PLACED_DEF)
 	PNR_RUN="$(PNR_RUN)" bash tests/flow_checks_fail.sh
-
-# Hand-off views: the GDS, the LEF abstract, the routed netlist and its SPEF,
-# the SDC of each mode, and a Liberty model of each mode at each corner, every
-# corner in a session of its own, from the shipped layout unless another
-# folder is named (make views VIEW_LAYOUT=build/eco).
-VIEW_DIR ?= build/views
-VIEW_SESSIONS := shapes SS TT FF
-VIEW_LAYOUT ?= $(FLOW_DIR)
-VIEW_INPUTS := flow/views.tcl $(VIEW_LAYOUT)/6_final.def $(wildcard constraints/*.sdc constraints/*.tcl)
-
-.PHONY: views
-
-views: $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/$(session).done) $(VIEW_LAYOUT)/6_final.gds
-	cp $(VIEW_LAYOUT)/6_final.gds $(VIEW_DIR)/wpq.gds
-	cp $(VIEW_LAYOUT)/6_final.v $(VIEW_DIR)/wpq.v
-	cp $(VIEW_LAYOUT)/6_final.spef $(VIEW_DIR)/wpq.spef
-	@ls $(VIEW_DIR) | grep -v '\.done$$'
-
-$(VIEW_DIR)/views.inputs: $(VIEW_INPUTS) flow-inputs-changed
-	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
-	@sha256sum $(VIEW_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-VIEW_LOG = $(FLOW_LOGS)/$(notdir $(VIEW_DIR))_$*.log
-
-$(VIEW_DIR)/%.done: $(VIEW_DIR)/views.inputs
-	VIEW_CORNER=$* VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/views.tcl > $(VIEW_LOG) 2>&1 \
-	  || { tail -20 $(VIEW_LOG); exit 1; }
-	@touch $@

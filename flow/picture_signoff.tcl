@@ -118,6 +118,29 @@ set cluster_marks [lmap {cluster places} $clusters {
   list [mean [lmap place $places {lindex $place 0}]] [mean [lmap place $places {lindex $place 1}]]
 }]
 
+# Spares that a change has used, one name a line, each marked at its own place
+set used_marks {}
+if {[info exists ::env(PICTURE_SPARES_USED)] && $::env(PICTURE_SPARES_USED) ne ""} {
+  set channel [open $::env(PICTURE_SPARES_USED)]
+  set names [split [read $channel] "\n"]
+  close $channel
+  foreach name $names {
+    set name [string trim $name]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+      error "$name of $::env(PICTURE_SPARES_USED) is no spare cell of $::env(PICTURE_DEF)"
+    }
+    set box [$inst getBBox]
+    lappend used_marks $name [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  }
+  if {[llength $used_marks] == 0} {
+    error "$::env(PICTURE_SPARES_USED) names no spare"
+  }
+}
+
 gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
@@ -140,12 +163,16 @@ gui::show {
   select -type Inst -name macro_clock_* -highlight 1
   select -type Inst -name u_clock_mux.* -highlight 1
 
-  # Spare cells
+  # Spare cells, the used ones apart
   if {$spares > 0} {
     select -type Inst -name spare_* -highlight 3
   }
   foreach place $cluster_marks {
     gui::add_label {*}$place "o" center magenta 11
+  }
+  foreach {name x y} $used_marks {
+    select -type Inst -name $name -highlight 5
+    gui::add_label $x $y "x" center lime 12
   }
 
   foreach {x y text} $macro_labels {
@@ -168,6 +195,9 @@ gui::show {
   gui::add_label [expr {$die_x1 / 2}] [expr {-$margin / 2}] "apb  pf  rst  scan" center orange 15
   if {$spares > 0} {
     gui::add_label [expr {$die_x1 / 2}] [expr {$die_y1 + $margin / 4}] "spare cells" center magenta 13
+  }
+  if {[llength $used_marks] > 0} {
+    gui::add_label [expr {$die_x1 * 0.8}] [expr {$die_y1 + $margin / 4}] "x used spares" center lime 13
   }
 
   save_image -area [list [expr {-$margin}] [expr {-$margin}] [expr {$die_x1 + $margin}] [expr {$die_y1 + $margin / 2}]] \

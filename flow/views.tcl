@@ -1,9 +1,9 @@
 # Hand-off views of the routed block
 # VIEW_CORNER picks the session: SS, TT or FF writes that corner's Liberty
 # model of each mode, and "shapes" writes the LEF abstract and the SDC of each
-# mode. Every corner has a session of its own, since with several corners
-# loaded the fast model takes the slow clock-to-output and hides hold misses
-# at the top.
+# mode. Every corner has a session of its own, and reads that corner's
+# libraries alone, since with several corners loaded the fast model takes the
+# slow clock-to-output and hides hold misses at the top.
 
 set_thread_count 2
 
@@ -18,8 +18,17 @@ set views build/views
 if {[info exists ::env(VIEW_DIR)]} {
   set views $::env(VIEW_DIR)
 }
-file mkdir $views
+file mkdir $views/logs
+# the constraints that the layout was signed off with: constraints/ for the
+# base, the ECO's own copy for an ECO
+set constraints constraints
+if {[info exists ::env(VIEW_CONSTRAINTS)]} {
+  set constraints $::env(VIEW_CONSTRAINTS)
+}
 set view $::env(VIEW_CORNER)
+if {$view ni {shapes SS TT FF}} {
+  error "VIEW_CORNER is $view, not one of shapes, SS, TT and FF"
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -60,9 +69,16 @@ set ::clock_tree_built 1
 if {$view ne "shapes"} {
   set ::timing_view 1
 }
-set modes {FAST constraints/wpq_fast.sdc SLOW constraints/wpq_slow.sdc SHIFT constraints/wpq_shift.sdc}
+set modes {}
+foreach mode {FAST SLOW SHIFT} {
+  set sdc $constraints/wpq_[string tolower $mode].sdc
+  if {![file readable $sdc]} {
+    error "cannot read $sdc"
+  }
+  lappend modes $mode $sdc
+}
 foreach {mode sdc} $modes {
-  set log $results/sdc_view_[string tolower $mode$view].log
+  set log $views/logs/sdc_[string tolower $mode]_[string tolower $view].log
   log_begin $log
   read_sdc -mode $mode $sdc
   log_end

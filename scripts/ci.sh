@@ -35,6 +35,12 @@ listed() {
 }
 
 started=$(date +%s)
+
+# The ECO's copies are made once, before the steps that read them run side by
+# side. A failure here shows again in the steps that need them.
+make --no-print-directory eco-rtl > "$logs/eco-rtl.log" 2>&1 \
+    || echo "the ECO's copies failed, see $logs/eco-rtl.log"
+
 for step in "${first[@]}"; do
     run_step "$step" &
     pids[$step]=$!

@@ -2,7 +2,6 @@
 """Hand-off views of one release against those of an earlier one."""
 
 import argparse
-import difflib
 import re
 import sys
 from pathlib import Path
@@ -18,6 +17,7 @@ NUMBER = re.compile(r"-?\d+(\.\d*)?([eE][-+]?\d+)?")
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
 PUNCTUATION = set("(){}:;,")
 SHOWN = 20
+LISTED = 100
 
 
 class ViewError(Exception):
@@ -154,25 +154,284 @@ def compare_lef(base_path, new_path, report, failures):
 
 
 # SDC of each mode
+#
+# The views' SDC are written from the layout, so some of their objects are
+# the layout's own: the register that the port budgets refer to, found at the
+# clocks' mean arrival, clones that repair made of a constrained register
+# (name_1234), and cells that the flow named. Such an object is compared by
+# what it is, from the netlist of its views, and every command is broken into
+# one constraint for each object it applies to.
 
-def sdc_commands(path):
-    lines = [line.rstrip() for line in read_text(path).splitlines()]
-    commands = [line for line in lines if line.strip() and not line.lstrip().startswith("#")]
-    if not commands:
-        raise ViewError(f"{path}: no commands")
-    return commands
+OBJECT_QUERIES = {"get_ports": "port", "get_pins": "pin", "get_cells": "cell", "get_clocks": "clock",
+                  "get_nets": "net", "get_lib_cells": "lib_cell", "get_lib_pins": "lib_pin"}
+ALL_QUERIES = ("all_inputs", "all_outputs", "all_clocks", "all_registers")
+VALUE_OPTIONS = {"-name", "-period", "-waveform", "-source", "-master_clock", "-divide_by", "-multiply_by",
+                 "-edges", "-edge_shift", "-duty_cycle", "-clock", "-reference_pin", "-from", "-to", "-through",
+                 "-rise_from", "-fall_from", "-rise_to", "-fall_to", "-rise_through", "-fall_through",
+                 "-lib_cell", "-library", "-pin", "-from_pin", "-input_transition_rise",
+                 "-input_transition_fall", "-group", "-analysis_type", "-comment"}
+# one constraint for each object of these
+SPREAD_OPTIONS = ("-from", "-to", "-rise_from", "-fall_from", "-rise_to", "-fall_to")
+CLONE = re.compile(r"(.*\$_[A-Za-z0-9_]*_)_\d+")
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^\s()]+)\s*\)")
 
 
-def compare_sdc(base_path, new_path, report, failures):
-    base, new = sdc_commands(base_path), sdc_commands(new_path)
-    differences = [line for line in difflib.unified_diff(base, new, lineterm="", n=0)
-                   if line[:1] in "+-" and line[:3] not in ("+++", "---")]
-    report.append(f"SDC {new_path.name}: {len(base)} commands in base, {len(new)} in new, "
-                  f"{len(differences)} lines differ")
-    for line in differences[:SHOWN]:
-        report.append(f"  {line}")
-    if differences:
-        failures.append(f"{new_path.name} differs in {len(differences)} lines")
+def master_class(master):
+    for prefix, kind in (("fakeram", "SRAM"), ("ICG", "clock gate"), ("DFF", "register"), ("SDF", "register"),
+                         ("ASYNC_DFF", "register"), ("DHL", "latch"), ("DLL", "latch"), ("BUF", "buffer"),
+                         ("HB", "buffer"), ("INV", "inverter"), ("CKINV", "inverter"), ("TIE", "tie cell")):
+        if master.startswith(prefix):
+            return kind
+    return "gate"
+
+
+class Netlist:
+    """Masters and clock drivers of the flat netlist that the views were written from."""
+
+    def __init__(self, path):
+        self.path = path
+        self.masters, self.inputs, self.drivers = {}, {}, {}
+        text = read_text(path)
+        if not re.search(r"^\s*module\s+wpq\b", text, re.M):
+            raise ViewError(f"{path}: no module wpq")
+        self.ports = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s+)?(\w+)\s*;", text, re.M))
+        for master, name, connections in INSTANCE.findall(text):
+            if master in ("module", "input", "output", "wire", "assign"):
+                continue
+            name = name.lstrip("\\")
+            self.masters[name] = master
+            pins = {pin: net.strip().lstrip("\\") for pin, net in CONNECTION.findall(connections)}
+            self.inputs[name] = pins
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = (name, pin)
+        if not self.masters:
+            raise ViewError(f"{path}: no instances")
+
+    def master(self, name):
+        if name not in self.masters:
+            raise ViewError(f"{self.path}: no instance {name}")
+        return self.masters[name]
+
+    def root(self, instance, pin):
+        """Where the clock at a pin comes from: a port, or the first cell on its way that is no buffer,
+        inverter or clock gate."""
+        for _ in range(200):
+            net = self.inputs.get(instance, {}).get(pin)
+            if net is None:
+                raise ViewError(f"{self.path}: no pin {instance}/{pin}")
+            if net not in self.drivers:
+                if net.split("[")[0] not in self.ports:
+                    raise ViewError(f"{self.path}: net {net} at {instance}/{pin} has no driver")
+                return f"port {net}"
+            instance, output = self.drivers[net]
+            kind = master_class(self.master(instance))
+            if kind in ("buffer", "inverter"):
+                pin = "A"
+            elif kind == "clock gate":
+                pin = "CLK"
+            else:
+                return f"{instance_kind(instance, lambda: self)}/{output}"
+        raise ViewError(f"{self.path}: no root of the clock at {instance}/{pin}")
+
+
+def instance_kind(name, netlist):
+    clone = CLONE.fullmatch(name)
+    if clone:
+        name = clone.group(1)
+    if name.startswith(("u_", "spare_")):
+        return name
+    return f"<{master_class(netlist().master(name))}>"
+
+
+def split_words(text, path):
+    """Tcl words of one command: braces and brackets kept whole."""
+    words, position = [], 0
+    while position < len(text):
+        if text[position].isspace():
+            position += 1
+            continue
+        start, depth = position, 0
+        while position < len(text) and (depth or not text[position].isspace()):
+            if text[position] in "[{":
+                depth += 1
+            elif text[position] in "]}":
+                depth -= 1
+                if depth < 0:
+                    raise ViewError(f"{path}: unbalanced {text[position]} in: {text[:120]}")
+            position += 1
+        if depth:
+            raise ViewError(f"{path}: unbalanced brackets in: {text[:120]}")
+        words.append(text[start:position])
+    return words
+
+
+def number(word):
+    if NUMBER.fullmatch(word):
+        return f"{float(word):.6f}".rstrip("0").rstrip(".")
+    return word
+
+
+class SdcView:
+    """The constraints of one SDC file, each as a line of text in which layout objects stand by kind."""
+
+    def __init__(self, path, netlist_path):
+        self.path = path
+        self.netlist_path = netlist_path
+        self.loaded = None
+        self.commands = 0
+        self.references = {}
+        self.constraints = set()
+        lines, command = [], ""
+        for line in read_text(path).splitlines():
+            if not command and (not line.strip() or line.lstrip().startswith("#")):
+                continue
+            if line.endswith("\\"):
+                command += line[:-1] + " "
+                continue
+            lines.append(command + line)
+            command = ""
+        if command:
+            raise ViewError(f"{path}: the file ends inside a command")
+        if not lines:
+            raise ViewError(f"{path}: no commands")
+        for line in lines:
+            self.commands += 1
+            self.constraints.update(self.expand(split_words(line, path)))
+
+    def netlist(self):
+        if self.loaded is None:
+            self.loaded = Netlist(self.netlist_path)
+        return self.loaded
+
+    def objects(self, word, option=None):
+        """The objects of a bracketed query, each by name or by kind."""
+        inner = word[1:-1].strip()
+        words = split_words(inner, self.path)
+        if not words:
+            raise ViewError(f"{self.path}: empty query {word}")
+        if words[0] == "list":
+            found = []
+            for part in words[1:]:
+                if not part.startswith("["):
+                    raise ViewError(f"{self.path}: unparsed list member {part}")
+                found += self.objects(part, option)
+            return found
+        if words[0] in ALL_QUERIES and len(words) == 1:
+            return [words[0]]
+        if words[0] not in OBJECT_QUERIES or len(words) != 2 or words[1].startswith("-"):
+            raise ViewError(f"{self.path}: unparsed query {word}")
+        kind = OBJECT_QUERIES[words[0]]
+        names = words[1].strip("{}").split()
+        if kind == "cell":
+            return [f"cell:{instance_kind(name, self.netlist)}" for name in names]
+        if kind != "pin":
+            return [f"{kind}:{name}" for name in names]
+        found = []
+        for name in names:
+            instance, _, pin = name.rpartition("/")
+            if not instance:
+                raise ViewError(f"{self.path}: pin {name} has no instance")
+            if option == "-reference_pin":
+                master = self.netlist().master(instance)
+                kind = f"<{pin} of a {master_class(master)} on the clock of {self.netlist().root(instance, pin)}>"
+                self.references[name] = kind
+                found.append(kind)
+            else:
+                found.append(f"pin:{instance_kind(instance, self.netlist)}/{pin}")
+        return found
+
+    def expand(self, words):
+        command, flags, options, positional = words[0], [], [], []
+        index = 1
+        while index < len(words):
+            word = words[index]
+            if word.startswith("-") and not NUMBER.fullmatch(word):
+                if word in VALUE_OPTIONS:
+                    if index + 1 >= len(words):
+                        raise ViewError(f"{self.path}: {command} {word} without its value")
+                    options.append((word, words[index + 1]))
+                    index += 2
+                    continue
+                flags.append(word)
+            else:
+                positional.append(word)
+            index += 1
+
+        fixed, spread = sorted(flags), []
+        for option, value in options:
+            if value.startswith("["):
+                objects = sorted(set(self.objects(value, option)))
+                if option in SPREAD_OPTIONS:
+                    spread.append([f"{option} {item}" for item in objects])
+                    continue
+                value = objects[0] if len(objects) == 1 else "{" + " ".join(objects) + "}"
+            fixed.append(f"{option} {number(value.strip('{}'))}")
+        fixed.sort()
+        for word in positional:
+            if word.startswith("["):
+                spread.append(sorted(set(self.objects(word))))
+            else:
+                fixed.append(number(word.strip("{}")))
+
+        constraints = [" ".join([command] + fixed)]
+        for choices in spread:
+            constraints = [f"{constraint} {choice}" for constraint in constraints for choice in choices]
+        return constraints
+
+
+def read_changes(path):
+    """Declared changes: lines of 'FILE + CONSTRAINT' or 'FILE - CONSTRAINT'."""
+    changes = set()
+    for number_, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = re.fullmatch(r"(wpq_(?:fast|slow|shift)\.sdc) ([+-]) (\S.*)", line.strip())
+        if not match:
+            raise ViewError(f"{path}:{number_}: unparsed line: {line.strip()}")
+        changes.add(match.groups())
+    return changes
+
+
+def compare_sdc(base_folder, new_folder, base_netlist, new_netlist, changes, report, failures):
+    """Constraints of each mode by kind; every difference must be declared and every declared change seen."""
+    seen = set()
+    for mode in MODES:
+        name = f"wpq_{mode}.sdc"
+        try:
+            base = SdcView(base_folder / name, base_netlist)
+            new = SdcView(new_folder / name, new_netlist)
+        except ViewError as error:
+            failures.append(str(error))
+            report.append(f"SDC {name}: not compared")
+            continue
+        removed = sorted(base.constraints - new.constraints)
+        added = sorted(new.constraints - base.constraints)
+        report.append(f"SDC {name}: {base.commands} commands in base, {new.commands} in new; "
+                      f"{len(base.constraints)} and {len(new.constraints)} constraints; "
+                      f"{len(added)} added, {len(removed)} removed")
+        for label, view in (("base", base), ("new", new)):
+            for pin, kind in sorted(view.references.items()):
+                report.append(f"  reference pin in {label}: {pin} taken as {kind}")
+        shown = 0
+        for sign, constraints in (("-", removed), ("+", added)):
+            for constraint in constraints:
+                declared = (name, sign, constraint) in changes
+                if declared:
+                    seen.add((name, sign, constraint))
+                else:
+                    failures.append(f"{name}: {'added' if sign == '+' else 'removed'} {constraint}")
+                shown += 1
+                if shown <= LISTED:
+                    report.append(f"{name} {sign} {constraint}" + ("" if declared else "    (not declared)"))
+        if shown > LISTED:
+            report.append(f"{name}: ... and {shown - LISTED} more")
+    for name, sign, constraint in sorted(changes - seen):
+        report.append(f"declared, not found: {name} {sign} {constraint}")
+        failures.append(f"{name}: declared change not found: {sign} {constraint}")
+    return len(seen)
 
 
 # Liberty model
@@ -321,16 +580,9 @@ def lef_main(arguments):
 
 
 def models_main(arguments):
-    report = [f"SDC and Liberty views of {arguments.new} against {arguments.base} (base)",
+    report = [f"Liberty views of {arguments.new} against {arguments.base} (base)",
               "Moved arcs are listed, not failed. A missing, added or unreadable arc, pin or file fails.", ""]
     failures = []
-
-    for mode in MODES:
-        try:
-            compare_sdc(arguments.base / f"wpq_{mode}.sdc", arguments.new / f"wpq_{mode}.sdc", report, failures)
-        except ViewError as error:
-            failures.append(str(error))
-    report.append("")
 
     summary = [f"Liberty, worst value of each table, moved when more than {arguments.threshold} ps apart",
                f"{'model':14} {'base':>6} {'new':>6} {'compared':>8} {'unchanged':>9} {'identical':>9} "
@@ -375,8 +627,36 @@ def models_main(arguments):
         report += [f"fail: {failure}" for failure in failures]
         report.append(f"COMPARE MODELS FAIL {'; '.join(failures)[:2000]}")
     else:
-        report.append(f"COMPARE MODELS PASS SDC equal, {compared} arcs in 9 models, "
+        report.append(f"COMPARE MODELS PASS {compared} arcs in 9 models, "
                       f"{len(moved)} tables moved by more than {arguments.threshold} ps")
+    return report, failures
+
+
+def sdc_main(arguments):
+    report = [f"SDC of {arguments.new} against {arguments.base} (base), by constraint",
+              "Layout objects (reference pins, clones of registers, cells that the flow named) are taken by kind.",
+              "A constraint added or removed fails unless it is declared, and so does a declared change not found."]
+    failures = []
+    changes = set()
+    if arguments.changes:
+        try:
+            changes = read_changes(arguments.changes)
+        except ViewError as error:
+            failures.append(str(error))
+        report.append(f"Declared changes: {len(changes)} in {arguments.changes}")
+    else:
+        report.append("Declared changes: none")
+    report.append("")
+    found = compare_sdc(arguments.base, arguments.new, arguments.base_netlist or arguments.base / "wpq.v",
+                        arguments.new_netlist or arguments.new / "wpq.v", changes, report, failures)
+    report.append("")
+    if failures:
+        report += [f"fail: {failure}" for failure in failures[:SHOWN]]
+        if len(failures) > SHOWN:
+            report.append(f"fail: ... and {len(failures) - SHOWN} more")
+        report.append(f"COMPARE SDC FAIL {len(failures)} faults: {'; '.join(failures)[:500]}")
+    else:
+        report.append(f"COMPARE SDC PASS the three modes equal by kind but for the {found} declared changes")
     return report, failures
 
 
@@ -387,13 +667,20 @@ def main():
     lef.add_argument("base", type=Path, help="LEF of the earlier release")
     lef.add_argument("new", type=Path, help="LEF of the release")
     lef.set_defaults(run=lef_main)
-    models = views.add_parser("models", help="the SDC of each mode and the nine Liberty models")
+    models = views.add_parser("models", help="the nine Liberty models")
     models.add_argument("base", type=Path, help="views folder of the earlier release")
     models.add_argument("new", type=Path, help="views folder of the release")
     models.add_argument("--threshold", type=float, default=0.5, help="ps of worst value that counts as moved")
     models.add_argument("--rows", type=int, default=100, help="moved tables listed")
     models.set_defaults(run=models_main)
-    for subparser in (lef, models):
+    sdc = views.add_parser("sdc", help="the SDC of each mode, layout objects by kind")
+    sdc.add_argument("base", type=Path, help="views folder of the earlier release")
+    sdc.add_argument("new", type=Path, help="views folder of the release")
+    sdc.add_argument("--changes", type=Path, help="the release's declared changes, FILE +|- CONSTRAINT a line")
+    sdc.add_argument("--base-netlist", type=Path, help="netlist of the base's SDC (default: its wpq.v)")
+    sdc.add_argument("--new-netlist", type=Path, help="netlist of the new SDC (default: its wpq.v)")
+    sdc.set_defaults(run=sdc_main)
+    for subparser in (lef, models, sdc):
         subparser.add_argument("--report", type=Path, help="file that also takes the report")
     arguments = parser.parse_args()
 

@@ -47,7 +47,12 @@ link_design wpq
 
 set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
-set sdc constraints/wpq_[string tolower $mode].sdc
+# the constraints that the views were written with
+set constraints constraints
+if {[info exists ::env(FORWARD_CONSTRAINTS)] && $::env(FORWARD_CONSTRAINTS) ne ""} {
+  set constraints $::env(FORWARD_CONSTRAINTS)
+}
+set sdc $constraints/wpq_[string tolower $mode].sdc
 set log [file rootname $output].sdc.log
 # A load that constraints set before their scene exists is not kept, so the
 # mode is made empty and its scene defined first.

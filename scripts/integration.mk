@@ -6,7 +6,9 @@ COMPARE_TABLE := $(COMPARE_VIEWS)/liberty_compare.txt
 COMPARE_RUN := timeout 1800 sta -threads 2 -no_init -no_splash -exit
 COMPARE_SCENES := $(foreach corner,ss tt ff,$(foreach mode,fast slow shift,$(mode)_$(corner)))
 COMPARE_PARTS := $(foreach scene,$(COMPARE_SCENES),$(COMPARE_DIR)/$(scene).txt)
-COMPARE_INPUTS := scripts/liberty_compare.tcl $(wildcard constraints/*.sdc constraints/*.tcl) \
+# the constraints that the views were written with
+COMPARE_CONSTRAINTS ?= $(RELEASE_CONSTRAINTS)
+COMPARE_INPUTS := scripts/liberty_compare.tcl $(wildcard $(COMPARE_CONSTRAINTS)/*.sdc $(COMPARE_CONSTRAINTS)/*.tcl) \
   $(COMPARE_VIEWS)/wpq.v $(COMPARE_VIEWS)/wpq.spef
 
 .PHONY: liberty-compare liberty-compare-fails
@@ -23,7 +25,7 @@ $(COMPARE_TABLE): $(COMPARE_PARTS)
 $(COMPARE_DIR)/%.txt: $(COMPARE_VIEWS)/wpq_%.lib $(COMPARE_INPUTS)
 	@mkdir -p $(COMPARE_DIR)
 	COMPARE_MODE=$(word 1,$(subst _, ,$*)) COMPARE_CORNER=$(word 2,$(subst _, ,$*)) \
-	  COMPARE_VIEWS=$(COMPARE_VIEWS) COMPARE_OUTPUT=$@ \
+	  COMPARE_VIEWS=$(COMPARE_VIEWS) COMPARE_CONSTRAINTS=$(COMPARE_CONSTRAINTS) COMPARE_OUTPUT=$@ \
 	  $(COMPARE_RUN) scripts/liberty_compare.tcl > $(COMPARE_DIR)/$*.log 2>&1 \
 	  || { grep -v '^Warning' $(COMPARE_DIR)/$*.log | tail -20; exit 1; }
 
@@ -38,7 +40,8 @@ liberty-compare-fails:
 	  ln -sf $(abspath $(COMPARE_VIEWS))/$$file $(COMPARE_PLANTED)/$$file; \
 	done
 	@ln -sf $(abspath $(COMPARE_VIEWS))/wpq_slow_ss.lib $(COMPARE_PLANTED)/wpq_fast_ss.lib
-	@if COMPARE_MODE=fast COMPARE_CORNER=ss COMPARE_VIEWS=$(COMPARE_PLANTED) COMPARE_OUTPUT=$(COMPARE_PLANTED)/fast_ss.txt \
+	@if COMPARE_MODE=fast COMPARE_CORNER=ss COMPARE_VIEWS=$(COMPARE_PLANTED) COMPARE_CONSTRAINTS=$(COMPARE_CONSTRAINTS) \
+	  COMPARE_OUTPUT=$(COMPARE_PLANTED)/fast_ss.txt \
 	  $(COMPARE_RUN) scripts/liberty_compare.tcl > $(COMPARE_PLANTED)/fast_ss.log 2>&1; then \
 	  echo "liberty-compare-fails: the SLOW model passed as the FAST one"; exit 1; \
 	fi
@@ -66,7 +69,7 @@ $(FORWARD_TABLE): $(FORWARD_PARTS)
 $(FORWARD_DIR)/%.txt: scripts/forwarded_clock.tcl $(COMPARE_INPUTS)
 	@mkdir -p $(FORWARD_DIR)
 	FORWARD_MODE=$(word 1,$(subst _, ,$*)) FORWARD_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FORWARD_VIEWS=$(COMPARE_VIEWS) FORWARD_OUTPUT=$@ \
+	  FORWARD_VIEWS=$(COMPARE_VIEWS) FORWARD_CONSTRAINTS=$(COMPARE_CONSTRAINTS) FORWARD_OUTPUT=$@ \
 	  $(FORWARD_RUN) scripts/forwarded_clock.tcl > $(FORWARD_DIR)/$*.log 2>&1 \
 	  || { grep -v '^Warning' $(FORWARD_DIR)/$*.log | tail -20; exit 1; }
 
@@ -76,6 +79,7 @@ FORWARD_PLANTED := $(FORWARD_DIR)/planted
 forwarded-clock-fails:
 	@mkdir -p $(FORWARD_PLANTED)
 	@if FORWARD_MODE=fast FORWARD_CORNER=tt FORWARD_LIB_CORNER=ss FORWARD_VIEWS=$(COMPARE_VIEWS) \
+	  FORWARD_CONSTRAINTS=$(COMPARE_CONSTRAINTS) \
 	  FORWARD_OUTPUT=$(FORWARD_PLANTED)/fast_tt.txt \
 	  $(FORWARD_RUN) scripts/forwarded_clock.tcl > $(FORWARD_PLANTED)/fast_tt.log 2>&1; then \
 	  echo "forwarded-clock-fails: the SS libraries passed under the TT window"; exit 1; \
@@ -125,11 +129,40 @@ compare-views-fails:
 	@grep '^LEF: supply pins' $(VIEWS_PLANTED)/supply_order.log
 	@echo "compare-views-fails: PASS, $(VIEWS_PLANTED_PIN) moved by 8 nm and two signal pins exchanged were refused, the supply pins exchanged passed"
 
-# The SDC of each mode and the Liberty models against release 1.1's, from a
-# folder of its views (its `make views` output), outside sign-off. Moved arcs
-# are listed. A missing arc or pin, an SDC line changed, or a file that can't
-# be read fails.
+# SDC of each mode against the base's views, layout objects by kind. Every
+# added or removed constraint must be one of the release's declared changes,
+# and every declared change must be found. Both shapes sessions are brought
+# up to date with the layouts marked old.
+SDC_REPORT := $(VIEW_DIR)/compare_sdc.rpt
+SDC_PLANTED := build/checks/compare_sdc_planted
+
+.PHONY: compare-sdc compare-sdc-fails compare-liberty-base
+
+compare-sdc:
+	$(MAKE) --no-print-directory -o $(RELEASE_DEF) -o $(BASE_DEF) $(VIEW_DIR)/shapes.done $(BASE_VIEW_DIR)/shapes.done
+	python3 scripts/compare_views.py sdc $(BASE_VIEW_DIR) $(VIEW_DIR) --base-netlist $(BASE_DIR)/6_final.v \
+	  --new-netlist $(RELEASE_DIR)/6_final.v $(if $(RELEASE_SDC_CHANGES),--changes $(RELEASE_SDC_CHANGES)) --report $(SDC_REPORT)
+
+compare-sdc-fails:
+	$(MAKE) --no-print-directory -o $(BASE_DEF) $(BASE_VIEW_DIR)/shapes.done
+	PNR_RUN="$(PNR_RUN)" bash tests/compare_sdc_fails.sh $(BASE_VIEW_DIR) $(BASE_DIR) $(SDC_PLANTED)
+
+# The release's nine Liberty models against the base's, made in the same
+# build. Moved arcs are listed. A missing or added arc or pin, or a file that
+# can't be read, fails.
+compare-liberty-base:
+	$(MAKE) --no-print-directory -o $(RELEASE_DEF) -o $(BASE_DEF) \
+	  $(foreach corner,SS TT FF,$(VIEW_DIR)/$(corner).done $(BASE_VIEW_DIR)/$(corner).done)
+	python3 scripts/compare_views.py models $(BASE_VIEW_DIR) $(VIEW_DIR) --report $(VIEW_DIR)/compare_models_base.rpt
+
+# The same two comparisons against release 1.1's views, from a folder of its
+# `make views` output, outside sign-off
 VIEWS_11_DIR ?= build/views-1.1
 
 compare-liberty-release-1.1:
-	python3 scripts/compare_views.py models $(VIEWS_11_DIR) $(VIEW_DIR) --report $(VIEW_DIR)/compare_models_release_1.1.rpt
+	status=0; \
+	python3 scripts/compare_views.py sdc $(VIEWS_11_DIR) $(VIEW_DIR) --new-netlist $(RELEASE_DIR)/6_final.v \
+	  $(if $(RELEASE_SDC_CHANGES),--changes $(RELEASE_SDC_CHANGES)) --report $(VIEW_DIR)/compare_sdc_release_1.1.rpt || status=1; \
+	python3 scripts/compare_views.py models $(VIEWS_11_DIR) $(VIEW_DIR) \
+	  --report $(VIEW_DIR)/compare_models_release_1.1.rpt || status=1; \
+	exit $$status

@@ -140,7 +140,12 @@ if {[llength [get_cells *]] < 2} {
 set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
 set ::timing_view 1
-set sdc constraints/wpq_[string tolower $mode].sdc
+# the constraints that the views were written with
+set constraints constraints
+if {[info exists ::env(COMPARE_CONSTRAINTS)] && $::env(COMPARE_CONSTRAINTS) ne ""} {
+  set constraints $::env(COMPARE_CONSTRAINTS)
+}
+set sdc $constraints/wpq_[string tolower $mode].sdc
 set log [file rootname $output].sdc.log
 
 # A load that constraints set before their scene exists is not kept, so the
@@ -235,7 +240,7 @@ read_sdc -mode MODEL $model_sdc
 # timed as it stands and again with the block's own derates on its delays, as
 # a top would apply them.
 set_mode MODEL
-source constraints/wpq_margins.tcl
+source $constraints/wpq_margins.tcl
 set derated [measure model $port_clock $port_clock ck_core_out]
 unset_timing_derate
 set model [measure model $port_clock $port_clock ck_core_out]

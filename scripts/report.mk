@@ -14,6 +14,8 @@ KINDS_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 SIGNOFF_TIMING ?= build/signoff/wpq/timing
 SIGNOFF_PARASITICS ?= build/signoff/wpq/parasitics
 SIGNOFF_PICTURE := doc/images/wpq_signoff.png
+# the spares that the release's ECO used, marked apart from the others
+PICTURE_SPARES_USED ?= $(RELEASE_SPARES_USED)
 
 .PHONY: picture picture-signoff cell-kinds worst-paths cell-kinds-fails worst-paths-fails report-def-changed
 
@@ -35,9 +37,10 @@ picture: picture-signoff
 
 picture-signoff: $(SIGNOFF_PICTURE)
 
-$(SIGNOFF_PICTURE): $(REPORT_DIR)/signoff_def.sha256 flow/picture_signoff.tcl
-	@mkdir -p doc/images
-	PICTURE_DEF=$(SIGNOFF_DEF) PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_WIDTH=830 PICTURE_PNG=$(REPORT_DIR)/wpq_signoff_full.png \
+$(SIGNOFF_PICTURE): $(REPORT_DIR)/signoff_def.sha256 flow/picture_signoff.tcl $(PICTURE_SPARES_USED)
+	@mkdir -p $(dir $@)
+	PICTURE_DEF=$(SIGNOFF_DEF) PICTURE_SPARES_USED=$(PICTURE_SPARES_USED) PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_WIDTH=830 \
+	  PICTURE_PNG=$(REPORT_DIR)/wpq_signoff_full.png \
 	  $(PICTURE_RUN) -threads $(REPORT_THREADS) flow/picture_signoff.tcl > $(REPORT_DIR)/picture_signoff.log 2>&1 \
 	  || { grep -v '^\[INFO' $(REPORT_DIR)/picture_signoff.log | tail -20; exit 1; }
 	$(PICTURE_SHRINK) $(REPORT_DIR)/wpq_signoff_full.png -colors 56 -strip -define png:exclude-chunks=date,time $@

@@ -16,6 +16,13 @@ module reset_x_tb;
   localparam int FIRST_CYCLES = 32;
   localparam int DRAINED_LINES = 8;
   localparam int DONE_CYCLES = 8;
+  localparam int FIRST_LINES = 8;
+
+  // apb_late: rst_core_n is released after 8 cycles of ck_a, and ck_apb is
+  // let go at 202.5 ns, so that its first rising edge comes at 205 ns
+  localparam int LATE_RELEASE_CYCLES = 8;
+  localparam realtime LATE_APB_START_NS = 202.5;
+  localparam int APB_RESET_EDGES = 4;
 
   // Reads leave four idle cycles between them, so that intake outruns the
   // drain and dr_urgent is high together with dr_valid.
@@ -38,14 +45,22 @@ module reset_x_tb;
   localparam logic [OUTPUTS-1:0] APB_HELD = (1 << APB_PREADY) | (1 << APB_PSLVERR);
 
   // registers
+  localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONFIG = 12'h004;
   localparam logic [11:0] RATE = 12'h008;
   localparam logic [11:0] UPDATE = 12'h00C;
   localparam logic [11:0] STATUS = 12'h010;
+  localparam logic [11:0] CONTROL = 12'h018;
   localparam int CURRENT_RATE = 0;
   localparam int UPDATE_PENDING = 1;
   localparam int CLOCK_A_PRESENT = 2;
   localparam int CLOCK_B_PRESENT = 3;
+  localparam int FLUSH_ACTIVE = 4;
+  localparam int PF_DONE = 5;
+
+  // CONTROL and its FLUSH_REQUEST exist from revision 0x21 on
+  localparam logic [7:0] BASE_REVISION = 8'h01;
+  localparam logic [7:0] CONTROL_REVISION = 8'h21;
 
   // CONFIG: urgent enable, low watermark 8, high watermark 16
   localparam logic [31:0] CONFIG_VALUE = 32'h8008_0010;
@@ -80,9 +95,12 @@ module reset_x_tb;
   wpq dut (.*);
 
   // clocks
+  // ck_apb stands low while apb_clock_on is 0 and keeps its phase.
+  bit apb_clock_on = 1;
+
   always #0.5 ck_a = !ck_a;
   always #0.625 ck_b = !ck_b;
-  always #5.0 ck_apb = !ck_apb;
+  always #5.0 if (apb_clock_on) ck_apb = !ck_apb;
 
   // control outputs, one bit each (scan_out bit by bit)
   logic [OUTPUTS-1:0] control;
@@ -120,6 +138,10 @@ module reset_x_tb;
   int not_low_in [OUTPUTS][string];
   string phases [$];
   string problems [$];
+
+  // pf_done may not rise while no flush is asked for
+  bit flush_expected = 1;
+  bit pf_done_seen = 0;
 
   function automatic void enter(string name);
     phase = name;
@@ -168,6 +190,10 @@ module reset_x_tb;
         not_low[index]++;
         not_low_in[index][phase]++;
       end
+    end
+    if (!flush_expected && pf_done === 1'b1 && !pf_done_seen) begin
+      pf_done_seen = 1;
+      problems.push_back($sformatf("pf_done high at %0.2f ns (%s) with no flush asked for", $realtime, phase));
     end
   endfunction
 
@@ -528,6 +554,83 @@ module reset_x_tb;
     wait_drained(DRAINED_LINES);
   endtask
 
+  // apb_late: both resets fall while ck_apb stands low, and rst_core_n is
+  // released before it runs. The CONTROL flop has no reset and sees no edge,
+  // so it holds its power-up X, and in the second part the 1 that a software
+  // flush left in it. Neither may start a flush.
+  task automatic run_apb_late();
+    logic [7:0] revision;
+    apb_clock_on = 0;
+    flush_expected = 0;
+    traffic = 1;
+    $assertoff(0, dut);
+    #(FIRST_FALL_NS);
+    arm();
+    apb_clock_late("power-up");
+    wait_drained(DRAINED_LINES);
+
+    apb_transfer(0, ID, '0);
+    revision = apb_read_data[15:8];
+    if (revision == BASE_REVISION) begin
+      $display("apb_late: revision %h has no CONTROL register, the held request is not run", revision);
+      return;
+    end
+    if (revision !== CONTROL_REVISION) fail($sformatf("ID gives revision %h", revision));
+
+    // software flush, then both resets with FLUSH_REQUEST still set
+    enter("software flush");
+    flush_expected = 1;
+    apb_write(CONTROL, 32'h1);
+    apb_transfer(0, CONTROL, '0);
+    if (apb_read_data[0] !== 1'b1) fail("CONTROL does not read back FLUSH_REQUEST");
+    wait_status(PF_DONE, 1, "PF_DONE after the software flush");
+    if (pf_done !== 1'b1) fail("pf_done is not high after the software flush");
+    @(negedge ck_apb);
+    apb_clock_on = 0;
+    #(ASSERT_NS);
+    flush_expected = 0;
+    pf_done_seen = 0;
+    apb_clock_late("request held");
+    apb_transfer(0, CONTROL, '0);
+    if (apb_read_data[0] !== 1'b0) fail("CONTROL does not read 0 after rst_apb_n");
+  endtask
+
+  // Both resets fall, rst_core_n rises LATE_RELEASE_CYCLES cycles of ck_a
+  // later, and ck_apb starts once the release has been measured. rst_apb_n
+  // rises after APB_RESET_EDGES rising edges of ck_apb.
+  task automatic apb_clock_late(input string name);
+    realtime apb_started_at;
+    enter(name);
+    drive_core_reset(0);
+    drive_apb_reset(0);
+    slow_selected = 0;
+    #(LATE_RELEASE_CYCLES * FAST_PERIOD_NS);
+    drive_core_reset(1);
+    enter({"after ", name, ", ck_apb stopped"});
+    after_release(name, 1);
+    if (intake_lines < FIRST_LINES) begin
+      fail($sformatf("%0d lines taken in the first %0d cycles after the %s release, %0d expected", intake_lines,
+                     FIRST_CYCLES, name, FIRST_LINES));
+    end
+
+    if ($realtime < LATE_APB_START_NS) #(LATE_APB_START_NS - $realtime);
+    apb_clock_on = 1;
+    enter({"after ", name, ", ck_apb running"});
+    @(posedge ck_apb);
+    apb_started_at = $realtime;
+    repeat (APB_RESET_EDGES - 1) @(posedge ck_apb);
+    #(ASSERT_NS);
+    drive_apb_reset(1);
+    $display("%s: first ck_apb edge at %0.2f ns, rst_apb_n released at %0.2f ns", name, apb_started_at, $realtime);
+    enter({"after ", name});
+
+    wait_status(CLOCK_A_PRESENT, 1, "ck_a present");
+    if (apb_read_data[FLUSH_ACTIVE] !== 1'b0 || apb_read_data[PF_DONE] !== 1'b0) begin
+      fail($sformatf("STATUS shows FLUSH_ACTIVE %b and PF_DONE %b after the %s release", apb_read_data[FLUSH_ACTIVE],
+                     apb_read_data[PF_DONE], name));
+    end
+  endtask
+
   // verdict
   function automatic void report();
     string unknown_names = "";
@@ -579,7 +682,8 @@ module reset_x_tb;
       "slow": run_slow();
       "core_first": run_staggered(CORE_FIRST);
       "apb_first": run_staggered(APB_FIRST);
-      default: fail("no scenario given (+scenario=fast, slow, core_first or apb_first)");
+      "apb_late": run_apb_late();
+      default: fail("no scenario given (+scenario=fast, slow, core_first, apb_first or apb_late)");
     endcase
     report();
     $finish(0);

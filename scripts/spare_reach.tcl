@@ -18,6 +18,29 @@ if {![file readable $::env(SPARE_DEF)]} {
   give_up "cannot read $::env(SPARE_DEF)"
 }
 
+# Spares that a change has taken, one name a line, when SPARE_USED names a file
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file readable $::env(SPARE_USED)]} {
+    give_up "cannot read $::env(SPARE_USED)"
+  }
+  set channel [open $::env(SPARE_USED)]
+  foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    if {[dict exists $used $name]} {
+      give_up "$name is listed twice in $::env(SPARE_USED)"
+    }
+    dict set used $name 0
+  }
+  close $channel
+  if {[dict size $used] == 0} {
+    give_up "$::env(SPARE_USED) names no spare"
+  }
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -44,6 +67,7 @@ set spares {}
 foreach function [dict keys $functions] {
   dict set spares $function {}
 }
+set unused $spares
 set clusters {}
 set cells {}
 set ties 0
@@ -67,12 +91,28 @@ foreach inst [$block getInsts] {
     }
     dict lappend spares $function [list $x $y]
     dict set clusters $cluster 1
+    # A used spare is logic of the design from now on, so the next change
+    # may need spares near it too.
+    if {[dict exists $used $name]} {
+      dict set used $name 1
+      lappend cells [list $name $x $y]
+    } else {
+      dict lappend unused $function [list $x $y]
+    }
   } elseif {[regexp $tie_pattern $name]} {
     incr ties
+    if {[dict exists $used $name]} {
+      dict set used $name 1
+    }
   } elseif {[string match spare_* $name]} {
     give_up "$name does not follow the naming of spare cells"
   } else {
     lappend cells [list $name $x $y]
+  }
+}
+dict for {name found} $used {
+  if {!$found} {
+    give_up "$name of $::env(SPARE_USED) is no spare cell of $::env(SPARE_DEF)"
   }
 }
 if {[llength $cells] == 0} {
@@ -94,8 +134,10 @@ set origin_x [expr {[$die xMin] / $dbu}]
 set origin_y [expr {[$die yMin] / $dbu}]
 set columns [expr {int(ceil(([$die xMax] - [$die xMin]) / $dbu / $bin))}]
 set rows [expr {int(ceil(([$die yMax] - [$die yMin]) / $dbu / $bin))}]
-foreach function [dict keys $functions] {
-  set places [dict get $spares $function]
+
+proc candidate_bins {places} {
+  global bin origin_x origin_y columns rows
+  set bins {}
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
       set x0 [expr {$origin_x + $i * $bin}]
@@ -119,17 +161,17 @@ foreach function [dict keys $functions] {
           lappend candidates [lrange $entry 1 2]
         }
       }
-      dict set candidate_bins $function $i,$j $candidates
+      dict set bins $i,$j $candidates
     }
   }
+  return $bins
 }
 
-# Reach of each function
-set faults {}
-set worst 0.0
-puts [format "%-6s %7s %9s  %-48s %8s %8s" function spares reach_um "farthest cell" x_um y_um]
-foreach function [dict keys $functions] {
-  set bins [dict get $candidate_bins $function]
+# Reach of each function: the largest distance from a cell to its nearest
+# spare, and that cell
+proc reach {places cells} {
+  global bin origin_x origin_y
+  set bins [candidate_bins $places]
   set reach 0.0
   set farthest ""
   foreach cell $cells {
@@ -147,7 +189,14 @@ foreach function [dict keys $functions] {
       set farthest $cell
     }
   }
-  lassign $farthest name x y
+  return [concat [list $reach] $farthest]
+}
+
+set faults {}
+set worst 0.0
+puts [format "%-6s %7s %9s  %-48s %8s %8s" function spares reach_um "farthest cell" x_um y_um]
+foreach function [dict keys $functions] {
+  lassign [reach [dict get $spares $function] $cells] reach name x y
   puts [format "%-6s %7d %9.2f  %-48s %8.2f %8.2f" $function [llength [dict get $spares $function]] $reach $name $x $y]
   set worst [expr {max($worst, $reach)}]
   if {$reach > $limit} {
@@ -155,8 +204,44 @@ foreach function [dict keys $functions] {
   }
 }
 
+# What the next change has left
+# The same reach with the used spares taken out. A function over the limit is
+# reported, and the check does not fail on it.
+set left_worst 0.0
+set misses {}
+if {[dict size $used] > 0} {
+  puts ""
+  puts "[dict size $used] spares used ($::env(SPARE_USED)), reach of the unused ones for the next change"
+  puts [format "%-6s %7s %9s  %-48s %8s %8s" function unused left_um "farthest cell" x_um y_um]
+  foreach function [dict keys $functions] {
+    set places [dict get $unused $function]
+    if {[llength $places] == 0} {
+      puts [format "%-6s %7d %9s" $function 0 none]
+      puts "spare_reach MISS for the next change: no unused $function is left"
+      lappend misses "no $function"
+      set left_worst Inf
+      continue
+    }
+    lassign [reach $places $cells] reach name x y
+    puts [format "%-6s %7d %9.2f  %-48s %8.2f %8.2f" $function [llength $places] $reach $name $x $y]
+    set left_worst [expr {max($left_worst, $reach)}]
+    if {$reach > $limit} {
+      lappend misses [format "%s %.2f um" $function $reach]
+      puts [format "spare_reach MISS for the next change: %s is %.2f um from its nearest unused spare at %s, over the limit of %.1f um" \
+        $function $reach $name $limit]
+    }
+  }
+}
+
 set spare_count [expr {$ties + [llength [concat {*}[dict values $spares]]]}]
 set summary [format "%d clusters, %d spare cells, %d cells measured" [dict size $clusters] $spare_count [llength $cells]]
+if {[dict size $used] > 0} {
+  if {[llength $misses] > 0} {
+    append summary [format "; %d used, beyond the limit for the next change: %s" [dict size $used] [join $misses {, }]]
+  } else {
+    append summary [format "; %d used, the next change has every function within %.2f um" [dict size $used] $left_worst]
+  }
+}
 if {[llength $faults] > 0} {
   puts "spare_reach FAIL [join $faults {, }]; $summary"
   exit 1

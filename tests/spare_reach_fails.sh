@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# The spare reach check must fail without its limit, and on a copy of the
-# layout without the cluster whose loss leaves the widest gap
-# (tests/cases/spare_faults).
+# The spare reach check must fail without its limit, on a copy of the layout
+# without the cluster whose loss leaves the widest gap, and on a list of used
+# spares that names a spare the layout lacks (tests/cases/spare_faults). With
+# a list that takes a cluster's flop and some of its gates, it must pass and
+# report what the next change has left beyond the limit.
 # Usage: SPARE_RUN=runner SPARE_REACH_UM=limit tests/spare_reach_fails.sh DEF
 set -uo pipefail
 
@@ -35,5 +37,30 @@ else
   echo "spare_reach_fails: cluster_removed caught: $(grep '^spare_reach FAIL' $work/cluster_removed.log)"
 fi
 
+if SPARE_DEF="$def" SPARE_USED=tests/cases/spare_faults/spares_used_unknown.txt $SPARE_RUN scripts/spare_reach.tcl \
+  > $work/unknown_spare.log 2>&1; then
+  echo "spare_reach_fails: unknown_spare passed the check"
+  failed=1
+elif ! grep -q '^spare_reach FAIL spare_r09c03_dff_1 .* is no spare cell' $work/unknown_spare.log; then
+  echo "spare_reach_fails: unknown_spare did not fail for its name"
+  grep '^spare_reach' $work/unknown_spare.log
+  failed=1
+else
+  echo "spare_reach_fails: unknown_spare caught: $(grep '^spare_reach FAIL' $work/unknown_spare.log)"
+fi
+
+if ! SPARE_DEF="$def" SPARE_USED=tests/cases/spare_faults/spares_used.txt SPARE_REACH_UM=$SPARE_REACH_UM $SPARE_RUN \
+  scripts/spare_reach.tcl > $work/spares_used.log 2>&1; then
+  echo "spare_reach_fails: spares_used failed the check"
+  grep '^spare_reach' $work/spares_used.log
+  failed=1
+elif ! grep -q '^spare_reach MISS for the next change: dff ' $work/spares_used.log; then
+  echo "spare_reach_fails: spares_used left the flop of its cluster unreported"
+  failed=1
+else
+  echo "spare_reach_fails: spares_used passed and reported what is left:"
+  grep '^spare_reach MISS' $work/spares_used.log
+fi
+
 [ $failed -eq 0 ] || { echo "spare_reach_fails: FAIL"; exit 1; }
-echo "spare_reach_fails: PASS, every planted case was caught"
+echo "spare_reach_fails: PASS, every planted case was caught, and the used spares' misses were reported"
