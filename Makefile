@@ -9,10 +9,13 @@ ECO_DIR := build/eco
 include tools/tools.mk
 include flow/flow.mk
 
-# the layout that the release ships
-RELEASE_DIR := $(FLOW_DIR)
-RELEASE_DEF := $(FINAL_DEF)
-RELEASE_GDS := $(FINAL_GDS)
+# The layout that the release ships: release 2.1, a metal-only ECO on the
+# base, release 2.0's routed layout, whose views the release's are compared
+# with
+RELEASE_DIR := $(ECO_DIR)
+RELEASE_DEF := $(ECO_DIR)/6_final.def
+RELEASE_GDS := $(ECO_DIR)/6_final.gds
+BASE_DIR := $(FLOW_DIR)
 
 include eco/eco.mk
 include tools/checks.mk
@@ -24,17 +27,19 @@ include scripts/spares.mk
 # the protocol models run outside CI; `make model` fails while their fragment is missing
 -include model/model.mk
 
-SIGNOFF_CONFIG := signoff/wpq.toml
+# the release's sign-off, and the base's, which the flow's own checks serve
+SIGNOFF_CONFIG := signoff/wpq_eco.toml
+BASE_SIGNOFF_CONFIG := signoff/wpq.toml
 
 .PHONY: function early ci signoff idle-power
 
-# testbench, design rules, coverage and mutants on the RTL
-function:
+# testbench, design rules, coverage and mutants on the release's RTL
+function: $(ECO_DIR)/rtl.done
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# constraints and taps on the placed layout
+# constraints and taps on the base's placed layout
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(BASE_SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # every check of a landing, with a closing count: the function checks under
 # sign-off, the proof of the clock mux, the flow through placement with its own
@@ -51,9 +56,9 @@ ci:
 # sign-off fails.
 SIGNOFF_BESIDE := check-scan-shift-routed check-reset-x check-reset-x-fails \
   check-reset-x-routed check-reset-x-routed-fails check-shares-routed check-shares-routed-fails \
-  check-spare-reach check-spare-reach-fails views compare-views compare-views-fails \
-  check-constraint-table check-constraint-table-fails liberty-compare liberty-compare-fails \
-  forwarded-clock forwarded-clock-fails picture cell-kinds cell-kinds-fails
+  check-spare-reach check-spare-reach-fails views views-base compare-views compare-views-fails \
+  compare-sdc compare-sdc-fails compare-liberty-base check-constraint-table check-constraint-table-fails \
+  liberty-compare liberty-compare-fails forwarded-clock forwarded-clock-fails picture cell-kinds cell-kinds-fails
 SIGNOFF_AFTER := clock-report idle-power worst-paths worst-paths-fails
 SIGNOFF_STEPS := $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
 SIGNOFF_LOG := build/signoff/wpq.log

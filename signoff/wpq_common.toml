@@ -1,23 +1,5 @@
-# Reuss-WPQ slice: files, modes, memories, crossings and scan of the flat
-# level wpq, shared by the sign-off and the idle-power configurations
-
-[files]
-synth = "build/synth/wpq.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
-
-# Modes, each with its own constraints
-[[mode]]
-name = "FAST"
-sdc = ["constraints/wpq_fast.sdc"]
-
-[[mode]]
-name = "SLOW"
-sdc = ["constraints/wpq_slow.sdc"]
-
-[[mode]]
-name = "SHIFT"
-sdc = ["constraints/wpq_shift.sdc"]
+# Reuss-WPQ slice: memories, crossings and scan of the flat level wpq, shared
+# by every release's sign-off and the idle-power configuration
 
 # Memories, with our own simulation models
 [[macro]]
@@ -57,20 +39,8 @@ from = ["rst_core_n", "rst_apb_n"]
 modes = ["FAST", "SLOW"]
 reason = "asynchronous assertion, release through a two-flop synchronizer in each domain"
 
-# power-fail request
-[[crossing]]
-scheme = "synchroniser"
-from = ["pf_req"]
-to = ["u_pf_req_sync.first_stage"]
-reason = "asynchronous pin, two stages in ck_core"
-
-# configuration update, ck_apb to ck_core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.update_request"]
-to = ["u_config.u_request_sync.first_stage"]
-reason = "four-phase request, two stages in ck_core"
-
+# configuration update, ck_apb to ck_core: the request's entry is each
+# release's own
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.update_slow", "u_apb_regs.update_high_watermark", "u_apb_regs.update_low_watermark", "u_apb_regs.update_urgent_enable"]
@@ -145,12 +115,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; scan_out is tied low in the RTL"
-
-# Planted faults that the bench must catch
-[[fault]]
-patch = "tests/cases/faults/reset_outputs_ungated.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/rate_switch_unsynchronized.patch"
-fails = "bench"
