@@ -21,13 +21,17 @@ has a twin that plants a fault and passes only if the check fails on it.
      - the same case, with traced lengths
    * - ``make check-reset-x``
      - no control output unknown from a reset's assertion on, and the outputs
-       that a reset holds low at 0, four-state simulation of the RTL
+       that a reset holds low at 0, four-state simulation of the release's RTL
+       (``RESET_X_RTL``, by default the ECO's copy in build/eco/rtl)
        from power-up with the resets together and one after the other, with
-       traffic from the first cycle after each release, in FAST and SLOW
+       traffic from the first cycle after each release, in FAST and SLOW, and
+       with ``ck_apb`` starting only after ``rst_core_n`` is released
      - ``check-reset-x-fails``: the drain pick without its reset fix, the
-       ``pslverr`` flop without its reset, the RTL top of acf0d76
+       ``pslverr`` flop without its reset, the RTL top of acf0d76, and on the
+       ECO's copy the software flush request without its reset gate
    * - ``make check-reset-x-routed``
-     - the same on the shipped routed netlist
+     - the same on the release's routed netlist (``RESET_X_NETLIST``, by
+       default ``$(RELEASE_DIR)/6_final.v``)
      - ``check-reset-x-routed-fails``: ``rtl/`` with the drain pick's fix taken
        out, synthesized as the flow's netlist is
    * - ``make check-shares``
@@ -45,9 +49,12 @@ has a twin that plants a fault and passes only if the check fails on it.
        ``make signoff`` of release 2.0)
    * - ``make check-spare-reach``
      - the largest distance from any standard cell to a spare of each
-       function, against 20 um
+       function, against 20 um; on an ECO's layout also without the spares
+       that the ECO used, as what the next change has left
      - ``check-spare-reach-fails``: the cluster whose loss leaves the widest
-       gap taken out, the limit not given
+       gap taken out, the limit not given, a used spare that the layout
+       lacks; a list of used spares that takes a cluster's flop must pass
+       and report the miss
    * - ``make idle-power``
      - idle standard-cell power against full load
      - ``check-idle-power-fails``: six planted reports
@@ -73,9 +80,21 @@ has a twin that plants a fault and passes only if the check fails on it.
        obstructions
      - ``compare-views-fails``: one pin moved by 8 nm and two signal pins
        exchanged must fail, the supply pins exchanged must pass
+   * - ``make compare-sdc``
+     - the SDC of each mode against the base's views, constraint by
+       constraint with layout objects by kind; only the release's declared
+       changes may differ
+     - ``compare-sdc-fails``: a crossing bound planted in the constraints
+       must pass with its declared changes and fail without its bound,
+       layout names moved must pass, APB budgets referred to a ``ck_core``
+       register and one input delay changed must fail
+   * - ``make compare-liberty-base``
+     - the nine Liberty models against the base's, moved arcs listed
+     - none; a missing arc, pin or file fails
    * - ``make compare-liberty-release-1.1``
-     - the SDC and the nine Liberty models against release 1.1's views, moved
-       arcs listed (outside ``make signoff``)
+     - the SDC, as ``compare-sdc`` compares them, and the nine Liberty models
+       against release 1.1's views, moved arcs listed (outside ``make
+       signoff``)
      - none; a missing arc, pin or file fails
    * - ``make cell-kinds``
      - every routed instance counted into exactly one kind, hold cells by
@@ -191,11 +210,15 @@ Four-state reset
 ----------------
 
 The bench scripts/reset_x_tb.sv drives the top in the simulator in four
-states, one run per scenario. tools/reset_x.sh runs it on ``rtl/``, which
-holds release 1.1's three reset fixes, with the kit's Verilog models for the cells that the RTL
-instantiates and our own SRAM models. Every register starts unknown. ``ck_a``
-(1.0 ns), ``ck_b`` (1.25 ns) and ``ck_apb`` (10 ns) run throughout, and
-``scan_mode`` and ``scan_en`` stay at 0.
+states, one run per scenario. tools/reset_x.sh runs it on the RTL of the
+release, with the kit's Verilog models for the cells that the RTL
+instantiates and our own SRAM models. For release 2.1 that is the ECO's copy
+in build/eco/rtl, which ``make eco-rtl`` patches from ``rtl/`` and which the
+targets make first. ``make check-reset-x RESET_X_RTL=rtl`` checks release
+2.0's RTL, and its planted cases run the same way without the ECO's own case.
+Every register starts unknown. ``ck_a`` (1.0 ns) and ``ck_b`` (1.25 ns) run
+throughout, ``ck_apb`` (10 ns) does too except in apb_late, and ``scan_mode``
+and ``scan_en`` stay at 0.
 
 The control outputs are ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``,
 ``fe_rsp_valid``, ``dr_valid``, ``dr_last``, ``dr_urgent``, ``apb_pready``,
@@ -246,6 +269,17 @@ alone in SLOW and 1.0 ns after both.
        ``rst_apb_n`` rises at 100.3 ns, ``ck_core`` restarts with the core
        still in reset, and ``rst_core_n`` rises at 123.35 ns, when traffic
        starts. The run ends as core_first does.
+   * - apb_late
+     - ``ck_apb`` stands low from the start. Both resets fall at 1.1 ns, and
+       ``rst_core_n`` rises 8 cycles of ``ck_a`` later (9.1 ns), when traffic
+       starts. ``ck_apb`` gives its first edge at 205 ns and ``rst_apb_n``
+       rises at 235.3 ns, 0.3 ns after its fourth edge. Once 8 lines have
+       drained, ID is read. From revision 0x21 on, firmware then sets
+       FLUSH_REQUEST and waits for PF_DONE, ``ck_apb`` stops low after a
+       falling edge, both resets fall 0.3 ns later with the request still
+       set, and the same sequence follows (``rst_core_n`` up at 1168.3 ns,
+       first ``ck_apb`` edge at 1305 ns, ``rst_apb_n`` up at 1335.3 ns).
+       CONTROL must then read 0.
 
 Each mid-traffic reset is asserted 0.3 ns after the first ``ck_core_out`` edge
 at which the outputs listed below are all high, and held for 40 ns. The two
@@ -301,6 +335,30 @@ Traffic goes on for 100 ns after each release.
      - ``fe_rd_ready``, ``fe_ack_valid``, ``dr_valid``, ``dr_urgent``,
        ``apb_pready``
 
+apb_late covers the power-up that the integration notes allow, with
+``ck_apb`` not yet running when ``rst_core_n`` is released. The request flop
+of CONTROL has no reset and clears only on a ``ck_apb`` edge, so while
+``ck_apb`` stands still it holds whatever it woke up with, and only the gate
+with the APB domain's synchronized reset keeps it away from ``u_pf_req_sync``.
+The scenario judges this in two parts, because the flop can wake up as X or as
+1 and each part shows one of them:
+
+* At power-up the flop is unknown. If the unknown passed the gate it would
+  reach the flush flag and intake, and ``fe_wr_ready`` and the other outputs
+  of the queue would be unknown within a few cycles of the release.
+* A 1 in that flop is a known value and makes no X, so the second part gets
+  the flop to 1 the way firmware does, with a software flush, and then
+  applies both resets with ``ck_apb`` stopped. If the 1 passed the gate, a
+  new flush would start and stop intake for good. We use a register write rather than forcing the flop, so that the
+  same bench runs on the RTL and on every netlist without naming the flop.
+
+After each release of ``rst_core_n`` intake must take at least 8 lines in
+the first 32 cycles of ``ck_core_out`` (every other release gives 9), and
+once ``rst_apb_n`` is released STATUS must show FLUSH_ACTIVE and PF_DONE at 0.
+``pf_done`` must not rise from power-up on, except between the software
+flush and the following resets. Releases before 2.1 read revision 0x01 and
+have no CONTROL, so their run ends after the first part and says so.
+
 In this traffic an acknowledgment and a read response never fell in one cycle,
 so the cases wait for different outputs. Both resets together return the
 watermarks to 192 and 160, so the queue fills further before both 2 and APB
@@ -316,38 +374,55 @@ pick. The slow scenario therefore selects SLOW with the ports idle and reaches
 traffic through ``rst_core_n`` alone, which keeps the rate. With two writes
 before that reset, it passed on the frozen RTL.
 
-.. list-table:: Results (about 1.7 s for the four runs)
+.. list-table:: Results (about 2 s for the five runs)
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 14 24 24 38
 
    * - Scenario
-     - RTL with the fixes
+     - RTL of release 2.1
+     - RTL of release 2.0
      - Frozen RTL of release 1.0, first unknowns
    * - fast
      - pass, 11,978 samples, 500 lines drained
+     - the same
      - ``fe_rd_ready`` 363.55 ns, ``fe_wr_ready`` 364.55 ns,
        ``fe_ack_valid`` 366.55 ns
    * - slow
      - pass, 4,036 samples, 73 lines drained
+     - the same
      - ``fe_rd_ready`` 595.67 ns, ``fe_wr_ready`` 596.92 ns,
        ``fe_ack_valid`` 599.42 ns
    * - core_first
      - pass, 2,463 samples
+     - the same
      - ``fe_rd_ready`` 753.55 ns, ``fe_wr_ready`` 754.55 ns,
        ``fe_ack_valid`` 756.55 ns
    * - apb_first
      - pass, 2,527 samples
+     - the same
      - ``fe_rd_ready`` 773.55 ns, ``fe_wr_ready`` 774.55 ns,
        ``fe_ack_valid`` 776.55 ns
+   * - apb_late
+     - pass, 4,505 samples, 216 lines drained, both parts
+     - pass, 2,262 samples, 22 lines drained, first part only
+     - not run
 
 On the frozen RTL the unknown reaches the outputs when the first drain burst
 starts. The RTL's own assertions are switched on only once both resets have
 fallen, because before that a reset synchronizer whose pin is still unknown
 leaves reset on the X edges of ``ck_core``.
 
-The planted cases are patches applied to a copy of ``rtl/`` under
-``build/checks``. tests/reset_x_fails.sh requires each to fail in every
-scenario, and the failure lines to name the outputs given for it.
+Release 2.1's column is the ECO's copy made from ``rtl/`` at 7182fcd with
+release 2.1's RTL patch, and release 2.0's is ``rtl/`` itself, both run with
+the bench of this page.
+
+The planted cases are patches applied to a copy of the RTL that is checked,
+under ``build/checks``. tests/reset_x_fails.sh requires each to fail in the
+scenarios given for it, and the failure lines to name the outputs given for
+it. The ungated request can fail only in apb_late, because everywhere else
+the first edge of ``ck_apb`` (5 ns) clears the flop while ``rst_core_n`` is
+still low. It is also run with every register starting at 0, where no
+unknown can show it and the second part must catch the request held at 1.
 
 .. list-table::
    :header-rows: 1
@@ -367,13 +442,19 @@ scenario, and the failure lines to name the outputs given for it.
        ``dr_valid`` and ``dr_urgent`` leave straight from their flops
      - unknown ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_urgent``; not 0 in
        reset ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid``, ``dr_urgent``
+   * - reset_faults_eco/flush_request_ungated (ECO's copy only)
+     - FLUSH_REQUEST joins ``pf_req`` without the APB reset's gate
+     - apb_late: unknown ``fe_wr_ready`` from 16.55 ns (with ``fe_rd_ready``,
+       ``fe_rsp_valid``, ``dr_urgent``) and 1 line taken after the power-up
+       release; from registers at 0, 1 line taken after the release with the
+       request held
 
 Netlist runs
 ~~~~~~~~~~~~
 
 tools/reset_x_gates.sh runs the same bench on a netlist whose top is ``wpq``,
-two scenarios at a time. It uses the kit's Verilog models without their timing
-checks, with a copy of each under the LVT and SLVT suffixes, since the kit
+two scenarios at a time, the next one starting as soon as either ends. It
+uses the kit's Verilog models without their timing checks, with a copy of each under the LVT and SLVT suffixes, since the kit
 models the RVT cells only. A routed netlist has a clock tree, and at zero delay
 a flop behind a long buffer chain could sample a value that a flop on a short
 branch has already changed. An SDF file therefore gives the clock-to-output
@@ -382,8 +463,10 @@ samples an edge before any flop switches. The run fails unless the simulator
 reports that delay on every flop of the netlist. ``scan_mode`` and ``scan_en``
 stay low, so the routed netlist's ``scan_out`` gates hold each chain's end at 0.
 
-``make check-reset-x-routed`` runs it on the shipped routed netlist
-(``RESET_X_NETLIST``, by default build/flow/6_final.v). Its failing twin,
+``make check-reset-x-routed`` runs it on the routed netlist of the release,
+``$(RELEASE_DIR)/6_final.v`` unless ``RESET_X_NETLIST`` names another. That
+is build/flow/6_final.v while ``RELEASE_DIR`` names release 2.0's layout, and
+build/eco/6_final.v once it names the ECO's. Its failing twin,
 ``make check-reset-x-routed-fails``, copies ``rtl/``, takes the drain pick's
 fix out with the planted patch reset_faults/drain_pick_without_fix,
 synthesizes the copy as the flow's netlist is synthesized
@@ -431,8 +514,50 @@ ECO's routed netlist all four scenarios pass (about 50 s), and release 1.0's
 routed netlist fails all four (eight outputs unknown in fast, core_first and
 apb_first, four in slow).
 
-The check does not cover ``pf_done`` or ``apb_pslverr`` at 1, a flush, or
-scan mode.
+apb_late fails on release 2.0's routed netlist and on the netlist of
+release 2.1's RTL, which the routed ECO will follow. The netlists below were
+made from ``rtl/`` at 7182fcd, with release 2.1's RTL patch where named, and
+run with this page's bench:
+
+.. list-table:: apb_late on netlists
+   :header-rows: 1
+   :widths: 38 42 20
+
+   * - Netlist
+     - Result
+     - Five runs
+   * - release 2.0 routed (``6_final.v`` dd0cb004)
+     - the other four pass. apb_late fails with ``dr_urgent`` unknown from
+       17.55 ns, ``ck_core_out`` and six more outputs from 18.55 to 19.67 ns,
+       and a period of 1.25 ns after the release
+     - 30 s
+   * - release 2.1's RTL, synthesized as the flow's netlist is
+     - the same
+     - 17 s
+   * - the same RTL with ``update_request`` also gated by ``apb_reset_n``
+       ahead of ``u_config``, synthesized as above
+     - all five pass, both parts of apb_late
+     - 25 s
+   * - the twin (``wpq.v`` c0491bba)
+     - all five fail as required
+     - 22 s
+
+The cause is the rate's update request, not the flush request.
+``u_apb_regs.update_request`` too has a synchronous reset only, so with
+``ck_apb`` stopped it keeps its power-up value. Once ``core_reset_n`` is
+released, ``u_config.u_request_sync`` samples it, ``load`` is unknown, and
+``u_config.select_slow`` loads ``update_slow``, which has no reset either.
+The mux enables follow, and ``ck_core`` is unknown from 18.55 ns. Release
+1.1's hold of the load until both domains' resets have released does not help
+here, because ``core_both_reset_n`` releases with ``rst_core_n`` alone. In the
+chip a request that wakes as 1 loads whatever ``update_slow`` and the held
+watermarks woke with, so the slice can leave this power-up in SLOW while the
+DRAM runs at DDR5-8000. The RTL check passes because ``if (load)`` on X keeps
+the old values. Until the RTL changes, ``make check-reset-x-routed`` fails in
+apb_late.
+
+Apart from apb_late's software flush, the check does not cover a flush,
+``pf_done`` or ``apb_pslverr`` at 1, or scan mode.
 
 Shares
 ------
@@ -570,3 +695,78 @@ only through the load of their clock pins on the ungated macro branch. The
 activity comes from a simulation without cell delays, so glitch power is left
 out of both windows. Power is computed at TT, as sign-off times it, and not at
 SS or FF.
+
+Views of a release and its base
+-------------------------------
+
+A release made as an ECO on release 2.0's layout ships new views, and a top
+wants to know how they differ from the ones it has. ``make views`` writes the
+release's views into ``build/views`` from the layout in ``RELEASE_DIR``, and
+``make views-base`` writes release 2.0's into ``build/views_base`` from
+``BASE_DIR`` (``build/flow``), in the same build. Each corner's Liberty models
+come from a session that reads that corner's libraries alone, because with
+several corners loaded the fast models take the slow clock-to-output.
+
+When ``RELEASE_DIR`` is the ECO's folder (``build/eco``), the release takes
+three inputs of the ECO. Its views, ``make liberty-compare`` and ``make
+forwarded-clock`` read the ECO's copy of the constraints
+(``build/eco/constraints``, made by ``make eco-rtl``). Its declared changes to
+the constraints are ``eco/release-2.1/sdc_changes.txt``. Its used spares are
+listed in ``build/eco/spares_used.txt``, one instance name a line, and a
+missing list stops the spare check and the picture. The base's views always
+read ``constraints/``.
+
+The views' SDC are written from the layout, so some of their objects belong to
+the layout rather than to the constraints: the register whose clock pin the
+port budgets refer to (the one nearest the mean clock arrival), clones that
+repair made of a constrained register (``first_stage$_DFF_PP0__8026``), and
+cells that the flow named. ``make compare-sdc`` therefore breaks every command
+into one constraint for each object it names, takes a clone as its register,
+a flow-named cell by its class, and a reference pin as the clock pin of a
+register on the tree of a given root (a port, or the mux output
+``u_clock_mux.u_output_gate/Y``), traced in the netlist. The constraints of
+the two releases are then compared as sets. Every constraint that is added or
+removed must be declared, and every declared change must be found, so the
+comparison fails on a real change and on a missing one, and not on a new
+layout. Release 2.0's views against release 1.1's differ in 5,574 lines of
+each functional SDC, and in no constraint.
+
+``make check-spare-reach`` keeps its rule for the spares as they were placed,
+and on an ECO measures again with the used spares taken out. That figure is
+what the next change has left. A function beyond 20 um there gets a line of
+its own (``spare_reach MISS for the next change``) and does not fail the
+check, while a name on the list that is no spare of the layout does. A used
+spare counts among the cells measured, since a later fix may need spares
+beside it. The picture marks each used spare with a green x, apart from the
+clusters' magenta circles.
+
+Until the ECO's layout exists, these targets were run with release 2.0's
+layout (DEF SHA-256 8771863b) as both release and base, the spare check with
+the hand-made list ``tests/cases/spare_faults/spares_used.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make compare-views``
+     - PASS, the LEF equals release 1.1's
+   * - ``make compare-sdc``
+     - PASS, 7,003, 7,003 and 4,301 constraints in FAST, SLOW and SHIFT, none
+       added or removed
+   * - ``make compare-sdc-fails``
+     - PASS. The planted bound, written by the shapes session from
+       ``tests/cases/sdc_faults/crossing_bound.patch``, showed as its four
+       declared constraints (the bound and its hold exception in FAST and
+       SLOW) and nothing else
+   * - ``make compare-liberty-base``
+     - PASS, 25,176 arcs in the nine models, none moved
+   * - ``make compare-liberty-release-1.1``
+     - PASS, no constraint differs, and 81,764 tables moved by more than
+       0.5 ps
+   * - ``make check-spare-reach``
+     - PASS, every function within 14.61 um with all 1,309 spares. With the
+       list's six gates, flop and TIEHI of cluster r09c03 taken out,
+       ``nand2``, ``oai21`` and ``dff`` reach 20.08, 20.48 and 20.75 um at
+       ``_082809_`` and are reported as misses

@@ -155,6 +155,18 @@ FAST
      - both
      - No hold relation to an asynchronous pin.
      - As above.
+   * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks {ck_apb}]
+       -to [get_pins {u_pf_req_sync.first_stage*/D}]``
+     - both
+     - Release 2.1: CONTROL's flush request, a ``ck_apb`` level gated by the
+       APB reset, joins ``pf_req`` ahead of its synchronizer.
+     - Two-stage synchronizer ``u_pf_req_sync`` in ``ck_core``, shared with
+       ``pf_req`` (specification, Release 2.1).
+   * - ``set_false_path -hold -from [get_clocks {ck_apb}] -to [get_pins
+       {u_pf_req_sync.first_stage*/D}]``
+     - both
+     - Release 2.1: no hold relation between ``ck_apb`` and ``ck_core``.
+     - As above.
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n
        rst_apb_n}] -to [get_cells {u_*reset_sync.first_stage*
        u_*reset_sync.second_stage* u_config.select_slow*}]``
@@ -390,6 +402,16 @@ their own clocks. Reasons that are the same as in FAST are not repeated.
      - As in FAST.
      - As in FAST.
    * - ``set_false_path -hold -from [get_ports {pf_req}] -to [get_pins
+       {u_pf_req_sync.first_stage*/D}]``
+     - both
+     - As in FAST.
+     - As in FAST.
+   * - ``set_max_delay 1250 -ignore_clock_latency -from [get_clocks {ck_apb}]
+       -to [get_pins {u_pf_req_sync.first_stage*/D}]``
+     - both
+     - As in FAST.
+     - As in FAST.
+   * - ``set_false_path -hold -from [get_clocks {ck_apb}] -to [get_pins
        {u_pf_req_sync.first_stage*/D}]``
      - both
      - As in FAST.

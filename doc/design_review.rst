@@ -503,6 +503,106 @@ The reviewer found spare gates and flops sound against sign-off's checks
 with no entry of their own, and tie-driven spare inputs sound against the
 shares and timing checks. Sign-off passed with them (run 030).
 
+Review of the release 2.1 plan
+------------------------------
+
+Release 2.1 adds a software flush request as a metal-only ECO on release
+2.0's spare cells (specification, Release 2.1). A reading of that plan
+against the repository at release 2.0 and the sign-off's rules found five
+faults, and each was fixed in the plan. The ECO has not been built yet, so
+the table gives the check that covers each fault and no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - With 256 durable lines, firmware sets FLUSH_REQUEST, PF_DONE rises
+       after the last ``dr_done_valid``, and firmware asserts
+       ``rst_core_n``, which resets the subchannel's DRAM scheduler too.
+       ``dr_done`` only says that the scheduler has taken a line, so lines
+       it has not yet written are dropped.
+     - PF_DONE after a software flush means that the slice is empty and the
+       scheduler has taken every line. The warm-reset sequence sets
+       FLUSH_REQUEST, waits for PF_DONE, drains the DRAM scheduler by its
+       own status, clears FLUSH_REQUEST, and only then asserts and releases
+       ``rst_core_n``.
+     - the warm-reset sequence in the ports and registers document
+       (Software flush) and the integration notes (Release 2.1). No bench
+       run can show it, because the bench's DRAM scheduler model holds
+       nothing once it has returned ``dr_done_valid``.
+   * - G2
+     - serious
+     - Both resets low, ``ck_a`` running and ``ck_apb`` not yet running,
+       which the integration notes allow, and ``rst_core_n`` released after
+       8 cycles. The spare flop has no reset and its synchronous clear needs
+       a ``ck_apb`` edge, so a power-up value of 1 reaches ``u_pf_req_sync``
+       and sets a flush that only ``rst_core_n`` clears, and
+       ``fe_wr_ready`` stays low. None of the four four-state scenarios
+       starts ``ck_apb`` late.
+     - The request is ANDed with the APB domain's synchronized reset, which
+       asserts with the pin without a clock edge, in the RTL and under its
+       crossing bound. The four-state check gets a scenario in which
+       ``ck_apb`` starts only after ``rst_core_n`` is released.
+     - ``make check-reset-x``, fifth scenario, and ``check-reset-x-fails``
+       with a planted patch that takes the gate out. Bench runs
+       soft_flush_reset and soft_flush_apb_reset.
+   * - G3
+     - serious
+     - The ``[frozen]`` table's ``layers`` listed the layers that the change
+       redraws. Sign-off holds unchanged what ``[frozen]`` names, so the
+       check fails on the first cut tie and checks nothing on the layers
+       that must stay.
+     - ``layers`` names every metal and via layer that must stay as it was,
+       the top ones included, and the router is kept off them. The layers
+       not named are the masks remade. ``clock_tree`` is kept too, with
+       ``except`` naming the one spare flop that joins ``ck_apb``'s tree, so
+       that ``ck_core``'s tree is checked unchanged.
+     - sign-off's frozen check of ``signoff/wpq_eco.toml``, with the layers
+       kept
+   * - G4
+     - moderate
+     - Both ways of crossing broke a rule. A synchronizer of its own puts
+       two flops on ``ck_core``'s tree, which the plan keeps unchanged. An OR
+       ahead of ``u_pf_req_sync`` gives its first stage two foreign inputs,
+       which sign-off's synchronizer scheme refuses unless the second is
+       listed under ``gated_by``. The SHIFT constraints do not read the
+       crossings, so in SHIFT the path is timed for hold under ``ck_shift``
+       at FF, where a spare BUFx2 gives about 15 ps against a delay cell's
+       36.
+     - The OR ahead of ``u_pf_req_sync``, with the request under that
+       entry's ``gated_by`` and the glitch argument as its reason
+       (specification, Release 2.1). The spares for the path are chosen with
+       room for hold buffers in SHIFT at FF.
+     - sign-off's crossings check with the ``gated_by`` entry, and its
+       SHIFT hold timing at FF
+   * - G5
+     - serious
+     - The plan put release 2.1 in ``rtl/``, changed the bench and the
+       constraints in place, and rebuilt release 2.0 from a reversed patch.
+       The requirements keep a frozen design's RTL and scripts as they are.
+       With 2.1's constraints the base build would also meet an SDC naming
+       objects that 2.0's netlist lacks, and the locked testbench would fail
+       at the first landing.
+     - ``rtl/``, ``tb/``, ``constraints/`` and the flow stay release 2.0's.
+       The RTL, test and SDC changes are patches in ``eco/release-2.1``,
+       applied to copies under ``build/eco``, and the ECO has its own
+       sign-off configuration with the same limits, a ``[frozen]`` table and
+       its own targets. The testbench lock stays.
+     - the patches in ``eco/release-2.1`` and the base's digest check
+       (``make build/eco/base.checked``, release 2.0's routed DEF against
+       8771863b)
+
+The bench runs of release 2.1 are control, soft_flush_fast, soft_flush_slow,
+soft_flush_reads, soft_flush_pin, soft_flush_reset, soft_flush_apb_reset and
+soft_flush_update (specification, Release 2.1).
+
 Model counterexamples in the bench
 ----------------------------------
 

@@ -11,9 +11,10 @@ neighbours, and has its own APB registers. The two subchannels of a channel run
 at one data rate, so firmware changes the rate of both slices of a channel
 together (section Rate change).
 
-Release 2.0 ships a new layout of release 1.1's RTL with release 1.1's
-interface (section Release 2.0), and release 1.1 an ECO of release 1.0's
-layout (section Release 1.1). Every figure below comes from run 018, release
+Release 2.1 is a change on release 2.0's metal layers that adds a software
+flush of one slice (section Release 2.1). Release 2.0 ships a new layout of
+release 1.1's RTL with release 1.1's interface (section Release 2.0), and
+release 1.1 an ECO of release 1.0's layout (section Release 1.1). Every figure below comes from run 018, release
 1.0's signed-off layout, made from
 the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256 89b48183, netlist
 9feaad66), unless another run is named. Section Release 1.1 gives what the ECO
@@ -318,7 +319,8 @@ is free, but ``ck_a`` must run before the first release.
        reset.
 
 ``rst_core_n`` empties the queue. Before asserting it alone, the platform must
-flush the slice (below) and must reset the subchannel's front end and DRAM
+flush the slice (below, or for one subchannel by the warm-reset sequence of
+section Release 2.1) and must reset the subchannel's front end and DRAM
 scheduler with it, because no write, line or credit may be outstanding across
 it. ``rst_apb_n`` alone can be applied at any time.
 
@@ -966,3 +968,89 @@ VSS's drop is 1.47% of 0.63 V, 0.16 mV inside the block's 1.5% of the IR
 split (section Power). A tester's shift now takes 952 edges for the longest
 chain, since the chains were laid again along the clock tree's leaves
 (specification, DFT).
+
+Release 2.1
+-----------
+
+Release 2.1 is a change on release 2.0's metal layers, made on its spare
+cells, so that a top that has taped out release 2.0's base layers remakes
+only the masks that the change redraws. It adds the CONTROL register and a
+software flush of one slice (ports and registers, Software flush), and ID's
+revision field reads 0x21. Outline, ports, pin shapes, pin order, port
+budgets, ``ck_core_out`` windows and clock limits are release 2.0's.
+``ck_apb``'s tree gains one sink, the request flop, and ``ck_core``'s tree is
+unchanged.
+
+Software flush
+~~~~~~~~~~~~~~
+
+Setting FLUSH_REQUEST (CONTROL, offset 0x018, bit 0) starts the power-fail
+flush in this slice alone. Intake stops, every line drains to the DRAM
+scheduler, and PF_DONE in STATUS and the ``pf_done`` pin rise, as after
+``pf_req``. A platform that watches the ``pf_done`` pins for a power fail
+will therefore also see a software flush of one slice. The flush lasts until
+``rst_core_n``, and writing 0 to the bit does not stop it. The bit must be 0
+before ``rst_core_n`` is released, or a new flush starts after the release.
+``rst_apb_n`` clears CONTROL and removes the request at once, without a
+``ck_apb`` edge, but a flush already started goes on until ``rst_core_n``.
+
+A warm reset of one subchannel (retraining, a PHY relock) takes these steps,
+with ``pf_req`` low:
+
+1. Write 1 to CONTROL.
+2. Poll STATUS (0x010) until PF_DONE (bit 5) is 1. The slice is then empty
+   and the DRAM scheduler has taken every line.
+3. Wait until the subchannel's DRAM scheduler shows by its own status that it
+   has written every line it holds.
+4. Write 0 to CONTROL.
+5. Assert ``rst_core_n``, with the subchannel's front end and DRAM scheduler,
+   for at least 8 ``ck_core`` cycles, and release it.
+
+``rst_core_n`` resets the DRAM scheduler, so without step 3 the lines that it
+still holds are lost. The bench's DRAM scheduler model holds nothing, so no
+bench run checks this step. The other slices of the die go on untouched.
+Releases up to 2.0 read revision 0x01 and have no CONTROL, and a write to
+0x018 there does nothing, so firmware should read ID before it relies on the
+sequence.
+
+Constraints
+~~~~~~~~~~~
+
+The FAST and SLOW constraints of release 2.1 add one crossing bound, for the
+software request into the power-fail synchronizer:
+``set_max_delay -ignore_clock_latency`` from ``ck_apb`` to the first stage of
+``u_pf_req_sync``, with ``set_false_path -hold``, as for the other crossings
+out of ``ck_apb``. Nothing else in the constraints changes. The SHIFT
+constraints read no crossings, so there the path is timed under ``ck_shift``
+for setup and hold (specification, Release 2.1).
+
+Views
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Top
+     - Release 2.1 against release 2.0
+   * - ``wpq.lef``
+     - keeps
+     - unchanged: size, pins, pin shapes, pin order and obstructions
+   * - ``wpq_fast.sdc``, ``wpq_slow.sdc``, ``wpq_shift.sdc``
+     - swaps
+     - written from the ECO's copy of the constraints, with the crossing
+       bound above in FAST and SLOW
+   * - ``wpq_<mode>_<corner>.lib``
+     - swaps
+     - the same pins, with new values
+   * - ``wpq.gds``, ``wpq.v``, ``wpq.spef``
+     - swaps
+     - the spare cells that the change uses, wired on the metal layers, and
+       the new parasitics
+
+A top that takes release 2.1 keeps its floorplan and routing, since the LEF
+is unchanged. It must run its timing again with the new models or flat, its
+DRC and LVS with the new GDS, and its equivalence check against the new
+netlist. The scan chains and their lengths are release 2.0's, because the
+request flop is a spare flop and not a scan flop.

@@ -7,7 +7,8 @@ posted 64-byte writes from the controller front end, acknowledges each one as
 durable once it is stored, merges later writes into lines it holds, answers
 front-end reads with the bytes it holds, and sends lines to the DRAM scheduler
 over a credited drain port. A power-fail request stops intake and drains
-everything.
+everything, and from release 2.1 firmware can request the same flush of one
+slice through APB.
 
 Every ``fe_*`` and ``dr_*`` signal belongs to ``ck_core``. Outside the slice
 that clock is ``ck_core_out``, and the front end, the DRAM scheduler and the
@@ -550,6 +551,58 @@ The slice raises its done flag no later than the second edge after it samples
 the last ``dr_done_valid``. An assertion in the RTL checks this, because the
 testbench can only see ``pf_done``.
 
+Software flush
+--------------
+
+``pf_req`` is one platform pin that every slice of the die sees, so it can't
+flush one subchannel alone. From release 2.1, firmware can start the same
+flush in one slice by setting FLUSH_REQUEST (CONTROL bit 0). The bit acts as
+``pf_req`` does. While it is 1 the slice flushes exactly as in section Power
+fail: intake stops, every line drains with ``dr_urgent`` high, FLUSH_ACTIVE
+and then PF_DONE rise in STATUS, and ``pf_done`` rises at the pin. The flush
+lasts until ``rst_core_n`` whatever the bit does afterwards, and the bit must
+be 0 before ``rst_core_n`` is released, or a new flush starts after the reset.
+
+A full queue of 256 lines is flushed within 600 cycles in either mode,
+counted as for ``pf_req`` but from the ``ck_apb`` edge at which the write of 1
+to CONTROL completes.
+
+PF_DONE after a software flush means that the slice is empty and that the
+DRAM scheduler has returned ``dr_done_valid`` for every line, that is, it has
+taken every line. The scheduler may still hold those lines, and
+``rst_core_n`` resets it. A warm reset of one subchannel (retraining, a PHY
+relock) therefore takes these steps, with ``pf_req`` low throughout:
+
+1. Write 1 to CONTROL (0x018).
+2. Poll STATUS (0x010) until PF_DONE (bit 5) is 1.
+3. Wait until the subchannel's DRAM scheduler shows by its own status that it
+   holds no write.
+4. Write 0 to CONTROL.
+5. Assert ``rst_core_n``, with the subchannel's front end and DRAM scheduler,
+   for at least 8 ``ck_core`` cycles, and release it.
+
+Without step 3 the lines still held by the DRAM scheduler are lost. Without
+step 4 a new flush starts a few cycles after the release and stops intake
+again until the next ``rst_core_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``pf_req`` and FLUSH_REQUEST both high, in either order
+     - One flush, started by whichever is seen first. The other changes
+       nothing.
+   * - FLUSH_REQUEST written 0 while the flush runs or after PF_DONE
+     - The flush goes on, and PF_DONE stays 1 until ``rst_core_n``.
+   * - FLUSH_REQUEST written 1 after the done flag has risen
+     - Nothing new. PF_DONE stays 1.
+   * - ``rst_apb_n`` asserted before the second ``ck_core`` edge after the
+       access edge of a write of 1 to CONTROL
+     - The order is free. The flush may start or not, and if it starts it
+       runs to its end. A later ``rst_apb_n`` never stops the flush.
+
 APB registers
 -------------
 
@@ -572,8 +625,8 @@ read-only fields are ignored, both without error.
    * - 0x000
      - ID
      - RO
-     - 0x5750_01xx
-     - [31:16] 0x5750, [15:8] revision 0x01, [7:0] DRAIN_DEPTH (0x10 for 16)
+     - 0x5750_21xx
+     - [31:16] 0x5750, [15:8] revision 0x21, [7:0] DRAIN_DEPTH (0x10 for 16)
    * - 0x004
      - CONFIG
      - RW
@@ -602,6 +655,21 @@ read-only fields are ignored, both without error.
      - RO
      - 0x0000_0000
      - [8:0] LINES held, [21:16] IN_FLIGHT tracker entries in use
+   * - 0x018
+     - CONTROL
+     - RW
+     - 0x0000_0000
+     - [0] FLUSH_REQUEST, 1 requests a flush (section Software flush)
+
+The revision field of ID gives the release as base layers and metal step:
+0x21 is release 2.1, and releases 1.0 to 2.0 read 0x01. Releases up to 2.0
+have no CONTROL, so a write to 0x018 has no effect there and a read returns
+0, as at any offset not listed.
+
+CONTROL reads back the value last written to bit 0, and bits 31 to 1 read 0.
+It is reset to 0 by ``rst_apb_n`` and kept through ``rst_core_n``. A write to
+CONTROL is never refused, and it takes effect at its access edge like any
+other write.
 
 CONFIG and RATE hold requested values. The queue works from a copy in
 ``ck_core`` (the working configuration and the selected rate), which changes
@@ -622,8 +690,8 @@ Writes refused with ``apb_pslverr`` change nothing. There are two cases:
 * a write to CONFIG, RATE or UPDATE while UPDATE_PENDING is 1.
 
 CURRENT_RATE is the selected rate in ``ck_core``. FLUSH_ACTIVE is 1 from the
-synchronized ``pf_req`` until the done flag rises, and PF_DONE is the
-``pf_done`` pin. These come through synchronizers and lag the ``ck_core`` state
+synchronized flush request (``pf_req`` or FLUSH_REQUEST) until the done flag
+rises, and PF_DONE is the ``pf_done`` pin. These come through synchronizers and lag the ``ck_core`` state
 by at most 4 ``ck_apb`` cycles (3 as built). OCCUPANCY is a snapshot taken
 through a handshake that runs all the time, and it was true at some ``ck_core``
 edge within the 8 ``ck_apb`` cycles before the read (6 as built). Both are exact
@@ -685,27 +753,34 @@ for at least 2 ``ck_apb`` cycles.
        ``dr_valid`` and ``dr_urgent`` are low from the assertion, without a
        clock edge, until the core's reset synchronizer releases.
        ``dr_done_valid`` is ignored.
-       ``pf_done`` falls within 4 ``ck_apb`` cycles.
+       ``pf_done`` falls within 4 ``ck_apb`` cycles. A flush, software or
+       power-fail, ends here.
      - Selected rate and working configuration. ``ck_core_out`` keeps running.
-       APB registers. An update that is pending completes after the reset.
+       APB registers, CONTROL included. An update that is pending completes
+       after the reset. If FLUSH_REQUEST is still 1 at the release, a new
+       flush starts after it.
    * - ``rst_apb_n`` alone
-     - CONFIG, RATE, UPDATE_PENDING and the APB transfer in progress.
+     - CONFIG, RATE, CONTROL, UPDATE_PENDING and the APB transfer in
+       progress. The software flush request is removed at the assertion,
+       without a ``ck_apb`` edge, and CONTROL reads 0 after the release.
        ``apb_pready``, ``apb_pslverr`` and ``pf_done`` are low from the
        assertion until the APB domain's reset synchronizer releases, and
        ``pf_done`` shows the done flag again within 4 ``ck_apb`` cycles after
        it.
      - Everything in ``ck_core``, including the selected rate and the working
-       configuration. Queue traffic goes on with nothing lost or delayed. An
+       configuration. Queue traffic goes on with nothing lost or delayed. A
+       flush already started goes on until ``rst_core_n``. An
        update already in flight either completes with the values written before
        the reset or is dropped, and is never applied in part. The reset never
-       starts an update.
+       starts an update or a flush.
    * - Both together (asserted at the same time, in any order)
      - All of the above, with every gated output low while ``ck_core``
        is stopped. The selected rate returns to FAST and both mux
        enables clear at once, without any clock edge, and ``ck_core_out`` stops
        low. The working configuration is loaded with the CONFIG reset values
        on the first ``ck_core`` edges after the restart, before the queue
-       leaves reset.
+       leaves reset. The resets start no flush, in either order of release
+       and whether or not ``ck_apb`` runs.
      - Nothing.
 
 After both resets each mux enable is released synchronously on its own source
@@ -714,9 +789,10 @@ clock. Once either reset deasserts, ``ck_core_out`` starts on ``ck_a`` within 8
 at power-up.
 
 ``rst_core_n`` also resets the subchannel's front end and DRAM scheduler, and the
-platform flushes before asserting it, so no write, line or credit is outstanding
-across it. After it the queue is empty, all DRAIN_DEPTH entries are free and
-reads return a zero mask.
+platform flushes before asserting it (with ``pf_req``, or for one subchannel
+by the steps of section Software flush), so no write, line or credit is
+outstanding across it. After it the queue is empty, all DRAIN_DEPTH entries
+are free and reads return a zero mask.
 
 The first access after a reset is handled normally. A write or read offered in
 the first cycle after ``rst_core_n`` deasserts is transferred at the first edge

@@ -41,6 +41,11 @@ outputs (eco/drain_last.patch). Nothing else in the RTL changed. The ECO and
 its sign-off are described in the floorplan notes (Release 1.1 ECO) and the
 integration notes (Release 1.1).
 
+Release 2.0 is a new layout of release 1.1's RTL with spare cells and decap in its
+base layers (section Base layers). Release 2.1 is a change on release 2.0's
+metal layers that adds a software flush request (section Release 2.1), and
+like release 1.1 it is an ECO, with its RTL change as a patch.
+
 Each measured figure below names the run that made it. Figures that rest on
 the typical-only SRAM views are marked as estimates.
 
@@ -916,8 +921,9 @@ one on ``ck_apb``. Once the clock tree is built, the chains are laid again
 along its leaves (Base layers, Hold repair by class), with the same chains a
 domain and the same scan ports, so the lengths differ from those of the
 first stitch. The reset synchronizer flops, the mux flops, the
-selected-rate flop and the twelve flops of the two presence counters stay
-outside the chains. The first ones are reset asynchronously or make the clock
+selected-rate flop, the twelve flops of the two presence counters and the
+spare flops (release 2.1's flush request among them) stay outside the
+chains. The first ones are reset asynchronously or make the clock
 that the chains shift on, and the presence counters are clocked by ``ck_a``
 and ``ck_b`` in SHIFT, so ``ck_shift`` cannot shift them. In SHIFT
 ``scan_mode`` and ``scan_en`` are high, every tree carries ``ck_shift`` and
@@ -1135,6 +1141,190 @@ no worse than release 1.1's +14.4 ps and the full-load standard-cell power no
 higher than its 30.245 mW. Every instance named ``hold*`` is a hold cell,
 buffer or delay cell alike, in the cell count and in the scan trace.
 
+
+Release 2.1
+-----------
+
+Release 2.1 is the first change on release 2.0's metal layers. It adds a
+software flush request, so that firmware can flush one slice before a warm
+reset of its subchannel. ``pf_req`` is one platform pin that every slice of
+the die sees, and the interface asks for a flush before ``rst_core_n``, so a
+subchannel that has to be retrained, or whose PHY has to relock, had no way
+to flush its own slice. The ports and registers document gives what firmware
+sees (sections Software flush, APB registers and Resets), and the integration
+notes give the warm-reset sequence and the views that a top swaps.
+
+**Function.** The APB registers gain CONTROL at word 6 (offset 0x018). Its bit
+0, FLUSH_REQUEST, is the flop ``u_apb_regs.flush_request`` in ``ck_apb``,
+which any completed APB write to that word loads with bit 0 of the write
+data. The write is never refused, so ``apb_pslverr`` plays no part in it. The
+flop has a synchronous clear by the APB domain's synchronized reset. In the
+top the request joins the pin ahead of the pin's synchronizer::
+
+    pf_request = pf_req || (flush_request && apb_reset_n)
+
+and ``pf_request`` feeds ``u_pf_req_sync`` where ``pf_req`` did. Everything
+behind the synchronizer is release 2.0's. The flush sequencer and the status
+logic (``wpq_flush`` and ``wpq_status``) keep a flush once started until
+``rst_core_n``, and the done flag reaches PF_DONE and ``pf_done`` as before.
+ID's revision byte becomes 0x21, for base layers 2 and metal step 1. No port
+is added. The constraints bound the request's path into the first stage as
+they bound ``pf_req``'s, so the flush budget of section Drain holds from the
+access edge of the write to CONTROL as it does from the pin.
+
+A synchronizer of its own would have been the plain design, but it puts two
+new flops on ``ck_core``'s tree, which the ECO keeps as it is. The OR instead
+gives the first stage of ``u_pf_req_sync`` a second foreign input. Sign-off's
+synchronizer scheme accepts that only when the second input is listed under
+the entry's ``gated_by`` with a reason, and the reason is the argument below.
+
+**Crossing.** The first stage may capture anything while its input moves, so
+what matters is what a captured value does. A 1 that reaches the second stage
+sets the flush, which holds until ``rst_core_n``, and a 0 does nothing. The
+crossing is therefore sound if the OR's output is 1 only while a flush is
+asked for, or was asked for a moment ago, and stays 1 long enough to be seen
+whenever a request stands. In that sense the OR's output is glitch-free. Its
+two inputs behave like this:
+
+* ``pf_req`` is raised once by the platform and held until ``rst_core_n``
+  (ports and registers, Power fail).
+* The gated request, ``flush_request && apb_reset_n``, rises only at the
+  ``ck_apb`` access edge of a write of 1 to CONTROL, and falls at a write of 0
+  or when ``rst_apb_n`` asserts. ``apb_reset_n`` comes from
+  ``u_apb_reset_sync``, whose flops ``rst_apb_n`` clears without a clock
+  edge, and it rises only at the second ``ck_apb`` edge after the pin's
+  release. While it is 0, every ``ck_apb`` edge clears the request flop, so at
+  the edge where it rises the flop is already 0 and can't rise with it.
+
+Two moves can meet. A write of 1 can complete just as ``rst_apb_n`` asserts,
+and the gated request is then a short pulse. If the first stage takes it as
+1, the flush that firmware asked for starts. If not, the reset has withdrawn
+the request before it was seen, which is what ``rst_apb_n`` does to CONTROL
+anyway. The gated request can also fall as ``pf_req`` rises, and the OR can
+then dip low for a moment. The first stage may take one 0 and takes
+``pf_req``'s 1 at the next edge, so the flush starts at most one cycle late,
+which the flush budget's margin covers.
+
+A request that stands is always seen. A write holds the flop for at least
+two ``ck_apb`` cycles (an APB transfer takes a setup and an access cycle),
+20 ns, which is 16 ``ck_core`` cycles in FAST and longer than any pause of
+``ck_core`` during a rate change (10 ns at most). Only a reset can cut a
+request short. While ``rst_core_n`` holds the synchronizer in reset nothing
+is captured, and a request still standing at the release is seen then, which
+is why FLUSH_REQUEST must be 0 before that release. Each reset order then
+goes as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Case
+     - Gated request
+     - Outcome
+   * - Power-up: both resets low, ``ck_a`` running and ``ck_apb`` stopped,
+       ``rst_core_n`` released, ``ck_apb`` started later
+     - 0 from the moment ``rst_apb_n`` is low, whatever the request flop
+       woke as, because ``apb_reset_n`` is cleared without an edge. The
+       first ``ck_apb`` edge clears the flop before ``apb_reset_n`` can rise,
+       whether ``rst_apb_n`` has been released by then or not.
+     - The core leaves reset with the OR at ``pf_req``'s 0, and no flush
+       starts. Without the gate, a flop that woke as 1 would set a flush
+       that keeps ``fe_wr_ready`` low until the next ``rst_core_n``
+       (Design review, G2).
+   * - Both resets, at power-up or later, with ``ck_apb`` running, released
+       in either order
+     - 0 from the assertion. The flop is cleared at the next ``ck_apb``
+       edge.
+     - No flush. A flush that ran before the reset ended with ``rst_core_n``.
+   * - ``rst_apb_n`` alone
+     - Falls at the assertion. CONTROL reads 0 after the release.
+     - A flush already started goes on until ``rst_core_n``. A request not
+       yet captured starts no flush, unless the first stage took it just
+       before the reset.
+   * - ``rst_core_n`` alone
+     - Unchanged.
+     - The flush, the synchronizer and the done flag are cleared. If
+       FLUSH_REQUEST is 1 at the release, the synchronizer takes it at the
+       first edges after the core's reset synchronizer releases, and a new
+       flush starts. If it is 0, none starts.
+   * - ``ck_apb`` stopped, resets high
+     - Held with the flop.
+     - A standing request keeps standing and a flush already started is
+       unaffected. Firmware can't change CONTROL until ``ck_apb`` runs, but
+       ``rst_apb_n`` still removes the request at once. If the clock stopped
+       with the bit at 1, ``rst_core_n`` alone is followed by a new flush.
+
+No case starts a flush from a reset or a power-up alone, and no case ends a
+flush before ``rst_core_n``. The four-state check runs the first case as a
+scenario of its own, in which ``ck_apb`` starts only after ``rst_core_n`` is
+released, and a planted patch that takes the gate out must fail it, because
+the request flop is unknown from power-up and the synchronizer takes it.
+
+Sign-off's synchronizer entry for ``pf_req`` lists ``u_apb_regs.flush_request``
+under ``gated_by`` with this argument as its reason. The ECO's constraints add
+one crossing bound for it, ``set_max_delay -ignore_clock_latency`` from
+``ck_apb`` to the first stage of ``u_pf_req_sync`` with ``set_false_path
+-hold``, as for the other crossings out of ``ck_apb``.
+
+**The update request.** The fifth four-state scenario, in which ``ck_apb``
+starts only after ``rst_core_n`` is released, found the same fault in release
+2.0's configuration update. ``u_apb_regs.update_request`` also has only a
+synchronous clear, so while ``ck_apb`` is stopped it holds its power-up value.
+Once ``rst_core_n`` is released, ``u_config.u_request_sync`` takes it, and a
+request that woke as 1 loads the held rate and watermarks, which have no
+reset either. The slice can then leave power-up in SLOW with random
+watermarks. Release 1.1's hold of the load until ``core_both_reset_n``
+releases does not cover it, since that reset releases with ``rst_core_n``
+alone. Release 2.1 gates the request into ``u_config`` with ``apb_reset_n``
+in the same way as the flush request, and the crossing argument above holds
+for it word for word: the request flop is cleared at the first ``ck_apb``
+edge while ``apb_reset_n`` is still low, so the gate never passes a power-up
+value. The update handshake itself is unchanged, since ``apb_reset_n`` is 1 in
+every transfer. This takes a few more spare gates and no new crossing bound,
+because the existing bound from ``ck_apb`` to the request synchronizer covers
+the gate's path.
+
+**DFT.** The request flop is a spare flop (DFFHQNx1), not a scan flop. It lies
+outside the scan chains, so the chains, their lengths and the scan ports are
+release 2.0's. In SHIFT it is clocked from ``ck_apb``'s tree, which carries
+``ck_shift``, and with no APB transfer it holds its value. ``rst_apb_n`` is
+held high in SHIFT, so the gate passes the flop's output on, and the path
+from the flop into the first stage of ``u_pf_req_sync`` is a ``ck_shift``
+path. The SHIFT constraints don't read the crossings, so that path is timed
+for hold under ``ck_shift``, at FF too. A metal-only change can't add a delay
+cell, so hold on that path is met with spare buffers, of which a BUFx2 gives
+about 15 ps at FF against the 36 ps of an HB4 (Base layers, Hold repair by
+class), and the spares for the path are chosen with room for them.
+
+**ECO.** ``rtl/``, ``tb/``, ``constraints/`` and the flow stay release 2.0's,
+so that ``make`` rebuilds release 2.0's routed database from them. The
+change is a set of patches in ``eco/release-2.1`` for the RTL, the testbench
+and the constraints, which ``make eco-rtl`` applies to copies under
+``build/eco`` (``build/eco/rtl``, ``build/eco/tb`` and
+``build/eco/constraints``). ``make`` rebuilds release 2.0's routed layout,
+checks its DEF against release 2.0's SHA-256 (8771863b) and stops on any
+difference, and only then makes the ECO on that database. The ECO has its
+own sign-off configuration, ``signoff/wpq_eco.toml``, with the same limits,
+its own targets (cells added, removed, moved and resized, each 0) and a
+``[frozen]`` table that holds the result to release 2.0's routed layout. The
+table keeps the base layers, pins, pin order, outline and clock tree, with
+the one spare flop that joins ``ck_apb``'s tree named as an exception. Its
+``layers`` names every metal and via layer that must
+stay as it was, the top ones included, and the router is kept off them, so
+the layers not named are the masks that a top makes again. The change is
+mapped onto spare cells alone. A spare input is used by cutting it from its
+tie net, unused inputs stay tied, and taps, boundary cells, decap and fill
+stay as they are. The testbench lock stays, since ``tb/`` does not change.
+
+**Tests.** The ECO's testbench patch adds eight runs: control,
+soft_flush_fast, soft_flush_slow, soft_flush_reads, soft_flush_pin,
+soft_flush_reset, soft_flush_apb_reset and soft_flush_update. Between them
+they check CONTROL's access and reset, a software flush of a full queue
+within 600 cycles in FAST, in SLOW and with reads, ``pf_req`` and the bit
+together, the bit held across ``rst_core_n`` (a new flush after the
+release), ``rst_apb_n`` during a software flush (the flush goes on until
+``rst_core_n``), and ID's new value. The existing runs stay as they are
+apart from the ID value.
 
 Model checking
 --------------
@@ -1396,3 +1586,8 @@ These are known in the checks and the layout:
        (floorplan notes, Timing repair and routing).
      - SLOW at FF and TT and SHIFT at TT are timed only by sign-off, which
        passes them.
+   * - The bench's DRAM scheduler model holds nothing once it has returned
+       ``dr_done_valid``.
+     - No run can show lines that a warm reset drops from the scheduler
+       after a software flush. The warm-reset sequence of the ports and
+       registers document (Software flush) stands for that case.
