@@ -509,8 +509,9 @@ Review of the release 2.1 plan
 Release 2.1 adds a software flush request as a metal-only ECO on release
 2.0's spare cells (specification, Release 2.1). A reading of that plan
 against the repository at release 2.0 and the sign-off's rules found five
-faults, and each was fixed in the plan. The ECO has not been built yet, so
-the table gives the check that covers each fault and no result.
+faults, and each was fixed in the plan. The last column gives the check that
+answers each fault and its result in run 033, the clean-checkout ``make
+signoff`` of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +537,8 @@ the table gives the check that covers each fault and no result.
      - the warm-reset sequence in the ports and registers document
        (Software flush) and the integration notes (Release 2.1). No bench
        run can show it, because the bench's DRAM scheduler model holds
-       nothing once it has returned ``dr_done_valid``.
+       nothing once it has returned ``dr_done_valid``; it stays a rule for
+       firmware.
    * - G2
      - serious
      - Both resets low, ``ck_a`` running and ``ck_apb`` not yet running,
@@ -549,10 +551,15 @@ the table gives the check that covers each fault and no result.
      - The request is ANDed with the APB domain's synchronized reset, which
        asserts with the pin without a clock edge, in the RTL and under its
        crossing bound. The four-state check gets a scenario in which
-       ``ck_apb`` starts only after ``rst_core_n`` is released.
-     - ``make check-reset-x``, fifth scenario, and ``check-reset-x-fails``
-       with a planted patch that takes the gate out. Bench runs
-       soft_flush_reset and soft_flush_apb_reset.
+       ``ck_apb`` starts only after ``rst_core_n`` is released. That scenario
+       found the update request open to the same case (a request flop that
+       wakes as 1 loads random settings), so the ECO gates it the same way
+       (specification, Release 2.1).
+     - ``make check-reset-x`` and ``check-reset-x-routed``, fifth scenario
+       (apb_late): pass on the ECO's RTL and routed netlist, and fail on
+       release 2.0's routed netlist; ``check-reset-x-fails`` with a planted
+       patch that takes the gate out: caught. Bench tests soft_flush_reset
+       and soft_flush_apb_reset: pass.
    * - G3
      - serious
      - The ``[frozen]`` table's ``layers`` listed the layers that the change
@@ -564,8 +571,10 @@ the table gives the check that covers each fault and no result.
        not named are the masks remade. ``clock_tree`` is kept too, with
        ``except`` naming the one spare flop that joins ``ck_apb``'s tree, so
        that ``ck_core``'s tree is checked unchanged.
-     - sign-off's frozen check of ``signoff/wpq_eco.toml``, with the layers
-       kept
+     - sign-off's frozen check of ``signoff/wpq_eco.toml``: passes with V7,
+       M8, V8, M9, V9 and Pad kept, base layers, pins, pin order, outline and
+       clock trees unchanged but for the one excepted flop, and 0 cells
+       added, removed, moved or resized
    * - G4
      - moderate
      - Both ways of crossing broke a rule. A synchronizer of its own puts
@@ -580,8 +589,10 @@ the table gives the check that covers each fault and no result.
        entry's ``gated_by`` and the glitch argument as its reason
        (specification, Release 2.1). The spares for the path are chosen with
        room for hold buffers in SHIFT at FF.
-     - sign-off's crossings check with the ``gated_by`` entry, and its
-       SHIFT hold timing at FF
+     - sign-off's crossings check with the ``gated_by`` entries (the spare
+       flop and the APB reset synchronizer): passes; SHIFT hold at FF in the
+       slack check: passes with no spare buffer for hold; the flow's timer
+       gives the request's path +27.2 ps at FF in SHIFT (run 032)
    * - G5
      - serious
      - The plan put release 2.1 in ``rtl/``, changed the bench and the
@@ -596,12 +607,14 @@ the table gives the check that covers each fault and no result.
        sign-off configuration with the same limits, a ``[frozen]`` table and
        its own targets. The testbench lock stays.
      - the patches in ``eco/release-2.1`` and the base's digest check
-       (``make build/eco/base.checked``, release 2.0's routed DEF against
-       8771863b)
+       (``make build/eco/base.checked``): the clean checkout rebuilt release
+       2.0's routed DEF with SHA-256 8771863b before the change; the locked
+       bench passes unchanged
 
-The bench runs of release 2.1 are control, soft_flush_fast, soft_flush_slow,
+The bench tests of release 2.1 are control, soft_flush_fast, soft_flush_slow,
 soft_flush_reads, soft_flush_pin, soft_flush_reset, soft_flush_apb_reset and
-soft_flush_update (specification, Release 2.1).
+soft_flush_update, each joined to a release 2.0 run of its kind
+(specification, Release 2.1).
 
 Model counterexamples in the bench
 ----------------------------------

@@ -1049,6 +1049,93 @@ Views
      - the spare cells that the change uses, wired on the metal layers, and
        the new parasitics
 
+Masks
+~~~~~
+
+The change uses spare cells only, so every base layer is release 2.0's: the
+same cells in the same places, taps, boundary cells, decap and fill. Sign-off's
+frozen check holds V7, M8, V8, M9, V9 and Pad to release 2.0's routed layout
+(run 033). The change redraws M1 to M7 and V1 to V6, so a top that takes
+release 2.1 makes those 13 masks again and keeps the rest. M1 changes only by
+the plates of the new V1 vias on the spare cells' pins. M5 to M7 change
+because the 82 rerouted nets are routed whole, on the signal layers of the
+base flow, and some of them (the power-fail request's path among them) ran
+there in release 2.0. A change that kept those nets' old wiring and added
+only branches would leave M5 to M7 as they are; the stages do not do that
+yet.
+
+Spares used
+~~~~~~~~~~~
+
+The change takes 37 spare cells in 10 clusters, listed with their nets in
+``build/eco/spare_map.rpt`` (``make eco-layout``), and marked in the layout
+picture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Used
+     - Left unused
+     - Farthest cell from an unused one
+   * - inverter
+     - 11
+     - 143
+     - 29.91 um
+   * - NAND2
+     - 10
+     - 144
+     - 30.49 um
+   * - NOR2
+     - 6
+     - 71
+     - 34.00 um
+   * - OAI21
+     - 4
+     - 73
+     - 30.32 um
+   * - AOI21
+     - 3
+     - 74
+     - 27.05 um
+   * - buffer (x4)
+     - 2
+     - 460 (x2 and x4)
+     - 13.48 um
+   * - XOR2
+     - 0
+     - 77
+     - 14.37 um
+   * - flop
+     - 1
+     - 76
+     - 14.61 um
+
+The flop holds FLUSH_REQUEST (``spare_r00c05_dff_0``) and takes its clock
+from ``clknet_leaf_6_ck_apb``. Nine of the clusters lie next to the APB
+registers at the south edge. The tenth, r01c00 in the west strip, gives a
+buffer beside the core reset synchronizer, which carries the core reset to the
+gate ahead of ``u_pf_req_sync``. With them taken out, the next
+change has no inverter, NAND2, NOR2, AOI21 or OAI21 within 20 um of the APB
+registers' corner (the farthest cells stand at the south edge near
+x = 80 um), so a second fix there would draw on clusters up to 34 um away.
+Every other function, and every function elsewhere in the core, still lies
+within 20 um of every cell.
+
+Liberty moves
+~~~~~~~~~~~~~
+
+``make compare-liberty-base`` compares the nine models with release 2.0's,
+which the same build writes from the base layout. Every arc of release 2.0 is
+present (25,176 in nine models), and 1,508 tables move by more than 0.5 ps.
+The largest moves are on the APB inputs, whose setup grows by up to 189 ps
+(``apb_paddr`` at SS) because the address now also feeds the CONTROL decode
+in spare gates, on ``pf_req``, whose setup grows by 175 ps because it passes
+the spare gates of the request's OR, and on the APB outputs, whose
+clock-to-output grows by up to 49 ps (``apb_prdata[0]``). All of them stay
+inside the APB and power-fail budgets. The core interface moves by 4.4 ps at
+most (``dr_data`` clock-to-output).
+
 A top that takes release 2.1 keeps its floorplan and routing, since the LEF
 is unchanged. It must run its timing again with the new models or flat, its
 DRC and LVS with the new GDS, and its equivalence check against the new

@@ -1316,15 +1316,30 @@ mapped onto spare cells alone. A spare input is used by cutting it from its
 tie net, unused inputs stay tied, and taps, boundary cells, decap and fill
 stay as they are. The testbench lock stays, since ``tb/`` does not change.
 
-**Tests.** The ECO's testbench patch adds eight runs: control,
+**Tests.** The ECO's testbench patch adds seven tests: control,
 soft_flush_fast, soft_flush_slow, soft_flush_reads, soft_flush_pin,
-soft_flush_reset, soft_flush_apb_reset and soft_flush_update. Between them
-they check CONTROL's access and reset, a software flush of a full queue
-within 600 cycles in FAST, in SLOW and with reads, ``pf_req`` and the bit
-together, the bit held across ``rst_core_n`` (a new flush after the
-release), ``rst_apb_n`` during a software flush (the flush goes on until
-``rst_core_n``), and ID's new value. The existing runs stay as they are
-apart from the ID value.
+soft_flush_reset, soft_flush_apb_reset and soft_flush_update, with a monitor
+that checks every access to CONTROL against the reference model. Sign-off
+takes at most twelve bench runs and release 2.0 has twelve, so the bench takes
+several tests in one run, joined by ``+``, and each later test starts again
+from both resets. The ECO's design file runs control with apb, soft_flush_fast
+and soft_flush_slow with flush_fast and flush_slow, soft_flush_reads and
+soft_flush_pin with power_fail, soft_flush_reset with reset_core,
+soft_flush_apb_reset with reset_apb and soft_flush_update with rate_switch;
+each test also passes alone. Between them they check CONTROL's access and
+reset (never refused, other bits 0, the eight offsets one address bit away
+unaffected), a software flush of a full queue within 600 cycles in FAST, in
+SLOW and with reads (``soft_flush_cycles`` 546, 546 and 547), ``pf_req`` and
+the bit together and in either order (one flush each time), the bit held
+across ``rst_core_n`` (a new flush after the release) and cleared before it
+(none), both resets with the bit at 1 in either order, one with ``ck_apb``
+stopped (no flush), ``rst_apb_n`` during a software flush (CONTROL reads 0
+and the flush goes on until ``rst_core_n``), an UPDATE and two rate changes
+during a software flush, and ID's new value. The existing tests stay as they
+are apart from the ID value, and the offset 0x018 in the APB test's list of
+unmapped offsets becomes 0x020. The bench cannot show what G1 is about,
+because its DRAM scheduler model holds nothing once it has returned
+``dr_done_valid``.
 
 Model checking
 --------------
