@@ -58,7 +58,8 @@ SIGNOFF_BESIDE := check-scan-shift-routed check-reset-x check-reset-x-fails \
   check-reset-x-routed check-reset-x-routed-fails check-shares-routed check-shares-routed-fails \
   check-spare-reach check-spare-reach-fails views views-base compare-views compare-views-fails \
   compare-sdc compare-sdc-fails compare-liberty-base check-constraint-table check-constraint-table-fails \
-  liberty-compare liberty-compare-fails forwarded-clock forwarded-clock-fails picture cell-kinds cell-kinds-fails
+  liberty-compare liberty-compare-fails forwarded-clock forwarded-clock-fails picture cell-kinds cell-kinds-fails \
+  check-eco-fails
 SIGNOFF_AFTER := clock-report idle-power worst-paths worst-paths-fails
 SIGNOFF_STEPS := $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
 SIGNOFF_LOG := build/signoff/wpq.log

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The ECO's own checks must stop on each planted fault: a base layout that is
-# not release 1.0's, a net outside the patch whose wiring moved, and a changed
+# not the base release's, a net outside the patch whose wiring moved, and a changed
 # net that the router left without wiring.
 # Usage: BASE_DEF_SHA256=... tests/eco_fails.sh BASE_DEF ECO_DIR WORK_DIR
 set -uo pipefail
