@@ -591,6 +591,29 @@ changes (specification, Base layers):
 The ECO stages of release 1.1 stay for the next change on this layout. Their
 digest check is set to release 2.0's routed DEF.
 
+Release 2.1 ECO
+---------------
+
+Release 2.1 runs the same stages on release 2.0's routed layout, with the
+patch mapped onto spare cells (``--spares``), so that it needs metal alone:
+
+* New registers take a spare flop near their module's cells, clocked from the
+  nearest leaf of their clock. The patch's gates are mapped by ABC onto the
+  spares' masters (inverter, buffers, NAND2, NOR2, AOI21, OAI21, XOR2) and
+  each takes the nearest free spare of its master. Nothing is placed, swept
+  or filled, and a spare input leaves its tie net only when the patch names
+  it. Input ports are reached through their port buffers.
+* Endpoints are compared as next states through each register's clock gate,
+  since two syntheses may differ in a data input where the gate is shut, and
+  the proof covers every register and output, not only the endpoints that
+  random patterns found.
+* The scratch routing keeps new wires 0.1 um off the clock trunks and the
+  forwarded clock's nets, by blockages on the layers of their shapes.
+
+In run 033 the patch took 37 spares and 82 nets were routed again, on the
+signal layers M2 to M7 with their vias down to M1. Sign-off's frozen check
+found no cell added, removed, moved or resized and V7 to Pad unchanged.
+
 .. list-table:: Routed result of release 2.0 (run 030)
    :header-rows: 1
 

@@ -1316,6 +1316,23 @@ mapped onto spare cells alone. A spare input is used by cutting it from its
 tie net, unused inputs stay tied, and taps, boundary cells, decap and fill
 stay as they are. The testbench lock stays, since ``tb/`` does not change.
 
+**Layout.** ``flow/eco_patch.py`` compares each register's next state and
+each output of the ECO's synthesis with the base layout, through each
+register's clock gate, and proves the patched layout equal to the new
+synthesis at every register and output. Five endpoints change: the request
+flop's data input, ``prdata[0]`` and ``prdata[13]`` (CONTROL's read and ID's
+new revision bit), the first stage of the update request's synchronizer and
+the buffer ahead of ``u_pf_req_sync``'s first stage. The patch's gates are
+mapped by ABC onto the spares' masters and each takes the nearest free spare:
+37 spares in 10 clusters (integration notes, Release 2.1). The 82 nets whose
+pins change are routed alone, with every other net held as it is and 0.1 um
+kept clear of the clock trunks and the forwarded clock, and spliced into the
+base. In run 033 the change moved the worst setup slack by 1.2 ps at most
+(FAST at FF), no hold slack, ``ck_core``'s skew and insertion and
+``ck_core_out`` by the figures of that run's record, and added 1,168 um of
+wire. The flow's timer gave the request's path into ``u_pf_req_sync`` +27.2
+ps of hold in SHIFT at FF (run 032), so no spare buffer was needed for hold.
+
 **Tests.** The ECO's testbench patch adds seven tests: control,
 soft_flush_fast, soft_flush_slow, soft_flush_reads, soft_flush_pin,
 soft_flush_reset, soft_flush_apb_reset and soft_flush_update, with a monitor
@@ -1586,7 +1603,8 @@ These are known in the checks and the layout:
    * - A cluster holds 14 logic cells and one flop, and a spare flop needs
        its clock taken from a leaf of the tree.
      - A fix larger than a cluster draws on two, and a fix with a flop needs
-       the clock report run again. A metal-only change has not been made.
+       the clock report run again. Release 2.1's change drew on ten
+       clusters.
    * - The chains' end rule runs in SHIFT, where every flop shifts on
        ``ck_shift``, so a flop fed from another flop counts as a
        synchronizer's first stage.
@@ -1606,3 +1624,16 @@ These are known in the checks and the layout:
      - No run can show lines that a warm reset drops from the scheduler
        after a software flush. The warm-reset sequence of the ports and
        registers document (Software flush) stands for that case.
+   * - The ECO stages route every net that a change touches whole again.
+     - Release 2.1 remakes M1 to M7 and V1 to V6, because some of its 82 nets
+       ran on M5 to M7. Keeping those nets' old wiring and adding branches
+       would hold M5 to M7.
+   * - Release 2.1 took every inverter, NAND2, NOR2, AOI21 and OAI21 of the
+       clusters next to the APB registers.
+     - A next change there finds those functions 27 to 34 um away, over the
+       spare plan's 20 um (integration notes, Release 2.1).
+   * - No mutant of sign-off's draw falls in release 2.1's new logic, and a
+       second draw (seed 2) of the ECO's configuration falls under the bar
+       (83.3% and 70%, with survivors in logic that the ECO leaves alone).
+     - The new tests were seen to fail on release 2.0's RTL, which stands
+       for mutants of the new logic.
