@@ -18,8 +18,10 @@ release 1.1 an ECO of release 1.0's layout (section Release 1.1). Every figure b
 1.0's signed-off layout, made from
 the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256 89b48183, netlist
 9feaad66), unless another run is named. Section Release 1.1 gives what the ECO
-changed, which is little beyond ``dr_last``, and section Release 2.0 gives
-release 2.0's own figures. The release's own
+changed, which is little beyond ``dr_last``, section Release 2.0 gives
+release 2.0's own figures, and section Release 2.1 those of run 033, in which
+the clock report and the forwarded clock came out as in release 2.0 (run
+030) to 0.1 ps. The release's own
 clean-checkout run (021, at 8bb4dfd) made the same layout to the byte, and the
 same views but for the dates inside the GDS, and its clock report and Liberty
 comparison are the same files as those of runs 018 and 020.
