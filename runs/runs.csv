@@ -37,3 +37,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 031,2026-12-21,5c5558a,release,0.0335,0.000,0.0086,0,0,10226.0,signoff run --release on run 030 build after make signoff ended: SIGNOFF PASS (30 passed); record within 2% (23 of 23); release true; signoff/pending empty; release 2.0
 032,2026-12-22,e5cfea8,signoff,0.0335,0.000,0.0086,0,0,10226.0,release 2.1 ECO on release 2.0's build in the development checkout: 37 spares; SIGNOFF FAIL on crossings (flush request not listed) and frozen (start database schema); both mended and passed alone; frozen probe: M1 to M7 and V1 to V6 changed
 033,2026-12-22,260ab91,signoff,0.0335,0.000,0.0086,0,0,10226.0,clean checkout with build/ empty: base rebuilt (8771863b) then ECO (224d47c4); make signoff --record exit 0 in 108 minutes; SIGNOFF PASS (30 passed, frozen and goals included); 0 cells added removed moved resized; 82 nets rerouted; every project step passed; release 2.1
+034,2026-12-22,260ab91,release,0.0335,0.000,0.0086,0,0,10226.0,signoff run --release on run 033 build after make signoff ended: SIGNOFF PASS (31 passed); record within 2% (24 of 24); release true; signoff/pending empty; release 2.1
