@@ -80,6 +80,7 @@ module wpq #(
   logic        slow_present;
 
   logic        update_request;
+  logic        update_request_gated;
   logic        update_slow;
   logic [8:0]  update_high_watermark;
   logic [8:0]  update_low_watermark;
@@ -96,6 +97,8 @@ module wpq #(
   logic [8:0]  status_occupancy;
   logic [5:0]  status_in_flight;
 
+  logic        flush_request;
+  logic        pf_request;
   logic        pf_req_sync;
   logic        flush_done;
   logic        flush_active;
@@ -188,12 +191,17 @@ module wpq #(
   );
 
   // configuration and rate
+  // The update request is gated by the APB reset as the flush request is, so
+  // that a request flop that powers up set cannot load the core's settings
+  // while ck_apb is stopped.
+  assign update_request_gated = update_request && apb_reset_n;
+
   wpq_config u_config (
     .clock                 (ck_core),
     .reset_n               (core_reset_n),
     .both_reset_n          (core_both_reset_n),
     .rate_reset_n          (reset_both_n),
-    .update_request        (update_request),
+    .update_request        (update_request_gated),
     .update_slow           (update_slow),
     .update_high_watermark (update_high_watermark),
     .update_low_watermark  (update_low_watermark),
@@ -221,13 +229,18 @@ module wpq #(
     .flush_active         (flush_active)
   );
 
+  // The software request joins the pin ahead of its synchronizer. It is gated
+  // by the APB reset, which clears it with no ck_apb edge, so a request flop
+  // that powers up set cannot start a flush while ck_apb is stopped.
+  assign pf_request = pf_req || (flush_request && apb_reset_n);
+
   wpq_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_pf_req_sync (
     .clock    (ck_core),
     .reset_n  (core_reset_n),
-    .data_in  (pf_req),
+    .data_in  (pf_request),
     .data_out (pf_req_sync)
   );
 
@@ -271,7 +284,8 @@ module wpq #(
     .flush_active          (flush_active),
     .fast_present          (fast_present),
     .slow_present          (slow_present),
-    .pf_done               (pf_done_sync)
+    .pf_done               (pf_done_sync),
+    .flush_request         (flush_request)
   );
 
   // queue

@@ -43,7 +43,10 @@ module wpq_apb_regs #(
   input  logic        flush_active,
   input  logic        fast_present,
   input  logic        slow_present,
-  input  logic        pf_done
+  input  logic        pf_done,
+
+  // software flush
+  output logic        flush_request
 );
 
   localparam logic [9:0] ID_WORD = 10'h000;
@@ -52,8 +55,9 @@ module wpq_apb_regs #(
   localparam logic [9:0] UPDATE_WORD = 10'h003;
   localparam logic [9:0] STATUS_WORD = 10'h004;
   localparam logic [9:0] OCCUPANCY_WORD = 10'h005;
+  localparam logic [9:0] CONTROL_WORD = 10'h006;
 
-  localparam logic [31:0] ID_VALUE = {16'h5750, 8'h01, 8'(DRAIN_DEPTH)};
+  localparam logic [31:0] ID_VALUE = {16'h5750, 8'h21, 8'(DRAIN_DEPTH)};
 
   logic [9:0]  word;
   logic        start;
@@ -105,6 +109,7 @@ module wpq_apb_regs #(
       RATE_WORD: read_value = {31'd0, rate_slow};
       STATUS_WORD: read_value = {26'd0, pf_done, flush_active_sync, slow_present, fast_present, update_pending, current_slow};
       OCCUPANCY_WORD: read_value = {10'd0, in_flight, 7'd0, occupancy};
+      CONTROL_WORD: read_value = {31'd0, flush_request};
       default: read_value = '0;
     endcase
   end
@@ -139,6 +144,16 @@ module wpq_apb_regs #(
       if (word == RATE_WORD) begin
         rate_slow <= pwdata[0];
       end
+    end
+  end
+
+  // CONTROL
+  // A write to CONTROL is never refused, so pslverr does not qualify it.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      flush_request <= 1'b0;
+    end else if (complete && pwrite && word == CONTROL_WORD) begin
+      flush_request <= pwdata[0];
     end
   end
 
