@@ -348,7 +348,7 @@ module wpq #(
   assign dr_urgent    = dr_urgent_q && rst_core_n && core_reset_n;
   assign apb_pready = apb_pready_q && rst_apb_n && apb_reset_n;
   assign apb_pslverr = apb_pslverr_q && rst_apb_n && apb_reset_n;
-  assign pf_done = pf_done_sync && rst_apb_n;
+  assign pf_done = pf_done_sync && rst_apb_n && apb_reset_n;
 
   // dr_last only qualifies dr_valid, but its flop too has had no edge while
   // both resets stopped ck_core. It is held low by the synchronized reset
