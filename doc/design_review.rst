@@ -121,8 +121,10 @@ First review
      - Firmware selects a source whose PLL is not running. The mux drops the
        old enable and waits for edges that never come, so ``ck_core`` stops
        with acknowledged lines held and a later ``pf_req`` is never seen.
-     - A presence check in ``ck_apb`` watches each source, and an UPDATE for a
-       source without edges is refused with ``apb_pslverr``.
+     - A presence check in ``ck_apb`` watches each source, and an UPDATE is
+       refused with ``apb_pslverr`` while the requested source's presence bit
+       is 0. The bit lags a stop by up to 16 ``ck_apb`` cycles, so the
+       platform must not stop a source around an UPDATE that selects it.
      - apb (stops ``ck_b`` and requests SLOW, expects the refusal and an
        unchanged ``ck_core_out``)
      - pass

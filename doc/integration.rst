@@ -63,8 +63,10 @@ Clocks
 ``ck_a``, ``ck_b`` and ``ck_apb`` are asynchronous to each other. The three
 east pins stand 1.92 um apart at the middle of the edge. The slice runs on one
 source at a time through its glitch-free mux. The selected source must keep
-running while it is selected. The other may stop, and an UPDATE that asks for a
-stopped source is refused.
+running while it is selected. The other may stop, but not in the 16 ``ck_apb``
+cycles before an UPDATE that selects it, nor while that UPDATE is pending. An
+UPDATE is refused while the requested source's presence bit is 0, and the bit
+can still read 1 for up to 16 ``ck_apb`` cycles after its source stops.
 
 ``ck_core_out`` is the slice's ``ck_core`` on the east edge. The subchannel's
 front end and DRAM scheduler must be clocked from it, so that they pause and
@@ -262,12 +264,14 @@ Firmware changes the rate through APB without relocking a PLL or emptying the
 queue:
 
 1. Read STATUS (0x010) and check that the target source is present
-   (CLOCK_A_PRESENT, bit 2, or CLOCK_B_PRESENT, bit 3).
+   (CLOCK_A_PRESENT, bit 2, or CLOCK_B_PRESENT, bit 3). The bit lags a stop,
+   so the platform must not stop that source in the 16 ``ck_apb`` cycles
+   before step 3, nor while the UPDATE is pending.
 2. Write RATE (0x008) with 0 for FAST or 1 for SLOW and, if wanted, CONFIG
    (0x004).
 3. Write 1 to UPDATE (0x00C). An error response (``apb_pslverr``) means that
-   the source has no edges or that an update is still pending, and nothing has
-   changed.
+   the source's presence bit is 0 or that an update is still pending, and
+   nothing has changed.
 4. Poll STATUS until UPDATE_PENDING (bit 1) is 0. CURRENT_RATE (bit 0) then
    shows the new rate.
 
@@ -300,8 +304,9 @@ is free, but ``ck_a`` must run before the first release.
      - ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``,
        ``dr_valid`` and ``dr_urgent`` go low at the assertion, with no clock
        edge, and stay low. ``dr_done_valid`` is ignored. ``pf_done`` falls
-       within 4 ``ck_apb`` cycles. ``ck_core_out`` keeps running at the
-       selected rate, and APB works.
+       within 4 ``ck_apb`` cycles, unless FLUSH_REQUEST is 1 at the release
+       and the new flush has ended by then. ``ck_core_out`` keeps running at
+       the selected rate, and APB works.
      - The queue is empty and every drain credit is free. The readies are high
        from the first edge after the core's reset synchronizer releases, at
        most 6 cycles after the release. Rate and working configuration are

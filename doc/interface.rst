@@ -408,12 +408,12 @@ inside the same power-fail domain.
 
 Lines are drained for three reasons:
 
-* watermark drain. A burst starts in the cycle in which occupancy first equals
-  HIGH_WATERMARK, and a queue holding HIGH_WATERMARK - 1 lines drains nothing.
-  The burst chooses lines only while more than LOW_WATERMARK held lines are
-  still unchosen, so once intake is idle exactly LOW_WATERMARK lines are held
-  and OCCUPANCY reads LOW_WATERMARK. The next burst starts when occupancy
-  reaches HIGH_WATERMARK again.
+* watermark drain. A burst starts in any cycle in which occupancy is at or
+  above HIGH_WATERMARK, and a queue holding HIGH_WATERMARK - 1 lines drains
+  nothing. The burst chooses lines only while more than LOW_WATERMARK held
+  lines are still unchosen, so once intake is idle exactly LOW_WATERMARK lines
+  are held and OCCUPANCY reads LOW_WATERMARK. The next burst starts when
+  occupancy reaches HIGH_WATERMARK again.
 * victim drain of exactly one line of a full row for each write that waits on
   that row for a free way (see Meeting points)
 * flush, which drains everything (see Power fail).
@@ -436,9 +436,7 @@ The order in which lines drain is the slice's choice, within these rules:
   ways hold lines and none of them has been chosen for a drain.
 
 The apb run checks the second rule with 106 lines allocated from empty after
-both resets, at most two to a row. The RTL broke it up to 2fc7e35, draining
-bank by bank so that allocation 105 (epoch 3) left while allocation 0 (epoch 0)
-was still held, and meets it since d6499d1.
+both resets, at most two to a row.
 
 ``dr_urgent`` is high while a flush is active, and while URGENT_ENABLE is set and
 occupancy is at or above HIGH_WATERMARK. It is a flop and may lag occupancy by
@@ -610,8 +608,9 @@ The APB port follows the usual setup and access phases. Every register
 transfer completes with zero wait states, except while ``apb_pready`` is held
 low by reset (see Resets). ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``
 come from flops loaded at the setup-phase edge, so a read returns the register
-as of that edge and a write takes effect at the access-phase edge. Offsets not listed read as zero and ignore writes, and writes to
-read-only fields are ignored, both without error.
+as of that edge and a write takes effect at the access-phase edge. Offsets
+not listed and bits outside the listed fields read as zero and ignore writes,
+and writes to read-only fields are ignored, all without error.
 
 .. list-table::
    :header-rows: 1
@@ -675,8 +674,9 @@ CONFIG and RATE hold requested values. The queue works from a copy in
 ``ck_core`` (the working configuration and the selected rate), which changes
 only when an UPDATE is accepted. Watermarks take any value from 0 to 511.
 HIGH_WATERMARK above 256 turns watermark drains off, which tests use to fill
-the queue. LOW_WATERMARK should be below HIGH_WATERMARK, otherwise a watermark
-drain stops after one line.
+the queue. LOW_WATERMARK should be below HIGH_WATERMARK. Otherwise a burst
+takes at least one line, and while occupancy stays at or above HIGH_WATERMARK
+it takes lines whenever more than LOW_WATERMARK are unchosen.
 
 The defaults start draining at 192 lines, three quarters of the queue. The 64
 free lines give 128 cycles of full-rate intake while drains get going and leave
@@ -685,9 +685,13 @@ watermark burst at least 32 lines, two rounds of 16 credits.
 
 Writes refused with ``apb_pslverr`` change nothing. There are two cases:
 
-* a write of 1 to UPDATE while the source that RATE requests shows no edges
-  (CLOCK_A_PRESENT or CLOCK_B_PRESENT is 0)
+* a write of 1 to UPDATE while the presence bit of the source that RATE
+  requests (CLOCK_A_PRESENT or CLOCK_B_PRESENT) is 0
 * a write to CONFIG, RATE or UPDATE while UPDATE_PENDING is 1.
+
+The presence bit does not fall at once when its source stops, so the platform
+must not stop a source in the 16 ``ck_apb`` cycles before an UPDATE that
+selects it, nor while that UPDATE is pending.
 
 CURRENT_RATE is the selected rate in ``ck_core``. FLUSH_ACTIVE is 1 from the
 synchronized flush request (``pf_req`` or FLUSH_REQUEST) until the done flag
@@ -709,7 +713,7 @@ Rate change
 -----------
 
 Firmware writes RATE (and CONFIG if needed), then writes 1 to UPDATE. If the
-requested source is present, the write completes without error and
+requested source's presence bit is 1, the write completes without error and
 UPDATE_PENDING is set. The slice then loads the working configuration and the
 selected rate together at the 3rd ``ck_core`` edge after the UPDATE access edge
 (the 4th if a synchronizer resolves late). If the rate differs, the glitch-free
@@ -726,7 +730,10 @@ half a period of the faster source.
 Afterwards ``ck_core_out`` has the period of the new source. The queue, the
 pipeline and the tracker are untouched, so every transfer before the gap
 continues after it. The platform must not stop the selected source outside a
-reset of both domains, because ``ck_core`` would stop with it.
+reset of both domains, because ``ck_core`` would stop with it. The same holds
+for a source in the 16 ``ck_apb`` cycles before an UPDATE that selects it and
+while that UPDATE is pending. Its presence bit can still read 1 then, so the
+UPDATE is accepted and ``ck_core`` and ``ck_core_out`` stop until both resets.
 
 Resets
 ------
@@ -753,16 +760,19 @@ for at least 2 ``ck_apb`` cycles.
        ``dr_valid`` and ``dr_urgent`` are low from the assertion, without a
        clock edge, until the core's reset synchronizer releases.
        ``dr_done_valid`` is ignored.
-       ``pf_done`` falls within 4 ``ck_apb`` cycles. A flush, software or
-       power-fail, ends here.
+       ``pf_done`` falls within 4 ``ck_apb`` cycles, unless FLUSH_REQUEST
+       is 1 at the release and the new flush has ended by then. A flush,
+       software or power-fail, ends here.
      - Selected rate and working configuration. ``ck_core_out`` keeps running.
        APB registers, CONTROL included. An update that is pending completes
        after the reset. If FLUSH_REQUEST is still 1 at the release, a new
        flush starts after it.
    * - ``rst_apb_n`` alone
      - CONFIG, RATE, CONTROL, UPDATE_PENDING and the APB transfer in
-       progress. The software flush request is removed at the assertion,
-       without a ``ck_apb`` edge, and CONTROL reads 0 after the release.
+       progress. The APB requester must be reset with ``rst_apb_n``, because
+       a transfer held across it is never completed. The software flush
+       request is removed at the assertion, without a ``ck_apb`` edge, and
+       CONTROL reads 0 after the release.
        ``apb_pready``, ``apb_pslverr`` and ``pf_done`` are low from the
        assertion until the APB domain's reset synchronizer releases, and
        ``pf_done`` shows the done flag again within 4 ``ck_apb`` cycles after
@@ -806,8 +816,8 @@ completes with its normal result.
 Bounds and figures
 ------------------
 
-The results are those of the bench on RTL 2fc7e35 (``signoff run --only
-bench``).
+The results are those of the bench in the sign-off of release 2.1, run 033,
+in which every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -864,8 +874,7 @@ rounded to two decimals. The workload run offers one sequential stream of
 full-line writes with ``fe_wr_valid`` high in every cycle and the DRAM
 scheduler model answering in 8 to 24 cycles. Rates are printed with two
 decimals and cycle counts as integers, for example ``FIGURE
-intake_cycles_per_line 2.00``. Every run passes on that RTL except apb, which
-fails its flush age-order check (see Drain port).
+intake_cycles_per_line 2.00``.
 
 A sequential stream does not always keep 2.0 cycles per line. Where line
 address bits 11 to 6 wrap with a carry pattern that puts five lines within

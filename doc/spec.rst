@@ -281,15 +281,17 @@ Draining is started by the watermarks, by a write waiting on a full row, or by
 a flush. Occupancy counts a line from the W2 edge of its first beat until its
 slot is freed (hazard 7).
 
-**Watermarks.** A watermark burst starts in the cycle in which occupancy first
-equals HIGH_WATERMARK (default 192). Its first pick is registered in the cycle
+**Watermarks.** A watermark burst starts in any cycle in which occupancy is at
+or above HIGH_WATERMARK (default 192). Its first pick is registered in the cycle
 of the allocation that brings occupancy to the watermark, so a queue holding
 one line less drains nothing. The burst chooses lines only while more than
 LOW_WATERMARK (default 160) held lines are still unchosen, counting a line that
 is chosen but not yet read out as gone. With intake idle exactly LOW_WATERMARK
 lines therefore remain, and the next burst starts when occupancy reaches
 HIGH_WATERMARK again. With LOW_WATERMARK at or above HIGH_WATERMARK a burst
-takes one line. Victim drains and the flush are not limited by this count.
+takes at least one line, and while occupancy stays at or above HIGH_WATERMARK
+it takes lines whenever more than LOW_WATERMARK are unchosen. Victim drains and
+the flush are not limited by this count.
 ``dr_urgent`` is a flop loaded with (flush, or URGENT_ENABLE and occupancy at
 or above HIGH_WATERMARK).
 
@@ -435,8 +437,10 @@ UPDATE. A request crosses from ``ck_apb`` by a four-phase handshake with its dat
 held steady, and the glitch-free mux switches without touching the queue.
 ``ck_core`` pauses for a few cycles of each source, and ``ck_core_out`` with it,
 so the neighbours switch in the same cycle as the slice. A presence check in
-``ck_apb`` watches each source, and an UPDATE for a source without edges is
-refused with ``apb_pslverr``. Either reset alone leaves the rate and the
+``ck_apb`` watches each source, and an UPDATE is refused with ``apb_pslverr``
+while the requested source's presence bit is 0. The bit lags a stop, so the
+platform keeps a source running around an UPDATE that selects it (ports and
+registers, Rate change). Either reset alone leaves the rate and the
 working configuration as they are. When both resets are asserted the selected
 rate returns to FAST asynchronously and both mux enables clear. Each enable is
 released synchronously on its own source clock, so ``ck_core`` starts on

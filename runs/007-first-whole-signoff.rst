@@ -66,3 +66,13 @@ are not yet final.
 Not checked in this run: power, static IR drop, equivalence and the final
 netlist's gate simulation (all stopped by the netlist), and no run was
 recorded.
+
+The bench passed whole on this RTL, the apb run's flush age-order check
+included. That check (added in edd3023) failed on the RTL up to 2fc7e35, in
+which a list head's epoch was refreshed two edges after the head left. The
+flush of 106 lines allocated from empty after both resets then drained bank by
+bank, and allocation 105 (epoch 3) left while allocation 0 (epoch 0) was still
+held.
+d6499d1 keeps each line's successor epoch, so a head's epoch is exact at the
+edge after the previous head commits, and the same flush now drains oldest
+first to within an epoch.
