@@ -4,8 +4,10 @@
 // for a waiting write, else a full row (in turns with the age order), else the
 // oldest DRAM-bank list head by age epoch, where a bank with a line in flight
 // loses ties. The next cycle commits the pick if it is still free of writes
-// and outside the rows that the lookup pipeline is using; a head whose row the
-// pipeline is about to use yields to the next line of its list.
+// and outside the rows that the lookup pipeline is using. A head that commits,
+// has a write pending or whose row is about to be used gives way in advance to
+// the next line of its list or to another list's head of the same age, so a
+// refused pick does not cost the drain port a line slot.
 module wpq_drain_sched (
   input  logic         clock,
   input  logic         drain_clock,
@@ -169,10 +171,12 @@ module wpq_drain_sched (
   assign moved_key = {current_epoch - pick_next_epoch, flush | ~(|(pick_heads & dram_bank_busy))};
   assign best_moved = (moved && moved_key > best_rest) ? moved_key : best_rest;
 
+  // An empty list is registered with the youngest rank, so that in the cycle
+  // after it gets a line it is not chosen on the epoch of its previous line.
   always_ff @(posedge drain_clock) begin
     best_q <= commit ? best_moved : best;
     for (int bank = 0; bank < 32; bank++) begin
-      key_q[bank] <= (commit && pick_heads[bank]) ? moved_key : key[bank];
+      key_q[bank] <= (commit && pick_heads[bank]) ? moved_key : list_nonempty[bank] ? key[bank] : 4'd0;
     end
   end
 
@@ -303,7 +307,12 @@ module wpq_drain_sched (
     end
   end
 
-  assign row_pick = (victim_request | (drain_enable & spare_ready & ~spare_taken)) & victim_found;
+  // A full row that the lookup is about to use keeps its turn and lets the
+  // age order go first, since its pick would be refused at the commit.
+  logic spare_in_use;
+
+  assign spare_in_use = (upcoming_valid && upcoming_row == spare_row) || (guard_first && guard_first_row == spare_row);
+  assign row_pick = (victim_request | (drain_enable & spare_ready & ~spare_taken & ~spare_in_use)) & victim_found;
 
   // One victim per waiting write. The request stays up for a few cycles after
   // its victim commits, until the lookup sees the row draining, so a victim
@@ -320,24 +329,80 @@ module wpq_drain_sched (
 
   // When the chosen list is the one whose head commits in this cycle, its
   // next line is taken instead, so one DRAM bank can give a line every cycle.
-  // The next line is also taken when the head's row may be guarded in the
-  // next cycle, by the first beat that enters W1 or by the one that goes on
-  // to W2, because a pick that fails there costs the drain port a line slot.
-  // Either holds only within the head's epoch, since the ranking behind this
-  // pick knew the head and not the line after it.
+  // The next line is also taken when the head cannot commit in the next
+  // cycle because a write is pending on it or its row may be guarded, by the
+  // first beat that enters W1 or by the one that goes on to W2. A pick that
+  // fails there costs the drain port a line slot. Either holds only when that
+  // line is at most one epoch younger than the head. The head was the oldest
+  // when ranked, so no line leaves ahead of a line two epochs older.
   logic risky;
-  logic same_epoch;
+  logic blocked;
+  logic next_near;
   logic skip_head;
 
   assign risky = (upcoming_valid && upcoming_row == pick_slot[7:2]) || (guard_first && guard_first_row == pick_slot[7:2]);
-  assign same_epoch = pick_next_epoch == pick_epoch;
-  assign skip_head = (commit | (risky & ~pick_last)) & pick_heads[chosen_bank] & same_epoch;
+  assign blocked = risky | pick_pending;
+  assign next_near = (pick_next_epoch == pick_epoch) || (pick_next_epoch == pick_epoch + 3'd1);
+
+  // With no such line in its own list (the head is its last line, or the
+  // next one is two epochs younger), the head of another list of the same
+  // rank is taken instead, the last candidate in bank order.
+  logic [4:0] other_bank;
+  logic       other_found;
+  logic       switch_list;
+
+  always_comb begin
+    other_bank = '0;
+    for (int bank = 0; bank < 32; bank++) begin
+      if (candidate[bank]) begin
+        other_bank = bank[4:0];
+      end
+    end
+  end
+
+  assign other_found = chosen && other_bank != chosen_bank;
+  assign switch_list = (commit | blocked) & pick_heads[chosen_bank] & (pick_last | ~next_near) & other_found;
+
+  // A head that gave way stays behind its stand-in for as long as its row is
+  // about to be used, because going back to it earlier would only meet the
+  // guard. The stand-in is kept, and when it commits the line after it is
+  // taken, still within one epoch of the head.
+  logic       yielded;
+  logic [5:0] yielded_row;
+  logic [2:0] yielded_epoch;
+  logic       head_row_used;
+  logic       head_in_use;
+  logic       follow_near;
+  logic       follow;
+  logic       hold;
+
+  assign head_row_used = (upcoming_valid && upcoming_row == yielded_row) || (guard_first && guard_first_row == yielded_row);
+  assign head_in_use = yielded & pick_valid & ~pick_heads[chosen_bank] & head_row_used;
+  assign follow_near = (pick_next_epoch == yielded_epoch) || (pick_next_epoch == yielded_epoch + 3'd1);
+  assign follow = head_in_use & commit & ~pick_last & follow_near;
+  assign hold = head_in_use & ~commit;
+  assign skip_head = ((commit | (blocked & ~pick_last)) & pick_heads[chosen_bank] & next_near) | follow;
+
+  always_ff @(posedge drain_clock) begin
+    if (!reset_n) begin
+      yielded <= 1'b0;
+    end else begin
+      yielded <= ~row_pick & (hold | follow | (blocked & ~commit & (skip_head | switch_list)));
+    end
+  end
+
+  always_ff @(posedge drain_clock) begin
+    if (pick_heads[chosen_bank] && blocked) begin
+      yielded_row <= pick_slot[7:2];
+      yielded_epoch <= pick_epoch;
+    end
+  end
 
   always_ff @(posedge drain_clock) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= row_pick | ((drain_enable | (start & ~drain_on)) & chosen & ~(commit & pick_heads[chosen_bank] & pick_last));
+      pick_valid <= row_pick | ((drain_enable | (start & ~drain_on)) & chosen & ~(commit & pick_heads[chosen_bank] & pick_last & ~other_found));
     end
   end
 
@@ -346,6 +411,13 @@ module wpq_drain_sched (
       pick_victim <= victim_request;
       pick_spare <= ~victim_request;
       pick_slot <= {row_select, victim_way};
+    end else if (hold) begin
+      pick_victim <= 1'b0;
+      pick_spare <= 1'b0;
+    end else if (switch_list) begin
+      pick_victim <= 1'b0;
+      pick_spare <= 1'b0;
+      pick_slot <= list_head[other_bank];
     end else begin
       pick_victim <= 1'b0;
       pick_spare <= 1'b0;
