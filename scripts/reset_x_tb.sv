@@ -24,6 +24,11 @@ module reset_x_tb;
   localparam realtime LATE_APB_START_NS = 202.5;
   localparam int APB_RESET_EDGES = 4;
 
+  // apb_stopped: both resets are released together at 100.3 ns with ck_apb
+  // stopped, and ck_apb is let go at 297.5 ns, so that its first rising edge
+  // comes at 300 ns, 200 cycles of ck_a after the release
+  localparam realtime STOPPED_APB_START_NS = 297.5;
+
   // Reads leave four idle cycles between them, so that intake outruns the
   // drain and dr_urgent is high together with dr_valid.
   localparam int READ_GAP = 4;
@@ -575,7 +580,7 @@ module reset_x_tb;
       $display("apb_late: revision %h has no CONTROL register, the held request is not run", revision);
       return;
     end
-    if (revision !== CONTROL_REVISION) fail($sformatf("ID gives revision %h", revision));
+    if ($isunknown(revision) || revision < CONTROL_REVISION) fail($sformatf("ID gives revision %h", revision));
 
     // software flush, then both resets with FLUSH_REQUEST still set
     enter("software flush");
@@ -593,6 +598,40 @@ module reset_x_tb;
     apb_clock_late("request held");
     apb_transfer(0, CONTROL, '0);
     if (apb_read_data[0] !== 1'b0) fail("CONTROL does not read 0 after rst_apb_n");
+  endtask
+
+  // apb_stopped: a power-up with ck_apb stopped, both resets released
+  // together before it runs. The APB domain's synchronizers see no edge, so
+  // its synchronized reset stays low and the done flag's synchronizer keeps
+  // its power-up value until ck_apb starts. pf_done must stay low throughout,
+  // since no flush is asked for.
+  task automatic run_apb_stopped();
+    realtime apb_started_at;
+    apb_clock_on = 0;
+    flush_expected = 0;
+    traffic = 1;
+    power_up(BOTH);
+    enter("after power-up, ck_apb stopped");
+    after_release("power-up", 1);
+    if (intake_lines < FIRST_LINES) begin
+      fail($sformatf("%0d lines taken in the first %0d cycles after the power-up release, %0d expected", intake_lines,
+                     FIRST_CYCLES, FIRST_LINES));
+    end
+
+    if ($realtime < STOPPED_APB_START_NS) #(STOPPED_APB_START_NS - $realtime);
+    apb_clock_on = 1;
+    enter("after power-up, ck_apb running");
+    @(posedge ck_apb);
+    apb_started_at = $realtime;
+    $display("apb_stopped: both resets released at %0.2f ns, first ck_apb edge at %0.2f ns", core_released_at,
+             apb_started_at);
+
+    wait_status(CLOCK_A_PRESENT, 1, "ck_a present");
+    if (apb_read_data[FLUSH_ACTIVE] !== 1'b0 || apb_read_data[PF_DONE] !== 1'b0) begin
+      fail($sformatf("STATUS shows FLUSH_ACTIVE %b and PF_DONE %b once ck_apb runs", apb_read_data[FLUSH_ACTIVE],
+                     apb_read_data[PF_DONE]));
+    end
+    wait_drained(DRAINED_LINES);
   endtask
 
   // Both resets fall, rst_core_n rises LATE_RELEASE_CYCLES cycles of ck_a
@@ -683,7 +722,8 @@ module reset_x_tb;
       "core_first": run_staggered(CORE_FIRST);
       "apb_first": run_staggered(APB_FIRST);
       "apb_late": run_apb_late();
-      default: fail("no scenario given (+scenario=fast, slow, core_first, apb_first or apb_late)");
+      "apb_stopped": run_apb_stopped();
+      default: fail("no scenario given (+scenario=fast, slow, core_first, apb_first, apb_late or apb_stopped)");
     endcase
     report();
     $finish(0);

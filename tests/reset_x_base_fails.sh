@@ -8,7 +8,7 @@ set -uo pipefail
 netlist=$1
 work=$2
 unknown_expected="fe_wr_ready fe_rd_ready fe_ack_valid"
-scenarios_expected="fast slow core_first apb_first apb_late"
+scenarios_expected="fast slow core_first apb_first apb_late apb_stopped"
 
 [ -s "$netlist" ] || { echo "reset_x_base_fails: $netlist missing"; exit 1; }
 mkdir -p "$work"

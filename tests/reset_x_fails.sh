@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # The four-state reset check must fail on RTL with one control flop's reset
-# taken out or the drain pick's fix taken out (tests/cases/reset_faults), on
-# the RTL top whose outputs are not held low in reset
-# (tests/cases/reset_x_window) and, for the ECO, on the software flush request
-# without its reset gate (tests/cases/reset_faults_eco), each applied to a
-# copy of the RTL that is checked.
+# taken out, the drain pick's fix taken out, the software flush request or
+# pf_done without the APB domain's synchronized reset
+# (tests/cases/reset_faults), and on the RTL top whose outputs are not held
+# low in reset (tests/cases/reset_x_window), each applied to a copy of the
+# RTL that is checked.
 # Usage: RESET_X_RUN=runner tests/reset_x_fails.sh WORK_DIR RTL_DIR CASE_DIR...
 set -uo pipefail
 
@@ -21,6 +21,7 @@ declare -A unknown_expected=(
   [outputs_from_flops]="fe_ack_valid fe_rsp_valid dr_urgent"
   [flush_request_ungated]="fe_wr_ready"
   [flush_request_ungated_from_zero]=""
+  [pf_done_ungated]="pf_done"
 )
 declare -A not_low_expected=(
   [apb_pslverr_no_reset]=""
@@ -28,13 +29,15 @@ declare -A not_low_expected=(
   [outputs_from_flops]="fe_ack_valid fe_rsp_valid dr_valid dr_urgent"
   [flush_request_ungated]=""
   [flush_request_ungated_from_zero]=""
+  [pf_done_ungated]=""
 )
 declare -A scenarios_expected=(
-  [apb_pslverr_no_reset]="fast slow core_first apb_first apb_late"
-  [drain_pick_without_fix]="fast slow core_first apb_first apb_late"
-  [outputs_from_flops]="fast slow core_first apb_first apb_late"
-  [flush_request_ungated]="apb_late"
+  [apb_pslverr_no_reset]="fast slow core_first apb_first apb_late apb_stopped"
+  [drain_pick_without_fix]="fast slow core_first apb_first apb_late apb_stopped"
+  [outputs_from_flops]="fast slow core_first apb_first apb_late apb_stopped"
+  [flush_request_ungated]="apb_late apb_stopped"
   [flush_request_ungated_from_zero]="apb_late"
+  [pf_done_ungated]="apb_stopped"
 )
 declare -A problem_expected=(
   [flush_request_ungated_from_zero]="after the request held release"
