@@ -8,7 +8,7 @@ CHECKS_PLACED := $(CHECKS_DIR)/placed
 CHECKS_OPENROAD := timeout 600 openroad -no_init -no_splash -exit
 
 # layout for the shares: the copy of the placed one, or another that is named
-# (make check-shares SHARES_SOURCE=build/eco/6_final.def), which needs no
+# (make check-shares SHARES_SOURCE=build/flow/6_final.def), which needs no
 # placement
 SHARES_SOURCE ?= $(CHECKS_PLACED)/3_place.def
 
@@ -50,22 +50,19 @@ check-scan-shift-fails: check-placed-copy
 	tests/scan_shift_fails.sh $(CHECKS_PLACED)/3_place.v $(CHECKS_PLACED)/scan_chains.rpt
 
 # Four-state reset of the release's RTL top in the team's simulator, and the
-# planted cases on copies of it. A release made as an ECO is checked on its
-# patched copy (make eco-rtl), which also takes the ECO's own planted cases;
-# RESET_X_RTL=rtl checks the base.
-RESET_X_RTL ?= $(ECO_RTL_DIR)
-RESET_X_ECO := $(filter $(ECO_RTL_DIR),$(RESET_X_RTL))
-RESET_X_CASES := tests/cases/reset_faults tests/cases/reset_x_window $(if $(RESET_X_ECO),tests/cases/reset_faults_eco)
+# planted cases on copies of it. RESET_X_RTL names another folder of RTL.
+RESET_X_RTL ?= rtl
+RESET_X_CASES := tests/cases/reset_faults tests/cases/reset_x_window
 
-check-reset-x: $(if $(RESET_X_ECO),$(ECO_DIR)/rtl.done)
+check-reset-x:
 	tools/reset_x.sh $(RESET_X_RTL) $(CHECKS_DIR)/reset_x
 
-check-reset-x-fails: $(if $(RESET_X_ECO),$(ECO_DIR)/rtl.done)
+check-reset-x-fails:
 	RESET_X_RUN=tools/reset_x.sh tests/reset_x_fails.sh $(CHECKS_DIR)/reset_fault $(RESET_X_RTL) $(RESET_X_CASES)
 
 # The same bench on a netlist: the routed one of the release (RELEASE_DIR)
 # unless another is named (make check-reset-x-routed
-# RESET_X_NETLIST=build/flow/6_final.v checks the base). Its failing twin is
+# RESET_X_NETLIST=build/synth/wpq.v checks synthesis). Its failing twin is
 # rtl/ with the drain pick's reset fix taken out, synthesized as the flow's
 # netlist is.
 RESET_X_NETLIST ?= $(RELEASE_DIR)/6_final.v

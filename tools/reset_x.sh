@@ -10,7 +10,7 @@ set -euo pipefail
 rtl=$1
 work=$2
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-scenarios=(fast slow core_first apb_first apb_late)
+scenarios=(fast slow core_first apb_first apb_late apb_stopped)
 
 start_options=()
 case ${RESET_X_START:-x} in

@@ -8,7 +8,7 @@ set -euo pipefail
 netlist=$1
 work=$2
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-scenarios=(fast slow core_first apb_first apb_late)
+scenarios=(fast slow core_first apb_first apb_late apb_stopped)
 
 for file in "$netlist" models/fakeram7_64x256.sv models/fakeram_256x64.sv scripts/reset_x_tb.sv; do
   [ -s "$file" ] || { echo "RESET X FAIL missing $file"; exit 1; }

@@ -53,7 +53,9 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# synthesis of the ECO's RTL, the frozen RTL with the patches of eco/ applied
+# Synthesis of an ECO's RTL, the frozen RTL with the patches of eco/ applied,
+# only where the Makefile names an ECO folder and includes eco/eco.mk
+ifdef ECO_DIR
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/wpq.v
 ECO_SYNTH_HINTS := $(ECO_SYNTH_DIR)/hints
@@ -75,3 +77,4 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs
 	  default $(TOOL_THREADS) $(ECO_CONSTRAINTS_DIR)/$(notdir $(SYNTH_SDC)) $(sort $(wildcard $(ECO_RTL_DIR)/*.sv)) 2> $(ECO_SYNTH_DIR)/synth.log \
 	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $(ECO_SYNTH_DIR)/synth.log
+endif
