@@ -1,5 +1,6 @@
-# Reuss-WPQ slice: sign-off of release 2.0, the base layout of later ECOs
-include = ["signoff/wpq.limits.toml", "signoff/wpq_common.toml", "signoff/layout_2.0.toml"]
+# Reuss-WPQ slice: sign-off of release 3.0, a new layout of rtl/
+include = ["signoff/wpq.limits.toml", "signoff/wpq_common.toml", "signoff/layout_3.0.toml"]
+name = "wpq"
 design = "design.json"
 
 # Activity for power: the full-load window of the sustained workload

@@ -1,9 +1,9 @@
 # Reuss-WPQ slice: power of the idle window, for the idle-power measurement
 # The queue holds the low watermark's lines and no traffic moves, so every
 # gated branch stands still. Only the power check is run with this file.
-include = ["signoff/wpq.limits.toml", "signoff/wpq_common.toml", "signoff/layout_2.1.toml"]
+include = ["signoff/wpq.limits.toml", "signoff/wpq_common.toml", "signoff/layout_3.0.toml"]
 name = "wpq-idle"
-design = "eco/release-2.1/design.json"
+design = "design.json"
 
 [power]
 workload = "test=workload"
