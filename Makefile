@@ -3,21 +3,21 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
-# a later ECO on the released layout is built in a folder of its own
-ECO_DIR := build/eco
-
 include tools/tools.mk
 include flow/flow.mk
 
-# The layout that the release ships: release 2.1, a metal-only ECO on the
-# base, release 2.0's routed layout, whose views the release's are compared
-# with
-RELEASE_DIR := $(ECO_DIR)
-RELEASE_DEF := $(ECO_DIR)/6_final.def
-RELEASE_GDS := $(ECO_DIR)/6_final.gds
-BASE_DIR := $(FLOW_DIR)
+# The layout that the release ships: release 3.0, a new layout of rtl/ made
+# by the flow above. The stages in eco/ that made releases 1.1 and 2.1 as
+# changes to a routed layout are not part of this build.
+RELEASE_DIR := $(FLOW_DIR)
+RELEASE_DEF := $(FINAL_DEF)
+RELEASE_GDS := $(FINAL_GDS)
 
-include eco/eco.mk
+# Release 3.0's constraints are release 1.1's with the crossing bound of
+# release 2.1, whose declared changes therefore also hold against release
+# 1.1's views
+RELEASE_SDC_CHANGES := eco/release-2.1/sdc_changes.txt
+
 include tools/checks.mk
 include formal/formal.mk
 include scripts/handoff.mk
@@ -27,19 +27,42 @@ include scripts/spares.mk
 # the protocol models run outside CI; `make model` fails while their fragment is missing
 -include model/model.mk
 
-# the release's sign-off, and the base's, which the flow's own checks serve
-SIGNOFF_CONFIG := signoff/wpq_eco.toml
-BASE_SIGNOFF_CONFIG := signoff/wpq.toml
+# the release's sign-off
+SIGNOFF_CONFIG := signoff/wpq.toml
 
-.PHONY: function early ci signoff idle-power
+# Testbench
+# tb/ stays equal to its locked copy. The tests added since are patches in
+# bench/, applied in name order to a copy in build/bench/tb, which sign-off
+# runs. The copy is made again when the content of a file of tb/ or of a
+# patch changes, or a patch is added or removed.
+BENCH_DIR := build/bench
+BENCH_SOURCES := $(sort $(wildcard tb/*.sv))
+BENCH_PATCHES := $(sort $(wildcard bench/*.patch))
+
+.PHONY: function early ci signoff idle-power bench-copy bench-inputs-changed
+
+bench-copy: $(BENCH_DIR)/tb.done
+
+$(BENCH_DIR)/tb.inputs: $(BENCH_SOURCES) $(BENCH_PATCHES) bench-inputs-changed
+	@mkdir -p $(BENCH_DIR)
+	@new=$@.$$$$.new; sha256sum $(BENCH_SOURCES) $(BENCH_PATCHES) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(BENCH_DIR)/tb.done: $(BENCH_DIR)/tb.inputs
+	rm -rf $(BENCH_DIR)/tb $@
+	mkdir -p $(BENCH_DIR)/tb
+	cp $(BENCH_SOURCES) $(BENCH_DIR)/tb
+	for patch in $(BENCH_PATCHES); do \
+	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(BENCH_DIR) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
 
 # testbench, design rules, coverage and mutants on the release's RTL
-function: $(ECO_DIR)/rtl.done
+function: $(BENCH_DIR)/tb.done
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# constraints and taps on the base's placed layout
-early: $(PLACED_DEF)
-	signoff run $(BASE_SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+# constraints and taps on the placed layout
+early: $(PLACED_DEF) $(BENCH_DIR)/tb.done
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # every check of a landing, with a closing count: the function checks under
 # sign-off, the proof of the clock mux, the flow through placement with its own
@@ -56,10 +79,9 @@ ci:
 # sign-off fails.
 SIGNOFF_BESIDE := check-scan-shift-routed check-reset-x check-reset-x-fails \
   check-reset-x-routed check-reset-x-routed-fails check-shares-routed check-shares-routed-fails \
-  check-spare-reach check-spare-reach-fails views views-base compare-views compare-views-fails \
-  compare-sdc compare-sdc-fails compare-liberty-base check-constraint-table check-constraint-table-fails \
-  liberty-compare liberty-compare-fails forwarded-clock forwarded-clock-fails picture cell-kinds cell-kinds-fails \
-  check-eco-fails
+  check-spare-reach check-spare-reach-fails views compare-views compare-views-fails \
+  check-constraint-table check-constraint-table-fails liberty-compare liberty-compare-fails \
+  forwarded-clock forwarded-clock-fails picture cell-kinds cell-kinds-fails
 SIGNOFF_AFTER := clock-report idle-power worst-paths worst-paths-fails
 SIGNOFF_STEPS := $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
 SIGNOFF_LOG := build/signoff/wpq.log
@@ -68,7 +90,7 @@ SIGNOFF_LOG := build/signoff/wpq.log
 # later runs are held to within 2%
 SIGNOFF_FLAGS ?=
 
-signoff: $(RELEASE_DEF) $(RELEASE_GDS)
+signoff: $(RELEASE_DEF) $(RELEASE_GDS) $(BENCH_DIR)/tb.done
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
@@ -83,7 +105,7 @@ IDLE_CONFIG := signoff/wpq_idle.toml
 LOAD_REPORT := build/signoff/wpq/report.json
 IDLE_REPORT := build/signoff/idle/report.json
 
-idle-power: $(RELEASE_DEF) $(RELEASE_GDS)
+idle-power: $(RELEASE_DEF) $(RELEASE_GDS) $(BENCH_DIR)/tb.done
 	signoff run $(IDLE_CONFIG) --only power --out build/signoff/idle || true
 	python3 scripts/idle_power.py $(LOAD_REPORT) $(IDLE_REPORT)
 

@@ -41,28 +41,28 @@
   "bench": {
     "top": "wpq_tb",
     "files": [
-      "tb/*.sv"
+      "build/bench/tb/*.sv"
     ],
     "inc": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rate_switch",
+      "+test=rate_switch+soft_flush_update",
       "+test=latency",
-      "+test=flush_fast",
-      "+test=flush_slow",
+      "+test=flush_fast+soft_flush_fast",
+      "+test=flush_slow+soft_flush_slow",
       "+test=merge",
       "+test=sets",
       "+test=random +seed=6",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=apb",
-      "+test=power_fail"
+      "+test=reset_core+soft_flush_reset",
+      "+test=reset_apb+soft_flush_apb_reset",
+      "+test=apb+control",
+      "+test=power_fail+soft_flush_reads+soft_flush_pin"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/wpq_ref_model.sv",
+  "model": "build/bench/tb/wpq_ref_model.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64"

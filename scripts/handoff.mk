@@ -1,9 +1,11 @@
-# Hand-off views of the release and of its base, and the constraint tables of
-# doc/constraints.rst against the SDC of each mode that `make views` writes
+# Hand-off views of the release and, for a release made as an ECO, of its
+# base, and the constraint tables of doc/constraints.rst against the SDC of
+# each mode that `make views` writes
 
 # An ECO's release is timed with the ECO's copy of the constraints and
 # declares its changes to them and the spares it used. The base is always
-# timed with constraints/.
+# timed with constraints/. A release that the flow lays out anew has no base
+# (BASE_DIR unset) and uses no spares.
 ifeq ($(RELEASE_DIR),$(ECO_DIR))
 RELEASE_CONSTRAINTS ?= $(ECO_CONSTRAINTS_DIR)
 RELEASE_SDC_CHANGES ?= eco/$(ECO_RELEASE)/sdc_changes.txt
@@ -13,16 +15,14 @@ RELEASE_CONSTRAINTS ?= constraints
 RELEASE_SDC_CHANGES ?=
 RELEASE_SPARES_USED ?=
 endif
-BASE_DEF := $(BASE_DIR)/6_final.def
-BASE_GDS := $(BASE_DIR)/6_final.gds
 
 # Views
 # The GDS, the LEF abstract, the routed netlist and its SPEF, the SDC of each
 # mode, and a Liberty model of each mode at each corner, every corner in a
-# session of its own. `make views` writes the release's from RELEASE_DIR and
-# `make views-base` the base's from BASE_DIR, so that the release's models
-# are compared with those of the release it replaces, made by the same flow
-# in the same build.
+# session of its own. `make views` writes the release's from RELEASE_DIR. For
+# an ECO, `make views-base` writes the base's from BASE_DIR, so that the
+# release's models are compared with those of the release it replaces, made by
+# the same flow in the same build.
 VIEW_DIR ?= build/views
 BASE_VIEW_DIR ?= build/views_base
 VIEW_SESSIONS := shapes SS TT FF
@@ -52,7 +52,13 @@ $(2)/%.done: $(2)/views.inputs
 endef
 
 $(eval $(call view_rules,views,$(VIEW_DIR),$(RELEASE_DIR),$(RELEASE_DEF),$(RELEASE_GDS),$(RELEASE_CONSTRAINTS)))
+
+ifdef BASE_DIR
+BASE_DEF := $(BASE_DIR)/6_final.def
+BASE_GDS := $(BASE_DIR)/6_final.gds
+
 $(eval $(call view_rules,views-base,$(BASE_VIEW_DIR),$(BASE_DIR),$(BASE_DEF),$(BASE_GDS),constraints))
+endif
 
 # Constraint tables
 

@@ -129,13 +129,16 @@ compare-views-fails:
 	@grep '^LEF: supply pins' $(VIEWS_PLANTED)/supply_order.log
 	@echo "compare-views-fails: PASS, $(VIEWS_PLANTED_PIN) moved by 8 nm and two signal pins exchanged were refused, the supply pins exchanged passed"
 
-# SDC of each mode against the base's views, layout objects by kind. Every
-# added or removed constraint must be one of the release's declared changes,
-# and every declared change must be found. Both shapes sessions are brought
-# up to date with the layouts marked old.
+# SDC of each mode against the base's views of a release made as an ECO,
+# layout objects by kind. Every added or removed constraint must be one of the
+# release's declared changes, and every declared change must be found. Both
+# shapes sessions are brought up to date with the layouts marked old. A
+# release that the flow lays out anew has no base, and these comparisons are
+# not defined.
 SDC_REPORT := $(VIEW_DIR)/compare_sdc.rpt
 SDC_PLANTED := build/checks/compare_sdc_planted
 
+ifdef BASE_DIR
 .PHONY: compare-sdc compare-sdc-fails compare-liberty-base
 
 compare-sdc:
@@ -154,9 +157,10 @@ compare-liberty-base:
 	$(MAKE) --no-print-directory -o $(RELEASE_DEF) -o $(BASE_DEF) \
 	  $(foreach corner,SS TT FF,$(VIEW_DIR)/$(corner).done $(BASE_VIEW_DIR)/$(corner).done)
 	python3 scripts/compare_views.py models $(BASE_VIEW_DIR) $(VIEW_DIR) --report $(VIEW_DIR)/compare_models_base.rpt
+endif
 
-# The same two comparisons against release 1.1's views, from a folder of its
-# `make views` output, outside sign-off
+# The SDC by kind of object and the nine Liberty models against release
+# 1.1's views, from a folder of its `make views` output, outside sign-off
 VIEWS_11_DIR ?= build/views-1.1
 
 compare-liberty-release-1.1:
