@@ -36,10 +36,11 @@ listed() {
 
 started=$(date +%s)
 
-# The ECO's copies are made once, before the steps that read them run side by
-# side. A failure here shows again in the steps that need them.
-make --no-print-directory eco-rtl > "$logs/eco-rtl.log" 2>&1 \
-    || echo "the ECO's copies failed, see $logs/eco-rtl.log"
+# The testbench's copy with the patches of bench/ is made once, before the
+# steps that read it run side by side. A failure here shows again in the
+# steps that need it.
+make --no-print-directory bench-copy > "$logs/bench-copy.log" 2>&1 \
+    || echo "the testbench's copy failed, see $logs/bench-copy.log"
 
 for step in "${first[@]}"; do
     run_step "$step" &
