@@ -21,14 +21,16 @@ has a twin that plants a fault and passes only if the check fails on it.
      - the same case, with traced lengths
    * - ``make check-reset-x``
      - no control output unknown from a reset's assertion on, and the outputs
-       that a reset holds low at 0, four-state simulation of the release's RTL
-       (``RESET_X_RTL``, by default the ECO's copy in build/eco/rtl)
+       that a reset holds low at 0, four-state simulation of ``rtl/``
+       (``RESET_X_RTL`` names another folder)
        from power-up with the resets together and one after the other, with
        traffic from the first cycle after each release, in FAST and SLOW, and
-       with ``ck_apb`` starting only after ``rst_core_n`` is released
+       with ``ck_apb`` starting only after ``rst_core_n`` or both resets are
+       released
      - ``check-reset-x-fails``: the drain pick without its reset fix, the
-       ``pslverr`` flop without its reset, the RTL top of acf0d76, and on the
-       ECO's copy the software flush request without its reset gate
+       ``pslverr`` flop without its reset, the RTL top of acf0d76, and the
+       software flush request and ``pf_done`` each without the APB domain's
+       synchronized reset
    * - ``make check-reset-x-routed``
      - the same on the release's routed netlist (``RESET_X_NETLIST``, by
        default ``$(RELEASE_DIR)/6_final.v``)
@@ -45,8 +47,8 @@ has a twin that plants a fault and passes only if the check fails on it.
        the ECO's layout against the base outside the changed nets, cells and
        fill
      - ``check-eco-fails``: a base cell moved by a site, a wire of a held net
-       moved, a changed net left without wiring (run in release 1.1, not in
-       ``make signoff`` of release 2.0)
+       moved, a changed net left without wiring (run in releases 1.1 and 2.1;
+       release 3.0's build does not include the ECO stages)
    * - ``make check-spare-reach``
      - the largest distance from any standard cell to a spare of each
        function, against 20 um; on an ECO's layout also without the spares
@@ -81,15 +83,17 @@ has a twin that plants a fault and passes only if the check fails on it.
      - ``compare-views-fails``: one pin moved by 8 nm and two signal pins
        exchanged must fail, the supply pins exchanged must pass
    * - ``make compare-sdc``
-     - the SDC of each mode against the base's views, constraint by
-       constraint with layout objects by kind; only the release's declared
-       changes may differ
+     - for a release made as an ECO, the SDC of each mode against the base's
+       views, constraint by constraint with layout objects by kind; only the
+       release's declared changes may differ (not defined for release 3.0,
+       which has no base)
      - ``compare-sdc-fails``: a crossing bound planted in the constraints
        must pass with its declared changes and fail without its bound,
        layout names moved must pass, APB budgets referred to a ``ck_core``
        register and one input delay changed must fail
    * - ``make compare-liberty-base``
-     - the nine Liberty models against the base's, moved arcs listed
+     - for a release made as an ECO, the nine Liberty models against the
+       base's, moved arcs listed (not defined for release 3.0)
      - none; a missing arc, pin or file fails
    * - ``make compare-liberty-release-1.1``
      - the SDC, as ``compare-sdc`` compares them, and the nine Liberty models
@@ -212,13 +216,11 @@ Four-state reset
 The bench scripts/reset_x_tb.sv drives the top in the simulator in four
 states, one run per scenario. tools/reset_x.sh runs it on the RTL of the
 release, with the kit's Verilog models for the cells that the RTL
-instantiates and our own SRAM models. For release 2.1 that is the ECO's copy
-in build/eco/rtl, which ``make eco-rtl`` patches from ``rtl/`` and which the
-targets make first. ``make check-reset-x RESET_X_RTL=rtl`` checks release
-2.0's RTL, and its planted cases run the same way without the ECO's own case.
+instantiates and our own SRAM models. For release 3.0 that is ``rtl/``, which
+holds release 2.1's change, and ``RESET_X_RTL`` names another folder.
 Every register starts unknown. ``ck_a`` (1.0 ns) and ``ck_b`` (1.25 ns) run
-throughout, ``ck_apb`` (10 ns) does too except in apb_late, and ``scan_mode``
-and ``scan_en`` stay at 0.
+throughout, ``ck_apb`` (10 ns) does too except in apb_late and apb_stopped,
+and ``scan_mode`` and ``scan_en`` stay at 0.
 
 The control outputs are ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``,
 ``fe_rsp_valid``, ``dr_valid``, ``dr_last``, ``dr_urgent``, ``apb_pready``,
@@ -280,6 +282,12 @@ alone in SLOW and 1.0 ns after both.
        set, and the same sequence follows (``rst_core_n`` up at 1168.3 ns,
        first ``ck_apb`` edge at 1305 ns, ``rst_apb_n`` up at 1335.3 ns).
        CONTROL must then read 0.
+   * - apb_stopped
+     - ``ck_apb`` stands low from the start. Both resets fall at 1.1 ns and
+       rise together at 100.3 ns, when traffic starts. ``ck_apb`` gives its
+       first edge at 300 ns, 200 cycles of ``ck_a`` after the release. The
+       run ends once 8 lines have drained at the reset values of the
+       watermarks.
 
 Each mid-traffic reset is asserted 0.3 ns after the first ``ck_core_out`` edge
 at which the outputs listed below are all high, and held for 40 ns. The two
@@ -359,6 +367,16 @@ once ``rst_apb_n`` is released STATUS must show FLUSH_ACTIVE and PF_DONE at 0.
 flush and the following resets. Releases before 2.1 read revision 0x01 and
 have no CONTROL, so their run ends after the first part and says so.
 
+apb_stopped covers the other power-up with ``ck_apb`` stopped, in which
+``rst_apb_n`` is released with ``rst_core_n`` before ``ck_apb`` runs. The APB
+domain's reset synchronizer then stays in reset, since it has seen no edge,
+and the done flag's synchronizer keeps whatever it woke up with until the
+first ``ck_apb`` edge clears it. Only the gate of ``pf_done`` with the
+synchronized reset keeps that value off the pin. ``pf_done`` must stay known
+and low for the whole run, because no flush is asked for, the core must take
+at least 8 lines in the first 32 cycles after the release, and once
+``ck_apb`` runs STATUS must show FLUSH_ACTIVE and PF_DONE at 0.
+
 In this traffic an acknowledgment and a read response never fell in one cycle,
 so the cases wait for different outputs. Both resets together return the
 watermarks to 192 and 160, so the queue fills further before both 2 and APB
@@ -374,37 +392,48 @@ pick. The slow scenario therefore selects SLOW with the ports idle and reaches
 traffic through ``rst_core_n`` alone, which keeps the rate. With two writes
 before that reset, it passed on the frozen RTL.
 
-.. list-table:: Results (about 2 s for the five runs)
+.. list-table:: Results (about 1 s for the six runs)
    :header-rows: 1
-   :widths: 14 24 24 38
+   :widths: 12 22 18 20 28
 
    * - Scenario
+     - RTL of release 3.0
      - RTL of release 2.1
      - RTL of release 2.0
      - Frozen RTL of release 1.0, first unknowns
    * - fast
      - pass, 11,978 samples, 500 lines drained
      - the same
+     - the same
      - ``fe_rd_ready`` 363.55 ns, ``fe_wr_ready`` 364.55 ns,
        ``fe_ack_valid`` 366.55 ns
    * - slow
      - pass, 4,036 samples, 73 lines drained
+     - the same
      - the same
      - ``fe_rd_ready`` 595.67 ns, ``fe_wr_ready`` 596.92 ns,
        ``fe_ack_valid`` 599.42 ns
    * - core_first
      - pass, 2,463 samples
      - the same
+     - the same
      - ``fe_rd_ready`` 753.55 ns, ``fe_wr_ready`` 754.55 ns,
        ``fe_ack_valid`` 756.55 ns
    * - apb_first
      - pass, 2,527 samples
      - the same
+     - the same
      - ``fe_rd_ready`` 773.55 ns, ``fe_wr_ready`` 774.55 ns,
        ``fe_ack_valid`` 776.55 ns
    * - apb_late
      - pass, 4,505 samples, 216 lines drained, both parts
+     - the same
      - pass, 2,262 samples, 22 lines drained, first part only
+     - not run
+   * - apb_stopped
+     - pass, 2,461 samples, 8 lines drained
+     - not run
+     - not run
      - not run
 
 On the frozen RTL the unknown reaches the outputs when the first drain burst
@@ -412,17 +441,21 @@ starts. The RTL's own assertions are switched on only once both resets have
 fallen, because before that a reset synchronizer whose pin is still unknown
 leaves reset on the X edges of ``ck_core``.
 
-Release 2.1's column is the ECO's copy made from ``rtl/`` at 7182fcd with
-release 2.1's RTL patch, and release 2.0's is ``rtl/`` itself, both run with
-the bench of this page.
+Release 3.0's column is ``rtl/`` at 6845d8d. Release 2.1's column is the
+ECO's copy made from ``rtl/`` at 7182fcd with release 2.1's RTL patch, and
+release 2.0's is ``rtl/`` at 7182fcd itself, both run with the bench of that
+commit, before apb_stopped existed. Release 2.1's ``pf_done`` line is the
+planted case pf_done_ungated below, which fails apb_stopped.
 
 The planted cases are patches applied to a copy of the RTL that is checked,
 under ``build/checks``. tests/reset_x_fails.sh requires each to fail in the
 scenarios given for it, and the failure lines to name the outputs given for
-it. The ungated request can fail only in apb_late, because everywhere else
-the first edge of ``ck_apb`` (5 ns) clears the flop while ``rst_core_n`` is
-still low. It is also run with every register starting at 0, where no
-unknown can show it and the second part must catch the request held at 1.
+it. The ungated request can fail only in apb_late and apb_stopped, because
+everywhere else the first edge of ``ck_apb`` (5 ns) clears the flop while
+``rst_core_n`` is still low. It is also run with every register starting at
+0, where no unknown can show it and the second part of apb_late must catch
+the request held at 1. The ungated ``pf_done`` can fail only in apb_stopped,
+the one scenario that releases ``rst_apb_n`` before ``ck_apb`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -442,12 +475,16 @@ unknown can show it and the second part must catch the request held at 1.
        ``dr_valid`` and ``dr_urgent`` leave straight from their flops
      - unknown ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_urgent``; not 0 in
        reset ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid``, ``dr_urgent``
-   * - reset_faults_eco/flush_request_ungated (ECO's copy only)
+   * - reset_faults/flush_request_ungated
      - FLUSH_REQUEST joins ``pf_req`` without the APB reset's gate
      - apb_late: unknown ``fe_wr_ready`` from 16.55 ns (with ``fe_rd_ready``,
        ``fe_rsp_valid``, ``dr_urgent``) and 1 line taken after the power-up
-       release; from registers at 0, 1 line taken after the release with the
-       request held
+       release; apb_stopped: the same from 107.55 ns; from registers at 0,
+       apb_late alone, 1 line taken after the release with the request held
+   * - reset_faults/pf_done_ungated
+     - ``pf_done`` gated by ``rst_apb_n`` alone, as in release 2.1
+     - apb_stopped: unknown ``pf_done`` from 100.35 ns until the first
+       ``ck_apb`` edge
 
 Netlist runs
 ~~~~~~~~~~~~
@@ -464,9 +501,8 @@ reports that delay on every flop of the netlist. ``scan_mode`` and ``scan_en``
 stay low, so the routed netlist's ``scan_out`` gates hold each chain's end at 0.
 
 ``make check-reset-x-routed`` runs it on the routed netlist of the release,
-``$(RELEASE_DIR)/6_final.v`` unless ``RESET_X_NETLIST`` names another. That
-is build/flow/6_final.v while ``RELEASE_DIR`` names release 2.0's layout, and
-build/eco/6_final.v once it names the ECO's. Its failing twin,
+``$(RELEASE_DIR)/6_final.v`` unless ``RESET_X_NETLIST`` names another. For
+release 3.0 that is build/flow/6_final.v. Its failing twin,
 ``make check-reset-x-routed-fails``, copies ``rtl/``, takes the drain pick's
 fix out with the planted patch reset_faults/drain_pick_without_fix,
 synthesizes the copy as the flow's netlist is synthesized
@@ -553,8 +589,15 @@ here, because ``core_both_reset_n`` releases with ``rst_core_n`` alone. In the
 chip a request that wakes as 1 loads whatever ``update_slow`` and the held
 watermarks woke with, so the slice can leave this power-up in SLOW while the
 DRAM runs at DDR5-8000. The RTL check passes because ``if (load)`` on X keeps
-the old values. Until the RTL changes, ``make check-reset-x-routed`` fails in
-apb_late.
+the old values. Release 2.1 gated the request with ``apb_reset_n``, and
+``rtl/`` now holds that gate.
+
+On ``rtl/`` at 6845d8d, synthesized as the flow's netlist is (``wpq.v``
+42b20c26), all six scenarios pass in 12 s, apb_stopped with 2,461 samples and 8
+lines drained. Its twin (``wpq.v`` dab3adf2) fails all six, each with
+``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``,
+``dr_valid``, ``dr_last`` and ``dr_urgent`` unknown, in 26 s with its
+synthesis. Release 3.0's routed netlist has not been run yet.
 
 Apart from apb_late's software flush, the check does not cover a flush,
 ``pf_done`` or ``apb_pslverr`` at 1, or scan mode.
@@ -698,6 +741,18 @@ SS or FF.
 
 Views of a release and its base
 -------------------------------
+
+Release 3.0 is a new layout made by the flow, so its views come from
+``build/flow`` and are timed with ``constraints/``, and it has no base.
+``make views-base``, ``make compare-sdc``, its planted cases and ``make
+compare-liberty-base`` are defined only where the Makefile names a base
+(``BASE_DIR``), and ``make signoff`` no longer runs them. The LEF is still
+held to release 1.1's, since the interface is release 1.1's. ``make
+compare-liberty-release-1.1`` declares release 2.1's crossing bound
+(``eco/release-2.1/sdc_changes.txt``) as the one change of the constraints
+against release 1.1's, because ``constraints/`` now carries it. The spare
+check and the picture take no list of used spares. The rest of this section
+describes the releases made as an ECO.
 
 A release made as an ECO on release 2.0's layout ships new views, and a top
 wants to know how they differ from the ones it has. ``make views`` writes the
