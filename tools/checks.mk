@@ -117,3 +117,24 @@ check-shares-routed:
 
 check-shares-routed-fails:
 	@$(MAKE) --no-print-directory check-shares-fails SHARES_SOURCE=$(RELEASE_DEF)
+
+# The bench's deep stream and workload at DRAIN_DEPTH 32, and its planted case:
+# the drain scheduler without its stand-in picks, which loses a drain slot
+BENCH_DEPTH_TESTS := drain_stream_deep workload
+BENCH_DEPTH_FAULT := tests/cases/drain_faults/pick_mend_reverted.patch
+
+.PHONY: bench-depth-32 bench-depth-32-fails
+
+bench-depth-32: bench-copy
+	tools/bench_depth.sh rtl $(BENCH_DIR)/tb $(CHECKS_DIR)/bench_depth_32 $(BENCH_DEPTH_TESTS)
+
+bench-depth-32-fails: bench-copy
+	rm -rf $(CHECKS_DIR)/bench_depth_fault
+	mkdir -p $(CHECKS_DIR)/bench_depth_fault/rtl
+	cp $(RTL_SOURCES) $(CHECKS_DIR)/bench_depth_fault/rtl
+	patch -s --fuzz=0 -d $(CHECKS_DIR)/bench_depth_fault -p1 < $(BENCH_DEPTH_FAULT)
+	@if tools/bench_depth.sh $(CHECKS_DIR)/bench_depth_fault/rtl $(BENCH_DIR)/tb $(CHECKS_DIR)/bench_depth_fault/run drain_stream_deep; then \
+	  echo "planted case $(BENCH_DEPTH_FAULT) was not caught"; exit 1; \
+	else \
+	  echo "planted case $(BENCH_DEPTH_FAULT) caught"; \
+	fi
