@@ -77,7 +77,7 @@ ci:
 # that read its reports after it, with the clock report, which needs 23 GB
 # and is kept away from the sign-off's timing. The steps run even when
 # sign-off fails.
-SIGNOFF_BESIDE := check-scan-shift-routed check-reset-x check-reset-x-fails \
+SIGNOFF_BESIDE := check-scan-shift-routed check-reset-x check-reset-x-fails bench-depth-32 bench-depth-32-fails \
   check-reset-x-routed check-reset-x-routed-fails check-shares-routed check-shares-routed-fails \
   check-spare-reach check-spare-reach-fails views compare-views compare-views-fails \
   check-constraint-table check-constraint-table-fails liberty-compare liberty-compare-fails \

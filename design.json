@@ -47,7 +47,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload+drain_stream+drain_stream_stall+drain_stream_fold",
       "+test=rate_switch+soft_flush_update",
       "+test=latency",
       "+test=flush_fast+soft_flush_fast",
@@ -55,8 +55,8 @@
       "+test=merge",
       "+test=sets",
       "+test=random +seed=6",
-      "+test=reset_core+soft_flush_reset",
-      "+test=reset_apb+soft_flush_apb_reset",
+      "+test=reset_core+soft_flush_reset+pf_done_stopped_apb",
+      "+test=reset_apb+soft_flush_apb_reset+pf_done_apb_reset",
       "+test=apb+control",
       "+test=power_fail+soft_flush_reads+soft_flush_pin"
     ]

@@ -13,7 +13,7 @@ logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
 
-first=(function proof-clock-mux proof-clock-mux-fails place)
+first=(function bench-depth-32 bench-depth-32-fails proof-clock-mux proof-clock-mux-fails place)
 after_place=(equivalence early check-floorplan check-floorplan-fails checks checks-fail)
 steps=("${first[@]}" "${after_place[@]}")
 declare -A pids
