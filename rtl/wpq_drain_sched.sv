@@ -381,7 +381,7 @@ module wpq_drain_sched (
   assign follow_near = (pick_next_epoch == yielded_epoch) || (pick_next_epoch == yielded_epoch + 3'd1);
   assign follow = head_in_use & commit & ~pick_last & follow_near;
   assign hold = head_in_use & ~commit;
-  assign skip_head = ((commit | (blocked & ~pick_last)) & pick_heads[chosen_bank] & next_near) | follow;
+  assign skip_head = ((commit | blocked) & ~pick_last & pick_heads[chosen_bank] & next_near) | follow;
 
   always_ff @(posedge drain_clock) begin
     if (!reset_n) begin
