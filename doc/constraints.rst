@@ -158,14 +158,14 @@ FAST
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks {ck_apb}]
        -to [get_pins {u_pf_req_sync.first_stage*/D}]``
      - both
-     - Release 2.1: CONTROL's flush request, a ``ck_apb`` level gated by the
+     - CONTROL's flush request, a ``ck_apb`` level gated by the
        APB reset, joins ``pf_req`` ahead of its synchronizer.
      - Two-stage synchronizer ``u_pf_req_sync`` in ``ck_core``, shared with
-       ``pf_req`` (specification, Release 2.1).
+       ``pf_req`` (specification, Software flush).
    * - ``set_false_path -hold -from [get_clocks {ck_apb}] -to [get_pins
        {u_pf_req_sync.first_stage*/D}]``
      - both
-     - Release 2.1: no hold relation between ``ck_apb`` and ``ck_core``.
+     - No hold relation between ``ck_apb`` and ``ck_core``.
      - As above.
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n
        rst_apb_n}] -to [get_cells {u_*reset_sync.first_stage*

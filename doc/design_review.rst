@@ -76,8 +76,8 @@ First review
        allocation written three cycles after the lookup. Intake writes to the
        byte-valid and line stores take the parity that drain reads leave.
      - workload (``intake_cycles_per_line`` 2.0 or less)
-     - pass, 2.00. A rare 2-cycle stall outside the bench is a known limit
-       (specification, Drain).
+     - pass, 2.00. A 2-cycle stall at the first fill of some streams, shown
+       by drain_stream_fold, is a known limit (specification, Drain).
    * - R5
      - serious
      - A merge write-back at W4 meets a read or drain of another line in the
@@ -268,8 +268,7 @@ Review of the signed-off layout
 -------------------------------
 
 A reading of the repository at the first passing sign-off (run 015) found two
-more faults. The first changed the RTL after the freeze (7c402df, noted in
-the specification beside the freeze).
+more faults. The first changed the RTL after the freeze (7c402df).
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +323,7 @@ Review of the release 1.1 plan
 ------------------------------
 
 Release 1.1 changes the RTL after release 1.0 and is made as an ECO on 1.0's
-routed layout (specification, beside the freeze). A reading of that plan
+routed layout (integration notes, Release 1.1). A reading of that plan
 against the repository at release 1.0 and the sign-off's rules found five
 faults, and each was fixed in the plan before the ECO was built. The results
 are those of run 024, the clean-checkout ``make signoff`` of release 1.1,
@@ -509,7 +508,7 @@ Review of the release 2.1 plan
 ------------------------------
 
 Release 2.1 adds a software flush request as a metal-only ECO on release
-2.0's spare cells (specification, Release 2.1). A reading of that plan
+2.0's spare cells (integration notes, Release 2.1). A reading of that plan
 against the repository at release 2.0 and the sign-off's rules found five
 faults, and each was fixed in the plan. The last column gives the check that
 answers each fault and its result in run 033, the clean-checkout ``make
@@ -556,7 +555,7 @@ signoff`` of release 2.1.
        ``ck_apb`` starts only after ``rst_core_n`` is released. That scenario
        found the update request open to the same case (a request flop that
        wakes as 1 loads random settings), so the ECO gates it the same way
-       (specification, Release 2.1).
+       (specification, Software flush).
      - ``make check-reset-x`` and ``check-reset-x-routed``, fifth scenario
        (apb_late): pass on the ECO's RTL and routed netlist, and fail on
        release 2.0's routed netlist; ``check-reset-x-fails`` with a planted
@@ -589,7 +588,7 @@ signoff`` of release 2.1.
        36.
      - The OR ahead of ``u_pf_req_sync``, with the request under that
        entry's ``gated_by`` and the glitch argument as its reason
-       (specification, Release 2.1). The spares for the path are chosen with
+       (specification, Software flush). The spares for the path are chosen with
        room for hold buffers in SHIFT at FF.
      - sign-off's crossings check with the ``gated_by`` entries (the spare
        flop and the APB reset synchronizer): passes; SHIFT hold at FF in the
@@ -616,7 +615,55 @@ signoff`` of release 2.1.
 The bench tests of release 2.1 are control, soft_flush_fast, soft_flush_slow,
 soft_flush_reads, soft_flush_pin, soft_flush_reset, soft_flush_apb_reset and
 soft_flush_update, each joined to a release 2.0 run of its kind
-(specification, Release 2.1).
+(specification, Software flush).
+
+Review of release 3.0's change
+------------------------------
+
+Release 3.0 holds release 2.1's function in ``rtl/`` and mends two of its
+faults (Open after the reviews), as a new layout. The change to the drain
+scheduler was reviewed by simulation on the RTL, with the project's checks
+and the bench, and two faults were found. The last column gives the check
+that answers each fault and its result on the RTL of 5723a71.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - The four-state check's apb_late scenario stalls until its time limit.
+       A head that is its list's last line commits, and the pick loads that
+       line's next link, which is never written and has no reset, so the
+       pick is unknown in four-state simulation. The new term that makes a
+       head with a write pending give way then keeps the pick unknown.
+     - A head that is its list's last line never loads its next link
+       (5723a71, specification, Drain).
+     - ``make check-reset-x``, apb_late: passes, 216 lines drained, and the
+       other five scenarios pass
+   * - H2
+     - moderate
+     - The documents stated the age rule as 64 allocations. An epoch
+       advances only into an epoch with no held line, so it can span more
+       than 32 allocations while old lines stay held (victims, full rows,
+       watermark stops). With the stand-ins a line can leave ahead of an
+       older line of its own epoch or the epoch before, and in mixed traffic
+       allocation distances of 64 or more occur within those bounds, as they
+       did before the change. No commit was two or more epochs younger than
+       the oldest held line.
+     - The specification and the ports and registers document state the
+       rule in epochs. No line leaves while a line two or more epochs older
+       is held, and an epoch spans 32 allocations, more while its advance
+       waits for an old line. The 64-allocation figure is kept only for a
+       flush or burst of lines allocated from an empty queue, with no full
+       row and no read.
+     - apb (epoch order of a flush from an empty queue) and random (64
+       allocations, bursts from an empty queue): both pass
 
 Model counterexamples in the bench
 ----------------------------------
@@ -706,10 +753,41 @@ open against the specification, and the others are closed.
      - Closed. With the port buffers' nets named apart (run 010), ``make
        check-scan-shift-routed`` shifts every chain of the routed netlist
        (run 015).
-   * - A sequential stream where address bits 11 to 6 wrap with a carry
-       pattern that puts five lines within 194 to 196 addresses into one row.
-       Intake stalls once for 2 cycles.
+   * - On release 2.1, a flush finishes and ``pf_done`` is 1. Then
+       ``rst_apb_n`` is asserted alone and released between two ``ck_apb``
+       edges, or both resets are asserted and released with ``ck_apb``
+       stopped, or the slice powers up with ``ck_apb`` stopped and both
+       resets released together. ``pf_done`` is 1 at the release, before any
+       ``ck_apb`` edge, or unknown until the first one.
+     - ``pf_done`` was ANDed with ``rst_apb_n`` alone, so it followed the
+       done synchronizer from the pin's release on. That synchronizer is not
+       cleared by ``rst_apb_n`` alone, needs a ``ck_apb`` edge to clear after
+       both resets, and wakes unknown.
+     - Fixed in release 3.0 (3c59b5c). ``pf_done`` is also ANDed with the
+       APB domain's synchronized reset. pf_done_apb_reset,
+       pf_done_stopped_apb and the four-state check's apb_stopped fail on
+       release 2.1's RTL and pass on 5723a71.
+   * - On release 2.1, one sequential stream of full-line writes at full
+       rate, the DRAM scheduler answering 24 cycles after each last beat.
+       The drain loses readout slots: 2.0017 cycles per line from
+       0x06a6a827, 2.0033 from 0x6a7f1d27 and 2.0008 from 0xea863b74 at
+       DRAIN_DEPTH 32. From 0x6a7f1d27 the queue then holds one line more,
+       and intake stalls once for 2 cycles at write 731.
+     - A head whose row the lookup was about to use gave way to its next
+       line only when that line was in the head's epoch, and a full row's
+       pick had no look-ahead. The pick stayed on a line that the row guard
+       then refused, and the readout slot passed with no line.
+     - Fixed in release 3.0 (0127709 and 5723a71) by the stand-ins
+       (specification, Drain). drain_stream, drain_stream_stall and
+       drain_stream_deep drain at 2.0000 on 5723a71. A sweep outside the
+       repository found 590 of 4,800 streams losing slots before and none
+       after. Three cases of a refused pick in mixed traffic remain
+       (specification, Known weaknesses).
+   * - A sequential stream puts five lines into one row as the queue first
+       fills. Intake stalls once for 2 cycles.
      - At the 192 watermark about 194 lines are held, so the fifth line meets
        a full row and waits for its victim.
-     - Known limit, in 23 of 109 random-base streams of 5,000 lines on the
-       core alone. The workload run is not affected (2.00).
+     - Known limit. drain_stream_fold (from 0xc17fffba) stalls at write 199,
+       with intake at 2.0017 cycles per line on 5723a71, while the drain
+       keeps 2.0000. A sweep outside the repository found 3 of 300 start addresses
+       that stall once. The workload run is not affected (2.00).

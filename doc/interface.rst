@@ -427,10 +427,12 @@ The order in which lines drain is the slice's choice, within these rules:
 * a line's drains follow its writes in order, and no address ever has two lines
   outstanding
 * outside victim drains and lines of full rows, lines leave oldest first among
-  the DRAM banks, to within an age epoch of 32 allocations. In a flush or
-  watermark burst of lines allocated from an empty queue, with no full row and
-  no read, no line leaves while a line allocated two or more epochs (64
-  allocations) earlier is still held.
+  the DRAM banks to within one age epoch. No line leaves while a line two or
+  more epochs older is still held. An epoch spans 32 allocations, and more
+  while its advance waits for an old line to leave. In a flush or watermark
+  burst of lines allocated from an empty queue, with no full row and no read,
+  no line leaves while a line allocated 64 or more allocations earlier is
+  still held.
 * while a watermark burst or a flush runs, lines of full rows are preferred,
   taking turns with the age order. A row counts as full while all four of its
   ways hold lines and none of them has been chosen for a drain.
@@ -624,8 +626,8 @@ and writes to read-only fields are ignored, all without error.
    * - 0x000
      - ID
      - RO
-     - 0x5750_21xx
-     - [31:16] 0x5750, [15:8] revision 0x21, [7:0] DRAIN_DEPTH (0x10 for 16)
+     - 0x5750_30xx
+     - [31:16] 0x5750, [15:8] revision 0x30, [7:0] DRAIN_DEPTH (0x10 for 16)
    * - 0x004
      - CONFIG
      - RW
@@ -660,10 +662,10 @@ and writes to read-only fields are ignored, all without error.
      - 0x0000_0000
      - [0] FLUSH_REQUEST, 1 requests a flush (section Software flush)
 
-The revision field of ID gives the release as base layers and metal step:
-0x21 is release 2.1, and releases 1.0 to 2.0 read 0x01. Releases up to 2.0
-have no CONTROL, so a write to 0x018 has no effect there and a read returns
-0, as at any offset not listed.
+The revision field of ID gives the release as base layers and metal step.
+0x30 is release 3.0, 0x21 release 2.1, and releases 1.0 to 2.0 read 0x01.
+Releases up to 2.0 have no CONTROL, so a write to 0x018 has no effect there
+and a read returns 0, as at any offset not listed.
 
 CONTROL reads back the value last written to bit 0, and bits 31 to 1 read 0.
 It is reset to 0 by ``rst_apb_n`` and kept through ``rst_core_n``. A write to
@@ -816,7 +818,7 @@ completes with its normal result.
 Bounds and figures
 ------------------
 
-The results are those of the bench in the sign-off of release 2.1, run 033,
+The results are those of the bench in the sign-off of release 3.0, run 036,
 in which every run passes.
 
 .. list-table::
@@ -837,12 +839,12 @@ in which every run passes.
      - 2.0
      - 2.00
    * - ``drain_cycles_per_line``
-     - workload
+     - workload, drain streams
      - (D(j+N) - D(j)) / N, where D(n) is the edge of the first beat of the
        *n*-th drained line, line *j* is the first drained line and N is at least
        1,000
      - 2.0
-     - 2.00
+     - 2.00, and 2.0000 in each drain stream
    * - ``ack_cycles``
      - latency
      - largest number of edges from a write's accepting edge to the edge at
@@ -856,6 +858,12 @@ in which every run passes.
        edge at which the last ``dr_done_valid`` is sampled, plus 2 for the
        retire and the done flag. The queue holds 256 lines and the DRAM
        scheduler model answers in 24 cycles.
+     - 600
+     - 546, 546, 547
+   * - ``soft_flush_cycles``
+     - soft_flush_fast, soft_flush_slow, soft_flush_reads
+     - as ``flush_cycles``, counted from the ``ck_apb`` edge at which the write
+       of 1 to CONTROL completes
      - 600
      - 546, 546, 547
    * - response latency
@@ -876,9 +884,20 @@ scheduler model answering in 8 to 24 cycles. Rates are printed with two
 decimals and cycle counts as integers, for example ``FIGURE
 intake_cycles_per_line 2.00``.
 
-A sequential stream does not always keep 2.0 cycles per line. Where line
-address bits 11 to 6 wrap with a carry pattern that puts five lines within
-194 to 196 consecutive addresses into one row, the fifth line meets a full row
-at the 192-line watermark and intake stalls once for 2 cycles. The workload
-stream meets no such point. The specification, section Drain, gives the cause and the
-measurement.
+The drain streams offer the same kind of stream from a fixed start address,
+with CONFIG at its reset value and the DRAM scheduler model answering exactly
+24 cycles after each last beat: drain_stream from 0x06a6a827,
+drain_stream_stall from 0x6a7f1d27, drain_stream_fold from 0xc17fffba, and
+drain_stream_deep from 0xea863b74 at DRAIN_DEPTH 32. Each measures the drain
+over 1,200 lines from the first drained one, and every drain of the burst
+must start 2 cycles after the one before it.
+
+Intake does not always keep 2.0 cycles per line. Where the hash puts five
+lines of a sequential stream into one row as the queue first fills, the
+fifth line meets a full row at the 192-line watermark and intake stalls once
+for 2 cycles. drain_stream_fold meets this at write 199 (0xc1800081, row 33),
+and its intake runs at 2.0017 cycles per line over 1,200 lines while its
+drain keeps 2.0000 (bench, RTL 5723a71). A sweep outside the repository
+found the stall for 3 of 300 start addresses, each once at the first fill.
+The workload stream and the other drain streams meet no such point. The
+specification, section Drain, gives the cause.

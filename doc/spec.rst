@@ -14,37 +14,12 @@ synth``, run 018), which is its planned size (Floorplan, Size).
 
 The ports, protocols and registers are specified cycle by cycle in the
 interface specification, and the floorplan as placed in the floorplan notes.
-The RTL (rtl/ and models/) was frozen at commit acf0d76. One change followed
-the freeze, at 7c402df, because the review of the signed-off layout found that
-a front end could take a stale acknowledgment as durable from a slice in reset
-(Design review, L1): the valids, the acknowledgment, the urgent request and
-``apb_pslverr`` are now held low from their reset's assertion. The layout was
-built again from synthesis for it. That RTL is release 1.0.
-
-Release 1.1 is a functional ECO on release 1.0's routed layout, so rtl/ stays
-as released and the change is three patches in eco/, which ``make eco-rtl``
-applies to a copy under build/eco/rtl. The four-state reset check, run with
-back-to-back writes from the first cycle after each release, found the drain
-pick unknown: while no list is chosen, ``pick_slot`` loads the first list's
-head, and the list heads and epochs have no reset. We load slot 0 in that
-case instead (eco/drain_pick.patch). A reset on the heads would have touched
-hundreds of flops and the layout's whole drain scheduler, whereas the pick
-change adds one condition on eight flops that the drain ignores until a list
-is chosen. The same check on the synthesized netlist then showed two
-unknowns that the RTL's ``if`` statements hide, and each got the smallest
-change that clears it. The selected rate loads only once both domains'
-synchronized resets have released (eco/rate_select.patch), because its
-request synchronizer has had no clock edge while the resets stopped
-``ck_core``, and without this the slice can leave a power-up in SLOW.
-``dr_last`` is held low by the core's synchronized reset like the other drain
-outputs (eco/drain_last.patch). Nothing else in the RTL changed. The ECO and
-its sign-off are described in the floorplan notes (Release 1.1 ECO) and the
-integration notes (Release 1.1).
-
-Release 2.0 is a new layout of release 1.1's RTL with spare cells and decap in its
-base layers (section Base layers). Release 2.1 is a change on release 2.0's
-metal layers that adds a software flush request (section Release 2.1), and
-like release 1.1 it is an ECO, with its RTL change as a patch.
+The RTL in rtl/ is release 3.0. It has release 2.1's function, which adds a
+software flush request to the slice (section Software flush), with two mends:
+``pf_done`` is also held low by the APB domain's synchronized reset (section
+Resets), and a drain pick that would be refused gives way a cycle ahead
+(section Drain). Release 3.0 is a new layout, with new base layers and every
+mask made again. The integration notes keep the history of the releases.
 
 Each measured figure below names the run that made it. Figures that rest on
 the typical-only SRAM views are marked as estimates.
@@ -222,13 +197,13 @@ change it independently. These rules close every case we know of.
    entry, or the compare finds the way draining, the write waits in W1 until
    that entry retires, and then proceeds as a miss. A slot with a write pending
    (from its compare to its last store) is never chosen for drain. A list head
-   whose row the pipeline is about to use (the row of the first beat entering
-   W1 in the next cycle, or of a first beat that may go on from W1 now) yields
-   to the next line of its own list. A first beat bars its row in this way
-   only while its last beat is in W0, no read is ordered ahead of it and it
-   waits for nothing. A beat that waits for a victim, a drain or its last
-   beat leaves its row to the drains, or its own victim would never be
-   chosen.
+   with a write pending, or whose row the pipeline is about to use (the row
+   of the first beat entering W1 in the next cycle, or of a first beat that
+   may go on from W1 now), gives way a cycle ahead to a stand-in (see Drain).
+   A first beat bars its row in this way only while its last beat is in W0,
+   no read is ordered ahead of it and it waits for nothing. A beat that waits
+   for a victim, a drain or its last beat leaves its row to the drains, or
+   its own victim would never be chosen.
 3. **Full row.** A miss with no free way waits in W1 and asks for a victim
    drain of its row's oldest line without a write pending, whatever the
    watermarks and DRAM-bank order say. Exactly one victim is drained per
@@ -316,12 +291,16 @@ or above HIGH_WATERMARK).
 Each DRAM bank keeps its lines in age order as a list linked through the line
 state (per-bank scheduling with read and write priority adjusted to the queue,
 the SPARC processor evolution article, section 12.2.3). Age is kept as a 3-bit
-epoch per line, one epoch per 32 allocations, and an epoch is not reused while
-a line of it is held. Priority 3 ranks the heads of the 32 lists by epoch. A
-DRAM bank that already has a line in flight only loses ties, and remaining ties
-go to the lowest DRAM bank number. Such a bank is never skipped, because a
-sequential stream puts long runs into one DRAM bank, and a flush ignores the
-rule.
+epoch per line. The epoch advances after 32 allocations, but only into an
+epoch that no held line carries, so the epochs of held lines never alias. An
+epoch therefore spans 32 allocations, or more while its advance waits for an
+old line to leave (old lines stay held behind victim drains, full-row picks
+and watermark stops). Priority 3 ranks the heads of the 32 lists by epoch. A
+DRAM bank that already has a line in flight only loses ties, and remaining
+ties go to the lowest DRAM bank number. Such a bank is never skipped, because
+a sequential stream puts long runs into one DRAM bank, and a flush ignores the
+rule. While no list is chosen the pick loads slot 0, because the list heads
+and epochs have no reset.
 
 Every line also keeps the epoch of its successor in the list (3 flops per
 slot, 768 in all). It is written with the next link, as the current epoch on
@@ -330,27 +309,42 @@ inside a list. A head's epoch is therefore exact from the edge after the
 previous head commits. The ranking is made twice in every cycle, once as the
 lists stand and once as they will stand if the pending pick commits (its list
 then ranked by the successor epoch, or dropped if it held one line), and the
-commit selects between the two at the edge. To keep the drain stream at full
-rate, the next line of a committing head's list can be taken at once, and a
-head can yield to its next line as hazard 2 says, but both only when that
-line is in the head's epoch. A pick thus never takes a head younger than the
-oldest held head, and age is exact to an epoch. The bench holds the scheduler
-to this in the apb run: in a flush of lines allocated from an empty queue, no
-line may leave while a line two or more epochs older is held, and each full
-row gives up a line within the first 2 x rows + 8 drains. Before this fix
-(RTL 2fc7e35) a head's epoch was refreshed two edges after the head left, so
-the flush after both resets drained bank by bank and allocation 105 (epoch 3)
-left while allocation 0 (epoch 0) was still held. At d6499d1 the apb run
-passes.
+commit selects between the two at the edge. An empty list is registered with
+the lowest rank, so that in the cycle after it gets a line it is not ranked
+by the epoch of its previous line. The ranking registers run on the gated
+drain clock, which also runs in the cycle after each allocation, when the
+lists change, so the ranking always follows the lists.
 
-The ranking registers run on the gated drain clock. Up to the RTL of 45fc94e
-that clock stopped during a stretch of allocations with nothing to drain, so
-the first pick of the next burst used the ranking of the last drain clock
-edge, older than the lists. With random seeds 6 and 23 that first pick took
-allocation 72 and 87 while allocation 0 was still held, against the 64 of the
-age rule. The drain clock now also runs in the cycle after each allocation,
-which is when the lists change, so the ranking always follows them. Both seeds
-pass the age check of the random run on the new RTL and fail it on the old.
+**Stand-ins.** A pick is registered a cycle before its commit, and a pick
+that is refused at the commit leaves that cycle's readout slot without a
+line. A head that will be refused at the next commit therefore gives way a
+cycle ahead. This is a head that commits in this cycle, a head with a write
+pending, or a head whose row is about to be guarded by a first beat entering
+W1 or going on to W2 (hazard 2). Its stand-in is the next line of its own list
+if that line is in the head's epoch or the next one, and otherwise the head
+of another list of the same rank. The stand-in stays the pick while the
+head's row is still about to be used, and when it commits, the line after it
+is taken if that line is within one epoch of the head. A head that is its
+list's last line never loads its next link, which is never written and has
+no reset. A full row whose row the lookup is about to use keeps its turn and
+lets the age order go first, since its pick would be refused too.
+
+For example, in the bench's drain_stream (from 0x06a6a827) line 0x06a6a946
+is the last allocation of its epoch, the oldest line and the head of DRAM
+bank 18's list while a write to its row 38 is in the lookup. It gives way to
+0x06a6a947, the first line of the next epoch, which drains in its slot.
+
+**Age rule.** Outside victim drains and full-row picks, no line leaves while
+a line two or more epochs older is held. A stand-in can leave ahead of an
+older line of its own epoch or of the epoch before, and since an epoch can
+span more than 32 allocations, such lines can be 64 or more allocations
+apart in mixed traffic. In a flush or watermark burst of lines allocated from
+an empty queue, with no full row and no read, every epoch spans 32
+allocations, so no line leaves while a line allocated 64 or more allocations
+earlier is held. The apb run checks the rule in epochs on a flush of lines
+allocated from an empty queue, together with the rule that each full row
+gives up a line within the first 2 x rows + 8 drains. The random run checks
+the 64-allocation bound on watermark bursts from an empty queue (Testbench).
 
 **Credit loop and DRAIN_DEPTH.** In the RTL a line committed at edge *t* has
 its first beat sampled at the pin at *t*\ +5 and its last at *t*\ +6 (readout,
@@ -378,11 +372,15 @@ gave:
      - 52,229
 
 16 comes nearest the 48,000 of the estimate (2.9% above it) and is also the
-lowest value that closes the loop, so DRAIN_DEPTH stays at 16. The age-order
-fix of d6499d1 later added 768 flops, and its synthesis has 51,619 cells
-(7.5% above the estimate) at the same depth. The workload run confirms the
-loop: ``drain_cycles_per_line`` is 2.00 on RTL d6499d1 with the DRAM scheduler
-model answering in 8 to 24 cycles.
+lowest value that closes the loop, so DRAIN_DEPTH stays at 16. The successor
+epochs add 768 flops, and the synthesis of the RTL at d6499d1, which has
+them, gives 51,619 cells (7.5% above the estimate) at the same depth. The
+bench confirms the loop on RTL 5723a71. ``drain_cycles_per_line`` is 2.00 in
+the workload run, with the DRAM scheduler model answering in 8 to 24 cycles,
+and every drain stream (drain_stream, drain_stream_stall, drain_stream_fold,
+and drain_stream_deep at DRAIN_DEPTH 32), with the model answering exactly 24
+cycles after each last beat, drains at 2.0000 cycles per line with no gap
+over 2 cycles.
 
 **Flush budget.** ``flush_cycles`` counts core cycles from ``pf_req`` at the pin
 until the queue and tracker are empty. For a full queue:
@@ -413,20 +411,20 @@ cycles in flush_fast and flush_slow (256 lines in one DRAM bank) and 547 in
 power_fail (a full queue with a read in every cycle). ``pf_done`` then crosses
 into ``ck_apb``, which is signalling and outside the bound.
 
-**Known limit.** The XOR fold can put five lines that lie close together in a
-sequential stream into one row. This happens where address bits 11 to 6 wrap
-from 63 to 0 with a carry pattern that places five lines within 194 to 196
-consecutive addresses in one row. With the queue at the 192 watermark it holds
-about 194 lines (192 unchosen and two in readout), so the fifth line finds its
-row full and waits 2 cycles for its victim. Sequential streams of 5,000
-full lines from 109 random bases were run on the core alone at RTL 2fc7e35,
-with the default watermarks and the DRAM scheduler answering in 8 to 24
-cycles. In 23 of them intake stalled once for 2 cycles, and the drain lost 3
-cycles over all 109. The workload stream of the bench does not meet such a
-point and runs at exactly 2.00 cycles per line in and out. The stall would go
-away only if a burst started before occupancy reaches HIGH_WATERMARK (one line
-earlier was enough in the same 109 streams), which the watermark rule above
-does not allow. The harness for these streams is not part of the repository.
+**Known limit.** The XOR fold can put five lines of a sequential stream into
+one row within a span of about 196 addresses. Where this happens as the
+queue first fills, about 194 lines are held at the 192 watermark (192
+unchosen and two in readout), so the fifth line finds its row full and waits
+2 cycles for its victim. In the bench's drain_stream_fold (from 0xc17fffba,
+RTL 5723a71) lines 3, 66, 73, 136 and 199 of the stream fall in row 33, and
+write 199 (0xc1800081) stalls intake once for 2 cycles, which gives 2.0017
+cycles per line over 1,200 lines while the drain keeps 2.0000. A sweep
+outside the repository (300 start addresses, DRAIN_DEPTH 16 and 32, DRAM
+latency 8, 16, 24 and random, FAST and SLOW) found 3 start addresses that
+stall intake once for 2 cycles in this way, each at the first fill, and no
+stream that loses a drain slot. The stall would go away only if a burst
+started before occupancy reaches HIGH_WATERMARK, which the watermark rule
+does not allow. The sweep's harness is not part of the repository.
 
 Rate change
 -----------
@@ -444,7 +442,11 @@ registers, Rate change). Either reset alone leaves the rate and the
 working configuration as they are. When both resets are asserted the selected
 rate returns to FAST asynchronously and both mux enables clear. Each enable is
 released synchronously on its own source clock, so ``ck_core`` starts on
-``ck_a`` even if ``ck_b`` has stopped.
+``ck_a`` even if ``ck_b`` has stopped. The selected rate loads again only
+once the core's synchronizer of the overlap of both resets has released
+(section Resets). The request synchronizer resets on a clock edge and has had
+none while the resets stopped ``ck_core``, so without this hold the slice
+could leave a power-up in SLOW.
 
 Clocks and modes
 ----------------
@@ -679,18 +681,23 @@ take their synchronous reset until it restarts. Every ready, valid,
 acknowledgment and request output is therefore ANDed with its raw reset pin
 and with the synchronizer output (``fe_wr_ready``, ``fe_rd_ready``,
 ``fe_ack_valid``, ``fe_rsp_valid``, ``dr_valid`` and ``dr_urgent`` with
-``rst_core_n``, and ``apb_pready``, ``apb_pslverr`` and ``pf_done`` with
-``rst_apb_n``). Each falls as soon as its reset asserts and rises only after
-the logic behind it has left reset, even when ``ck_core`` was stopped during
-the reset. Before 7c402df the acknowledgment, the response valid and the
-urgent request kept their last value through a reset of both domains, and a
-front end could have retired a write that was never stored (Design review,
-L1). The four-state check (the checks' section Four-state reset) asserts each
-reset alone and both together in mid-traffic and finds no control output
-unknown from the first assertion on. The ready flops
-of the write and read ports are high from the first edge after the core's
-synchronized reset releases. The ports and registers document gives what each reset alone and both
-together do at the ports.
+``rst_core_n`` and the core's synchronized reset, and ``apb_pready``,
+``apb_pslverr`` and ``pf_done`` with ``rst_apb_n`` and the APB domain's).
+Each falls as soon as its reset asserts and rises only after the logic behind
+it has left reset, even when its clock was stopped during the reset. Without
+the gate an acknowledgment could stay high through a reset of both domains,
+and a front end could retire a write that was never stored (Design review,
+L1). In the same way ``pf_done`` stays low until the APB domain's
+synchronizer releases, also when ``ck_apb`` is stopped, so it never shows a
+done flag that a reset has ended. ``dr_last`` only qualifies ``dr_valid`` and
+is held low by the core's synchronized reset alone. The four-state check (the
+checks' section Four-state reset) asserts each reset alone and both together
+in mid-traffic, with two power-ups in which ``ck_apb`` starts only after a
+reset is released (apb_late and apb_stopped). It finds no control output
+unknown from the first assertion on. The ready flops of the write and read
+ports are high from the first edge after the core's synchronized reset
+releases. The ports and registers document gives what each reset alone and
+both together do at the ports.
 
 Ports
 -----
@@ -926,9 +933,8 @@ along its leaves (Base layers, Hold repair by class), with the same chains a
 domain and the same scan ports, so the lengths differ from those of the
 first stitch. The reset synchronizer flops, the mux flops, the
 selected-rate flop, the twelve flops of the two presence counters and the
-spare flops (release 2.1's flush request among them) stay outside the
-chains. The first ones are reset asynchronously or make the clock
-that the chains shift on, and the presence counters are clocked by ``ck_a``
+spare flops stay outside the chains. The first ones are reset
+asynchronously or make the clock that the chains shift on, and the presence counters are clocked by ``ck_a``
 and ``ck_b`` in SHIFT, so ``ck_shift`` cannot shift them. In SHIFT
 ``scan_mode`` and ``scan_en`` are high, every tree carries ``ck_shift`` and
 every port is timed with 4.5 ns against it. ``scan_out`` is tied low in the
@@ -1146,19 +1152,17 @@ higher than its 30.245 mW. Every instance named ``hold*`` is a hold cell,
 buffer or delay cell alike, in the cell count and in the scan trace.
 
 
-Release 2.1
------------
+Software flush
+--------------
 
-Release 2.1 is the first change on release 2.0's metal layers. It adds a
-software flush request, so that firmware can flush one slice before a warm
-reset of its subchannel. ``pf_req`` is one platform pin that every slice of
-the die sees, and the interface asks for a flush before ``rst_core_n``, so a
-subchannel that has to be retrained, or whose PHY has to relock, had no way
-to flush its own slice. The ports and registers document gives what firmware
-sees (sections Software flush, APB registers and Resets), and the integration
-notes give the warm-reset sequence and the views that a top swaps.
+``pf_req`` is one platform pin that every slice of the die sees, and the
+interface asks for a flush before ``rst_core_n``. Firmware can also flush one
+slice alone before a warm reset of its subchannel (retraining, a PHY relock)
+through a software flush request. The ports and registers document gives what
+firmware sees (sections Software flush, APB registers and Resets), and the
+integration notes give the warm-reset sequence.
 
-**Function.** The APB registers gain CONTROL at word 6 (offset 0x018). Its bit
+**Function.** CONTROL is word 6 of the APB registers (offset 0x018). Its bit
 0, FLUSH_REQUEST, is the flop ``u_apb_regs.flush_request`` in ``ck_apb``,
 which any completed APB write to that word loads with bit 0 of the write
 data. The write is never refused, so ``apb_pslverr`` plays no part in it. The
@@ -1167,20 +1171,18 @@ top the request joins the pin ahead of the pin's synchronizer::
 
     pf_request = pf_req || (flush_request && apb_reset_n)
 
-and ``pf_request`` feeds ``u_pf_req_sync`` where ``pf_req`` did. Everything
-behind the synchronizer is release 2.0's. The flush sequencer and the status
-logic (``wpq_flush`` and ``wpq_status``) keep a flush once started until
-``rst_core_n``, and the done flag reaches PF_DONE and ``pf_done`` as before.
-ID's revision byte becomes 0x21, for base layers 2 and metal step 1. No port
-is added. The constraints bound the request's path into the first stage as
-they bound ``pf_req``'s, so the flush budget of section Drain holds from the
-access edge of the write to CONTROL as it does from the pin.
+and ``pf_request`` feeds ``u_pf_req_sync``. The flush sequencer and the
+status logic (``wpq_flush`` and ``wpq_status``) keep a flush once started
+until ``rst_core_n``, and the done flag reaches PF_DONE and ``pf_done`` as
+for the pin. ID's revision byte is 0x30, for base layers 3 and metal step 0.
+The constraints bound the request's path into the first stage as they bound
+``pf_req``'s, so the flush budget of section Drain holds from the access edge
+of the write to CONTROL as it does from the pin.
 
-A synchronizer of its own would have been the plain design, but it puts two
-new flops on ``ck_core``'s tree, which the ECO keeps as it is. The OR instead
-gives the first stage of ``u_pf_req_sync`` a second foreign input. Sign-off's
-synchronizer scheme accepts that only when the second input is listed under
-the entry's ``gated_by`` with a reason, and the reason is the argument below.
+The request shares the pin's synchronizer, so the first stage of
+``u_pf_req_sync`` has a second foreign input. Sign-off's synchronizer scheme
+accepts that only when the second input is listed under the entry's
+``gated_by`` with a reason, and the reason is the argument below.
 
 **Crossing.** The first stage may capture anything while its input moves, so
 what matters is what a captured value does. A 1 that reaches the second stage
@@ -1265,102 +1267,54 @@ released, and a planted patch that takes the gate out must fail it, because
 the request flop is unknown from power-up and the synchronizer takes it.
 
 Sign-off's synchronizer entry for ``pf_req`` lists ``u_apb_regs.flush_request``
-under ``gated_by`` with this argument as its reason. The ECO's constraints add
-one crossing bound for it, ``set_max_delay -ignore_clock_latency`` from
-``ck_apb`` to the first stage of ``u_pf_req_sync`` with ``set_false_path
--hold``, as for the other crossings out of ``ck_apb``.
+under ``gated_by`` with this argument as its reason. The constraints have one
+crossing bound for it, ``set_max_delay -ignore_clock_latency`` from ``ck_apb``
+to the first stage of ``u_pf_req_sync`` with ``set_false_path -hold``, as for
+the other crossings out of ``ck_apb``.
 
-**The update request.** The fifth four-state scenario, in which ``ck_apb``
-starts only after ``rst_core_n`` is released, found the same fault in release
-2.0's configuration update. ``u_apb_regs.update_request`` also has only a
-synchronous clear, so while ``ck_apb`` is stopped it holds its power-up value.
-Once ``rst_core_n`` is released, ``u_config.u_request_sync`` takes it, and a
-request that woke as 1 loads the held rate and watermarks, which have no
-reset either. The slice can then leave power-up in SLOW with random
-watermarks. Release 1.1's hold of the load until ``core_both_reset_n``
-releases does not cover it, since that reset releases with ``rst_core_n``
-alone. Release 2.1 gates the request into ``u_config`` with ``apb_reset_n``
-in the same way as the flush request, and the crossing argument above holds
-for it word for word: the request flop is cleared at the first ``ck_apb``
-edge while ``apb_reset_n`` is still low, so the gate never passes a power-up
-value. The update handshake itself is unchanged, since ``apb_reset_n`` is 1 in
-every transfer. This takes a few more spare gates and no new crossing bound,
-because the existing bound from ``ck_apb`` to the request synchronizer covers
-the gate's path.
+**The update request.** ``u_apb_regs.update_request`` also has only a
+synchronous clear, so while ``ck_apb`` is stopped it holds its power-up
+value. Once ``rst_core_n`` is released, ``u_config.u_request_sync`` would
+take it, and a request that woke as 1 would load the held rate and
+watermarks, which have no reset either, so the slice could leave power-up in
+SLOW with random watermarks. The hold of the rate load until
+``core_both_reset_n`` releases does not cover this, since that reset releases
+with ``rst_core_n`` alone. The request into ``u_config`` is therefore gated
+with ``apb_reset_n`` in the same way as the flush request, and the crossing
+argument above holds for it word for word: the request flop is cleared at the
+first ``ck_apb`` edge while ``apb_reset_n`` is still low, so the gate never
+passes a power-up value. The update handshake itself is not affected, since
+``apb_reset_n`` is 1 in every transfer, and the existing bound from
+``ck_apb`` to the request synchronizer covers the gate's path.
 
-**DFT.** The request flop is a spare flop (DFFHQNx1), not a scan flop. It lies
-outside the scan chains, so the chains, their lengths and the scan ports are
-release 2.0's. In SHIFT it is clocked from ``ck_apb``'s tree, which carries
-``ck_shift``, and with no APB transfer it holds its value. ``rst_apb_n`` is
-held high in SHIFT, so the gate passes the flop's output on, and the path
-from the flop into the first stage of ``u_pf_req_sync`` is a ``ck_shift``
-path. The SHIFT constraints don't read the crossings, so that path is timed
-for hold under ``ck_shift``, at FF too. A metal-only change can't add a delay
-cell, so hold on that path is met with spare buffers, of which a BUFx2 gives
-about 15 ps at FF against the 36 ps of an HB4 (Base layers, Hold repair by
-class), and the spares for the path are chosen with room for them.
+**DFT.** The request flop is a scan flop of the ``ck_apb`` chain, like the
+other APB registers. ``rst_apb_n`` is held high in SHIFT, so the gate passes
+the flop's output on, and the path from the flop into the first stage of
+``u_pf_req_sync`` is a ``ck_shift`` path. The SHIFT constraints don't read the
+crossings, so that path is timed for hold under ``ck_shift``, at FF too.
 
-**ECO.** ``rtl/``, ``tb/``, ``constraints/`` and the flow stay release 2.0's,
-so that ``make`` rebuilds release 2.0's routed database from them. The
-change is a set of patches in ``eco/release-2.1`` for the RTL, the testbench
-and the constraints, which ``make eco-rtl`` applies to copies under
-``build/eco`` (``build/eco/rtl``, ``build/eco/tb`` and
-``build/eco/constraints``). ``make`` rebuilds release 2.0's routed layout,
-checks its DEF against release 2.0's SHA-256 (8771863b) and stops on any
-difference, and only then makes the ECO on that database. The ECO has its
-own sign-off configuration, ``signoff/wpq_eco.toml``, with the same limits,
-its own targets (cells added, removed, moved and resized, each 0) and a
-``[frozen]`` table that holds the result to release 2.0's routed layout. The
-table keeps the base layers, pins, pin order, outline and clock tree, with
-the one spare flop that joins ``ck_apb``'s tree named as an exception. Its
-``layers`` names every metal and via layer that must
-stay as it was, the top ones included, and the router is kept off them, so
-the layers not named are the masks that a top makes again. The change is
-mapped onto spare cells alone. A spare input is used by cutting it from its
-tie net, unused inputs stay tied, and taps, boundary cells, decap and fill
-stay as they are. The testbench lock stays, since ``tb/`` does not change.
-
-**Layout.** ``flow/eco_patch.py`` compares each register's next state and
-each output of the ECO's synthesis with the base layout, through each
-register's clock gate, and proves the patched layout equal to the new
-synthesis at every register and output. Five endpoints change: the request
-flop's data input, ``prdata[0]`` and ``prdata[13]`` (CONTROL's read and ID's
-new revision bit), the first stage of the update request's synchronizer and
-the buffer ahead of ``u_pf_req_sync``'s first stage. The patch's gates are
-mapped by ABC onto the spares' masters and each takes the nearest free spare:
-37 spares in 10 clusters (integration notes, Release 2.1). The 82 nets whose
-pins change are routed alone, with every other net held as it is and 0.1 um
-kept clear of the clock trunks and the forwarded clock, and spliced into the
-base. In run 033 the change moved the worst setup slack by 1.2 ps at most
-(FAST at FF), no hold slack, ``ck_core``'s skew and insertion and
-``ck_core_out`` by the figures of that run's record, and added 1,168 um of
-wire. The flow's timer gave the request's path into ``u_pf_req_sync`` +27.2
-ps of hold in SHIFT at FF (run 032), so no spare buffer was needed for hold.
-
-**Tests.** The ECO's testbench patch adds seven tests: control,
-soft_flush_fast, soft_flush_slow, soft_flush_reads, soft_flush_pin,
-soft_flush_reset, soft_flush_apb_reset and soft_flush_update, with a monitor
-that checks every access to CONTROL against the reference model. Sign-off
-takes at most twelve bench runs and release 2.0 has twelve, so the bench takes
-several tests in one run, joined by ``+``, and each later test starts again
-from both resets. The ECO's design file runs control with apb, soft_flush_fast
-and soft_flush_slow with flush_fast and flush_slow, soft_flush_reads and
-soft_flush_pin with power_fail, soft_flush_reset with reset_core,
-soft_flush_apb_reset with reset_apb and soft_flush_update with rate_switch;
-each test also passes alone. Between them they check CONTROL's access and
-reset (never refused, other bits 0, the eight offsets one address bit away
-unaffected), a software flush of a full queue within 600 cycles in FAST, in
-SLOW and with reads (``soft_flush_cycles`` 546, 546 and 547), ``pf_req`` and
-the bit together and in either order (one flush each time), the bit held
-across ``rst_core_n`` (a new flush after the release) and cleared before it
-(none), both resets with the bit at 1 in either order, one with ``ck_apb``
-stopped (no flush), ``rst_apb_n`` during a software flush (CONTROL reads 0
-and the flush goes on until ``rst_core_n``), an UPDATE and two rate changes
-during a software flush, and ID's new value. The existing tests stay as they
-are apart from the ID value, and the offset 0x018 in the APB test's list of
-unmapped offsets becomes 0x020. The bench cannot show what G1 is about,
-because its DRAM scheduler model holds nothing once it has returned
-``dr_done_valid``.
+**Tests.** The testbench's first patch (bench/1-control.patch, see Testbench)
+adds eight tests: control, soft_flush_fast, soft_flush_slow,
+soft_flush_reads, soft_flush_pin, soft_flush_reset, soft_flush_apb_reset and
+soft_flush_update, with a monitor that checks every access to CONTROL against
+the reference model. Sign-off takes at most twelve bench runs, so each test
+is joined by ``+`` to a run of its kind and starts again from both resets:
+control with apb, soft_flush_fast and soft_flush_slow with flush_fast and
+flush_slow, soft_flush_reads and soft_flush_pin with power_fail,
+soft_flush_reset with reset_core, soft_flush_apb_reset with reset_apb and
+soft_flush_update with rate_switch. Each test also passes alone. Between
+them they check CONTROL's access and reset (never refused, other bits 0, the
+eight offsets one address bit away unaffected), a software flush of a full
+queue within 600 cycles in FAST, in SLOW and with reads (``soft_flush_cycles``
+546, 546 and 547 in the ports and registers document's Bounds and figures),
+``pf_req`` and the bit together and in either order (one flush each time),
+the bit held across ``rst_core_n`` (a new flush after the release) and
+cleared before it (none), both resets with the bit at 1 in either order, one
+with ``ck_apb`` stopped (no flush), ``rst_apb_n`` during a software flush
+(CONTROL reads 0 and the flush goes on until ``rst_core_n``), and an UPDATE
+and two rate changes during a software flush. The bench cannot show the case
+of Design review G1, because its DRAM scheduler model holds nothing once it
+has returned ``dr_done_valid``.
 
 Model checking
 --------------
@@ -1438,6 +1392,41 @@ the reference model tb/wpq_ref_model.sv, which was written from the interface
 specification. It has twelve runs, each selected by ``+test``, and they take
 about 6.2 s of simulation together (the bench log of the sign-off's bench
 check, with the bench of this commit).
+
+tb/ stays equal to its locked copy. The tests added since are patches in
+bench/, which the build applies in name order to a copy in build/bench/tb.
+bench/1-control.patch holds the software flush's tests (Software flush,
+Tests). bench/2-reset-drain.patch sets the reference model's ID revision to
+0x30 and adds these tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - What it checks
+   * - pf_done_apb_reset
+     - After a finished flush, ``rst_apb_n`` alone for 2, 3 and 4 ``ck_apb``
+       cycles, released between edges at three phases, and again after a
+       software flush. ``pf_done`` must stay low until the APB domain's
+       synchronizer releases and show the done flag again within 4 ``ck_apb``
+       cycles after it. Joined to reset_apb.
+   * - pf_done_stopped_apb
+     - After a finished flush, ``ck_apb`` stops and both resets are held for
+       30 ns with ``pf_req`` low, ``rst_apb_n`` released first. ``pf_done``
+       must stay low while the core takes and acknowledges writes and after
+       ``ck_apb`` runs again. Joined to reset_core.
+   * - drain_stream, drain_stream_stall, drain_stream_fold
+     - One sequential stream of full lines from 0x06a6a827, 0x6a7f1d27 and
+       0xc17fffba, ``fe_wr_valid`` high in every cycle, no reads, CONFIG at
+       its reset value and the DRAM scheduler model answering exactly 24
+       cycles after each last beat. Every drain of the burst must start 2
+       cycles after the one before, and the drain rate over 1,200 lines from
+       the first drained one must not exceed 2.0. Intake and its stalls are
+       printed only. Joined to workload.
+   * - drain_stream_deep
+     - The same from 0xea863b74 at DRAIN_DEPTH 32, run by ``make
+       bench-depth-32`` through a second top that sets the parameter.
 
 .. list-table::
    :header-rows: 1
@@ -1548,9 +1537,20 @@ These are known in the RTL and are not changed:
 
    * - Weakness
      - Effect
-   * - A sequential stream can put five lines into one row near the high
-       watermark (Drain, Known limit).
-     - Intake stalls once for 2 cycles.
+   * - A sequential stream can put five lines into one row as the queue
+       first fills (Drain, Known limit). The bench's drain_stream_fold
+       meets it at write 199 (RTL 5723a71), and a sweep outside the
+       repository found it for 3 of 300 start addresses.
+     - Intake stalls once for 2 cycles (2.0017 cycles per line over 1,200
+       lines in drain_stream_fold). The drain keeps 2.0000.
+   * - In mixed traffic a pick can still be refused at its commit in three
+       cases (Drain, Stand-ins). A head can be registered without the
+       look-ahead in the cycle after a stand-in or a full-row pick. A head
+       with a write pending can become the pick again when its stand-in goes
+       back to it. The next line of a committing head can itself be about to
+       be guarded.
+     - That cycle's readout slot passes with no line. No sequential
+       full-line stream of the bench or of the sweep meets these cases.
 
 These are known in the checks and the layout:
 
@@ -1593,13 +1593,16 @@ These are known in the checks and the layout:
        (the checks' section Four-state reset).
      - The check of the routed netlist, run by ``make signoff``, stands for
        the RTL check there. CI runs only the RTL check.
-   * - The drain pick's change and the rate select's new condition are seen
-       only in four states. No mutant of the 30 drawn falls on either (one
+   * - The drain pick's slot 0 while no list is chosen, the rate select's
+       hold until both resets release, and the pick's skip of a last line's
+       next link (Drain, Stand-ins) are seen only in four states. No mutant
+       of the 30 that sign-off drew in run 024 falls on the first two (one
        inverts ``dr_last`` at its new gate, and the bench catches it).
      - A two-state bench passes with or without them. The four-state check
-       of the RTL fails without the pick's change, and that of the routed
+       of the RTL fails without the pick's slot 0, and that of the routed
        netlist without the pick's (its failing twin is ``rtl/`` with that
-       fix taken out, synthesized).
+       fix taken out, synthesized). Without the skip of a last line's link
+       the RTL check stalls in apb_late (Design review, H1).
    * - The testbench's scoreboard cannot see a glitch of the clock mux, since
        every flop of the RTL sees a runt pulse alike.
      - The bench's pulse and gap monitor of ``ck_core_out`` stands for the
@@ -1607,8 +1610,7 @@ These are known in the checks and the layout:
    * - A cluster holds 14 logic cells and one flop, and a spare flop needs
        its clock taken from a leaf of the tree.
      - A fix larger than a cluster draws on two, and a fix with a flop needs
-       the clock report run again. Release 2.1's change drew on ten
-       clusters.
+       the clock report run again.
    * - The chains' end rule runs in SHIFT, where every flop shifts on
        ``ck_shift``, so a flop fed from another flop counts as a
        synchronizer's first stage.
@@ -1629,13 +1631,8 @@ These are known in the checks and the layout:
        after a software flush. The warm-reset sequence of the ports and
        registers document (Software flush) stands for that case.
    * - The ECO stages route every net that a change touches whole again.
-     - Release 2.1 remakes M1 to M7 and V1 to V6, because some of its 82 nets
-       ran on M5 to M7. Keeping those nets' old wiring and adding branches
-       would hold M5 to M7.
-   * - Release 2.1 took every inverter, NAND2, NOR2, AOI21 and OAI21 of the
-       clusters next to the APB registers.
-     - A next change there finds those functions 27 to 34 um away, over the
-       spare plan's 20 um (integration notes, Release 2.1).
+     - A metal-only change remakes every mask that those nets' old wiring
+       used. Keeping that wiring and adding branches would hold more layers.
    * - No mutant of sign-off's draw falls in release 2.1's new logic, and a
        second draw (seed 2) of the ECO's configuration falls under the bar
        (83.3% and 70%, with survivors in logic that the ECO leaves alone).
