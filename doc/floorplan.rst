@@ -588,8 +588,11 @@ changes (specification, Base layers):
      - The decap is counted again (21,138 cells, 62.0 pF, as placed), and
        the netlist leaves out taps, fill and decap.
 
-The ECO stages of release 1.1 stay for the next change on this layout. Their
-digest check is set to release 2.0's routed DEF.
+The ECO stages stay in ``eco/`` and ``flow/eco_*`` for a later change, but
+release 3.0's build does not include them: at commit d927926 they make
+release 2.1 on release 2.0's routed DEF. A change on release 3.0's layout
+includes ``eco/eco.mk`` again and sets its digest check to release 3.0's
+routed DEF.
 
 Release 2.1 ECO
 ---------------

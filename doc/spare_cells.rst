@@ -518,24 +518,11 @@ as follows:
      - counted in the standard-cell power. Every input is constant, so spares
        only leak, by the same amount in both runs.
 
-Spares used by release 2.1
---------------------------
+Spares in use
+-------------
 
-Release 2.1's change takes 37 spares in 10 clusters: the flop of cluster
-r00c05, which holds CONTROL's flush request and now takes its clock from a
-``ck_apb`` leaf, and 36 gates (11 inverters, 10 NAND2, 6 NOR2, 4 OAI21,
-3 AOI21 and 2 BUFx4). ``flow/eco_patch.py`` maps the change onto the
-spares' masters with ABC, gives each gate the nearest free spare of its
-master, and writes ``build/eco/spare_map.rpt``: each spare taken, its
-cluster, its role and each pin's net with the distance to that net's
-nearest other pin, and ``build/eco/spares_used.txt``, which the reach check
-and the picture read. The used flop is still no scan flop and stays out of the
-chains.
-
-``make check-spare-reach`` measures the reach again with the used spares
-taken out and reports it as what the next change has left. Near the APB
-registers at the south edge, where the change took every inverter, NAND2,
-NOR2, AOI21 and OAI21 of the nearest clusters, the farthest cell is 27 to
-34 um from an unused spare of those functions (integration notes, Release
-2.1). The check lists these as misses for the next change and passes on the
-rule for the unused spares as placed (14.61 um).
+Release 3.0 is a new layout and uses no spare: every spare cell is free,
+and ``make check-spare-reach`` measures the reach of them all. A metal-only
+change maps onto them with the ECO stages (floorplan notes, Release 2.1
+ECO), which also list the spares that they take, and the reach check then
+leaves those out and reports what the next change has left.
