@@ -1519,13 +1519,18 @@ take a line allocated 64 or more allocations after one that is still held.
 The epoch count runs on through an empty queue, so that distance is the one
 that holds wherever the epoch boundaries fall.
 
-With the RTL of 7c402df sign-off's mutant check catches 28 of 30 mutants over all
-modules and 18 of 20 in control logic. Four survive. Mutant 13 holds
-``scan_mode`` at 0 at the reset bypass's inverter, which no functional run
-can see. Mutant 30 only adds tag reads whose data nothing uses. Mutant 91 only
-makes the OCCUPANCY snapshot fresher than the ports and registers document requires. Mutant 110
-only offers a newly full row one cycle earlier, which the drain order leaves
-free.
+With the RTL of release 3.0 (5723a71, ``make function``) sign-off's mutant
+check catches 27 of 30 mutants over all modules, with one more proved
+equivalent, and 19 of 20 in control logic. Four survive. Mutant 7 leaves the
+stand-in flag ``yielded`` set after a full-row or victim pick, so the pick
+can follow the committed line's successor and hold it while its row is
+guarded. It changes the drain order, which the rules leave free, and in a
+stream that rewrites held lines it can cost a readout slot, but the RTL
+itself loses slots in such traffic (Known weaknesses), so no rule at the
+ports tells the two apart. Mutant 13 holds ``scan_mode`` at 0 at the reset
+bypass's inverter, which no functional run can see. Mutant 30 only adds tag
+reads whose data nothing uses. Mutant 91 only makes the OCCUPANCY snapshot
+fresher than the ports and registers document requires.
 
 Known weaknesses
 ----------------
@@ -1550,7 +1555,10 @@ These are known in the RTL and are not changed:
        back to it. The next line of a committing head can itself be about to
        be guarded.
      - That cycle's readout slot passes with no line. No sequential
-       full-line stream of the bench or of the sweep meets these cases.
+       full-line stream of the bench or of the sweep meets these cases. A
+       full-line stream that rewrites every third line before it does: in a
+       sweep outside the repository one such stream (from 0xd1d0e536) had
+       14 drain gaps over 2 cycles.
 
 These are known in the checks and the layout:
 
@@ -1633,8 +1641,8 @@ These are known in the checks and the layout:
    * - The ECO stages route every net that a change touches whole again.
      - A metal-only change remakes every mask that those nets' old wiring
        used. Keeping that wiring and adding branches would hold more layers.
-   * - No mutant of sign-off's draw falls in release 2.1's new logic, and a
-       second draw (seed 2) of the ECO's configuration falls under the bar
-       (83.3% and 70%, with survivors in logic that the ECO leaves alone).
-     - The new tests were seen to fail on release 2.0's RTL, which stands
-       for mutants of the new logic.
+   * - Mutant 7 of sign-off's draw survives in the stand-in logic
+       (Testbench).
+     - A search of over 1,600 full-rate streams outside the repository found
+       a port-visible difference only in streams that rewrite held lines,
+       where the RTL also loses slots.
