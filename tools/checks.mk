@@ -119,9 +119,10 @@ check-shares-routed-fails:
 	@$(MAKE) --no-print-directory check-shares-fails SHARES_SOURCE=$(RELEASE_DEF)
 
 # The bench's deep stream and workload at DRAIN_DEPTH 32, and its planted case:
-# the drain scheduler without its stand-in picks, which loses a drain slot
+# release 2.1's drain scheduler, without the stand-in picks, which loses a
+# drain slot in the deep stream
 BENCH_DEPTH_TESTS := drain_stream_deep workload
-BENCH_DEPTH_FAULT := tests/cases/drain_faults/pick_mend_reverted.patch
+BENCH_DEPTH_FAULT := tests/cases/drain_faults/wpq_drain_sched_release_2.1.sv
 
 .PHONY: bench-depth-32 bench-depth-32-fails
 
@@ -132,7 +133,7 @@ bench-depth-32-fails: bench-copy
 	rm -rf $(CHECKS_DIR)/bench_depth_fault
 	mkdir -p $(CHECKS_DIR)/bench_depth_fault/rtl
 	cp $(RTL_SOURCES) $(CHECKS_DIR)/bench_depth_fault/rtl
-	patch -s --fuzz=0 -d $(CHECKS_DIR)/bench_depth_fault -p1 < $(BENCH_DEPTH_FAULT)
+	cp $(BENCH_DEPTH_FAULT) $(CHECKS_DIR)/bench_depth_fault/rtl/wpq_drain_sched.sv
 	@if tools/bench_depth.sh $(CHECKS_DIR)/bench_depth_fault/rtl $(BENCH_DIR)/tb $(CHECKS_DIR)/bench_depth_fault/run drain_stream_deep; then \
 	  echo "planted case $(BENCH_DEPTH_FAULT) was not caught"; exit 1; \
 	else \
