@@ -47,9 +47,9 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload+drain_stream+drain_stream_stall+drain_stream_fold",
+      "+test=workload",
       "+test=rate_switch+soft_flush_update",
-      "+test=latency",
+      "+test=latency+drain_stream+drain_stream_stall+drain_stream_fold",
       "+test=flush_fast+soft_flush_fast",
       "+test=flush_slow+soft_flush_slow",
       "+test=merge",

@@ -1423,7 +1423,8 @@ Tests). bench/2-reset-drain.patch sets the reference model's ID revision to
        cycles after each last beat. Every drain of the burst must start 2
        cycles after the one before, and the drain rate over 1,200 lines from
        the first drained one must not exceed 2.0. Intake and its stalls are
-       printed only. Joined to workload.
+       printed only. Joined to latency, so that the workload run that gives
+       the activity for power stays alone.
    * - drain_stream_deep
      - The same from 0xea863b74 at DRAIN_DEPTH 32, run by ``make
        bench-depth-32`` through a second top that sets the parameter.

@@ -43,11 +43,14 @@ $forward disconnect
 
 # Tree
 # The builder starts at the mux output and moves the regional root gates of
-# the RTL next to the end of its trunk. Low-threshold buffers and leaf clusters
-# of up to 30 sinks within 40 um gave the shortest tree of those tried (run
-# 004). Holding the root gates at the core centre cost 33 ps more.
+# the RTL next to the end of its trunk. Low-threshold buffers gave the
+# shortest tree of those tried (run 004), and holding the root gates at the
+# core centre cost 33 ps more. Leaf clusters of up to 40 sinks within 60 um
+# keep the tree at 7 to 9 levels. With 30 within 40 um, release 3.0's
+# placement took 8 to 11 levels and 378 ps at the builder, over the 350 ps
+# insertion limit (run 036).
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 30 -sink_clustering_max_diameter 40
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 40 -sink_clustering_max_diameter 60
 foreach {pin net} $parked {
   $pin connect $net
 }
