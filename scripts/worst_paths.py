@@ -138,8 +138,14 @@ def breakdown(path):
     capture = path["capture"]
     start = path["start"]
     port_start = "input port" in path["start_kind"]
-    edge = next(entry for entry in launch if entry["text"].startswith("clock ") and "edge)" in entry["text"])
-    figures = {"launch_edge": edge["time"]}
+    # A set_max_delay path without clock latency (SHIFT's worst setup into
+    # the clock mux) has no clock edge: it starts at 0 and ends at the bound.
+    edge = next((entry for entry in launch if entry["text"].startswith("clock ") and "edge)" in entry["text"]), None)
+    bound = next((entry for entry in capture if entry["text"] == "max_delay"), None)
+    if edge is None and bound is None:
+        raise Failure(f"no launch clock edge and no max_delay in the path to {path['end']}")
+    edge_time = edge["time"] if edge else 0.0
+    figures = {"launch_edge": edge_time}
 
     # Launch
     if port_start:
@@ -147,14 +153,14 @@ def breakdown(path):
         port = next(index for index, entry in enumerate(launch)
                     if entry.get("pin") == start and entry.get("cell") == "in")
         before = launch.index(external) if external else port
-        figures["launch_latency"] = launch[before - 1]["time"] - edge["time"] if before > 0 else 0.0
+        figures["launch_latency"] = launch[before - 1]["time"] - edge_time if before > 0 else 0.0
         figures["input_delay"] = external["delay"] if external else 0.0
         output = port
         figures["clock_to_output"] = None
     else:
         clock_pin = next(index for index, entry in enumerate(launch)
                          if "pin" in entry and instance(entry["pin"]) == start)
-        figures["launch_latency"] = launch[clock_pin]["time"] - edge["time"]
+        figures["launch_latency"] = launch[clock_pin]["time"] - edge_time
         output = clock_pin + 1
         figures["clock_to_output"] = launch[output]["delay"]
         figures["start_cell"] = launch[output]["cell"]
@@ -176,12 +182,14 @@ def breakdown(path):
     figures["chain"] = [launch[output]] + stages
 
     # Capture
-    capture_edge = next(entry for entry in capture if entry["text"].startswith("clock ") and "edge)" in entry["text"])
-    figures["capture_edge"] = capture_edge["time"]
+    capture_edge = next((entry for entry in capture if entry["text"].startswith("clock ") and "edge)" in entry["text"]), None)
+    if capture_edge is None and bound is None:
+        raise Failure(f"no capture clock edge and no max_delay in the path to {path['end']}")
+    figures["capture_edge"] = capture_edge["time"] if capture_edge else bound["time"]
     ideal = next((entry for entry in capture if entry["text"] == "clock network delay (ideal)"), None)
     clock_pins = [entry for entry in capture if "pin" in entry and instance(entry["pin"]) == instance(path["end"])]
     if clock_pins:
-        figures["capture_latency"] = clock_pins[-1]["time"] - capture_edge["time"]
+        figures["capture_latency"] = clock_pins[-1]["time"] - figures["capture_edge"]
     elif ideal:
         figures["capture_latency"] = ideal["delay"]
     else:
