@@ -34,16 +34,20 @@ def passes(name, cell, pins):
 
 
 def scan_port(net):
-    """The scan_out port that net reaches through buffers, or None."""
+    """The scan_out port that net reaches through buffers and inverters, with
+    the inverters passed (repair may put a pair on the gate's output), or
+    (None, 0)."""
+    inversions = 0
     for _ in range(16):
         if re.fullmatch(r'scan_out\[\d+\]', net):
-            return net
+            return net, inversions
         stages = [name for name, port in loads.get(net, [])
-                  if port == 'A' and not cells[name][0].startswith(('INV', 'CKINVDC')) and passes(name, *cells[name])]
+                  if port == 'A' and passes(name, *cells[name])]
         if len(stages) != 1:
-            return None
+            return None, 0
+        inversions += cells[stages[0]][0].startswith(('INV', 'CKINVDC'))
         net = cells[stages[0]][1]['Y']
-    return None
+    return None, 0
 
 
 def follow(net):
@@ -58,8 +62,9 @@ def follow(net):
                 cell, pins = cells[name]
                 if port == 'SI':
                     found.append(('flop', name, inversions))
-                elif cell.startswith('AND2') and port in ('A', 'B') and scan_port(pins['Y']):
-                    found.append(('out', scan_port(pins['Y']), inversions))
+                elif cell.startswith('AND2') and port in ('A', 'B') and scan_port(pins['Y'])[0]:
+                    port_name, port_inversions = scan_port(pins['Y'])
+                    found.append(('out', port_name, inversions + port_inversions))
                 elif port == 'A' and passes(name, cell, pins):
                     next_frontier.append((pins['Y'], inversions + cell.startswith(('INV', 'CKINVDC'))))
         frontier = next_frontier
