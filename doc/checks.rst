@@ -148,7 +148,8 @@ known value too early, and one that is longer or cut shows mismatches.
 
 The routed netlist has no chain report of its own, so there the lengths are
 traced from each ``scan_in`` through SI pins, buffers and inverters to the AND
-gate in front of its ``scan_out``. The trace fails if a net reaches two SI
+gate in front of its ``scan_out`` and on through buffers and inverters to the
+port, counting every inverter on the way. The trace fails if a net reaches two SI
 pins, a chain ends at another chain's port, or any scan flop is left on no
 chain. On the placed netlist the traced lengths equal the report's.
 
@@ -601,6 +602,20 @@ synthesis. Release 3.0's routed netlist has not been run yet.
 
 Apart from apb_late's software flush, the check does not cover a flush,
 ``pf_done`` or ``apb_pslverr`` at 1, or scan mode.
+
+Bench at DRAIN_DEPTH 32
+-----------------------
+
+Sign-off's bench elaborates the slice at its default DRAIN_DEPTH of 16. ``make
+bench-depth-32`` runs the testbench's copy in the simulator with a second top
+(``tests/cases/drain_depth_32``) that sets the slice's parameter to 32 by a
+``defparam``, and runs the deep stream (``drain_stream_deep``, from
+0xea863b74) and the workload. The bench reads DRAIN_DEPTH from ID and fails
+the deep stream at any other depth. A run passes only when its last line is
+``BENCH PASS``, since the simulator's exit status is not its verdict.
+``make bench-depth-32-fails`` puts release 2.1's drain scheduler in place of
+the RTL's, and passes only if the deep stream then fails. It does: a drain
+starts 3 cycles after the one before it (run 036).
 
 Shares
 ------

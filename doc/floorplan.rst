@@ -650,3 +650,48 @@ of run 030 on the same DEF. Setup repair after the tree took FAST from -121
 ps after placement to +41 ps, global routes read +22 ps, extraction +18 ps,
 and the ECO round, which ran for the hold of FAST at TT (7 ps, under its
 10 ps), left +32 ps.
+
+Release 3.0 layout
+------------------
+
+Release 3.0 is laid out again from synthesis by the flow of release 2.0, with
+one change in the tree stage. The builder makes leaf clusters of up to 40
+sinks within 60 um, where it made 30 within 40 um. On release 3.0's placement
+the old setting gave a tree of 8 to 11 levels and an insertion of 379 ps
+after routing, over the 350 ps limit, and the insertion stage's SLVT swaps
+could not take it back. The new one gives 7 to 9 levels, 297 to 337 ps at
+the builder, and the insertion stage finds no sink to swap (run 036).
+
+.. list-table:: Routed result of release 3.0 (runs 036 and 037)
+   :header-rows: 1
+
+   * - Figure
+     - Flow
+     - Sign-off
+   * - FAST worst setup, SS
+     - +51 ps
+     - +64.1 ps
+   * - SLOW worst setup, SS
+     - +164 ps
+     - +162.4 ps
+   * - worst hold, SS / FF / TT
+     - +32 / +13 / +12 ps
+     - +27.4 / +8.5 / +7.1 ps
+   * - router violations
+     - 0
+     - 0
+   * - standard cells, area
+     - 61,725, 10,322 um\ :sup:`2`
+     - 61,725, 10,322 um\ :sup:`2`
+   * - hold cells
+     - 1,362 (110.1 um\ :sup:`2`)
+     -
+   * - decap
+     - 20,913 cells, 62.0 pF
+     -
+   * - SLVT share of cells
+     - 3.23% (shares check, spares left out)
+     -
+
+The worst ``ck_core`` setup path of both runs lies in the drain scheduler's
+full-row search, from a slot's state to ``u_core.u_sched.spare_row``.

@@ -11,20 +11,19 @@ neighbours, and has its own APB registers. The two subchannels of a channel run
 at one data rate, so firmware changes the rate of both slices of a channel
 together (section Rate change).
 
-Release 2.1 is a change on release 2.0's metal layers that adds a software
-flush of one slice (section Release 2.1). Release 2.0 ships a new layout of
-release 1.1's RTL with release 1.1's interface (section Release 2.0), and
-release 1.1 an ECO of release 1.0's layout (section Release 1.1). Every figure below comes from run 018, release
-1.0's signed-off layout, made from
-the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256 89b48183, netlist
-9feaad66), unless another run is named. Section Release 1.1 gives what the ECO
-changed, which is little beyond ``dr_last``, section Release 2.0 gives
-release 2.0's own figures, and section Release 2.1 those of run 033, in which
-the clock report and the forwarded clock came out as in release 2.0 (run
-030) to 0.1 ps. The release's own
-clean-checkout run (021, at 8bb4dfd) made the same layout to the byte, and the
-same views but for the dates inside the GDS, and its clock report and Liberty
-comparison are the same files as those of runs 018 and 020.
+Release 3.0 is a new layout of release 2.1's function with two mends
+(section Release 3.0). Release 2.1 was a change on release 2.0's metal layers
+that added a software flush of one slice (section Release 2.1), release 2.0 a
+new layout of release 1.1's RTL with release 1.1's interface (section
+Release 2.0), and release 1.1 an ECO of release 1.0's layout (section
+Release 1.1). Section Release 3.0 gives the shipped layout's figures (run
+037). Every other figure below comes from run 018, release 1.0's signed-off
+layout, made from the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256
+89b48183, netlist 9feaad66), unless another run is named, and the sections of
+the earlier releases give their own. The interface figures that the top
+balances to (port budgets, the ``ck_core_out`` windows and the clock limits)
+are the same in every release.
+
 The ports and registers are specified in the ports and registers document, and
 the clock plan in the specification, section Clocks and modes.
 
@@ -1148,3 +1147,117 @@ is unchanged. It must run its timing again with the new models or flat, its
 DRC and LVS with the new GDS, and its equivalence check against the new
 netlist. The scan chains and their lengths are release 2.0's, because the
 request flop is a spare flop and not a scan flop.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of ``rtl/``, which holds release 2.1's function
+and two mends. ``pf_done`` is gated by the APB domain's synchronized reset as
+well as by ``rst_apb_n``, so it stays low until that synchronizer has
+released, also when ``ck_apb`` was stopped through a reset or a power-up
+(ports and registers, Resets). The drain scheduler lets a list head that its
+commit would refuse give way a cycle ahead to a stand-in, so a sequential
+stream of full lines drains one line every two cycles without losing a
+readout slot (specification, Drain). ID's revision field reads 0x30. The
+drain order changes within the rules of the ports and registers document,
+and nothing else at the pins. The software flush and its warm-reset sequence
+are as section Release 2.1 gives them, and the crossing bound of its request
+stands in ``constraints/`` itself.
+
+The outline, ports, pin shapes and pin order are release 1.1's, as in
+releases 2.0 and 2.1 (``make compare-views``: size, pins, pin shapes, signal
+pin order and obstructions equal), and the constraints are release 2.1's.
+A top keeps its floorplan and routing over the
+block and swaps every other view. Every mask is new. The spare cells stand
+in the same 77 clusters of 17 on the 20 um grid, all of them unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Top
+     - Release 3.0 against release 2.1
+   * - ``wpq.lef``
+     - keeps
+     - unchanged
+   * - ``wpq_fast.sdc``, ``wpq_slow.sdc``, ``wpq_shift.sdc``
+     - swaps
+     - equal by kind of object (6,869, 6,869 and 4,299 commands), with the
+       new netlist's instance names
+   * - ``wpq_<mode>_<corner>.lib``
+     - swaps
+     - the same pins and arcs, with new values
+   * - ``wpq.gds``, ``wpq.v``, ``wpq.spef``
+     - swaps
+     - a new layout
+
+Figures
+~~~~~~~
+
+These are run 037's, ``make signoff`` from a clean checkout of 4a594e6,
+which made the same figures as the development run 036.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run 033)
+     - Release 3.0
+   * - Setup at SS, FAST / SLOW / SHIFT
+     - +33.5 / +160.3 / +617.2 ps
+     - +64.1 / +162.4 / +613.6 ps
+   * - Hold, worst mode, SS / TT / FF
+     - +34.8 / +8.6 / +10.9 ps
+     - +27.4 / +7.1 / +8.5 ps
+   * - ``ck_core`` skew, SS / TT / FF
+     - 49.9 / 50.0 / 51.9 ps
+     - 56.0 / 44.4 / 44.4 ps
+   * - Insertion from ``ck_a`` / ``ck_b`` at SS
+     - 345.2 / 345.3 ps
+     - 339.0 / 338.3 ps
+   * - ``ck_core_out`` with OCV, FAST, SS / TT / FF
+     - 149.9–173.5, 110.0–126.9, 87.9–101.0 ps
+     - 148.4–171.1, 109.5–125.5, 87.9–100.2 ps
+   * - ``ck_core_out``, one corner loaded a session, SS / TT / FF (worst of
+       FAST and SLOW)
+     - 149.8–173.7, 109.9–127.1, 87.9–101.1 ps
+     - 147.4–171.2, 108.4–125.6, 86.8–100.2 ps
+   * - Standard cells, hold cells, decap
+     - 61,046, 1,575, 21,138 (62.0 pF)
+     - 61,725, 1,362, 20,913 (62.0 pF)
+   * - Standard-cell power at full load, all, idle share
+     - 29.288 mW, 88.17 mW, 2.39%
+     - 29.652 mW, 88.52 mW, 2.21%
+   * - IR drop, VDD / VSS
+     - 7.24 / 9.30 mV
+     - 7.72 / 7.80 mV
+   * - Spare reach, every function
+     - 14.61 um (base)
+     - 14.76 um
+
+The tree is shallower than release 2.0's builder made it on this placement
+(leaf clusters of up to 40 sinks within 60 um, floorplan notes, Release 3.0
+layout), so the registers are clocked about 7 ps earlier than in release
+2.1 on average, and ``ck_core_out`` 1.5 to 2.4 ps earlier. The early end of
+``ck_core_out`` at TT in SLOW comes within 0.4 ps of the window's 108 ps
+with one corner loaded, and the port registers' skew is 28.4 ps against
+sign-off's 50 ps.
+
+Liberty moves
+~~~~~~~~~~~~~
+
+``scripts/compare_views.py models`` compared the nine models of run 036 with
+release 2.1's, written by ``make views`` at d927926 in a separate checkout,
+and ``scripts/compare_views.py sdc`` the SDC files. Every arc
+and pin is present in both (25,176 arcs in nine models), and almost every
+table moves, as a new layout's must: 81,781 tables by more than 0.5 ps. The
+largest moves are in output transitions at the tables' largest load and
+slew (``fe_rsp_data[334]`` +414 ps, ``dr_addr`` +271 ps, ``dr_data`` +255
+ps), which follow the new drivers, and in the setup of the asynchronous inputs
+(``pf_req`` -326 ps, ``rst_core_n`` -254 ps). The input capacitance of
+``scan_en`` grows from 2.1 to 20.9 fF at SS, because repair put three
+buffers straight on the pin, and four ``fe_rsp_data`` outputs show a pin
+load that moves between 0.3 and 23.4 fF with their new drivers. A top must
+run its timing again with the new models or flat, and give ``scan_en`` a
+driver for 21 fF.

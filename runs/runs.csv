@@ -38,3 +38,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032,2026-12-22,e5cfea8,signoff,0.0335,0.000,0.0086,0,0,10226.0,release 2.1 ECO on release 2.0's build in the development checkout: 37 spares; SIGNOFF FAIL on crossings (flush request not listed) and frozen (start database schema); both mended and passed alone; frozen probe: M1 to M7 and V1 to V6 changed
 033,2026-12-22,260ab91,signoff,0.0335,0.000,0.0086,0,0,10226.0,clean checkout with build/ empty: base rebuilt (8771863b) then ECO (224d47c4); make signoff --record exit 0 in 108 minutes; SIGNOFF PASS (30 passed, frozen and goals included); 0 cells added removed moved resized; 82 nets rerouted; every project step passed; release 2.1
 034,2026-12-22,260ab91,release,0.0335,0.000,0.0086,0,0,10226.0,signoff run --release on run 033 build after make signoff ended: SIGNOFF PASS (31 passed); record within 2% (24 of 24); release true; signoff/pending empty; release 2.1
+035,2026-12-22,f06245d,final,0.037,0.000,0.012,0,0,,release 2.1's RTL folded into rtl/ and laid out by the flow unchanged (flow's timer); worst core paths in the drain scheduler's full-row search
+035,2026-12-22,0127709,final,0.041,0.000,0.003,0,0,,drain mend laid out (flow's timer): FAST +41 ps; SHIFT hold at FF +3 ps; not signed off
+036,2026-12-22,5723a71,signoff,0.050,0.000,0.006,0,0,10388.0,development make signoff --record: SIGNOFF FAIL on power and ir (power workload named no bench run); clock report insertion 379.2 ps over 350 (tree 8 to 11 levels)
+036,2026-12-22,56ee766,signoff,0.0641,0.000,0.0071,0,0,10322.0,development make signoff --record with leaf clusters of 40 within 60 um: SIGNOFF PASS (29 passed); insertion 339.0 ps; worst-paths and routed scan trace failed and were mended (ccf62f9 and 4a594e6)
