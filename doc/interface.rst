@@ -818,7 +818,7 @@ completes with its normal result.
 Bounds and figures
 ------------------
 
-The results are those of the bench in the sign-off of release 3.0, run 036,
+The results are those of the bench in the sign-off of release 3.0, run 037,
 in which every run passes.
 
 .. list-table::

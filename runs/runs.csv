@@ -42,3 +42,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035,2026-12-22,0127709,final,0.041,0.000,0.003,0,0,,drain mend laid out (flow's timer): FAST +41 ps; SHIFT hold at FF +3 ps; not signed off
 036,2026-12-22,5723a71,signoff,0.050,0.000,0.006,0,0,10388.0,development make signoff --record: SIGNOFF FAIL on power and ir (power workload named no bench run); clock report insertion 379.2 ps over 350 (tree 8 to 11 levels)
 036,2026-12-22,56ee766,signoff,0.0641,0.000,0.0071,0,0,10322.0,development make signoff --record with leaf clusters of 40 within 60 um: SIGNOFF PASS (29 passed); insertion 339.0 ps; worst-paths and routed scan trace failed and were mended (ccf62f9 and 4a594e6)
+037,2026-12-22,4a594e6,release,0.0641,0.000,0.0071,0,0,10322.0,clean checkout with build/ empty: make signoff --release exit 0 in 52 minutes; SIGNOFF PASS (30 passed); record within 2% (24 of 24); release true; routed DEF 46a0d503 as run 036; every project step passed; release 3.0
