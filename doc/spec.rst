@@ -10,7 +10,8 @@ bytes to front-end reads, and drains lines to the DRAM scheduler. A power-fail
 request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
 macros and 51,244 cells in the synthesis of the RTL at 7c402df (``make
-synth``, run 018), which is its planned size (Floorplan, Size).
+synth``, run 018), which is its planned size (Floorplan, Size). Release 3.0's
+RTL gives 51,814 (run 037).
 
 The ports, protocols and registers are specified cycle by cycle in the
 interface specification, and the floorplan as placed in the floorplan notes.
