@@ -175,7 +175,8 @@ documents:
   only, and the flow times six of the nine mode and corner scenes.
 
 CI (`make ci`) passed 12 of 12 in a clean clone of 4a594e6 with an empty
-home folder, in 9 minutes of steps (561 s); later commits change documents and records only.
+home folder (all steps in 561 s), and again on e5992c5 (395 s). Commits
+after 4a594e6 change documents and records only.
 
 ## Building and testing
 
