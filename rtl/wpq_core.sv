@@ -190,6 +190,11 @@ module wpq_core #(
   logic [5:0]   guard_second_row;
   logic         upcoming_valid;
   logic [5:0]   upcoming_row;
+  logic         first_may_go;
+  logic [4:0]   guard_first_bank;
+  logic         write_second;
+  logic         write_third;
+  logic [7:0]   write_third_slot;
   logic         victim_request;
   logic         row_filled;
   logic [5:0]   victim_row;
@@ -270,6 +275,11 @@ module wpq_core #(
     .guard_second_row    (guard_second_row),
     .upcoming_valid      (upcoming_valid),
     .upcoming_row        (upcoming_row),
+    .first_may_go        (first_may_go),
+    .guard_first_bank    (guard_first_bank),
+    .write_second        (write_second),
+    .write_third         (write_third),
+    .write_third_slot    (write_third_slot),
     .victim_request      (victim_request),
     .victim_row          (victim_row),
     .row_filled          (row_filled),
@@ -503,7 +513,6 @@ module wpq_core #(
   logic       pick_pending;
   logic       pick_full;
   logic [7:0] pick_next;
-  logic [2:0] pick_epoch;
   logic [2:0] pick_next_epoch;
   logic       pick_last;
   logic [31:0] pick_heads;
@@ -520,6 +529,8 @@ module wpq_core #(
   logic [1:0] victim_way;
   logic [31:0] list_nonempty;
   logic [7:0] list_head [32];
+  logic       first_tail_valid;
+  logic [7:0] first_tail;
   logic [2:0] head_epoch [32];
   logic [2:0] current_epoch;
   logic [8:0] occupancy;
@@ -554,7 +565,6 @@ module wpq_core #(
     .pick_pending      (pick_pending),
     .pick_full         (pick_full),
     .pick_next         (pick_next),
-    .pick_epoch        (pick_epoch),
     .pick_next_epoch   (pick_next_epoch),
     .pick_last         (pick_last),
     .pick_heads        (pick_heads),
@@ -571,6 +581,9 @@ module wpq_core #(
     .victim_way        (victim_way),
     .list_nonempty     (list_nonempty),
     .list_head         (list_head),
+    .guard_first_bank  (guard_first_bank),
+    .first_tail_valid  (first_tail_valid),
+    .first_tail        (first_tail),
     .head_epoch        (head_epoch),
     .current_epoch     (current_epoch),
     .occupancy         (occupancy),
@@ -640,7 +653,6 @@ module wpq_core #(
     .victim_way         (victim_way),
     .pick_slot          (pick_slot),
     .pick_next          (pick_next),
-    .pick_epoch         (pick_epoch),
     .pick_next_epoch    (pick_next_epoch),
     .pick_last          (pick_last),
     .pick_heads         (pick_heads),
@@ -654,6 +666,15 @@ module wpq_core #(
     .pick_append_tail   (pick_append_tail),
     .upcoming_valid     (upcoming_valid),
     .upcoming_row       (upcoming_row),
+    .first_may_go       (first_may_go),
+    .first_tail_valid   (first_tail_valid),
+    .first_tail         (first_tail),
+    .write_second       (write_second),
+    .write_third        (write_third),
+    .write_third_slot   (write_third_slot),
+    .mark_allocate      (mark_allocate),
+    .mark               (mark),
+    .mark_slot          (mark_slot),
     .credit             (credit),
     .readout_accept     (readout_accept),
     .readout_busy       (readout_busy),

@@ -4,9 +4,9 @@
 // for a waiting write, else a full row (in turns with the age order), else the
 // oldest DRAM-bank list head by age epoch, where a bank with a line in flight
 // loses ties. The next cycle commits the pick if it is still free of writes
-// and outside the rows that the lookup pipeline is using. A head that commits,
-// has a write pending or whose row is about to be used gives way in advance to
-// the next line of its list or to another list's head of the same age, so a
+// and outside the rows that the lookup pipeline is using. Every line that the
+// pick may take is checked a cycle ahead against those rows, and a head that
+// would be refused gives way to a line within one epoch of the oldest, so a
 // refused pick does not cost the drain port a line slot.
 module wpq_drain_sched (
   input  logic         clock,
@@ -39,7 +39,6 @@ module wpq_drain_sched (
 
   output logic [7:0]   pick_slot,
   input  logic [7:0]   pick_next,
-  input  logic [2:0]   pick_epoch,
   input  logic [2:0]   pick_next_epoch,
   input  logic         pick_last,
   input  logic [31:0]  pick_heads,
@@ -54,6 +53,15 @@ module wpq_drain_sched (
   input  logic         pick_append_tail,
   input  logic         upcoming_valid,
   input  logic [5:0]   upcoming_row,
+  input  logic         first_may_go,
+  input  logic         first_tail_valid,
+  input  logic [7:0]   first_tail,
+  input  logic         write_second,
+  input  logic         write_third,
+  input  logic [7:0]   write_third_slot,
+  input  logic         mark,
+  input  logic [7:0]   mark_slot,
+  input  logic         mark_allocate,
 
   input  logic         credit,
   input  logic         readout_accept,
@@ -203,6 +211,41 @@ module wpq_drain_sched (
     end
   end
 
+  // look-ahead of the next commit
+  // A line is refused at the commit in the next cycle when its row is then
+  // guarded, a write is then pending on it, or it is the tail that an
+  // allocation then appends to. All follow from what the lookup holds now:
+  // the first beat that can enter W1, the first beat in W1 and its DRAM
+  // bank's tail, and the writes in W2 and W3, which stay pending until their
+  // last store. A first beat waiting for a victim may still go on when its
+  // compare finds a way freed, so it counts here although it does not guard
+  // its row in this cycle. Every line that the pick may take next is checked.
+  logic tail_next;
+
+  assign tail_next = first_may_go & first_tail_valid;
+
+  function automatic logic row_busy(input logic [5:0] row);
+    row_busy = (upcoming_valid && upcoming_row == row) || (first_may_go && guard_first_row == row);
+  endfunction
+
+  function automatic logic busy(input logic [7:0] slot);
+    busy = row_busy(slot[7:2])
+        || (write_second && mark_slot == slot)
+        || (write_third && write_third_slot == slot)
+        || (tail_next && first_tail == slot);
+  endfunction
+
+  logic [31:0] head_busy;
+  logic        next_busy;
+
+  always_comb begin
+    for (int bank = 0; bank < 32; bank++) begin
+      head_busy[bank] = busy(list_head[bank]);
+    end
+  end
+
+  assign next_busy = busy(pick_next);
+
   // A full row gives its oldest line ahead of the age order, so that a write
   // seldom finds its row full; a write that does gets its victim first.
   logic       full_found;
@@ -266,6 +309,22 @@ module wpq_drain_sched (
     end
   end
 
+  // One victim per waiting write. The request stays up for a few cycles after
+  // its victim commits, until the lookup sees the row draining, and in that
+  // time the row is offered only as a full row.
+  logic victim_served;
+  logic victim_open;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      victim_served <= 1'b0;
+    end else begin
+      victim_served <= victim_request & (victim_served | (commit & pick_victim));
+    end
+  end
+
+  assign victim_open = victim_request & ~victim_served;
+
   // The row offered in the next cycle is registered: the head of the filled
   // rows as it stands after this edge, or else any full row.
   logic       spare_valid;
@@ -291,7 +350,7 @@ module wpq_drain_sched (
   end
 
   assign spare_ready = spare_valid & row_full[spare_row] & ~(commit & (pick_slot[7:2] == spare_row));
-  assign row_select = victim_request ? victim_row : spare_row;
+  assign row_select = victim_open ? victim_row : spare_row;
 
   // Full rows and the age order take turns: a run of rows that fill in the
   // reverse of their age would otherwise hold back the oldest line, which a
@@ -308,48 +367,80 @@ module wpq_drain_sched (
   end
 
   // A full row that the lookup is about to use keeps its turn and lets the
-  // age order go first, since its pick would be refused at the commit.
+  // age order go first, since its pick would be refused at the commit. The
+  // row's lines that are pending now are no victims, but a hit marked in this
+  // cycle is pending from the next.
   logic spare_in_use;
 
-  assign spare_in_use = (upcoming_valid && upcoming_row == spare_row) || (guard_first && guard_first_row == spare_row);
-  assign row_pick = (victim_request | (drain_enable & spare_ready & ~spare_taken & ~spare_in_use)) & victim_found;
+  assign spare_in_use = row_busy(spare_row) | (mark && !mark_allocate && mark_slot[7:2] == spare_row) | (tail_next && first_tail[7:2] == spare_row);
+  assign row_pick = (victim_open | (drain_enable & spare_ready & ~spare_taken & ~spare_in_use)) & victim_found;
 
-  // One victim per waiting write. The request stays up for a few cycles after
-  // its victim commits, until the lookup sees the row draining, so a victim
-  // pick made in that time commits only as an ordinary drain.
-  logic victim_served;
+  // The pick leaves when it commits now, or when its own row is about to be
+  // guarded or a write will be pending on it.
+  logic risky;
+  logic blocked;
+  logic leaving;
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      victim_served <= 1'b0;
-    end else begin
-      victim_served <= victim_request & (victim_served | (commit & pick_victim));
+  assign risky = (upcoming_valid && upcoming_row == pick_slot[7:2]) || (first_may_go && guard_first_row == pick_slot[7:2]);
+  assign blocked = risky | pick_pending | (mark && mark_slot == pick_slot) | (tail_next && first_tail == pick_slot);
+  assign leaving = commit | blocked;
+
+  // age window
+  // The oldest head's epoch is kept beside the ranking. A line within one
+  // epoch of it may stand in for a head that cannot commit.
+  logic [2:0] ranked_epoch;
+  logic [2:0] oldest_epoch;
+  logic       next_near;
+
+  always_ff @(posedge drain_clock) begin
+    ranked_epoch <= current_epoch;
+  end
+
+  assign oldest_epoch = ranked_epoch - best_q[3:1];
+  assign next_near = (pick_next_epoch == oldest_epoch) || (pick_next_epoch == oldest_epoch + 3'd1);
+
+  // stand-ins
+  // The line after the pick in its list, and the first list head within the
+  // age window that is not the pick, ranked heads ahead of younger ones.
+  logic        next_ready;
+  logic [31:0] near_head;
+  logic [31:0] free_head;
+  logic [31:0] free_ranked;
+  logic        free_found;
+  logic [4:0]  free_bank;
+
+  assign next_ready = pick_valid & pick_valid_line & ~pick_draining & ~pick_last & next_near & ~next_busy;
+
+  always_comb begin
+    for (int bank = 0; bank < 32; bank++) begin
+      near_head[bank] = key_q[bank][3:1] == best_q[3:1] || key_q[bank][3:1] == best_q[3:1] - 3'd1;
     end
   end
 
-  // When the chosen list is the one whose head commits in this cycle, its
-  // next line is taken instead, so one DRAM bank can give a line every cycle.
-  // The next line is also taken when the head cannot commit in the next
-  // cycle because a write is pending on it or its row may be guarded, by the
-  // first beat that enters W1 or by the one that goes on to W2. A pick that
-  // fails there costs the drain port a line slot. Either holds only when that
-  // line is at most one epoch younger than the head. The head was the oldest
-  // when ranked, so no line leaves ahead of a line two epochs older.
-  logic risky;
-  logic blocked;
-  logic next_near;
-  logic skip_head;
+  assign free_head = list_nonempty & near_head & ~head_busy & ~pick_heads;
+  assign free_ranked = free_head & candidate;
 
-  assign risky = (upcoming_valid && upcoming_row == pick_slot[7:2]) || (guard_first && guard_first_row == pick_slot[7:2]);
-  assign blocked = risky | pick_pending;
-  assign next_near = (pick_next_epoch == pick_epoch) || (pick_next_epoch == pick_epoch + 3'd1);
+  always_comb begin
+    free_found = 1'b0;
+    free_bank = '0;
+    for (int bank = 31; bank >= 0; bank--) begin
+      if (free_head[bank]) begin
+        free_found = 1'b1;
+        free_bank = bank[4:0];
+      end
+    end
+    for (int bank = 31; bank >= 0; bank--) begin
+      if (free_ranked[bank]) begin
+        free_bank = bank[4:0];
+      end
+    end
+  end
 
-  // With no such line in its own list (the head is its last line, or the
-  // next one is two epochs younger), the head of another list of the same
-  // rank is taken instead, the last candidate in bank order.
+  // Without a free line the pick falls back on the chosen head's next line
+  // within one epoch, or on the head of another list of the same rank, the
+  // last candidate in bank order.
   logic [4:0] other_bank;
   logic       other_found;
-  logic       switch_list;
 
   always_comb begin
     other_bank = '0;
@@ -361,69 +452,59 @@ module wpq_drain_sched (
   end
 
   assign other_found = chosen && other_bank != chosen_bank;
-  assign switch_list = (commit | blocked) & pick_heads[chosen_bank] & (pick_last | ~next_near) & other_found;
 
-  // A head that gave way stays behind its stand-in for as long as its row is
-  // about to be used, because going back to it earlier would only meet the
-  // guard. The stand-in is kept, and when it commits the line after it is
-  // taken, still within one epoch of the head.
-  logic       yielded;
-  logic [5:0] yielded_row;
-  logic [2:0] yielded_epoch;
-  logic       head_row_used;
-  logic       head_in_use;
-  logic       follow_near;
-  logic       follow;
-  logic       hold;
+  // next pick
+  // The chosen head stays the pick until it leaves. Any other pick but a
+  // victim stays while the chosen head is busy, and otherwise the head is
+  // taken back. When neither can be the pick in the next cycle, the next line
+  // of the leaving pick is taken, then a free head.
+  logic head_pick;
+  logic head_ready;
+  logic keep;
+  logic take_head;
+  logic take_next;
+  logic take_free;
+  logic fall_next;
+  logic fall_other;
 
-  assign head_row_used = (upcoming_valid && upcoming_row == yielded_row) || (guard_first && guard_first_row == yielded_row);
-  assign head_in_use = yielded & pick_valid & ~pick_heads[chosen_bank] & head_row_used;
-  assign follow_near = (pick_next_epoch == yielded_epoch) || (pick_next_epoch == yielded_epoch + 3'd1);
-  assign follow = head_in_use & commit & ~pick_last & follow_near;
-  assign hold = head_in_use & ~commit;
-  assign skip_head = ((commit | blocked) & ~pick_last & pick_heads[chosen_bank] & next_near) | follow;
-
-  always_ff @(posedge drain_clock) begin
-    if (!reset_n) begin
-      yielded <= 1'b0;
-    end else begin
-      yielded <= ~row_pick & (hold | follow | (blocked & ~commit & (skip_head | switch_list)));
-    end
-  end
-
-  always_ff @(posedge drain_clock) begin
-    if (pick_heads[chosen_bank] && blocked) begin
-      yielded_row <= pick_slot[7:2];
-      yielded_epoch <= pick_epoch;
-    end
-  end
+  assign head_pick = pick_heads[chosen_bank];
+  assign head_ready = chosen & ~head_busy[chosen_bank] & ~(head_pick & leaving);
+  assign keep = pick_valid & ~leaving & (head_pick | (chosen & head_busy[chosen_bank] & ~pick_victim & pick_valid_line & ~pick_draining));
+  assign take_head = ~keep & head_ready;
+  assign take_next = ~keep & ~take_head & leaving & next_ready;
+  assign take_free = ~keep & ~take_head & ~take_next & free_found;
+  assign fall_next = head_pick & leaving & pick_valid & ~pick_last & next_near;
+  assign fall_other = head_pick & leaving & other_found;
 
   always_ff @(posedge drain_clock) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= row_pick | ((drain_enable | (start & ~drain_on)) & chosen & ~(commit & pick_heads[chosen_bank] & pick_last & ~other_found));
+      pick_valid <= row_pick | ((drain_enable | (start & ~drain_on)) & chosen & ~(commit & head_pick & pick_last & ~other_found & ~free_found));
     end
   end
 
   always_ff @(posedge drain_clock) begin
+    pick_victim <= row_pick & victim_open;
+    pick_spare <= row_pick ? ~victim_open : keep & pick_spare;
     if (row_pick) begin
-      pick_victim <= victim_request;
-      pick_spare <= ~victim_request;
       pick_slot <= {row_select, victim_way};
-    end else if (hold) begin
-      pick_victim <= 1'b0;
-      pick_spare <= 1'b0;
-    end else if (switch_list) begin
-      pick_victim <= 1'b0;
-      pick_spare <= 1'b0;
+    end else if (keep) begin
+      pick_slot <= pick_slot;
+    end else if (take_head) begin
+      pick_slot <= list_head[chosen_bank];
+    end else if (take_next) begin
+      pick_slot <= pick_next;
+    end else if (take_free) begin
+      pick_slot <= list_head[free_bank];
+    end else if (fall_next) begin
+      pick_slot <= pick_next;
+    end else if (fall_other) begin
       pick_slot <= list_head[other_bank];
     end else begin
-      pick_victim <= 1'b0;
-      pick_spare <= 1'b0;
       // With no list chosen the pick loads slot 0 rather than the first
       // list's head, which has no reset and would keep it unknown.
-      pick_slot <= !chosen ? 8'd0 : skip_head ? pick_next : list_head[chosen_bank];
+      pick_slot <= !chosen ? 8'd0 : list_head[chosen_bank];
     end
   end
 

@@ -38,7 +38,6 @@ module wpq_line_state (
   output logic         pick_pending,
   output logic         pick_full,
   output logic [7:0]   pick_next,
-  output logic [2:0]   pick_epoch,
   output logic [2:0]   pick_next_epoch,
   output logic         pick_last,
   output logic [31:0]  pick_heads,
@@ -57,6 +56,9 @@ module wpq_line_state (
 
   output logic [31:0]  list_nonempty,
   output logic [7:0]   list_head [32],
+  input  logic [4:0]   guard_first_bank,
+  output logic         first_tail_valid,
+  output logic [7:0]   first_tail,
   output logic [2:0]   head_epoch [32],
   output logic [2:0]   current_epoch,
   output logic [8:0]   occupancy,
@@ -280,7 +282,6 @@ module wpq_line_state (
   assign unlink_head = |is_head;
   assign unlink_tail = |is_tail;
   assign pick_next = unlink_next;
-  assign pick_epoch = unlink_epoch;
   assign pick_next_epoch = unlink_next_epoch;
   assign pick_heads = is_head;
   assign pick_last = unlink_tail;
@@ -289,6 +290,10 @@ module wpq_line_state (
   // line unlinked is the tail that the append links to; the scheduler does
   // not commit that line in that cycle.
   assign pick_append_tail = allocate && !append_empty && append_tail == pick_slot;
+
+  // the tail that the first beat in W1 appends to if it goes on
+  assign first_tail_valid = list_nonempty[guard_first_bank];
+  assign first_tail = list_tail[guard_first_bank];
 
   // Only a line inside its list has neighbours to join, since the prev of a
   // head and the next of a tail are never read. Their links are written at

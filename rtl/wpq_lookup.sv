@@ -66,6 +66,11 @@ module wpq_lookup (
   output logic [5:0]   guard_second_row,
   output logic         upcoming_valid,
   output logic [5:0]   upcoming_row,
+  output logic         first_may_go,
+  output logic [4:0]   guard_first_bank,
+  output logic         write_second,
+  output logic         write_third,
+  output logic [7:0]   write_third_slot,
   output logic         victim_request,
   output logic [5:0]   victim_row,
   output logic         row_filled,
@@ -359,7 +364,8 @@ module wpq_lookup (
   // Drains keep off the row of a first beat that may go on in this cycle,
   // and of W2. A first beat that cannot go on for a registered reason does
   // not hold its row, so it never blocks the drain that it waits for.
-  assign guard_first = w1_first & partner & w1_fresh & ~reads_first & ~victim_wait;
+  assign first_may_go = w1_first & partner & w1_fresh & ~reads_first;
+  assign guard_first = first_may_go & ~victim_wait;
   assign guard_first_row = w1_row;
   assign guard_second = w2_first;
   assign guard_second_row = w2_slot[7:2];
@@ -367,6 +373,13 @@ module wpq_lookup (
   // the first beat that can be in W1 in the next cycle
   assign upcoming_valid = w1_second ? (write_next_valid & ~write_next_last) : (write_head_valid & ~write_head_last);
   assign upcoming_row = candidate_row;
+
+  assign guard_first_bank = w1_dram_bank;
+
+  // writes in W2 and W3, whose lines can still be pending in the next cycle
+  assign write_second = w2_valid & ~w2_read;
+  assign write_third = w3_valid & ~w3_read;
+  assign write_third_slot = w3_slot;
 
   // W2
   logic w1_write;
