@@ -531,6 +531,7 @@ module wpq_core #(
   logic [7:0] list_head [32];
   logic       first_tail_valid;
   logic [7:0] first_tail;
+  logic [31:0] list_single;
   logic [2:0] head_epoch [32];
   logic [2:0] current_epoch;
   logic [8:0] occupancy;
@@ -584,6 +585,7 @@ module wpq_core #(
     .guard_first_bank  (guard_first_bank),
     .first_tail_valid  (first_tail_valid),
     .first_tail        (first_tail),
+    .list_single       (list_single),
     .head_epoch        (head_epoch),
     .current_epoch     (current_epoch),
     .occupancy         (occupancy),
@@ -669,6 +671,8 @@ module wpq_core #(
     .first_may_go       (first_may_go),
     .first_tail_valid   (first_tail_valid),
     .first_tail         (first_tail),
+    .list_single        (list_single),
+    .guard_first_bank   (guard_first_bank),
     .write_second       (write_second),
     .write_third        (write_third),
     .write_third_slot   (write_third_slot),

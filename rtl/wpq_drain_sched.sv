@@ -56,6 +56,8 @@ module wpq_drain_sched (
   input  logic         first_may_go,
   input  logic         first_tail_valid,
   input  logic [7:0]   first_tail,
+  input  logic [31:0]  list_single,
+  input  logic [4:0]   guard_first_bank,
   input  logic         write_second,
   input  logic         write_third,
   input  logic [7:0]   write_third_slot,
@@ -220,31 +222,37 @@ module wpq_drain_sched (
   // last store. A first beat waiting for a victim may still go on when its
   // compare finds a way freed, so it counts here although it does not guard
   // its row in this cycle. Every line that the pick may take next is checked.
+  // The first beat that can enter W1 comes late from the intake's hash, so
+  // it is compared with the lines already chosen, not with every head.
   logic tail_next;
 
   assign tail_next = first_may_go & first_tail_valid;
 
-  function automatic logic row_busy(input logic [5:0] row);
-    row_busy = (upcoming_valid && upcoming_row == row) || (first_may_go && guard_first_row == row);
+  function automatic logic upcoming_match(input logic [7:0] slot);
+    upcoming_match = upcoming_valid && upcoming_row == slot[7:2];
   endfunction
 
-  function automatic logic busy(input logic [7:0] slot);
-    busy = row_busy(slot[7:2])
+  function automatic logic held(input logic [7:0] slot);
+    held = (first_may_go && guard_first_row == slot[7:2])
         || (write_second && mark_slot == slot)
         || (write_third && write_third_slot == slot)
         || (tail_next && first_tail == slot);
   endfunction
 
-  logic [31:0] head_busy;
+  logic [31:0] head_held;
   logic        next_busy;
 
+  // A head is its bank's tail when the list holds one line.
   always_comb begin
     for (int bank = 0; bank < 32; bank++) begin
-      head_busy[bank] = busy(list_head[bank]);
+      head_held[bank] = (first_may_go && guard_first_row == list_head[bank][7:2])
+                     || (write_second && mark_slot == list_head[bank])
+                     || (write_third && write_third_slot == list_head[bank])
+                     || (tail_next && guard_first_bank == bank[4:0] && list_single[bank]);
     end
   end
 
-  assign next_busy = busy(pick_next);
+  assign next_busy = upcoming_match(pick_next) | held(pick_next);
 
   // A full row gives its oldest line ahead of the age order, so that a write
   // seldom finds its row full; a write that does gets its victim first.
@@ -372,7 +380,8 @@ module wpq_drain_sched (
   // cycle is pending from the next.
   logic spare_in_use;
 
-  assign spare_in_use = row_busy(spare_row) | (mark && !mark_allocate && mark_slot[7:2] == spare_row) | (tail_next && first_tail[7:2] == spare_row);
+  assign spare_in_use = (upcoming_valid && upcoming_row == spare_row) || (first_may_go && guard_first_row == spare_row)
+                     || (mark && !mark_allocate && mark_slot[7:2] == spare_row) || (tail_next && first_tail[7:2] == spare_row);
   assign row_pick = (victim_open | (drain_enable & spare_ready & ~spare_taken & ~spare_in_use)) & victim_found;
 
   // The pick leaves when it commits now, or when its own row is about to be
@@ -406,8 +415,10 @@ module wpq_drain_sched (
   logic [31:0] near_head;
   logic [31:0] free_head;
   logic [31:0] free_ranked;
+  logic [31:0] free_pool;
+  logic [31:0] free_first;
   logic        free_found;
-  logic [4:0]  free_bank;
+  logic [7:0]  free_slot;
 
   assign next_ready = pick_valid & pick_valid_line & ~pick_draining & ~pick_last & next_near & ~next_busy;
 
@@ -417,22 +428,17 @@ module wpq_drain_sched (
     end
   end
 
-  assign free_head = list_nonempty & near_head & ~head_busy & ~pick_heads;
+  assign free_head = list_nonempty & near_head & ~head_held & ~pick_heads;
   assign free_ranked = free_head & candidate;
+  assign free_pool = (|free_ranked) ? free_ranked : free_head;
+  assign free_found = |free_head;
 
+  // lowest bank of the pool, one-hot, and its head
   always_comb begin
-    free_found = 1'b0;
-    free_bank = '0;
-    for (int bank = 31; bank >= 0; bank--) begin
-      if (free_head[bank]) begin
-        free_found = 1'b1;
-        free_bank = bank[4:0];
-      end
-    end
-    for (int bank = 31; bank >= 0; bank--) begin
-      if (free_ranked[bank]) begin
-        free_bank = bank[4:0];
-      end
+    free_slot = '0;
+    for (int bank = 0; bank < 32; bank++) begin
+      free_first[bank] = free_pool[bank] && (free_pool & ((32'd1 << bank) - 32'd1)) == 32'd0;
+      free_slot = free_slot | ({8{free_first[bank]}} & list_head[bank]);
     end
   end
 
@@ -457,24 +463,49 @@ module wpq_drain_sched (
   // The chosen head stays the pick until it leaves. Any other pick but a
   // victim stays while the chosen head is busy, and otherwise the head is
   // taken back. When neither can be the pick in the next cycle, the next line
-  // of the leaving pick is taken, then a free head.
-  logic head_pick;
-  logic head_ready;
-  logic keep;
-  logic take_head;
-  logic take_next;
-  logic take_free;
-  logic fall_next;
-  logic fall_other;
+  // of the leaving pick is taken, then a free head. Both outcomes of this
+  // cycle's commit are worked out and the commit selects one.
+  logic [7:0] chosen_head;
+  logic       head_pick;
+  logic       head_busy;
+  logic       free_ready;
+  logic       keep_stay;
+  logic [7:0] slot_stay;
+  logic [7:0] slot_leave;
 
+  assign chosen_head = list_head[chosen_bank];
   assign head_pick = pick_heads[chosen_bank];
-  assign head_ready = chosen & ~head_busy[chosen_bank] & ~(head_pick & leaving);
-  assign keep = pick_valid & ~leaving & (head_pick | (chosen & head_busy[chosen_bank] & ~pick_victim & pick_valid_line & ~pick_draining));
-  assign take_head = ~keep & head_ready;
-  assign take_next = ~keep & ~take_head & leaving & next_ready;
-  assign take_free = ~keep & ~take_head & ~take_next & free_found;
-  assign fall_next = head_pick & leaving & pick_valid & ~pick_last & next_near;
-  assign fall_other = head_pick & leaving & other_found;
+  assign head_busy = head_held[chosen_bank] | upcoming_match(chosen_head);
+  assign free_ready = free_found & ~upcoming_match(free_slot);
+  assign keep_stay = pick_valid & (head_pick | (chosen & head_busy & ~pick_victim & pick_valid_line & ~pick_draining));
+
+  always_comb begin
+    if (keep_stay) begin
+      slot_stay = pick_slot;
+    end else if (chosen && !head_busy) begin
+      slot_stay = chosen_head;
+    end else if (free_ready) begin
+      slot_stay = free_slot;
+    end else begin
+      slot_stay = chosen_head;
+    end
+  end
+
+  always_comb begin
+    if (chosen && !head_busy && !head_pick) begin
+      slot_leave = chosen_head;
+    end else if (next_ready) begin
+      slot_leave = pick_next;
+    end else if (free_ready) begin
+      slot_leave = free_slot;
+    end else if (head_pick && pick_valid && !pick_last && next_near) begin
+      slot_leave = pick_next;
+    end else if (head_pick && other_found) begin
+      slot_leave = list_head[other_bank];
+    end else begin
+      slot_leave = chosen_head;
+    end
+  end
 
   always_ff @(posedge drain_clock) begin
     if (!reset_n) begin
@@ -484,27 +515,17 @@ module wpq_drain_sched (
     end
   end
 
+  // With no list chosen the pick loads slot 0 rather than the first list's
+  // head, which has no reset and would keep it unknown.
   always_ff @(posedge drain_clock) begin
     pick_victim <= row_pick & victim_open;
-    pick_spare <= row_pick ? ~victim_open : keep & pick_spare;
+    pick_spare <= row_pick ? ~victim_open : ~leaving & keep_stay & pick_spare;
     if (row_pick) begin
       pick_slot <= {row_select, victim_way};
-    end else if (keep) begin
-      pick_slot <= pick_slot;
-    end else if (take_head) begin
-      pick_slot <= list_head[chosen_bank];
-    end else if (take_next) begin
-      pick_slot <= pick_next;
-    end else if (take_free) begin
-      pick_slot <= list_head[free_bank];
-    end else if (fall_next) begin
-      pick_slot <= pick_next;
-    end else if (fall_other) begin
-      pick_slot <= list_head[other_bank];
+    end else if (!chosen) begin
+      pick_slot <= 8'd0;
     end else begin
-      // With no list chosen the pick loads slot 0 rather than the first
-      // list's head, which has no reset and would keep it unknown.
-      pick_slot <= !chosen ? 8'd0 : list_head[chosen_bank];
+      pick_slot <= leaving ? slot_leave : slot_stay;
     end
   end
 

@@ -59,6 +59,7 @@ module wpq_line_state (
   input  logic [4:0]   guard_first_bank,
   output logic         first_tail_valid,
   output logic [7:0]   first_tail,
+  output logic [31:0]  list_single,
   output logic [2:0]   head_epoch [32],
   output logic [2:0]   current_epoch,
   output logic [8:0]   occupancy,
@@ -294,6 +295,12 @@ module wpq_line_state (
   // the tail that the first beat in W1 appends to if it goes on
   assign first_tail_valid = list_nonempty[guard_first_bank];
   assign first_tail = list_tail[guard_first_bank];
+
+  always_comb begin
+    for (int bank = 0; bank < 32; bank++) begin
+      list_single[bank] = list_head[bank] == list_tail[bank];
+    end
+  end
 
   // Only a line inside its list has neighbours to join, since the prev of a
   // head and the next of a tail are never read. Their links are written at
