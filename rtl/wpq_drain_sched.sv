@@ -259,6 +259,7 @@ module wpq_drain_sched (
   logic       full_found;
   logic [5:0] full_row;
   logic       row_pick;
+  logic       row_taken;
 
   always_comb begin
     full_found = 1'b0;
@@ -318,8 +319,10 @@ module wpq_drain_sched (
   end
 
   // One victim per waiting write. The request stays up for a few cycles after
-  // its victim commits, until the lookup sees the row draining, and in that
-  // time the row is offered only as a full row.
+  // its victim commits, until the lookup sees the row draining, and from the
+  // victim's commit on the row is offered only as a full row. In the commit's
+  // own cycle the served flag is not yet set, so that cycle's victim pick is
+  // dropped at the pick register.
   logic victim_served;
   logic victim_open;
 
@@ -383,6 +386,7 @@ module wpq_drain_sched (
   assign spare_in_use = (upcoming_valid && upcoming_row == spare_row) || (first_may_go && guard_first_row == spare_row)
                      || (mark && !mark_allocate && mark_slot[7:2] == spare_row) || (tail_next && first_tail[7:2] == spare_row);
   assign row_pick = (victim_open | (drain_enable & spare_ready & ~spare_taken & ~spare_in_use)) & victim_found;
+  assign row_taken = row_pick & ~(victim_open & commit & pick_victim);
 
   // The pick leaves when it commits now, or when its own row is about to be
   // guarded or a write will be pending on it.
@@ -511,16 +515,16 @@ module wpq_drain_sched (
     if (!reset_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= row_pick | ((drain_enable | (start & ~drain_on)) & chosen & ~(commit & head_pick & pick_last & ~other_found & ~free_found));
+      pick_valid <= row_taken | ((drain_enable | (start & ~drain_on)) & chosen & ~(commit & head_pick & pick_last & ~other_found & ~free_found));
     end
   end
 
   // With no list chosen the pick loads slot 0 rather than the first list's
   // head, which has no reset and would keep it unknown.
   always_ff @(posedge drain_clock) begin
-    pick_victim <= row_pick & victim_open;
-    pick_spare <= row_pick ? ~victim_open : ~leaving & keep_stay & pick_spare;
-    if (row_pick) begin
+    pick_victim <= row_taken & victim_open;
+    pick_spare <= row_taken ? ~victim_open : ~leaving & keep_stay & pick_spare;
+    if (row_taken) begin
       pick_slot <= {row_select, victim_way};
     end else if (!chosen) begin
       pick_slot <= 8'd0;
