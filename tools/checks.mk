@@ -63,11 +63,11 @@ check-reset-x-fails:
 # The same bench on a netlist: the routed one of the release (RELEASE_DIR)
 # unless another is named (make check-reset-x-routed
 # RESET_X_NETLIST=build/synth/wpq.v checks synthesis). Its failing twin is
-# rtl/ with the drain pick's reset fix taken out, synthesized as the flow's
+# rtl/ with the pslverr flop's reset taken out, synthesized as the flow's
 # netlist is.
 RESET_X_NETLIST ?= $(RELEASE_DIR)/6_final.v
 RESET_TWIN_DIR := $(CHECKS_DIR)/reset_twin
-RESET_TWIN_PATCH := tests/cases/reset_faults/drain_pick_without_fix.patch
+RESET_TWIN_PATCH := tests/cases/reset_faults/apb_pslverr_no_reset.patch
 RESET_TWIN_NETLIST := $(RESET_TWIN_DIR)/synth/wpq.v
 
 .PHONY: check-reset-x-routed check-reset-x-routed-fails reset-twin-synth
@@ -119,10 +119,10 @@ check-shares-routed-fails:
 	@$(MAKE) --no-print-directory check-shares-fails SHARES_SOURCE=$(RELEASE_DEF)
 
 # The bench's deep stream and workload at DRAIN_DEPTH 32, and its planted case:
-# release 2.1's drain scheduler, without the stand-in picks, which loses a
-# drain slot in the deep stream
+# the drain scheduler without its look-ahead, which loses a drain slot in the
+# deep stream. The case counts as caught only when the bench itself fails.
 BENCH_DEPTH_TESTS := drain_stream_deep workload
-BENCH_DEPTH_FAULT := tests/cases/drain_faults/wpq_drain_sched_release_2.1.sv
+BENCH_DEPTH_FAULT := tests/cases/drain_faults/wpq_drain_sched_no_lookahead.sv
 
 .PHONY: bench-depth-32 bench-depth-32-fails
 
@@ -136,6 +136,8 @@ bench-depth-32-fails: bench-copy
 	cp $(BENCH_DEPTH_FAULT) $(CHECKS_DIR)/bench_depth_fault/rtl/wpq_drain_sched.sv
 	@if tools/bench_depth.sh $(CHECKS_DIR)/bench_depth_fault/rtl $(BENCH_DIR)/tb $(CHECKS_DIR)/bench_depth_fault/run drain_stream_deep; then \
 	  echo "planted case $(BENCH_DEPTH_FAULT) was not caught"; exit 1; \
+	elif ! tail -n 3 $(CHECKS_DIR)/bench_depth_fault/run/drain_stream_deep.log | grep -q '^BENCH FAIL'; then \
+	  echo "planted case $(BENCH_DEPTH_FAULT) did not run through the bench"; exit 1; \
 	else \
 	  echo "planted case $(BENCH_DEPTH_FAULT) caught"; \
 	fi
