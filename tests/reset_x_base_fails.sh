@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # The four-state reset check of a netlist must fail on the synthesized twin
-# whose drain pick has no reset: every scenario fails and names the outputs
-# that the unknown pick reaches.
+# whose pslverr flop has no reset: every scenario fails and names the output
+# that the unknown flop reaches.
 # Usage: RESET_X_RUN=runner tests/reset_x_base_fails.sh NETLIST WORK_DIR
 set -uo pipefail
 
 netlist=$1
 work=$2
-unknown_expected="fe_wr_ready fe_rd_ready fe_ack_valid"
+unknown_expected="apb_pslverr"
 scenarios_expected="fast slow core_first apb_first apb_late apb_stopped"
 
 [ -s "$netlist" ] || { echo "reset_x_base_fails: $netlist missing"; exit 1; }

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The four-state reset check must fail on RTL with one control flop's reset
-# taken out, the drain pick's fix taken out, the software flush request or
-# pf_done without the APB domain's synchronized reset
+# taken out, the software flush request or pf_done without the APB domain's
+# synchronized reset
 # (tests/cases/reset_faults), and on the RTL top whose outputs are not held
 # low in reset (tests/cases/reset_x_window), each applied to a copy of the
 # RTL that is checked.
@@ -17,7 +17,6 @@ case_dirs=("$@")
 # must fail and a problem that one of them must report, by case
 declare -A unknown_expected=(
   [apb_pslverr_no_reset]="apb_pslverr"
-  [drain_pick_without_fix]="fe_wr_ready fe_rd_ready fe_ack_valid"
   [outputs_from_flops]="fe_ack_valid fe_rsp_valid dr_urgent"
   [flush_request_ungated]="fe_wr_ready"
   [flush_request_ungated_from_zero]=""
@@ -25,7 +24,6 @@ declare -A unknown_expected=(
 )
 declare -A not_low_expected=(
   [apb_pslverr_no_reset]=""
-  [drain_pick_without_fix]=""
   [outputs_from_flops]="fe_ack_valid fe_rsp_valid dr_valid dr_urgent"
   [flush_request_ungated]=""
   [flush_request_ungated_from_zero]=""
@@ -33,7 +31,6 @@ declare -A not_low_expected=(
 )
 declare -A scenarios_expected=(
   [apb_pslverr_no_reset]="fast slow core_first apb_first apb_late apb_stopped"
-  [drain_pick_without_fix]="fast slow core_first apb_first apb_late apb_stopped"
   [outputs_from_flops]="fast slow core_first apb_first apb_late apb_stopped"
   [flush_request_ungated]="apb_late apb_stopped"
   [flush_request_ungated_from_zero]="apb_late"
