@@ -438,7 +438,9 @@ The order in which lines drain is the slice's choice, within these rules:
   ways hold lines and none of them has been chosen for a drain.
 
 The apb run checks the second rule with 106 lines allocated from empty after
-both resets, at most two to a row.
+both resets, at most two to a row, and drain_free_head with bursts of 130
+lines from an empty queue that begin while the oldest line's row is in the
+lookup, so that another list's head drains in its place.
 
 ``dr_urgent`` is high while a flush is active, and while URGENT_ENABLE is set and
 occupancy is at or above HIGH_WATERMARK. It is a flop and may lag occupancy by
@@ -626,8 +628,8 @@ and writes to read-only fields are ignored, all without error.
    * - 0x000
      - ID
      - RO
-     - 0x5750_30xx
-     - [31:16] 0x5750, [15:8] revision 0x30, [7:0] DRAIN_DEPTH (0x10 for 16)
+     - 0x5750_40xx
+     - [31:16] 0x5750, [15:8] revision 0x40, [7:0] DRAIN_DEPTH (0x10 for 16)
    * - 0x004
      - CONFIG
      - RW
@@ -663,7 +665,8 @@ and writes to read-only fields are ignored, all without error.
      - [0] FLUSH_REQUEST, 1 requests a flush (section Software flush)
 
 The revision field of ID gives the release as base layers and metal step.
-0x30 is release 3.0, 0x21 release 2.1, and releases 1.0 to 2.0 read 0x01.
+0x40 is release 4.0, 0x30 release 3.0, 0x21 release 2.1, and releases 1.0
+to 2.0 read 0x01.
 Releases up to 2.0 have no CONTROL, so a write to 0x018 has no effect there
 and a read returns 0, as at any offset not listed.
 
@@ -818,7 +821,7 @@ completes with its normal result.
 Bounds and figures
 ------------------
 
-The results are those of the bench in the sign-off of release 3.0, run 037,
+The results are those of the bench in the sign-off of release 4.0, run 040,
 in which every run passes.
 
 .. list-table::
@@ -890,14 +893,19 @@ with CONFIG at its reset value and the DRAM scheduler model answering exactly
 drain_stream_stall from 0x6a7f1d27, drain_stream_fold from 0xc17fffba, and
 drain_stream_deep from 0xea863b74 at DRAIN_DEPTH 32. Each measures the drain
 over 1,200 lines from the first drained one, and every drain of the burst
-must start 2 cycles after the one before it.
+must start 2 cycles after the one before it. Two more streams mix the order
+of the lines, each line written once: drain_backstep sends every third write
+6 lines back and drain_interleave every third write to a second stream, and
+there too every drain of the burst starts 2 cycles after the one before.
+Streams that rewrite held lines can still leave a readout slot empty now and
+then (specification, Known weaknesses), which the rates above do not see.
 
 Intake does not always keep 2.0 cycles per line. Where the hash puts five
 lines of a sequential stream into one row as the queue first fills, the
 fifth line meets a full row at the 192-line watermark and intake stalls once
 for 2 cycles. drain_stream_fold meets this at write 199 (0xc1800081, row 33),
 and its intake runs at 2.0017 cycles per line over 1,200 lines while its
-drain keeps 2.0000 (bench, RTL 5723a71). A sweep outside the repository
+drain keeps 2.0000 (bench, RTL 5723a71 and 2903cf6). A sweep outside the repository
 found the stall for 3 of 300 start addresses, each once at the first fill.
 The workload stream and the other drain streams meet no such point. The
 specification, section Drain, gives the cause.

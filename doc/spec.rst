@@ -11,16 +11,20 @@ request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
 macros and 51,244 cells in the synthesis of the RTL at 7c402df (``make
 synth``, run 018), which is its planned size (Floorplan, Size). Release 3.0's
-RTL gives 51,814 (run 037).
+RTL gives 51,814 (run 037) and release 4.0's 55,633 (run 039).
 
 The ports, protocols and registers are specified cycle by cycle in the
 interface specification, and the floorplan as placed in the floorplan notes.
-The RTL in rtl/ is release 3.0. It has release 2.1's function, which adds a
-software flush request to the slice (section Software flush), with two mends:
-``pf_done`` is also held low by the APB domain's synchronized reset (section
-Resets), and a drain pick that would be refused gives way a cycle ahead
-(section Drain). Release 3.0 is a new layout, with new base layers and every
-mask made again. The integration notes keep the history of the releases.
+The RTL in rtl/ is release 4.0. It has release 2.1's function, which adds a
+software flush request to the slice (section Software flush), with three
+mends. ``pf_done`` is also held low by the APB domain's synchronized reset
+(section Resets, release 3.0). Every line that the drain pick may take next is
+checked a cycle ahead against the lookup pipeline, so that a pick that would
+be refused is replaced where another line within reach can go (section Drain,
+release 4.0 after a first form in release 3.0). A victim request no longer
+makes a second victim pick in the cycle in which its victim commits (section
+Drain, release 4.0). Release 4.0 is a new layout, with new base layers and
+every mask made again. The integration notes keep the history of the releases.
 
 Each measured figure below names the run that made it. Figures that rest on
 the typical-only SRAM views are marked as estimates.
@@ -197,14 +201,14 @@ change it independently. These rules close every case we know of.
 2. **Write to a line in drain.** If the same-line check matches a tracker
    entry, or the compare finds the way draining, the write waits in W1 until
    that entry retires, and then proceeds as a miss. A slot with a write pending
-   (from its compare to its last store) is never chosen for drain. A list head
-   with a write pending, or whose row the pipeline is about to use (the row
-   of the first beat entering W1 in the next cycle, or of a first beat that
-   may go on from W1 now), gives way a cycle ahead to a stand-in (see Drain).
-   A first beat bars its row in this way only while its last beat is in W0,
-   no read is ordered ahead of it and it waits for nothing. A beat that waits
-   for a victim, a drain or its last beat leaves its row to the drains, or
-   its own victim would never be chosen.
+   (from its compare to its last store) is never chosen for drain, nor is a
+   line of the row of a first beat that may go on from W1 in this cycle or of
+   the first beat in W2. A first beat bars its row in this way only while its
+   last beat is in W0, no read is ordered ahead of it and it waits for
+   nothing. A beat that waits for a victim, a drain or its last beat leaves
+   its row to the drains, or its own victim would never be chosen. The drain
+   pick checks every line that it may take next against these a cycle ahead
+   (see Drain, Stand-ins).
 3. **Full row.** A miss with no free way waits in W1 and asks for a victim
    drain of its row's oldest line without a write pending, whatever the
    watermarks and DRAM-bank order say. Exactly one victim is drained per
@@ -318,22 +322,54 @@ lists change, so the ranking always follows the lists.
 
 **Stand-ins.** A pick is registered a cycle before its commit, and a pick
 that is refused at the commit leaves that cycle's readout slot without a
-line. A head that will be refused at the next commit therefore gives way a
-cycle ahead. This is a head that commits in this cycle, a head with a write
-pending, or a head whose row is about to be guarded by a first beat entering
-W1 or going on to W2 (hazard 2). Its stand-in is the next line of its own list
-if that line is in the head's epoch or the next one, and otherwise the head
-of another list of the same rank. The stand-in stays the pick while the
-head's row is still about to be used, and when it commits, the line after it
-is taken if that line is within one epoch of the head. A head that is its
-list's last line never loads its next link, which is never written and has
-no reset. A full row whose row the lookup is about to use keeps its turn and
-lets the age order go first, since its pick would be refused too.
+line. So every line that the pick may take for the next cycle is checked a
+cycle ahead against what the lookup holds now. A line is busy when its row is
+that of the first beat that can enter W1 or of the first beat in W1 (which
+may go on to W2, also while it waits for a victim, since its compare can find
+a way freed), when it is the line of a write in W2 or W3 (pending in the next
+cycle), or when it is the tail of the DRAM-bank list that the beat in W1
+would append to (hazard 2 and the list rule above). The next pick is then, in
+this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Next pick
+   * - a victim or a full row is due (priorities 1 and 2)
+     - that row's line, unless a full row is busy, when it keeps its turn
+   * - the pick is the chosen head and neither commits nor is busy
+     - the same line
+   * - the pick is another line (a stand-in or a full-row line), the chosen
+       head is busy and the pick neither commits nor is busy
+     - the same line
+   * - the chosen head is not busy and is not the leaving pick
+     - the chosen head
+   * - the pick leaves (commits or is busy) and its next line is not busy
+       and within one epoch of the oldest head
+     - that next line
+   * - a list head within one epoch of the oldest head is not busy
+     - the first such head in bank order, heads of the chosen rank first
+   * - none of these
+     - as before the check: the leaving head's next line within one epoch,
+       else another list's head of the same rank, else the chosen head
+
+The oldest head's epoch is registered beside the ranking (the epoch count at
+the ranking edge less the best rank's age). A head that is its list's last
+line never loads its next link, which is never written and has no reset. A
+victim request stays up for a few cycles after its victim commits, and from
+the cycle of that commit on its row is offered only as a full row.
 
 For example, in the bench's drain_stream (from 0x06a6a827) line 0x06a6a946
 is the last allocation of its epoch, the oldest line and the head of DRAM
 bank 18's list while a write to its row 38 is in the lookup. It gives way to
 0x06a6a947, the first line of the next epoch, which drains in its slot.
+
+What the check cannot reach is a line two links away: the line after a busy
+next line, or the next line of a busy head that is not the pick. The pick
+register has one link read, on the pick itself. When such a line is the only
+one that the order allows, the busy line is loaded and refused if the readout
+has room (Known weaknesses).
 
 **Age rule.** Outside victim drains and full-row picks, no line leaves while
 a line two or more epochs older is held. A stand-in can leave ahead of an
@@ -374,14 +410,15 @@ gave:
 
 16 comes nearest the 48,000 of the estimate (2.9% above it) and is also the
 lowest value that closes the loop, so DRAIN_DEPTH stays at 16. The successor
-epochs add 768 flops, and the synthesis of the RTL at d6499d1, which has
-them, gives 51,619 cells (7.5% above the estimate) at the same depth. The
-bench confirms the loop on RTL 5723a71. ``drain_cycles_per_line`` is 2.00 in
-the workload run, with the DRAM scheduler model answering in 8 to 24 cycles,
-and every drain stream (drain_stream, drain_stream_stall, drain_stream_fold,
-and drain_stream_deep at DRAIN_DEPTH 32), with the model answering exactly 24
-cycles after each last beat, drains at 2.0000 cycles per line with no gap
-over 2 cycles.
+epochs add 768 flops, and the synthesis of the RTL at d6499d1, which has them,
+gives 51,619 cells (7.5% above the estimate) at the same depth. The bench
+confirms the loop on RTL 5723a71 and 2903cf6. ``drain_cycles_per_line`` is
+2.00 in the workload run, with the DRAM scheduler model answering in 8 to 24
+cycles, and every drain stream (drain_stream, drain_stream_stall,
+drain_stream_fold, and drain_stream_deep at DRAIN_DEPTH 32), with the model
+answering exactly 24 cycles after each last beat, drains at 2.0000 cycles per
+line with no gap over 2 cycles.
+
 
 **Flush budget.** ``flush_cycles`` counts core cycles from ``pf_req`` at the pin
 until the queue and tracker are empty. For a full queue:
@@ -413,19 +450,20 @@ power_fail (a full queue with a read in every cycle). ``pf_done`` then crosses
 into ``ck_apb``, which is signalling and outside the bound.
 
 **Known limit.** The XOR fold can put five lines of a sequential stream into
-one row within a span of about 196 addresses. Where this happens as the
-queue first fills, about 194 lines are held at the 192 watermark (192
-unchosen and two in readout), so the fifth line finds its row full and waits
-2 cycles for its victim. In the bench's drain_stream_fold (from 0xc17fffba,
-RTL 5723a71) lines 3, 66, 73, 136 and 199 of the stream fall in row 33, and
-write 199 (0xc1800081) stalls intake once for 2 cycles, which gives 2.0017
-cycles per line over 1,200 lines while the drain keeps 2.0000. A sweep
-outside the repository (300 start addresses, DRAIN_DEPTH 16 and 32, DRAM
-latency 8, 16, 24 and random, FAST and SLOW) found 3 start addresses that
-stall intake once for 2 cycles in this way, each at the first fill, and no
-stream that loses a drain slot. The stall would go away only if a burst
-started before occupancy reaches HIGH_WATERMARK, which the watermark rule
-does not allow. The sweep's harness is not part of the repository.
+one row within a span of about 196 addresses. Where this happens as the queue
+first fills, about 194 lines are held at the 192 watermark (192 unchosen and
+two in readout), so the fifth line finds its row full and waits 2 cycles for
+its victim. In the bench's drain_stream_fold (from 0xc17fffba, RTL 5723a71 and
+2903cf6) lines 3, 66, 73, 136 and 199 of the stream fall in row 33, and write
+199 (0xc1800081) stalls intake once for 2 cycles, which gives 2.0017 cycles
+per line over 1,200 lines while the drain keeps 2.0000. A sweep outside the
+repository (300 start addresses, DRAIN_DEPTH 16 and 32, DRAM latency 8, 16, 24
+and random, FAST and SLOW) found 3 start addresses that stall intake once for
+2 cycles in this way, each at the first fill, and no stream that loses a drain
+slot, with the RTL of release 3.0 and of 4.0. The stall would go away only if
+a burst started before occupancy reaches HIGH_WATERMARK, which the watermark
+rule does not allow. The sweep's harness is not part of the repository.
+
 
 Rate change
 -----------
@@ -1175,7 +1213,8 @@ top the request joins the pin ahead of the pin's synchronizer::
 and ``pf_request`` feeds ``u_pf_req_sync``. The flush sequencer and the
 status logic (``wpq_flush`` and ``wpq_status``) keep a flush once started
 until ``rst_core_n``, and the done flag reaches PF_DONE and ``pf_done`` as
-for the pin. ID's revision byte is 0x30, for base layers 3 and metal step 0.
+for the pin. ID's revision byte is 0x40 in release 4.0, for base layers 4
+and metal step 0.
 The constraints bound the request's path into the first stage as they bound
 ``pf_req``'s, so the flush budget of section Drain holds from the access edge
 of the write to CONTROL as it does from the pin.
@@ -1398,7 +1437,9 @@ tb/ stays equal to its locked copy. The tests added since are patches in
 bench/, which the build applies in name order to a copy in build/bench/tb.
 bench/1-control.patch holds the software flush's tests (Software flush,
 Tests). bench/2-reset-drain.patch sets the reference model's ID revision to
-0x30 and adds these tests:
+0x40 and adds the tests of the first four rows below,
+bench/3-drain-mixed.patch those of the fifth and bench/4-drain-free-head.patch
+the last:
 
 .. list-table::
    :header-rows: 1
@@ -1429,6 +1470,25 @@ Tests). bench/2-reset-drain.patch sets the reference model's ID revision to
    * - drain_stream_deep
      - The same from 0xea863b74 at DRAIN_DEPTH 32, run by ``make
        bench-depth-32`` through a second top that sets the parameter.
+   * - drain_backstep, drain_interleave
+     - Full lines as above with the DRAM scheduler model at 16 and 8 cycles.
+       In drain_backstep (1,200 writes from 0x3ee395e6) every third write
+       goes 6 lines back. In drain_interleave (900 writes from 0x2ddd02b6)
+       every third write goes to a second stream 0x0200_0000 lines above,
+       8 lines apart. No line is written twice. The burst must drain exactly
+       the writes less LOW_WATERMARK lines, each 2 cycles after the one
+       before. Release 3.0's RTL has one gap of 3 cycles in the first and
+       two in the second. Joined to latency.
+   * - drain_free_head
+     - Four watermark bursts of 130 full lines from an empty queue (HIGH 128,
+       LOW 0, DRAM model at 24 cycles, no reads, at most three lines to a
+       row). Odd writes go to DRAM bank 23 and even writes to bank 3, and
+       write 128 meets the row of write 0, so the burst starts with the
+       oldest head busy and bank 23's head standing in for it. No drain may
+       take a line allocated 64 or more allocations after a held line, and
+       every drain starts 2 cycles after the one before. Written for a
+       mutant that survived sign-off's draw (Testbench, mutants). Joined to
+       latency.
 
 .. list-table::
    :header-rows: 1
@@ -1521,18 +1581,23 @@ take a line allocated 64 or more allocations after one that is still held.
 The epoch count runs on through an empty queue, so that distance is the one
 that holds wherever the epoch boundaries fall.
 
-With the RTL of release 3.0 (5723a71, ``make function``) sign-off's mutant
-check catches 27 of 30 mutants over all modules, with one more proved
-equivalent, and 19 of 20 in control logic. Four survive. Mutant 7 leaves the
-stand-in flag ``yielded`` set after a full-row or victim pick, so the pick
-can follow the committed line's successor and hold it while its row is
-guarded. It changes the drain order, which the rules leave free, and in a
-stream that rewrites held lines it can cost a readout slot, but the RTL
-itself loses slots in such traffic (Known weaknesses), so no rule at the
-ports tells the two apart. Mutant 13 holds ``scan_mode`` at 0 at the reset
-bypass's inverter, which no functional run can see. Mutant 30 only adds tag
-reads whose data nothing uses. Mutant 91 only makes the OCCUPANCY snapshot
-fresher than the ports and registers document requires.
+With the RTL of release 4.0 (2903cf6, run 040) sign-off's mutant check catches
+28 of 30 mutants over all modules, with one more proved equivalent, and 18 of
+20 in control logic, with one more proved equivalent. Four survive. Mutant 13
+holds ``scan_mode`` at 0 at the reset bypass's inverter, which no functional
+run can see. Mutant 30 only adds tag reads whose data nothing uses. Mutant 91
+only makes the OCCUPANCY snapshot fresher than the ports and registers
+document requires. Mutant 110 holds ``full_found`` at 1 in the full-row
+search, so ``spare_valid`` is always set, and when no other row is full a row
+that has just filled is offered one cycle earlier, but only if it is row 0.
+That changes the drain order, which the rules leave free (a scratch test
+outside the repository found the mutant taking row 0's oldest line one drain
+earlier in 61 of 480 rounds, every check passing on both). The soft_flush_fast
+run's 17 full rows, which overflow the 16 rows kept in fill order, catch the
+search stuck at row 0 itself. In the development run 039 mutant 6 also
+survived: it set bit 6 of the free head's slot for DRAM bank 23, and
+drain_free_head was written for it. Release 3.0's survivor 7 lay in the
+stand-in flag ``yielded``, which release 4.0 no longer has.
 
 Known weaknesses
 ----------------
@@ -1546,21 +1611,25 @@ These are known in the RTL and are not changed:
      - Effect
    * - A sequential stream can put five lines into one row as the queue
        first fills (Drain, Known limit). The bench's drain_stream_fold
-       meets it at write 199 (RTL 5723a71), and a sweep outside the
+       meets it at write 199 (RTL 5723a71 and 2903cf6), and a sweep outside the
        repository found it for 3 of 300 start addresses.
      - Intake stalls once for 2 cycles (2.0017 cycles per line over 1,200
        lines in drain_stream_fold). The drain keeps 2.0000.
-   * - In mixed traffic a pick can still be refused at its commit in three
-       cases (Drain, Stand-ins). A head can be registered without the
-       look-ahead in the cycle after a stand-in or a full-row pick. A head
-       with a write pending can become the pick again when its stand-in goes
-       back to it. The next line of a committing head can itself be about to
-       be guarded.
-     - That cycle's readout slot passes with no line. No sequential
-       full-line stream of the bench or of the sweep meets these cases. A
-       full-line stream that rewrites every third line before it does: in a
-       sweep outside the repository one such stream (from 0xd1d0e536) had
-       14 drain gaps over 2 cycles.
+   * - In mixed traffic a pick can still be refused at its commit when the
+       only line that the order allows is two links from the pick (Drain,
+       Stand-ins): the line after a busy next line, or the next line of a
+       busy head that is not the pick, also at the start of a burst. A victim
+       pick is also refused when its write goes on in the same cycle with a
+       way freed by another drain.
+     - That cycle's readout slot passes with no line if the readout had
+       room. In a sweep outside the repository of 1,055 streams that mix
+       full-line writes out of order, interleave two streams or rewrite held
+       lines (RTL 2903cf6), 82 of 822,198 commits were refused with room
+       (release 3.0: 479), 21 of them next to a gap at the drain port (159).
+       4,800 sequential streams lose no slot. The oldest head that commits
+       while its next line is two epochs younger is loaded again and refused
+       as draining (Design review, H4), and only the first free head is
+       compared with the incoming beat's row (H5).
 
 These are known in the checks and the layout:
 
@@ -1605,14 +1674,17 @@ These are known in the checks and the layout:
        the RTL check there. CI runs only the RTL check.
    * - The drain pick's slot 0 while no list is chosen, the rate select's
        hold until both resets release, and the pick's skip of a last line's
-       next link (Drain, Stand-ins) are seen only in four states. No mutant
-       of the 30 that sign-off drew in run 024 falls on the first two (one
-       inverts ``dr_last`` at its new gate, and the bench catches it).
-     - A two-state bench passes with or without them. The four-state check
-       of the RTL fails without the pick's slot 0, and that of the routed
-       netlist without the pick's (its failing twin is ``rtl/`` with that
-       fix taken out, synthesized). Without the skip of a last line's link
-       the RTL check stalls in apb_late (Design review, H1).
+       next link (Drain, Stand-ins) are seen only in four states, if at
+       all. No mutant of the 30 that sign-off drew in run 024 falls on the
+       first two (one inverts ``dr_last`` at its new gate, and the bench
+       catches it).
+     - A two-state bench passes with or without them. With release 4.0's
+       selection neither four-state check fails without the pick's slot 0,
+       and the RTL check passes without the skip of a last line's link
+       (release 3.0's stalled in apb_late, Design review, H1). The routed
+       check was not run without the skip. In silicon the unwritten link
+       holds some slot, and the skip keeps the pick off a line that the
+       order does not allow.
    * - The testbench's scoreboard cannot see a glitch of the clock mux, since
        every flop of the RTL sees a runt pulse alike.
      - The bench's pulse and gap monitor of ``ck_core_out`` stands for the
@@ -1643,8 +1715,12 @@ These are known in the checks and the layout:
    * - The ECO stages route every net that a change touches whole again.
      - A metal-only change remakes every mask that those nets' old wiring
        used. Keeping that wiring and adding branches would hold more layers.
-   * - Mutant 7 of sign-off's draw survives in the stand-in logic
-       (Testbench).
-     - A search of over 1,600 full-rate streams outside the repository found
-       a port-visible difference only in streams that rewrite held lines,
-       where the RTL also loses slots.
+   * - The locked bench's ``+seed`` reaches only the initial block that
+       reads it (Design review, release 4.0).
+     - The random run is one fixed stream whatever the seed, so sign-off's
+       random run (seed 6) and any other seed check the same traffic.
+   * - No bench run checks the one-victim rule inside a watermark burst,
+       where a second victim would commit as an ordinary drain (Design
+       review, H3).
+     - Release 3.0's second victim passed every run. A monitor outside the
+       repository, bound to the scheduler, stands for the check.
