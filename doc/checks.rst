@@ -48,7 +48,7 @@ has a twin that plants a fault and passes only if the check fails on it.
        fill
      - ``check-eco-fails``: a base cell moved by a site, a wire of a held net
        moved, a changed net left without wiring (run in releases 1.1 and 2.1;
-       release 3.0's build does not include the ECO stages)
+       the builds since release 3.0 do not include the ECO stages)
    * - ``make check-spare-reach``
      - the largest distance from any standard cell to a spare of each
        function, against 20 um; on an ECO's layout also without the spares
@@ -85,15 +85,15 @@ has a twin that plants a fault and passes only if the check fails on it.
    * - ``make compare-sdc``
      - for a release made as an ECO, the SDC of each mode against the base's
        views, constraint by constraint with layout objects by kind; only the
-       release's declared changes may differ (not defined for release 3.0,
-       which has no base)
+       release's declared changes may differ (not defined for releases 3.0
+       and 4.0, which have no base)
      - ``compare-sdc-fails``: a crossing bound planted in the constraints
        must pass with its declared changes and fail without its bound,
        layout names moved must pass, APB budgets referred to a ``ck_core``
        register and one input delay changed must fail
    * - ``make compare-liberty-base``
      - for a release made as an ECO, the nine Liberty models against the
-       base's, moved arcs listed (not defined for release 3.0)
+       base's, moved arcs listed (not defined for releases 3.0 and 4.0)
      - none; a missing arc, pin or file fails
    * - ``make compare-liberty-release-1.1``
      - the SDC, as ``compare-sdc`` compares them, and the nine Liberty models
@@ -217,8 +217,8 @@ Four-state reset
 The bench scripts/reset_x_tb.sv drives the top in the simulator in four
 states, one run per scenario. tools/reset_x.sh runs it on the RTL of the
 release, with the kit's Verilog models for the cells that the RTL
-instantiates and our own SRAM models. For release 3.0 that is ``rtl/``, which
-holds release 2.1's change, and ``RESET_X_RTL`` names another folder.
+instantiates and our own SRAM models. For release 4.0 that is ``rtl/``, and
+``RESET_X_RTL`` names another folder.
 Every register starts unknown. ``ck_a`` (1.0 ns) and ``ck_b`` (1.25 ns) run
 throughout, ``ck_apb`` (10 ns) does too except in apb_late and apb_stopped,
 and ``scan_mode`` and ``scan_en`` stay at 0.
@@ -442,7 +442,10 @@ starts. The RTL's own assertions are switched on only once both resets have
 fallen, because before that a reset synchronizer whose pin is still unknown
 leaves reset on the X edges of ``ck_core``.
 
-Release 3.0's column is ``rtl/`` at 6845d8d. Release 2.1's column is the
+Release 3.0's column is ``rtl/`` at 6845d8d. Release 4.0's ``rtl/`` (2903cf6,
+run 039) passes all six in the same way, fast with 12,747 samples and 571
+lines drained, the others with the samples and lines of release 3.0's
+column. Release 2.1's column is the
 ECO's copy made from ``rtl/`` at 7182fcd with release 2.1's RTL patch, and
 release 2.0's is ``rtl/`` at 7182fcd itself, both run with the bench of that
 commit, before apb_stopped existed. Release 2.1's ``pf_done`` line is the
@@ -465,9 +468,6 @@ the one scenario that releases ``rst_apb_n`` before ``ck_apb`` runs.
    * - Case
      - Fault
      - Named
-   * - reset_faults/drain_pick_without_fix
-     - the drain pick's reset fix taken out again
-     - unknown ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``
    * - reset_faults/apb_pslverr_no_reset
      - the ``pslverr`` flop without its reset
      - unknown ``apb_pslverr``
@@ -503,14 +503,18 @@ stay low, so the routed netlist's ``scan_out`` gates hold each chain's end at 0.
 
 ``make check-reset-x-routed`` runs it on the routed netlist of the release,
 ``$(RELEASE_DIR)/6_final.v`` unless ``RESET_X_NETLIST`` names another. For
-release 3.0 that is build/flow/6_final.v. Its failing twin,
-``make check-reset-x-routed-fails``, copies ``rtl/``, takes the drain pick's
-fix out with the planted patch reset_faults/drain_pick_without_fix,
+release 4.0 that is build/flow/6_final.v. Its failing twin,
+``make check-reset-x-routed-fails``, copies ``rtl/``, takes the pslverr
+flop's reset out with the planted patch reset_faults/apb_pslverr_no_reset,
 synthesizes the copy as the flow's netlist is synthesized
 (``build/checks/reset_twin``) and runs the bench on that netlist. It must
-fail in every scenario with ``fe_wr_ready``, ``fe_rd_ready`` and
-``fe_ack_valid`` named unknown, as release 1.0's netlist did. Both run in
-``make signoff``.
+fail in every scenario with ``apb_pslverr`` named unknown. Both run in
+``make signoff``. Up to release 3.0 the twin took out the drain pick's
+slot 0 while no list is chosen, and failed with ``fe_wr_ready``,
+``fe_rd_ready`` and ``fe_ack_valid`` unknown, as release 1.0's netlist did.
+Release 4.0's pick selects between worked-out outcomes with no ``if`` on an
+unknown, so without that slot 0 neither its RTL nor its synthesized netlist
+shows an unknown, and the case was dropped (design review, release 4.0).
 
 A netlist in four states is stricter than the RTL, where an ``if`` on X takes
 its else branch. With the drain pick's fix alone, the RTL check passed, but the
@@ -598,7 +602,8 @@ On ``rtl/`` at 6845d8d, synthesized as the flow's netlist is (``wpq.v``
 lines drained. Its twin (``wpq.v`` dab3adf2) fails all six, each with
 ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``,
 ``dr_valid``, ``dr_last`` and ``dr_urgent`` unknown, in 26 s with its
-synthesis. Release 3.0's routed netlist has not been run yet.
+synthesis. Release 3.0's and 4.0's routed netlists pass in ``make signoff``
+(runs 037 and 040).
 
 Apart from apb_late's software flush, the check does not cover a flush,
 ``pf_done`` or ``apb_pslverr`` at 1, or scan mode.
@@ -613,9 +618,13 @@ bench-depth-32`` runs the testbench's copy in the simulator with a second top
 0xea863b74) and the workload. The bench reads DRAIN_DEPTH from ID and fails
 the deep stream at any other depth. A run passes only when its last line is
 ``BENCH PASS``, since the simulator's exit status is not its verdict.
-``make bench-depth-32-fails`` puts release 2.1's drain scheduler in place of
-the RTL's, and passes only if the deep stream then fails. It does: a drain
-starts 3 cycles after the one before it (run 036).
+``make bench-depth-32-fails`` puts the drain scheduler without its
+look-ahead (tests/cases/drain_faults) in place of the RTL's, and passes only
+if the deep stream then fails in the bench itself. A case that does not
+elaborate is reported as not run through and fails the target, which release
+2.1's scheduler now does against release 4.0's core. The planted case is
+caught: a drain starts 3 cycles after the one before it, 2.0008 cycles per
+line.
 
 Shares
 ------

@@ -665,6 +665,72 @@ that answers each fault and its result on the RTL of 5723a71.
      - apb (epoch order of a flush from an empty queue) and random (64
        allocations, bursts from an empty queue): both pass
 
+Review of release 4.0's change
+------------------------------
+
+Release 4.0 replaces release 3.0's stand-in state with a check of every line
+that the drain pick may take next against the lookup pipeline (specification,
+Drain, Stand-ins). The change was reviewed on the RTL of 9372621 and the
+working tree that became 0ae9b3f, by reading it and by simulation with a
+monitor of the age rule, refusals and victims bound to the scheduler (two
+random tests of mixed traffic over 100 to 300 seeds, outside the
+repository). Hazard 2 (the commit's own check is unchanged), the age rule for
+ordinary picks (no violation in about 1.2 million commits), liveness, the
+four-state terms and the victim request's handover between two waiting
+writes were found sound. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H3
+     - serious
+     - In the cycle in which a victim commits, the served flag is not yet
+       set, so the row's next-oldest line is picked as a second victim. It
+       commits in the next cycle as an ordinary drain during a watermark
+       burst, against the one-victim rule, and in 69 of 125 such commits
+       (100 seeds) while a line two or more epochs older is held. The fault
+       was already in release 3.0 (225 of 408 on its RTL, 200 seeds).
+     - The pick register drops that cycle's victim pick and takes the list
+       pick (2903cf6).
+     - The review's monitor on 2903cf6, 100 seeds: no second victim, no
+       age violation. No bench run checks the one-victim rule inside a
+       burst (specification, Known weaknesses).
+   * - H4
+     - moderate
+     - The oldest head commits, its next line is two or more epochs younger
+       and no other head is within the window. The pick loads the committing
+       head again, which is refused as draining in the next cycle.
+     - None. Whether the next line may go depends on the ranking after the
+       commit, which is not on the pick path. Listed with the refusals that
+       remain (specification, Known weaknesses).
+     - 10 draining refusals in 300 seeds, 2 in the sweep of 1,055 streams
+   * - H5
+     - minor
+     - Only the first free head is compared with the row of the first beat
+       that can enter W1, because that row comes late. When it matches, no
+       other free head is tried, and refusals with room rise from 34 to 101
+       per 100 seeds of the review's test against the first form of the
+       change (release 3.0: 2,096).
+     - None, a trade for timing (0ae9b3f met the clock in synthesis's
+       estimate with 9 ps where the first form missed by 302 ps). Listed
+       in the figure of refusals that remain.
+     - The sweep of 1,055 streams: 82 refusals with room (release 3.0: 479)
+
+The review also found that ``+seed`` has no effect in the locked bench,
+because the seed reaches only the initial block that reads it, so the random
+run is one fixed stream whatever the seed (specification, Known weaknesses).
+With the new selection, the drain pick without its slot 0 while no list is
+chosen no longer makes the RTL or its synthesized netlist unknown, so that
+planted case of the four-state checks was dropped, and the routed check's
+failing twin takes out the pslverr flop's reset instead (project checks,
+Four-state reset).
+
 Model counterexamples in the bench
 ----------------------------------
 
@@ -781,8 +847,11 @@ open against the specification, and the others are closed.
        (specification, Drain). drain_stream, drain_stream_stall and
        drain_stream_deep drain at 2.0000 on 5723a71. A sweep outside the
        repository found 590 of 4,800 streams losing slots before and none
-       after. Three cases of a refused pick in mixed traffic remain
-       (specification, Known weaknesses).
+       after. In mixed traffic release 4.0 checks every line that the pick
+       may take a cycle ahead (0ae9b3f, 2903cf6), and drain_backstep and
+       drain_interleave fail on release 3.0 and pass. Refusals remain where
+       the only line allowed is two links from the pick (specification,
+       Known weaknesses).
    * - A sequential stream puts five lines into one row as the queue first
        fills. Intake stalls once for 2 cycles.
      - At the 192 watermark about 194 lines are held, so the fifth line meets
