@@ -589,10 +589,10 @@ changes (specification, Base layers):
        the netlist leaves out taps, fill and decap.
 
 The ECO stages stay in ``eco/`` and ``flow/eco_*`` for a later change, but
-release 3.0's build does not include them: at commit d927926 they make
-release 2.1 on release 2.0's routed DEF. A change on release 3.0's layout
-includes ``eco/eco.mk`` again and sets its digest check to release 3.0's
-routed DEF.
+the builds of releases 3.0 and 4.0 do not include them: at commit d927926
+they make release 2.1 on release 2.0's routed DEF. A change on release 4.0's
+layout includes ``eco/eco.mk`` again and sets its digest check to release
+4.0's routed DEF.
 
 Release 2.1 ECO
 ---------------
@@ -695,3 +695,51 @@ the builder, and the insertion stage finds no sink to swap (run 036).
 
 The worst ``ck_core`` setup path of both runs lies in the drain scheduler's
 full-row search, from a slot's state to ``u_core.u_sched.spare_row``.
+
+Release 4.0 layout
+------------------
+
+Release 4.0 is laid out by the same flow, with no setting changed. Its RTL
+has about 3,800 more cells at synthesis, in the drain pick's look-ahead,
+and the core stays at 62% utilization. The first form of the look-ahead
+missed the clock by 302 ps in synthesis's layout estimate, on a ripple
+chain of the free-head select behind the list tails. With the select made
+one-hot and the late row of the incoming beat compared with the chosen lines
+only, synthesis met the clock with 9 ps to spare (0ae9b3f), and placement
+gave -42 ps at FAST before the tree, where release 3.0's gave -149 ps
+(run 039).
+
+.. list-table:: Routed result of release 4.0 (runs 039 and 040)
+   :header-rows: 1
+
+   * - Figure
+     - Flow
+     - Sign-off
+   * - FAST worst setup, SS
+     - +41 ps
+     - +48.0 ps
+   * - SLOW worst setup, SS
+     - +162 ps
+     - +162.1 ps
+   * - worst hold, SS / FF / TT
+     - +29 / +12 / +13 ps
+     - +28.5 / +10.5 / +10.0 ps
+   * - router violations
+     - 0
+     - 0
+   * - standard cells, area
+     - 65,944, 10,780 um\ :sup:`2`
+     - 65,944, 10,780 um\ :sup:`2`
+   * - hold cells
+     - 1,393 (111.8 um\ :sup:`2`)
+     -
+   * - decap
+     - 21,723 cells, 62.0 pF
+     -
+   * - SLVT share of cells
+     - 4.69% (shares check, spares left out)
+     -
+
+The worst ``ck_core`` setup path now ends at the drain pick,
+``u_core.u_sched.pick_slot``, from a list tail through the free-head select
+(+48.0 ps at SS, 27 cells).

@@ -11,13 +11,14 @@ neighbours, and has its own APB registers. The two subchannels of a channel run
 at one data rate, so firmware changes the rate of both slices of a channel
 together (section Rate change).
 
-Release 3.0 is a new layout of release 2.1's function with two mends
-(section Release 3.0). Release 2.1 was a change on release 2.0's metal layers
-that added a software flush of one slice (section Release 2.1), release 2.0 a
-new layout of release 1.1's RTL with release 1.1's interface (section
-Release 2.0), and release 1.1 an ECO of release 1.0's layout (section
-Release 1.1). Section Release 3.0 gives the shipped layout's figures (run
-037). Every other figure below comes from run 018, release 1.0's signed-off
+Release 4.0 is a new layout of ``rtl/`` with a reworked drain pick (section
+Release 4.0). Release 3.0 was a new layout of release 2.1's function with two
+mends (section Release 3.0), release 2.1 a change on release 2.0's metal
+layers that added a software flush of one slice (section Release 2.1),
+release 2.0 a new layout of release 1.1's RTL with release 1.1's interface
+(section Release 2.0), and release 1.1 an ECO of release 1.0's layout
+(section Release 1.1). Section Release 4.0 gives the shipped layout's figures
+(run 040). Every other figure below comes from run 018, release 1.0's signed-off
 layout, made from the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256
 89b48183, netlist 9feaad66), unless another run is named, and the sections of
 the earlier releases give their own. The interface figures that the top
@@ -1261,3 +1262,109 @@ buffers straight on the pin, and four ``fe_rsp_data`` outputs show a pin
 load that moves between 0.3 and 23.4 fF with their new drivers. A top must
 run its timing again with the new models or flat, and give ``scan_en`` a
 driver for 21 fF.
+
+Release 4.0
+-----------
+
+Release 4.0 is a new layout of ``rtl/``. The drain pick checks every line
+that it may take for the next cycle against the lookup pipeline a cycle
+ahead, so that a pick is refused at its commit only when no line within the
+order's reach can go, and a victim request no longer makes a second victim
+pick in the cycle in which its victim commits (specification, Drain). ID's
+revision field reads 0x40. The drain order changes within the rules of the
+ports and registers document, and nothing else at the pins. The software
+flush, its warm-reset sequence and the crossing bound of its request are as
+in release 3.0.
+
+The LEF is byte for byte release 3.0's (and so release 1.1's in outline,
+pins, pin shapes, pin order and obstructions, ``make compare-views``), and
+the SDC files are equal to release 3.0's by kind of object. A top keeps its
+floorplan and routing over the block and swaps every other view. Every mask
+is new. The spare cells stand in the same 77 clusters, all of them unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Top
+     - Release 4.0 against release 3.0
+   * - ``wpq.lef``
+     - keeps
+     - unchanged (the same file)
+   * - ``wpq_fast.sdc``, ``wpq_slow.sdc``, ``wpq_shift.sdc``
+     - swaps
+     - equal by kind of object (6,869, 6,869 and 4,299 commands), with the
+       new netlist's instance names
+   * - ``wpq_<mode>_<corner>.lib``
+     - swaps
+     - the same pins and arcs, with new values
+   * - ``wpq.gds``, ``wpq.v``, ``wpq.spef``
+     - swaps
+     - a new layout
+
+Figures
+~~~~~~~
+
+These are run 040's, ``make signoff`` from a clean checkout of c0d278a,
+which made the same figures as the development run 039.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (run 037)
+     - Release 4.0
+   * - Setup at SS, FAST / SLOW / SHIFT
+     - +64.1 / +162.4 / +613.6 ps
+     - +48.0 / +162.1 / +577.4 ps
+   * - Hold, worst mode, SS / TT / FF
+     - +27.4 / +7.1 / +8.5 ps
+     - +28.5 / +10.0 / +10.5 ps
+   * - ``ck_core`` skew, SS / TT / FF
+     - 56.0 / 44.4 / 44.4 ps
+     - 55.6 / 51.0 / 49.6 ps
+   * - Insertion from ``ck_a`` / ``ck_b`` at SS
+     - 339.0 / 338.3 ps
+     - 343.8 / 343.8 ps
+   * - ``ck_core_out`` with OCV, FAST, SS / TT / FF
+     - 148.4–171.1, 109.5–125.5, 87.9–100.2 ps
+     - 148.4–171.3, 109.5–125.6, 87.9–100.3 ps
+   * - ``ck_core_out``, one corner loaded a session, SS / TT / FF (worst of
+       FAST and SLOW)
+     - 147.4–171.2, 108.4–125.6, 86.8–100.2 ps
+     - 148.0–172.0, 108.8–126.0, 87.2–100.4 ps
+   * - Cells at synthesis, standard cells routed, hold cells, decap
+     - 51,814, 61,725, 1,362, 20,913 (62.0 pF)
+     - 55,633, 65,944, 1,393, 21,723 (62.0 pF)
+   * - Standard-cell power at full load, all, idle share
+     - 29.652 mW, 88.52 mW, 2.21%
+     - 30.706 mW, 89.58 mW, 2.48%
+   * - IR drop, VDD / VSS
+     - 7.72 / 7.80 mV
+     - 6.92 / 8.76 mV
+   * - Spare reach, every function
+     - 14.76 um
+     - 14.83 um
+
+The look-ahead adds about 3,800 cells at synthesis (per-head compares with
+the pipeline's rows and lines, the free-head select and the two worked-out
+outcomes of the commit), and full-load standard-cell power rises by 1.05 mW.
+That is 0.46 mW above release 1.1's 30.245 mW, the figure that release 2.0's
+hold repair was held to (specification, Base layers), so that goal is not
+met in this release. The worst setup path at SS now ends at the drain pick
+(``u_core.u_sched.pick_slot``, +48.0 ps from a list tail through the
+free-head select), where release 3.0's ended in the full-row search.
+
+Liberty moves
+~~~~~~~~~~~~~
+
+``scripts/compare_views.py models`` compared the nine models of run 039 with
+release 3.0's, kept from run 037's build, and ``scripts/compare_views.py sdc``
+the SDC files with the two routed netlists. Every arc and pin is present in
+both (25,176 arcs in nine models), and 82,003 tables move by more than 0.5
+ps, as a new layout's must. The largest moves are in output transitions at
+the tables' largest load and slew (``fe_rsp_data[467]`` +469 ps, ``dr_data``
++356 ps), which follow the new drivers. Five ``fe_rsp_data`` outputs show a
+pin load that moves between 0.2 and 23.5 fF with their new drivers. A top
+must run its timing again with the new models or flat.
