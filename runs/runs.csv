@@ -43,3 +43,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 036,2026-12-22,5723a71,signoff,0.050,0.000,0.006,0,0,10388.0,development make signoff --record: SIGNOFF FAIL on power and ir (power workload named no bench run); clock report insertion 379.2 ps over 350 (tree 8 to 11 levels)
 036,2026-12-22,56ee766,signoff,0.0641,0.000,0.0071,0,0,10322.0,development make signoff --record with leaf clusters of 40 within 60 um: SIGNOFF PASS (29 passed); insertion 339.0 ps; worst-paths and routed scan trace failed and were mended (ccf62f9 and 4a594e6)
 037,2026-12-22,4a594e6,release,0.0641,0.000,0.0071,0,0,10322.0,clean checkout with build/ empty: make signoff --release exit 0 in 52 minutes; SIGNOFF PASS (30 passed); record within 2% (24 of 24); release true; routed DEF 46a0d503 as run 036; every project step passed; release 3.0
+038,2026-12-22,9372621,place,-0.088,-4.201,-0.034,,,,look-ahead first form: synthesis estimate -70 ps; stopped in the tree stage; a rewrite then missed by 302 ps in the estimate (ripple free-head select)
+038,2026-12-22,0ae9b3f,final,0.062,0.000,0.027,0,0,,look-ahead with one-hot free-head select (estimate +9 ps): placement -96 ps; sign-off passed up to gate simulation; stopped when the design review found H3
+039,2026-12-22,02c3327,signoff,0.0480,0.000,0.0100,0,0,10779.5,development make signoff --record: SIGNOFF PASS (29 passed); three planted cases no longer fitted the RTL and were mended (15c7775 and a6a43b3); mutant survivor 6 led to drain_free_head (f939459)
+040,2026-12-23,c0d278a,release,0.0480,0.000,0.0100,0,0,10779.5,clean checkout with build/ empty: make signoff --release exit 0 in 59 minutes; SIGNOFF PASS (30 passed); record within 2% (24 of 24); release true; routed DEF 5a557191 as run 039; every project step passed; mutants 28/30 and 18/20; release 4.0
