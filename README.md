@@ -7,13 +7,13 @@ lines it holds, forwards held bytes to front-end reads and drains lines to the
 DRAM scheduler over a credited port. A power-fail request, from the platform
 pin or from firmware through the CONTROL register, stops intake and drains the
 whole queue. The block is one flat level, `wpq`, in ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C), with ten SRAM macros and 61,725 standard cells, 1,309 of them
+0.63 V, 100 C), with ten SRAM macros and 65,944 standard cells, 1,309 of them
 spare cells. It runs in three modes: FAST (ck_a, 1.0 ns), SLOW (ck_b,
 1.25 ns) and SHIFT (scan).
 
 <img src="doc/images/wpq_signoff.png" width="240" alt="signed-off layout">
 
-The picture is the signed-off layout of release 3.0 (run 037), drawn by
+The picture is the signed-off layout of release 4.0 (run 040), drawn by
 `make picture`: the tag macro and the four half-0 line-store macros in the
 west column, the byte-valid macro and the four half-1 macros in the east
 column, the spine between them, the clock trunk in green from the mux at the
@@ -22,22 +22,27 @@ the pins as ticks by interface.
 
 ## Releases
 
-**Release 3.0** is a new layout of `rtl/`, built and signed off from commit
-4a594e6 (run 037, `make signoff` from a clean checkout with `build/` empty
-and the release bars; routed DEF SHA-256 46a0d503). `rtl/` holds release
-2.1's function (the CONTROL register's software flush and the update
-request's reset gate) and two mends. `pf_done` is gated by the APB domain's synchronized reset as well as
-by `rst_apb_n`, so it stays low until that synchronizer releases, even while
-`ck_apb` is stopped. The drain scheduler lets a list head that its commit
-would refuse give way a cycle ahead to a stand-in, so sequential full-line
-streams drain one line every two cycles without a lost slot (mixed traffic
-keeps three known cases, see What is open). ID's revision
-reads 0x30 (ports and registers, APB registers). The outline, ports, pin
-shapes and pin order are release 1.1's (held to its committed LEF by `make
-compare-views`), and the constraints are release 2.1's, so a top keeps the
-LEF, swaps every other view and remakes every mask (integration notes,
-Release 3.0). The layout is
+**Release 4.0** is a new layout of `rtl/`, built and signed off from commit
+c0d278a (run 040, `make signoff` from a clean checkout with `build/` empty
+and the release bars; routed DEF SHA-256 5a557191). `rtl/` holds
+release 3.0's function with a reworked drain pick: every line that the pick
+may take for the next cycle (the chosen head, the pick's next line, the
+first free list head within one epoch of the oldest) is checked a cycle
+ahead against the rows and lines that the lookup pipeline holds, so that a
+pick that its commit would refuse is replaced a cycle ahead wherever the
+pick can reach another line that the order allows (What is open lists what
+it cannot reach). A victim request no longer makes a second
+victim pick in the cycle in which its victim commits. ID's revision reads
+0x40 (ports and registers, APB registers). The LEF is release 3.0's file
+(and release 1.1's interface, held by `make compare-views`) and the
+constraints are release 3.0's, so a top keeps the LEF, swaps every other
+view and remakes every mask (integration notes, Release 4.0). The layout is
 `build/flow/6_final.*` and the views are in `build/views`.
+
+**Release 3.0** was built and signed off from commit 4a594e6 (runs 036 and
+037), a new layout of release 2.1's function with the `pf_done` mend and a
+first form of the drain stand-ins. To rebuild it, check out e5992c5 (or
+4a594e6) and run `make signoff` (routed DEF SHA-256 46a0d503).
 
 **Release 2.1** is a metal-only change on release 2.0's base layers, signed
 off from commit 260ab91 (runs 033 and 034). Its ECO stages (`eco/eco.mk`,
@@ -63,60 +68,59 @@ DEF SHA-256 89b48183). The repository keeps no tags.
 
 ## Targets and results
 
-Every figure below comes from run 037, release 3.0: a clean checkout of
-4a594e6 with `build/` empty, `make signoff SIGNOFF_FLAGS=--release`, which
+Every figure below comes from run 040, release 4.0: a clean checkout of
+c0d278a with `build/` empty, `make signoff SIGNOFF_FLAGS=--release`, which
 built the layout from synthesis and ran the whole sign-off of
 `signoff/wpq.toml` with the release bars and the project's steps. The
-development run 036 of the same commits made the same figures and wrote
-`runs/signoff.csv`. Release 2.1's figures (run 033) are beside them in
-`runs/036-release-3.0-signoff-development.rst` and in the integration notes
-(Release 3.0).
+development run 039 of the same RTL and flow wrote `runs/signoff.csv`.
+Release 3.0's figures (run 037) are beside them in the integration notes
+(Release 4.0).
 
-| Target | Limit | Measured (run 037) | Source | State |
+| Target | Limit | Measured (run 040) | Source | State |
 |---|---|---|---|---|
 | Whole sign-off, all three modes, with the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks passed, record within 2% (24 of 24 figures), `"release": true`, `signoff/pending` empty; not applicable: frozen, antenna, rebuilt, levels | `make signoff` | met |
-| `make signoff` on its own | exit 0 | exit 0, every project step passed, 52 minutes from synthesis | `make signoff` | met |
-| Interface of release 1.1 | outline, ports, pin shapes and order kept | LEF equal to release 1.1's in size, pins with their shapes and order, and obstructions | `make compare-views` | met |
+| `make signoff` on its own | exit 0 | exit 0, every project step passed with its planted cases, 59 minutes from synthesis | `make signoff` | met |
+| Interface of release 1.1 | outline, ports, pin shapes and order kept | LEF equal to release 1.1's in size, pins with their shapes and order, and obstructions, and byte for byte release 3.0's file | `make compare-views` | met |
 | Outline | 43,000 um² | 42,967 um² (163.89 x 262.17 um) | sign-off, goals | met |
-| Setup at SS with OCV, FAST / SLOW / SHIFT | slack 0 or more | +64.1 / +162.4 / +613.6 ps | sign-off, slack | met |
-| Setup at TT / FF, FAST | slack 0 or more | +193.2 / +257.0 ps (worst check of each) | sign-off, slack | met |
-| Hold, every mode, SS / TT / FF | slack 0 or more | +27.4 / +7.1 / +8.5 ps (worst mode) | sign-off, slack | met |
-| Hold cells against release 1.0's 6,449 (520 um²) | at most 4,300 cells and 347 um² | 1,362 cells, 110.1 um² | `make cell-kinds` | met |
-| Spare cells | about 2% of the standard cells, every cell within about 20 um of each function | 1,309 in 77 clusters, none used, every function within 14.76 um | `make check-spare-reach` | met |
-| Decap | the specification's 62 pF, kept out of the netlists | 20,913 cells, 62.0 pF at TT, 3,951 um² | final stage, `make cell-kinds` | met |
-| ck_core skew, each functional mode | 80 ps | 56.0 ps SS, 44.4 TT, 44.4 FF | `make clock-report` | met |
-| Insertion from ck_a and ck_b | 350 ps | 339.0 / 338.3 ps at SS | `make clock-report` | met |
-| `ck_core_out` with OCV, in its window | SS 145–175, TT 108–135, FF 80–107 ps | FAST 148.4–171.1, 109.5–125.5, 87.9–100.2 ps; with one corner loaded a session, over FAST and SLOW, 147.4–171.2, 108.4–125.6, 86.8–100.2 ps | `make clock-report`, `make forwarded-clock` | met |
-| Minimum pulse width at the mux output, high / low | above the driven cells' need | FAST 493.8 / 482.0, SLOW 619.1 / 605.3, SHIFT 4,990.1 / 4,974.3 ps at SS (table below) | `make clock-report` | met |
-| Liberty models against flat timing, FAST / SLOW / SHIFT at SS, TT and FF | the main arcs compared per mode and corner | all nine: checks within 6.0 ps (the models' hold of the `fe_*` group above flat timing's), delays within 0.8 ps with the block's derate on the model | `make liberty-compare` | met |
-| Standard-cell power at full load | no higher than release 1.1's 30.245 mW | 29.652 mW (88.52 mW with the macros) | sign-off, power; `make idle-power` | met |
-| Idle standard-cell power | 15% of full load | 2.21% (0.655 of 29.652 mW) | `make idle-power` | met |
-| Flops behind clock gates | 90% | 98.64% (13,453 of 13,638, spare flops left out) | shares check on the routed DEF | met |
-| SLVT share of instances | 28% | 3.23% (1,949 of 60,416, spares left out) | shares check on the routed DEF | met |
-| Static IR drop per rail, 3 mW per macro | 2.5% | VDD 7.72 mV, VSS 7.80 mV (1.10% and 1.11% of sign-off's 0.70 V) | sign-off, ir | met |
+| Setup at SS with OCV, FAST / SLOW / SHIFT | slack 0 or more | +48.0 / +162.1 / +577.4 ps | sign-off, slack | met |
+| Setup at TT / FF, FAST | slack 0 or more | +195.3 / +233.8 ps (worst check of each) | sign-off, slack | met |
+| Hold, every mode, SS / TT / FF | slack 0 or more | +28.5 / +10.0 / +10.5 ps (worst mode) | sign-off, slack | met |
+| Hold cells against release 1.0's 6,449 (520 um²) | at most 4,300 cells and 347 um² | 1,393 cells, 111.8 um² | `make cell-kinds` | met |
+| Spare cells | about 2% of the standard cells, every cell within about 20 um of each function | 1,309 in 77 clusters, none used, every function within 14.83 um | `make check-spare-reach` | met |
+| Decap | the specification's 62 pF, kept out of the netlists | 21,723 cells, 62.0 pF at TT, 3,972 um² | final stage, `make cell-kinds` | met |
+| ck_core skew, each functional mode | 80 ps | 55.6 ps SS, 51.0 TT, 49.6 FF | `make clock-report` | met |
+| Insertion from ck_a and ck_b | 350 ps | 343.8 / 343.8 ps at SS | `make clock-report` | met |
+| `ck_core_out` with OCV, in its window | SS 145–175, TT 108–135, FF 80–107 ps | FAST 148.4–171.3, 109.5–125.6, 87.9–100.3 ps; with one corner loaded a session, over FAST and SLOW, 148.0–172.0, 108.8–126.0, 87.2–100.4 ps | `make clock-report`, `make forwarded-clock` | met |
+| Minimum pulse width at the mux output, high / low | above the driven cells' need | FAST 493.8 / 481.9, SLOW 618.9 / 605.2, SHIFT 4,990.0 / 4,974.3 ps at SS (table below) | `make clock-report` | met |
+| Liberty models against flat timing, FAST / SLOW / SHIFT at SS, TT and FF | the main arcs compared per mode and corner | all nine: checks within 5.6 ps (the models' hold of the `fe_*` group above flat timing's), delays within 0.7 ps with the block's derate on the model | `make liberty-compare` | met |
+| Standard-cell power at full load, release 2.0's goal for its hold repair | no higher than release 1.1's 30.245 mW | 30.706 mW (89.58 mW with the macros); the drain pick's look-ahead adds about 3,800 cells | sign-off, power; `make idle-power` | not met (What is open) |
+| Idle standard-cell power | 15% of full load | 2.48% (0.760 of 30.706 mW) | `make idle-power` | met |
+| Flops behind clock gates | 90% | 98.64% (13,446 of 13,631, spare flops left out) | shares check on the routed DEF | met |
+| SLVT share of instances | 28% | 4.69% (3,031 of 64,635, spares left out) | shares check on the routed DEF | met |
+| Static IR drop per rail, 3 mW per macro | 2.5% | VDD 6.92 mV, VSS 8.76 mV (0.99% and 1.25% of sign-off's 0.70 V) | sign-off, ir | met |
 | Durable acknowledgment | 6 cycles | 6 | bench, latency run | met |
 | Flush of a full queue, either mode, from `pf_req` or from CONTROL | 600 cycles | 546 FAST, 546 SLOW, 547 with reads, from either | bench (`flush_cycles`, `soft_flush_cycles`) | met |
 | Intake at full load | 2.0 cycles per line | 2.00 | bench, workload run | met |
-| Drain at full load | 2.0 cycles per line | 2.00; 2.0000 with every drain 2 cycles after the last in four sequential full-line streams, one at DRAIN_DEPTH 32 | bench, workload and latency runs; `make bench-depth-32` | met |
+| Drain at full load | 2.0 cycles per line | 2.00; 2.0000 with every drain 2 cycles after the last in four sequential full-line streams (one at DRAIN_DEPTH 32), and every drain 2 cycles apart in two out-of-order streams and four stand-in bursts | bench, workload and latency runs; `make bench-depth-32` | met |
 | Rate switch during the workload, a flush and with a source stopped | no write lost, duplicated or reordered | none lost, duplicated or reordered; the planted unsynchronized enable is caught | bench, rate_switch run; sign-off, faults | met |
-| Outputs in reset | no valid, acknowledgment or request while its reset is low, and none unknown | none, in every run; `pf_done` low until the APB reset synchronizer releases, after an APB reset alone and after both resets with `ck_apb` stopped; four-state check 27 outputs known in all six scenarios (the sixth releases both resets with `ck_apb` stopped) on the RTL and the routed netlist, with its planted cases caught | bench, pf_done runs; `make check-reset-x`, `make check-reset-x-routed` | met |
-| Size | the limits' 96,000 cells, 1.5 times at most | 51,545 cells at synthesis (buffers and ties aside), 61,725 standard cells routed | sign-off, size; `make cell-kinds` | met |
+| Outputs in reset | no valid, acknowledgment or request while its reset is low, and none unknown | none, in every run; `pf_done` low until the APB reset synchronizer releases; four-state check 27 outputs known in all six scenarios on the RTL and the routed netlist, with its planted cases caught | bench, pf_done runs; `make check-reset-x`, `make check-reset-x-routed` | met |
+| Size | the limits' 96,000 cells, 1.5 times at most | 55,242 cells at synthesis (buffers and ties aside), 65,944 standard cells routed | sign-off, size; `make cell-kinds` | met |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off, coverage | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | sign-off, mutants | met |
-| Equivalence of the routed netlist | proved | passes against the synthesized netlist (equiv) and against the RTL (rtl; 4 of 44,334 compare points, bits of the drain pick, by 64 random runs of 20,000 cycles) | sign-off, equiv and rtl | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20), one more of each proved equivalent | sign-off, mutants | met |
+| Equivalence of the routed netlist | proved | passes against the synthesized netlist (equiv) and against the RTL (rtl; 8 of 44,313 compare points, bits of the drain pick, by 64 random runs of 20,000 cycles) | sign-off, equiv and rtl | met |
 | DRC and LVS | no marker beyond a stock block's | pass, pass | sign-off, drc and lvs | met |
-| Scan shift through all 16 chains | no mismatch | routed netlist passes, 1,204 edges | `make check-scan-shift-routed` | met |
+| Scan shift through all 16 chains | no mismatch | routed netlist passes, 1,189 edges | `make check-scan-shift-routed` | met |
 
 Minimum pulse width, shortest high and low phase with OCV at the mux output
-(`u_clock_mux.u_output_gate/Y`), against the largest minimum pulse width that
-a cell on the clock needs in that scene (run 037; the SRAM views state no
+(`u_clock_mux.u_output_gate/Y`), against the minimum pulse width that the
+scene's worst pulse-width check needs (run 040; the SRAM views state no
 pulse width on their clock pin, only a 157 ps minimum period):
 
-| Mode | SS high / low | TT high / low | FF high / low | Largest need (SS / TT / FF) |
+| Mode | SS high / low | TT high / low | FF high / low | Need of the worst check (SS / TT / FF) |
 |---|---|---|---|---|
-| FAST | 493.8 / 482.0 ps | 495.1 / 487.8 ps | 495.5 / 491.3 ps | 123.0 / 82.3 / 73.7 ps |
-| SLOW | 619.1 / 605.3 ps | 620.3 / 611.4 ps | 620.7 / 614.8 ps | 60.5 / 41.4 / 30.5 ps |
-| SHIFT | 4,990.1 / 4,974.3 ps | 4,993.4 / 4,980.9 ps | 4,994.6 / 4,984.7 ps | 60.5 / 41.4 / 30.5 ps |
+| FAST | 493.8 / 481.9 ps | 495.2 / 487.7 ps | 495.5 / 491.3 ps | 125.6 / 82.6 / 54.6 ps |
+| SLOW | 618.9 / 605.2 ps | 620.2 / 611.3 ps | 620.6 / 614.7 ps | 61.9 / 41.3 / 23.9 ps |
+| SHIFT | 4,990.0 / 4,974.3 ps | 4,993.4 / 4,980.9 ps | 4,994.5 / 4,984.7 ps | 61.9 / 41.3 / 23.9 ps |
 
 Figures on paths and power through the SRAM macros are estimates, because their
 timing views are typical only and their power is what Liberty and the 3 mW per
@@ -124,27 +128,34 @@ macro give.
 
 ## What is open
 
-Nothing is open against the targets or the hand-off, and `signoff/pending` is
-empty. These limits of the result are known and written down in the
-documents:
+`signoff/pending` is empty, and nothing is open against the sign-off's
+limits or the hand-off. These results fall short or are known limits, and
+the documents give them:
 
-* The drain mend removes every lost slot from sequential full-line streams,
-  but in mixed traffic a pick can still be refused at its commit in three
-  cases: a head registered without the look-ahead in the cycle after a
-  stand-in or a full-row pick, a head with a write pending after its
-  stand-in goes back to it, and a committing head whose next line is itself
-  about to be guarded. A full-line stream that rewrites every third line
-  meets them (14 drain gaps over 2 cycles in one such stream of a sweep
-  outside the repository). Removing them needs the commit or a second
-  ranking on the pick path, which is the block's critical region
-  (specification, Known weaknesses).
-* Mutant 7 of sign-off's draw survives in the stand-in logic: it changes the
-  drain order and, in rewrite traffic, can cost a slot, which the RTL also
-  loses there, so no rule at the ports tells the two apart.
+* Standard-cell power at full load is 30.706 mW, 0.46 mW above release
+  1.1's 30.245 mW, the figure that release 2.0's hold repair was held to.
+  The drain pick's look-ahead adds about 3,800 cells at synthesis that
+  switch with the pipeline (integration notes, Release 4.0). No attempt to
+  win it back has been made.
+* In mixed traffic a drain pick can still be refused at its commit where
+  the one line that the order allows is two links from the pick: the line
+  after a busy next line, or the next line of a busy head that is not the
+  pick (also at the start of a burst), and where the oldest head commits
+  and its next line is two epochs younger. A victim pick is refused when its
+  write goes on with a way freed by another drain. In a sweep outside the
+  repository of 1,055 mixed streams, 82 of 822,198 commits were refused
+  while the readout had room (release 3.0: 479), 21 of them next to a gap
+  at the drain port (specification, Known weaknesses; design review, H4
+  and H5). Reaching those lines would need a second link read.
+* Mutants: 28 of 30 and 18 of 20 caught. The four survivors change nothing that a rule at the ports can see: mutant 110 offers a just-filled row 0 one cycle early when no other row is full, which changes only the drain order that the rules leave free, and 13, 30 and 91 are as in release 3.0 (specification, Testbench).
 * A sequential stream can stall intake once for 2 cycles as the queue first
   fills, where five of its lines meet in one row (the bench's
   `drain_stream_fold`, intake 2.0017 over 1,200 lines; 3 of 300 start
-  addresses in a sweep outside the repository). The drain keeps 2.0000.
+  addresses in a sweep outside the repository, as in release 3.0). The
+  drain keeps 2.0000.
+* No bench run checks the one-victim rule inside a watermark burst, and the
+  locked bench's `+seed` has no effect, so its random run is one fixed
+  stream (design review, release 4.0).
 * The rule that lines leave oldest first holds to within one epoch, and an
   epoch can span more than 32 allocations while an old line stays held; the
   64-allocation bound is stated only for bursts from an empty queue
@@ -153,11 +164,9 @@ documents:
   every line, not written it. The warm-reset sequence drains the scheduler
   by its own status first, and no bench run can check that step, since the
   bench's DRAM model holds nothing (design review, G1).
-* The margins stay thin where the interface fixes them: insertion 339.0 of
-  350 ps, `ck_core_out` within 0.4 ps of 108 ps at TT in SLOW with one corner
-  loaded, and hold under 10 ps at TT and FF. `scan_en` now loads its pin with
-  20.9 fF, since repair put three buffers on it (integration notes, Release
-  3.0).
+* The margins stay thin where the interface fixes them: insertion 343.8 of
+  350 ps, `ck_core_out` within 0.8 ps of 108 ps at TT in SLOW with one
+  corner loaded, and hold about 10 ps at TT and FF.
 * The chains laid again by leaf differ in length, and each ends on a flop fed
   from ports alone (specification, Known weaknesses).
 * Decap is sized by a rule on the switched charge; the static IR check does
@@ -174,9 +183,10 @@ documents:
   finish (tools notes), the one-access assertion covers the line-store macros
   only, and the flow times six of the nine mode and corner scenes.
 
-CI (`make ci`) passed 12 of 12 in a clean clone of 4a594e6 with an empty
-home folder (all steps in 561 s), and again on e5992c5 (395 s). Commits
-after 4a594e6 change documents and records only.
+CI (`make ci`) passed 12 of 12 in a clean clone of f939459 with an empty
+home folder (all steps in 588 s), the commit before the release commit
+c0d278a, which changes only the drain_free_head test. Commits after c0d278a
+change documents, records and Makefile comments only.
 
 ## Building and testing
 
@@ -207,7 +217,7 @@ Liberty against flat timing, picture, cell count and worst paths.
 | `make cts route eco final gds` | clock tree, chains laid again by leaf, timing repair, routing with decap, insertion stage, ECO round, final layout and GDS |
 | `make bench-copy` | the testbench's copy in `build/bench/tb`: `tb/` with the patches of `bench/` in name order |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make bench-depth-32` | the bench's deep stream and workload at DRAIN_DEPTH 32 (`-fails`: release 2.1's scheduler in its place) |
+| `make bench-depth-32` | the bench's deep stream and workload at DRAIN_DEPTH 32 (`-fails`: the scheduler without its look-ahead in its place) |
 | `make check-reset-x`, `make check-reset-x-routed` | four-state reset check of the RTL and of the routed netlist, each with its planted cases (`-fails`) |
 | `make check-spare-reach` | the largest distance from any standard cell to a spare of each function |
 | `make compare-views` | the shipped LEF against release 1.1's in `views/release-1.1` |
@@ -224,8 +234,8 @@ Liberty against flat timing, picture, cell count and worst paths.
 | `make model` | the Murphi models, outside CI |
 
 `build/` is a working folder and is never committed. Every result is rebuilt
-from the committed files. From a clean checkout `make signoff` took 52 minutes
-on 6 threads (run 037).
+from the committed files. From a clean checkout `make signoff` took
+59 minutes on 6 threads (run 040).
 
 ## Tools
 
@@ -249,11 +259,11 @@ simulation and equivalence run on the team's tools, which the tools notes
 | `model/` | Murphi models of the ordering rules |
 | `formal/` | the formal proof of the clock mux |
 | `constraints/` | constraints of FAST, SLOW and SHIFT |
-| `flow/` | floorplan, grid, pins, scan, placement, spare cells, clock tree, routing, decap, insertion, ECO round, view and picture scripts, and the metal-only ECO stages (`flow/eco_*`) that release 3.0's build does not run |
+| `flow/` | floorplan, grid, pins, scan, placement, spare cells, clock tree, routing, decap, insertion, ECO round, view and picture scripts, and the metal-only ECO stages (`flow/eco_*`) that the builds since release 3.0 do not run |
 | `views/` | release 1.1's LEF abstract, the interface that later releases keep |
 | `eco/` | the ECO stages' make include and the patches of releases 1.1 and 2.1, outside the build since release 3.0 (they run at d927926) |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations (`wpq.toml` for release 3.0, `wpq_eco.toml` for release 2.1), locked limits and `signoff/pending` |
+| `signoff/` | sign-off configurations (`wpq.toml` for release 4.0, `wpq_eco.toml` for release 2.1), locked limits and `signoff/pending` |
 | `scripts/`, `tests/` | the project's own checks and their test cases |
 | `doc/` | the specification, ports and registers, timing constraints, design review, floorplan, spare cells, Murphi models, project checks and integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
