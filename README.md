@@ -185,8 +185,9 @@ the documents give them:
 
 CI (`make ci`) passed 12 of 12 in a clean clone of f939459 with an empty
 home folder (all steps in 588 s), the commit before the release commit
-c0d278a, which changes only the drain_free_head test. Commits after c0d278a
-change documents, records and Makefile comments only.
+c0d278a, which changes only the drain_free_head test, and again on a1f983e
+(421 s). Commits after c0d278a change documents, records and Makefile
+comments only.
 
 ## Building and testing
 
