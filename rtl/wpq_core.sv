@@ -782,7 +782,9 @@ module wpq_core #(
   // The drain ranking registers follow the lists even while nothing drains.
   // An allocation changes the lists at the next edge, so the drain clock
   // also runs in the cycle after it, and the first pick of a burst never
-  // uses a ranking older than the lists.
+  // uses a ranking older than the lists. It runs in the allocation's own
+  // cycle too, since the burst that the allocation starts registers its
+  // first pick at that edge.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       allocated <= 1'b0;
@@ -794,7 +796,7 @@ module wpq_core #(
   assign write_active = ~reset_n | fe_wr_valid | ~write_empty | ~read_empty | lookup_busy | fe_ack_valid;
   assign read_active = ~reset_n | fe_rd_valid | ~read_empty | response | fe_rsp_valid;
   assign drain_traffic = readout_activity | dr_valid | ~tracker_empty | dr_done_valid;
-  assign drain_active = ~reset_n | drain_on_any | victim_request | row_filled | pick_pending_any | drain_traffic | allocated;
+  assign drain_active = ~reset_n | drain_on_any | victim_request | row_filled | pick_pending_any | drain_traffic | allocate_line | allocated;
   assign link_update = pick_pending_any | allocate_line;
   assign state_active = ~reset_n | link_update | free | update_pending;
 

@@ -424,7 +424,9 @@ module wpq_drain_sched (
   logic        free_found;
   logic [7:0]  free_slot;
 
-  assign next_ready = pick_valid & pick_valid_line & ~pick_draining & ~pick_last & next_near & ~next_busy;
+  // A pick register that holds a line in its list, valid or left from the
+  // last burst, has the line after it at hand.
+  assign next_ready = pick_valid_line & ~pick_draining & ~pick_last & next_near & ~next_busy;
 
   always_comb begin
     for (int bank = 0; bank < 32; bank++) begin
