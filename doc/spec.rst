@@ -15,16 +15,20 @@ RTL gives 51,814 (run 037) and release 4.0's 55,633 (run 039).
 
 The ports, protocols and registers are specified cycle by cycle in the
 interface specification, and the floorplan as placed in the floorplan notes.
-The RTL in rtl/ is release 4.0. It has release 2.1's function, which adds a
-software flush request to the slice (section Software flush), with three
+The RTL in rtl/ is release 5.0. It has release 2.1's function, which adds a
+software flush request to the slice (section Software flush), with four
 mends. ``pf_done`` is also held low by the APB domain's synchronized reset
 (section Resets, release 3.0). Every line that the drain pick may take next is
 checked a cycle ahead against the lookup pipeline, so that a pick that would
 be refused is replaced where another line within reach can go (section Drain,
 release 4.0 after a first form in release 3.0). A victim request no longer
 makes a second victim pick in the cycle in which its victim commits (section
-Drain, release 4.0). Release 4.0 is a new layout, with new base layers and
-every mask made again. The integration notes keep the history of the releases.
+Drain, release 4.0). A watermark burst registers its first pick at the
+allocation edge that brings occupancy to HIGH_WATERMARK, because the drain
+clock now also runs in the allocation's own cycle, and a pick register left
+from an earlier burst hands over to its next line (section Drain, release
+5.0). Release 5.0 is a new layout, with new base layers and every mask made
+again. The integration notes keep the history of the releases.
 
 Each measured figure below names the run that made it. Figures that rest on
 the typical-only SRAM views are marked as estimates.
@@ -317,8 +321,11 @@ then ranked by the successor epoch, or dropped if it held one line), and the
 commit selects between the two at the edge. An empty list is registered with
 the lowest rank, so that in the cycle after it gets a line it is not ranked
 by the epoch of its previous line. The ranking registers run on the gated
-drain clock, which also runs in the cycle after each allocation, when the
-lists change, so the ranking always follows the lists.
+drain clock, which also runs in the cycle of each allocation, so that the
+burst that an allocation starts registers its first pick at that edge, and
+in the cycle after it, when the lists change, so the ranking always follows
+the lists. Release 4.0 ran it only in the cycle after, and with no drain
+traffic to keep it running the first pick came one edge late.
 
 **Stand-ins.** A pick is registered a cycle before its commit, and a pick
 that is refused at the commit leaves that cycle's readout slot without a
@@ -354,8 +361,10 @@ this order:
      - as before the check: the leaving head's next line within one epoch,
        else another list's head of the same rank, else the chosen head
 
-The oldest head's epoch is registered beside the ranking (the epoch count at
-the ranking edge less the best rank's age). A head that is its list's last
+The pick register keeps its last line between bursts. At a burst start that
+line counts as the leaving pick when it is still listed and busy, so its next
+line can stand in. The oldest head's epoch is registered beside the ranking
+(the epoch count at the ranking edge less the best rank's age). A head that is its list's last
 line never loads its next link, which is never written and has no reset. A
 victim request stays up for a few cycles after its victim commits, and from
 the cycle of that commit on its row is offered only as a full row.
@@ -369,7 +378,11 @@ What the check cannot reach is a line two links away: the line after a busy
 next line, or the next line of a busy head that is not the pick. The pick
 register has one link read, on the pick itself. When such a line is the only
 one that the order allows, the busy line is loaded and refused if the readout
-has room (Known weaknesses).
+has room (Known weaknesses). A second link read was tried for release 5.0 (a
+register of the line two links after a pick that stays for a cycle). It
+removed a third of the remaining refusals in a sweep but changed no drain gap
+at the port, and cost about 3,600 cells and the clock's margin at synthesis,
+so it was left out (run 041).
 
 **Age rule.** Outside victim drains and full-row picks, no line leaves while
 a line two or more epochs older is held. A stand-in can leave ahead of an
@@ -453,16 +466,19 @@ into ``ck_apb``, which is signalling and outside the bound.
 one row within a span of about 196 addresses. Where this happens as the queue
 first fills, about 194 lines are held at the 192 watermark (192 unchosen and
 two in readout), so the fifth line finds its row full and waits 2 cycles for
-its victim. In the bench's drain_stream_fold (from 0xc17fffba, RTL 5723a71 and
-2903cf6) lines 3, 66, 73, 136 and 199 of the stream fall in row 33, and write
-199 (0xc1800081) stalls intake once for 2 cycles, which gives 2.0017 cycles
-per line over 1,200 lines while the drain keeps 2.0000. A sweep outside the
-repository (300 start addresses, DRAIN_DEPTH 16 and 32, DRAM latency 8, 16, 24
-and random, FAST and SLOW) found 3 start addresses that stall intake once for
-2 cycles in this way, each at the first fill, and no stream that loses a drain
-slot, with the RTL of release 3.0 and of 4.0. The stall would go away only if
-a burst started before occupancy reaches HIGH_WATERMARK, which the watermark
-rule does not allow. The sweep's harness is not part of the repository.
+its victim. In the bench's drain_stream_fold (from 0xc17fffba) lines 3, 66,
+73, 136 and 199 of the stream fall in row 33. With the RTL of releases 3.0
+and 4.0 write 199 (0xc1800081) stalls intake once for 2 cycles, which gives
+2.0017 cycles per line over 1,200 lines while the drain keeps 2.0000. Release
+5.0's burst starts one edge earlier, line 3 leaves in time, and the stream
+runs at 2.0000 in and out. A sweep outside the repository (300 start
+addresses, DRAIN_DEPTH 16 and 32, DRAM latency 8, 16, 24 and random, FAST and
+SLOW) found 3 start addresses that stall intake once for 2 cycles in this way
+with the RTL of releases 3.0 and 4.0, and 1 (0x51b947b9, 2.0020 in every
+setting) with release 5.0's, each at the first fill, and no stream that loses
+a drain slot. The stall would go away only if a burst started before
+occupancy reaches HIGH_WATERMARK, which the watermark rule does not allow.
+The sweep's harness is not part of the repository.
 
 
 Rate change
@@ -1213,7 +1229,7 @@ top the request joins the pin ahead of the pin's synchronizer::
 and ``pf_request`` feeds ``u_pf_req_sync``. The flush sequencer and the
 status logic (``wpq_flush`` and ``wpq_status``) keep a flush once started
 until ``rst_core_n``, and the done flag reaches PF_DONE and ``pf_done`` as
-for the pin. ID's revision byte is 0x40 in release 4.0, for base layers 4
+for the pin. ID's revision byte is 0x50 in release 5.0, for base layers 5
 and metal step 0.
 The constraints bound the request's path into the first stage as they bound
 ``pf_req``'s, so the flush budget of section Drain holds from the access edge
@@ -1437,9 +1453,9 @@ tb/ stays equal to its locked copy. The tests added since are patches in
 bench/, which the build applies in name order to a copy in build/bench/tb.
 bench/1-control.patch holds the software flush's tests (Software flush,
 Tests). bench/2-reset-drain.patch sets the reference model's ID revision to
-0x40 and adds the tests of the first four rows below,
-bench/3-drain-mixed.patch those of the fifth and bench/4-drain-free-head.patch
-the last:
+0x50 and adds the tests of the first four rows below,
+bench/3-drain-mixed.patch those of the fifth, bench/4-drain-free-head.patch
+the sixth and bench/5-drain-burst-start.patch the last two:
 
 .. list-table::
    :header-rows: 1
@@ -1489,6 +1505,24 @@ the last:
        every drain starts 2 cycles after the one before. Written for a
        mutant that survived sign-off's draw (Testbench, mutants). Joined to
        latency.
+   * - drain_burst_start
+     - Three rounds of two watermark bursts from an empty queue (full lines,
+       three to a row, CONFIG at its reset value, no reads), written back to
+       back, with 5 idle cycles before each write, and held one line short
+       of HIGH_WATERMARK for 2,000 cycles before a lone last write. Nothing
+       may drain one line short of the watermark, and the burst's first beat
+       must be sampled exactly 8 edges after the accepting edge of the write
+       that brings occupancy to HIGH_WATERMARK (allocation at +2, pick
+       registered there, commit at +3, first beat at +8). Release 4.0's RTL
+       registers the first pick one edge later but meets the same edge at
+       the port in all six bursts, so the test does not tell the two apart.
+       Joined to latency.
+   * - drain_backstep_late
+     - drain_backstep's stream and check from 0x324f3e81 with the DRAM model
+       at 24 cycles. Release 4.0's RTL leaves one gap of 3 cycles (drained
+       line 385). It is a refusal of a line two links away, which release 5.0
+       does not mend. Its earlier burst start puts the stream on another
+       course, which never meets that case. Joined to latency.
 
 .. list-table::
    :header-rows: 1
@@ -1610,22 +1644,25 @@ These are known in the RTL and are not changed:
    * - Weakness
      - Effect
    * - A sequential stream can put five lines into one row as the queue
-       first fills (Drain, Known limit). The bench's drain_stream_fold
-       meets it at write 199 (RTL 5723a71 and 2903cf6), and a sweep outside the
-       repository found it for 3 of 300 start addresses.
-     - Intake stalls once for 2 cycles (2.0017 cycles per line over 1,200
-       lines in drain_stream_fold). The drain keeps 2.0000.
+       first fills (Drain, Known limit). A sweep outside the repository
+       found it for 1 of 300 start addresses with release 5.0's RTL (3 with
+       release 4.0's, drain_stream_fold among them).
+     - Intake stalls once for 2 cycles (2.0020 cycles per line from
+       0x51b947b9). The drain keeps 2.0000.
    * - In mixed traffic a pick can still be refused at its commit when the
        only line that the order allows is two links from the pick (Drain,
        Stand-ins): the line after a busy next line, or the next line of a
-       busy head that is not the pick, also at the start of a burst. A victim
-       pick is also refused when its write goes on in the same cycle with a
-       way freed by another drain.
+       busy head that is not the pick. A victim pick is also refused when its
+       write goes on in the same cycle with a way freed by another drain.
      - That cycle's readout slot passes with no line if the readout had
        room. In a sweep outside the repository of 1,055 streams that mix
        full-line writes out of order, interleave two streams or rewrite held
-       lines (RTL 2903cf6), 82 of 822,198 commits were refused with room
-       (release 3.0: 479), 21 of them next to a gap at the drain port (159).
+       lines (RTL 4299d0c), 72 of 822,198 commits were refused with room
+       (release 4.0: 82, release 3.0: 479), 10 of them next to a gap at the
+       drain port (21 and 159). Of the 72, 50 wait on the line after a
+       busy next line, 13 are victim picks whose write goes on, 3 wait on
+       the next line of a busy head that is not the pick, and 6 are the
+       cases of H4 and H5.
        4,800 sequential streams lose no slot. The oldest head that commits
        while its next line is two epochs younger is loaded again and refused
        as draining (Design review, H4), and only the first free head is
