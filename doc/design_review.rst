@@ -731,6 +731,65 @@ planted case of the four-state checks was dropped, and the routed check's
 failing twin takes out the pslverr flop's reset instead (project checks,
 Four-state reset).
 
+Review of release 5.0's change
+------------------------------
+
+Release 5.0 runs the drain clock in each allocation's own cycle, so that a
+watermark burst registers its first pick at the allocation edge, and lets a
+pick register that holds a listed line hand over to its next line without a
+valid pick (specification, Drain). The change was reviewed on 4299d0c by
+reading the scheduler, the line state and the core, and by simulation against
+release 4.0's RTL: the bench's tests on both, a directed test of first picks
+and a mixed test of short bursts with pauses, reads, rewrites and full rows
+over 199 seeds (about 201,000 commits on each RTL), with a monitor of the age
+rule, second victims, back-to-back full-row picks, refusals and unknowns, and
+the six four-state reset scenarios on the RTL. None of these found a fault.
+With ``pick_valid`` low nothing commits, and a hand-over still needs the next
+line to be within one epoch of the oldest head and not busy. The drain clock
+runs during reset, so the pick loads slot 0 before the first list fills. The
+other registers on the drain clock only act on events, so the extra edge
+changes nothing there, except that the filled-row queue drops a row that is
+no longer full one edge sooner. Three statements of the documents were wrong
+or missing and were corrected:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - minor
+     - With HIGH_WATERMARK at 0 or 1 no list holds a line in the cycle of
+       the allocation that starts the burst, so the first pick is the new
+       line one edge later, and it is refused once while its write is
+       pending. Its first beat reaches the pin 9 edges after the write's
+       accepting edge, not 8. The same on release 4.0.
+     - None in the RTL. The specification (Drain, Watermarks) and the
+       interface specification state the exception.
+     - The review's directed test, outside the repository
+   * - D2
+     - minor
+     - The specification said that the pick register keeps its last line
+       between bursts. It loads at every drain-clock edge, which includes
+       every allocation, and steps down its list while no burst runs (2,754
+       steps in 60 seeds, every load within the age window).
+     - The sentence was rewritten (Drain, Stand-ins).
+     - The review's mixed test, outside the repository
+   * - D3
+     - minor
+     - The first pick of a burst that an allocation starts is never a
+       full-row pick, since priority 2 needs draining to be on already. In
+       release 4.0 this held whenever traffic kept the drain clock running.
+     - A sentence in Drain, Order.
+     - By reading only
+
+The routed four-state check, timing and power were not part of the review.
+They are in the sign-off of release 5.0 (runs 042 and 043).
+
 Model counterexamples in the bench
 ----------------------------------
 

@@ -413,7 +413,11 @@ Lines are drained for three reasons:
   nothing. The burst chooses lines only while more than LOW_WATERMARK held
   lines are still unchosen, so once intake is idle exactly LOW_WATERMARK lines
   are held and OCCUPANCY reads LOW_WATERMARK. The next burst starts when
-  occupancy reaches HIGH_WATERMARK again.
+  occupancy reaches HIGH_WATERMARK again. With no read, drain or flush
+  running, the burst's first line has its first beat sampled 8 edges after
+  the accepting edge of the write that brings occupancy to HIGH_WATERMARK.
+  It can come one edge later when that write was accepted 3 edges after the
+  write before it, and it is 9 edges with HIGH_WATERMARK at 0 or 1.
 * victim drain of exactly one line of a full row for each write that waits on
   that row for a free way (see Meeting points)
 * flush, which drains everything (see Power fail).
@@ -628,8 +632,8 @@ and writes to read-only fields are ignored, all without error.
    * - 0x000
      - ID
      - RO
-     - 0x5750_40xx
-     - [31:16] 0x5750, [15:8] revision 0x40, [7:0] DRAIN_DEPTH (0x10 for 16)
+     - 0x5750_50xx
+     - [31:16] 0x5750, [15:8] revision 0x50, [7:0] DRAIN_DEPTH (0x10 for 16)
    * - 0x004
      - CONFIG
      - RW
@@ -665,8 +669,8 @@ and writes to read-only fields are ignored, all without error.
      - [0] FLUSH_REQUEST, 1 requests a flush (section Software flush)
 
 The revision field of ID gives the release as base layers and metal step.
-0x40 is release 4.0, 0x30 release 3.0, 0x21 release 2.1, and releases 1.0
-to 2.0 read 0x01.
+0x50 is release 5.0, 0x40 release 4.0, 0x30 release 3.0, 0x21 release 2.1,
+and releases 1.0 to 2.0 read 0x01.
 Releases up to 2.0 have no CONTROL, so a write to 0x018 has no effect there
 and a read returns 0, as at any offset not listed.
 
@@ -895,7 +899,8 @@ drain_stream_deep from 0xea863b74 at DRAIN_DEPTH 32. Each measures the drain
 over 1,200 lines from the first drained one, and every drain of the burst
 must start 2 cycles after the one before it. Two more streams mix the order
 of the lines, each line written once: drain_backstep sends every third write
-6 lines back and drain_interleave every third write to a second stream, and
+6 lines back (also as drain_backstep_late from 0x324f3e81 with the model at
+24 cycles) and drain_interleave every third write to a second stream, and
 there too every drain of the burst starts 2 cycles after the one before.
 Streams that rewrite held lines can still leave a readout slot empty now and
 then (specification, Known weaknesses), which the rates above do not see.
@@ -903,9 +908,10 @@ then (specification, Known weaknesses), which the rates above do not see.
 Intake does not always keep 2.0 cycles per line. Where the hash puts five
 lines of a sequential stream into one row as the queue first fills, the
 fifth line meets a full row at the 192-line watermark and intake stalls once
-for 2 cycles. drain_stream_fold meets this at write 199 (0xc1800081, row 33),
-and its intake runs at 2.0017 cycles per line over 1,200 lines while its
-drain keeps 2.0000 (bench, RTL 5723a71 and 2903cf6). A sweep outside the repository
-found the stall for 3 of 300 start addresses, each once at the first fill.
-The workload stream and the other drain streams meet no such point. The
-specification, section Drain, gives the cause.
+for 2 cycles. A sweep outside the repository found the stall for 1 of 300
+start addresses with release 5.0's RTL (0x51b947b9, 2.0020 cycles per line),
+once at the first fill, while the drain keeps 2.0000. With the RTL of
+releases 3.0 and 4.0 it found 3, drain_stream_fold among them (write 199,
+2.0017 cycles per line). The workload stream and the bench's drain streams
+meet no such point with release 5.0. The specification, section Drain,
+gives the cause.

@@ -268,7 +268,9 @@ slot is freed (hazard 7).
 **Watermarks.** A watermark burst starts in any cycle in which occupancy is at
 or above HIGH_WATERMARK (default 192). Its first pick is registered in the cycle
 of the allocation that brings occupancy to the watermark, so a queue holding
-one line less drains nothing. The burst chooses lines only while more than
+one line less drains nothing. With HIGH_WATERMARK at 0 or 1 no list holds a
+line in that cycle, so the first pick is the new line itself one edge later,
+and it is refused once while its write is pending. The burst chooses lines only while more than
 LOW_WATERMARK (default 160) held lines are still unchosen, counting a line that
 is chosen but not yet read out as gone. With intake idle exactly LOW_WATERMARK
 lines therefore remain, and the next burst starts when occupancy reaches
@@ -293,7 +295,9 @@ or above HIGH_WATERMARK).
      - while a watermark burst or a flush runs, a line of a full row, rows
        taken in the order in which an allocation filled them and then any other
        full row. A full-row pick is not taken right after a committed full-row
-       pick, so full rows and the age order of priority 3 take turns.
+       pick, so full rows and the age order of priority 3 take turns. The
+       first pick of a burst that an allocation starts comes before draining
+       is on, so it is never a full-row pick.
    * - 3
      - the oldest line among the DRAM banks
 
@@ -361,9 +365,10 @@ this order:
      - as before the check: the leaving head's next line within one epoch,
        else another list's head of the same rank, else the chosen head
 
-The pick register keeps its last line between bursts. At a burst start that
-line counts as the leaving pick when it is still listed and busy, so its next
-line can stand in. The oldest head's epoch is registered beside the ranking
+While no pick is pending, the pick register still loads at every edge of the
+drain clock. When its line is listed and busy, the line after it is taken as
+for a leaving pick, within one epoch of the oldest head, also at a burst
+start or when a burst resumes. The oldest head's epoch is registered beside the ranking
 (the epoch count at the ranking edge less the best rank's age). A head that is its list's last
 line never loads its next link, which is never written and has no reset. A
 victim request stays up for a few cycles after its victim commits, and from
