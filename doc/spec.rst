@@ -27,8 +27,10 @@ Drain, release 4.0). A watermark burst registers its first pick at the
 allocation edge that brings occupancy to HIGH_WATERMARK, because the drain
 clock now also runs in the allocation's own cycle, and a pick register left
 from an earlier burst hands over to its next line (section Drain, release
-5.0). Release 5.0 is a new layout, with new base layers and every mask made
-again. The integration notes keep the history of the releases.
+5.0). A victim is picked only while its row is still full, so a victim whose
+write takes a way freed by another drain is no longer picked and refused
+(section Drain, release 5.0). Release 5.0 is a new layout, with new base
+layers and every mask made again. The integration notes keep the history of the releases.
 
 Each measured figure below names the run that made it. Figures that rest on
 the typical-only SRAM views are marked as estimates.
@@ -216,7 +218,9 @@ change it independently. These rules close every case we know of.
 3. **Full row.** A miss with no free way waits in W1 and asks for a victim
    drain of its row's oldest line without a write pending, whatever the
    watermarks and DRAM-bank order say. Exactly one victim is drained per
-   waiting write, and the wait lasts until the victim has been read out. While
+   waiting write, and the wait lasts until the victim has been read out,
+   unless another drain frees a way of the row first. The write then takes
+   that way, and no victim is picked once the row is no longer full. While
    a watermark drain or a flush runs, the scheduler also prefers lines of full
    rows (see Drain), so fewer writes meet a full row at all.
 4. **Merge loop.** The loop from a macro's read data through byte selection to
@@ -289,8 +293,9 @@ or above HIGH_WATERMARK).
    * - Priority
      - Pick
    * - 1
-     - the victim for a write waiting in W1 on a full row: the row's oldest line
-       without a write pending, by a per-row age order
+     - the victim for a write waiting in W1 on a full row, while the row is
+       still full: the row's oldest line without a write pending, by a
+       per-row age order
    * - 2
      - while a watermark burst or a flush runs, a line of a full row, rows
        taken in the order in which an allocation filled them and then any other
@@ -1460,7 +1465,7 @@ bench/1-control.patch holds the software flush's tests (Software flush,
 Tests). bench/2-reset-drain.patch sets the reference model's ID revision to
 0x50 and adds the tests of the first four rows below,
 bench/3-drain-mixed.patch those of the fifth, bench/4-drain-free-head.patch
-the sixth and bench/5-drain-burst-start.patch the last two:
+the sixth and bench/5-drain-burst.patch the last three:
 
 .. list-table::
    :header-rows: 1
@@ -1528,6 +1533,12 @@ the sixth and bench/5-drain-burst-start.patch the last two:
        line 385). It is a refusal of a line two links away, which release 5.0
        does not mend. Its earlier burst start puts the stream on another
        course, which never meets that case. Joined to latency.
+   * - drain_interleave_late
+     - drain_interleave's stream and check from 0x012d0ea6 with the DRAM
+       model at 24 cycles. The RTL of release 4.0 and of 4299d0c leaves one
+       gap of 3 cycles (drained line 384), where a victim is picked after its
+       write has taken a way freed by another drain and is refused. Joined
+       to latency.
 
 .. list-table::
    :header-rows: 1
@@ -1657,18 +1668,16 @@ These are known in the RTL and are not changed:
    * - In mixed traffic a pick can still be refused at its commit when the
        only line that the order allows is two links from the pick (Drain,
        Stand-ins): the line after a busy next line, or the next line of a
-       busy head that is not the pick. A victim pick is also refused when its
-       write goes on in the same cycle with a way freed by another drain.
+       busy head that is not the pick.
      - That cycle's readout slot passes with no line if the readout had
        room. In a sweep outside the repository of 1,055 streams that mix
        full-line writes out of order, interleave two streams or rewrite held
-       lines (RTL 4299d0c), 72 of 822,198 commits were refused with room
-       (release 4.0: 82, release 3.0: 479), 10 of them next to a gap at the
-       drain port (21 and 159). Of the 72, 50 wait on the line after a
-       busy next line, 13 are victim picks whose write goes on, 3 wait on
-       the next line of a busy head that is not the pick, and 6 are the
-       cases of H4 and H5.
-       4,800 sequential streams lose no slot. The oldest head that commits
+       lines (RTL 448e496), 59 of 822,198 commits were refused with room
+       (release 4.0: 82, release 3.0: 479), 3 of them next to a gap at the
+       drain port (21 and 159). Of the 59, 50 wait on the line after a
+       busy next line, 3 on the next line of a busy head that is not the
+       pick, and 6 are the cases of H4 and H5. 4,800 sequential streams
+       lose no slot. The oldest head that commits
        while its next line is two epochs younger is loaded again and refused
        as draining (Design review, H4), and only the first free head is
        compared with the incoming beat's row (H5).

@@ -65,12 +65,37 @@ measured in the sweep and synthesized, and left out:
      - 10
      - 0
      - 55,312, +12 ps
+   * - and a victim only while its row is full (448e496)
+     - 59
+     - 3
+     - 0
+     - run 042
 
 The two middle rows are the trial with one change taken out. The second link
 read removes 25 refusals, but no stream's drain gaps at the port change with
 it (the gap list of each of the 1,055 streams is the same with and without
-it), and it costs 3,630 cells and 29 ps of the synthesis estimate. The
-remaining 72 are listed in the specification (Known weaknesses).
+it), and it costs 3,630 cells and 29 ps of the synthesis estimate.
+
+Stale victims
+-------------
+
+13 of the 72 refusals left by 4299d0c were victim picks. In each, the write
+waiting on the full row was back in W1 to compare again, found a way that
+another drain had freed, and went on, so its row guard refused the victim in
+the next cycle::
+
+   P ... rowt 1 ... vo 1 sr 13 siu 0 gf 1 gfr 13 upc 1 upr 13
+   REFUSE edge 1238 drained 382 slot 4f guard 1 ...
+   GAP 3 at drain 384 cycle 1245 addr 012d0fa8
+
+A victim is now picked only while its row is still full (448e496). All 13
+went, and the refusals next to a drain-port gap fell from 10 to 3. The
+review's mixed test (199 seeds, about 201,000 commits) gave 164 refusals with
+room against 240 on 4299d0c, with no age violation, second victim or unknown.
+The bench's interleave generator, run from the 1,500 further start addresses
+on 4299d0c and on 448e496, differs in 26 interleave streams at DRAM latency 24, each
+with one drain gap fewer now, and the first became drain_interleave_late. The remaining 59 are listed in the specification
+(Known weaknesses).
 
 Sequential streams and the bench
 --------------------------------
@@ -92,5 +117,6 @@ and 513, ``dr_valid`` first high in the cycle of 518 on both). The readout
 issues its part reads in cycles that intake leaves free, which was not traced
 further. The twelve bench runs pass on 4299d0c with bench patches 1 to 5.
 
-The sweep, the trial's RTL and the search for start addresses are outside the
-repository.
+The sequential streams, the twelve bench runs and the backstep search gave
+the same results on 448e496 as on 4299d0c. The sweep, the trial's RTL and the
+search for start addresses are outside the repository.
