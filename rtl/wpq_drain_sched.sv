@@ -386,10 +386,17 @@ module wpq_drain_sched (
   assign spare_in_use = (upcoming_valid && upcoming_row == spare_row) || (first_may_go && guard_first_row == spare_row)
                      || (mark && !mark_allocate && mark_slot[7:2] == spare_row) || (tail_next && first_tail[7:2] == spare_row);
 
-  // A victim is picked only while its row is still full. Once a way of the
-  // row has been freed the waiting write takes it, and a victim pick would
-  // be refused at the commit by the write's row guard.
-  assign row_pick = ((victim_open & row_full[victim_row]) | (~victim_open & drain_enable & spare_ready & ~spare_taken & ~spare_in_use)) & victim_found;
+  // A victim is picked only while its row is still full and no line of the
+  // row commits now. Once a way has been freed the waiting write takes it,
+  // and a line committing now frees one, so a victim would be refused by the
+  // write's row guard or drained on top. A full-row pick that commits now
+  // takes its turn at this edge, before spare_taken shows it.
+  logic victim_due;
+  logic spare_due;
+
+  assign victim_due = victim_open & row_full[victim_row] & ~(commit & pick_slot[7:2] == victim_row);
+  assign spare_due = ~victim_open & drain_enable & spare_ready & ~spare_taken & ~(commit & pick_spare) & ~spare_in_use;
+  assign row_pick = (victim_due | spare_due) & victim_found;
   assign row_taken = row_pick & ~(victim_open & commit & pick_victim);
 
   // The pick leaves when it commits now, or when its own row is about to be
