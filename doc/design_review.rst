@@ -787,8 +787,50 @@ or missing and were corrected:
      - A sentence in Drain, Order.
      - By reading only
 
-The routed four-state check, timing and power were not part of the review.
-They are in the sign-off of release 5.0 (runs 042 and 043).
+A second change of release 5.0 picks a victim only while its row is still
+full (448e496). It was reviewed by reading the scheduler, the lookup and the
+line state, and by simulation on 4299d0c and 448e496 with the monitor above,
+extended by each waiting write's wait, its victims and the drains of its row:
+the mixed test and a test of few rows with six to ten lines each, reads,
+rewrites and DRAM latency 8 to 40, 200 seeds each on both RTLs, the bench's
+tests and the four-state scenarios. While a request stands and its row is
+not full, the row has a free way (437 cycles) or a line in drain (11) and
+never four valid lines, and only the write in W1 allocates, so the waiting
+write always gets a way without a victim. Waits did not grow (longest 28 and
+34 cycles, mean 6.4 and 6.2, on both), refused victim picks fell from 77 and
+268 to none, and no second victim, age violation or unknown was seen. Two
+older faults turned up, in release 4.0 as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H6
+     - moderate
+     - A line of a full row commits as an ordinary drain in the cycle in
+       which a write waiting on that row opens its victim request.
+       ``row_full`` falls only at the next edge, so a second line of the row
+       is picked as victim and commits after the burst has ended: two lines
+       for one write (4 of 400 runs, on both RTLs).
+     - No victim is picked while a line of its row commits (fb2b2c2).
+     - The review's monitor on fb2b2c2, 400 runs: none
+   * - H7
+     - minor
+     - A full-row pick commits while another row fills. ``spare_taken``
+       shows the commit only from the next edge, so the new row is picked
+       and commits in the next cycle, two full-row commits in a row against
+       the turn rule (2 of 400 runs).
+     - No full-row pick follows a full-row pick that commits in the same
+       cycle (fb2b2c2).
+     - The review's monitor on fb2b2c2, 400 runs: none
+
+The routed four-state check, timing and power were not part of either
+review. They are in the sign-off of release 5.0 (runs 042 and 043).
 
 Model counterexamples in the bench
 ----------------------------------

@@ -419,7 +419,8 @@ Lines are drained for three reasons:
   It can come one edge later when that write was accepted 3 edges after the
   write before it, and it is 9 edges with HIGH_WATERMARK at 0 or 1.
 * victim drain of exactly one line of a full row for each write that waits on
-  that row for a free way (see Meeting points)
+  that row for a free way, and of none when another drain of that row frees
+  a way first (see Meeting points)
 * flush, which drains everything (see Power fail).
 
 Victim drains and the flush are not limited by LOW_WATERMARK. Occupancy counts
@@ -495,7 +496,10 @@ Meeting points
    * - A fifth distinct line for a row that holds four
      - The write waits, and the slice drains exactly one line of that row
        without a write in progress (the oldest), whatever the watermarks and
-       DRAM-bank order say. The write then takes the freed way. Nothing is
+       DRAM-bank order say. The write then takes the freed way. When a line
+       of the row is already chosen for another drain, or is chosen in the
+       cycle in which the write starts to wait, that drain frees the way and
+       no victim is drained. Nothing is
        lost, and the acknowledgment is delayed by the wait. Six distinct lines
        for one row below the high watermark give two victim drains, of the two
        oldest, and leave four lines.

@@ -27,9 +27,10 @@ Drain, release 4.0). A watermark burst registers its first pick at the
 allocation edge that brings occupancy to HIGH_WATERMARK, because the drain
 clock now also runs in the allocation's own cycle, and a pick register left
 from an earlier burst hands over to its next line (section Drain, release
-5.0). A victim is picked only while its row is still full, so a victim whose
-write takes a way freed by another drain is no longer picked and refused
-(section Drain, release 5.0). Release 5.0 is a new layout, with new base
+5.0). A victim is picked only while its row is still full and none of its
+lines commits, so a victim whose write takes a way freed by another drain is
+no longer picked and refused or drained on top, and a row that fills as a
+full-row pick commits waits its turn (section Drain, release 5.0). Release 5.0 is a new layout, with new base
 layers and every mask made again. The integration notes keep the history of the releases.
 
 Each measured figure below names the run that made it. Figures that rest on
@@ -220,7 +221,8 @@ change it independently. These rules close every case we know of.
    watermarks and DRAM-bank order say. Exactly one victim is drained per
    waiting write, and the wait lasts until the victim has been read out,
    unless another drain frees a way of the row first. The write then takes
-   that way, and no victim is picked once the row is no longer full. While
+   that way, and no victim is picked while a line of the row commits or once
+   the row is no longer full. While
    a watermark drain or a flush runs, the scheduler also prefers lines of full
    rows (see Drain), so fewer writes meet a full row at all.
 4. **Merge loop.** The loop from a macro's read data through byte selection to
@@ -294,13 +296,16 @@ or above HIGH_WATERMARK).
      - Pick
    * - 1
      - the victim for a write waiting in W1 on a full row, while the row is
-       still full: the row's oldest line without a write pending, by a
-       per-row age order
+       still full (four lines and none chosen) and none of its lines commits
+       in that cycle: the row's oldest line without a write pending, by a
+       per-row age order. While the request stands on a row that is not
+       full, no full-row pick is made either.
    * - 2
      - while a watermark burst or a flush runs, a line of a full row, rows
        taken in the order in which an allocation filled them and then any other
        full row. A full-row pick is not taken right after a committed full-row
-       pick, so full rows and the age order of priority 3 take turns. The
+       pick, so full rows and the age order of priority 3 take turns, also
+       when a row fills in the cycle in which a full-row pick commits. The
        first pick of a burst that an allocation starts comes before draining
        is on, so it is never a full-row pick.
    * - 3
