@@ -816,18 +816,20 @@ older faults turned up, in release 4.0 as well:
        which a write waiting on that row opens its victim request.
        ``row_full`` falls only at the next edge, so a second line of the row
        is picked as victim and commits after the burst has ended: two lines
-       for one write (4 of 400 runs, on both RTLs).
+       for one write (seen in three of 400 runs on 448e496 and one on
+       4299d0c).
      - No victim is picked while a line of its row commits (fb2b2c2).
-     - The review's monitor on fb2b2c2, 400 runs: none
+     - The review's monitor on the fix, 400 runs: no such victim
    * - H7
      - minor
      - A full-row pick commits while another row fills. ``spare_taken``
        shows the commit only from the next edge, so the new row is picked
        and commits in the next cycle, two full-row commits in a row against
-       the turn rule (2 of 400 runs).
+       the turn rule (2 of the 200 runs of the few-rows test, on both
+       RTLs).
      - No full-row pick follows a full-row pick that commits in the same
        cycle (fb2b2c2).
-     - The review's monitor on fb2b2c2, 400 runs: none
+     - The review's monitor on the fix, 400 runs: no such pair
 
 The routed four-state check, timing and power were not part of either
 review. They are in the sign-off of release 5.0 (runs 042 and 043).
