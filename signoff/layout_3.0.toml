@@ -1,4 +1,4 @@
-# Reuss-WPQ slice: the layout of rtl/ (releases 3.0 and 4.0), its constraints and power-fail crossing
+# Reuss-WPQ slice: the layout of rtl/ (releases 3.0, 4.0 and 5.0), its constraints and power-fail crossing
 
 [files]
 synth = "build/synth/wpq.v"
