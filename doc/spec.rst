@@ -1777,6 +1777,14 @@ These are known in the checks and the layout:
        random run (seed 6) and any other seed check the same traffic.
    * - No bench run checks the one-victim rule inside a watermark burst,
        where a second victim would commit as an ordinary drain (Design
-       review, H3).
-     - Release 3.0's second victim passed every run. A monitor outside the
-       repository, bound to the scheduler, stands for the check.
+       review, H3), and no bench run reaches the cases of H6 (a victim
+       picked while another line of its row commits) and H7 (two full-row
+       commits in a row).
+     - Release 3.0's second victim passed every run, and releases 4.0 and
+       4299d0c pass every run with H6 and H7. A monitor outside the
+       repository, bound to the scheduler, stands for the check. Two tests
+       written from the rules at the ports for H6 and H7 (fixed rounds of
+       victims inside a short burst, and rows filling during a burst) did
+       not meet either case on 448e496 in their sweeps of write timing and
+       were not added. H6 shows at the ports only when the row's line is
+       the burst's last.
