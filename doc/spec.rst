@@ -1780,8 +1780,8 @@ These are known in the checks and the layout:
        review, H3), and no bench run reaches the cases of H6 (a victim
        picked while another line of its row commits) and H7 (two full-row
        commits in a row).
-     - Release 3.0's second victim passed every run, and releases 4.0 and
-       4299d0c pass every run with H6 and H7. A monitor outside the
+     - Release 3.0's second victim passed every run, and the RTL of
+       release 4.0 and of 448e496 passes every run with H6 and H7 in it. A monitor outside the
        repository, bound to the scheduler, stands for the check. Two tests
        written from the rules at the ports for H6 and H7 (fixed rounds of
        victims inside a short burst, and rows filling during a burst) did
