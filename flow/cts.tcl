@@ -49,18 +49,32 @@ $forward disconnect
 # keep the tree at 7 to 9 levels. With 30 within 40 um, release 3.0's
 # placement took 8 to 11 levels and 378 ps at the builder, over the 350 ps
 # insertion limit (run 036).
-#
-# The mux output drives the root buffer and the forward chain below, so the
-# root's input load sets the delay that ck_core_out carries. Left to the
-# builder, the root was a BUFx4f in release 4.0 and a BUFx12f in the first
-# layout of release 5.0, which put ck_core_out 4 ps later, over its window at
-# SS. A BUFx6f root centred it in all three windows when timed on that
-# layout with one corner a session (run 042).
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx6f_ASAP7_75t_L -sink_clustering_size 40 -sink_clustering_max_diameter 60
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 40 -sink_clustering_max_diameter 60
 foreach {pin net} $parked {
   $pin connect $net
 }
+
+# Root buffer
+# The mux output drives the tree's root buffer and the forward chain below,
+# so the root's input load sets the delay that ck_core_out carries. The
+# builder sizes the root for the trunk: a BUFx4f in release 4.0, a BUFx12f
+# in the first layout of release 5.0, which put ck_core_out 4 ps over its
+# window at SS. The root is set to a BUFx6f where the builder placed it,
+# which centred ck_core_out in all three windows on that layout (run 042).
+# Letting the builder place a BUFx6f root of its own put it 9 um away and
+# ck_core_out 17 ps later.
+set roots {}
+foreach pin [[[[$block findInst u_clock_mux.u_output_gate] findITerm Y] getNet] getITerms] {
+  set inst [$pin getInst]
+  if {[$pin isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+    lappend roots [$inst getName]
+  }
+}
+if {[llength $roots] != 1} {
+  error "expected one root buffer on the mux output, found: $roots"
+}
+replace_cell [lindex $roots 0] BUFx6f_ASAP7_75t_L
 
 # Forwarded clock
 # ck_core_out is taken at the mux output, through five buffers ahead of the
