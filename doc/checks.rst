@@ -86,14 +86,14 @@ has a twin that plants a fault and passes only if the check fails on it.
      - for a release made as an ECO, the SDC of each mode against the base's
        views, constraint by constraint with layout objects by kind; only the
        release's declared changes may differ (not defined for releases 3.0
-       and 4.0, which have no base)
+       to 5.0, which have no base)
      - ``compare-sdc-fails``: a crossing bound planted in the constraints
        must pass with its declared changes and fail without its bound,
        layout names moved must pass, APB budgets referred to a ``ck_core``
        register and one input delay changed must fail
    * - ``make compare-liberty-base``
      - for a release made as an ECO, the nine Liberty models against the
-       base's, moved arcs listed (not defined for releases 3.0 and 4.0)
+       base's, moved arcs listed (not defined for releases 3.0 to 5.0)
      - none; a missing arc, pin or file fails
    * - ``make compare-liberty-release-1.1``
      - the SDC, as ``compare-sdc`` compares them, and the nine Liberty models
@@ -217,7 +217,7 @@ Four-state reset
 The bench scripts/reset_x_tb.sv drives the top in the simulator in four
 states, one run per scenario. tools/reset_x.sh runs it on the RTL of the
 release, with the kit's Verilog models for the cells that the RTL
-instantiates and our own SRAM models. For release 4.0 that is ``rtl/``, and
+instantiates and our own SRAM models. For release 5.0 that is ``rtl/``, and
 ``RESET_X_RTL`` names another folder.
 Every register starts unknown. ``ck_a`` (1.0 ns) and ``ck_b`` (1.25 ns) run
 throughout, ``ck_apb`` (10 ns) does too except in apb_late and apb_stopped,
@@ -443,9 +443,9 @@ fallen, because before that a reset synchronizer whose pin is still unknown
 leaves reset on the X edges of ``ck_core``.
 
 Release 3.0's column is ``rtl/`` at 6845d8d. Release 4.0's ``rtl/`` (2903cf6,
-run 039) passes all six in the same way, fast with 12,747 samples and 571
-lines drained, the others with the samples and lines of release 3.0's
-column. Release 2.1's column is the
+run 039) and release 5.0's (fb2b2c2, run 043) pass all six in the same way,
+fast with 12,747 samples and 571 lines drained, the others with the samples
+and lines of release 3.0's column. Release 2.1's column is the
 ECO's copy made from ``rtl/`` at 7182fcd with release 2.1's RTL patch, and
 release 2.0's is ``rtl/`` at 7182fcd itself, both run with the bench of that
 commit, before apb_stopped existed. Release 2.1's ``pf_done`` line is the
@@ -503,7 +503,7 @@ stay low, so the routed netlist's ``scan_out`` gates hold each chain's end at 0.
 
 ``make check-reset-x-routed`` runs it on the routed netlist of the release,
 ``$(RELEASE_DIR)/6_final.v`` unless ``RESET_X_NETLIST`` names another. For
-release 4.0 that is build/flow/6_final.v. Its failing twin,
+release 5.0 that is build/flow/6_final.v. Its failing twin,
 ``make check-reset-x-routed-fails``, copies ``rtl/``, takes the pslverr
 flop's reset out with the planted patch reset_faults/apb_pslverr_no_reset,
 synthesizes the copy as the flow's netlist is synthesized
@@ -602,8 +602,8 @@ On ``rtl/`` at 6845d8d, synthesized as the flow's netlist is (``wpq.v``
 lines drained. Its twin (``wpq.v`` dab3adf2) fails all six, each with
 ``fe_wr_ready``, ``fe_rd_ready``, ``fe_ack_valid``, ``fe_rsp_valid``,
 ``dr_valid``, ``dr_last`` and ``dr_urgent`` unknown, in 26 s with its
-synthesis. Release 3.0's and 4.0's routed netlists pass in ``make signoff``
-(runs 037 and 040).
+synthesis. The routed netlists of releases 3.0, 4.0 and 5.0 pass in ``make
+signoff`` (runs 037, 040 and 044).
 
 Apart from apb_late's software flush, the check does not cover a flush,
 ``pf_done`` or ``apb_pslverr`` at 1, or scan mode.
