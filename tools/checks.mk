@@ -119,10 +119,14 @@ check-shares-routed-fails:
 	@$(MAKE) --no-print-directory check-shares-fails SHARES_SOURCE=$(RELEASE_DEF)
 
 # The bench's deep stream and workload at DRAIN_DEPTH 32, and its planted case:
-# the drain scheduler without its look-ahead, which loses a drain slot in the
-# deep stream. The case counts as caught only when the bench itself fails.
+# the drain scheduler without its look-ahead, with the drain clock off in the
+# allocation cycle that starts a burst, as in release 4.0, which loses a
+# drain slot in the deep stream. With the burst's first pick on time the
+# stream takes another course, where the scheduler alone loses none. The
+# case counts as caught only when the bench itself fails.
 BENCH_DEPTH_TESTS := drain_stream_deep workload
 BENCH_DEPTH_FAULT := tests/cases/drain_faults/wpq_drain_sched_no_lookahead.sv
+BENCH_DEPTH_FAULT_PATCH := tests/cases/drain_faults/late_burst_start.patch
 
 .PHONY: bench-depth-32 bench-depth-32-fails
 
@@ -134,6 +138,7 @@ bench-depth-32-fails: bench-copy
 	mkdir -p $(CHECKS_DIR)/bench_depth_fault/rtl
 	cp $(RTL_SOURCES) $(CHECKS_DIR)/bench_depth_fault/rtl
 	cp $(BENCH_DEPTH_FAULT) $(CHECKS_DIR)/bench_depth_fault/rtl/wpq_drain_sched.sv
+	patch -s --fuzz=0 -d $(CHECKS_DIR)/bench_depth_fault -p1 < $(BENCH_DEPTH_FAULT_PATCH)
 	@if tools/bench_depth.sh $(CHECKS_DIR)/bench_depth_fault/rtl $(BENCH_DIR)/tb $(CHECKS_DIR)/bench_depth_fault/run drain_stream_deep; then \
 	  echo "planted case $(BENCH_DEPTH_FAULT) was not caught"; exit 1; \
 	elif ! tail -n 3 $(CHECKS_DIR)/bench_depth_fault/run/drain_stream_deep.log | grep -q '^BENCH FAIL'; then \
