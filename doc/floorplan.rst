@@ -589,10 +589,10 @@ changes (specification, Base layers):
        the netlist leaves out taps, fill and decap.
 
 The ECO stages stay in ``eco/`` and ``flow/eco_*`` for a later change, but
-the builds of releases 3.0 and 4.0 do not include them: at commit d927926
-they make release 2.1 on release 2.0's routed DEF. A change on release 4.0's
+the builds of releases 3.0 to 5.0 do not include them: at commit d927926
+they make release 2.1 on release 2.0's routed DEF. A change on release 5.0's
 layout includes ``eco/eco.mk`` again and sets its digest check to release
-4.0's routed DEF.
+5.0's routed DEF.
 
 Release 2.1 ECO
 ---------------
@@ -743,3 +743,54 @@ gave -42 ps at FAST before the tree, where release 3.0's gave -149 ps
 The worst ``ck_core`` setup path now ends at the drain pick,
 ``u_core.u_sched.pick_slot``, from a list tail through the free-head select
 (+48.0 ps at SS, 27 cells).
+
+Release 5.0 layout
+------------------
+
+Release 5.0 is laid out by the same flow with one change in the tree stage.
+The tree builder sizes the root buffer on the mux output for the trunk, and
+that buffer's input load sets the delay that ``ck_core_out`` carries. In the
+first layout of release 5.0 it chose a BUFx12f, where release 4.0 had a
+BUFx4f, and ``ck_core_out`` reached 176.8 ps at SS against the window's 175
+ps (run 042). The root is now set to a BUFx6f where the builder placed it,
+which brought ``ck_core_out`` to 149.7 to 173.1 ps at SS with one corner a
+session. A BUFx6f given to the builder as its root was placed 9 um south of
+the mux and put ``ck_core_out`` 17 ps later still. Synthesis met the clock
+with 10 ps to spare in its estimate, and the core stays at 62% utilization.
+
+.. list-table:: Routed result of release 5.0 (runs 043 and 044)
+   :header-rows: 1
+
+   * - Figure
+     - Flow
+     - Sign-off
+   * - FAST worst setup, SS
+     - +48 ps
+     - +62.9 ps
+   * - SLOW worst setup, SS
+     - +149 ps
+     - +146.7 ps
+   * - worst hold, SS / FF / TT
+     - +20 / +11 / +12 ps
+     - +19.2 / +6.6 / +5.2 ps
+   * - router violations
+     - 0
+     - 0
+   * - standard cells, area
+     - 65,135, 10,656 um\ :sup:`2`
+     - 65,135, 10,656 um\ :sup:`2`
+   * - hold cells
+     - 1,171 (94.2 um\ :sup:`2`)
+     -
+   * - decap
+     - 20,270 cells, 62.0 pF
+     -
+   * - SLVT share of cells
+     - 10.57% (shares check, spares left out)
+     -
+
+The worst ``ck_core`` setup path at SS runs in the drain scheduler's
+filled-row queue, from ``u_core.u_sched.filled_out`` to ``filled_count``
+(+62.9 ps, 21 cells). In FAST, hold at FF and TT reads 3 to 5 ps lower in
+sign-off than in the flow, and the worst mode there is SLOW, which the flow
+does not time at FF and TT.

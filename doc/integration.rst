@@ -11,14 +11,15 @@ neighbours, and has its own APB registers. The two subchannels of a channel run
 at one data rate, so firmware changes the rate of both slices of a channel
 together (section Rate change).
 
-Release 4.0 is a new layout of ``rtl/`` with a reworked drain pick (section
-Release 4.0). Release 3.0 was a new layout of release 2.1's function with two
+Release 5.0 is a new layout of ``rtl/`` with three mends of the drain
+scheduler (section Release 5.0). Release 4.0 was a new layout with a reworked
+drain pick (section Release 4.0), release 3.0 a new layout of release 2.1's function with two
 mends (section Release 3.0), release 2.1 a change on release 2.0's metal
 layers that added a software flush of one slice (section Release 2.1),
 release 2.0 a new layout of release 1.1's RTL with release 1.1's interface
 (section Release 2.0), and release 1.1 an ECO of release 1.0's layout
-(section Release 1.1). Section Release 4.0 gives the shipped layout's figures
-(run 040). Every other figure below comes from run 018, release 1.0's signed-off
+(section Release 1.1). Section Release 5.0 gives the shipped layout's figures
+(run 044). Every other figure below comes from run 018, release 1.0's signed-off
 layout, made from the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256
 89b48183, netlist 9feaad66), unless another run is named, and the sections of
 the earlier releases give their own. The interface figures that the top
@@ -1262,6 +1263,121 @@ buffers straight on the pin, and four ``fe_rsp_data`` outputs show a pin
 load that moves between 0.3 and 23.4 fF with their new drivers. A top must
 run its timing again with the new models or flat, and give ``scan_en`` a
 driver for 21 fF.
+
+Release 5.0
+-----------
+
+Release 5.0 is a new layout of ``rtl/`` with three mends of the drain
+scheduler (specification, Drain). A watermark burst registers its first pick
+at the allocation edge that brings occupancy to HIGH_WATERMARK, because the
+gated drain clock now also runs in each allocation's own cycle, and a pick
+register left from an earlier burst hands over to its next line. A victim is
+picked only while its row is still full and no line of the row commits, so a
+victim whose write takes a way freed by another drain is neither refused
+nor drained on top (design review, H6), and a row that fills as a full-row
+pick commits waits its turn (H7). ID's revision field reads 0x50. The drain
+order changes within the rules of the ports and registers document, and
+nothing else at the pins.
+
+The LEF is byte for byte release 4.0's and 3.0's file, and the SDC files are
+equal to release 4.0's by kind of object. A top keeps its floorplan and
+routing over the block and swaps every other view. Every mask is new. The
+spare cells stand in the same 77 clusters, all of them unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Top
+     - Release 5.0 against release 4.0
+   * - ``wpq.lef``
+     - keeps
+     - unchanged (the same file)
+   * - ``wpq_fast.sdc``, ``wpq_slow.sdc``, ``wpq_shift.sdc``
+     - swaps
+     - equal by kind of object (6,869, 6,869 and 4,299 commands), with the
+       new netlist's instance names
+   * - ``wpq_<mode>_<corner>.lib``
+     - swaps
+     - the same pins and arcs, with new values
+   * - ``wpq.gds``, ``wpq.v``, ``wpq.spef``
+     - swaps
+     - a new layout
+
+Figures
+~~~~~~~
+
+These are run 044's, ``make signoff`` from a clean checkout of 746eb05,
+which made the same routed layout as the development run 043.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0 (run 040)
+     - Release 5.0
+   * - Setup at SS, FAST / SLOW / SHIFT
+     - +48.0 / +162.1 / +577.4 ps
+     - +62.9 / +146.7 / +616.8 ps
+   * - Hold, worst mode, SS / TT / FF
+     - +28.5 / +10.0 / +10.5 ps
+     - +19.2 / +5.2 / +6.6 ps
+   * - ``ck_core`` skew, SS / TT / FF
+     - 55.6 / 51.0 / 49.6 ps
+     - 39.3 / 35.1 / 38.7 ps
+   * - Insertion from ``ck_a`` / ``ck_b`` at SS
+     - 343.8 / 343.8 ps
+     - 322.2 / 320.7 ps
+   * - ``ck_core_out`` with OCV, FAST, SS / TT / FF
+     - 148.4–171.3, 109.5–125.6, 87.9–100.3 ps
+     - 149.9–173.0, 110.6–126.9, 88.8–101.3 ps
+   * - ``ck_core_out``, one corner loaded a session, SS / TT / FF (worst of
+       FAST and SLOW)
+     - 148.0–172.0, 108.8–126.0, 87.2–100.4 ps
+     - 148.1–173.1, 108.9–127.0, 87.3–101.4 ps
+   * - Cells at synthesis, standard cells routed, hold cells, decap
+     - 55,633, 65,944, 1,393, 21,723 (62.0 pF)
+     - 55,393, 65,135, 1,171, 20,270 (62.0 pF)
+   * - Standard-cell power at full load, all, idle share
+     - 30.706 mW, 89.58 mW, 2.48%
+     - 29.758 mW, 88.60 mW, 2.53%
+   * - SLVT share of cells, spares left out
+     - 4.69%
+     - 10.57%
+   * - IR drop, VDD / VSS
+     - 6.92 / 8.76 mV
+     - 5.20 / 7.36 mV
+   * - Spare reach, every function
+     - 14.83 um
+     - 14.57 um
+   * - ``scan_en`` pin load at SS
+     - 23.2 fF
+     - 5.4 fF
+
+The tree came out shorter than release 4.0's, so skew and insertion fall,
+and hold at TT and FF tightens by 4 to 5 ps. Full-load standard-cell power is 0.95 mW below
+release 4.0's and 0.49 mW below release 1.1's 30.245 mW, the figure that
+release 2.0's hold repair was held to, which is met again. The tree builder
+chose a BUFx12f root in this layout, whose load on the mux output put
+``ck_core_out`` over its window at SS (run 042). The flow now sets the root
+to a BUFx6f where the builder placed it, and the forward chain is the one of
+every earlier release. The worst setup path at SS runs in the filled-row
+queue of the drain scheduler (``filled_out`` to ``filled_count``, +62.9
+ps).
+
+Liberty moves
+~~~~~~~~~~~~~
+
+``scripts/compare_views.py models`` compared the nine models of run 043 with
+release 4.0's, kept from run 040's build, and ``scripts/compare_views.py sdc``
+the SDC files with the two routed netlists. Every arc and pin is present in
+both (25,176 arcs in nine models), and 83,137 tables move by more than 0.5
+ps. The largest moves are in output transitions at the tables' largest load
+and slew (``fe_rsp_data[467]`` -442 ps, ``dr_data`` -360 ps), which follow
+the new drivers. Pin loads move with the new port buffers, among them
+``scan_en`` from 23.2 to 5.4 fF and ``fe_rsp_data[469]`` from 23.5 to 3.1
+fF at SS. A top must run its timing again with the new models or flat.
 
 Release 4.0
 -----------
