@@ -829,7 +829,7 @@ completes with its normal result.
 Bounds and figures
 ------------------
 
-The results are those of the bench in the sign-off of release 4.0, run 040,
+The results are those of the bench in the sign-off of release 5.0, run 044,
 in which every run passes.
 
 .. list-table::

@@ -11,7 +11,8 @@ request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
 macros and 51,244 cells in the synthesis of the RTL at 7c402df (``make
 synth``, run 018), which is its planned size (Floorplan, Size). Release 3.0's
-RTL gives 51,814 (run 037) and release 4.0's 55,633 (run 039).
+RTL gives 51,814 (run 037), release 4.0's 55,633 (run 039) and release 5.0's
+55,393 (run 043).
 
 The ports, protocols and registers are specified cycle by cycle in the
 interface specification, and the floorplan as placed in the floorplan notes.
@@ -1636,9 +1637,10 @@ take a line allocated 64 or more allocations after one that is still held.
 The epoch count runs on through an empty queue, so that distance is the one
 that holds wherever the epoch boundaries fall.
 
-With the RTL of release 4.0 (2903cf6, run 040) sign-off's mutant check catches
-28 of 30 mutants over all modules, with one more proved equivalent, and 18 of
-20 in control logic, with one more proved equivalent. Four survive. Mutant 13
+With the RTL of release 5.0 (fb2b2c2, runs 043 and 044) sign-off's mutant
+check catches 28 of 30 mutants over all modules, with one more proved
+equivalent, and 18 of 20 in control logic, with one more proved equivalent,
+as with release 4.0's (2903cf6, run 040). The same four survive. Mutant 13
 holds ``scan_mode`` at 0 at the reset bypass's inverter, which no functional
 run can see. Mutant 30 only adds tag reads whose data nothing uses. Mutant 91
 only makes the OCCUPANCY snapshot fresher than the ports and registers

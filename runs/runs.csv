@@ -47,3 +47,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 038,2026-12-22,0ae9b3f,final,0.062,0.000,0.027,0,0,,look-ahead with one-hot free-head select (estimate +9 ps): placement -96 ps; sign-off passed up to gate simulation; stopped when the design review found H3
 039,2026-12-22,02c3327,signoff,0.0480,0.000,0.0100,0,0,10779.5,development make signoff --record: SIGNOFF PASS (29 passed); three planted cases no longer fitted the RTL and were mended (15c7775 and a6a43b3); mutant survivor 6 led to drain_free_head (f939459)
 040,2026-12-23,c0d278a,release,0.0480,0.000,0.0100,0,0,10779.5,clean checkout with build/ empty: make signoff --release exit 0 in 59 minutes; SIGNOFF PASS (30 passed); record within 2% (24 of 24); release true; routed DEF 5a557191 as run 039; every project step passed; mutants 28/30 and 18/20; release 4.0
+041,2026-12-23,4299d0c,synth,0.012,,,,,,burst start on time and stale pick hand-over: synthesis 55312 cells met by 12 ps; sweep 72 refusals with room (82 before); a second link read (not committed) gave 47 but no change at the drain port and 58942 cells missing by 17 ps; left out
+041,2026-12-23,448e496,synth,,,,,,,victim only while its row is full: sweep 59 refusals with room and 3 next to a drain-port gap; 26 interleave streams lose one gap each
+042,2026-12-23,3311456,signoff,0.0720,0.000,0.0063,0,0,10649.7,development make signoff --record at RTL fb2b2c2: SIGNOFF PASS (29 passed); ck_core_out 152.4 to 176.8 ps at SS over its 175 ps bound (BUFx12f root); figures not kept; root set to BUFx6f in the tree stage (0a8b2db)
+043,2026-12-23,0a8b2db,signoff,0.0629,0.000,0.0052,0,0,10656.5,development make signoff --record: SIGNOFF PASS (29 passed); ck_core_out inside all windows; the deep-stream planted case no longer failed and was mended (9f1d497 f09f8be); routed DEF ac51e8f7
