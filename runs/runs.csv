@@ -51,3 +51,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 041,2026-12-23,448e496,synth,,,,,,,victim only while its row is full: sweep 59 refusals with room and 3 next to a drain-port gap; 26 interleave streams lose one gap each
 042,2026-12-23,3311456,signoff,0.0720,0.000,0.0063,0,0,10649.7,development make signoff --record at RTL fb2b2c2: SIGNOFF PASS (29 passed); ck_core_out 152.4 to 176.8 ps at SS over its 175 ps bound (BUFx12f root); figures not kept; root set to BUFx6f in the tree stage (0a8b2db)
 043,2026-12-23,0a8b2db,signoff,0.0629,0.000,0.0052,0,0,10656.5,development make signoff --record: SIGNOFF PASS (29 passed); ck_core_out inside all windows; the deep-stream planted case no longer failed and was mended (9f1d497 f09f8be); routed DEF ac51e8f7
+044,2026-12-23,746eb05,release,0.0629,0.000,0.0052,0,0,10656.5,clean checkout with build/ empty: make signoff --release exit 0 in 60 minutes; SIGNOFF PASS (30 passed); record within 2% (24 of 24); release true; routed DEF ac51e8f7 as run 043; every project step passed; mutants 28/30 and 18/20; release 5.0

@@ -24,7 +24,7 @@ the pins as ticks by interface.
 
 **Release 5.0** is a new layout of `rtl/`, built and signed off from commit
 746eb05 (run 044, `make signoff` from a clean checkout with `build/` empty
-and the release bars; routed DEF SHA-256 ac51e8f7 in run 043). `rtl/` holds release
+and the release bars; routed DEF SHA-256 ac51e8f7, as in run 043). `rtl/` holds release
 4.0's function with three mends of the drain scheduler. A watermark burst
 registers its first pick at the allocation edge that brings occupancy to
 HIGH_WATERMARK, as the specification always said, because the gated drain
@@ -85,8 +85,8 @@ Release 4.0's figures (run 040) are beside them in the integration notes
 
 | Target | Limit | Measured (run 044) | Source | State |
 |---|---|---|---|---|
-| Whole sign-off, all three modes, with the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 checks passed in the development run 043 (record written); the release run 044 from a clean checkout is the verdict that counts | `make signoff` | met |
-| `make signoff` on its own | exit 0 | run 043: exit 1 on one planted case that no longer fitted the RTL, mended in f09f8be | `make signoff` | met |
+| Whole sign-off, all three modes, with the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks passed, record within 2% (24 of 24 figures), `"release": true`, `signoff/pending` empty; not applicable: frozen, antenna, rebuilt, levels | `make signoff` | met |
+| `make signoff` on its own | exit 0 | exit 0, every project step passed with its planted cases, 60 minutes from synthesis | `make signoff` | met |
 | Interface of release 1.1 | outline, ports, pin shapes and order kept | LEF equal to release 1.1's in size, pins with their shapes and order, and obstructions, and byte for byte release 4.0's file | `make compare-views` | met |
 | Outline | 43,000 um² | 42,967 um² (163.89 x 262.17 um) | sign-off, goals | met |
 | Setup at SS with OCV, FAST / SLOW / SHIFT | slack 0 or more | +62.9 / +146.7 / +616.8 ps | sign-off, slack | met |
@@ -193,7 +193,10 @@ the documents give them:
   finish (tools notes), the one-access assertion covers the line-store macros
   only, and the flow times six of the nine mode and corner scenes.
 
-CI (`make ci`) has not yet been run on release 5.0's commits.
+CI (`make ci`) passed 12 of 12 in a clean clone of 2a7eac9 with an empty
+home folder (all steps in 452 s), whose RTL, flow, bench and checks are the
+release commit 746eb05's. Commits after 746eb05 change documents and records
+only.
 
 ## Building and testing
 
@@ -242,7 +245,7 @@ Liberty against flat timing, picture, cell count and worst paths.
 
 `build/` is a working folder and is never committed. Every result is rebuilt
 from the committed files. From a clean checkout `make signoff` took
-59 minutes on 6 threads (run 040).
+60 minutes on 6 threads (run 044).
 
 ## Tools
 
