@@ -38,8 +38,10 @@ fills as a full-row pick commits waits its turn. ID's revision reads 0x50
 (ports and registers, APB registers). The LEF is release 4.0's file (and
 release 1.1's interface, held by `make compare-views`) and the constraints
 are release 4.0's, so a top keeps the LEF, swaps every other view and
-remakes every mask (integration notes, Release 5.0). The layout is
-`build/flow/6_final.*` and the views are in `build/views`.
+remakes every mask (integration notes, Release 5.0). The flow now sets the
+clock tree's root buffer to a BUFx6f where the tree builder placed it, which
+keeps `ck_core_out` in its windows (floorplan notes, Release 5.0 layout). The
+layout is `build/flow/6_final.*` and the views are in `build/views`.
 
 **Release 4.0** was built and signed off from commit c0d278a (runs 039 and
 040), a new layout with the drain pick's look-ahead. To rebuild it, check
