@@ -197,8 +197,8 @@ the documents give them:
 
 CI (`make ci`) passed 12 of 12 in a clean clone of 2a7eac9 with an empty
 home folder (all steps in 452 s), whose RTL, flow, bench and checks are the
-release commit 746eb05's. Commits after 746eb05 change documents and records
-only.
+release commit 746eb05's, and again on f21b835 (503 s). Commits after
+746eb05 change documents and records only.
 
 ## Building and testing
 
