@@ -57,7 +57,7 @@ module wpq_apb_regs #(
   localparam logic [9:0] OCCUPANCY_WORD = 10'h005;
   localparam logic [9:0] CONTROL_WORD = 10'h006;
 
-  localparam logic [31:0] ID_VALUE = {16'h5750, 8'h50, 8'(DRAIN_DEPTH)};
+  localparam logic [31:0] ID_VALUE = {16'h5750, 8'h60, 8'(DRAIN_DEPTH)};
 
   logic [9:0]  word;
   logic        start;

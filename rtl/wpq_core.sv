@@ -518,6 +518,10 @@ module wpq_core #(
   logic [31:0] pick_heads;
   logic       pick_append_tail;
   logic       link_pending;
+  logic [2:0] window_epoch;
+  logic       window_found;
+  logic [7:0] window_first;
+  logic [7:0] window_last;
   logic       commit;
   logic       publish;
   logic [4:0] publish_entry;
@@ -571,6 +575,10 @@ module wpq_core #(
     .pick_heads        (pick_heads),
     .pick_append_tail  (pick_append_tail),
     .link_pending      (link_pending),
+    .window_epoch      (window_epoch),
+    .window_found      (window_found),
+    .window_first      (window_first),
+    .window_last       (window_last),
     .commit            (commit),
     .free              (free),
     .free_slot         (free_slot),
@@ -661,6 +669,10 @@ module wpq_core #(
     .pick_valid_line    (pick_valid_line),
     .pick_draining      (pick_draining),
     .pick_pending       (pick_pending),
+    .window_epoch       (window_epoch),
+    .window_found       (window_found),
+    .window_first       (window_first),
+    .window_last        (window_last),
     .guard_first        (guard_first),
     .guard_first_row    (guard_first_row),
     .guard_second       (guard_second),

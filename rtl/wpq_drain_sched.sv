@@ -6,8 +6,10 @@
 // loses ties. The next cycle commits the pick if it is still free of writes
 // and outside the rows that the lookup pipeline is using. Every line that the
 // pick may take is checked a cycle ahead against those rows, and a head that
-// would be refused gives way to a line within one epoch of the oldest, so a
-// refused pick does not cost the drain port a line slot.
+// would be refused gives way to a line within one epoch of the oldest: its
+// next line, a free head, or the lowest or highest line of that window that a
+// search over all slots found free a cycle earlier. A refused pick thus does
+// not cost the drain port a line slot.
 module wpq_drain_sched (
   input  logic         clock,
   input  logic         drain_clock,
@@ -45,6 +47,10 @@ module wpq_drain_sched (
   input  logic         pick_valid_line,
   input  logic         pick_draining,
   input  logic         pick_pending,
+  output logic [2:0]   window_epoch,
+  input  logic         window_found,
+  input  logic [7:0]   window_first,
+  input  logic [7:0]   window_last,
 
   input  logic         guard_first,
   input  logic [5:0]   guard_first_row,
@@ -421,6 +427,13 @@ module wpq_drain_sched (
   end
 
   assign oldest_epoch = ranked_epoch - best_q[3:1];
+
+  // The search takes the window as it stood a cycle earlier. Lines leave
+  // oldest first, so a line of an earlier window that is still waiting is
+  // within one epoch of the oldest now.
+  always_ff @(posedge clock) begin
+    window_epoch <= oldest_epoch;
+  end
   assign next_near = (pick_next_epoch == oldest_epoch) || (pick_next_epoch == oldest_epoch + 3'd1);
 
   // stand-ins
@@ -480,8 +493,9 @@ module wpq_drain_sched (
   // The chosen head stays the pick until it leaves. Any other pick but a
   // victim stays while the chosen head is busy, and otherwise the head is
   // taken back. When neither can be the pick in the next cycle, the next line
-  // of the leaving pick is taken, then a free head. Both outcomes of this
-  // cycle's commit are worked out and the commit selects one.
+  // of the leaving pick is taken, then a free head, then a line of the
+  // search. Both outcomes of this cycle's commit are worked out and the commit
+  // selects one.
   logic [7:0] chosen_head;
   logic       head_pick;
   logic       head_busy;
@@ -494,6 +508,48 @@ module wpq_drain_sched (
   assign head_pick = pick_heads[chosen_bank];
   assign head_busy = head_held[chosen_bank] | upcoming_match(chosen_head);
   assign free_ready = free_found & ~upcoming_match(free_slot);
+
+  // Any line of the age window, found a cycle ahead: the lowest and the
+  // highest slot that were free to drain then. The pick of that cycle may
+  // have committed, and a line marked by a write then is pending now, so both
+  // are left out here with the lines that a head would give way to.
+  logic       search_valid;
+  logic [7:0] search_first;
+  logic [7:0] search_last;
+  logic [7:0] search_pick;
+  logic       search_marked;
+  logic [7:0] search_mark;
+  logic       search_first_ready;
+  logic       search_last_ready;
+  logic       search_ready;
+  logic [7:0] search_slot;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      search_valid <= 1'b0;
+      search_marked <= 1'b0;
+    end else begin
+      search_valid <= window_found;
+      search_marked <= mark;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    search_first <= window_first;
+    search_last <= window_last;
+    search_pick <= pick_slot;
+    search_mark <= mark_slot;
+  end
+
+  function automatic logic search_free(input logic [7:0] slot);
+    search_free = slot != pick_slot && slot != search_pick && !(search_marked && slot == search_mark)
+               && !upcoming_match(slot) && !held(slot);
+  endfunction
+
+  assign search_first_ready = search_free(search_first);
+  assign search_last_ready = search_free(search_last);
+  assign search_ready = search_valid & (search_first_ready | search_last_ready);
+  assign search_slot = search_first_ready ? search_first : search_last;
   assign keep_stay = pick_valid & (head_pick | (chosen & head_busy & ~pick_victim & pick_valid_line & ~pick_draining));
 
   always_comb begin
@@ -503,6 +559,8 @@ module wpq_drain_sched (
       slot_stay = chosen_head;
     end else if (free_ready) begin
       slot_stay = free_slot;
+    end else if (search_ready) begin
+      slot_stay = search_slot;
     end else begin
       slot_stay = chosen_head;
     end
@@ -515,6 +573,8 @@ module wpq_drain_sched (
       slot_leave = pick_next;
     end else if (free_ready) begin
       slot_leave = free_slot;
+    end else if (search_ready) begin
+      slot_leave = search_slot;
     end else if (head_pick && pick_valid && !pick_last && next_near) begin
       slot_leave = pick_next;
     end else if (head_pick && other_found) begin

@@ -5,7 +5,8 @@
 // Epochs give a coarse age for comparing list heads across DRAM banks, and a
 // small age matrix per row names the oldest way of a full row. Each line also
 // keeps the epoch of the line after it, so a head's successor has its epoch
-// at hand when the head is chosen.
+// at hand when the head is chosen. A search over all slots finds the lowest
+// and the highest line of the age window that is free to drain.
 module wpq_line_state (
   input  logic         state_clock,
   input  logic [3:0]   bank_clock,
@@ -43,6 +44,10 @@ module wpq_line_state (
   output logic [31:0]  pick_heads,
   output logic         pick_append_tail,
   output logic         link_pending,
+  input  logic [2:0]   window_epoch,
+  output logic         window_found,
+  output logic [7:0]   window_first,
+  output logic [7:0]   window_last,
   input  logic         commit,
   input  logic         free,
   input  logic [7:0]   free_slot,
@@ -208,6 +213,24 @@ module wpq_line_state (
   assign compare_valid = valid[4*compare_row +: 4];
   assign compare_draining = draining[4*compare_row +: 4];
   assign sample_full = full[sample_slot];
+
+  // Lines in the age window that are free to drain: valid, neither draining
+  // nor pending. The scheduler registers the lowest and the highest of them.
+  logic [255:0] window_line;
+
+  always_comb begin
+    for (int slot = 0; slot < 256; slot++) begin
+      window_line[slot] = valid[slot] & ~draining[slot] & ~pending[slot]
+                        & (epoch[slot] == window_epoch || epoch[slot] == window_epoch + 3'd1);
+    end
+  end
+
+  wpq_line_search u_window_search (
+    .line  (window_line),
+    .found (window_found),
+    .first (window_first),
+    .last  (window_last)
+  );
 
   assign pick_valid = valid[pick_slot];
   assign pick_draining = draining[pick_slot];
