@@ -428,10 +428,10 @@ module wpq_drain_sched (
 
   assign oldest_epoch = ranked_epoch - best_q[3:1];
 
-  // The search takes the window as it stood a cycle earlier. Lines leave
+  // The search takes the window as it stood when it last ran. Lines leave
   // oldest first, so a line of an earlier window that is still waiting is
   // within one epoch of the oldest now.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge drain_clock) begin
     window_epoch <= oldest_epoch;
   end
   assign next_near = (pick_next_epoch == oldest_epoch) || (pick_next_epoch == oldest_epoch + 3'd1);
@@ -509,10 +509,13 @@ module wpq_drain_sched (
   assign head_busy = head_held[chosen_bank] | upcoming_match(chosen_head);
   assign free_ready = free_found & ~upcoming_match(free_slot);
 
-  // Any line of the age window, found a cycle ahead: the lowest and the
-  // highest slot that were free to drain then. The pick of that cycle may
-  // have committed, and a line marked by a write then is pending now, so both
-  // are left out here with the lines that a head would give way to.
+  // Any line of the age window, found at the last drain clock edge: the
+  // lowest and the highest slot that were free to drain in the cycle before.
+  // The pick of that cycle may have committed, and a line marked by a write
+  // then is pending now, so both are left out here with the lines that a head
+  // would give way to. A line can only leave and be allocated again across a
+  // drain clock edge, which loads the search anew, so the registers never
+  // name a line that has been allocated since.
   logic       search_valid;
   logic [7:0] search_first;
   logic [7:0] search_last;
@@ -524,7 +527,7 @@ module wpq_drain_sched (
   logic       search_ready;
   logic [7:0] search_slot;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge drain_clock) begin
     if (!reset_n) begin
       search_valid <= 1'b0;
       search_marked <= 1'b0;
@@ -534,7 +537,7 @@ module wpq_drain_sched (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge drain_clock) begin
     search_first <= window_first;
     search_last <= window_last;
     search_pick <= pick_slot;
