@@ -636,8 +636,8 @@ and writes to read-only fields are ignored, all without error.
    * - 0x000
      - ID
      - RO
-     - 0x5750_50xx
-     - [31:16] 0x5750, [15:8] revision 0x50, [7:0] DRAIN_DEPTH (0x10 for 16)
+     - 0x5750_60xx
+     - [31:16] 0x5750, [15:8] revision 0x60, [7:0] DRAIN_DEPTH (0x10 for 16)
    * - 0x004
      - CONFIG
      - RW
@@ -673,7 +673,7 @@ and writes to read-only fields are ignored, all without error.
      - [0] FLUSH_REQUEST, 1 requests a flush (section Software flush)
 
 The revision field of ID gives the release as base layers and metal step.
-0x50 is release 5.0, 0x40 release 4.0, 0x30 release 3.0, 0x21 release 2.1,
+0x60 is release 6.0, 0x50 release 5.0, 0x40 release 4.0, 0x30 release 3.0, 0x21 release 2.1,
 and releases 1.0 to 2.0 read 0x01.
 Releases up to 2.0 have no CONTROL, so a write to 0x018 has no effect there
 and a read returns 0, as at any offset not listed.
@@ -906,16 +906,25 @@ of the lines, each line written once: drain_backstep sends every third write
 6 lines back (also as drain_backstep_late from 0x324f3e81 with the model at
 24 cycles) and drain_interleave every third write to a second stream, and
 there too every drain of the burst starts 2 cycles after the one before.
-Streams that rewrite held lines can still leave a readout slot empty now and
-then (specification, Known weaknesses), which the rates above do not see.
+Three streams rewrite held lines, every pool-th write going to the line
+written stride writes before it, with the model at 24 cycles and DRAIN_DEPTH
+16: drain_rewrite from 0xfae216dc (stride 4, pool 29, 900 writes,
+HIGH_WATERMARK 192 and LOW_WATERMARK 64), drain_rewrite_bursts from
+0x03ba3cf5 (stride 5, pool 6, 1,200 writes, CONFIG at its reset value) and
+drain_rewrite_victims from 0x97a1b364 (stride 2, pool 3, 900 writes, 192 and
+64). There too every drain of a watermark burst starts 2 cycles after the one
+before. Gaps between bursts and between victim drains below HIGH_WATERMARK
+are not lost slots. Other streams can still leave a readout slot empty in
+the one case that the specification lists (Known weaknesses), which the
+rates above do not see.
 
 Intake does not always keep 2.0 cycles per line. Where the hash puts five
 lines of a sequential stream into one row as the queue first fills, the
 fifth line meets a full row at the 192-line watermark and intake stalls once
 for 2 cycles. A sweep outside the repository found the stall for 1 of 300
-start addresses with release 5.0's RTL (0x51b947b9, 2.0020 cycles per line),
-once at the first fill, while the drain keeps 2.0000. With the RTL of
+start addresses with the RTL of releases 5.0 and 6.0 (0x51b947b9, 2.0020
+cycles per line), once at the first fill, while the drain keeps 2.0000. With the RTL of
 releases 3.0 and 4.0 it found 3, drain_stream_fold among them (write 199,
 2.0017 cycles per line). The workload stream and the bench's drain streams
-meet no such point with release 5.0. The specification, section Drain,
+meet no such point since release 5.0. The specification, section Drain,
 gives the cause.
