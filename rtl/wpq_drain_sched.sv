@@ -511,17 +511,13 @@ module wpq_drain_sched (
 
   // Any line of the age window, found at the last drain clock edge: the
   // lowest and the highest slot that were free to drain in the cycle before.
-  // The pick of that cycle may have committed, and a line marked by a write
-  // then is pending now, so both are left out here with the lines that a head
-  // would give way to. A line can only leave and be allocated again across a
-  // drain clock edge, which loads the search anew, so the registers never
-  // name a line that has been allocated since.
+  // They are checked now as a head is, and against the pick loaded at that
+  // edge. A line can only leave and be allocated again across a drain clock
+  // edge, which loads the search anew, so the registers never name a line
+  // that has been allocated since.
   logic       search_valid;
   logic [7:0] search_first;
   logic [7:0] search_last;
-  logic [7:0] search_pick;
-  logic       search_marked;
-  logic [7:0] search_mark;
   logic       search_first_ready;
   logic       search_last_ready;
   logic       search_ready;
@@ -530,23 +526,18 @@ module wpq_drain_sched (
   always_ff @(posedge drain_clock) begin
     if (!reset_n) begin
       search_valid <= 1'b0;
-      search_marked <= 1'b0;
     end else begin
       search_valid <= window_found;
-      search_marked <= mark;
     end
   end
 
   always_ff @(posedge drain_clock) begin
     search_first <= window_first;
     search_last <= window_last;
-    search_pick <= pick_slot;
-    search_mark <= mark_slot;
   end
 
   function automatic logic search_free(input logic [7:0] slot);
-    search_free = slot != pick_slot && slot != search_pick && !(search_marked && slot == search_mark)
-               && !upcoming_match(slot) && !held(slot);
+    search_free = slot != pick_slot && !upcoming_match(slot) && !held(slot);
   endfunction
 
   assign search_first_ready = search_free(search_first);

@@ -215,12 +215,21 @@ module wpq_line_state (
   assign sample_full = full[sample_slot];
 
   // Lines in the age window that are free to drain: valid, neither draining
-  // nor pending. The scheduler registers the lowest and the highest of them.
+  // nor pending, and neither the pick, which may commit now, nor the line
+  // marked now, which is pending from the next edge. The scheduler registers
+  // the lowest and the highest of them.
+  logic [255:0] pick_select;
   logic [255:0] window_line;
+
+  wpq_decode u_pick_decode (
+    .enable (1'b1),
+    .slot   (pick_slot),
+    .select (pick_select)
+  );
 
   always_comb begin
     for (int slot = 0; slot < 256; slot++) begin
-      window_line[slot] = valid[slot] & ~draining[slot] & ~pending[slot]
+      window_line[slot] = valid[slot] & ~draining[slot] & ~pending[slot] & ~pick_select[slot] & ~mark_select[slot]
                         & (epoch[slot] == window_epoch || epoch[slot] == window_epoch + 3'd1);
     end
   end
