@@ -1,4 +1,5 @@
-// Release 4.0's drain scheduler without its look-ahead, a planted case of make bench-depth-32-fails
+// Release 4.0's drain scheduler without its look-ahead, a planted case of make bench-depth-32-fails,
+// with the ports of release 6.0's search (its results unused)
 // Drain scheduler
 // Draining runs from the high watermark until exactly the low one is left
 // unchosen, and always during a flush. Each cycle we register a pick: a victim
@@ -46,6 +47,10 @@ module wpq_drain_sched (
   input  logic         pick_valid_line,
   input  logic         pick_draining,
   input  logic         pick_pending,
+  output logic [2:0]   window_epoch,
+  input  logic         window_found,
+  input  logic [7:0]   window_first,
+  input  logic [7:0]   window_last,
 
   input  logic         guard_first,
   input  logic [5:0]   guard_first_row,
@@ -408,6 +413,7 @@ module wpq_drain_sched (
   end
 
   assign oldest_epoch = ranked_epoch - best_q[3:1];
+  assign window_epoch = oldest_epoch;
   assign next_near = (pick_next_epoch == oldest_epoch) || (pick_next_epoch == oldest_epoch + 3'd1);
 
   // stand-ins
