@@ -49,7 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rate_switch+soft_flush_update",
-      "+test=latency+drain_stream+drain_stream_stall+drain_stream_fold+drain_backstep+drain_interleave+drain_free_head+drain_burst_start+drain_backstep_late+drain_interleave_late+drain_rewrite+drain_rewrite_bursts+drain_rewrite_victims",
+      "+test=latency+drain_stream+drain_stream_stall+drain_stream_fold+drain_backstep+drain_interleave+drain_free_head+drain_burst_start+drain_backstep_late+drain_interleave_late+drain_rewrite+drain_rewrite_bursts+drain_rewrite_victims+drain_rewrite_rows",
       "+test=flush_fast+soft_flush_fast",
       "+test=flush_slow+soft_flush_slow",
       "+test=merge",
