@@ -6,14 +6,14 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 
-# The layout that the release ships: release 5.0, a new layout of rtl/ made
+# The layout that the release ships: release 6.0, a new layout of rtl/ made
 # by the flow above. The stages in eco/ that made releases 1.1 and 2.1 as
 # changes to a routed layout are not part of this build.
 RELEASE_DIR := $(FLOW_DIR)
 RELEASE_DEF := $(FINAL_DEF)
 RELEASE_GDS := $(FINAL_GDS)
 
-# The constraints of releases 3.0 to 5.0 are release 1.1's with the
+# The constraints of releases 3.0 to 6.0 are release 1.1's with the
 # crossing bound of release 2.1, whose declared changes therefore also hold
 # against release 1.1's views
 RELEASE_SDC_CHANGES := eco/release-2.1/sdc_changes.txt

@@ -619,12 +619,13 @@ bench-depth-32`` runs the testbench's copy in the simulator with a second top
 the deep stream at any other depth. A run passes only when its last line is
 ``BENCH PASS``, since the simulator's exit status is not its verdict.
 ``make bench-depth-32-fails`` puts the drain scheduler without its
-look-ahead (tests/cases/drain_faults) in place of the RTL's, and passes only
-if the deep stream then fails in the bench itself. A case that does not
-elaborate is reported as not run through and fails the target, which release
-2.1's scheduler now does against release 4.0's core. The planted case is
-caught: a drain starts 3 cycles after the one before it, 2.0008 cycles per
-line.
+look-ahead (tests/cases/drain_faults), with release 4.0's late burst start, in
+place of the RTL's, and passes only if the deep stream then fails in the
+bench itself. A case that does not elaborate is reported as not run through
+and fails the target, which the planted scheduler did against release 6.0's
+core until it was given the search's ports (run 046), its search left
+unused. The planted case is caught: a drain starts 3 cycles after the one
+before it, 2.0008 cycles per line.
 
 Shares
 ------
@@ -821,7 +822,9 @@ clusters' magenta circles.
 
 Until the ECO's layout exists, these targets were run with release 2.0's
 layout (DEF SHA-256 8771863b) as both release and base, the spare check with
-the hand-made list ``tests/cases/spare_faults/spares_used.txt``:
+the hand-made list ``tests/cases/spare_faults/spares_used.txt``, which then
+named cluster r09c03 (since release 6.0 it names r01c09, whose loss still
+leaves misses in the new layout):
 
 .. list-table::
    :header-rows: 1

@@ -834,6 +834,62 @@ older faults turned up, in release 4.0 as well:
 The routed four-state check, timing and power were not part of either
 review. They are in the sign-off of release 5.0 (runs 042 and 043).
 
+Review of release 6.0's change
+------------------------------
+
+Release 6.0 adds a search over all slots to the drain pick (specification,
+Drain, Stand-ins). The first form (333041d) was reviewed by reading the
+scheduler, the line state and the lookup, and by simulation against release
+5.0's RTL (4e91359): a mixed test and a test of few rows with 1,000 seeds
+each and DRAM latencies of 8 to 40, the bench's tests and the six four-state
+reset scenarios on the RTL, with monitors of the age rule (in epochs),
+second victims, H6 and H7, refusals with readout room, unknowns and the
+integrity of every list in every cycle. No rule broke on either RTL. A line
+of the search that is stale in any way (draining, pending, invalid, in a
+guarded row, the append tail) is refused by the commit's own check, the
+window never held a line two epochs from the oldest held line, and unlinks
+from inside a list right after another stayed correct. Planted faults showed
+that the monitors see a widened window and broken link forwarding. One fault
+and four lesser points were found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H8
+     - moderate
+     - The search registered the lowest and the highest window line and
+       dropped either afterwards when it was the pick or the line just
+       marked. The oldest head is often both the pick and the lowest slot, so
+       a candidate was lost and a busy line loaded, although other allowed
+       lines were free (64 refusals with room in the 2,000 runs, against
+       2,836 on release 5.0).
+     - The pick and the marked line are left out of the window before the
+       search (40b3fe1).
+     - The review's tests on 40b3fe1 (below)
+
+The other points: the documents did not yet state why a stale window is
+safe (the specification now does), the exclusion of the last mark was
+redundant (it went with H8's fix), the bench's tests all pass with the
+window widened by one epoch, where the monitors count age violations (listed
+in the specification, Known weaknesses), and the first form's search
+registers ran on the free clock. They now run on the drain clock (e5591cf),
+which was not part of the review. The review's monitors were run again on
+40b3fe1, with the search's tracking moved to the drain clock edges (the
+first run of them flagged re-allocated search lines that were an artefact
+of tracking at every clock edge): 1,006,601 commits in the mixed test with 1
+refused with room (release 5.0: 791) and 1,209,945 in the few-rows test with
+15 (release 5.0: 2,045), every run passing, no age violation, second victim,
+list error, unknown or re-allocated search line. The sweep outside the
+repository gives 1 refusal with room in 822,200 commits (run 045). The
+routed four-state check, timing and power are in the sign-off of release
+6.0 (runs 046 and 047).
+
 Model counterexamples in the bench
 ----------------------------------
 

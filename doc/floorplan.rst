@@ -794,3 +794,58 @@ filled-row queue, from ``u_core.u_sched.filled_out`` to ``filled_count``
 (+62.9 ps, 21 cells). In FAST, hold at FF and TT reads 3 to 5 ps lower in
 sign-off than in the flow, and the worst mode there is SLOW, which the flow
 does not time at FF and TT.
+
+Release 6.0 layout
+------------------
+
+Release 6.0 is laid out by the same flow, with no setting changed. The drain
+pick's search adds about 6,200 cells at synthesis (61,558), and the core
+holds 63.8% (release 5.0: 62.1%). The first form of the search, found in the
+pick's own cycle, missed the clock by 129 ps in synthesis's estimate. Found a
+cycle ahead and registered, it met within the estimate's spread, and the
+worst path at sign-off is again the filled-row queue's (run 045).
+
+The tree came out with more leaf buffers than release 5.0's (531 against
+468) and its trunk runs further, because the tree builder left the write and
+read root gates at the west edge and sized the drain root gate up. Insertion
+is 343.5 ps at SS, as in release 4.0 (343.8 ps), against release 5.0's
+322.2 ps, and skew over every sink, macros included, is 61.8 ps. Both are
+within their limits (350 and 80 ps). With the search registers on the free
+core clock the first layout had 346.5 ps, and they now run on the drain
+clock (run 045).
+
+.. list-table:: Routed result of release 6.0 (runs 046 and 047)
+   :header-rows: 1
+
+   * - Figure
+     - Flow
+     - Sign-off
+   * - FAST worst setup, SS
+     - +55 ps
+     - +64.7 ps
+   * - SLOW worst setup, SS
+     - +83 ps
+     - +81.4 ps
+   * - worst hold, SS / FF / TT
+     - +28 / +11 / +13 ps
+     - +27.2 / +6.6 / +7.5 ps
+   * - router violations
+     - 0
+     - 0
+   * - standard cells, area
+     - 73,238, 11,346 um\ :sup:`2`
+     - 73,238, 11,346 um\ :sup:`2`
+   * - hold cells
+     - 1,553 (120.1 um\ :sup:`2`)
+     -
+   * - decap
+     - 21,144 cells, 62.0 pF
+     -
+   * - SLVT share of cells
+     - 7.77% (shares check, spares left out)
+     -
+
+The worst ``ck_core`` setup path at SS runs in the drain scheduler's
+filled-row queue, from ``u_core.u_sched.filled_out`` to ``filled_count``
+(+64.7 ps, 22 cells). The search's own path, from a line's epoch flop to
+``search_last``, had +47.6 ps in run 045's layout.

@@ -11,15 +11,16 @@ neighbours, and has its own APB registers. The two subchannels of a channel run
 at one data rate, so firmware changes the rate of both slices of a channel
 together (section Rate change).
 
-Release 5.0 is a new layout of ``rtl/`` with three mends of the drain
-scheduler (section Release 5.0). Release 4.0 was a new layout with a reworked
-drain pick (section Release 4.0), release 3.0 a new layout of release 2.1's function with two
+Release 6.0 is a new layout of ``rtl/`` with a search for the drain pick
+(section Release 6.0). Release 5.0 was a new layout with three mends of the
+drain scheduler (section Release 5.0), release 4.0 a new layout with a
+reworked drain pick (section Release 4.0), release 3.0 a new layout of release 2.1's function with two
 mends (section Release 3.0), release 2.1 a change on release 2.0's metal
 layers that added a software flush of one slice (section Release 2.1),
 release 2.0 a new layout of release 1.1's RTL with release 1.1's interface
 (section Release 2.0), and release 1.1 an ECO of release 1.0's layout
-(section Release 1.1). Section Release 5.0 gives the shipped layout's figures
-(run 044). Every other figure below comes from run 018, release 1.0's signed-off
+(section Release 1.1). Section Release 6.0 gives the shipped layout's figures
+(run 047). Every other figure below comes from run 018, release 1.0's signed-off
 layout, made from the RTL at 7c402df with the flow of b8e43a3 (DEF SHA-256
 89b48183, netlist 9feaad66), unless another run is named, and the sections of
 the earlier releases give their own. The interface figures that the top
@@ -1263,6 +1264,115 @@ buffers straight on the pin, and four ``fe_rsp_data`` outputs show a pin
 load that moves between 0.3 and 23.4 fF with their new drivers. A top must
 run its timing again with the new models or flat, and give ``scan_en`` a
 driver for 21 fF.
+
+Release 6.0
+-----------
+
+Release 6.0 is a new layout of ``rtl/`` in which a search over all line
+slots stands in for a drain pick that would be refused at its commit, where
+no head or next line can (specification, Drain, Stand-ins). ID's revision
+field reads 0x60. The drain order changes within the rules of the ports and
+registers document, and nothing else at the pins.
+
+The LEF is byte for byte release 5.0's file, and the SDC files are equal to
+release 5.0's by kind of object. A top keeps its floorplan and routing over
+the block and swaps every other view. Every mask is new. The spare cells
+stand in the same 77 clusters, all of them unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Top
+     - Release 6.0 against release 5.0
+   * - ``wpq.lef``
+     - keeps
+     - unchanged (the same file)
+   * - ``wpq_fast.sdc``, ``wpq_slow.sdc``, ``wpq_shift.sdc``
+     - swaps
+     - equal by kind of object (6,869, 6,869 and 4,299 commands), with the
+       new netlist's instance names
+   * - ``wpq_<mode>_<corner>.lib``
+     - swaps
+     - the same pins and arcs, with new values
+   * - ``wpq.gds``, ``wpq.v``, ``wpq.spef``
+     - swaps
+     - a new layout
+
+Figures
+~~~~~~~
+
+These are run 047's, ``make signoff`` from a clean checkout of 200e709,
+which made the same routed layout as the development run 046.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 5.0 (run 044)
+     - Release 6.0
+   * - Setup at SS, FAST / SLOW / SHIFT
+     - +62.9 / +146.7 / +616.8 ps
+     - +64.7 / +81.4 / +637.8 ps
+   * - Hold, worst mode, SS / TT / FF
+     - +19.2 / +5.2 / +6.6 ps
+     - +27.2 / +7.5 / +6.6 ps
+   * - ``ck_core`` skew, SS / TT / FF
+     - 39.3 / 35.1 / 38.7 ps
+     - 61.8 / 53.9 / 51.8 ps
+   * - Insertion from ``ck_a`` / ``ck_b`` at SS
+     - 322.2 / 320.7 ps
+     - 343.5 / 343.3 ps
+   * - ``ck_core_out`` with OCV, FAST, SS / TT / FF
+     - 149.9–173.0, 110.6–126.9, 88.8–101.3 ps
+     - 150.6–173.8, 111.0–127.4, 89.1–101.6 ps
+   * - ``ck_core_out``, one corner loaded a session, SS / TT / FF (worst of
+       FAST and SLOW)
+     - 148.1–173.1, 108.9–127.0, 87.3–101.4 ps
+     - 149.9–174.3, 110.1–127.7, 88.1–101.8 ps
+   * - Cells at synthesis, standard cells routed, hold cells, decap
+     - 55,393, 65,135, 1,171, 20,270 (62.0 pF)
+     - 61,558, 73,238, 1,553, 21,144 (62.0 pF)
+   * - Standard-cell power at full load, all, idle share
+     - 29.758 mW, 88.60 mW, 2.53%
+     - 30.756 mW, 89.57 mW, 2.34%
+   * - SLVT share of cells, spares left out
+     - 10.57%
+     - 7.77%
+   * - IR drop, VDD / VSS
+     - 5.20 / 7.36 mV
+     - 5.96 / 7.30 mV
+   * - Spare reach, every function
+     - 14.57 um
+     - 14.53 um
+   * - ``scan_en`` pin load at SS
+     - 5.4 fF
+     - 13.9 fF
+
+The search's logic raises full-load standard-cell power by 1.0 mW, to 0.51 mW
+above release 1.1's 30.245 mW, the figure that release 2.0's hold repair was
+held to, which is thus not met again (release 4.0: 30.706 mW). The tree
+came out longer than release 5.0's (floorplan notes, Release 6.0 layout), so
+skew and insertion rise to about release 4.0's, and ``ck_core_out`` with one
+corner a session comes within 0.7 ps of its 175 ps bound at SS in SLOW. The
+worst setup path at SS is again the filled-row queue's (+64.7 ps). SLOW's worst
+check at SS is, as in release 5.0, the recovery of the FAST reset
+synchronizer's output at the mux's first FAST stage, which falls to +81.4 ps
+(release 5.0: +146.7 ps) with the launch clock 13 ps later.
+
+Liberty moves
+~~~~~~~~~~~~~
+
+``scripts/compare_views.py models`` compared the nine models of run 046 with
+release 5.0's, kept from run 044's build, and ``scripts/compare_views.py sdc``
+the SDC files with the two routed netlists. Every arc and pin is present in
+both (25,176 arcs in nine models), and 80,723 tables move by more than 0.5
+ps. The largest moves are in output transitions at the tables' largest load
+and slew (``dr_data[54]`` +279 ps, ``fe_rsp_data[334]`` +279 ps), which
+follow the new drivers, and pin loads move with the new port buffers
+(``dr_data[11]`` from 0.3 to 18.9 fF, ``fe_rsp_data[265]`` from 19.9 to 2.7
+fF at SS). A top must run its timing again with the new models or flat.
 
 Release 5.0
 -----------

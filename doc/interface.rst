@@ -906,14 +906,16 @@ of the lines, each line written once: drain_backstep sends every third write
 6 lines back (also as drain_backstep_late from 0x324f3e81 with the model at
 24 cycles) and drain_interleave every third write to a second stream, and
 there too every drain of the burst starts 2 cycles after the one before.
-Three streams rewrite held lines, every pool-th write going to the line
+Four streams rewrite held lines, every pool-th write going to the line
 written stride writes before it, with the model at 24 cycles and DRAIN_DEPTH
 16: drain_rewrite from 0xfae216dc (stride 4, pool 29, 900 writes,
 HIGH_WATERMARK 192 and LOW_WATERMARK 64), drain_rewrite_bursts from
-0x03ba3cf5 (stride 5, pool 6, 1,200 writes, CONFIG at its reset value) and
+0x03ba3cf5 (stride 5, pool 6, 1,200 writes, CONFIG at its reset value),
 drain_rewrite_victims from 0x97a1b364 (stride 2, pool 3, 900 writes, 192 and
-64). There too every drain of a watermark burst starts 2 cycles after the one
-before. Gaps between bursts and between victim drains below HIGH_WATERMARK
+64), and drain_rewrite_rows from 0x3ea18773 (stride 6, pool 6, 900 writes,
+192 and 128), whose lines run up from the start address but leave out every
+line of rows 53 to 63. There too every drain of a watermark burst starts 2
+cycles after the one before. Gaps between bursts and between victim drains below HIGH_WATERMARK
 are not lost slots. Other streams can still leave a readout slot empty in
 the one case that the specification lists (Known weaknesses), which the
 rates above do not see.

@@ -11,12 +11,12 @@ request stops intake and drains everything within 600 core cycles. The block is
 one flat level, ``wpq``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM
 macros and 51,244 cells in the synthesis of the RTL at 7c402df (``make
 synth``, run 018), which is its planned size (Floorplan, Size). Release 3.0's
-RTL gives 51,814 (run 037), release 4.0's 55,633 (run 039) and release 5.0's
-55,393 (run 043).
+RTL gives 51,814 (run 037), release 4.0's 55,633 (run 039), release 5.0's
+55,393 (run 043) and release 6.0's 61,558 (run 046).
 
 The ports, protocols and registers are specified cycle by cycle in the
 interface specification, and the floorplan as placed in the floorplan notes.
-The RTL in rtl/ is release 5.0. It has release 2.1's function, which adds a
+The RTL in rtl/ is release 6.0. It has release 2.1's function, which adds a
 software flush request to the slice (section Software flush), with four
 mends. ``pf_done`` is also held low by the APB domain's synchronized reset
 (section Resets, release 3.0). Every line that the drain pick may take next is
@@ -31,8 +31,11 @@ from an earlier burst hands over to its next line (section Drain, release
 5.0). A victim is picked only while its row is still full and none of its
 lines commits, so a victim whose write takes a way freed by another drain is
 no longer picked and refused or drained on top, and a row that fills as a
-full-row pick commits waits its turn (section Drain, release 5.0). Release 5.0 is a new layout, with new base
-layers and every mask made again. The integration notes keep the history of the releases.
+full-row pick commits waits its turn (section Drain, release 5.0). Where no
+head or next line can stand in for a pick that would be refused, a search
+over all slots offers a line of the age window (section Drain, Stand-ins,
+release 6.0). Release 6.0 is a new layout, with new base layers and every
+mask made again. The integration notes keep the history of the releases.
 
 Each measured figure below names the run that made it. Figures that rest on
 the typical-only SRAM views are marked as estimates.
@@ -372,6 +375,8 @@ this order:
      - that next line
    * - a list head within one epoch of the oldest head is not busy
      - the first such head in bank order, heads of the chosen rank first
+   * - a line of the search (below) is not busy
+     - that line, the lowest slot first
    * - none of these
      - as before the check: the leaving head's next line within one epoch,
        else another list's head of the same rank, else the chosen head
@@ -390,15 +395,31 @@ is the last allocation of its epoch, the oldest line and the head of DRAM
 bank 18's list while a write to its row 38 is in the lookup. It gives way to
 0x06a6a947, the first line of the next epoch, which drains in its slot.
 
-What the check cannot reach is a line two links away: the line after a busy
-next line, or the next line of a busy head that is not the pick. The pick
-register has one link read, on the pick itself. When such a line is the only
-one that the order allows, the busy line is loaded and refused if the readout
-has room (Known weaknesses). A second link read was tried for release 5.0 (a
-register of the line two links after a pick that stays for a cycle). It
-removed a third of the remaining refusals in a sweep but changed no drain gap
-at the port, and cost about 3,600 cells and the clock's margin at synthesis,
-so it was left out (run 041).
+The search reaches the lines that no link of the pick leads to, such as the
+line after a busy next line or the next line of a busy head that is not the
+pick. In every cycle the line state forms the set of lines that are valid,
+neither draining nor pending, neither the pick (which may commit in that
+cycle) nor the line that W2 marks (pending from the next edge), and whose
+epoch is the oldest head's or the one after it, and finds its lowest and
+highest slot (two stages of 16 slots). Both are registered on the drain
+clock and offered in the next cycle after the free head. Each is checked as
+a head is, and must differ from the pick loaded at the same edge. The oldest
+head's epoch that the window uses is itself registered at the edge before,
+so the search can be a few cycles old when a line of it commits, longer
+while the drain clock stops. That is safe because the oldest held epoch
+never grows older and a line of the search is still held when it commits,
+so it stays within one epoch of the oldest held line, and because a line
+can leave and be allocated again only across a drain clock edge, which
+loads the search anew. The search costs about 6,200 cells at synthesis
+(61,558 against release 5.0's 55,393, run 046).
+
+What the check still cannot reach is a line of the window when both found
+lines are unusable in the pick cycle, one being the pick that was loaded
+with them and the other busy, and the line after the oldest head when that
+head commits, is the only free line of its epoch and the next, and its next
+line is two epochs younger. The order allows these lines, but the pick is
+then loaded with a busy or committing line and refused if the readout has
+room (Known weaknesses).
 
 **Age rule.** Outside victim drains and full-row picks, no line leaves while
 a line two or more epochs older is held. A stand-in can leave ahead of an
@@ -1245,7 +1266,7 @@ top the request joins the pin ahead of the pin's synchronizer::
 and ``pf_request`` feeds ``u_pf_req_sync``. The flush sequencer and the
 status logic (``wpq_flush`` and ``wpq_status``) keep a flush once started
 until ``rst_core_n``, and the done flag reaches PF_DONE and ``pf_done`` as
-for the pin. ID's revision byte is 0x50 in release 5.0, for base layers 5
+for the pin. ID's revision byte is 0x60 in release 6.0, for base layers 6
 and metal step 0.
 The constraints bound the request's path into the first stage as they bound
 ``pf_req``'s, so the flush budget of section Drain holds from the access edge
@@ -1537,14 +1558,35 @@ the sixth and bench/5-drain-burst.patch the last three:
      - drain_backstep's stream and check from 0x324f3e81 with the DRAM model
        at 24 cycles. Release 4.0's RTL leaves one gap of 3 cycles (drained
        line 385). It is a refusal of a line two links away, which release 5.0
-       does not mend. Its earlier burst start puts the stream on another
-       course, which never meets that case. Joined to latency.
+       does not mend and release 6.0's search does. Release 5.0's earlier
+       burst start already puts the stream on another course, which never
+       meets that case. Joined to latency.
    * - drain_interleave_late
      - drain_interleave's stream and check from 0x012d0ea6 with the DRAM
        model at 24 cycles. The RTL of release 4.0 and of 4299d0c leaves one
        gap of 3 cycles (drained line 384), where a victim is picked after its
        write has taken a way freed by another drain and is refused. Joined
        to latency.
+   * - drain_rewrite, drain_rewrite_bursts, drain_rewrite_victims,
+       drain_rewrite_rows
+     - Full-line streams in which every pool-th write rewrites the line
+       written stride writes before it, with the DRAM model at 24 cycles
+       (ports and registers, Bounds and figures, for the start addresses and
+       watermarks). From the pins, every write must drain in one line and a
+       rewrite of a line in drain must be acknowledged after its
+       ``dr_done``. The lines held after the bursts must match OCCUPANCY and
+       the watermarks, no drain may leave 64 or more allocations ahead of a
+       held line unless its row can be full, and every drain inside a
+       watermark burst must start 2 cycles after the one before. The burst
+       is worked out at the pins from the pipeline's timing (allocation at
+       W2, commit a cycle after the pick, first beat 5 edges after the
+       commit). Release 5.0's RTL leaves one gap of 3 cycles inside a burst
+       in each of the first three streams, where a pick is refused at its
+       commit while the readout has room. drain_rewrite_rows keeps to rows 0
+       to 52, so that the search's highest lines fall in its fourteenth
+       group of 16 slots. It was written for a mutant that survived
+       sign-off's draw (Testbench, mutants) and passes on release 5.0's RTL.
+       Joined to latency.
 
 .. list-table::
    :header-rows: 1
@@ -1672,22 +1714,25 @@ These are known in the RTL and are not changed:
        release 4.0's, drain_stream_fold among them).
      - Intake stalls once for 2 cycles (2.0020 cycles per line from
        0x51b947b9). The drain keeps 2.0000.
-   * - In mixed traffic a pick can still be refused at its commit when the
-       only line that the order allows is two links from the pick (Drain,
-       Stand-ins): the line after a busy next line, or the next line of a
-       busy head that is not the pick.
+   * - In mixed traffic a pick can still be refused at its commit when both
+       lines of the search are unusable in the pick cycle, or when the
+       oldest head commits, no other line of its epoch or the next is free,
+       and its next line is two epochs younger (Drain, Stand-ins; Design
+       review, H4).
      - That cycle's readout slot passes with no line if the readout had
        room. In a sweep outside the repository of 1,055 streams that mix
        full-line writes out of order, interleave two streams or rewrite held
-       lines (RTL 448e496), 59 of 822,198 commits were refused with room
-       (release 4.0: 82, release 3.0: 479), 3 of them next to a gap at the
-       drain port (21 and 159). Of the 59, 50 wait on the line after a
-       busy next line, 3 on the next line of a busy head that is not the
-       pick, and 6 are the cases of H4 and H5. 4,800 sequential streams
-       lose no slot. The oldest head that commits
-       while its next line is two epochs younger is loaded again and refused
-       as draining (Design review, H4), and only the first free head is
-       compared with the incoming beat's row (H5).
+       lines, 1 of 822,200 commits was refused with room (release 5.0: 59,
+       release 4.0: 82, release 3.0: 479), and none next to a gap at the
+       drain port (release 5.0: 3). The design review's test of few rows
+       gave 15 in 1,209,945 commits (release 5.0: 2,045). 4,800 sequential
+       streams lose no slot.
+   * - No bench run checks the search's age window directly.
+     - The twelve bench runs, with the rewrite streams, pass on an RTL whose
+       window is widened by one epoch (the first form's RTL, 333041d, so
+       widened). The design review's monitor, outside the repository, counts
+       age violations there and stands for the check (Design review,
+       release 6.0).
 
 These are known in the checks and the layout:
 

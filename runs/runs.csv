@@ -52,3 +52,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 042,2026-12-23,3311456,signoff,0.0720,0.000,0.0063,0,0,10649.7,development make signoff --record at RTL fb2b2c2: SIGNOFF PASS (29 passed); ck_core_out 152.4 to 176.8 ps at SS over its 175 ps bound (BUFx12f root); figures not kept; root set to BUFx6f in the tree stage (0a8b2db)
 043,2026-12-23,0a8b2db,signoff,0.0629,0.000,0.0052,0,0,10656.5,development make signoff --record: SIGNOFF PASS (29 passed); ck_core_out inside all windows; the deep-stream planted case no longer failed and was mended (9f1d497 f09f8be); routed DEF ac51e8f7
 044,2026-12-23,746eb05,release,0.0629,0.000,0.0052,0,0,10656.5,clean checkout with build/ empty: make signoff --release exit 0 in 60 minutes; SIGNOFF PASS (30 passed); record within 2% (24 of 24); release true; routed DEF ac51e8f7 as run 043; every project step passed; mutants 28/30 and 18/20; release 5.0
+045,2026-12-23,e5591cf,signoff,0.0476,0.000,0.0087,0,0,11191.9,drain search trial and first development make signoff --record with bench patch 6: SIGNOFF PASS (29 passed); sweep 59 to 1 refusals with room; worst setup path through the search; insertion 344.1 ps; stopped during idle power for the design review's fault H8; figures not kept
+046,2026-12-23,40b3fe1,signoff,0.0647,0.000,0.0066,0,0,11346.2,development make signoff --record: SIGNOFF PASS (29 passed); two planted cases no longer ran as meant and were mended (7bc1361); mutant survivor in the search got drain_rewrite_rows (19560bf); routed DEF d918c35c
+047,2026-12-23,200e709,release,0.0647,0.000,0.0066,0,0,11346.2,clean checkout with build/ empty: make signoff --release exit 0 in 56 minutes; SIGNOFF PASS (30 passed); record 24 of 24; release true; routed DEF d918c35c as run 046; every project step passed; mutants 28/30 and 18/20 with survivor 13 in the search still counted; release 6.0

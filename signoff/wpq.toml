@@ -1,4 +1,4 @@
-# Reuss-WPQ slice: sign-off of release 5.0, a new layout of rtl/
+# Reuss-WPQ slice: sign-off of release 6.0, a new layout of rtl/
 include = ["signoff/wpq.limits.toml", "signoff/wpq_common.toml", "signoff/layout_3.0.toml"]
 name = "wpq"
 design = "design.json"
