@@ -55,7 +55,7 @@
       "+test=merge",
       "+test=sets",
       "+test=random +seed=6",
-      "+test=reset_core+soft_flush_reset+pf_done_stopped_apb",
+      "+test=reset_core+soft_flush_reset+pf_done_stopped_apb+reset_full_rows",
       "+test=reset_apb+soft_flush_apb_reset+pf_done_apb_reset",
       "+test=apb+control",
       "+test=power_fail+soft_flush_reads+soft_flush_pin"

@@ -17,3 +17,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/rate_switch_unsynchronized.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/filled_count_no_reset.patch"
+fails = "bench"
