@@ -1482,9 +1482,9 @@ Testbench
 The self-checking testbench (tb/wpq_tb.sv, with the front-end, DRAM and APB
 agents beside it) checks every drain, acknowledgment and read response against
 the reference model tb/wpq_ref_model.sv, which was written from the interface
-specification. It has twelve runs, each selected by ``+test``, and they take
-about 6.2 s of simulation together (the bench log of the sign-off's bench
-check, with the bench of this commit).
+specification. It has twelve runs, each selected by ``+test``, and they took 15.2 s of
+Verilator's wall time together for 121 us of simulated time in the bench
+check of run 048 (``make function``, with bench patch 7).
 
 tb/ stays equal to its locked copy. The tests added since are patches in
 bench/, which the build applies in name order to a copy in build/bench/tb.
@@ -1492,7 +1492,9 @@ bench/1-control.patch holds the software flush's tests (Software flush,
 Tests). bench/2-reset-drain.patch sets the reference model's ID revision to
 0x50 and adds the tests of the first four rows below,
 bench/3-drain-mixed.patch those of the fifth, bench/4-drain-free-head.patch
-the sixth and bench/5-drain-burst.patch the last three:
+the sixth, bench/5-drain-burst.patch the next three,
+bench/6-drain-rewrite.patch the rewrite streams and
+bench/7-reset-full-rows.patch the last row:
 
 .. list-table::
    :header-rows: 1
@@ -1587,6 +1589,18 @@ the sixth and bench/5-drain-burst.patch the last three:
        group of 16 slots. It was written for a mutant that survived
        sign-off's draw (Testbench, mutants) and passes on release 5.0's RTL.
        Joined to latency.
+   * - reset_full_rows
+     - ``rst_core_n`` alone drops a queue that holds five full rows, none of
+       them drained (20 full lines, below the watermark). From the empty
+       queue 96 full lines then take three ways of each even row, and rows
+       59, 31 and 13 fill last, in that order, the reverse of their row
+       order. The flush must relieve the three rows in the order in which
+       they filled (Drain, Order, priority 2), each within the first 2 x
+       rows + 8 drains, while every other line keeps the age order. With
+       the reset of the count of filled rows removed, that list reads stale
+       entries after the reset, the rows fall back to the lowest-row search
+       and leave as 13, 31, 59; this fault is planted for sign-off's faults
+       check. Joined to reset_core.
 
 .. list-table::
    :header-rows: 1
@@ -1658,7 +1672,8 @@ An unknown value fails too. Because ``ck_core_out`` stops while both resets
 are low, the monitor does not use it. It samples every 0.23 ns on a timer of
 the testbench, and 1 ps after each assertion.
 
-Two planted faults show that the new checks work (tests/cases/faults). With
+Three planted faults show that checks of the bench work (tests/cases/faults),
+and sign-off's faults check runs each of them. With
 the four outputs taken straight from their flops, the reset_core, rate_switch,
 apb and power_fail runs fail, because an acknowledgment, response, drain beat
 or urgent request is still high 1 ps after ``rst_core_n`` asserts. With the
@@ -1666,7 +1681,12 @@ mux's output gate enabled straight from the rate select instead of from its
 synchronizers, every run that changes the rate fails on a ``ck_core_out``
 pulse shorter than half a ``ck_a`` period. In RTL simulation every flop sees
 such a pulse alike, so the scoreboard alone would pass it. The pulse and gap
-monitor is the check that stands for the mux.
+monitor is the check that stands for the mux. With the count of
+the rows kept in fill order left out of the reset (``filled_count`` in
+``rtl/wpq_drain_sched.sv``), the reset_core run fails in reset_full_rows,
+whose rows 59, 31 and 13 leave as 13, 31, 59 (run 048). The apb run's full
+rows 13, 31 and 59 fill in row order, so it cannot tell the fill order from
+the lowest-row search that stands behind it.
 
 Three checks were added for mutants that survived. The SLOW flush takes the
 rows of its full queue in steps of seven, so that neighbours in a DRAM bank's
