@@ -445,7 +445,11 @@ The order in which lines drain is the slice's choice, within these rules:
 The apb run checks the second rule with 106 lines allocated from empty after
 both resets, at most two to a row, and drain_free_head with bursts of 130
 lines from an empty queue that begin while the oldest line's row is in the
-lookup, so that another list's head drains in its place.
+lookup, so that another list's head drains in its place. The reset_core
+run's reset_full_rows checks that after a core reset full rows give up their
+first lines in the order in which they filled. That order is the
+specification's (Drain, Order) and not a rule of this document, which leaves
+the order among full rows to the slice.
 
 ``dr_urgent`` is high while a flush is active, and while URGENT_ENABLE is set and
 occupancy is at or above HIGH_WATERMARK. It is a flop and may lag occupancy by

@@ -1699,12 +1699,12 @@ take a line allocated 64 or more allocations after one that is still held.
 The epoch count runs on through an empty queue, so that distance is the one
 that holds wherever the epoch boundaries fall.
 
-With the RTL of release 6.0 (40b3fe1, runs 046 and 047) the mutant check
+With the RTL of release 6.0 (40b3fe1, runs 046, 047 and 049) the mutant check
 catches 28 of 30 and 18 of 20. Survivors 14, 91 and 110 are release 5.0's 13,
 91 and 110 below. Survivor 13 holds one bit of the search's highest-line
 select in its fourteenth group at 1. drain_rewrite_rows was written for it
-and fails with it in the simulator outside the repository, yet run 047 still
-counts it as surviving, which was not looked into.
+and fails with it in the simulator outside the repository, yet runs 047 and
+049 still count it as surviving, which was not looked into.
 
 With the RTL of release 5.0 (fb2b2c2, runs 043 and 044) sign-off's mutant
 check catches 28 of 30 mutants over all modules, with one more proved

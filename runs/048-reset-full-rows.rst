@@ -20,9 +20,9 @@ flushes; the rows must give up their first lines in fill order.
 Results, development build at 611ffab (the RTL of release 6.0):
 
 * Poppy, in a scratch copy outside the repository, reset_full_rows
-  alone, seeds 1 to 8: passes on ``rtl/`` (rows relieved 59, 31, 13) and fails with the mutant (13, 31, 59) for seeds 1 to
-  4, the only ones run with it. The joined reset_core run fails with the
-  mutant in the same way.
+  alone, seeds 1 to 8: passes on ``rtl/`` (rows relieved 59, 31, 13) and
+  fails with the mutant (13, 31, 59) for seeds 1 to 4, the only ones run
+  with it. The joined reset_core run fails with the mutant in the same way.
 * ``make function``: lock, design, bench (18 of 18), coverage and mutants
   pass; mutants keep the same four survivors (13, 14, 91, 110). The twelve
   bench runs took 15.2 s of Verilator's wall time together for 121 us

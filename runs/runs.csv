@@ -56,3 +56,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 046,2026-12-23,40b3fe1,signoff,0.0647,0.000,0.0066,0,0,11346.2,development make signoff --record: SIGNOFF PASS (29 passed); two planted cases no longer ran as meant and were mended (7bc1361); mutant survivor in the search got drain_rewrite_rows (19560bf); routed DEF d918c35c
 047,2026-12-23,200e709,release,0.0647,0.000,0.0066,0,0,11346.2,clean checkout with build/ empty: make signoff --release exit 0 in 56 minutes; SIGNOFF PASS (30 passed); record 24 of 24; release true; routed DEF d918c35c as run 046; every project step passed; mutants 28/30 and 18/20 with survivor 13 in the search still counted; release 6.0
 048,2026-12-24,611ffab,function,,,,,,,bench patch 7 (reset_full_rows) for the count of filled rows without its reset: make function passes (bench 18 of 18; same four mutant survivors); --only faults 3 of 3 with the new planted fault caught by the reset_core run
+049,2026-12-24,611ffab,release,0.0647,0.000,0.0066,0,0,11346.2,clean checkout with build/ empty: make signoff --release exit 0 in 65 minutes; SIGNOFF PASS (30 passed); record 24 of 24; release true; routed DEF d918c35c as runs 046 and 047; faults 3 of 3 with filled_count_no_reset; bench patch 7; release 6.0

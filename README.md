@@ -13,7 +13,8 @@ spare cells. It runs in three modes: FAST (ck_a, 1.0 ns), SLOW (ck_b,
 
 <img src="doc/images/wpq_signoff.png" width="240" alt="signed-off layout">
 
-The picture is the signed-off layout of release 6.0 (run 047), drawn by
+The picture is the signed-off layout of release 6.0 (runs 046, 047 and
+049, one routed DEF), drawn by
 `make picture`: the tag macro and the four half-0 line-store macros in the
 west column, the byte-valid macro and the four half-1 macros in the east
 column, the spine between them, the clock trunk in green from the mux at the
@@ -24,7 +25,11 @@ the pins as ticks by interface.
 
 **Release 6.0** is a new layout of `rtl/`, built and signed off from commit
 200e709 (run 047, `make signoff` from a clean checkout with `build/` empty
-and the release bars; routed DEF SHA-256 d918c35c, as in run 046). `rtl/`
+and the release bars; routed DEF SHA-256 d918c35c, as in run 046), and
+signed off again from commit 611ffab (run 049, the same from a clean
+checkout, with the same routed DEF), which adds bench patch 7
+(reset_full_rows, the order of full rows after a core reset) and a third
+planted bench fault for sign-off's faults check. `rtl/`
 holds release 5.0's function with a search for the drain pick. In every
 cycle the line state finds the lowest and the highest line of the age window
 that is free to drain, and where no head or next line can stand in for a
@@ -75,18 +80,22 @@ DEF SHA-256 89b48183). The repository keeps no tags.
 
 ## Targets and results
 
-Every figure below comes from run 047, release 6.0: a clean checkout of
-200e709 with `build/` empty, `make signoff SIGNOFF_FLAGS=--release`, which
+Every figure below comes from run 049, release 6.0: a clean checkout of
+611ffab with `build/` empty, `make signoff SIGNOFF_FLAGS=--release`, which
 built the layout from synthesis and ran the whole sign-off of
-`signoff/wpq.toml` with the release bars and the project's steps. The
-development run 046 of the same RTL and flow wrote `runs/signoff.csv`.
+`signoff/wpq.toml` with the release bars and the project's steps. It
+rebuilt run 047's routed DEF (d918c35c), and every figure of this table
+that was compared (timing, clock report, power, idle power, IR drop,
+shares, cell kinds, spares, coverage and mutants) is run 047's. The
+development run 046 of the same RTL and flow wrote
+`runs/signoff.csv`.
 Release 5.0's figures (run 044) are beside them in the integration notes
 (Release 6.0).
 
-| Target | Limit | Measured (run 047) | Source | State |
+| Target | Limit | Measured (run 049) | Source | State |
 |---|---|---|---|---|
-| Whole sign-off, all three modes, with the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks passed, record within 2% (24 of 24 figures), `"release": true`, `signoff/pending` empty; not applicable: frozen, antenna, rebuilt, levels | `make signoff` | met |
-| `make signoff` on its own | exit 0 | exit 0, every project step passed with its planted cases, 56 minutes from synthesis | `make signoff` | met |
+| Whole sign-off, all three modes, with the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 checks passed, record within 2% (24 of 24 figures), `"release": true`, `signoff/pending` empty, faults 3 of 3 planted bench faults caught; not applicable: frozen, antenna, rebuilt, levels | `make signoff` | met |
+| `make signoff` on its own | exit 0 | exit 0, every project step passed with its planted cases, 65 minutes from synthesis | `make signoff` | met |
 | Interface of release 1.1 | outline, ports, pin shapes and order kept | LEF equal to release 1.1's in size, pins with their shapes and order, and obstructions, and byte for byte release 5.0's file | `make compare-views` | met |
 | Outline | 43,000 um² | 42,967 um² (163.89 x 262.17 um) | sign-off, goals | met |
 | Setup at SS with OCV, FAST / SLOW / SHIFT | slack 0 or more | +64.7 / +81.4 / +637.8 ps | sign-off, slack | met |
@@ -120,7 +129,7 @@ Release 5.0's figures (run 044) are beside them in the integration notes
 
 Minimum pulse width, shortest high and low phase with OCV at the mux output
 (`u_clock_mux.u_output_gate/Y`), against the minimum pulse width that the
-scene's worst pulse-width check needs (run 047; the SRAM views state no
+scene's worst pulse-width check needs (run 049; the SRAM views state no
 pulse width on their clock pin, only a 157 ps minimum period):
 
 | Mode | SS high / low | TT high / low | FF high / low | Need of the worst check (SS / TT / FF) |
@@ -165,7 +174,7 @@ the documents give them:
   leaving head's next line without its check (`rtl/wpq_drain_sched.sv`,
   `slot_leave`), which the search now comes ahead of, so no bench run
   reaches it.
-* Mutants: 28 of 30 and 18 of 20 caught. Survivors 14, 91 and 110 are release 5.0's 13, 91 and 110, which change nothing that a rule at the ports can see (specification, Testbench). Survivor 13, a stuck bit in the search's highest-line select, is new. drain_rewrite_rows was written for it and fails with it in the simulator outside the repository, but sign-off's mutant check still counts it as surviving in run 047; why was not looked into.
+* Mutants: 28 of 30 and 18 of 20 caught. Survivors 14, 91 and 110 are release 5.0's 13, 91 and 110, which change nothing that a rule at the ports can see (specification, Testbench). Survivor 13, a stuck bit in the search's highest-line select, is new. drain_rewrite_rows was written for it and fails with it in the simulator outside the repository, but sign-off's mutant check still counts it as surviving in runs 047 and 049; why was not looked into.
 * A sequential stream can stall intake once for 2 cycles as the queue first
   fills, where five of its lines meet in one row (1 of 300 start addresses
   in a sweep outside the repository, 0x51b947b9, with the RTL of releases
@@ -252,7 +261,7 @@ Liberty against flat timing, picture, cell count and worst paths.
 
 `build/` is a working folder and is never committed. Every result is rebuilt
 from the committed files. From a clean checkout `make signoff` took
-56 minutes on 6 threads (run 047).
+65 minutes on 6 threads (run 049).
 
 ## Tools
 
