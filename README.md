@@ -210,9 +210,9 @@ the documents give them:
   only, and the flow times six of the nine mode and corner scenes.
 
 CI (`make ci`) passed 12 of 12 in a clean clone of the release commit
-200e709 with an empty home folder (all steps in 456 s). Commits after
-200e709 change documents, records and the release comments of the Makefile
-and `signoff/wpq.toml` only.
+200e709 with an empty home folder (all steps in 456 s), and again on
+a951105, with bench patch 7 (all steps in 422 s). Commits after 611ffab
+change documents and records only.
 
 ## Building and testing
 
